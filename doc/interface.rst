@@ -1,0 +1,358 @@
+Marabou-LSE interface
+=====================
+
+Marabou-LSE takes one frame stream from the parser, rewrites the MPLS label stack of each frame as the incoming-label table says, and passes the frame on to the queue manager with its egress port and traffic class. Software loads the tables and reads the counters over AXI4-Lite. This document gives what is seen at the ports and registers, fully enough to verify the block from. The plan and its floorplan are in the Marabou-LSE specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 12 52
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``clk``
+     - in
+     -
+     - core clock, 117.5 MHz
+   * - ``rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``s_axil_aclk``
+     - in
+     -
+     - register clock, ``clk`` divided by two outside the block, rising edges aligned with every other ``clk`` rising edge
+   * - ``s_axil_aresetn``
+     - in
+     - async
+     - register interface reset, active low
+   * - ``s_axis_tdata[127:0]``, ``s_axis_tkeep[15:0]``, ``s_axis_tlast``, ``s_axis_tvalid``
+     - in
+     - ``clk``
+     - ingress stream from the parser
+   * - ``s_axis_tready``
+     - out
+     - ``clk``
+     - ingress ready, driven from a register
+   * - ``m_axis_tdata[127:0]``, ``m_axis_tkeep[15:0]``, ``m_axis_tlast``, ``m_axis_tvalid``
+     - out
+     - ``clk``
+     - egress stream to the queue manager
+   * - ``m_axis_tdest[3:0]``
+     - out
+     - ``clk``
+     - egress port of the frame
+   * - ``m_axis_tuser[3:0]``
+     - out
+     - ``clk``
+     - bit 3 abort, bits 2:0 traffic class
+   * - ``m_axis_tready``
+     - in
+     - ``clk``
+     - egress ready
+   * - ``s_axil_awaddr[15:0]``, ``s_axil_awvalid``, ``s_axil_awready``
+     - in, in, out
+     - ``s_axil_aclk``
+     - write address
+   * - ``s_axil_wdata[31:0]``, ``s_axil_wstrb[3:0]``, ``s_axil_wvalid``, ``s_axil_wready``
+     - in, in, in, out
+     - ``s_axil_aclk``
+     - write data
+   * - ``s_axil_bresp[1:0]``, ``s_axil_bvalid``, ``s_axil_bready``
+     - out, out, in
+     - ``s_axil_aclk``
+     - write response
+   * - ``s_axil_araddr[15:0]``, ``s_axil_arvalid``, ``s_axil_arready``
+     - in, in, out
+     - ``s_axil_aclk``
+     - read address
+   * - ``s_axil_rdata[31:0]``, ``s_axil_rresp[1:0]``, ``s_axil_rvalid``, ``s_axil_rready``
+     - out, out, out, in
+     - ``s_axil_aclk``
+     - read data
+   * - ``test_mode``
+     - in
+     - static
+     - 1 in every test mode: reset synchronizers pass the resets through
+   * - ``scan_en``
+     - in
+     - ``clk``, ``s_axil_aclk``
+     - scan shift enable, also the clock gates' test enable
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - ``clk``, ``s_axil_aclk``
+     - scan chains; ``scan_out`` is low until the chains are stitched
+
+In functional operation ``test_mode`` and ``scan_en`` are 0 and ``scan_in`` is ignored.
+
+Streams
+-------
+
+Both streams follow AXI4-Stream. A beat transfers on a rising edge of ``clk`` at which TVALID and TREADY are both high. Byte *i* of a beat is ``tdata[8i+7:8i]`` and is qualified by ``tkeep[i]``. Byte 0 of a frame is byte 0 of its first beat, so a frame of *n* bytes takes ceil(*n*/16) beats. Every beat but the last has all sixteen TKEEP bits set. The last beat has TLAST set and TKEEP set on bytes 0 to *k*-1 only (1 <= *k* <= 16). The frames carry no frame check sequence. Multi-byte fields are in network order, with the most significant byte first.
+
+The parser must keep to these rules and to AXI4-Stream stability. A frame of any length from one byte up is accepted. The block never changes ``s_axis_tready`` in response to ``s_axis_tvalid`` in the same cycle. It holds every output signal stable while ``m_axis_tvalid`` is high and ``m_axis_tready`` is low. The output may have idle cycles inside a frame when the input had them, because frames are cut through.
+
+``m_axis_tdest`` and ``m_axis_tuser[2:0]`` are constant on every beat of a frame. ``m_axis_tuser[3]`` (abort) is valid only on the TLAST beat and must be sampled there. It is 1 only on the closing beat that ends a frame cut by a core reset (see Resets). Frames leave in the order in which they arrived. A dropped frame does not leave at all.
+
+Frame processing
+----------------
+
+Classification
+~~~~~~~~~~~~~~
+
+The Ethertype is in bytes 12 and 13. If it is 0x8100, the frame carries one VLAN tag, the Ethertype proper is in bytes 16 and 17, and the header length *H* is 18. Otherwise *H* is 14. Only one tag is recognised: an inner 0x8100 is an Ethertype like any other. A frame whose Ethertype (after the tag, if any) is 0x8847 is MPLS. Its label stack entries *L1*, *L2*, ... follow at bytes *H*, *H*\+4, and so on. An entry holds the label in bits 31:12, the traffic class TC in bits 11:9, the bottom-of-stack bit S in bit 8 and the TTL in bits 7:0, with bit 31 the most significant bit of the first byte. At most the first four entries are read.
+
+Each frame has exactly one outcome, decided in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - outcome
+     - condition
+     - what leaves
+   * - short
+     - the frame is shorter than *H* bytes, or ends before a byte that the steps below read
+     - nothing (dropped)
+   * - non-MPLS
+     - the Ethertype is not 0x8847
+     - the frame unchanged, to the exception port
+   * - label range, TTL expired, miss, not IPv4
+     - see the lookup chain below
+     - the frame unchanged, to the exception port
+   * - stack error
+     - see the lookup chain below
+     - nothing (dropped)
+   * - forwarded
+     - the chain ends in swap, swap and push, or penultimate-hop pop
+     - the rewritten frame, to the entry's port
+
+A frame sent unchanged to the exception port leaves with ``m_axis_tdest`` equal to CONTROL.EXC_PORT, read when the frame's outcome is decided, and traffic class 0.
+
+Lookup chain
+~~~~~~~~~~~~
+
+The chain starts at *k* = 1 with the working TTL *w* equal to the TTL of *L1*. TTL_PIPE is the CONTROL bit of that name. For each *k*:
+
+1. If the frame is shorter than *H* + 4\ *k* bytes, so that *Lk* is not whole, the outcome is short.
+2. If the label of *Lk* is 4,096 or more, the outcome is label range. No table is read.
+3. If *w* is 0 or 1, the outcome is TTL expired. No table is read.
+4. The incoming-label table entry *E* at index label(*Lk*) is read. If its valid bit is 0, the outcome is miss.
+5. By the entry's operation:
+
+   - pop: if S(*Lk*) is 1 or *k* is 4, the outcome is stack error. Otherwise *k* becomes *k*\+1, and with TTL_PIPE set *w* becomes the TTL of the new *Lk* (with TTL_PIPE clear *w* is kept). The chain goes on at step 1.
+   - swap: *Lk* is replaced by (E.LABEL, TC(*Lk*), S(*Lk*), *w*-1). The entries above *Lk* are removed and those below it are unchanged.
+   - swap and push: the tunnel-table entry *T* at index E.TUNNEL is read. If its valid bit is 0, the outcome is miss. Otherwise *Lk* is replaced as for swap, and the entry (T.LABEL, T.TC, 0, TTL) is pushed above it, where TTL is T.TTL with TTL_PIPE set and *w*-1 with it clear. The entries above the old *Lk* are removed.
+   - penultimate-hop pop: *Lk* and the entries above it are removed. If S(*Lk*) is 0, the next entry is exposed, and with TTL_PIPE clear its TTL becomes *w*-1. If S(*Lk*) is 1, the payload at byte *P* = *H* + 4\ *k* must be IPv4: if the frame is shorter than *P*\+12 bytes the outcome is short, and if the upper four bits of byte *P* are not 4 the outcome is not IPv4. Otherwise the Ethertype becomes 0x0800, and with TTL_PIPE clear the IPv4 TTL (byte *P*\+8) becomes *w*-1 and the header checksum (bytes *P*\+10 and *P*\+11) is updated as RFC 1624 gives in its equation 3, HC' = ~(~HC + ~m + m'), in 16-bit one's-complement arithmetic, where m and m' are the old and new 16-bit words formed by the TTL and protocol bytes. With TTL_PIPE set the IPv4 header is unchanged.
+
+A forwarded frame leaves with ``m_axis_tdest`` equal to E.PORT (T.PORT after a push) and a traffic class equal to TC(*Lk*) (T.TC after a push). Every byte that the rules above do not change keeps its value, and the bytes after the label stack move with it, so the frame grows by four bytes for each entry pushed and shrinks by four for each removed.
+
+The first lookup of a frame is issued only when the block holds the frame's first 48 bytes, or the whole frame if it is shorter. Every byte that the chain reads then lies within that window.
+
+Tables
+------
+
+The incoming-label table has 4,096 entries of 64 bits, indexed by label. The tunnel table has 1,024 entries of 64 bits. Neither table is initialised: after power-up and after a BIST run their contents are undefined, and software must load every entry that traffic can reach before it sets CONTROL.FWD_EN. Bits not listed are reserved: software writes them as 0, and the block ignores them.
+
+.. list-table:: Incoming-label table entry
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - bits
+     - field
+     - meaning
+   * - 63
+     - VALID
+     - 1 for an entry in use
+   * - 62:61
+     - OP
+     - 0 swap, 1 swap and push, 2 pop, 3 penultimate-hop pop
+   * - 60:57
+     - PORT
+     - egress port (swap and penultimate-hop pop)
+   * - 41:32
+     - TUNNEL
+     - tunnel-table index (swap and push)
+   * - 19:0
+     - LABEL
+     - outgoing label (swap and swap and push)
+
+.. list-table:: Tunnel table entry
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - bits
+     - field
+     - meaning
+   * - 63
+     - VALID
+     - 1 for an entry in use
+   * - 51:48
+     - PORT
+     - egress port
+   * - 42:40
+     - TC
+     - traffic class of the pushed entry and of the frame
+   * - 39:32
+     - TTL
+     - TTL of the pushed entry with TTL_PIPE set
+   * - 19:0
+     - LABEL
+     - pushed label
+
+Registers
+---------
+
+The register interface is AXI4-Lite with a 16-bit byte address and 32-bit data. Address bits 1:0 are ignored. Write strobes are ignored, so every write writes a whole register. The block takes one access at a time: it raises AWREADY and WREADY together once both AWVALID and WVALID are high, and answers on B before it takes another access. If a write and a read are presented together, the write is taken first. Reads of unlisted addresses return 0, and writes to unlisted or read-only addresses are ignored. Both are answered with OKAY. The only other response is SLVERR, described under Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 64
+
+   * - address
+     - register
+     - access
+     - fields
+   * - 0x0000
+     - ID
+     - RO
+     - 0x4C534501
+   * - 0x0004
+     - CONTROL
+     - RW
+     - bit 0 FWD_EN, bit 1 TTL_PIPE, bits 7:4 EXC_PORT; reset value 0
+   * - 0x0008
+     - STATUS
+     - RO
+     - bit 0 BUSY (a frame is in the block), bit 1 TABLE_BUSY, bit 2 BIST_PENDING, bit 3 BIST_RUNNING, bit 4 BIST_DONE, bit 5 BIST_FAIL
+   * - 0x000C
+     - BIST_CTRL
+     - WO
+     - bit 0 START: writing 1 requests a BIST run
+   * - 0x0010
+     - BIST_RESULT
+     - RO
+     - bits 13:0, one per SRAM, set when it failed in the last run: bits 7:0 incoming-label banks 0 to 7, bits 9:8 tunnel banks 0 and 1, bits 13:10 frame FIFO slices 0 to 3
+   * - 0x0020
+     - TABLE_CMD
+     - RW
+     - bits 11:0 INDEX, bit 16 TABLE (0 incoming-label, 1 tunnel), bit 17 WRITE, bit 31 BUSY (read only); a write starts a command
+   * - 0x0024
+     - TABLE_DATA_LO
+     - RW
+     - entry bits 31:0
+   * - 0x0028
+     - TABLE_DATA_HI
+     - RW
+     - entry bits 63:32
+   * - 0x0040
+     - FRAMES_IN
+     - RO
+     - frames whose first beat was accepted
+   * - 0x0044
+     - FRAMES_OUT
+     - RO
+     - frames that left whole (TLAST beat transferred without abort)
+   * - 0x0048
+     - FORWARDED
+     - RO
+     - frames forwarded by the tables
+   * - 0x004C
+     - MISS
+     - RO
+     - outcome miss
+   * - 0x0050
+     - TTL_EXPIRED
+     - RO
+     - outcome TTL expired
+   * - 0x0054
+     - LABEL_RANGE
+     - RO
+     - outcome label range
+   * - 0x0058
+     - NON_MPLS
+     - RO
+     - outcome non-MPLS
+   * - 0x005C
+     - NOT_IPV4
+     - RO
+     - outcome not IPv4
+   * - 0x0060
+     - SHORT
+     - RO
+     - outcome short
+   * - 0x0064
+     - STACK_ERROR
+     - RO
+     - outcome stack error
+   * - 0x0068
+     - ABORTED
+     - RO
+     - output frames closed with abort
+   * - 0x006C
+     - LOOKUPS
+     - RO
+     - incoming-label table reads made by lookup chains
+
+Counters are 32 bits wide, wrap at 2\ :sup:`32`, and are cleared only by ``rst_n``. A frame is counted in its outcome counter when the outcome is decided, and in FRAMES_OUT when its TLAST beat transfers, so a read during traffic can find a frame counted in one and not yet in the other.
+
+Table commands
+~~~~~~~~~~~~~~
+
+A write to TABLE_CMD starts a command on the entry that TABLE and INDEX select. For the tunnel table only INDEX bits 9:0 are used. A write command writes TABLE_DATA_HI and TABLE_DATA_LO into the entry. A read command loads the entry into TABLE_DATA_HI and TABLE_DATA_LO. BUSY (in TABLE_CMD, and TABLE_BUSY in STATUS) is 1 from the write that starts the command until the command is done, and a read's data is valid once BUSY is 0. While BUSY is 1, or while a BIST run is pending or running, writes to TABLE_CMD, TABLE_DATA_LO and TABLE_DATA_HI are ignored. A command waits for a lookup slot that no chain uses, so it takes a few cycles at full load and never delays a frame.
+
+Requests on one resource
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - requests
+     - outcome
+   * - table write and a lookup of the same entry
+     - Each reads or writes the entry at its own slot, so a lookup sees the entry as it was at that slot. A frame whose first beat is accepted after the write's B response uses the new entry. A frame whose last beat left before the write's AW transfer used the old one. A frame in between may see either, label by label, and never a mixture of the two within one entry.
+   * - table command and lookup chains
+     - A chain is never delayed by a command. The command takes the first free slot.
+   * - tunnel-table command and tunnel reads by chains
+     - They never meet: a command that takes free slot *s* uses its tunnel bank at *s*\+3, and no chain reads that bank then.
+   * - two commands
+     - They cannot meet: a command is ignored while another is busy.
+   * - BIST and traffic
+     - A START write sets BIST_PENDING and clears FWD_EN. The input stops taking frames after the TLAST of a frame in progress. BIST starts once every frame has left and no command is busy, and BIST_PENDING then becomes BIST_RUNNING. While a run is pending or running, writes that set FWD_EN are ignored, and a START write has no further effect. At the end BIST_RUNNING clears, BIST_DONE is set, and BIST_FAIL and BIST_RESULT give the result. BIST_DONE is cleared by the next START. The tables must be reloaded before FWD_EN is set again.
+   * - a write and a read on AXI4-Lite
+     - The write is taken first.
+
+Forwarding enable
+~~~~~~~~~~~~~~~~~
+
+``s_axis_tready`` is low while CONTROL.FWD_EN is 0, outside the discard that follows a core reset (see Resets). FWD_EN is 0 after ``rst_n`` and is cleared by a BIST request, so no frame is looked up in tables that were not loaded. Clearing FWD_EN by a register write stops the input after the TLAST of a frame in progress, and frames already inside the block still leave.
+
+Resets
+------
+
+Each reset is asserted asynchronously, in either order, and released synchronously inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - Resets the core: frames inside the block, lookup chains, configuration (CONTROL), counters, table command state and BIST state. Table contents are kept, but FWD_EN is 0 afterwards. ``s_axis_tready`` is low while the core is in reset. An output frame in progress is closed with one more beat that has TLAST and ``m_axis_tuser[3]`` set, TKEEP 0x0001 and undefined data, and the frame is counted in ABORTED after the reset. An input frame that was cut is discarded after the release: the input takes and drops its remaining beats, up to and including its TLAST beat, whatever FWD_EN is. The AXI4-Lite stage takes no new access while the core is in reset, and answers SLVERR to an access that it had taken and not yet answered when the reset began (read data 0).
+   * - ``s_axil_aresetn`` alone
+     - Resets the AXI4-Lite protocol stage only. Traffic goes on with the configuration it had. An access that the stage had taken is dropped, and the core discards its result. An access that the core had already carried out keeps its effect.
+   * - both
+     - Resets everything, the stream port stages included.
+
+The request and acknowledge toggles that pass accesses between the two clocks are held at zero on both sides while either reset is asserted, so the sides are in step after every release, whatever the number of earlier accesses.
+
+Memory BIST
+-----------
+
+BIST runs March C- at speed on all fourteen SRAMs at once, with a data background of alternating pairs of bits. It destroys the contents of both tables. A run takes under 6,000 ``clk`` cycles. Software requests it through BIST_CTRL and polls STATUS.
