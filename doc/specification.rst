@@ -1,0 +1,284 @@
+Marabou-LSE specification
+=========================
+
+Marabou-LSE is the MPLS label-switching engine of the carrier Ethernet access switch. It sits between the parser and the queue manager, takes one 128-bit frame stream in and gives one out, and rewrites the label stack of each frame as the incoming-label table says. The switch has one engine, which serves eight 1GbE and two 2.5GbE ports. The engine sustains one 64-byte frame with a three-label stack every four cycles. At 117.5 MHz that is 512 bits x 117.5 MHz / 4 = 15.0 Gb/s, against 8 x 1 + 2 x 2.5 = 13 Gb/s from the ports.
+
+The block is flat on IHP SG13G2, with fourteen SRAM macros and about 29,000 standard cells before scan (an estimate until the first synthesis). What is seen at the ports and registers, the frame outcomes and the table entry formats are given in the interface document (doc/interface.rst). This document gives the microarchitecture, the floorplan, the clocking and the budgets behind them.
+
+Names
+-----
+
+The sign-off configuration and its limits use these names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - item
+     - name
+   * - level and top module
+     - ``marabou_lse``, configured in ``signoff/marabou_lse.toml`` with the limits in ``signoff/marabou_lse.limits.toml``
+   * - modes
+     - ``func``, ``shift``
+   * - clocks (the SDC name is the port name)
+     - ``clk`` at 8.51 ns and ``s_axil_aclk`` at 17.02 ns in ``func``, both at 40 ns in ``shift``
+   * - resets, active low
+     - ``rst_n`` (core), ``s_axil_aresetn`` (register interface)
+   * - sizing parameter
+     - ``HEADER_CONTEXTS``, planned 8, accepted 6 to 12
+   * - testbench figures
+     - ``FIGURE frame_cycles`` from the workload run, ``FIGURE latency_cycles`` from the latency run
+
+The 117.5 MHz target has a period of 8.5106 ns. The constraints round it down to 8.51 ns so that they are never slower than the target.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - unit
+     - module
+     - function
+   * - ingress
+     - ``lse_ingress``
+     - input register, Ethertype and label-stack extraction (untagged or one VLAN tag), copy of the first IPv4 bytes, context allocation, FIFO write, back-pressure
+   * - frame FIFO
+     - ``lse_frame_fifo``
+     - 256-beat frame store of 128 bits in four byte-sliced two-port SRAMs
+   * - header contexts
+     - ``lse_context_store``
+     - ``HEADER_CONTEXTS`` contexts, each with one frame's label stack, IPv4 TTL and checksum, end-of-frame position, byte count and rewrite result
+   * - lookup
+     - ``lse_lookup``
+     - three-cycle lookup loop over the eight incoming-label banks, lookup again after each pop, slots for table access
+   * - incoming-label banks
+     - ``lse_ilm_bank`` (8)
+     - 512 x 64 single-port SRAM wrapper with its capture register and BIST collar
+   * - action
+     - ``lse_action``
+     - swap, push from the tunnel table, TTL check with uniform or pipe propagation, penultimate-hop pop with the IPv4 TTL and checksum update, egress port and traffic class
+   * - tunnel banks
+     - ``lse_tunnel_bank`` (2)
+     - 512 x 64 single-port SRAM wrapper
+   * - realigner
+     - ``lse_realigner``
+     - FIFO read, shift by whole labels in each byte slice, insertion of the new labels and rewritten fields, discard of dropped frames
+   * - egress
+     - ``lse_egress``
+     - output register, skid buffer and sideband
+   * - registers
+     - ``lse_regs``
+     - AXI4-Lite protocol stage on ``s_axil_aclk``, and on ``clk`` the configuration, counters and 64-bit table access staging
+   * - memory BIST
+     - ``lse_mbist``
+     - March C- controller for all fourteen SRAMs
+   * - wrappers
+     - ``lse_sram_1p_512x64``, ``lse_sram_2p_256x32``, ``lse_clock_gate``, ``lse_reset_sync``
+     - the only places where kit cells and macros are instantiated
+
+A frame takes a free header context at its first beat, and the input stalls while none is free. Its beats are written into the FIFO as they arrive, and the label stack and first IPv4 bytes are copied into the context. The lookup unit resolves the stack, the action unit writes the rewrite into the context, and the realigner then reads the frame out of the FIFO with its new stack. Frames are cut through, so the tail of a frame can still be arriving while its head leaves.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 8 36
+
+   * - memory
+     - macro
+     - count
+     - organisation
+   * - frame FIFO
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 4
+     - slice k holds bytes k, k+4, k+8 and k+12 of every beat, port A writes and port B reads
+   * - incoming-label table
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 8
+     - bank is label[2:0], row is label[11:3]
+   * - tunnel table
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 2
+     - bank is index[0], row is index[9:1]
+
+Every shift that the realigner makes is a whole number of four-byte labels, so every byte keeps its position modulo four and stays in its own slice. The realigner is therefore four independent 32-bit slices, each fed by one FIFO macro.
+
+``A_DLY`` and ``B_DLY`` are tied high, as the macro datasheet asks. The bit masks ``A_BM`` and ``B_BM`` and their BIST twins are tied high too, because every write is a whole word. The functional and BIST clock pins of every macro are on the ``clk`` tree. A memory enable (``A_MEN``, ``B_MEN``) is high only in a cycle with an access, so no SRAM is enabled while the block is idle and a lookup enables exactly one bank.
+
+The BIST collar in each wrapper expands the two-bit data background from ``lse_mbist`` and compares the read data beside the macro, so only a few wires run from the controller to each macro. BIST runs at speed in ``func``. A start request clears the forwarding enable and is taken only when the block has drained, that is when the input is stalled, every context is free and no table access is in flight. The input stays stalled until the run ends, and the tables must be loaded again afterwards. The functional and BIST memory enables are held low for one cycle on each side of every change of ``A_BIST_EN`` or ``B_BIST_EN``, as the datasheet asks.
+
+Header contexts
+---------------
+
+The contexts are held as a ring in arrival order. A context is allocated at the first beat of a frame and freed when the last beat of that frame has left, so at most ``HEADER_CONTEXTS`` frames are in the block and frames leave in the order in which they arrived.
+
+The first lookup of a frame waits until its context holds the first three beats, or the whole frame if it is shorter. These 3 x 16 = 48 bytes contain every field that a lookup chain can read. The deepest case is a VLAN-tagged frame with four labels that ends in a penultimate-hop pop, whose IPv4 header up to its checksum lies within the first 14 + 4 + 4 x 4 + 12 = 46 bytes.
+
+Lookup loop
+-----------
+
+The loop takes three cycles per label. In the first cycle the bank address register drives the SRAM pins. In the second the SRAM is read and its output is captured in a register beside the data pins of the macro. In the third the entry is decoded, the next exposed label is selected from the context and its bank is picked, into the address register again. The clock gate enables of the loop registers come from registered state, never from the logic of the third cycle.
+
+One access issues per cycle. A chain that returns from a pop holds its slot, so its next lookup issues three cycles after the previous one and the loop needs no arbiter. The first lookup of a new frame and the table accesses from ``lse_regs`` take slots that no returning chain uses. A chain reads the tunnel table in the slot after its last lookup, three cycles after it. A tunnel-table access that takes free slot s therefore uses its tunnel bank at s+3, when no chain can be reading it, because no chain had a lookup in slot s.
+
+At full load a frame arrives every four cycles and makes three lookups, at s, s+3 and s+6. Modulo four these are s, s+3 and s+2, three different slots, and the next frame repeats them four cycles later. The remaining slot, s+1 modulo four, is free in every group of four cycles and carries the table accesses. The tunnel read of the chain falls at s+9, which is also s+1 modulo four. A tunnel-table access in the free slot would meet that read on the same single-port bank, and the move of its bank access three cycles later, to s modulo four, is what keeps them apart.
+
+Latency
+-------
+
+The table counts from the cycle in which the first beat transfers at the input, for a three-label stack with no bank conflict.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - cycle
+   * - beats 1, 2 and 3 transfer at the input
+     - 0, 1, 2
+   * - beat 2 registered, label 1 complete
+     - 2
+   * - beat 3 registered, the context holds the first three beats
+     - 3
+   * - lookups of labels 1, 2 and 3 issue
+     - 4, 7, 10
+   * - tunnel address issues after the last decode
+     - 13
+   * - tunnel entry captured, rewrite written to the context
+     - 15 to 16
+   * - first output beat composed from FIFO beats read ahead
+     - 17
+   * - ``m_axis_tvalid`` high with the first beat
+     - 18
+
+The limit is 20 cycles. The realigner reads the first beats of the frame from the FIFO while the lookups run, so the FIFO read latency is off this path. The figure of 18 is the design target, and the exact figure is measured by the latency run of the testbench.
+
+Clocks, reset and test
+----------------------
+
+Clocks
+~~~~~~
+
+``clk`` clocks everything except the AXI4-Lite protocol stage, which runs on ``s_axil_aclk``. The register clock is divided by two from ``clk`` outside the block and enters on its own pin, with its rising edges aligned with every other rising edge of ``clk``. The two clocks are timed as synchronous clocks (``related_clocks`` in the sign-off configuration), their trees are balanced against each other, and the paths between them need no synchronizer. The allowed skew between the two pins is given in the integration notes.
+
+A ``clk`` edge can fall on either phase of ``s_axil_aclk``. Every transfer between the domains is therefore a toggle handshake, so each request and each result is taken exactly once whatever the phase.
+
+Resets
+~~~~~~
+
+Each reset is asserted asynchronously and released through a ``lse_reset_sync`` in its own domain. No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - reset asserted
+     - effect
+   * - ``rst_n`` alone
+     - The core is reset: ingress, contexts, lookup, action, realigner state, configuration, counters and the forwarding enable. Table contents are kept. ``s_axis_tready`` is low. An output frame in progress is closed with a TLAST beat whose ``m_axis_tuser[3]`` (abort) is 1. After release the input stage discards the rest of an input frame that was cut, up to and including its TLAST beat. The register protocol stage takes no new transfer while the core is in reset, and answers with SLVERR an access that it had already taken and not yet answered when the core reset began.
+   * - ``s_axil_aresetn`` alone
+     - Only the AXI4-Lite protocol stage is reset. Traffic goes on with the last configuration. The core discards the result of an access that the reset cut. Configuration, counters and table staging are on ``clk`` and are reset by ``rst_n`` only.
+   * - both
+     - Everything is reset, the stream port stages included.
+
+The stream port stages are reset only when both resets are asserted, which is how they can close and discard frames across a core reset alone. While either reset is asserted, the request and acknowledge toggles of the handshake and their last-seen copies on both sides are held at zero. The two sides are then in step when both resets have been released, whatever the parity of the earlier accesses.
+
+After power-up and after every BIST run the forwarding enable bit of CONTROL is 0 and the input is stalled. Software sets it after loading both tables.
+
+``m_axis_tuser[3]`` (abort) is valid only on the TLAST beat and must be sampled there. ``m_axis_tdest`` and ``m_axis_tuser[2:0]`` are constant within a frame.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates are ``lse_clock_gate`` instances of ``sg13g2_slgcp_1``. A unit-level gate at the root of the subtree of each unit is enabled by a registered busy signal, with group gates below it, so an idle unit stops its whole subtree. The input stages of both streams and of the register interface are never behind a gate whose enable waits for them. They are ungated or gated by their own valid input, because a first beat after idle must not be lost. At least 90% of the flops are behind a gate.
+
+``m_axis_tready`` holds the output register directly. A skid buffer of at least four beats behind it lets the stall that goes back to the realigner and the FIFO read be registered.
+
+Scan
+~~~~
+
+Full scan uses ``sg13g2_sdfrbpq_1``, swapped in after the floorplan. Eight chains (``scan_in[7:0]``, ``scan_out[7:0]``) are stitched by placement and balanced to within one flop. A chain crosses between the two clocks only through a lockup latch. In ``test_mode`` the reset synchronizers pass ``rst_n`` and ``s_axil_aresetn`` straight through, and ``scan_en`` drives the test enable of every clock gate. The scan ports are present in the RTL with ``scan_out`` tied low until the chains are stitched.
+
+Floorplan
+---------
+
+The core is a 2:1 rectangle with its long axis running east to west, sized in the budgets below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - region
+     - content
+   * - south band
+     - stream ports, ingress in the west, the realigner slices, egress in the east
+   * - FIFO row, above the band
+     - the four FIFO macros in orientation N with their pins facing the band, slice 0 at the west
+   * - west and east columns
+     - four incoming-label banks each, in two facing pairs with N above a shared channel and FS below it, the pairs back to back. The east column is mirrored, so the entry fields that the loop decodes sit at the inner end of both columns.
+   * - top of the middle
+     - the two tunnel banks, stacked, with their pins facing south onto the action unit
+   * - centre
+     - header contexts, the lookup unit where the bank channels meet, the action unit
+   * - west edge
+     - ``clk``, resets, AXI4-Lite and test pins, below the west column and at its channel mouths
+
+Macros are never rotated by 90 degrees, because their pins are on Metal2 along one long edge. The capture and address registers of the banks are placed in the channels beside the bank pins, and soft blockages keep other logic out of the channels.
+
+The grid has Metal1 rails, Metal5 straps over every macro across its Metal4 supply pins, TopMetal1 straps across the core and TopMetal2 straps along the long axis. Supply enters through five TopMetal2 taps per rail, at 0.1, 0.3, 0.5, 0.7 and 0.9 of the width, which the sign-off configuration gives as power sources. Signals are routed on Metal1 to Metal5 only.
+
+Budgets
+-------
+
+Timing
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - budget
+     - derivation
+   * - stream port paths
+     - 8.51 - 3.4 - 0.25 = 4.86 ns inside the block, so the stream ports are registered beside their pins.
+   * - AXI4-Lite port paths
+     - 17.02 - 9.4 - 0.25 = 7.37 ns.
+   * - SRAM read capture
+     - 8.51 ns less 6.6 ns clock to output of the 1P macro at the slow corner, 0.33 ns of 5% derate on it, 0.25 ns uncertainty, up to 0.49 ns setup of the scan flop and about 0.2 ns of derate on unshared clock paths, which leaves 0.64 ns. The capture flop is therefore within tens of um of its pin, with no logic in front, on a clock branch that it shares with the macro.
+   * - SRAM input hold
+     - The macros need up to 1.1 ns of hold on address, data and enable pins at the slow corner. Each such net gets its delay before it fans out, and the hold cells are counted in the size and the channel area.
+
+Power
+~~~~~
+
+Static IR drop is limited to 2% (24 mV) per rail at 1.25 times full-load power. Static drop scales with current, so the limit at the power of the workload run is 2% / 1.25 = 1.6% (19.2 mV).
+
+Idle standard-cell power must be at most 15% of full load and power at 25% load at most 40%. If the power above idle grows in proportion to the load, idle at its limit gives 15 + 0.25 x 85 = 36.25% at 25% load. The 25% budget would allow idle up to 20% (x + 0.25 (100 - x) = 40), so the idle budget is the one that binds, and the clock trunk, which toggles while the block is idle, must fit inside it. The three figures are measured on the idle, load25 and workload runs.
+
+Outline
+~~~~~~~
+
+The macro area is 8 x 784.48 x 191.34 um2 for the incoming-label banks, 2 x 784.48 x 191.34 um2 for the tunnel banks and 4 x 702.83 x 136.97 um2 for the FIFO, which is 1,501,024 + 385,067 = 1,886,091 um2, or 1.886 mm2. The standard cells are estimated at 0.55 to 0.8 mm2 with every flop counted at the area of its scan twin. At 52% utilization the core is (1.886 + 0.55) / 0.52 = 4.68 mm2 to (1.886 + 0.8) / 0.52 = 5.17 mm2, which at 2:1 is 3.06 x 1.53 mm to 3.21 x 1.61 mm. The cell area, and so the outline, are estimates until the first synthesis.
+
+A bank column is two facing pairs. Each pair is 191.34 + 120 + 191.34 = 502.68 um tall with a channel of about 120 um, so the column is 4 x 191.34 + 2 x 120 = 1,005 um of macros and channels, about 1,030 um with the halos. The FIFO row below it is 136.97 um tall and 4 x 702.83 = 2,811 um long, within the core width. The south band is sized from its logic at about 150 um, an estimate that the first placement confirms. The stack from the south edge is 150 + 137 + 1,030 = 1,317 um, which leaves at least 213 um of the 1.53 mm core height for the row halos and the channel mouth at the top. The two columns take 2 x 784.48 = 1,569 um of the width and leave 1,492 um or more in the middle for the tunnel banks (784.48 um wide) and the centre logic.
+
+Header contexts
+~~~~~~~~~~~~~~~
+
+A 64-byte frame is four beats. Its first beat enters at cycle 0, its first output beat leaves at 18 and its last at 21, so its context is held in cycles 0 to 21, a residency of 22 cycles. At one frame every four cycles, ceil(22 / 4) = 6 frames are resident at once (those that arrived at 0, 4, 8, 12, 16 and 20 are all present in cycle 21), and a context freed at the end of cycle 21 is ready for the frame that arrives at 24. Six contexts therefore hold the rate, and five do not. Six still suffice at the latency limit, where the residency is 24 cycles, provided a freed context can be allocated in the next cycle.
+
+``HEADER_CONTEXTS`` is set at the first synthesis, within 6 to 12, to the value that comes nearest the estimate of cells before scan. The workload run measures the rate at the chosen value, and ``make bench-contexts6`` measures it at six.
+
+Risks
+-----
+
+* The third loop cycle must reach from the capture register of the farthest bank to the lookup unit and back to the address register within one period.
+* The 1P and 2P SRAMs leave little time after their outputs.
+* The 256 stream bits and the realigner converge on the south edge under the TopMetal straps and their via stacks.
+* The clock trunk toggles while the block is idle.
+* The long incoming-label banks leave narrow channels, most of all at the small end of the outline.
+
+Each is measured at the first placement, and the floorplan or the microarchitecture is changed if it cannot be met.
