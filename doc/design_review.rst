@@ -1,0 +1,99 @@
+Marabou-LSE design review
+=========================
+
+Before design work began, the plan of Marabou-LSE was reviewed by engineers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets, and reported only faults that they could show with a failing case. The plan was then fixed. Rows O, L and B come from that review (ordinary operation, limits and mode changes, budgets), and rows R from a second review of the fixed plan, done the same way. The table keeps the result. The last column names testbench runs, except where it names a sign-off or flow step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - O1, L3
+     - The ingress root gate is closed after two idle cycles and its enable is a registered busy. The first beat after idle, the first AW or AR address after idle, and the first beat after each reset are clocked into a stage whose clock is still off, so they are lost and the next beat is taken as the frame head.
+     - serious
+     - Input stages of both streams and of the register interface are ungated or gated by their own valid. Busy is derived from them.
+     - idle and load25 runs, and the resets run with a beat in the first cycle of ``s_axis_tready`` after each reset, on RTL and on the netlist with real clock gates
+   * - O2
+     - With ``m_axis_tready`` registered, a one-cycle drop by the queue manager is seen a cycle late. The output register has already been loaded over the stalled beat, and three or four more beats are in flight behind it.
+     - serious
+     - ``m_axis_tready`` holds the output register directly, and a skid buffer of at least four beats lets the stall to the realigner and FIFO read be registered.
+     - backpressure run (random one-cycle drops, every beat checked), and the workload run with ready held high for the rate
+   * - O3
+     - A request held for one ``s_axil_aclk`` cycle lasts two ``clk`` cycles and can be taken twice, and a one-cycle result on ``clk`` can fall between two register-clock edges and be missed, so table reads hang.
+     - serious
+     - Every transfer between the domains is a toggle handshake, taken exactly once whatever the phase.
+     - tables run, with the issue time stepped by one ``clk`` cycle so both phases occur, during load25 and full-load traffic
+   * - L1
+     - BIST started during traffic moves every macro to its BIST pins in the middle of accesses. Beats and lookups are lost, and frames keep flowing through tables that the March patterns overwrite.
+     - serious
+     - A start is taken only when the block has drained, the input stays stalled during the run, the tables are reloaded afterwards, and the memory enables are low for a cycle on each side of a change of the BIST enable.
+     - bist run (start in mid-workload, no corrupted frame leaves, an assertion on the guard cycles)
+   * - L2
+     - ``rst_n`` falls in the middle of an output frame and of an input frame. The queue manager sees valid drop without TLAST and joins the next frame to the cut one, and after release the parser's held beat is parsed as a frame head.
+     - serious
+     - The stream port stages are reset only when both resets are asserted. In a core reset alone the output frame is closed with an aborted TLAST beat, and the rest of the cut input frame is discarded after release.
+     - resets run (core reset in mid-frame on each stream and at a frame boundary, and a beat in the first cycle after release)
+   * - L4
+     - ``s_axil_aresetn`` alone resets the configuration, so later frames go to the default exception port and TTL mode, and a table write that meets the reset edge leaves a torn entry.
+     - serious
+     - Configuration, counters and table staging are on ``clk`` and reset by ``rst_n`` only. ``s_axil_aresetn`` resets only the protocol stage.
+     - resets run (register reset in mid-workload and during a table write, entry read back whole, an access in the first cycle after release)
+   * - L5
+     - At full load the free lookup slot is the one in which a finishing chain reads the tunnel table, so a tunnel-table access in that slot meets the chain on the same single-port bank.
+     - serious
+     - A tunnel-table access that takes free slot s uses its tunnel bank at s+3, when no chain can read it.
+     - tables run at full load, with tunnel-table writes to entries in use, pushed labels checked and entries read back
+   * - B1
+     - With a separate channel for each bank, a column of four banks stacks higher than the core once the south band and the FIFO row are added.
+     - serious
+     - Banks in facing pairs that share a channel, the pairs back to back, the south band sized from its logic, and the outline sized with scan flops.
+     - floorplan check in CI on the first synthesized netlist
+   * - B2
+     - A context costs 550 to 700 cells, so the accepted range of 6 to 12 spans about 4,000 cells, and setting the parameter by cell count could pad the design or leave it at six.
+     - minor
+     - None. The requirement sets the parameter within its range at the first synthesis, and six contexts are shown to cover the residency at full rate.
+     - synthesis report, and the workload run at the chosen value and at six (``make bench-contexts6``)
+   * - B3
+     - The SRAM read-capture budget left out the setup of the scan flop and the derate on unshared clock paths, so far less than the stated margin remains.
+     - minor
+     - Budget restated. The capture flop is placed within tens of um of its pin, with no logic in front, on a clock branch shared with the macro.
+     - ``signoff run`` timing, setup in ``func`` at the slow corner on paths from the SRAM outputs
+   * - B4
+     - The macros need close to 1 ns of hold on address, data and mask pins at the slow corner, so repair would add hundreds to thousands of delay cells in the channels.
+     - minor
+     - Masks tied high, each net delayed before it fans out, and the hold cells counted in the size and the channel area.
+     - ``signoff run`` timing, hold at both corners, and the cell count of the synthesis report
+   * - B5
+     - Two clock pins give two trees whose insertion delays can differ by 1 to 2 ns, which costs hold cells on every crossing bit and setup in the other direction.
+     - minor
+     - The two trees are balanced against each other, and the integration notes state the allowed difference at the pins.
+     - ``signoff run`` timing, clock latency of both clocks and hold on the crossing paths at both corners
+   * - R1
+     - One domain is reset alone after an odd number of accesses. The toggle copy on the core side returns to 0 while the protocol stage keeps 1, which gives a phantom repeated access, or a lost request and a hang.
+     - serious
+     - Toggles and their last-seen copies on both sides are held at zero while either reset is asserted. An access taken when the core reset begins is answered with SLVERR, and a result cut by ``s_axil_aresetn`` is discarded.
+     - resets run (each reset alone after an odd and an even number of accesses, and during an access)
+   * - R2
+     - A gap in the input lets the lookups start on label 1 while the beat with the IPv4 checksum has not arrived, so the rewrite uses header bytes that are not there yet.
+     - serious
+     - The first lookup waits for the first three beats of the frame, or its TLAST.
+     - gaps run
+   * - R3
+     - After power-up and after BIST, frames are forwarded from tables that software has not loaded.
+     - serious
+     - A forwarding enable bit in CONTROL, cleared by ``rst_n`` and by a BIST start, stalls the input while it is 0.
+     - bist and resets runs (frames offered before the bit is set are held and none leaves)
+   * - R4
+     - The abort flag appears only at the end of a cut frame, which contradicts a sideband constant within the frame, so a queue manager that samples the sideband on the first beat accepts a truncated frame.
+     - serious
+     - Abort is valid only on the TLAST beat. ``m_axis_tdest`` and ``m_axis_tuser[2:0]`` are constant within a frame.
+     - resets run, which checks abort on the closing beat
+   * - R5
+     - The skew allowed between the two clock pins is missing from the timing constraints, so the inter-clock paths are signed off against edges that the chip does not deliver.
+     - minor for the block, serious at the chip
+     - The pin-to-pin allowance is added to the setup and hold uncertainty between the clocks in both directions and stated in the integration notes.
+     - ``signoff run`` timing in ``func`` at both corners, inter-clock paths
