@@ -124,7 +124,7 @@ The loop takes three cycles per label. In the first cycle the bank address regis
 
 One access issues per cycle. A chain that returns from a pop holds its slot, so its next lookup issues three cycles after the previous one and the loop needs no arbiter. The first lookup of a new frame and the table accesses from ``lse_regs`` take slots that no returning chain uses. A chain reads the tunnel table in the slot after its last lookup, three cycles after it. A tunnel-table access that takes free slot s therefore uses its tunnel bank at s+3, when no chain can be reading it, because no chain had a lookup in slot s.
 
-At full load a frame arrives every four cycles and makes three lookups, at s, s+3 and s+6. Modulo four these are s, s+3 and s+2, three different slots, and the next frame repeats them four cycles later. The remaining slot, s+1 modulo four, is free in every group of four cycles and carries the table accesses. The tunnel read of the chain falls at s+9, which is also s+1 modulo four. A tunnel-table access in the free slot would meet that read on the same single-port bank, and the move of its bank access three cycles later, to s modulo four, is what keeps them apart.
+At full load a frame arrives every four cycles and makes three lookups. In this paragraph s is the slot of its first lookup, so they are at s, s+3 and s+6. Modulo four these are s, s+3 and s+2, three different slots, and the next frame repeats them four cycles later. The remaining slot, s+1 modulo four, is free in every group of four cycles and carries the table accesses. The tunnel read of the chain falls at s+9, which is also s+1 modulo four. A tunnel-table access in the free slot would meet that read on the same single-port bank. Its bank access is therefore made three cycles later, at s+4, which is s modulo four and carries no tunnel read.
 
 Latency
 -------
