@@ -1,0 +1,79 @@
+DESIGN := marabou_lse
+HEADER_CONTEXTS ?= 8
+THREADS ?= 4
+BUILD ?= build
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+FUNC_SDC := constraints/func.sdc
+SYNTH_DIR := $(BUILD)/synth
+LAYOUT_DIR := $(BUILD)/layout
+STAMPS := $(BUILD)/stamps
+PLACED_DEF ?= $(LAYOUT_DIR)/5_place.def
+
+include tools/tools.mk
+
+export DESIGN
+export LAYOUT_DIR := $(abspath $(LAYOUT_DIR))
+export NETLIST := $(abspath $(SYNTH_DIR))/$(DESIGN).v
+export SDC_FILE := $(abspath $(FUNC_SDC))
+
+.PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-bad check-gating clean FORCE
+
+synth: $(SYNTH_DIR)/$(DESIGN).v
+floorplan: $(LAYOUT_DIR)/3_pdn.def
+ci-flow: $(LAYOUT_DIR)/4_global.def
+place: $(LAYOUT_DIR)/5_place.def
+
+# A stage runs again only when the content of its inputs or settings changes: each stamp is rewritten only then.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; cat $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
+endef
+
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/common.sdc $(FUNC_SDC),$(HEADER_CONTEXTS) $(RTL_FILES))
+
+$(SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/synth.sha
+	@mkdir -p $(@D)
+	$(synthesis_run)
+	python3 checks/cell_counts.py $@ | tee $(SYNTH_DIR)/cell_counts.txt
+
+$(STAMPS)/floorplan.sha: $(SYNTH_DIR)/$(DESIGN).v FORCE
+	$(call stamp,$< flow/setup.tcl flow/floorplan.tcl flow/scan.tcl $(wildcard flow/pin_order.tcl) constraints/common.sdc $(FUNC_SDC))
+
+$(LAYOUT_DIR)/2_scan.def: $(STAMPS)/floorplan.sha
+	@mkdir -p $(@D)
+	$(call layout_run,flow/floorplan.tcl,1_floorplan,FROM=)
+
+$(STAMPS)/pdn.sha: $(LAYOUT_DIR)/2_scan.def FORCE
+	$(call stamp,$< flow/setup.tcl flow/pdn.tcl)
+
+$(LAYOUT_DIR)/3_pdn.def: $(STAMPS)/pdn.sha
+	$(call layout_run,flow/pdn.tcl,3_pdn,FROM=2_scan)
+
+$(STAMPS)/global.sha: $(LAYOUT_DIR)/3_pdn.def FORCE
+	$(call stamp,$< flow/setup.tcl flow/place.tcl flow/scan.tcl)
+
+$(LAYOUT_DIR)/4_global.def: $(STAMPS)/global.sha
+	$(call layout_run,flow/place.tcl,4_global,FROM=3_pdn STEP=global)
+
+$(STAMPS)/place.sha: $(LAYOUT_DIR)/4_global.def FORCE
+	$(call stamp,$< flow/setup.tcl flow/place.tcl)
+
+$(LAYOUT_DIR)/5_place.def: $(STAMPS)/place.sha
+	$(call layout_run,flow/place.tcl,5_place,FROM=4_global STEP=detail)
+
+check-floorplan: $(LAYOUT_DIR)/3_pdn.def $(PLACED_DEF)
+	python3 checks/floorplan_check.py --floorplan $(LAYOUT_DIR)/3_pdn.def --placed $(PLACED_DEF) --flow flow
+
+# the check must reject a floorplan with a turned bank and a stream pin off the south edge
+check-floorplan-bad: $(LAYOUT_DIR)/3_pdn.def
+	$(call layout_run,tests/cases/floorplan_bad.tcl,floorplan_bad,FROM=3_pdn)
+	! python3 checks/floorplan_check.py --floorplan $(LAYOUT_DIR)/floorplan_bad.def --placed $(LAYOUT_DIR)/floorplan_bad.def --flow flow
+	@echo "the check rejected the bad floorplan"
+
+check-gating: $(SYNTH_DIR)/$(DESIGN).v
+	python3 checks/gated_flops.py $<
+
+clean:
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMPS)
