@@ -11,6 +11,8 @@ PLACED_DEF ?= $(LAYOUT_DIR)/5_place.def
 
 include tools/tools.mk
 
+export PYTHONDONTWRITEBYTECODE := 1
+
 export DESIGN
 export LAYOUT_DIR := $(abspath $(LAYOUT_DIR))
 export NETLIST := $(abspath $(SYNTH_DIR))/$(DESIGN).v
