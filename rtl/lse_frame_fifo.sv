@@ -109,6 +109,7 @@ module lse_frame_fifo (
     lse_sram_2p_256x32 u_sram (
       .clk          (clk),
       .rst_n        (core_rst_n),
+      .scan_en      (scan_en),
       .write_enable (write_enable),
       .write_addr   (write_pointer[7:0]),
       .write_data   (slice_write_data[k]),
