@@ -70,7 +70,7 @@ module lse_sram_1p_512x64 (
       compare_pending <= 1'b0;
       compare_pattern <= 2'b00;
     end else begin
-      read_pending <= bist_check;
+      read_pending <= bist_check && bist_men;
       read_pattern <= bist_pattern;
       captured <= dout;
       compare_pending <= read_pending;
