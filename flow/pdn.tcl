@@ -21,7 +21,7 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # sram grid
 # The macros bring their supplies up on Metal4, so Metal5 straps across each one join them to the TopMetal1 straps.
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -voltage_domains CORE -halo 10.0 -grid_over_boundary
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -voltage_domains CORE -halo 5.0 -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 20.0 -offset 5.0 -spacing 2.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
