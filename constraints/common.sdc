@@ -15,8 +15,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# drivers
+# drivers and design rules
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_max_fanout 8 [current_design]
 
 # asynchronous resets
 # Each reset is asserted asynchronously and released through the synchronizer of its own domain, so it is bounded
