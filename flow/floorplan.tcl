@@ -100,15 +100,13 @@ set bank_master [$db findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 set channel 120.0
-set banks {}
-set tunnels {}
+set groups {}
 foreach name [instances_of RM_IHPSG13_1P_512x64_c2_bm_bist] {
-    if {[string match *tunnel* $name]} {
-        lappend tunnels $name
-    } else {
-        lappend banks $name
-    }
+    dict lappend groups [regsub -all {\\?\[[0-9]+\\?\]} $name {}] $name
 }
+set groups [lsort -stride 2 -index 1 -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
+set banks [lindex $groups 1]
+set tunnels [lindex $groups 3]
 set column_x [list [expr {$core_left + $halo}] [expr {$core_right - $halo - $bank_width}]]
 set column_orientations {{R0 MX} {MY R180}}
 set channels {}
