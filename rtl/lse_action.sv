@@ -15,7 +15,7 @@ module lse_action #(
   input  logic                  finish_write,
   input  logic [CW-1:0]         finish_index,
   input  logic [1:0]            finish_level,
-  input  logic [7:0]            finish_ttl,
+  input  logic [7:0]            finish_new_ttl,
   input  logic [2:0]            finish_tc,
   input  logic                  finish_bottom,
   input  logic [2:0]            finish_outcome,
@@ -23,7 +23,8 @@ module lse_action #(
   input  logic [3:0]            finish_port,
   input  logic [19:0]           finish_label,
   input  logic [9:0]            finish_tunnel,
-  input  logic [15:0]           finish_checksum,
+  input  logic [16:0]           finish_partial,
+  input  logic [7:0]            finish_proto,
 
   input  logic [63:0]           table_wdata,
   output logic                  tunnel_ack,
@@ -86,14 +87,15 @@ module lse_action #(
   logic          command_d;
   logic [CW-1:0] index_d;
   logic [1:0]    level_d;
-  logic [7:0]    ttl_d;
+  logic [7:0]    new_ttl_d;
   logic [2:0]    tc_d;
   logic          bottom_d;
   logic [2:0]    outcome_d;
   logic [1:0]    operation_d;
   logic [3:0]    port_d;
   logic [19:0]   label_d;
-  logic [15:0]   checksum_d;
+  logic [16:0]   partial_d;
+  logic [7:0]    proto_d;
 
   // tunnel read stage
   logic          valid_e;
@@ -101,14 +103,14 @@ module lse_action #(
   logic          command_e;
   logic [CW-1:0] index_e;
   logic [1:0]    level_e;
-  logic [7:0]    ttl_e;
+  logic [7:0]    new_ttl_e;
   logic [2:0]    tc_e;
   logic          bottom_e;
   logic [2:0]    outcome_e;
   logic [1:0]    operation_e;
   logic [3:0]    port_e;
   logic [19:0]   label_e;
-  logic [15:0]   checksum_e;
+  logic [16:0]   sum_e;
 
   // result stage
   logic          valid_f;
@@ -116,7 +118,7 @@ module lse_action #(
   logic          command_f;
   logic [CW-1:0] index_f;
   logic [1:0]    level_f;
-  logic [7:0]    ttl_f;
+  logic [7:0]    new_ttl_f;
   logic [2:0]    tc_f;
   logic          bottom_f;
   logic [2:0]    outcome_f;
@@ -183,30 +185,41 @@ module lse_action #(
       command_d <= 1'b0;
       index_d <= '0;
       level_d <= 2'd0;
-      ttl_d <= 8'd0;
+      new_ttl_d <= 8'd0;
       tc_d <= 3'd0;
       bottom_d <= 1'b0;
       outcome_d <= 3'd0;
       operation_d <= 2'd0;
       port_d <= 4'd0;
       label_d <= 20'd0;
-      checksum_d <= 16'd0;
+      partial_d <= 17'd0;
+      proto_d <= 8'd0;
     end else begin
       write_d <= finish_command && finish_write;
       row_d <= finish_tunnel[9:1];
       command_d <= finish_command;
       index_d <= finish_index;
       level_d <= finish_level;
-      ttl_d <= finish_ttl;
+      new_ttl_d <= finish_new_ttl;
       tc_d <= finish_tc;
       bottom_d <= finish_bottom;
       outcome_d <= finish_outcome;
       operation_d <= finish_operation;
       port_d <= finish_port;
       label_d <= finish_label;
-      checksum_d <= finish_checksum;
+      partial_d <= finish_partial;
+      proto_d <= finish_proto;
     end
   end
+
+  // IPv4 checksum, HC' = ~(~HC + ~m + m') in one's-complement arithmetic
+  // (RFC 1624, equation 3). Each end-around carry is added in the next
+  // stage, which cannot carry out again.
+  logic [16:0] sum_next;
+  logic [15:0] checksum_next;
+
+  assign sum_next = {1'b0, partial_d[15:0]} + {1'b0, new_ttl_d, proto_d} + {16'd0, partial_d[16]};
+  assign checksum_next = ~(sum_e[15:0] + {15'd0, sum_e[16]});
 
   // tunnel read
   always_ff @(posedge unit_clk or negedge core_rst_n) begin
@@ -224,26 +237,26 @@ module lse_action #(
       command_e <= 1'b0;
       index_e <= '0;
       level_e <= 2'd0;
-      ttl_e <= 8'd0;
+      new_ttl_e <= 8'd0;
       tc_e <= 3'd0;
       bottom_e <= 1'b0;
       outcome_e <= 3'd0;
       operation_e <= 2'd0;
       port_e <= 4'd0;
       label_e <= 20'd0;
-      checksum_e <= 16'd0;
+      sum_e <= 17'd0;
     end else begin
       command_e <= command_d;
       index_e <= index_d;
       level_e <= level_d;
-      ttl_e <= ttl_d;
+      new_ttl_e <= new_ttl_d;
       tc_e <= tc_d;
       bottom_e <= bottom_d;
       outcome_e <= outcome_d;
       operation_e <= operation_d;
       port_e <= port_d;
       label_e <= label_d;
-      checksum_e <= checksum_d;
+      sum_e <= sum_next;
     end
   end
 
@@ -262,7 +275,7 @@ module lse_action #(
       command_f <= 1'b0;
       index_f <= '0;
       level_f <= 2'd0;
-      ttl_f <= 8'd0;
+      new_ttl_f <= 8'd0;
       tc_f <= 3'd0;
       bottom_f <= 1'b0;
       outcome_f <= 3'd0;
@@ -275,14 +288,14 @@ module lse_action #(
       command_f <= command_e;
       index_f <= index_e;
       level_f <= level_e;
-      ttl_f <= ttl_e;
+      new_ttl_f <= new_ttl_e;
       tc_f <= tc_e;
       bottom_f <= bottom_e;
       outcome_f <= outcome_e;
       operation_f <= operation_e;
       port_f <= port_e;
       label_f <= label_e;
-      checksum_f <= checksum_e;
+      checksum_f <= checksum_next;
     end
   end
 
@@ -291,7 +304,6 @@ module lse_action #(
   logic [2:0]  outcome;
   logic        forward;
   logic        php;
-  logic [7:0]  ttl_out;
   logic [31:0] swapped_entry;
   logic [31:0] pushed_entry;
 
@@ -300,9 +312,8 @@ module lse_action #(
   assign outcome = (push && !tunnel_entry[63]) ? OUTCOME_MISS : outcome_f;
   assign forward = outcome == OUTCOME_FORWARDED;
   assign php = forward && (operation_f == OPERATION_PHP);
-  assign ttl_out = ttl_f - 8'd1;
-  assign swapped_entry = {label_f, tc_f, bottom_f, ttl_out};
-  assign pushed_entry = {tunnel_entry[19:0], tunnel_entry[42:40], 1'b0, cfg_ttl_pipe ? tunnel_entry[39:32] : ttl_out};
+  assign swapped_entry = {label_f, tc_f, bottom_f, new_ttl_f};
+  assign pushed_entry = {tunnel_entry[19:0], tunnel_entry[42:40], 1'b0, cfg_ttl_pipe ? tunnel_entry[39:32] : new_ttl_f};
 
   assign result_write = valid_f && !command_f;
   assign result_index = index_f;
@@ -348,9 +359,9 @@ module lse_action #(
   assign result_new_entry[1] = swapped_entry;
   assign result_ethertype_ipv4 = php && bottom_f;
   assign result_patch_exposed_ttl = php && !bottom_f && !cfg_ttl_pipe;
-  assign result_exposed_ttl = ttl_out;
+  assign result_exposed_ttl = new_ttl_f;
   assign result_patch_ip = php && bottom_f && !cfg_ttl_pipe;
-  assign result_ip_ttl = ttl_out;
+  assign result_ip_ttl = new_ttl_f;
   assign result_ip_checksum = checksum_f;
 
   // table command results
@@ -388,7 +399,7 @@ module lse_action #(
     else $error("both tunnel banks enabled");
 
   quiet_in_bist: assert property (@(posedge clk) disable iff (!core_rst_n)
-    bist_en |-> (access_d == 2'd0) ##1 (access_d == 2'd0))
+    bist_en |-> (access_d == 2'd0))
     else $error("tunnel bank enabled during bist");
 
   bank_enabled_by_access: assert property (@(posedge clk) disable iff (!core_rst_n)

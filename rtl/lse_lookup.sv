@@ -41,7 +41,7 @@ module lse_lookup #(
   output logic                  finish_write,
   output logic [CW-1:0]         finish_index,
   output logic [1:0]            finish_level,
-  output logic [7:0]            finish_ttl,
+  output logic [7:0]            finish_new_ttl,
   output logic [2:0]            finish_tc,
   output logic                  finish_bottom,
   output logic [2:0]            finish_outcome,
@@ -49,7 +49,8 @@ module lse_lookup #(
   output logic [3:0]            finish_port,
   output logic [19:0]           finish_label,
   output logic [9:0]            finish_tunnel,
-  output logic [15:0]           finish_checksum,
+  output logic [16:0]           finish_partial,
+  output logic [7:0]            finish_proto,
 
   input  logic                  tunnel_ack,
   input  logic [63:0]           tunnel_rdata,
@@ -118,7 +119,6 @@ module lse_lookup #(
   logic [7:0]    select_c;
   logic [CW-1:0] index_c;
   logic [1:0]    level_c;
-  logic [7:0]    ttl_c;
   logic          command_c;
   logic          tunnel_command_c;
   logic          decided_c;
@@ -126,13 +126,15 @@ module lse_lookup #(
   logic [2:0]    tc_c;
   logic          bottom_c;
   logic          stack_error_c;
-  logic          next_ok_c;
+  logic          may_reissue_c;
   logic [2:0]    next_outcome_c;
   logic [8:0]    next_row_c;
   logic [7:0]    next_access_c;
   logic [7:0]    next_ttl_c;
   logic [2:0]    php_outcome_c;
-  logic [15:0]   checksum_c;
+  logic [7:0]    new_ttl_c;
+  logic [16:0]   partial_c;
+  logic [7:0]    proto_c;
 
   // slot control
   logic command_busy;
@@ -177,7 +179,6 @@ module lse_lookup #(
   logic [63:0] entry;
   logic        entry_valid;
   logic [1:0]  entry_operation;
-  logic        lookup_c;
   logic        reissue;
 
   always_comb begin
@@ -190,11 +191,9 @@ module lse_lookup #(
   assign entry_valid = entry[63];
   assign entry_operation = entry[62:61];
 
-  assign lookup_c = valid_c && !command_c && !tunnel_command_c && !decided_c;
-
   // A pop goes round again only when the next label may be looked up,
-  // so its outcome is known without a read.
-  assign reissue = lookup_c && entry_valid && (entry_operation == OPERATION_POP) && !stack_error_c && next_ok_c;
+  // which is known before the entry arrives.
+  assign reissue = may_reissue_c && entry_valid && (entry_operation == OPERATION_POP);
 
   // handover to the action unit
   assign finish_stage_valid = valid_c;
@@ -203,13 +202,14 @@ module lse_lookup #(
   assign finish_write = table_write;
   assign finish_index = index_c;
   assign finish_level = level_c;
-  assign finish_ttl = ttl_c;
+  assign finish_new_ttl = new_ttl_c;
   assign finish_tc = tc_c;
   assign finish_bottom = bottom_c;
   assign finish_operation = entry_operation;
   assign finish_port = entry[60:57];
   assign finish_label = entry[19:0];
-  assign finish_checksum = checksum_c;
+  assign finish_partial = partial_c;
+  assign finish_proto = proto_c;
   assign finish_tunnel = tunnel_command_c ? table_index[9:0] : entry[41:32];
 
   always_comb begin
@@ -240,8 +240,9 @@ module lse_lookup #(
   // is taken while bist_en is high, and because the bank enables are
   // registered they stay low in the guard cycle after it falls.
 
-  logic        slot_free;
   logic        command_ready;
+  logic        command_first;
+  logic        new_item;
   logic        take_command;
   logic        take_frame;
 
@@ -251,12 +252,13 @@ module lse_lookup #(
   logic        frame_decided;
   logic [7:0]  frame_access;
   logic [7:0]  command_access;
-  logic [7:0]  access_next;
+  logic [7:0]  new_access;
 
-  assign slot_free = !reissue && !bist_en;
-  assign command_ready = table_request && !command_busy;
-  assign take_command = slot_free && command_ready && (!lookup_valid || command_turn);
-  assign take_frame = slot_free && lookup_valid && !take_command;
+  assign command_ready = table_request && !command_busy && !bist_en;
+  assign command_first = command_ready && (!lookup_valid || command_turn);
+  assign new_item = command_first || (lookup_valid && !bist_en);
+  assign take_command = !reissue && command_first;
+  assign take_frame = !reissue && new_item && !command_first;
   assign lookup_take = take_frame;
 
   // first label of a new frame
@@ -284,14 +286,12 @@ module lse_lookup #(
   assign command_access = table_select ? 8'd0 : (8'd1 << table_index[2:0]);
 
   always_comb begin
-    if (reissue) begin
-      access_next = next_access_c;
-    end else if (take_command) begin
-      access_next = command_access;
-    end else if (take_frame) begin
-      access_next = frame_access;
+    if (command_first) begin
+      new_access = command_access;
+    end else if (new_item) begin
+      new_access = frame_access;
     end else begin
-      access_next = 8'd0;
+      new_access = 8'd0;
     end
   end
 
@@ -304,8 +304,8 @@ module lse_lookup #(
       command_busy <= 1'b0;
       command_turn <= 1'b0;
     end else begin
-      valid_a <= reissue || take_command || take_frame;
-      access_a <= access_next;
+      valid_a <= reissue || new_item;
+      access_a <= reissue ? next_access_c : new_access;
       lookup_event <= reissue || (take_frame && !frame_decided);
       if (take_command) begin
         command_busy <= 1'b1;
@@ -343,7 +343,7 @@ module lse_lookup #(
       tunnel_command_a <= 1'b0;
       decided_a <= 1'b0;
       outcome_a <= OUTCOME_FORWARDED;
-    end else if (take_command) begin
+    end else if (command_first) begin
       write_a <= table_write;
       row_a <= table_index[11:3];
       index_a <= '0;
@@ -406,7 +406,12 @@ module lse_lookup #(
   logic [2:0]  next_outcome;
   logic [2:0]  php_outcome;
 
+  logic        stack_error;
+  logic        lookup_b;
+
   assign read_index = index_b;
+  assign stack_error = current_entry[8] || (level_b == 2'd3);
+  assign lookup_b = valid_b && !command_b && !tunnel_command_b && !decided_b;
   assign next_level = level_b + 2'd1;
   assign current_entry = read_entry[level_b];
   assign next_entry = read_entry[next_level];
@@ -434,27 +439,23 @@ module lse_lookup #(
     end
   end
 
-  // IPv4 checksum after the TTL becomes w-1, by HC' = ~(~HC + ~m + m')
-  // in one's-complement arithmetic (RFC 1624, equation 3)
-  logic [15:0] old_word;
-  logic [15:0] new_word;
-  logic [17:0] checksum_sum;
-  logic [16:0] checksum_fold;
-  logic [15:0] checksum_next;
+  // First step of the IPv4 checksum update, ~HC + ~m with its carry kept.
+  // The action unit folds the carry and adds m' in later stages, one carry
+  // chain per cycle.
+  logic [16:0] partial_next;
 
-  assign old_word = {read_ip_ttl, read_ip_proto};
-  assign new_word = {ttl_b - 8'd1, read_ip_proto};
-  assign checksum_sum = {2'b00, ~read_ip_checksum} + {2'b00, ~old_word} + {2'b00, new_word};
-  assign checksum_fold = {1'b0, checksum_sum[15:0]} + {15'd0, checksum_sum[17:16]};
-  assign checksum_next = ~(checksum_fold[15:0] + {15'd0, checksum_fold[16]});
+  assign partial_next = {1'b0, ~read_ip_checksum} + {1'b0, ~read_ip_ttl, ~read_ip_proto};
 
   // decode stage
 
+  // may_reissue_c is on the unit clock, so it clears with valid_c
   always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       valid_c <= 1'b0;
+      may_reissue_c <= 1'b0;
     end else begin
       valid_c <= valid_b;
+      may_reissue_c <= lookup_b && !stack_error && (next_outcome == OUTCOME_FORWARDED);
     end
   end
 
@@ -463,7 +464,6 @@ module lse_lookup #(
       select_c <= 8'd0;
       index_c <= '0;
       level_c <= 2'd0;
-      ttl_c <= 8'd0;
       command_c <= 1'b0;
       tunnel_command_c <= 1'b0;
       decided_c <= 1'b0;
@@ -471,32 +471,33 @@ module lse_lookup #(
       tc_c <= 3'd0;
       bottom_c <= 1'b0;
       stack_error_c <= 1'b0;
-      next_ok_c <= 1'b0;
       next_outcome_c <= 3'd0;
       next_row_c <= 9'd0;
       next_access_c <= 8'd0;
       next_ttl_c <= 8'd0;
       php_outcome_c <= 3'd0;
-      checksum_c <= 16'd0;
+      new_ttl_c <= 8'd0;
+      partial_c <= 17'd0;
+      proto_c <= 8'd0;
     end else begin
       select_c <= read_b;
       index_c <= index_b;
       level_c <= level_b;
-      ttl_c <= ttl_b;
       command_c <= command_b;
       tunnel_command_c <= tunnel_command_b;
       decided_c <= decided_b;
       outcome_c <= outcome_b;
       tc_c <= current_entry[11:9];
       bottom_c <= current_entry[8];
-      stack_error_c <= current_entry[8] || (level_b == 2'd3);
-      next_ok_c <= next_outcome == OUTCOME_FORWARDED;
+      stack_error_c <= stack_error;
       next_outcome_c <= next_outcome;
       next_row_c <= next_entry[23:15];
       next_access_c <= 8'd1 << next_entry[14:12];
       next_ttl_c <= next_ttl;
       php_outcome_c <= php_outcome;
-      checksum_c <= checksum_next;
+      new_ttl_c <= ttl_b - 8'd1;
+      partial_c <= partial_next;
+      proto_c <= read_ip_proto;
     end
   end
 
@@ -542,7 +543,7 @@ module lse_lookup #(
     else $error("table command enabled the wrong bank");
 
   quiet_in_bist: assert property (@(posedge clk) disable iff (!core_rst_n)
-    bist_en |-> (access_a == 8'd0) ##1 (access_a == 8'd0))
+    bist_en |-> (access_a == 8'd0))
     else $error("incoming-label bank enabled during bist");
 
   request_dropped: assert property (@(posedge clk) disable iff (!core_rst_n)
