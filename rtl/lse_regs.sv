@@ -64,7 +64,7 @@ module lse_regs (
   localparam logic [13:0] ADDRESS_TABLE_CMD = 14'h0008;
   localparam logic [13:0] ADDRESS_TABLE_DATA_LO = 14'h0009;
   localparam logic [13:0] ADDRESS_TABLE_DATA_HI = 14'h000A;
-  localparam logic [9:0]  COUNTER_PAGE = 10'h001;
+  localparam logic [13:0] COUNTER_BASE = 14'h0010;
   localparam int          COUNTERS = 12;
   localparam logic [31:0] ID_VALUE = 32'h4C53_4501;
 
@@ -178,7 +178,7 @@ module lse_regs (
   end
 
   // configuration
-  // A CONTROL write that sets FWD_EN during BIST is dropped whole.
+  // a CONTROL write that sets FWD_EN during BIST is dropped whole
   always_ff @(posedge access_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cfg_fwd_en <= 1'b0;
@@ -270,8 +270,10 @@ module lse_regs (
       ADDRESS_TABLE_DATA_LO: read_value = table_wdata[31:0];
       ADDRESS_TABLE_DATA_HI: read_value = table_wdata[63:32];
       default: begin
-        if (request_address[13:4] == COUNTER_PAGE && request_address[3:0] < 4'(COUNTERS)) begin
-          read_value = counter_value[request_address[3:0]];
+        for (int index = 0; index < COUNTERS; index++) begin
+          if (request_address == COUNTER_BASE + 14'(index)) begin
+            read_value = counter_value[index];
+          end
         end
       end
     endcase
