@@ -51,7 +51,7 @@ module lse_axil_stage (
   assign answer = waiting && (!core_rst_aclk_n || acknowledged);
 
   // access control
-  // A write is taken first whenever either of its channels is valid.
+  // a write is taken first whenever either of its channels is valid
   always_ff @(posedge s_axil_aclk or negedge axil_rst_n) begin
     if (!axil_rst_n) begin
       take_write <= 1'b0;

@@ -84,7 +84,7 @@ module lse_mbist (
     end
   end
 
-  // march C- elements: w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0
+  // march C- elements
   assign two_ops = element >= 3'd1 && element <= 3'd4;
   assign descending = element == 3'd3 || element == 3'd4;
   assign element_end = descending ? bist_addr == 9'd0 : bist_addr == ADDRESS_LAST;
@@ -150,9 +150,8 @@ module lse_mbist (
   end
 
   // BIST bus, all from registers
-  // bist_en rises with the start and falls two cycles after the last
-  // access, so that the enables are low on both sides of every change and
-  // the collars finish their last compare.
+  // bist_en falls two cycles after the last access, so that the collars
+  // finish their last compare with their clocks still running
   always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       bist_en <= 1'b0;

@@ -60,8 +60,8 @@ module lse_sram_1p_512x64 (
     .gated_clk   (collar_clk)
   );
 
-  // The read data is registered before the compare because the macro's
-  // clock-to-output leaves no room for logic in the same cycle.
+  // read data is registered before the compare, since the macro's
+  // clock-to-output leaves no room for logic in front of a register
   always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
@@ -90,7 +90,7 @@ module lse_sram_1p_512x64 (
     end
   end
 
-  // enables
+  // enable checks
   men_off_in_bist: assert property (@(posedge clk) disable iff (!rst_n) !(bist_en && men));
   one_port_enabled: assert property (@(posedge clk) disable iff (!rst_n) !(men && bist_men));
   men_with_access: assert property (@(posedge clk) disable iff (!rst_n) men |-> (wen || ren));

@@ -32,7 +32,7 @@ module lse_sram_2p_256x32 (
   logic [1:0]  compare_pattern;
   logic        mismatch;
 
-  // BIST writes on port A, reads on port B
+  // BIST writes through port A, reads through port B
   assign bist_din = {16{bist_pattern}};
   assign bist_write_men = bist_men && bist_wen;
   assign bist_read_men = bist_men && bist_ren;
@@ -82,8 +82,8 @@ module lse_sram_2p_256x32 (
     .gated_clk   (collar_clk)
   );
 
-  // The read data is registered before the compare because the macro's
-  // clock-to-output leaves no room for logic in the same cycle.
+  // read data is registered before the compare, since the macro's
+  // clock-to-output leaves no room for logic in front of a register
   always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
@@ -92,6 +92,7 @@ module lse_sram_2p_256x32 (
       compare_pending <= 1'b0;
       compare_pattern <= 2'b00;
     end else begin
+      // no BIST access here from address 256 up
       read_pending <= bist_check && bist_men;
       read_pattern <= bist_pattern;
       captured <= read_data;
@@ -112,7 +113,7 @@ module lse_sram_2p_256x32 (
     end
   end
 
-  // enables
+  // enable checks
   enables_off_in_bist: assert property (@(posedge clk) disable iff (!rst_n) !(bist_en && (write_enable || read_enable)));
   one_port_enabled: assert property (@(posedge clk) disable iff (!rst_n) !((write_enable || read_enable) && bist_men));
 
