@@ -1,0 +1,44 @@
+include = "signoff/marabou_lse.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "s_axil_aclk"]]
+
+[files]
+synth = "build/synth/marabou_lse.v"
+def = "build/route/marabou_lse.def"
+gds = "build/gds/marabou_lse.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axil_aresetn"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through a two-stage synchronizer in each domain that uses them"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "s_axil_aresetn"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers pass the reset ports straight through, under tester control"
+
+[power]
+mode = "func"
+workload = "test=workload"
