@@ -1,5 +1,5 @@
 DESIGN := marabou_lse
-HEADER_CONTEXTS ?= 8
+HEADER_CONTEXTS ?= 12
 THREADS ?= 4
 BUILD ?= build
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
@@ -79,3 +79,5 @@ check-gating: $(SYNTH_DIR)/$(DESIGN).v
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMPS)
+
+include checks/ci.mk

@@ -1,0 +1,4 @@
+.PHONY: ci
+
+ci:
+	@echo "ci: not assembled yet"
