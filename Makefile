@@ -18,12 +18,14 @@ export LAYOUT_DIR := $(abspath $(LAYOUT_DIR))
 export NETLIST := $(abspath $(SYNTH_DIR))/$(DESIGN).v
 export SDC_FILE := $(abspath $(FUNC_SDC))
 
-.PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-bad check-gating clean FORCE
+.PHONY: synth floorplan place cts route ci-flow check-floorplan check-floorplan-bad check-gating clean FORCE
 
 synth: $(SYNTH_DIR)/$(DESIGN).v
 floorplan: $(LAYOUT_DIR)/3_pdn.def
 ci-flow: $(LAYOUT_DIR)/4_global.def
 place: $(LAYOUT_DIR)/5_place.def
+cts: $(LAYOUT_DIR)/6_cts.def
+route: $(LAYOUT_DIR)/7_route.def
 
 # A stage runs again only when the content of its inputs or settings changes: each stamp is rewritten only then.
 define stamp
@@ -64,6 +66,19 @@ $(STAMPS)/place.sha: $(LAYOUT_DIR)/4_global.def FORCE
 
 $(LAYOUT_DIR)/5_place.def: $(STAMPS)/place.sha
 	$(call layout_run,flow/place.tcl,5_place,FROM=4_global STEP=detail)
+
+# from the clock tree on, repair sees the slow and the fast corner
+$(STAMPS)/cts.sha: $(LAYOUT_DIR)/5_place.def FORCE
+	$(call stamp,$< flow/setup.tcl flow/clock.tcl constraints/common.sdc $(FUNC_SDC))
+
+$(LAYOUT_DIR)/6_cts.def: $(STAMPS)/cts.sha
+	$(call layout_run,flow/clock.tcl,6_cts,FROM=5_place CORNERS="slow fast")
+
+$(STAMPS)/route.sha: $(LAYOUT_DIR)/6_cts.def FORCE
+	$(call stamp,$< flow/setup.tcl flow/route.tcl)
+
+$(LAYOUT_DIR)/7_route.def: $(STAMPS)/route.sha
+	$(call layout_run,flow/route.tcl,7_route,FROM=6_cts CORNERS="slow fast")
 
 check-floorplan: $(LAYOUT_DIR)/3_pdn.def $(PLACED_DEF)
 	python3 checks/floorplan_check.py --floorplan $(LAYOUT_DIR)/3_pdn.def --placed $(PLACED_DEF) --flow flow

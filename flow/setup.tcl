@@ -16,9 +16,21 @@ if {$from eq ""} {
 } else {
     read_db $build_dir/$from.odb
 }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro $macros {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+# corners
+# Repair from the clock tree on sees both corners in one session. The SRAM views have no fast corner at -40 C,
+# so the -55 C view stands in for it.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
+set cell_corner [dict create slow slow_1p08V_125C fast fast_1p32V_m40C]
+set macro_corner [dict create slow slow_1p08V_125C fast fast_1p32V_m55C]
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    read_liberty {*}$scene $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corner $corner].lib
+    foreach macro $macros {
+        read_liberty {*}$scene $kit/sg13g2_sram/lib/${macro}_[dict get $macro_corner $corner].lib
+    }
 }
 
 if {$from eq ""} {

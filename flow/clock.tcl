@@ -1,0 +1,159 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+set clock_buffer [$db findMaster sg13g2_buf_4]
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# port buffers
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+
+# sram clock pins
+# The macros leave the clock net before the tree is built and come back as sinks of the branch that clocks their
+# read capture, so that the capture flops and the macro share every cell of the tree but the last.
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+            lappend pins $iterm
+        }
+    }
+    dict set macro_pins $inst $pins
+}
+
+# trees
+# The kit's fanout limit of eight holds on clock nets too.
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.25
+set_propagated_clock [all_clocks]
+
+# The capture gate of a bank sits in the bank wrapper, and that of the frame fifo one level above the slices. Behind
+# a unit gate the branch is taken from the unit gate's own input, since the macro clock must never be gated.
+proc capture_branch {macro} {
+    set path [split [$macro getName] .]
+    while {[llength $path] > 1} {
+        set path [lrange $path 0 end-1]
+        set gate [$::block findInst "[join $path .].u_capture_gate.u_cell"]
+        if {$gate ne "NULL"} break
+    }
+    if {$gate eq "NULL"} {
+        error "no capture gate found for [$macro getName]"
+    }
+    set net [[$gate findITerm CLK] getNet]
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_slgcp_1"} break
+        set net [[[$driver getInst] findITerm CLK] getNet]
+    }
+    # stay below the fanout limit with the new macro buffer
+    while {[llength [$net getITerms]] > 8} {
+        set driver [driver_of $net]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
+
+dict for {macro pins} $macro_pins {
+    set branch [capture_branch $macro]
+    set name [regsub -all {[\\\[\]]} [$macro getName] _]
+    set buffer [odb::dbInst_create $block $clock_buffer clock_macro_$name]
+    set net [odb::dbNet_create $block clock_macro_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm X] connect $net
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+    set box [[lindex $pins 0] getBBox]
+    $buffer setLocation [$box xMin] [expr {[$box yMin] - 2 * 3780}]
+    $buffer setPlacementStatus PLACED
+    puts "clock: [$macro getName] on [$branch getName] by [$buffer getName]"
+}
+detailed_placement
+estimate_parasitics -placement
+
+# tree balance
+# s_axil_aclk is divided from clk outside the block and aligned with it at the pins, so its small tree is delayed at
+# the root by a chain of buffers until both trees reach their registers together at the slow corner.
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+proc tree_gap {} {
+    expr {[mean_clock_arrival clk slow] - [mean_clock_arrival s_axil_aclk slow]}
+}
+proc balance_buffer {} {
+    set port [$::block findBTerm s_axil_aclk]
+    set box [$port getBBox]
+    set location [list [expr {[$box xMax] / double($::dbu) + 20}] [expr {[$box yMin] / double($::dbu)}]]
+    insert_buffer -net [[$port getNet] getName] -buffer_cell sg13g2_buf_4 -location $location \
+        -buffer_name clock_balance -net_name clock_balance
+    estimate_parasitics -placement
+}
+set gap [tree_gap]
+puts [format "clock: clk reaches its registers %.3f ns after s_axil_aclk" $gap]
+set step 0.1
+set added 0
+while {$gap > $step / 2 && $added < 60} {
+    set count [expr {max(1, int(0.8 * $gap / $step))}]
+    for {set i 0} {$i < $count} {incr i} {
+        balance_buffer
+    }
+    incr added $count
+    set last $gap
+    set gap [tree_gap]
+    set step [expr {max(0.02, ($last - $gap) / $count)}]
+}
+puts [format "clock: %d balance buffers, gap now %.3f ns" $added $gap]
+detailed_placement
+estimate_parasitics -placement
+
+# port budgets from the built tree
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_wns
+report_tns
+report_worst_slack -min
+
+# timing repair
+# Hold into the SRAMs is checked at the slow corner with up to 1.1 ns of macro hold, and the margin keeps what
+# routing takes back.
+repair_design
+repair_timing -setup -setup_margin 0.05
+set before [llength [$block getInsts]]
+repair_timing -hold -hold_margin 0.1
+puts "clock: hold repair added [expr {[llength [$block getInsts]] - $before}] cells"
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+report_clock_skew > $build_dir/cts_skew.rpt
+report_clock_latency > $build_dir/cts_latency.rpt
+report_checks -path_delay max -group_path_count 5 -format end > $build_dir/cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format end > $build_dir/cts_hold.rpt
+report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $build_dir/cts_worst.rpt
+set sram_inputs [get_pins -of_objects [get_cells *.u_macro] -filter "direction == input"]
+report_checks -path_delay min -to $sram_inputs -group_path_count 5 -format end > $build_dir/cts_sram_hold.rpt
+foreach clock {clk s_axil_aclk} {
+    foreach corner $corners {
+        puts [format "clock: %s mean latency %.3f ns at %s" $clock [mean_clock_arrival $clock $corner] $corner]
+    }
+}
+report_wns
+report_tns
+report_worst_slack -min
+report_design_area
+save_stage 6_cts
