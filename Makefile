@@ -8,6 +8,10 @@ SYNTH_DIR := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/layout
 STAMPS := $(BUILD)/stamps
 PLACED_DEF ?= $(LAYOUT_DIR)/5_place.def
+FINAL_DIR := $(BUILD)/final
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+PYTHON_EXE ?= python3
 
 include tools/tools.mk
 
@@ -18,7 +22,7 @@ export LAYOUT_DIR := $(abspath $(LAYOUT_DIR))
 export NETLIST := $(abspath $(SYNTH_DIR))/$(DESIGN).v
 export SDC_FILE := $(abspath $(FUNC_SDC))
 
-.PHONY: synth floorplan place cts route ci-flow check-floorplan check-floorplan-bad check-gating clean FORCE
+.PHONY: synth floorplan place cts route eco gds final signoff picture ci-flow check-floorplan check-floorplan-bad check-gating clean FORCE
 
 synth: $(SYNTH_DIR)/$(DESIGN).v
 floorplan: $(LAYOUT_DIR)/3_pdn.def
@@ -26,6 +30,9 @@ ci-flow: $(LAYOUT_DIR)/4_global.def
 place: $(LAYOUT_DIR)/5_place.def
 cts: $(LAYOUT_DIR)/6_cts.def
 route: $(LAYOUT_DIR)/7_route.def
+eco: $(FINAL_DIR)/$(DESIGN).def
+gds: $(FINAL_DIR)/$(DESIGN).gds
+final: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds
 
 # A stage runs again only when the content of its inputs or settings changes: each stamp is rewritten only then.
 define stamp
@@ -80,6 +87,36 @@ $(STAMPS)/route.sha: $(LAYOUT_DIR)/6_cts.def FORCE
 $(LAYOUT_DIR)/7_route.def: $(STAMPS)/route.sha
 	$(call layout_run,flow/route.tcl,7_route,FROM=6_cts CORNERS="slow fast")
 
+# The ECO stage reads the parasitics of the last sign-off run when they are newer than the routed database.
+$(STAMPS)/eco.sha: $(LAYOUT_DIR)/7_route.def FORCE
+	$(call stamp,$< flow/setup.tcl flow/eco.tcl)
+
+$(FINAL_DIR)/$(DESIGN).def: $(STAMPS)/eco.sha
+	@mkdir -p $(@D)
+	$(call layout_run,flow/eco.tcl,8_eco,FROM=7_route CORNERS="slow fast" FINAL_DIR=$(abspath $(FINAL_DIR)) \
+		SIGNOFF_SPEF_DIR=$(abspath $(BUILD))/signoff/$(DESIGN)/parasitics)
+
+$(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --top $(DESIGN) --out $@ \
+		--tech $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
+		--lef $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+			$(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef) \
+		--gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+
+# a whole sign-off run takes about an hour: start it in the background
+signoff:
+	$(MAKE) clean
+	$(MAKE) final
+	signoff run signoff/$(DESIGN).toml
+
+picture: doc/layout_placed.png doc/layout_routed.png
+
+doc/layout_placed.png: $(PLACED_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ openroad -exit -no_init -no_splash flow/picture.tcl > /dev/null
+
+doc/layout_routed.png: $(FINAL_DIR)/$(DESIGN).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ openroad -exit -no_init -no_splash flow/picture.tcl > /dev/null
+
 check-floorplan: $(LAYOUT_DIR)/3_pdn.def $(PLACED_DEF)
 	python3 checks/floorplan_check.py --floorplan $(LAYOUT_DIR)/3_pdn.def --placed $(PLACED_DEF) --flow flow
 
@@ -93,6 +130,6 @@ check-gating: $(SYNTH_DIR)/$(DESIGN).v
 	python3 checks/gated_flops.py $<
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMPS)
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(FINAL_DIR) $(STAMPS)
 
 include checks/ci.mk

@@ -4,8 +4,8 @@ related_clocks = [["clk", "s_axil_aclk"]]
 
 [files]
 synth = "build/synth/marabou_lse.v"
-def = "build/route/marabou_lse.def"
-gds = "build/gds/marabou_lse.gds"
+def = "build/final/marabou_lse.def"
+gds = "build/final/marabou_lse.gds"
 
 [[mode]]
 name = "func"
@@ -42,3 +42,7 @@ reason = "in test mode the reset synchronizers pass the reset ports straight thr
 [power]
 mode = "func"
 workload = "test=workload"
+# Five TopMetal2 taps a rail at a tenth, three tenths, half, seven tenths and nine tenths of the width, as
+# flow/pdn.tcl writes them to build/layout/power_sources.toml from the grid that it built.
+sources.VDD = [["TopMetal2", 314.16, 802.76], ["TopMetal2", 942.48, 802.76], ["TopMetal2", 1570.80, 802.76], ["TopMetal2", 2199.12, 802.76], ["TopMetal2", 2827.44, 802.76]]
+sources.VSS = [["TopMetal2", 314.16, 788.76], ["TopMetal2", 942.48, 788.76], ["TopMetal2", 1570.80, 788.76], ["TopMetal2", 2199.12, 788.76], ["TopMetal2", 2827.44, 788.76]]
