@@ -1,0 +1,1449 @@
+module marabou_lse_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import lse_model_pkg::*;
+  import lse_bench_pkg::*;
+
+  localparam int AXIL_TIMEOUT = 400;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_DROPS  = 2;
+  localparam int READY_STALL  = 3;
+
+  // ports
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         s_axil_aclk = 1'b0;
+  logic         s_axil_aresetn = 1'b0;
+
+  logic [127:0] s_axis_tdata = '0;
+  logic [15:0]  s_axis_tkeep = '0;
+  logic         s_axis_tlast = 1'b0;
+  logic         s_axis_tvalid = 1'b0;
+  logic         s_axis_tready;
+
+  logic [127:0] m_axis_tdata;
+  logic [15:0]  m_axis_tkeep;
+  logic         m_axis_tlast;
+  logic         m_axis_tvalid;
+  logic [3:0]   m_axis_tdest;
+  logic [3:0]   m_axis_tuser;
+  logic         m_axis_tready = 1'b0;
+
+  logic [15:0]  s_axil_awaddr = '0;
+  logic         s_axil_awvalid = 1'b0;
+  logic         s_axil_awready;
+  logic [31:0]  s_axil_wdata = '0;
+  logic [3:0]   s_axil_wstrb = '0;
+  logic         s_axil_wvalid = 1'b0;
+  logic         s_axil_wready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready = 1'b0;
+  logic [15:0]  s_axil_araddr = '0;
+  logic         s_axil_arvalid = 1'b0;
+  logic         s_axil_arready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready = 1'b0;
+
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  marabou_lse dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .s_axil_aclk    (s_axil_aclk),
+    .s_axil_aresetn (s_axil_aresetn),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tkeep   (s_axis_tkeep),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tkeep   (m_axis_tkeep),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tdest   (m_axis_tdest),
+    .m_axis_tuser   (m_axis_tuser),
+    .m_axis_tready  (m_axis_tready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // run state
+  lse_model      model = new();
+  string         test_name = "workload";
+  real           period_ns = 8.51;
+  longint        cycle = 0;
+  longint        max_cycles = 40000;
+  bit            failed = 1'b0;
+  bit            checks_on = 1'b0;
+  bit            parser_in_reset = 1'b0;
+  bit            input_hold = 1'b1;
+
+  // stream driver
+  tx_frame       tx_queue[$];
+  tx_frame       tx_current = null;
+  int            tx_beat = 0;
+  int            tx_beats = 0;
+  int            tx_wait = 0;
+  bit            tx_presenting = 1'b0;
+  bit            driver_mid_frame = 1'b0;
+  longint        driver_last_cycle = -1;
+  int            beat_gap_max = 0;
+  int            frame_gap_min = 0;
+  int            frame_gap_max = 0;
+  int            frames_accepted = 0;
+
+  // output sink and scoreboard
+  int            ready_mode = READY_ALWAYS;
+  int            ready_percent = 100;
+  expected_frame expected[$];
+  octet_t        rx_data[$];
+  bit            rx_active = 1'b0;
+  int            rx_beats = 0;
+  bit [3:0]      rx_dest = '0;
+  bit [2:0]      rx_class = '0;
+  bit            abort_expected = 1'b0;
+  int            beats_at_reset = 0;
+  bit            held_at_reset = 1'b0;
+  bit            output_quiet = 1'b0;
+  int            frames_received = 0;
+  int            aborts_seen = 0;
+  bit            measure_latency = 1'b0;
+  int            latency_worst = 0;
+  longint        frame_end_cycles[$];
+
+  // table-write window: frames in flight may see either entry
+  bit            window_open = 1'b0;
+  bit            window_tunnel = 1'b0;
+  int            window_index = 0;
+  bit [63:0]     window_value = '0;
+
+  // register master
+  bit            axil_lock = 1'b0;
+  int            axil_phase = 0;
+  bit            axil_is_write = 1'b0;
+  bit            axil_cut = 1'b0;
+  int            writes_open = 0;
+  int            reads_open = 0;
+  int            accesses_done = 0;
+
+  // traffic feeder
+  bit            feed_workload = 1'b0;
+  int            feed_length = 64;
+  int            feed_flow = 0;
+
+  bit [19:0]     swap_labels[$];
+  bit [19:0]     push_labels[$];
+  bit [19:0]     pop_labels[$];
+  bit [19:0]     php_labels[$];
+
+  function automatic void fail(string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL %s (cycle %0d, %s)", reason, cycle, test_name);
+    end
+    $finish;
+  endfunction
+
+  // clocks: s_axil_aclk rises on every other rising edge of clk
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns * 0.5ns);
+      clk = 1'b1;
+      s_axil_aclk = ~s_axil_aclk;
+      #(period_ns * 0.5ns);
+      clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle > max_cycles) fail("watchdog: the run did not finish");
+  end
+
+  // stream driver
+  function automatic int gap_before(tx_frame frame, int beat);
+    if (beat < frame.gaps.size()) return frame.gaps[beat];
+    if (beat == 0) return $urandom_range(frame_gap_min, frame_gap_max);
+    return $urandom_range(0, beat_gap_max);
+  endfunction
+
+  task automatic present_beat(tx_frame frame, int beat, int beats);
+    logic [127:0] data = '0;
+    logic [15:0]  keep = '0;
+    for (int i = 0; i < 16; i++) begin
+      if (16 * beat + i < frame.data.size()) begin
+        data[8 * i +: 8] = frame.data[16 * beat + i];
+        keep[i] = 1'b1;
+      end
+    end
+    s_axis_tdata <= data;
+    s_axis_tkeep <= keep;
+    s_axis_tlast <= (beat == beats - 1);
+    s_axis_tvalid <= 1'b1;
+  endtask
+
+  function automatic lse_result window_alternative(octet_t data[$], bit pipe, bit [3:0] exc_port);
+    lse_result result;
+    bit [63:0] kept;
+    if (window_tunnel) begin
+      kept = model.tunnel_table[window_index];
+      model.tunnel_table[window_index] = window_value;
+      result = model.process_with(data, pipe, exc_port);
+      model.tunnel_table[window_index] = kept;
+    end else begin
+      kept = model.ilm_table[window_index];
+      model.ilm_table[window_index] = window_value;
+      result = model.process_with(data, pipe, exc_port);
+      model.ilm_table[window_index] = kept;
+    end
+    return result;
+  endfunction
+
+  function automatic void frame_accepted(tx_frame frame);
+    lse_result     result = model.process(frame.data);
+    expected_frame record;
+    if (input_hold) fail($sformatf("first beat of %s accepted while FWD_EN is 0", frame.name));
+    if (result.unloaded_read) fail($sformatf("bench: %s reads a table entry that was not loaded", frame.name));
+    if (result.unspecified) fail($sformatf("bench: %s has no specified outcome", frame.name));
+    model.account(result);
+    frames_accepted++;
+    if (result.leaves) begin
+      record = new();
+      record.result = result;
+      record.input_data = frame.data;
+      record.ttl_pipe = model.ttl_pipe;
+      record.exc_port = model.exc_port;
+      record.accept_cycle = cycle;
+      record.number = frames_accepted;
+      record.name = frame.name;
+      if (window_open) begin
+        record.other = window_alternative(frame.data, model.ttl_pipe, model.exc_port);
+        if (record.other.outcome != result.outcome || record.other.lookups != result.lookups) fail("bench: window changes the outcome");
+      end
+      expected.push_back(record);
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (checks_on && !rst_n && s_axis_tvalid && s_axis_tready) fail("s_axis took a beat while the core is in reset");
+
+    if (parser_in_reset) begin
+      tx_current = null;
+      tx_presenting = 1'b0;
+      driver_mid_frame = 1'b0;
+      s_axis_tvalid <= 1'b0;
+    end else begin
+      if (tx_presenting && s_axis_tready) begin
+        tx_presenting = 1'b0;
+        if (tx_beat == 0) begin
+          frame_accepted(tx_current);
+          driver_mid_frame = 1'b1;
+        end
+        tx_beat++;
+        if (tx_beat == tx_beats) begin
+          tx_current = null;
+          driver_mid_frame = 1'b0;
+          driver_last_cycle = cycle;
+        end else begin
+          tx_wait = gap_before(tx_current, tx_beat);
+        end
+      end
+
+      if (tx_current == null && tx_queue.size() > 0) begin
+        tx_current = tx_queue.pop_front();
+        tx_beat = 0;
+        tx_beats = (tx_current.data.size() + 15) / 16;
+        tx_wait = gap_before(tx_current, 0);
+      end
+
+      if (tx_current != null && !tx_presenting) begin
+        if (tx_wait == 0) begin
+          present_beat(tx_current, tx_beat, tx_beats);
+          tx_presenting = 1'b1;
+        end else begin
+          tx_wait--;
+          s_axis_tvalid <= 1'b0;
+        end
+      end else if (tx_current == null) begin
+        s_axis_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  // output sink
+  function automatic bit same_frame(lse_result result, octet_t data[$], bit [3:0] dest, bit [2:0] traffic_class);
+    if (result == null) return 1'b0;
+    return result.data == data && result.port == dest && result.traffic_class == traffic_class;
+  endfunction
+
+  function automatic void frame_left(bit [3:0] dest, bit [2:0] traffic_class);
+    expected_frame record;
+    if (expected.size() == 0) fail($sformatf("output frame that no input explains: %s", frame_text(rx_data)));
+    record = expected.pop_front();
+    if (!same_frame(record.result, rx_data, dest, traffic_class) && !same_frame(record.other, rx_data, dest, traffic_class)) begin
+      $display("frame %0d (%s), input:    %s", record.number, record.name, frame_text(record.input_data));
+      $display("expected port %0d class %0d: %s", record.result.port, record.result.traffic_class, frame_text(record.result.data));
+      if (record.other != null) $display("or port %0d class %0d:       %s", record.other.port, record.other.traffic_class, frame_text(record.other.data));
+      $display("received port %0d class %0d: %s", dest, traffic_class, frame_text(rx_data));
+      fail($sformatf("output frame %0d differs from the model", record.number));
+    end
+    model.count[COUNT_FRAMES_OUT]++;
+    frames_received++;
+    frame_end_cycles.push_back(cycle);
+  endfunction
+
+  always @(posedge clk) begin
+    int latency;
+    if (checks_on && (rst_n || s_axil_aresetn)) begin
+      if (!rst_n && m_axis_tvalid && !abort_expected) fail("m_axis valid during a core reset with no frame to close");
+      if (output_quiet && m_axis_tvalid) fail("m_axis valid while no frame can be in the block");
+
+      if (m_axis_tvalid && m_axis_tready) begin
+        if (!rx_active) begin
+          rx_active = 1'b1;
+          rx_beats = 0;
+          rx_data.delete();
+          rx_dest = m_axis_tdest;
+          rx_class = m_axis_tuser[2:0];
+          if (measure_latency && expected.size() > 0) begin
+            latency = int'(cycle - expected[0].accept_cycle);
+            if (latency > latency_worst) latency_worst = latency;
+          end
+        end else if (m_axis_tdest != rx_dest || m_axis_tuser[2:0] != rx_class) begin
+          fail("m_axis_tdest or m_axis_tuser[2:0] changed within a frame");
+        end
+        rx_beats++;
+
+        if (m_axis_tlast && m_axis_tuser[3]) begin
+          if (!abort_expected) fail("abort on a frame that no core reset cut");
+          if (m_axis_tkeep != 16'h0001) fail("closing beat of an aborted frame has TKEEP other than 0x0001");
+          if (rx_beats == 1) fail("aborted frame has no beat before its closing beat");
+          if (rx_beats > beats_at_reset + held_at_reset + 1) fail("data beats left after a core reset before the closing beat");
+          abort_expected = 1'b0;
+          aborts_seen++;
+          model.count[COUNT_ABORTED]++;
+          rx_active = 1'b0;
+        end else begin
+          if (m_axis_tlast && abort_expected) fail("frame cut by a core reset ends without abort");
+          for (int i = 0; i < 16; i++) begin
+            if (m_axis_tkeep[i]) rx_data.push_back(m_axis_tdata[8 * i +: 8]);
+          end
+          if (m_axis_tlast) begin
+            rx_active = 1'b0;
+            frame_left(rx_dest, rx_class);
+          end
+        end
+      end
+    end
+
+    case (ready_mode)
+      READY_ALWAYS: m_axis_tready <= 1'b1;
+      READY_RANDOM: m_axis_tready <= ($urandom_range(0, 99) < ready_percent);
+      READY_DROPS:  m_axis_tready <= !m_axis_tready || ($urandom_range(0, 99) >= 12);
+      default:      m_axis_tready <= 1'b0;
+    endcase
+  end
+
+  // stream assertions
+  wire stream_checks = checks_on && (rst_n || s_axil_aresetn);
+
+  property output_held;
+    @(posedge clk) disable iff (!stream_checks)
+      m_axis_tvalid && !m_axis_tready |=> m_axis_tvalid && $stable(m_axis_tdata) && $stable(m_axis_tkeep)
+                                          && $stable(m_axis_tlast) && $stable(m_axis_tdest) && $stable(m_axis_tuser);
+  endproperty
+
+  property middle_beat_full;
+    @(posedge clk) disable iff (!stream_checks)
+      m_axis_tvalid && !m_axis_tlast |-> m_axis_tkeep == 16'hFFFF;
+  endproperty
+
+  property last_beat_contiguous;
+    @(posedge clk) disable iff (!stream_checks)
+      m_axis_tvalid && m_axis_tlast |-> m_axis_tkeep != 16'h0000 && (m_axis_tkeep & (m_axis_tkeep + 16'd1)) == 16'h0000;
+  endproperty
+
+  assert property (output_held) else fail("m_axis changed or dropped TVALID under back-pressure");
+  assert property (middle_beat_full) else fail("m_axis beat before TLAST without all TKEEP bits");
+  assert property (last_beat_contiguous) else fail("m_axis TLAST beat with TKEEP not contiguous from byte 0");
+
+  // register interface assertions
+  wire register_checks = checks_on && s_axil_aresetn;
+
+  property write_response_held;
+    @(posedge s_axil_aclk) disable iff (!register_checks)
+      s_axil_bvalid && !s_axil_bready |=> s_axil_bvalid && $stable(s_axil_bresp);
+  endproperty
+
+  property read_response_held;
+    @(posedge s_axil_aclk) disable iff (!register_checks)
+      s_axil_rvalid && !s_axil_rready |=> s_axil_rvalid && $stable(s_axil_rresp) && $stable(s_axil_rdata);
+  endproperty
+
+  property address_and_data_together;
+    @(posedge s_axil_aclk) disable iff (!register_checks)
+      (s_axil_awvalid && s_axil_awready) == (s_axil_wvalid && s_axil_wready);
+  endproperty
+
+  assert property (write_response_held) else fail("BVALID or BRESP changed before BREADY");
+  assert property (read_response_held) else fail("RVALID, RRESP or RDATA changed before RREADY");
+  assert property (address_and_data_together) else fail("AWREADY and WREADY not raised together");
+
+  always @(posedge s_axil_aclk) begin
+    if (!s_axil_aresetn) begin
+      writes_open = 0;
+      reads_open = 0;
+    end else if (checks_on) begin
+      if (!rst_n && s_axil_awvalid && s_axil_awready) fail("write taken while the core is in reset");
+      if (!rst_n && s_axil_arvalid && s_axil_arready) fail("read taken while the core is in reset");
+      if (s_axil_bvalid && writes_open == 0) fail("write response with no write open");
+      if (s_axil_rvalid && reads_open == 0) fail("read response with no read open");
+      if (s_axil_awvalid && s_axil_awready) writes_open++;
+      if (s_axil_arvalid && s_axil_arready) reads_open++;
+      if (s_axil_bvalid && s_axil_bready) writes_open--;
+      if (s_axil_rvalid && s_axil_rready) reads_open--;
+      if (writes_open + reads_open > 1) fail("more than one register access open");
+    end
+  end
+
+  // register master
+  task automatic open_window();
+    foreach (expected[i]) begin
+      expected[i].other = window_alternative(expected[i].input_data, expected[i].ttl_pipe, expected[i].exc_port);
+    end
+    window_open = 1'b1;
+  endtask
+
+  task automatic axil_access(input bit write, input bit [15:0] address, input bit [31:0] value,
+                             output bit [31:0] data, output bit [1:0] response, output bit dropped,
+                             input longint start_cycle = -1, input bit window = 1'b0);
+    int waited = 0;
+    data = '0;
+    response = 2'b00;
+    dropped = 1'b0;
+    while (axil_lock) @(posedge s_axil_aclk);
+    axil_lock = 1'b1;
+    axil_cut = 1'b0;
+    axil_is_write = write;
+
+    // a start cycle presents the access on that clk edge, whatever the phase of s_axil_aclk
+    if (start_cycle >= 0) begin
+      do @(posedge clk); while (cycle < start_cycle);
+    end else begin
+      @(posedge s_axil_aclk);
+    end
+    if (write) begin
+      s_axil_awaddr <= address;
+      s_axil_awvalid <= 1'b1;
+      s_axil_wdata <= value;
+      s_axil_wstrb <= 4'hF;
+      s_axil_wvalid <= 1'b1;
+    end else begin
+      s_axil_araddr <= address;
+      s_axil_arvalid <= 1'b1;
+    end
+    axil_phase = 1;
+
+    forever begin
+      @(posedge s_axil_aclk);
+      if (!s_axil_aresetn) begin
+        dropped = 1'b1;
+        break;
+      end
+      if (write ? (s_axil_awready && s_axil_wready) : s_axil_arready) break;
+      if (++waited > AXIL_TIMEOUT) fail($sformatf("register access to 0x%04x never taken", address));
+    end
+    s_axil_awvalid <= 1'b0;
+    s_axil_wvalid <= 1'b0;
+    s_axil_arvalid <= 1'b0;
+
+    if (!dropped) begin
+      axil_phase = 2;
+      if (window) open_window();
+      waited = 0;
+      forever begin
+        if (write) s_axil_bready <= ($urandom_range(0, 3) != 0);
+        else s_axil_rready <= ($urandom_range(0, 3) != 0);
+        @(posedge s_axil_aclk);
+        if (!s_axil_aresetn) begin
+          dropped = 1'b1;
+          break;
+        end
+        if (write && s_axil_bvalid && s_axil_bready) begin
+          response = s_axil_bresp;
+          break;
+        end
+        if (!write && s_axil_rvalid && s_axil_rready) begin
+          response = s_axil_rresp;
+          data = s_axil_rdata;
+          break;
+        end
+        if (++waited > AXIL_TIMEOUT) fail($sformatf("register access to 0x%04x never answered", address));
+      end
+    end
+    s_axil_bready <= 1'b0;
+    s_axil_rready <= 1'b0;
+    if (!dropped) accesses_done++;
+    axil_phase = 0;
+    axil_lock = 1'b0;
+  endtask
+
+  // OKAY, or SLVERR with read data 0 when a core reset cut the access
+  task automatic checked_access(input bit write, input bit [15:0] address, input bit [31:0] value, output bit [31:0] data,
+                                input longint start_cycle = -1, input bit window = 1'b0);
+    bit [1:0] response;
+    bit       dropped;
+    axil_access(write, address, value, data, response, dropped, start_cycle, window);
+    if (dropped) fail($sformatf("register access to 0x%04x dropped with no register reset", address));
+    if (axil_cut) begin
+      if (response != 2'b10) fail($sformatf("access to 0x%04x cut by a core reset answered %0d, not SLVERR", address, response));
+      if (!write && data != 32'd0) fail("read cut by a core reset returned data other than 0");
+    end else if (response != 2'b00) begin
+      fail($sformatf("access to 0x%04x answered %0d, not OKAY", address, response));
+    end
+  endtask
+
+  task automatic reg_write(input bit [15:0] address, input bit [31:0] value, input longint start_cycle = -1);
+    bit [31:0] data;
+    checked_access(1'b1, address, value, data, start_cycle);
+  endtask
+
+  task automatic reg_read(input bit [15:0] address, output bit [31:0] data, input longint start_cycle = -1);
+    checked_access(1'b0, address, 32'd0, data, start_cycle);
+  endtask
+
+  task automatic reg_expect(input bit [15:0] address, input bit [31:0] value, input bit [31:0] mask = 32'hFFFF_FFFF);
+    bit [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (value & mask)) fail($sformatf("register 0x%04x reads 0x%08x, expected 0x%08x under mask 0x%08x", address, data, value, mask));
+  endtask
+
+  task automatic set_control(input bit [31:0] value);
+    if (value[0]) input_hold = 1'b0;
+    model.set_control(value);
+    reg_write(REG_CONTROL, value);
+    if (!value[0]) input_hold = 1'b1;
+  endtask
+
+  task automatic wait_table_idle();
+    bit [31:0] data;
+    for (int i = 0; i < 100; i++) begin
+      reg_read(REG_TABLE_CMD, data);
+      if (!data[31]) return;
+    end
+    fail("TABLE_CMD stays BUSY");
+  endtask
+
+  function automatic bit [31:0] table_command(bit tunnel, bit write, int index);
+    return {14'd0, write, tunnel, 4'd0, 12'(index)};
+  endfunction
+
+  task automatic table_write(input bit tunnel, input int index, input bit [63:0] value, input longint start_cycle = -1);
+    reg_write(REG_TABLE_DATA_LO, value[31:0], start_cycle);
+    reg_write(REG_TABLE_DATA_HI, value[63:32]);
+    reg_write(REG_TABLE_CMD, table_command(tunnel, 1'b1, index));
+    wait_table_idle();
+    if (tunnel) model.write_tunnel(index, value);
+    else model.write_ilm(index, value);
+  endtask
+
+  task automatic table_read(input bit tunnel, input int index, output bit [63:0] value, input longint start_cycle = -1);
+    bit [31:0] data;
+    reg_write(REG_TABLE_CMD, table_command(tunnel, 1'b0, index), start_cycle);
+    wait_table_idle();
+    reg_read(REG_TABLE_DATA_LO, data);
+    value[31:0] = data;
+    reg_read(REG_TABLE_DATA_HI, data);
+    value[63:32] = data;
+  endtask
+
+  task automatic table_check(input bit tunnel, input int index, input longint start_cycle = -1);
+    bit [63:0] value;
+    bit [63:0] wanted;
+    table_read(tunnel, index, value, start_cycle);
+    wanted = tunnel ? model.tunnel_table[index] : model.ilm_table[index];
+    if (value != wanted) fail($sformatf("%s entry %0d reads back 0x%016x, expected 0x%016x", tunnel ? "tunnel" : "incoming-label", index, value, wanted));
+  endtask
+
+  task automatic check_counters();
+    bit [31:0] data;
+    for (int i = 0; i < COUNTERS; i++) begin
+      reg_read(REG_COUNTERS + 16'(4 * i), data);
+      if (data != model.count[i]) fail($sformatf("counter %s reads %0d, model %0d", counter_name(i), data, model.count[i]));
+    end
+  endtask
+
+  // resets
+  // every reset is asserted between clock edges
+  task automatic core_reset_begin(bit at_negedge = 1'b0);
+    if (!at_negedge) @(negedge clk);
+    rst_n = 1'b0;
+    beats_at_reset = rx_beats;
+    held_at_reset = m_axis_tvalid;
+    model.core_reset();
+    input_hold = 1'b1;
+    abort_expected = rx_active || m_axis_tvalid;
+    expected.delete();
+    if (axil_phase == 2) axil_cut = !(axil_is_write ? s_axil_bvalid : s_axil_rvalid);
+  endtask
+
+  task automatic core_reset_end();
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic register_reset_begin();
+    @(negedge clk);
+    s_axil_aresetn = 1'b0;
+  endtask
+
+  // released on a rising edge of s_axil_aclk, so an access can be presented in the first cycle
+  task automatic register_reset_end();
+    @(posedge s_axil_aclk);
+    s_axil_aresetn <= 1'b1;
+  endtask
+
+  task automatic full_reset_begin();
+    @(negedge clk);
+    rst_n = 1'b0;
+    s_axil_aresetn = 1'b0;
+    parser_in_reset = 1'b1;
+    model.core_reset();
+    input_hold = 1'b1;
+    abort_expected = 1'b0;
+    expected.delete();
+    rx_active = 1'b0;
+    tx_queue.delete();
+  endtask
+
+  task automatic full_reset_end();
+    @(negedge clk);
+    rst_n = 1'b1;
+    s_axil_aresetn = 1'b1;
+    parser_in_reset = 1'b0;
+  endtask
+
+  // traffic helpers
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_drain(int limit = 20000);
+    longint start = cycle;
+    while (tx_queue.size() > 0 || tx_current != null || expected.size() > 0 || rx_active) begin
+      @(posedge clk);
+      if (cycle - start > limit) fail($sformatf("%0d frames did not leave", expected.size()));
+    end
+    wait_cycles(30);
+  endtask
+
+  task automatic wait_block_idle();
+    bit [31:0] data;
+    for (int i = 0; i < 50; i++) begin
+      reg_read(REG_STATUS, data);
+      if (!data[0]) return;
+    end
+    fail("STATUS.BUSY stays set with no frame left to leave");
+  endtask
+
+  task automatic send(tx_frame frame);
+    tx_queue.push_back(frame);
+  endtask
+
+  always @(posedge clk) begin
+    if (feed_workload && tx_queue.size() < 4) begin
+      send(workload_frame(feed_flow, feed_length));
+      feed_flow = (feed_flow + 1) % 8;
+    end
+  end
+
+  task automatic load_workload_tables();
+    for (int flow = 0; flow < 8; flow++) begin
+      for (int position = 0; position < 3; position++) table_write(1'b0, workload_label(flow, position), workload_ilm(flow, position));
+      table_write(1'b1, workload_tunnel(flow), workload_tunnel_entry(flow));
+    end
+  endtask
+
+  task automatic load_functional_tables();
+    for (int i = 0; i < 8; i++) begin
+      swap_labels.push_back(20'(256 + 9 * i));
+      push_labels.push_back(20'(512 + 9 * i));
+      pop_labels.push_back(20'(768 + 9 * i));
+      php_labels.push_back(20'(1024 + 9 * i));
+      table_write(1'b0, 256 + 9 * i, ilm_entry(1'b1, OP_SWAP, 4'(i + 2), 10'd0, 20'($urandom())));
+      table_write(1'b0, 512 + 9 * i, ilm_entry(1'b1, OP_PUSH, 4'd0, 10'(i == 7 ? 1023 : 100 + i), 20'($urandom())));
+      table_write(1'b0, 768 + 9 * i, ilm_entry(1'b1, OP_POP, 4'd0, 10'd0, 20'd0));
+      table_write(1'b0, 1024 + 9 * i, ilm_entry(1'b1, OP_PHP, 4'(3 * i + 1), 10'd0, 20'd0));
+      table_write(1'b1, i == 7 ? 1023 : 100 + i, tunnel_entry(1'b1, 4'(15 - 2 * i), 3'(i), 8'($urandom_range(0, 255)), 20'($urandom())));
+    end
+
+    // edge labels
+    swap_labels.push_back(20'd4095);
+    pop_labels.push_back(20'd0);
+    table_write(1'b0, 4095, ilm_entry(1'b1, OP_SWAP, 4'd15, 10'd0, 20'hFFFFF));
+    table_write(1'b0, 0, ilm_entry(1'b1, OP_POP, 4'd0, 10'd0, 20'd0));
+  endtask
+
+  function automatic bit [19:0] pick(bit [19:0] labels[$]);
+    return labels[$urandom_range(0, labels.size() - 1)];
+  endfunction
+
+  // k-1 pops then the operation at label k, with 'below' more entries under it
+  function automatic tx_frame chain_frame(bit [1:0] operation, int k, int below, bit vlan, int length, int checksum = -1);
+    tx_frame   frame = new($sformatf("chain op %0d at %0d, %0d below, vlan %0d", operation, k, below, vlan));
+    int        depth = k + below;
+    bit [19:0] label;
+    bit [7:0]  ttl;
+    put_ethernet(frame.data, vlan, 16'h8847);
+    for (int j = 1; j <= depth; j++) begin
+      if (j < k) label = pick(pop_labels);
+      else if (j > k) label = 20'($urandom());
+      else if (operation == OP_SWAP) label = pick(swap_labels);
+      else if (operation == OP_PUSH) label = pick(push_labels);
+      else label = pick(php_labels);
+      ttl = (j <= k) ? 8'($urandom_range(2, 255)) : 8'($urandom_range(0, 255));
+      put_word(frame.data, label_entry(label, 3'($urandom()), j == depth, ttl));
+    end
+    if (below == 0 || $urandom_range(0, 1) == 1) begin
+      put_ipv4(frame.data, 8'($urandom()), 8'($urandom()), checksum >= 0 ? 16'(checksum) : 16'($urandom()));
+    end
+    pad_to(frame.data, length);
+    return frame;
+  endfunction
+
+  function automatic tx_frame random_chain_frame(int length);
+    bit [1:0] operation = 2'($urandom_range(0, 3));
+    int       k = $urandom_range(1, 4);
+    int       below;
+    if (operation == OP_POP) operation = OP_PHP;
+    if (operation == OP_PHP && $urandom_range(0, 1) == 1) below = 0;
+    else if (operation == OP_PHP) below = $urandom_range(1, k < 4 ? 6 - k : 2);
+    else below = $urandom_range(0, 6 - k);
+    return chain_frame(operation, k, below, 1'($urandom()), length);
+  endfunction
+
+  function automatic int random_length();
+    case ($urandom_range(0, 3))
+      0:       return $urandom_range(48, 64);
+      1:       return $urandom_range(60, 128);
+      default: return $urandom_range(64, 300);
+    endcase
+  endfunction
+
+  // runs
+  task automatic test_workload();
+    real frame_cycles;
+    int  first;
+    int  last;
+    load_workload_tables();
+    set_control(32'h0000_0001);
+    for (int i = 0; i < 640; i++) send(workload_frame(i % 8));
+    wait_drain();
+    first = 60;
+    last = frame_end_cycles.size() - 60;
+    if (last - first < 200) fail("workload window shorter than 200 frames");
+    frame_cycles = real'(frame_end_cycles[last] - frame_end_cycles[first]) / real'(last - first);
+    $display("FIGURE frame_cycles %0.2f", frame_cycles);
+    if (frame_cycles > 4.005) fail($sformatf("workload takes %0.2f cycles per frame, more than 4", frame_cycles));
+  endtask
+
+  task automatic test_latency();
+    load_workload_tables();
+    set_control(32'h0000_0001);
+    measure_latency = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      send(workload_frame(i % 8, i < 8 ? 64 : $urandom_range(64, 200)));
+      wait_drain();
+    end
+    $display("FIGURE latency_cycles %0d", latency_worst);
+    if (latency_worst > 20) fail($sformatf("latency %0d cycles, more than 20", latency_worst));
+  endtask
+
+  task automatic test_idle();
+    load_workload_tables();
+    set_control(32'h0000_0001);
+    wait_cycles(600);
+    send(workload_frame(0));
+    wait_drain();
+    wait_cycles(600);
+    send(workload_frame(5, 100));
+    wait_drain();
+
+    // a frame held while the input is closed goes in the first cycle s_axis_tready is high
+    set_control(32'h0000_0000);
+    wait_cycles(300);
+    send(workload_frame(3));
+    wait_cycles(200);
+    set_control(32'h0000_0001);
+    wait_drain();
+    wait_cycles(400);
+    for (int i = 0; i < 3; i++) send(workload_frame(i + 1));
+    wait_drain();
+  endtask
+
+  task automatic test_load25();
+    load_workload_tables();
+    set_control(32'h0000_0001);
+    frame_gap_min = 12;
+    frame_gap_max = 12;
+    for (int i = 0; i < 200; i++) send(workload_frame(i % 8));
+    wait_drain();
+  endtask
+
+  task automatic test_functional();
+    int lengths[4] = '{48, 5000, 1200, 300};
+    int checksums[8] = '{16'h0000, 16'h0001, 16'hFFFF, 16'hFFFE, 16'h00FF, 16'hFF00, 16'h8000, 16'h7FFF};
+    load_functional_tables();
+    beat_gap_max = 1;
+    frame_gap_max = 2;
+    ready_mode = READY_RANDOM;
+    ready_percent = 85;
+
+    // uniform and pipe batches, switched while idle
+    for (int batch = 0; batch < 4; batch++) begin
+      set_control({24'd0, 4'(batch + 3), 2'd0, 1'(batch % 2), 1'b1});
+      for (int i = 0; i < 70; i++) send(random_chain_frame(random_length()));
+      foreach (checksums[i]) begin
+        for (int k = 1; k <= 4; k++) send(chain_frame(OP_PHP, k, 0, 1'(i % 2), 64 + 7 * k, checksums[i]));
+      end
+      for (int depth = 1; depth <= 6; depth++) send(chain_frame(OP_SWAP, depth < 4 ? depth : 4, depth < 4 ? 0 : depth - 4, 1'(depth % 2), 96));
+      wait_drain();
+      wait_block_idle();
+    end
+
+    // frames longer than the FIFO and the shortest forwarded ones
+    set_control(32'h0000_0001);
+    foreach (lengths[i]) begin
+      send(chain_frame(OP_SWAP, 1, 0, 1'b0, lengths[i]));
+      send(chain_frame(OP_PUSH, 2, 1, 1'b1, lengths[i]));
+    end
+    send(chain_frame(OP_PHP, 1, 0, 1'b0, 14 + 4 + 12));
+    send(chain_frame(OP_PHP, 4, 1, 1'b1, 18 + 20));
+    send(chain_frame(OP_SWAP, 1, 0, 1'b0, 18));
+    wait_drain(40000);
+  endtask
+
+  task automatic test_errors();
+    tx_frame frame;
+    int      header;
+    table_write(1'b0, 2000, ilm_entry(1'b0, OP_SWAP, 4'd1, 10'd0, 20'd7));
+    table_write(1'b0, 2001, ilm_entry(1'b1, OP_PUSH, 4'd0, 10'd900, 20'd8));
+    table_write(1'b1, 900, tunnel_entry(1'b0, 4'd2, 3'd3, 8'd4, 20'd9));
+    table_write(1'b0, 2002, ilm_entry(1'b1, OP_POP, 4'd0, 10'd0, 20'd0));
+    table_write(1'b0, 2005, ilm_entry(1'b1, OP_SWAP, 4'd6, 10'd0, 20'hABCDE));
+    table_write(1'b0, 2006, ilm_entry(1'b1, OP_PHP, 4'd7, 10'd0, 20'd0));
+    pop_labels.push_back(20'd2002);
+    swap_labels.push_back(20'd2005);
+    php_labels.push_back(20'd2006);
+    set_control(32'h0000_00B1);
+    frame_gap_max = 3;
+    ready_mode = READY_RANDOM;
+    ready_percent = 90;
+
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      set_control({24'd0, 4'hB - 4'(pipe), 2'd0, 1'(pipe), 1'b1});
+      for (int vlan = 0; vlan < 2; vlan++) begin
+        header = vlan ? 18 : 14;
+
+        // miss: invalid entry at label 1 and after a pop, invalid tunnel entry
+        frame = new("miss at label 1");
+        put_ethernet(frame.data, 1'(vlan), 16'h8847);
+        put_word(frame.data, label_entry(20'd2000, 3'd1, 1'b1, 8'd9));
+        pad_to(frame.data, 70);
+        send(frame);
+        frame = new("miss at label 2");
+        put_ethernet(frame.data, 1'(vlan), 16'h8847);
+        put_word(frame.data, label_entry(20'd2002, 3'd1, 1'b0, 8'd9));
+        put_word(frame.data, label_entry(20'd2000, 3'd2, 1'b1, 8'd9));
+        pad_to(frame.data, 90);
+        send(frame);
+        frame = new("invalid tunnel entry");
+        put_ethernet(frame.data, 1'(vlan), 16'h8847);
+        put_word(frame.data, label_entry(20'd2001, 3'd4, 1'b1, 8'd30));
+        pad_to(frame.data, 64);
+        send(frame);
+
+        // TTL expiry at label 1, and at label 2 where the pipe model reads it
+        for (int ttl = 0; ttl < 2; ttl++) begin
+          frame = new($sformatf("TTL %0d at label 1", ttl));
+          put_ethernet(frame.data, 1'(vlan), 16'h8847);
+          put_word(frame.data, label_entry(20'd2005, 3'd1, 1'b1, 8'(ttl)));
+          pad_to(frame.data, 64);
+          send(frame);
+          frame = new($sformatf("TTL %0d at label 2", ttl));
+          put_ethernet(frame.data, 1'(vlan), 16'h8847);
+          put_word(frame.data, label_entry(20'd2002, 3'd1, 1'b0, 8'd40));
+          put_word(frame.data, label_entry(20'd2005, 3'd1, 1'b1, 8'(ttl)));
+          pad_to(frame.data, 64);
+          send(frame);
+        end
+
+        // labels of 4,096 and above
+        for (int i = 0; i < 3; i++) begin
+          frame = new("label range");
+          put_ethernet(frame.data, 1'(vlan), 16'h8847);
+          if (i == 2) put_word(frame.data, label_entry(20'd2002, 3'd0, 1'b0, 8'd40));
+          put_word(frame.data, label_entry(i == 1 ? 20'hFFFFF : 20'd4096, 3'd2, 1'b1, 8'd40));
+          pad_to(frame.data, 64);
+          send(frame);
+        end
+
+        // non-MPLS: IPv4, IPv6, ARP, MPLS multicast, and a second tag
+        frame = new("IPv4");
+        put_ethernet(frame.data, 1'(vlan), 16'h0800);
+        put_ipv4(frame.data, 8'd64, 8'd6, 16'h1234);
+        pad_to(frame.data, 60);
+        send(frame);
+        frame = new("IPv6");
+        put_ethernet(frame.data, 1'(vlan), 16'h86DD);
+        put_ipv6_start(frame.data);
+        pad_to(frame.data, 78);
+        send(frame);
+        frame = new("ARP");
+        put_ethernet(frame.data, 1'(vlan), 16'h0806);
+        pad_to(frame.data, 42);
+        send(frame);
+        frame = new("MPLS multicast");
+        put_ethernet(frame.data, 1'(vlan), 16'h8848);
+        put_word(frame.data, label_entry(20'd2005, 3'd1, 1'b1, 8'd40));
+        pad_to(frame.data, 64);
+        send(frame);
+        frame = new("double tag");
+        put_ethernet(frame.data, 1'b1, 16'h8100);
+        put_half(frame.data, 16'h0123);
+        put_half(frame.data, 16'h8847);
+        put_word(frame.data, label_entry(20'd2005, 3'd1, 1'b1, 8'd40));
+        pad_to(frame.data, 64);
+        send(frame);
+        frame = new("non-MPLS shortest");
+        put_ethernet(frame.data, 1'(vlan), 16'h0806);
+        send(frame);
+
+        // not IPv4 under a penultimate-hop pop of the bottom label
+        for (int version = 0; version < 2; version++) begin
+          frame = new("not IPv4");
+          put_ethernet(frame.data, 1'(vlan), 16'h8847);
+          put_word(frame.data, label_entry(20'd2002, 3'd1, 1'b0, 8'd40));
+          put_word(frame.data, label_entry(20'd2006, 3'd1, 1'b1, 8'd40));
+          if (version == 0) put_ipv6_start(frame.data);
+          else put_word(frame.data, 32'h5500_0000);
+          pad_to(frame.data, 80);
+          send(frame);
+        end
+
+        // stack errors: pop on the bottom label, pop on label 4
+        frame = new("pop on the bottom label");
+        put_ethernet(frame.data, 1'(vlan), 16'h8847);
+        put_word(frame.data, label_entry(20'd2002, 3'd1, 1'b0, 8'd40));
+        put_word(frame.data, label_entry(20'd2002, 3'd1, 1'b1, 8'd40));
+        pad_to(frame.data, 64);
+        send(frame);
+        frame = new("pop on label 4");
+        put_ethernet(frame.data, 1'(vlan), 16'h8847);
+        for (int j = 1; j <= 5; j++) put_word(frame.data, label_entry(j < 5 ? 20'd2002 : 20'd2005, 3'd1, j == 5, 8'd40));
+        pad_to(frame.data, 80);
+        send(frame);
+
+        // short frames
+        for (int length = 1; length < header; length++) begin
+          frame = new($sformatf("short, %0d bytes", length));
+          put_ethernet(frame.data, 1'(vlan), 16'h8847);
+          cut_to(frame.data, length);
+          send(frame);
+        end
+        for (int length = header; length < header + 4; length++) begin
+          frame = new($sformatf("label 1 cut, %0d bytes", length));
+          put_ethernet(frame.data, 1'(vlan), 16'h8847);
+          put_word(frame.data, label_entry(20'd2005, 3'd1, 1'b1, 8'd40));
+          cut_to(frame.data, length);
+          send(frame);
+        end
+        for (int length = header + 4; length < header + 8; length++) begin
+          frame = new($sformatf("label 2 cut, %0d bytes", length));
+          put_ethernet(frame.data, 1'(vlan), 16'h8847);
+          put_word(frame.data, label_entry(20'd2002, 3'd1, 1'b0, 8'd40));
+          put_word(frame.data, label_entry(20'd2005, 3'd1, 1'b1, 8'd40));
+          cut_to(frame.data, length);
+          send(frame);
+        end
+        for (int length = header + 8; length < header + 8 + 12; length++) begin
+          frame = new($sformatf("IPv4 header cut, %0d bytes", length));
+          put_ethernet(frame.data, 1'(vlan), 16'h8847);
+          put_word(frame.data, label_entry(20'd2002, 3'd1, 1'b0, 8'd40));
+          put_word(frame.data, label_entry(20'd2006, 3'd1, 1'b1, 8'd40));
+          put_ipv4(frame.data, 8'd20, 8'd17, 16'hBEEF);
+          cut_to(frame.data, length);
+          send(frame);
+        end
+
+        // a good frame after the errors keeps the order checked
+        send(chain_frame(OP_SWAP, 1, 0, 1'(vlan), 64));
+      end
+      wait_drain();
+    end
+    for (int length = 14; length < 18; length++) begin
+      frame = new($sformatf("tag cut, %0d bytes", length));
+      put_ethernet(frame.data, 1'b1, 16'h8847);
+      cut_to(frame.data, length);
+      send(frame);
+    end
+    wait_drain();
+  endtask
+
+  task automatic test_backpressure();
+    load_workload_tables();
+    set_control(32'h0000_0001);
+    ready_mode = READY_DROPS;
+    for (int i = 0; i < 500; i++) send(workload_frame(i % 8));
+    wait_drain();
+
+    // long stalls with the input still pushing
+    for (int i = 0; i < 160; i++) send(workload_frame(i % 8, i % 10 == 0 ? 400 : 64));
+    for (int stall = 0; stall < 6; stall++) begin
+      ready_mode = READY_STALL;
+      wait_cycles($urandom_range(60, 300));
+      ready_mode = READY_RANDOM;
+      ready_percent = 70;
+      wait_cycles($urandom_range(20, 80));
+    end
+    ready_mode = READY_ALWAYS;
+    wait_drain();
+  endtask
+
+  task automatic table_accesses(int base_step);
+    for (int step = 0; step < 8; step++) begin
+      longint start = cycle + 40 + (step + base_step) % 16;
+      int     flow = step % 8;
+      case (step % 3)
+        0: table_check(1'b0, workload_label(flow, 2), start);
+        1: table_write(1'b1, workload_tunnel(flow), model.tunnel_table[workload_tunnel(flow)], start);
+        default: table_check(1'b1, workload_tunnel(flow), start);
+      endcase
+      table_check(1'b0, workload_label(flow, (step + 1) % 3));
+    end
+  endtask
+
+  task automatic change_entry(bit tunnel, int index, bit [63:0] value);
+    bit [31:0] data;
+    reg_write(REG_TABLE_DATA_LO, value[31:0]);
+    reg_write(REG_TABLE_DATA_HI, value[63:32]);
+    window_tunnel = tunnel;
+    window_index = index;
+    window_value = value;
+    checked_access(1'b1, REG_TABLE_CMD, table_command(tunnel, 1'b1, index), data, -1, 1'b1);
+    if (tunnel) model.write_tunnel(index, value);
+    else model.write_ilm(index, value);
+    window_open = 1'b0;
+    wait_table_idle();
+  endtask
+
+  task automatic test_tables();
+    bit [63:0] entry;
+    load_workload_tables();
+    set_control(32'h0000_0001);
+
+    // full load
+    feed_workload = 1'b1;
+    wait_cycles(100);
+    for (int pass = 0; pass < 2; pass++) table_accesses(8 * pass);
+
+    // an entry in use changes: frames in flight may see either, later ones the new entry
+    entry = workload_ilm(3, 2);
+    entry[19:0] = 20'hCAFE0;
+    change_entry(1'b0, workload_label(3, 2), entry);
+    wait_cycles(200);
+    entry = workload_tunnel_entry(5);
+    entry[19:0] = 20'h7EA05;
+    entry[51:48] = 4'd12;
+    change_entry(1'b1, workload_tunnel(5), entry);
+    wait_cycles(200);
+
+    // 25% load
+    feed_workload = 1'b0;
+    wait_drain();
+    frame_gap_min = 12;
+    frame_gap_max = 12;
+    feed_workload = 1'b1;
+    wait_cycles(100);
+    for (int pass = 0; pass < 2; pass++) table_accesses(8 * pass + 1);
+    feed_workload = 1'b0;
+    wait_drain();
+  endtask
+
+  task automatic count_accesses_to(int parity);
+    bit [31:0] data;
+    if (accesses_done % 2 != parity) reg_read(REG_ID, data);
+  endtask
+
+  task automatic wait_mid_frames();
+    for (int i = 0; i < 5000; i++) begin
+      @(posedge clk);
+      if (driver_mid_frame && tx_beats - tx_beat > 3 && rx_active && expected.size() > 0
+          && (expected[0].result.data.size() + 15) / 16 - rx_beats > 4) return;
+    end
+    fail("no moment with both streams in mid-frame");
+  endtask
+
+  task automatic after_core_reset();
+    bit [31:0] data;
+
+    // an access presented in the first cycle after the release completes
+    reg_expect(REG_ID, ID_VALUE);
+    for (int i = 0; i < 200 && abort_expected; i++) @(posedge clk);
+    if (abort_expected) fail("output frame cut by the core reset was not closed");
+    reg_expect(REG_CONTROL, 32'd0);
+    check_counters();
+    table_check(1'b0, workload_label(1, 0));
+    table_check(1'b0, workload_label(6, 2));
+    table_check(1'b1, workload_tunnel(4));
+
+    // FWD_EN 0 holds the input
+    wait_cycles(100);
+    set_control(32'h0000_0051);
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] data;
+    bit [1:0]  response;
+    bit        dropped;
+    bit [63:0] entry;
+    load_workload_tables();
+    set_control(32'h0000_0051);
+    feed_length = 300;
+    beat_gap_max = 1;
+    feed_workload = 1'b1;
+
+    // core reset in mid-frame on both streams, after an odd number of accesses
+    count_accesses_to(1);
+    wait_mid_frames();
+    core_reset_begin();
+    wait_cycles(12);
+    core_reset_end();
+    after_core_reset();
+    wait_cycles(300);
+
+    // core reset at an input frame boundary, after an even number of accesses
+    count_accesses_to(0);
+    for (int i = 0; i < 5000; i++) begin
+      @(negedge clk);
+      if (driver_last_cycle == cycle - 1 && tx_current != null && tx_beat == 0) break;
+    end
+    core_reset_begin(1'b1);
+    wait_cycles(7);
+    core_reset_end();
+    after_core_reset();
+    wait_cycles(300);
+
+    // core reset during a write and during a read: SLVERR, then a read presented in reset waits for the release
+    fork
+      reg_write(REG_TABLE_DATA_LO, 32'h1234_5678);
+      begin
+        wait (axil_phase == 2);
+        core_reset_begin();
+        wait_cycles(10);
+        core_reset_end();
+      end
+    join
+    after_core_reset();
+    fork
+      reg_read(REG_ID, data);
+      begin
+        wait (axil_phase == 2);
+        core_reset_begin();
+      end
+    join
+    if (!axil_cut && data != ID_VALUE) fail("read of ID answered before a core reset returned wrong data");
+    fork
+      reg_expect(REG_ID, ID_VALUE);
+      begin
+        wait_cycles(20);
+        core_reset_end();
+      end
+    join
+    after_core_reset();
+    wait_cycles(200);
+
+    // register reset alone in mid-traffic and during a table write
+    table_write(1'b1, 1000, tunnel_entry(1'b1, 4'd1, 3'd1, 8'd1, 20'h11111));
+    entry = tunnel_entry(1'b1, 4'd14, 3'd6, 8'd200, 20'hEEEEE);
+    reg_write(REG_TABLE_DATA_LO, entry[31:0]);
+    reg_write(REG_TABLE_DATA_HI, entry[63:32]);
+    fork
+      axil_access(1'b1, REG_TABLE_CMD, table_command(1'b1, 1'b1, 1000), data, response, dropped);
+      begin
+        wait (axil_phase == 2);
+        register_reset_begin();
+        wait_cycles(9);
+        register_reset_end();
+      end
+    join
+    reg_expect(REG_ID, ID_VALUE);
+    wait_table_idle();
+    table_read(1'b1, 1000, entry);
+    if (entry != tunnel_entry(1'b1, 4'd1, 3'd1, 8'd1, 20'h11111) && entry != tunnel_entry(1'b1, 4'd14, 3'd6, 8'd200, 20'hEEEEE))
+      fail($sformatf("tunnel entry written across a register reset reads 0x%016x", entry));
+    model.write_tunnel(1000, entry);
+    reg_expect(REG_CONTROL, 32'h0000_0051);
+    wait_cycles(200);
+
+    // register reset alone after an odd and after an even number of accesses, with an access in the first cycle
+    for (int parity = 0; parity < 2; parity++) begin
+      count_accesses_to(parity);
+      register_reset_begin();
+      wait_cycles(6 + parity);
+      fork
+        register_reset_end();
+        reg_expect(REG_CONTROL, 32'h0000_0051);
+      join
+      reg_write(REG_TABLE_DATA_LO, 32'hA5A5_0000 + 32'(parity));
+      reg_expect(REG_TABLE_DATA_LO, 32'hA5A5_0000 + 32'(parity));
+      reg_expect(REG_ID, ID_VALUE);
+    end
+    wait_cycles(200);
+
+    // both resets in mid-frame: the stream port stages reset too
+    wait_mid_frames();
+    full_reset_begin();
+    wait_cycles(10);
+    full_reset_end();
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_CONTROL, 32'd0);
+    check_counters();
+    table_check(1'b0, workload_label(2, 1));
+    set_control(32'h0000_0051);
+    wait_cycles(300);
+
+    feed_workload = 1'b0;
+    wait_drain();
+  endtask
+
+  task automatic test_bist();
+    bit [31:0] status;
+    bit        running_seen = 1'b0;
+    tx_frame   frame;
+    load_workload_tables();
+    set_control(32'h0000_0021);
+    for (int i = 0; i < 40; i++) send(workload_frame(i % 8));
+    frame = workload_frame(2, 2000);
+    frame.gaps.push_back(0);
+    for (int i = 1; i < 125; i++) frame.gaps.push_back(1);
+    send(frame);
+    for (int i = 0; i < 20; i++) send(workload_frame(i % 8));
+    for (int i = 0; i < 5000 && !(driver_mid_frame && tx_beats > 100 && tx_beat > 10); i++) @(posedge clk);
+
+    // the request clears FWD_EN and waits for the frame in progress
+    reg_write(REG_BIST_CTRL, 32'd1);
+    input_hold = 1'b1;
+    model.fwd_en = 1'b0;
+    reg_expect(REG_CONTROL, 32'd0, 32'h0000_0001);
+    reg_write(REG_CONTROL, 32'h0000_0021);
+    reg_expect(REG_CONTROL, 32'd0, 32'h0000_0001);
+    reg_read(REG_STATUS, status);
+    if (!status[2] && !status[3]) fail("STATUS shows no BIST pending or running after START");
+
+    for (int i = 0; i < 2000 && !status[4]; i++) begin
+      reg_read(REG_STATUS, status);
+      if (status[3] && !running_seen) begin
+        running_seen = 1'b1;
+        if (expected.size() > 0 || driver_mid_frame) fail("BIST runs before the block has drained");
+        output_quiet = 1'b1;
+        reg_write(REG_CONTROL, 32'h0000_0021);
+        reg_expect(REG_CONTROL, 32'd0, 32'h0000_0001);
+        reg_write(REG_BIST_CTRL, 32'd1);
+      end
+      if (status[2] && status[3]) fail("STATUS shows BIST pending and running together");
+    end
+    if (!status[4]) fail("BIST_DONE never set");
+    if (!running_seen) fail("BIST_RUNNING never seen");
+    if (status[5] || status[3] || status[2]) fail($sformatf("STATUS after BIST reads 0x%02x", status[5:0]));
+    reg_expect(REG_BIST_RESULT, 32'd0, 32'h0000_3FFF);
+    reg_expect(REG_CONTROL, 32'd0, 32'h0000_0001);
+
+    // frames offered meanwhile are still held, then go once the tables are back
+    wait_cycles(100);
+    model.forget_tables();
+    load_workload_tables();
+    output_quiet = 1'b0;
+    set_control(32'h0000_0021);
+    for (int i = 0; i < 40; i++) send(workload_frame(i % 8));
+    wait_drain();
+  endtask
+
+  task automatic test_gaps();
+    tx_frame frame;
+    load_functional_tables();
+    set_control(32'h0000_0001);
+    beat_gap_max = 4;
+    frame_gap_max = 3;
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+
+    // beat 2 holds the checksum of a bottom-label pop and comes 30 cycles late
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      set_control({30'd0, 1'(pipe), 1'b1});
+      for (int vlan = 0; vlan < 2; vlan++) begin
+        for (int k = 2; k <= 4; k++) begin
+          frame = chain_frame(OP_PHP, k, 0, 1'(vlan), 90);
+          frame.gaps = '{0, 0, 30};
+          send(frame);
+          frame = chain_frame(OP_PUSH, k, 6 - k, 1'(vlan), 120);
+          frame.gaps = '{0, 1, 30, 5};
+          send(frame);
+        end
+      end
+      for (int i = 0; i < 60; i++) send(random_chain_frame(random_length()));
+      wait_drain();
+    end
+  endtask
+
+  event tests_start;
+  event tests_done;
+  initial begin
+    @(tests_start);
+    if (test_name == "workload") begin
+      test_workload();
+      -> tests_done;
+    end
+  end
+
+  initial begin
+    @(tests_start);
+    if (test_name == "latency") begin
+      test_latency();
+      -> tests_done;
+    end
+  end
+
+  initial begin
+    @(tests_start);
+    if (test_name == "idle") begin
+      test_idle();
+      -> tests_done;
+    end
+  end
+
+  initial begin
+    @(tests_start);
+    if (test_name == "load25") begin
+      test_load25();
+      -> tests_done;
+    end
+  end
+
+  initial begin
+    @(tests_start);
+    if (test_name == "functional") begin
+      test_functional();
+      -> tests_done;
+    end
+  end
+
+  initial begin
+    @(tests_start);
+    if (test_name == "errors") begin
+      test_errors();
+      -> tests_done;
+    end
+  end
+
+  initial begin
+    @(tests_start);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      -> tests_done;
+    end
+  end
+
+  initial begin
+    @(tests_start);
+    if (test_name == "tables") begin
+      test_tables();
+      -> tests_done;
+    end
+  end
+
+  initial begin
+    @(tests_start);
+    if (test_name == "resets") begin
+      test_resets();
+      -> tests_done;
+    end
+  end
+
+  initial begin
+    @(tests_start);
+    if (test_name == "bist") begin
+      test_bist();
+      -> tests_done;
+    end
+  end
+
+  initial begin
+    @(tests_start);
+    if (test_name == "gaps") begin
+      test_gaps();
+      -> tests_done;
+    end
+  end
+
+  // main sequence
+  initial begin
+    bit [31:0] data;
+    void'($value$plusargs("test=%s", test_name));
+    case (test_name)
+      "functional", "errors", "gaps": max_cycles = 60000;
+      "bist":                         max_cycles = 30000;
+      default:                        max_cycles = 40000;
+    endcase
+
+    repeat (10) @(negedge clk);
+    rst_n = 1'b1;
+    s_axil_aresetn = 1'b1;
+    checks_on = 1'b1;
+    wait_cycles(4);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_CONTROL, 32'd0);
+
+    -> tests_start;
+    @(tests_done);
+
+    wait_drain();
+    wait_block_idle();
+    check_counters();
+    $display("frames accepted %0d, left %0d, aborted %0d", frames_accepted, frames_received, aborts_seen);
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
