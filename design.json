@@ -48,6 +48,7 @@
     "top": "marabou_lse_tb",
     "files": [
       "tb/lse_model_pkg.sv",
+      "tb/lse_bench_pkg.sv",
       "tb/marabou_lse_tb.sv"
     ],
     "inc": [],
@@ -77,7 +78,7 @@
   "flow": {
     "config": "flow/setup.tcl",
     "sdc": [
-      "constraints/marabou_lse_func.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {
