@@ -4,6 +4,7 @@ THREADS ?= 4
 BUILD ?= build
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FUNC_SDC := constraints/func.sdc
+FLOW_SDC := constraints/flow.sdc
 SYNTH_DIR := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/layout
 STAMPS := $(BUILD)/stamps
@@ -11,7 +12,11 @@ PLACED_DEF ?= $(LAYOUT_DIR)/5_place.def
 FINAL_DIR := $(BUILD)/final
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 PYTHON_EXE ?= python3
+# sign-off reads the platform's LEF where it has one, and the kit's otherwise
+LEF_FILES := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(MACROS),$(firstword $(wildcard $(PLATFORM)/lef/$(macro).lef) $(KIT)/sg13g2_sram/lef/$(macro).lef))
 
 include tools/tools.mk
 
@@ -76,31 +81,29 @@ $(LAYOUT_DIR)/5_place.def: $(STAMPS)/place.sha
 
 # from the clock tree on, repair sees the slow and the fast corner
 $(STAMPS)/cts.sha: $(LAYOUT_DIR)/5_place.def FORCE
-	$(call stamp,$< flow/setup.tcl flow/clock.tcl constraints/common.sdc $(FUNC_SDC))
+	$(call stamp,$< flow/setup.tcl flow/clock.tcl constraints/common.sdc $(FUNC_SDC) $(FLOW_SDC))
 
 $(LAYOUT_DIR)/6_cts.def: $(STAMPS)/cts.sha
-	$(call layout_run,flow/clock.tcl,6_cts,FROM=5_place CORNERS="slow fast")
+	$(call layout_run,flow/clock.tcl,6_cts,FROM=5_place CORNERS="slow fast" SDC_FILE=$(abspath $(FLOW_SDC)))
 
 $(STAMPS)/route.sha: $(LAYOUT_DIR)/6_cts.def FORCE
-	$(call stamp,$< flow/setup.tcl flow/route.tcl)
+	$(call stamp,$< flow/setup.tcl flow/route.tcl constraints/common.sdc $(FUNC_SDC) $(FLOW_SDC))
 
 $(LAYOUT_DIR)/7_route.def: $(STAMPS)/route.sha
-	$(call layout_run,flow/route.tcl,7_route,FROM=6_cts CORNERS="slow fast")
+	$(call layout_run,flow/route.tcl,7_route,FROM=6_cts CORNERS="slow fast" SDC_FILE=$(abspath $(FLOW_SDC)))
 
 # The ECO stage reads the parasitics of the last sign-off run when they are newer than the routed database.
 $(STAMPS)/eco.sha: $(LAYOUT_DIR)/7_route.def FORCE
-	$(call stamp,$< flow/setup.tcl flow/eco.tcl)
+	$(call stamp,$< flow/setup.tcl flow/eco.tcl constraints/common.sdc $(FUNC_SDC) $(FLOW_SDC))
 
 $(FINAL_DIR)/$(DESIGN).def: $(STAMPS)/eco.sha
 	@mkdir -p $(@D)
-	$(call layout_run,flow/eco.tcl,8_eco,FROM=7_route CORNERS="slow fast" FINAL_DIR=$(abspath $(FINAL_DIR)) \
+	$(call layout_run,flow/eco.tcl,8_eco,FROM=7_route CORNERS="slow fast" SDC_FILE=$(abspath $(FLOW_SDC)) FINAL_DIR=$(abspath $(FINAL_DIR)) \
 		SIGNOFF_SPEF_DIR=$(abspath $(BUILD))/signoff/$(DESIGN)/parasitics)
 
 $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $< --top $(DESIGN) --out $@ \
-		--tech $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
-		--lef $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-			$(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef) \
+		--tech $(PLATFORM)/sg13g2.lyt --lef $(LEF_FILES) \
 		--gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 
 # a whole sign-off run takes about an hour: start it in the background

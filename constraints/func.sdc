@@ -3,10 +3,13 @@ create_clock -name clk -period 8.51 [get_ports clk]
 create_clock -name s_axil_aclk -period 17.02 [get_ports s_axil_aclk]
 
 # mode
-# functional mode: the reset synchronizers are in use
-set_case_analysis 0 [get_ports test_mode]
-# functional mode: flops take their data input and clock gates follow their enables
-set_case_analysis 0 [get_ports scan_en]
+# The layout flow sets flow_modes and leaves both pins free, so that its repairs see the shift paths as well.
+if {![info exists flow_modes]} {
+    # functional mode: the reset synchronizers are in use
+    set_case_analysis 0 [get_ports test_mode]
+    # functional mode: flops take their data input and clock gates follow their enables
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 set core_reset_bound 8.51
 set register_reset_bound 17.02

@@ -87,6 +87,8 @@ if {[violations]} {
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     check_placement
+    extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
+    violations
 }
 
 save_stage 8_eco

@@ -7,11 +7,16 @@ set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 set from [expr {[info exists ::env(FROM)] ? $::env(FROM) : ""}]
 
 # libraries
+# The platform's technology LEF is the one that sign-off reads, and its via rules differ from the kit's copy.
 if {$from eq ""} {
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
     foreach macro $macros {
-        read_lef $kit/sg13g2_sram/lef/$macro.lef
+        if {[file exists $platform/lef/$macro.lef]} {
+            read_lef $platform/lef/$macro.lef
+        } else {
+            read_lef $kit/sg13g2_sram/lef/$macro.lef
+        }
     }
 } else {
     read_db $build_dir/$from.odb
