@@ -1,4 +1,66 @@
-.PHONY: ci
+include tools/equivalence.mk
 
+CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_STEPS := function ci-flow flow-gate flow-gate-bad equivalence signoff-early check-floorplan check-floorplan-bad check-gating
+GLOBAL_DB := $(LAYOUT_DIR)/4_global.odb
+GLOBAL_DEF := $(LAYOUT_DIR)/4_global.def
+
+.PHONY: ci function flow-gate flow-gate-bad signoff-early
+
+# Every step runs even after a failure, so that the summary is complete.
 ci:
-	@echo "ci: not assembled yet"
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then \
+			echo "== $$step: PASS"; passed=$$((passed + 1)); \
+		else \
+			echo "== $$step: FAIL"; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+function:
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-function
+
+# last netlist of the flow
+$(LAYOUT_DIR)/4_global.v $(EQUIVALENCE_INPUTS)/netlist.v &: $(GLOBAL_DEF)
+	@mkdir -p $(EQUIVALENCE_INPUTS)
+	$(call layout_run,checks/placed_netlist.tcl,placed_netlist,PLACED_DB=$(GLOBAL_DB) \
+		PLACED_NETLIST=$(LAYOUT_DIR)/4_global.v SCANLESS_NETLIST=$(abspath $(EQUIVALENCE_INPUTS))/netlist.v)
+
+# flow gate
+gate_run = ( $(call layout_run,checks/flow_gate.tcl,$(2),GATE_DB=$(1) GATE_REPORT=$(LAYOUT_DIR)/$(2).rpt) ) > /dev/null; status=$$?
+
+flow-gate: $(GLOBAL_DEF)
+	@rm -f $(LAYOUT_DIR)/flow_gate.rpt
+	@$(call gate_run,$(GLOBAL_DB),flow_gate); \
+		cat $(LAYOUT_DIR)/flow_gate.rpt 2>/dev/null || tail -5 $(LAYOUT_DIR)/flow_gate.log; exit $$status
+
+# Each case damages a copy of the placed database, and the gate must fail on the check named after the colon.
+GATE_CASES := unconstrained_output:endpoint lost_stream_port:constraints \
+	macro_outside_core:inside_the_core macro_overlap:overlap macro_off_grid:track_grid macro_turned:turned \
+	supply_straps_cut:supply_grid supply_pin_open:supply_pin
+
+flow-gate-bad: $(GLOBAL_DEF)
+	@rejected=0; \
+	for entry in $(GATE_CASES); do \
+		case=$${entry%%:*}; check=$$(echo $${entry#*:} | tr _ ' '); \
+		rm -f $(LAYOUT_DIR)/gate_$$case.rpt; \
+		( $(call layout_run,tests/cases/gate_$$case.tcl,gate_$${case}_damage,) ) || { echo "$$case: damage failed"; continue; }; \
+		$(call gate_run,$(LAYOUT_DIR)/gate_$$case.odb,gate_$$case); \
+		if [ $$status -ne 0 ] && grep -q "^FAIL .*$$check" $(LAYOUT_DIR)/gate_$$case.rpt; then \
+			echo "$$case: rejected"; \
+			awk -v check="$$check" '/^(ok|FAIL)/ { shown = ($$0 ~ "^FAIL .*" check) } shown' \
+				$(LAYOUT_DIR)/gate_$$case.rpt | head -3 | sed 's/^/    /'; \
+			rejected=$$((rejected + 1)); \
+		else \
+			echo "$$case: not rejected on '$$check'"; \
+		fi; \
+	done; \
+	echo "the gate rejected $$rejected of $(words $(GATE_CASES)) damaged databases"; \
+	test $$rejected -eq $(words $(GATE_CASES))
+
+signoff-early: $(GLOBAL_DEF)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(GLOBAL_DEF)
