@@ -148,6 +148,18 @@ module marabou_lse_tb;
 
   // register master
   bit            axil_lock = 1'b0;
+  bit            request_valid = 1'b0;
+  bit            request_done = 1'b0;
+  bit            request_write = 1'b0;
+  bit [15:0]     request_address = '0;
+  bit [31:0]     request_value = '0;
+  longint        request_start = -1;
+  bit            request_window = 1'b0;
+  bit [31:0]     reply_data = '0;
+  bit [1:0]      reply_response = '0;
+  bit            reply_dropped = 1'b0;
+  int            master_state = 0;
+  int            master_waited = 0;
   int            axil_phase = 0;
   bit            axil_is_write = 1'b0;
   bit            axil_cut = 1'b0;
@@ -178,8 +190,8 @@ module marabou_lse_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns * 0.5ns);
-      clk = 1'b1;
       s_axil_aclk = ~s_axil_aclk;
+      clk = 1'b1;
       #(period_ns * 0.5ns);
       clk = 1'b0;
     end
@@ -444,79 +456,125 @@ module marabou_lse_tb;
     window_open = 1'b1;
   endtask
 
+  // one access at a time, carried out by the master process below
   task automatic axil_access(input bit write, input bit [15:0] address, input bit [31:0] value,
                              output bit [31:0] data, output bit [1:0] response, output bit dropped,
                              input longint start_cycle = -1, input bit window = 1'b0);
-    int waited = 0;
-    data = '0;
-    response = 2'b00;
-    dropped = 1'b0;
-    while (axil_lock) @(posedge s_axil_aclk);
+    while (axil_lock) @(negedge clk);
     axil_lock = 1'b1;
-    axil_cut = 1'b0;
-    axil_is_write = write;
-
-    // a start cycle presents the access on that clk edge, whatever the phase of s_axil_aclk
-    if (start_cycle >= 0) begin
-      do @(posedge clk); while (cycle < start_cycle);
-    end else begin
-      @(posedge s_axil_aclk);
-    end
-    if (write) begin
-      s_axil_awaddr <= address;
-      s_axil_awvalid <= 1'b1;
-      s_axil_wdata <= value;
-      s_axil_wstrb <= 4'hF;
-      s_axil_wvalid <= 1'b1;
-    end else begin
-      s_axil_araddr <= address;
-      s_axil_arvalid <= 1'b1;
-    end
-    axil_phase = 1;
-
-    forever begin
-      @(posedge s_axil_aclk);
-      if (!s_axil_aresetn) begin
-        dropped = 1'b1;
-        break;
-      end
-      if (write ? (s_axil_awready && s_axil_wready) : s_axil_arready) break;
-      if (++waited > AXIL_TIMEOUT) fail($sformatf("register access to 0x%04x never taken", address));
-    end
-    s_axil_awvalid <= 1'b0;
-    s_axil_wvalid <= 1'b0;
-    s_axil_arvalid <= 1'b0;
-
-    if (!dropped) begin
-      axil_phase = 2;
-      if (window) open_window();
-      waited = 0;
-      forever begin
-        if (write) s_axil_bready <= ($urandom_range(0, 3) != 0);
-        else s_axil_rready <= ($urandom_range(0, 3) != 0);
-        @(posedge s_axil_aclk);
-        if (!s_axil_aresetn) begin
-          dropped = 1'b1;
-          break;
-        end
-        if (write && s_axil_bvalid && s_axil_bready) begin
-          response = s_axil_bresp;
-          break;
-        end
-        if (!write && s_axil_rvalid && s_axil_rready) begin
-          response = s_axil_rresp;
-          data = s_axil_rdata;
-          break;
-        end
-        if (++waited > AXIL_TIMEOUT) fail($sformatf("register access to 0x%04x never answered", address));
-      end
-    end
-    s_axil_bready <= 1'b0;
-    s_axil_rready <= 1'b0;
-    if (!dropped) accesses_done++;
-    axil_phase = 0;
+    request_write = write;
+    request_address = address;
+    request_value = value;
+    request_start = start_cycle;
+    request_window = window;
+    request_valid = 1'b1;
+    wait (request_done);
+    data = reply_data;
+    response = reply_response;
+    dropped = reply_dropped;
+    request_valid = 1'b0;
+    wait (!request_done);
     axil_lock = 1'b0;
   endtask
+
+  // the master samples like a flop on the clk edges that are also s_axil_aclk rising edges
+  always @(posedge clk) begin
+    bit register_edge;
+    bit taken;
+    bit answered;
+    register_edge = s_axil_aclk;
+
+    if (master_state >= 2 && !s_axil_aresetn) begin
+      reply_dropped = 1'b1;
+      master_state = 4;
+    end
+
+    case (master_state)
+      0: begin
+        if (request_valid && !request_done) begin
+          reply_data = '0;
+          reply_response = 2'b00;
+          reply_dropped = 1'b0;
+          axil_cut = 1'b0;
+          axil_is_write = request_write;
+          master_state = 1;
+        end
+      end
+
+      2: begin
+        if (register_edge) begin
+          taken = request_write ? (s_axil_awvalid && s_axil_awready && s_axil_wready) : (s_axil_arvalid && s_axil_arready);
+          if (taken) begin
+            s_axil_awvalid <= 1'b0;
+            s_axil_wvalid <= 1'b0;
+            s_axil_arvalid <= 1'b0;
+            axil_phase = 2;
+            if (request_window) open_window();
+            master_waited = 0;
+            master_state = 3;
+          end else if (++master_waited > AXIL_TIMEOUT) begin
+            fail($sformatf("register access to 0x%04x never taken", request_address));
+          end
+        end
+      end
+
+      3: begin
+        if (register_edge) begin
+          answered = 1'b0;
+          if (request_write && s_axil_bvalid && s_axil_bready) begin
+            reply_response = s_axil_bresp;
+            answered = 1'b1;
+          end
+          if (!request_write && s_axil_rvalid && s_axil_rready) begin
+            reply_response = s_axil_rresp;
+            reply_data = s_axil_rdata;
+            answered = 1'b1;
+          end
+          if (answered) master_state = 4;
+          else if (++master_waited > AXIL_TIMEOUT) fail($sformatf("register access to 0x%04x never answered", request_address));
+        end
+      end
+
+      default: ;
+    endcase
+
+    // a start cycle presents the access on that clk edge, whatever the phase of s_axil_aclk
+    if (master_state == 1 && (request_start >= 0 ? cycle >= request_start : register_edge)) begin
+      if (request_write) begin
+        s_axil_awaddr <= request_address;
+        s_axil_awvalid <= 1'b1;
+        s_axil_wdata <= request_value;
+        s_axil_wstrb <= 4'hF;
+        s_axil_wvalid <= 1'b1;
+      end else begin
+        s_axil_araddr <= request_address;
+        s_axil_arvalid <= 1'b1;
+      end
+      axil_phase = 1;
+      master_waited = 0;
+      master_state = 2;
+    end
+
+    if (master_state == 3 && register_edge) begin
+      if (request_write) s_axil_bready <= ($urandom_range(0, 3) != 0);
+      else s_axil_rready <= ($urandom_range(0, 3) != 0);
+    end
+
+    if (master_state == 4) begin
+      s_axil_awvalid <= 1'b0;
+      s_axil_wvalid <= 1'b0;
+      s_axil_arvalid <= 1'b0;
+      s_axil_bready <= 1'b0;
+      s_axil_rready <= 1'b0;
+      if (!reply_dropped) accesses_done++;
+      axil_phase = 0;
+      request_done = 1'b1;
+      master_state = 5;
+    end else if (master_state == 5 && !request_valid) begin
+      request_done = 1'b0;
+      master_state = 0;
+    end
+  end
 
   // OKAY, or SLVERR with read data 0 when a core reset cut the access
   task automatic checked_access(input bit write, input bit [15:0] address, input bit [31:0] value, output bit [31:0] data,
@@ -627,10 +685,10 @@ module marabou_lse_tb;
     s_axil_aresetn = 1'b0;
   endtask
 
-  // released on a rising edge of s_axil_aclk, so an access can be presented in the first cycle
+  // released just before a rising edge of s_axil_aclk, so an access can be presented in the first cycle
   task automatic register_reset_end();
-    @(posedge s_axil_aclk);
-    s_axil_aresetn <= 1'b1;
+    do @(negedge clk); while (s_axil_aclk);
+    s_axil_aresetn = 1'b1;
   endtask
 
   task automatic full_reset_begin();
