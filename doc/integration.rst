@@ -1,7 +1,7 @@
 Marabou-LSE integration notes
 =============================
 
-Marabou-LSE is a flat hard block that abuts the parser on the west half of its south edge and the queue manager on the east half, and takes its register accesses from the control hub across the die. These notes give what the chip must provide at the boundary of the block and what it gets back. The ports and registers are specified in the interface document (doc/interface.rst), and the microarchitecture, floorplan and budgets in the specification (doc/specification.rst).
+Marabou-LSE is a flat hard block that abuts the parser on the west half of its south edge and the queue manager on the east half, and takes its register accesses from the control hub across the die. These notes give what the chip must provide at the boundary of the block and what it gets back. The ports and registers are specified in the Marabou-LSE interface document, and the microarchitecture, floorplan and budgets in the Marabou-LSE specification.
 
 Clocks
 ------

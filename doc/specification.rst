@@ -3,7 +3,7 @@ Marabou-LSE specification
 
 Marabou-LSE is the MPLS label-switching engine of the carrier Ethernet access switch. It sits between the parser and the queue manager, takes one 128-bit frame stream in and gives one out, and rewrites the label stack of each frame as the incoming-label table says. The switch has one engine, which serves eight 1GbE and two 2.5GbE ports. The engine sustains one 64-byte frame with a three-label stack every four cycles. At 117.5 MHz that is 512 bits x 117.5 MHz / 4 = 15.0 Gb/s, against 8 x 1 + 2 x 2.5 = 13 Gb/s from the ports.
 
-The block is flat on IHP SG13G2, with fourteen SRAM macros and about 29,000 standard cells before scan (an estimate until the first synthesis). What is seen at the ports and registers, the frame outcomes and the table entry formats are given in the interface document (doc/interface.rst). This document gives the microarchitecture, the floorplan, the clocking and the budgets behind them.
+The block is flat on IHP SG13G2, with fourteen SRAM macros and about 29,000 standard cells before scan (an estimate until the first synthesis). What is seen at the ports and registers, the frame outcomes and the table entry formats are given in the Marabou-LSE interface document. This document gives the microarchitecture, the floorplan, the clocking and the budgets behind them.
 
 Names
 -----
