@@ -7,6 +7,9 @@ if {$::env(STEP) eq "global"} {
 
     set scan_step stitch
     source [file join $flow_dir scan.tcl]
+
+    # the lockup latches and their ties come after the grid's connection
+    global_connect
     save_stage 4_global
 }
 
