@@ -27,6 +27,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by placement"
 
+# the scan ports carry the stream budget in func, so the first and last flop of each chain stay timed
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.1, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "s_axil_aresetn"]
