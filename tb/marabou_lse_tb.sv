@@ -15,9 +15,9 @@ module marabou_lse_tb;
 
   // ports
   logic         clk = 1'b0;
-  logic         rst_n = 1'b0;
+  logic         rst_n = 1'b1;
   logic         s_axil_aclk = 1'b0;
-  logic         s_axil_aresetn = 1'b0;
+  logic         s_axil_aresetn = 1'b1;
 
   logic [127:0] s_axis_tdata = '0;
   logic [15:0]  s_axis_tkeep = '0;
@@ -539,7 +539,7 @@ module marabou_lse_tb;
     endcase
 
     // a start cycle presents the access on that clk edge, whatever the phase of s_axil_aclk
-    if (master_state == 1 && (request_start >= 0 ? cycle >= request_start : register_edge)) begin
+    if (master_state == 1 && s_axil_aresetn && (request_start >= 0 ? cycle >= request_start : register_edge)) begin
       if (request_write) begin
         s_axil_awaddr <= request_address;
         s_axil_awvalid <= 1'b1;
@@ -1166,8 +1166,9 @@ module marabou_lse_tb;
   task automatic wait_mid_frames();
     for (int i = 0; i < 5000; i++) begin
       @(posedge clk);
-      if (driver_mid_frame && tx_beats - tx_beat > 3 && rx_active && expected.size() > 0
-          && (expected[0].result.data.size() + 15) / 16 - rx_beats > 4) return;
+      if (driver_mid_frame && tx_beats - tx_beat > 3 && rx_active && expected.size() > 0) begin
+        if ((expected[0].result.data.size() + 15) / 16 - rx_beats > 4) return;
+      end
     end
     fail("no moment with both streams in mid-frame");
   endtask
@@ -1484,6 +1485,10 @@ module marabou_lse_tb;
       default:                        max_cycles = 40000;
     endcase
 
+    // both resets fall just after time 0, so that they act on a design that starts from random state
+    #1ps;
+    rst_n = 1'b0;
+    s_axil_aresetn = 1'b0;
     repeat (10) @(negedge clk);
     rst_n = 1'b1;
     s_axil_aresetn = 1'b1;
