@@ -64,3 +64,5 @@ flow-gate-bad: $(GLOBAL_DEF)
 
 signoff-early: $(GLOBAL_DEF)
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(GLOBAL_DEF)
+
+include checks/bench.mk
