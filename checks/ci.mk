@@ -1,6 +1,6 @@
 include tools/equivalence.mk
 
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS := function ci-flow flow-gate flow-gate-bad equivalence signoff-early check-floorplan check-floorplan-bad check-gating
 GLOBAL_DB := $(LAYOUT_DIR)/4_global.odb
 GLOBAL_DEF := $(LAYOUT_DIR)/4_global.def
