@@ -355,4 +355,4 @@ The request and acknowledge toggles that pass accesses between the two clocks ar
 Memory BIST
 -----------
 
-BIST runs March C- at speed on all fourteen SRAMs at once, with a data background of alternating pairs of bits. It destroys the contents of both tables. A run takes under 6,000 ``clk`` cycles. Software requests it through BIST_CTRL and polls STATUS.
+BIST runs March C- at speed on all fourteen SRAMs at once, with a data background of alternating pairs of bits. It destroys the contents of both tables. March C- takes ten operations at each of the 512 addresses, so BIST_RUNNING stays set for 5,125 ``clk`` cycles: 5,120 operations and five cycles of entry, flush and exit. Software requests it through BIST_CTRL and polls STATUS.
