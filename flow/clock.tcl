@@ -68,7 +68,7 @@ proc capture_branch {macro} {
 dict for {macro pins} $macro_pins {
     set branch [capture_branch $macro]
     set name [regsub -all {[\\\[\]]} [$macro getName] _]
-    set buffer [odb::dbInst_create $block $clock_buffer clock_macro_$name]
+    set buffer [odb::dbInst_create $block $clock_buffer clock_macro_buffer_$name]
     set net [odb::dbNet_create $block clock_macro_$name]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $branch
@@ -97,7 +97,7 @@ proc balance_buffer {} {
     set box [$port getBBox]
     set location [list [expr {[$box xMax] / double($::dbu) + 20}] [expr {[$box yMin] / double($::dbu)}]]
     insert_buffer -net [[$port getNet] getName] -buffer_cell sg13g2_buf_4 -location $location \
-        -buffer_name clock_balance -net_name clock_balance
+        -buffer_name clock_balance -net_name clock_balance_net
     estimate_parasitics -placement
 }
 set gap [tree_gap]

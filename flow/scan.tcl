@@ -178,8 +178,8 @@ if {$scan_step eq "stitch"} {
                 # a lockup latch on the launching clock holds the bit for the half period that the other clock may lag
                 set latch [odb::dbInst_create $block $latch_master scan_lockup_${chain}_$latches]
                 set tie [odb::dbInst_create $block $tie_high scan_lockup_tie_${chain}_$latches]
-                set tie_net [odb::dbNet_create $block scan_lockup_tie_${chain}_$latches]
-                set latch_net [odb::dbNet_create $block scan_lockup_${chain}_$latches]
+                set tie_net [odb::dbNet_create $block scan_lockup_high_${chain}_$latches]
+                set latch_net [odb::dbNet_create $block scan_lockup_q_${chain}_$latches]
                 foreach cell [list $latch $tie] {
                     $cell setLocation {*}[$previous_flop getLocation]
                     $cell setPlacementStatus PLACED
