@@ -115,10 +115,10 @@ signoff:
 picture: doc/layout_placed.png doc/layout_routed.png
 
 doc/layout_placed.png: $(PLACED_DEF) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ openroad -exit -no_init -no_splash flow/picture.tcl > /dev/null
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LEF_FILES)" PICTURE_DEF=$< PICTURE_PNG=$@ openroad -exit -no_init -no_splash flow/picture.tcl > /dev/null
 
 doc/layout_routed.png: $(FINAL_DIR)/$(DESIGN).def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ openroad -exit -no_init -no_splash flow/picture.tcl > /dev/null
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LEF_FILES)" PICTURE_DEF=$< PICTURE_PNG=$@ openroad -exit -no_init -no_splash flow/picture.tcl > /dev/null
 
 check-floorplan: $(LAYOUT_DIR)/3_pdn.def $(PLACED_DEF)
 	python3 checks/floorplan_check.py --floorplan $(LAYOUT_DIR)/3_pdn.def --placed $(PLACED_DEF) --flow flow
