@@ -7,6 +7,7 @@ module marabou_lse_tb;
   import lse_bench_pkg::*;
 
   localparam int AXIL_TIMEOUT = 400;
+  localparam int BIST_CYCLES = 5125;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -1306,47 +1307,114 @@ module marabou_lse_tb;
     wait_drain();
   endtask
 
+  // TABLE_CMD and the data registers keep their values while a BIST run is pending or running
+  task automatic table_writes_ignored(input bit [31:0] command, input bit [63:0] data);
+    reg_write(REG_TABLE_DATA_LO, ~data[31:0]);
+    reg_write(REG_TABLE_DATA_HI, ~data[63:32]);
+    reg_write(REG_TABLE_CMD, table_command(!command[16], 1'b1, ~command[11:0]));
+    reg_expect(REG_TABLE_CMD, command, 32'h8003_0FFF);
+    reg_expect(REG_TABLE_DATA_LO, data[31:0]);
+    reg_expect(REG_TABLE_DATA_HI, data[63:32]);
+    reg_expect(REG_STATUS, 32'd0, 32'h0000_0012);
+  endtask
+
+  // Polls STATUS from the START write to BIST_DONE. Each read samples the register somewhere between its
+  // call and its return, so the rise and the fall of BIST_RUNNING are bracketed by two reads each.
+  task automatic bist_wait_done(input longint start_cycle, input bit [31:0] command, input bit [63:0] data,
+                                output bit [31:0] status);
+    longint read_start;
+    longint previous_start = start_cycle;
+    longint running_start = -1;
+    longint rise_early = -1;
+    longint rise_late = -1;
+    longint fall_early = -1;
+    longint fall_late = -1;
+    longint shortest;
+    longint longest;
+    bit     poked = 1'b0;
+    status = '0;
+    for (int i = 0; i < 2000 && !status[4]; i++) begin
+      read_start = cycle;
+      reg_read(REG_STATUS, status);
+      if (status[2] && status[3]) fail("STATUS shows BIST pending and running together");
+      if (status[3] && rise_late < 0) begin
+        rise_early = previous_start;
+        rise_late = cycle;
+        if (expected.size() > 0 || driver_mid_frame) fail("BIST runs before the block has drained");
+        output_quiet = 1'b1;
+      end
+      if (!status[3] && rise_late >= 0 && fall_late < 0) begin
+        fall_early = running_start;
+        fall_late = cycle;
+      end
+      if (status[3]) running_start = read_start;
+      previous_start = read_start;
+
+      // a second START, FWD_EN and table writes while running
+      if (status[3] && !poked) begin
+        poked = 1'b1;
+        reg_write(REG_CONTROL, 32'h0000_0021);
+        reg_expect(REG_CONTROL, 32'd0, 32'h0000_0001);
+        reg_write(REG_BIST_CTRL, 32'd1);
+        table_writes_ignored(command, data);
+      end
+    end
+    if (!status[4]) fail("BIST_DONE never set");
+    if (rise_late < 0) fail("BIST_RUNNING never seen");
+    if (fall_late < 0) fail("BIST_DONE set with no read between it and BIST_RUNNING");
+    if (status[5] || status[3] || status[2]) fail($sformatf("STATUS after BIST reads 0x%02x", status[5:0]));
+    reg_expect(REG_BIST_RESULT, 32'd0, 32'h0000_3FFF);
+
+    // run length within the polling granularity, with one cycle either side for the sampling edge
+    shortest = fall_early - rise_late - 1;
+    longest = fall_late - rise_early + 1;
+    $display("BIST_RUNNING for %0d to %0d cycles", shortest, longest);
+    if (longest - shortest > 200) fail($sformatf("bench: STATUS polled every %0d cycles, too coarse for the run length", longest - shortest));
+    if (shortest > BIST_CYCLES || longest < BIST_CYCLES)
+      fail($sformatf("BIST_RUNNING set for %0d to %0d cycles, not %0d", shortest, longest, BIST_CYCLES));
+  endtask
+
+  task automatic bist_start(output longint start_cycle);
+    start_cycle = cycle;
+    reg_write(REG_BIST_CTRL, 32'd1);
+    input_hold = 1'b1;
+    model.fwd_en = 1'b0;
+  endtask
+
   task automatic test_bist();
     bit [31:0] status;
-    bit        running_seen = 1'b0;
+    bit [31:0] command;
+    bit [63:0] data;
+    longint    start_cycle;
     tx_frame   frame;
     load_workload_tables();
     set_control(32'h0000_0021);
     for (int i = 0; i < 40; i++) send(workload_frame(i % 8));
-    frame = workload_frame(2, 2000);
+    frame = workload_frame(2, 4000);
     frame.gaps.push_back(0);
-    for (int i = 1; i < 125; i++) frame.gaps.push_back(1);
+    for (int i = 1; i < 250; i++) frame.gaps.push_back(1);
     send(frame);
     for (int i = 0; i < 20; i++) send(workload_frame(i % 8));
+    reg_read(REG_TABLE_CMD, command);
+    reg_read(REG_TABLE_DATA_LO, data[31:0]);
+    reg_read(REG_TABLE_DATA_HI, data[63:32]);
     for (int i = 0; i < 5000 && !(driver_mid_frame && tx_beats > 100 && tx_beat > 10); i++) @(posedge clk);
 
     // the request clears FWD_EN and waits for the frame in progress
-    reg_write(REG_BIST_CTRL, 32'd1);
-    input_hold = 1'b1;
-    model.fwd_en = 1'b0;
+    bist_start(start_cycle);
+    reg_expect(REG_STATUS, 32'h0000_0004, 32'h0000_001C);
     reg_expect(REG_CONTROL, 32'd0, 32'h0000_0001);
     reg_write(REG_CONTROL, 32'h0000_0021);
     reg_expect(REG_CONTROL, 32'd0, 32'h0000_0001);
-    reg_read(REG_STATUS, status);
-    if (!status[2] && !status[3]) fail("STATUS shows no BIST pending or running after START");
-
-    for (int i = 0; i < 2000 && !status[4]; i++) begin
-      reg_read(REG_STATUS, status);
-      if (status[3] && !running_seen) begin
-        running_seen = 1'b1;
-        if (expected.size() > 0 || driver_mid_frame) fail("BIST runs before the block has drained");
-        output_quiet = 1'b1;
-        reg_write(REG_CONTROL, 32'h0000_0021);
-        reg_expect(REG_CONTROL, 32'd0, 32'h0000_0001);
-        reg_write(REG_BIST_CTRL, 32'd1);
-      end
-      if (status[2] && status[3]) fail("STATUS shows BIST pending and running together");
-    end
-    if (!status[4]) fail("BIST_DONE never set");
-    if (!running_seen) fail("BIST_RUNNING never seen");
-    if (status[5] || status[3] || status[2]) fail($sformatf("STATUS after BIST reads 0x%02x", status[5:0]));
-    reg_expect(REG_BIST_RESULT, 32'd0, 32'h0000_3FFF);
+    table_writes_ignored(command, data);
+    reg_expect(REG_STATUS, 32'h0000_0004, 32'h0000_001C);
+    bist_wait_done(start_cycle, command, data, status);
     reg_expect(REG_CONTROL, 32'd0, 32'h0000_0001);
+
+    // no table command was left to run after BIST
+    reg_expect(REG_TABLE_CMD, command, 32'h8003_0FFF);
+    reg_expect(REG_TABLE_DATA_LO, data[31:0]);
+    reg_expect(REG_TABLE_DATA_HI, data[63:32]);
 
     // frames offered meanwhile are still held, then go once the tables are back
     wait_cycles(100);
@@ -1354,6 +1422,37 @@ module marabou_lse_tb;
     load_workload_tables();
     output_quiet = 1'b0;
     set_control(32'h0000_0021);
+    for (int i = 0; i < 40; i++) send(workload_frame(i % 8));
+    wait_drain();
+
+    // a core reset cuts a run, and a run started after it is whole
+    bist_start(start_cycle);
+    for (int i = 0; i < 100 && !status[3]; i++) reg_read(REG_STATUS, status);
+    if (!status[3]) fail("BIST_RUNNING never seen");
+    output_quiet = 1'b1;
+    wait_cycles(1500);
+    core_reset_begin();
+    wait_cycles(10);
+    core_reset_end();
+    reg_expect(REG_STATUS, 32'd0, 32'h0000_003F);
+    reg_expect(REG_BIST_RESULT, 32'd0, 32'h0000_3FFF);
+    reg_expect(REG_CONTROL, 32'd0);
+    reg_expect(REG_TABLE_CMD, 32'd0, 32'h8000_0000);
+    check_counters();
+    reg_read(REG_TABLE_CMD, command);
+    reg_read(REG_TABLE_DATA_LO, data[31:0]);
+    reg_read(REG_TABLE_DATA_HI, data[63:32]);
+    bist_start(start_cycle);
+    bist_wait_done(start_cycle, command, data, status);
+    reg_expect(REG_CONTROL, 32'd0, 32'h0000_0001);
+    reg_expect(REG_TABLE_CMD, command, 32'h8003_0FFF);
+    reg_expect(REG_TABLE_DATA_LO, data[31:0]);
+    reg_expect(REG_TABLE_DATA_HI, data[63:32]);
+
+    model.forget_tables();
+    load_workload_tables();
+    output_quiet = 1'b0;
+    set_control(32'h0000_0001);
     for (int i = 0; i < 40; i++) send(workload_frame(i % 8));
     wait_drain();
   endtask
@@ -1481,7 +1580,7 @@ module marabou_lse_tb;
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
       "functional", "errors", "gaps": max_cycles = 60000;
-      "bist":                         max_cycles = 30000;
+      "bist":                         max_cycles = 60000;
       default:                        max_cycles = 40000;
     endcase
 
