@@ -1,0 +1,13 @@
+run,stage reached,worst_setup_ns,tns_ns,worst_hold_ns,overflow,drc_count,area_um2,utilization_pct,commit,record
+place_12_contexts,detailed placement (ideal clocks),0.56,0.00,,,,2606781,54.6,1c3a132,
+cts_first_tree,clock tree (trial),,,,,,,,d11e148,clock_tree.rst
+cts_balance_overshoot,clock tree before repair,-0.48,-15.98,-1.84,,,,,d11e148,clock_tree.rst
+cts_balanced,clock tree and repair,1.10,0.00,0.10,,,2650499,55.0,d11e148,clock_tree.rst
+route_kit_lef,final DEF and GDS,1.19,0.00,0.06,3212 over adjusted capacity (0 over real),0,2656617,55.0,58f1074,first_route.rst
+shift_hold_check,shift timing of route_kit_lef,,,-0.11,,,,,58f1074,shift_hold.rst
+route_flow_sdc,final DEF and GDS,1.12,0.00,-0.002,3126 over adjusted capacity (0 over real),0,2660923,55.0,fa3d446,shift_hold.rst
+signoff_timing_1,sign-off timing checks,1.328,0.00,0.090,,,,,fa3d446,signoff_timing.rst
+signoff_structure_1,sign-off structure and crossings,,,,,,,,fa3d446,signoff_timing.rst
+route_names,final DEF and GDS (after ECO),0.578,0.00,0.102,,0,2670554,55.0,b4fdff1,signoff_timing.rst
+signoff_structure_2,sign-off structure and crossings,,,,,,,,844414a,signoff_timing.rst
+signoff_build,final DEF and GDS (ECO found nothing),1.025,0.00,0.046,3241 over adjusted capacity (0 over real),0,2661387,55.0,9c60951,signoff_full.rst
