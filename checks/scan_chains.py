@@ -1,0 +1,45 @@
+import argparse
+import sys
+
+from netlist import read_cells
+
+CHAINS = 8
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--chains", required=True, help="stitching order written by the layout")
+parser.add_argument("--netlist", required=True)
+parser.add_argument("--plusargs", required=True)
+args = parser.parse_args()
+
+masters = {name: master for master, name, pins in read_cells(args.netlist)}
+scan_flops = {name for name, master in masters.items() if master == "sg13g2_sdfrbpq_1"}
+
+lengths = {}
+listed = set()
+for line in open(args.chains):
+    words = line.split()
+    if words[:1] != ["chain"]:
+        continue
+    chain = int(words[1])
+    members = [word.replace("\\", "") for word in words[2:]]
+    flops = [name for name in members if masters.get(name) == "sg13g2_sdfrbpq_1"]
+    latches = [name for name in members if masters.get(name) == "sg13g2_dllrq_1"]
+    missing = [name for name in members if name not in flops and name not in latches]
+    if missing:
+        sys.exit(f"chain {chain}: {len(missing)} stitched cells not in {args.netlist}, first {missing[0]}")
+    # a lockup latch passes its bit on the falling edge, so it adds no shift cycle
+    lengths[chain] = len(flops)
+    listed.update(flops)
+    print(f"chain {chain}: {len(flops)} flops, {len(latches)} lockup latches")
+
+if sorted(lengths) != list(range(CHAINS)):
+    sys.exit(f"{args.chains}: chains {sorted(lengths)}, expected 0 to {CHAINS - 1}")
+if listed != scan_flops:
+    sys.exit(f"{len(scan_flops - listed)} scan flops of the netlist on no chain, {len(listed - scan_flops)} listed twice or unknown")
+if max(lengths.values()) - min(lengths.values()) > 1:
+    sys.exit(f"chains unbalanced: {min(lengths.values())} to {max(lengths.values())} flops")
+
+with open(args.plusargs, "w") as out:
+    for chain, length in sorted(lengths.items()):
+        out.write(f"+length{chain}={length}\n")
+print(f"{len(listed)} scan flops in {CHAINS} chains")
