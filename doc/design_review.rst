@@ -1,7 +1,7 @@
 Marabou-LSE design review
 =========================
 
-Before design work began, the plan of Marabou-LSE was reviewed by engineers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets, and reported only faults that they could show with a failing case. The plan was then fixed. Rows O, L and B come from that review (ordinary operation, limits and mode changes, budgets), and rows R from a second review of the fixed plan, done the same way. The table keeps the result. The last column names testbench runs, except where it names a sign-off or flow step.
+Before design work began, the plan of Marabou-LSE was reviewed by engineers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets, and reported only faults that they could show with a failing case. The plan was then fixed. Rows O, L and B come from that review (ordinary operation, limits and mode changes, budgets), rows R from a second review of the fixed plan, done the same way, and rows C from the review of later changes. The table keeps the result. The last column names testbench runs, except where it names a sign-off or flow step.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,8 @@ Before design work began, the plan of Marabou-LSE was reviewed by engineers who 
      - minor for the block, serious at the chip
      - The pin-to-pin allowance is added to the setup and hold uncertainty between the clocks in both directions and stated in the integration notes.
      - ``signoff run`` timing in ``func`` at both corners, inter-clock paths
+   * - C1
+     - A change after the reviews, reviewed the same way. From a random power-up state a reset synchronizer's output can already be low, so the reset brings no edge, and registers behind a gate whose enable came up low never take their reset. The memory BIST enables then came up high after reset in one of three random starts of the RTL.
+     - serious
+     - The test enable of every clock gate also follows the reset of the registers below it, so their clock runs while they are held in reset. The stream port stages' gates follow only the reset that both resets assert.
+     - all runs from three random starts in the simulator, and gate-level simulation from random starts in ``signoff run``
