@@ -1,0 +1,83 @@
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set corner $::env(CORNER)
+set corners [dict create slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}]
+lassign [dict get $corners $corner] cell_corner macro_corner
+set limit 0.15
+
+read_db $::env(ROUTED_DB)
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+    read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
+}
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
+
+set spef [file normalize $::env(SPEF)]
+if {[file type $spef] eq "link"} {
+    set spef [file readlink $spef]
+}
+puts "corner $corner, [file normalize $::env(ROUTED_DB)], parasitics $spef"
+report_clock_skew
+
+# mean insertion delay of each tree over its flop and latch clock pins
+set means {}
+set macro_pins {}
+set arrivals {}
+foreach clock {clk s_axil_aclk} {
+    set sum 0.0
+    set count 0
+    set low 1e9
+    set high -1e9
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[string match RM_IHPSG13* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend macro_pins $pin
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            puts "FAIL no arrival at [get_full_name $pin]"
+            exit 1
+        }
+        dict set arrivals [get_full_name $pin] $arrival
+        set sum [expr {$sum + $arrival}]
+        set low [expr {min($low, $arrival)}]
+        set high [expr {max($high, $arrival)}]
+        incr count
+    }
+    if {$count == 0} {
+        puts "FAIL no registers on $clock"
+        exit 1
+    }
+    dict set means $clock [expr {$sum / $count}]
+    puts [format "%-12s mean insertion delay %.3f ns over %d registers (%.3f to %.3f ns)" $clock [dict get $means $clock] $count $low $high]
+}
+
+# each SRAM clock pin against its capture registers
+foreach pin $macro_pins {
+    set macro [get_full_name [get_cells -of_objects $pin]]
+    set wrapper [string range $macro 0 [expr {[string last . $macro] - 1}]]
+    set prefix $wrapper.captured
+    set sum 0.0
+    set count 0
+    dict for {name arrival} $arrivals {
+        if {[string equal -length [string length $prefix] $prefix $name]} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        puts "FAIL no capture registers for $macro"
+        exit 1
+    }
+    set capture_mean [expr {$sum / $count}]
+    set arrival [get_property $pin arrival_max_rise]
+    puts [format "%-50s %.3f ns, capture registers %.3f ns (%d), difference %+.3f ns" [get_full_name $pin] $arrival $capture_mean $count [expr {$arrival - $capture_mean}]]
+}
+
+set difference [expr {[dict get $means s_axil_aclk] - [dict get $means clk]}]
+if {abs($difference) > $limit} {
+    puts [format "FAIL %s: mean insertion delays differ by %.3f ns, more than %.2f ns" $corner $difference $limit]
+    exit 1
+}
+puts [format "PASS %s: mean insertion delays differ by %.3f ns, within %.2f ns" $corner $difference $limit]
