@@ -1,0 +1,158 @@
+include tools/checks.mk
+
+CHECKS_DIR := $(BUILD)/checks
+POWER_DIR := $(CHECKS_DIR)/power
+ROUTED_DB ?= $(LAYOUT_DIR)/8_eco.odb
+FINAL_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
+SCAN_ORDER ?= $(LAYOUT_DIR)/scan_chains.txt
+SIM_NETLIST := $(CHECKS_DIR)/$(DESIGN)_sim.v
+BENCH_FILES := tb/lse_model_pkg.sv tb/lse_bench_pkg.sv tb/marabou_lse_tb.sv
+LOADS := idle load25 workload
+OWN_CHECKS := scan-shift scan-shift-bad xreset xreset-bad sram-enables sram-enables-bad power-shares power-shares-bad \
+	clock-tree clock-tree-bad utilization utilization-bad gating-final
+
+SIGNOFF_PARASITICS := $(BUILD)/signoff/$(DESIGN)/parasitics
+
+.PHONY: own-checks $(OWN_CHECKS)
+.SECONDARY:
+
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+		echo "== $$check"; \
+		if $(MAKE) --no-print-directory $$check; then \
+			echo "== $$check: PASS"; passed=$$((passed + 1)); \
+		else \
+			echo "== $$check: FAIL"; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+$(SIM_NETLIST): $(FINAL_NETLIST) checks/sim_netlist.py
+	@mkdir -p $(POWER_DIR)
+	python3 checks/sim_netlist.py $< $@
+
+# scan shift
+$(CHECKS_DIR)/scan_lengths.f: $(SIM_NETLIST) $(SCAN_ORDER) checks/scan_chains.py
+	python3 checks/scan_chains.py --chains $(SCAN_ORDER) --netlist $(SIM_NETLIST) --plusargs $@
+
+scan_shift_run = $(call netlist_simulation,scan_shift_tb,$(1) checks/scan_shift_tb.sv -f $(CHECKS_DIR)/scan_lengths.f,$(2)); \
+	status=$$?; grep -E '^(CHAIN|SCAN|ERROR)' $(2); echo "from $(2)"
+
+scan-shift: $(CHECKS_DIR)/scan_lengths.f
+	@$(call scan_shift_run,$(SIM_NETLIST),$(CHECKS_DIR)/scan_shift.log); exit $$status
+
+# a copy of the netlist with two scan inputs swapped, and one with a scan input cut
+scan-shift-bad: $(CHECKS_DIR)/scan_lengths.f
+	@rejected=0; \
+	for damage in swap cut; do \
+		python3 tests/cases/scan_damage.py --chains $(SCAN_ORDER) --netlist $(SIM_NETLIST) --damage $$damage \
+			--out $(CHECKS_DIR)/scan_$$damage.v || exit 1; \
+		$(call scan_shift_run,$(CHECKS_DIR)/scan_$$damage.v,$(CHECKS_DIR)/scan_$$damage.log); \
+		if [ $$status -ne 0 ] && grep -q FAIL $(CHECKS_DIR)/scan_$$damage.log; then rejected=$$((rejected + 1)); fi; \
+	done; \
+	echo "scan shift rejected $$rejected of 2 damaged netlists"; test $$rejected -eq 2
+
+# four-state reset
+xreset_run = $(call netlist_simulation,xreset_tb,$(1) checks/xreset_tb.sv,$(2)); \
+	status=$$?; grep -vE 'warning|^\s*$$' $(2); echo "from $(2)"
+
+xreset: $(SIM_NETLIST)
+	@$(call xreset_run,$(SIM_NETLIST),$(CHECKS_DIR)/xreset.log); exit $$status
+
+# a copy of the netlist in which the flop behind s_axil_bvalid has its reset tied off
+xreset-bad: $(SIM_NETLIST)
+	@python3 tests/cases/xreset_reset_tied.py $(SIM_NETLIST) $(CHECKS_DIR)/xreset_bad.v
+	@$(call xreset_run,$(CHECKS_DIR)/xreset_bad.v,$(CHECKS_DIR)/xreset_bad.log); \
+		if [ $$status -ne 0 ] && grep -q UNKNOWN $(CHECKS_DIR)/xreset_bad.log; then echo "the check rejected the netlist"; else exit 1; fi
+
+# a bad case passes when the check exits non-zero on a target it names, not on a fault of its own
+rejected_on_fail = status=$$?; cat $(CHECKS_DIR)/$(subst -,_,$@).txt; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL ' $(CHECKS_DIR)/$(subst -,_,$@).txt; then echo "the check rejected the activity"; else exit 1; fi
+
+# SRAM enables, from the bench's runs on the netlist
+$(CHECKS_DIR)/sram_monitor.sv: $(SIM_NETLIST) checks/sram_monitor.py
+	python3 checks/sram_monitor.py $< $@
+
+$(POWER_DIR)/%_sram.vcd $(POWER_DIR)/%_sram.log &: $(CHECKS_DIR)/sram_monitor.sv $(BENCH_FILES)
+	$(call netlist_simulation,marabou_lse_tb sram_monitor,$(SIM_NETLIST) $(BENCH_FILES) $< +test=$* \
+		+sram_vcd=$(POWER_DIR)/$*_sram.vcd,$(POWER_DIR)/$*_sram.log) || { tail -5 $(POWER_DIR)/$*_sram.log; exit 1; }
+
+sram-enables: $(POWER_DIR)/idle_sram.vcd $(POWER_DIR)/workload_sram.vcd
+	python3 checks/sram_enables.py $(foreach run,idle workload,--run $(run) $(POWER_DIR)/$(run)_sram.vcd $(POWER_DIR)/$(run)_sram.log)
+
+# the idle run's activity with one incoming-label bank enabled through an idle stretch
+sram-enables-bad: $(POWER_DIR)/idle_sram.vcd
+	python3 tests/cases/enable_held.py $< $(POWER_DIR)/idle_enable_held.vcd
+	@python3 checks/sram_enables.py --run idle $(POWER_DIR)/idle_enable_held.vcd $(POWER_DIR)/idle_sram.log \
+		> $(CHECKS_DIR)/sram_enables_bad.txt; $(rejected_on_fail)
+
+# Parasitics of a corner come from sign-off where its run is newer than the database, and are extracted from the
+# routed wires otherwise, with the one set of extraction rules for every corner.
+$(CHECKS_DIR)/parasitics_%.spef: $(ROUTED_DB)
+	@for spef in $(SIGNOFF_PARASITICS)/$*_*.spef; do \
+		if [ $$spef -nt $(ROUTED_DB) ]; then ln -sf $$(realpath $$spef) $@; echo "$@: sign-off's $$spef"; exit 0; fi; \
+	done; \
+	$(call analysis_run,checks/parasitics.tcl,parasitics_$*,ROUTED_DB=$< SPEF_OUT=$@) || { tail -5 $(CHECKS_DIR)/parasitics_$*.log; exit 1; }; \
+	echo "$@: extracted from $(ROUTED_DB), no newer sign-off parasitics"
+
+# power shares
+
+$(POWER_DIR)/%_window.vcd: $(SIM_NETLIST) $(BENCH_FILES) checks/vcd_window.py
+	$(call netlist_activity,marabou_lse_tb,$(SIM_NETLIST) $(BENCH_FILES) +test=$*,$(POWER_DIR)/$*.log,$(POWER_DIR)/$*.vcd) \
+		|| { tail -5 $(POWER_DIR)/$*.log; exit 1; }
+	grep -q "BENCH PASS" $(POWER_DIR)/$*.log
+	python3 checks/vcd_window.py $(POWER_DIR)/$*.vcd $@
+	rm $(POWER_DIR)/$*.vcd
+
+$(POWER_DIR)/%.rpt: $(POWER_DIR)/%_window.vcd $(CHECKS_DIR)/parasitics_typ.spef checks/power.tcl
+	$(call analysis_run,checks/power.tcl,power_$*,ROUTED_DB=$(ROUTED_DB) SPEF=$(CHECKS_DIR)/parasitics_typ.spef SDC_FILE=$(SDC_FILE) ACTIVITY=$<) \
+		|| { tail -5 $(CHECKS_DIR)/power_$*.log; exit 1; }
+	cp $(CHECKS_DIR)/power_$*.log $@
+
+power-shares: $(foreach load,$(LOADS),$(POWER_DIR)/$(load).rpt)
+	@echo "$(ROUTED_DB), parasitics $$(realpath $(CHECKS_DIR)/parasitics_typ.spef), typical corner"
+	python3 checks/power_shares.py $(foreach load,$(LOADS),--report $(load) $(POWER_DIR)/$(load).rpt)
+
+# the idle run's activity with every clock gate held open
+$(POWER_DIR)/idle_gates_open_window.vcd: $(POWER_DIR)/idle_window.vcd
+	python3 tests/cases/gates_open.py $(SIM_NETLIST) $< $@
+
+power-shares-bad: $(POWER_DIR)/idle_gates_open.rpt $(POWER_DIR)/workload.rpt
+	@python3 checks/power_shares.py --report idle $< --report workload $(POWER_DIR)/workload.rpt \
+		> $(CHECKS_DIR)/power_shares_bad.txt; $(rejected_on_fail)
+
+# clock trees, one corner a session
+clock-tree: $(CHECKS_DIR)/parasitics_slow.spef $(CHECKS_DIR)/parasitics_fast.spef
+	@status=0; \
+	for corner in slow fast; do \
+		$(call analysis_run,checks/clock_tree.tcl,clock_tree_$$corner,CORNER=$$corner ROUTED_DB=$(ROUTED_DB) SPEF=$(CHECKS_DIR)/parasitics_$$corner.spef SDC_FILE=$(SDC_FILE)) \
+			|| status=1; \
+		grep -vE '^\[INFO|^read |^$$|generated-by' $(CHECKS_DIR)/clock_tree_$$corner.log; \
+		grep -q "^PASS $$corner" $(CHECKS_DIR)/clock_tree_$$corner.log || status=1; \
+	done; exit $$status
+
+# a copy of the database with a delay cell at the root of s_axil_aclk
+clock-tree-bad: $(CHECKS_DIR)/parasitics_slow.spef
+	$(call analysis_run,tests/cases/clock_root_delay.tcl,clock_root_delay,ROUTED_DB=$(ROUTED_DB) DAMAGED_DB=$(CHECKS_DIR)/clock_root_delay.odb) \
+		|| { tail -5 $(CHECKS_DIR)/clock_root_delay.log; exit 1; }
+	@$(call analysis_run,checks/clock_tree.tcl,clock_tree_bad,CORNER=slow ROUTED_DB=$(CHECKS_DIR)/clock_root_delay.odb SPEF=$(CHECKS_DIR)/parasitics_slow.spef SDC_FILE=$(SDC_FILE)); \
+		grep -E '^(FAIL|PASS|s_axil_aclk|clk) ' $(CHECKS_DIR)/clock_tree_bad.log; \
+		if grep -q "^FAIL slow: mean insertion" $(CHECKS_DIR)/clock_tree_bad.log; then echo "the check rejected the database"; else exit 1; fi
+
+# utilization at the floorplan, by the floorplan check, and of the placed design
+utilization: $(LAYOUT_DIR)/3_pdn.def $(PLACED_DEF)
+	@python3 checks/floorplan_check.py --floorplan $(LAYOUT_DIR)/3_pdn.def --placed $(PLACED_DEF) --flow flow \
+		> $(CHECKS_DIR)/floorplan_check.txt; status=$$?; grep utilization $(CHECKS_DIR)/floorplan_check.txt; \
+		echo "from $(LAYOUT_DIR)/3_pdn.def"; exit $$status
+	python3 checks/utilization.py $(PLACED_DEF)
+
+# a copy of the placed DEF cut off inside its components
+utilization-bad: $(PLACED_DEF)
+	python3 tests/cases/def_cut.py $< $(CHECKS_DIR)/placed_cut.def
+	! python3 checks/utilization.py $(CHECKS_DIR)/placed_cut.def
+	@echo "the check rejected the DEF"
+
+gating-final: $(FINAL_NETLIST)
+	python3 checks/gated_flops.py $<
