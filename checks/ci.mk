@@ -66,3 +66,4 @@ signoff-early: $(GLOBAL_DEF)
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(GLOBAL_DEF)
 
 include checks/bench.mk
+include checks/checks.mk
