@@ -121,6 +121,7 @@ module marabou_lse_tb;
   int            frame_gap_min = 0;
   int            frame_gap_max = 0;
   int            frames_accepted = 0;
+  int            frames_since_reset = 0;
 
   // output sink and scoreboard
   int            ready_mode = READY_ALWAYS;
@@ -132,6 +133,7 @@ module marabou_lse_tb;
   bit [3:0]      rx_dest = '0;
   bit [2:0]      rx_class = '0;
   bit            abort_expected = 1'b0;
+  bit            held_whole = 1'b0;
   int            beats_at_reset = 0;
   bit            held_at_reset = 1'b0;
   bit            output_quiet = 1'b0;
@@ -250,6 +252,7 @@ module marabou_lse_tb;
     if (result.unspecified) fail($sformatf("bench: %s has no specified outcome", frame.name));
     model.account(result);
     frames_accepted++;
+    frames_since_reset++;
     if (result.leaves) begin
       record = new();
       record.result = result;
@@ -330,7 +333,7 @@ module marabou_lse_tb;
       $display("received port %0d class %0d: %s", dest, traffic_class, frame_text(rx_data));
       fail($sformatf("output frame %0d differs from the model", record.number));
     end
-    model.count[COUNT_FRAMES_OUT]++;
+    if (rst_n) model.count[COUNT_FRAMES_OUT]++;
     frames_received++;
     frame_end_cycles.push_back(cycle);
   endfunction
@@ -338,7 +341,7 @@ module marabou_lse_tb;
   always @(posedge clk) begin
     int latency;
     if (checks_on && (rst_n || s_axil_aresetn)) begin
-      if (!rst_n && m_axis_tvalid && !abort_expected) fail("m_axis valid during a core reset with no frame to close");
+      if (!rst_n && m_axis_tvalid && !abort_expected && !held_whole) fail("m_axis valid during a core reset with no frame to close");
       if (output_quiet && m_axis_tvalid) fail("m_axis valid while no frame can be in the block");
 
       if (m_axis_tvalid && m_axis_tready) begin
@@ -373,6 +376,7 @@ module marabou_lse_tb;
           end
           if (m_axis_tlast) begin
             rx_active = 1'b0;
+            held_whole = 1'b0;
             frame_left(rx_dest, rx_class);
           end
         end
@@ -664,15 +668,23 @@ module marabou_lse_tb;
 
   // resets
   // every reset is asserted between clock edges
+  // A TLAST beat held under back-pressure must stay on the port, so its frame still leaves whole.
   task automatic core_reset_begin(bit at_negedge = 1'b0);
+    expected_frame held_frame = null;
+    bit            held_last;
     if (!at_negedge) @(negedge clk);
     rst_n = 1'b0;
     beats_at_reset = rx_beats;
     held_at_reset = m_axis_tvalid;
+    held_last = m_axis_tvalid && m_axis_tlast && !m_axis_tuser[3];
     model.core_reset();
+    frames_since_reset = 0;
     input_hold = 1'b1;
-    abort_expected = rx_active || m_axis_tvalid;
+    abort_expected = (rx_active || m_axis_tvalid) && !held_last;
+    held_whole = held_last;
+    if (held_last && expected.size() > 0) held_frame = expected[0];
     expected.delete();
+    if (held_frame != null) expected.push_back(held_frame);
     if (axil_phase == 2) axil_cut = !(axil_is_write ? s_axil_bvalid : s_axil_rvalid);
   endtask
 
@@ -698,6 +710,7 @@ module marabou_lse_tb;
     s_axil_aresetn = 1'b0;
     parser_in_reset = 1'b1;
     model.core_reset();
+    frames_since_reset = 0;
     input_hold = 1'b1;
     abort_expected = 1'b0;
     expected.delete();
@@ -1182,6 +1195,7 @@ module marabou_lse_tb;
     for (int i = 0; i < 200 && abort_expected; i++) @(posedge clk);
     if (abort_expected) fail("output frame cut by the core reset was not closed");
     reg_expect(REG_CONTROL, 32'd0);
+    reg_expect(REG_STATUS, 32'd0, 32'h0000_003E);
     check_counters();
     table_check(1'b0, workload_label(1, 0));
     table_check(1'b0, workload_label(6, 2));
@@ -1223,6 +1237,22 @@ module marabou_lse_tb;
     core_reset_end();
     after_core_reset();
     wait_cycles(300);
+
+    // core reset with the output held in mid-frame and the input stalled, after the context ring has wrapped twice
+    feed_length = 64;
+    for (int i = 0; i < 5000 && !(frames_since_reset >= 30 && rx_active && rx_beats == 2); i++) @(posedge clk);
+    if (frames_since_reset < 30) fail("no output frame in progress after 30 frames");
+    ready_mode = READY_STALL;
+    wait_cycles(60);
+    $display("core reset with the output stalled, s_axis_tready %0d, %0d frames since the last reset", s_axis_tready, frames_since_reset);
+    core_reset_begin();
+    wait_cycles(4);
+    ready_mode = READY_ALWAYS;
+    wait_cycles(8);
+    core_reset_end();
+    after_core_reset();
+    wait_cycles(300);
+    feed_length = 300;
 
     // core reset during a write and during a read: SLVERR, then a read presented in reset waits for the release
     fork
