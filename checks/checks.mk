@@ -113,7 +113,8 @@ $(POWER_DIR)/%.rpt: $(POWER_DIR)/%_window.vcd $(CHECKS_DIR)/parasitics_typ.spef 
 
 power-shares: $(foreach load,$(LOADS),$(POWER_DIR)/$(load).rpt)
 	@echo "$(ROUTED_DB), parasitics $$(realpath $(CHECKS_DIR)/parasitics_typ.spef), typical corner"
-	python3 checks/power_shares.py $(foreach load,$(LOADS),--report $(load) $(POWER_DIR)/$(load).rpt)
+	@python3 checks/power_shares.py $(foreach load,$(LOADS),--report $(load) $(POWER_DIR)/$(load).rpt) > $(POWER_DIR)/shares.txt; \
+		status=$$?; cat $(POWER_DIR)/shares.txt; exit $$status
 
 # the idle run's activity with every clock gate held open
 $(POWER_DIR)/idle_gates_open_window.vcd: $(POWER_DIR)/idle_window.vcd

@@ -32,6 +32,8 @@ for name, vcd_path, log_path in args.run:
     inputs = sample(changes["s_axis_tvalid"], edges)
     first_beat = inputs.index("1") if "1" in inputs else len(edges)
 
+    if name == "idle" and not any(idle):
+        failures.append(f"{name}: no idle stretch of {QUIET_CYCLES} quiet cycles in the run")
     enables = sorted(signal for signal in changes if re.search(r"_(A|B)(_BIST)?_MEN$", signal))
     if not enables or not edges:
         sys.exit(f"{vcd_path}: no clock or no SRAM enables")

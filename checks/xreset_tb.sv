@@ -69,6 +69,7 @@ module xreset_tb;
     #1ps;
     foreach (controls[i]) at_start += $isunknown(controls[i]);
     $display("%0d of %0d control outputs unknown before reset", at_start, $size(controls));
+    if (at_start == 0) $error("the netlist does not start from X");
     rst_n = 1'b0;
     s_axil_aresetn = 1'b0;
     repeat (RESET_CYCLES) @(negedge clk);
