@@ -14,7 +14,8 @@ OWN_CHECKS := scan-shift scan-shift-bad xreset xreset-bad sram-enables sram-enab
 SIGNOFF_PARASITICS := $(BUILD)/signoff/$(DESIGN)/parasitics
 
 .PHONY: own-checks $(OWN_CHECKS)
-.SECONDARY:
+.SECONDARY: $(foreach load,$(LOADS) idle_gates_open,$(POWER_DIR)/$(load)_window.vcd $(POWER_DIR)/$(load).rpt) \
+	$(foreach run,idle workload,$(POWER_DIR)/$(run)_sram.vcd $(POWER_DIR)/$(run)_sram.log)
 
 own-checks:
 	@passed=0; failed=0; \
