@@ -13,14 +13,16 @@ set_propagated_clock [all_clocks]
 set spef_dir [expr {[info exists ::env(SIGNOFF_SPEF_DIR)] ? $::env(SIGNOFF_SPEF_DIR) : ""}]
 set signoff_spef 1
 foreach corner $corners {
-    if {![file exists $spef_dir/$corner.spef] || [file mtime $spef_dir/$corner.spef] < [file mtime $build_dir/$from.odb]} {
+    set spef $spef_dir/[dict get $cell_corner $corner].spef
+    if {![file exists $spef] || [file mtime $spef] < [file mtime $build_dir/$from.odb]} {
         set signoff_spef 0
     }
 }
 if {$signoff_spef} {
     foreach corner $corners {
-        read_spef -corner $corner $spef_dir/$corner.spef
+        read_spef -corner $corner $spef_dir/[dict get $cell_corner $corner].spef
     }
+    puts "eco: parasitics of the last sign-off run"
 } else {
     extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
 }
@@ -43,7 +45,8 @@ if {[violations]} {
 
     remove_fillers
     global_route -start_incremental
-    repair_design
+    # Sign-off's slow corner takes 1.12 times the nominal capacitance of the rules.
+    repair_design -cap_margin 12 -slew_margin 12
     repair_timing -setup -setup_margin 0.0
     repair_timing -hold -hold_margin 0.05
 

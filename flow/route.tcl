@@ -23,7 +23,8 @@ report_checks -path_delay max -group_path_count 5 -format end > $build_dir/grout
 report_checks -path_delay min -group_path_count 5 -format end > $build_dir/groute_hold.rpt
 
 # repair on global routes
-repair_design
+# Sign-off's slow corner takes 1.12 times the nominal capacitance of the rules, so limits keep that much in hand.
+repair_design -cap_margin 12 -slew_margin 12
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.05
 detailed_placement

@@ -48,6 +48,31 @@ proc clock_source {net} {
     return ""
 }
 
+# clock gates between the clock port and a clock pin
+proc gate_depth {net} {
+    set depth 0
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+            incr depth
+        }
+        set net NULL
+        foreach pin {CLK A} {
+            if {[net_of $inst $pin] ni {"" NULL}} {
+                set net [net_of $inst $pin]
+                break
+            }
+        }
+    }
+    return $depth
+}
+
+proc deep {member} {
+    expr {[gate_depth [net_of [lindex $member 0] CLK]] > 1}
+}
+
 if {$scan_step eq "swap"} {
     set swapped 0
     set flops {}
@@ -157,7 +182,14 @@ if {$scan_step eq "stitch"} {
         set members [lrange $order $start [expr {$start + $length - 1}]]
         incr start $length
         set last [expr {[llength $members] - 1}]
-        for {set back $last} {$back > 0 && [single_stage [lindex $members $back 0]]} {incr back -1} {}
+        # The scan ports' budgets count from the mean clock arrival, and a flop behind two gates sits late in the
+        # tree, so neither end of a chain is taken from such a flop.
+        for {set front 0} {$front < $last && [deep [lindex $members $front]]} {incr front} {}
+        if {$front != 0} {
+            set moved [lindex $members $front]
+            set members [linsert [lreplace $members $front $front] 0 $moved]
+        }
+        for {set back $last} {$back > 0 && ([single_stage [lindex $members $back 0]] || [deep [lindex $members $back]])} {incr back -1} {}
         if {$back != $last} {
             set moved [lindex $members $back]
             set members [linsert [lreplace $members $back $back] end $moved]
