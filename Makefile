@@ -106,11 +106,13 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def flow/gds.py
 		--tech $(PLATFORM)/sg13g2.lyt --lef $(LEF_FILES) \
 		--gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 
-# a whole sign-off run takes about an hour: start it in the background
+# A whole sign-off run takes about 45 minutes: start it in the background. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean
 	$(MAKE) final
-	signoff run signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 
 picture: doc/layout_placed.png doc/layout_routed.png
 
