@@ -1,0 +1,76 @@
+Whole sign-off
+==============
+
+``make signoff THREADS=8`` rebuilt the block from a clean build folder at
+commit ``9c60951`` and ran every check. The flow took about five minutes to
+the GDS. The route stage left +0.05 ns of hold and the ECO stage found nothing
+to repair.
+
+Results
+-------
+
+=============  =======  ===========================================================
+Check          Result   Figure or failing item
+=============  =======  ===========================================================
+lock, design   pass
+size           pass
+structure      pass     one listed latch, two constant outputs, eight unread inputs
+bench          pass     15 of 15 items
+coverage       pass
+equiv, rtl     pass
+crossings      pass
+antenna        pass
+placement      pass
+grid           pass
+parasitics     pass
+electrical     fail     ``rebuffer14615/X`` 310.7 fF and ``input16256/X`` 305.2 fF
+                        against 300 fF, slow corner, both modes
+slack          pass     setup +1.33 ns (slow), hold +0.09 ns (fast)
+macros         pass
+corners        pass
+mutants        fail     80 % caught, at least 85 % required
+gatesim        fail     ``test=resets`` on the final netlist: a frame cut by a core
+                        reset ends without abort (cycle 3187), all four seeds
+drc            pass     extra rules not run (over 10,000 cells), density not checked
+lvs            pass
+goals          pass     4 cycles a frame, 18 cycles of latency
+record         error    ``runs/signoff.csv`` had no row yet
+power          pass
+clocks         fail     ``u_frame_fifo.read_data[53]`` 0.506 ns after the mean
+                        arrival of ``clk`` (at most 0.5), slow corner
+constrained    pass     note on the reset ports, timed by ``set_max_delay`` alone
+sdc            pass
+exceptions     pass
+routing        pass     no router violations, opens or shorts
+ir             pass
+=============  =======  ===========================================================
+
+Causes and fixes
+----------------
+
+The two capacitance violations are nets whose load the flow read with the
+nominal rules, while sign-off's slow corner takes 1.12 times their
+capacitance. Repair on global routes and in the ECO stage now keeps 12% of the
+capacitance and slew limits in hand, and the ECO stage reads the parasitics of
+the last sign-off run by their corner names. On the rebuilt layout of commit
+``db542aa`` the electrical check passed.
+
+The port register that failed the skew check is the head of scan chain 1, a
+frame FIFO capture flop. Those flops sit behind the FIFO unit gate and the
+capture gate, and the tree brought them about 0.38 ns after the mean of the
+core tree already at the clock tree stage. A tighter skew bound on the tree
+builder (150 ps against 250 ps) gave the same tree. The chain stitching now
+takes neither end of a chain from a flop behind two gates. On the rebuilt
+layout an ingress input register failed the same check by 2.5 ps instead, which
+``clock_skew.rst`` follows up. The record check needs one run with
+``--record``, which the next whole run has.
+
+The run's other figures: 21,185 cells after synthesis, 775,300 um2 of cells
+in a 4.856 mm2 core, 3.86 m of signal wire and 34.1 mW in the workload.
+DRC took about 40 minutes and LVS 37, most of the run.
+
+The gate-level failure of ``test=resets`` passes on the RTL and fails on the
+final netlist with every seed, so it is a difference between the two around
+the core reset's abort of an output frame, to be read from the RTL and the
+bench. The mutant score belongs to the testbench. Its five survivors are registers
+that the bench never sees reset, and one stuck test enable of a counter gate.
