@@ -344,7 +344,7 @@ Each reset is asserted asynchronously, in either order, and released synchronous
    * - reset
      - effect
    * - ``rst_n`` alone
-     - Resets the core: frames inside the block, lookup chains, configuration (CONTROL), counters, table command state and BIST state. Table contents are kept, but FWD_EN is 0 afterwards. ``s_axis_tready`` is low while the core is in reset. An output frame in progress is closed with one more beat that has TLAST and ``m_axis_tuser[3]`` set, TKEEP 0x0001 and undefined data, and the frame is counted in ABORTED after the reset. An input frame that was cut is discarded after the release: the input takes and drops its remaining beats, up to and including its TLAST beat, whatever FWD_EN is. The AXI4-Lite stage takes no new access while the core is in reset, and answers SLVERR to an access that it had taken and not yet answered when the reset began (read data 0).
+     - Resets the core: frames inside the block, lookup chains, configuration (CONTROL), counters, table command state and BIST state. Table contents are kept, but FWD_EN is 0 afterwards. ``s_axis_tready`` is low while the core is in reset. An output frame in progress is closed with one more beat that has TLAST and ``m_axis_tuser[3]`` set, TKEEP 0x0001 and undefined data, and the frame is counted in ABORTED after the reset. A TLAST beat already held on the port under back-pressure stays there, and its frame leaves whole without an abort. An input frame that was cut is discarded after the release: the input takes and drops its remaining beats, up to and including its TLAST beat, whatever FWD_EN is. The AXI4-Lite stage takes no new access while the core is in reset, and answers SLVERR to an access that it had taken and not yet answered when the reset began (read data 0).
    * - ``s_axil_aresetn`` alone
      - Resets the AXI4-Lite protocol stage only. Traffic goes on with the configuration it had. An access that the stage had taken is dropped, and the core discards its result. An access that the core had already carried out keeps its effect.
    * - both
