@@ -1,7 +1,7 @@
 include tools/equivalence.mk
 
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := function ci-flow flow-gate flow-gate-bad equivalence signoff-early check-floorplan check-floorplan-bad check-gating
+CI_STEPS := function ci-flow flow-gate flow-gate-bad equivalence signoff-early check-floorplan check-floorplan-bad check-gating check-gating-bad
 GLOBAL_DB := $(LAYOUT_DIR)/4_global.odb
 GLOBAL_DEF := $(LAYOUT_DIR)/4_global.def
 
@@ -67,3 +67,9 @@ signoff-early: $(GLOBAL_DEF)
 
 include checks/bench.mk
 include checks/checks.mk
+
+# the gating check must reject a netlist whose clock gates are renamed to a cell that gates nothing
+check-gating-bad: $(SYNTH_DIR)/$(DESIGN).v
+	sed 's/^\( *\)sg13g2_slgcp_1 /\1sg13g2_lgcp_1 /' $< > $(SYNTH_DIR)/gating_bad.v
+	! python3 checks/gated_flops.py $(SYNTH_DIR)/gating_bad.v
+	@echo "the check rejected the netlist without clock gates"

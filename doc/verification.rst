@@ -1,0 +1,55 @@
+Marabou-LSE verification
+========================
+
+The block is verified by one self-checking top-level testbench, written from the Marabou-LSE interface document and not from the RTL. A reference model of the frame rewrite and the tables, also written from that document, predicts every output frame, its egress port and traffic class, every counter and the number of incoming-label table reads. The same bench runs on the RTL, on the synthesized netlist and on the final netlist, and its workload runs give the activity for power.
+
+Testbench
+---------
+
+The bench drives ``clk`` at the period given by ``+period_ns`` and ``s_axil_aclk`` at half that rate, rising on every other ``clk`` rising edge. It loads the tables over AXI4-Lite before it sets CONTROL.FWD_EN, sends frames, and compares every output frame in order, byte for byte with TKEEP, TDEST and TUSER. A frame that the model drops must not appear. At the end of each run the bench waits for STATUS.BUSY to clear, reads all twelve counters and compares them with the model. A watchdog fails a run that hangs. A run passes when its last line is ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - what it checks
+   * - ``workload``
+     - Full load: back-to-back 64-byte frames with three-label stacks (pop, pop, swap and push), labels spread over all eight banks. Prints ``FIGURE frame_cycles`` over a steady window of 520 frames and fails above 4.00.
+   * - ``latency``
+     - Isolated three-label frames without bank conflict. Prints ``FIGURE latency_cycles``, the worst from the edge at which beat 0 enters to the edge at which beat 0 leaves, and fails above 20.
+   * - ``idle``
+     - Long idle stretches in which the clock gates close, then single frames, and a frame offered in the first cycle ``s_axis_tready`` rises (review finding O1).
+   * - ``load25``
+     - One workload frame every 16 cycles, for the 25% power figure.
+   * - ``functional``
+     - Swap, pop with re-lookup, swap and push, penultimate-hop pop with S at 0 and 1 (IPv4 TTL and checksum, with checksums near 0x0000 and 0xFFFF), uniform and pipe models, untagged and tagged frames, stacks of one to six entries, lengths to 5,000 bytes (longer than the frame FIFO).
+   * - ``errors``
+     - Miss (entry and tunnel entry), TTL expiry, labels of 4,096 and above, non-MPLS frames, not IPv4 after a pop of the bottom entry, short frames, and stack errors, in both TTL models.
+   * - ``backpressure``
+     - Full load with random one-cycle ``m_axis_tready`` drops (O2), then long stalls.
+   * - ``tables``
+     - Table reads and writes during full and 25% load, issued at successive ``clk`` cycles so that both phases of ``s_axil_aclk`` occur (O3); tunnel entries in use rewritten while traffic reads them (L5); entries changed in use, with frames after the write's response checked against the new entry.
+   * - ``resets``
+     - Each reset alone in mid-frame on both streams and at a frame boundary (L2, L4), after odd and even numbers of register accesses and during an access (R1), with the abort beat checked (R4), an access in the first cycle after each release, and a beat in the first cycle ``s_axis_tready`` rises.
+   * - ``bist``
+     - BIST requested during traffic (L1): the start waits for the drain, FWD_EN is cleared and held (R3), nothing leaves while it runs, the result is clean, and traffic resumes after the tables are reloaded.
+   * - ``gaps``
+     - Input gaps, among them a 30-cycle gap before the beat that holds the IPv4 checksum of a frame whose bottom entry is popped (R2).
+
+``make bench-contexts6`` runs the workload on the RTL built with six header contexts, the bottom of the accepted range (review finding B2).
+
+Assertions
+----------
+
+The bench asserts AXI4-Stream stability on the egress stream under back-pressure, the TKEEP rules, constant TDEST and traffic class within a frame, abort only on a closing beat after a core reset, no transfer taken while the core is in reset, and the AXI4-Lite response rules. The RTL asserts what the ports can't show: at most one incoming-label bank enabled in a cycle and only for a chain's lookup or a table command, no SRAM access while BIST owns the macros, the BIST guard cycles around every change of ``BIST_EN``, frame FIFO writes never when full and reads never when empty, and egress stability.
+
+Coverage and mutants
+--------------------
+
+The sign-off command measures line and branch coverage of the RTL over all runs and injects mutants into it. Both run in CI. A surviving mutant gets a better test. A mutant that only keeps a clock gate open longer changes power and nothing that a port can show, so no functional test can catch it, and such survivors are listed in the sign-off records with that reason.
+
+The project's own checks
+------------------------
+
+Scripts of the project cover what the sign-off command does not measure: a scan shift simulation through every chain, a short four-state simulation in which no control output is unknown after reset, the share of flip-flops behind clock gates, standard-cell power on the idle, 25% and full-load runs with the idle and 25% shares, SRAM enables while idle and incoming-label bank enables against lookups, clock skew and insertion delay, and utilization. Each was seen to fail once on a bad input kept under ``tests/cases``.
