@@ -13,3 +13,4 @@ signoff_structure_2,sign-off structure and crossings,,,,,,,,844414a,signoff_timi
 signoff_build,final DEF and GDS (ECO found nothing),1.025,0.00,0.046,3241 over adjusted capacity (0 over real),0,2661387,55.0,9c60951,signoff_full.rst
 signoff_whole_1,whole sign-off (FAIL: clocks electrical gatesim mutants record),0.902,0.00,0.082,3241 over adjusted capacity (0 over real),0,2661387,55.0,9c60951,signoff_full.rst
 build2_timing,sign-off slack electrical clocks (FAIL: clocks),1.110,0.00,0.076,,0,2655536,55.0,db542aa,clock_skew.rst
+signoff_whole_2,whole sign-off (FAIL: clocks pending, mutants),1.110,0.00,0.076,,0,2655536,55.0,8cb25cc,signoff_full.rst

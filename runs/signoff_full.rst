@@ -74,3 +74,31 @@ final netlist with every seed, so it is a difference between the two around
 the core reset's abort of an output frame, to be read from the RTL and the
 bench. The mutant score belongs to the testbench. Its five survivors are registers
 that the bench never sees reset, and one stuck test enable of a counter gate.
+
+Second whole run
+----------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on commit ``e25d9ef`` (the
+flow of ``db542aa``) passed 27 checks and failed two::
+
+    FAIL  mutants      1 of 2 items passed
+    FAIL  clocks       15 of 16 items passed
+            fail port_skew/func/slow_1p08V_125C/clk: 0.50252 ns (at most 0.5), u_ingress.beat_data[21]$_DFF_PP0_/CLK at 2.803, mean 2.301
+
+Electrical, gatesim, DRC and LVS passed. The run wrote its figures to
+``runs/signoff.csv``.
+
+=============================  =========  =========
+Figure                         First run  Second run
+=============================  =========  =========
+setup slack (ns)               0.902      1.110
+hold slack (ns)                0.082      0.076
+capacitance pins over limit    2          0
+port register skew (ns)        0.506      0.503
+cell area (um2)                775,300    772,130
+wire length (m)                3.857      3.886
+workload power (mW)            34.09      34.52
+=============================  =========  =========
+
+The gate-level reset test that failed in the first run passed here. It was not
+traced further.
