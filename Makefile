@@ -112,7 +112,7 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean
 	$(MAKE) final
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); status=$$?; $(MAKE) own-checks || status=1; exit $$status
 
 picture: doc/layout_placed.png doc/layout_routed.png
 
