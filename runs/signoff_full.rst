@@ -100,5 +100,11 @@ wire length (m)                3.857      3.886
 workload power (mW)            34.09      34.52
 =============================  =========  =========
 
-The gate-level reset test that failed in the first run passed here. It was not
-traced further.
+The gate-level reset test that failed in the first run passed here. The first
+run had built its gate-level benches from a copy of the testbench that was
+being edited at the time: that copy still expected an abort for a frame whose
+TLAST beat was already held on the port when the core reset came. Rebuilt with
+that copy, the RTL, the synthesized netlist and the final netlist all failed at
+the same cycle with identical port values, and with the committed testbench all
+three pass from every start. The interface document now states that such a
+frame leaves whole. No sign-off run should start while the sources change.
