@@ -3,7 +3,7 @@ Marabou-LSE specification
 
 Marabou-LSE is the MPLS label-switching engine of the carrier Ethernet access switch. It sits between the parser and the queue manager, takes one 128-bit frame stream in and gives one out, and rewrites the label stack of each frame as the incoming-label table says. The switch has one engine, which serves eight 1GbE and two 2.5GbE ports. The engine sustains one 64-byte frame with a three-label stack every four cycles. At 117.5 MHz that is 512 bits x 117.5 MHz / 4 = 15.0 Gb/s, against 8 x 1 + 2 x 2.5 = 13 Gb/s from the ports.
 
-The block is flat on IHP SG13G2, with fourteen SRAM macros and about 29,000 standard cells before scan (an estimate until the first synthesis). What is seen at the ports and registers, the frame outcomes and the table entry formats are given in the Marabou-LSE interface document. This document gives the microarchitecture, the floorplan, the clocking and the budgets behind them.
+The block is flat on IHP SG13G2, with fourteen SRAM macros and 21,185 standard cells before scan at twelve header contexts, against a planned 29,000. What is seen at the ports and registers, the frame outcomes and the table entry formats are given in the Marabou-LSE interface document. This document gives the microarchitecture, the floorplan, the clocking and the budgets behind them.
 
 Names
 -----
@@ -25,7 +25,7 @@ The sign-off configuration and its limits use these names.
    * - resets, active low
      - ``rst_n`` (core), ``s_axil_aresetn`` (register interface)
    * - sizing parameter
-     - ``HEADER_CONTEXTS``, planned 8, accepted 6 to 12
+     - ``HEADER_CONTEXTS``, 12 (planned 8, accepted 6 to 12)
    * - testbench figures
      - ``FIGURE frame_cycles`` from the workload run, ``FIGURE latency_cycles`` from the latency run
 
@@ -261,16 +261,16 @@ Idle standard-cell power must be at most 15% of full load and power at 25% load 
 Outline
 ~~~~~~~
 
-The macro area is 8 x 784.48 x 191.34 um2 for the incoming-label banks, 2 x 784.48 x 191.34 um2 for the tunnel banks and 4 x 702.83 x 136.97 um2 for the FIFO, which is 1,501,024 + 385,067 = 1,886,091 um2, or 1.886 mm2. The standard cells are estimated at 0.55 to 0.8 mm2 with every flop counted at the area of its scan twin. At 52% utilization the core is (1.886 + 0.55) / 0.52 = 4.68 mm2 to (1.886 + 0.8) / 0.52 = 5.17 mm2, which at 2:1 is 3.06 x 1.53 mm to 3.21 x 1.61 mm. The cell area, and so the outline, are estimates until the first synthesis.
+The macro area is 8 x 784.48 x 191.34 um2 for the incoming-label banks, 2 x 784.48 x 191.34 um2 for the tunnel banks and 4 x 702.83 x 136.97 um2 for the FIFO, which is 1,501,024 + 385,067 = 1,886,091 um2, or 1.886 mm2. The standard cells are estimated at 0.55 to 0.8 mm2 with every flop counted at the area of its scan twin. At 52% utilization the core is (1.886 + 0.55) / 0.52 = 4.68 mm2 to (1.886 + 0.8) / 0.52 = 5.17 mm2, which at 2:1 is 3.06 x 1.53 mm to 3.21 x 1.61 mm. The first synthesis gave 0.654 mm2 of cells at twelve contexts with every flop counted as a scan flop (8,323 flops at 63.50 um2 each), so the floorplan derives a core of 3125.76 x 1553.58 um and a die of 3141.12 x 1570.56 um (4.933 mm2) at 52.3%.
 
-A bank column is two facing pairs. Each pair is 191.34 + 120 + 191.34 = 502.68 um tall with a channel of about 120 um, so the column is 4 x 191.34 + 2 x 120 = 1,005 um of macros and channels, about 1,030 um with the halos. The FIFO row below it is 136.97 um tall and 4 x 702.83 = 2,811 um long, within the core width. The south band is sized from its logic at about 150 um, an estimate that the first placement confirms. The stack from the south edge is 150 + 137 + 1,030 = 1,317 um, which leaves at least 213 um of the 1.53 mm core height for the row halos and the channel mouth at the top. The two columns take 2 x 784.48 = 1,569 um of the width and leave 1,492 um or more in the middle for the tunnel banks (784.48 um wide) and the centre logic.
+A bank column is two facing pairs. Each pair is 191.34 + 120 + 191.34 = 502.68 um tall with a channel of about 120 um, so the column is 4 x 191.34 + 2 x 120 = 1,005 um of macros and channels, about 1,030 um with the halos. The FIFO row below it is 136.97 um tall and 4 x 702.83 = 2,811 um long, within the core width. The south band is sized from its logic: the ingress, realigner and egress cells, 124,642 um2 at the target utilization, need 79.38 um, against the plan's estimate of about 150 um. The stack from the south edge is 150 + 137 + 1,030 = 1,317 um, which leaves at least 213 um of the 1.53 mm core height for the row halos and the channel mouth at the top. The two columns take 2 x 784.48 = 1,569 um of the width and leave 1,492 um or more in the middle for the tunnel banks (784.48 um wide) and the centre logic.
 
 Header contexts
 ~~~~~~~~~~~~~~~
 
 A 64-byte frame is four beats. Its first beat enters at cycle 0, its first output beat leaves at 18 and its last at 21, so its context is held in cycles 0 to 21, a residency of 22 cycles. At one frame every four cycles, ceil(22 / 4) = 6 frames are resident at once (those that arrived at 0, 4, 8, 12, 16 and 20 are all present in cycle 21), and a context freed at the end of cycle 21 is ready for the frame that arrives at 24. Six contexts therefore hold the rate, and five do not. Six still suffice at the latency limit, where the residency is 24 cycles, provided a freed context can be allocated in the next cycle.
 
-``HEADER_CONTEXTS`` is set at the first synthesis, within 6 to 12, to the value that comes nearest the estimate of cells before scan. The workload run measures the rate at the chosen value, and ``make bench-contexts6`` measures it at six.
+``HEADER_CONTEXTS`` is set at the first synthesis, within 6 to 12, to the value that comes nearest the estimate of cells before scan. A context costs about 570 cells, so even twelve leave the block at 21,185 cells, and twelve is the chosen value. The workload run gives 4.00 cycles a frame at twelve, and ``make bench-contexts6`` gives 4.00 at six.
 
 Risks
 -----
