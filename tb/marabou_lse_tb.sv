@@ -725,7 +725,7 @@ module marabou_lse_tb;
     parser_in_reset = 1'b0;
   endtask
 
-  // traffic helpers
+  // traffic tasks
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
   endtask
