@@ -28,6 +28,60 @@ root gates over 0.15 ns late moved up one level   +0.28 ns
 the same in two rounds                            -0.29 ns on the same registers
 ================================================  ==================================
 
-The miss stays listed in ``signoff/pending``. The next step is a root buffer
-of its own for each unit gate, sized and placed after the tree so that its
-delay is set from the measured lateness of the gate's registers.
+Root buffer for the input gate
+------------------------------
+
+The fourth attempt added a step to the clock tree stage, after the balance of
+the two trees and ahead of timing repair. It found the port registers of
+``clk`` from the data ports, traced each clock pin up to its root gate, and
+gave every gate whose port registers lay over 0.15 ns after the mean a buffer
+of its own, fed from an earlier net of the gate's branch. The tap (one of the
+three nearest) and the size (``sg13g2_buf_2`` to ``sg13g2_buf_16``) were chosen
+by the arrival of the gate's port registers on placement estimates. Only the
+input gate qualified::
+
+    clock: after the tree, 332 port registers of clk at 2.495 ns mean, 2.321 earliest, 2.670 latest, tree mean 2.415 ns
+    clock: u_ingress.u_input_gate.u_cell from clknet_leaf_3_clk by sg13g2_buf_2 clock_root_buffer_u_ingress.u_input_gate.u_cell, 147 port registers 0.202 ns late, now 0.045 ns
+    clock: with root buffers, 332 port registers of clk at 2.426 ns mean, 2.323 earliest, 2.514 latest, tree mean 2.412 ns
+
+The gate hung two levels higher in its branch. Hold repair added 629
+cells against 595. ``make final THREADS=8`` and sign-off's clocks, slack and
+electrical checks gave the figures below. The earlier figures are those of the
+second whole run.
+
+===============================  ===========  ============  ====
+Figure                           Before       Root buffer   Unit
+===============================  ===========  ============  ====
+port register skew, slow         0.503        0.201         ns
+port register skew, typical      0.289        0.098         ns
+port register skew, fast         0.170        0.066         ns
+setup slack (slow)               1.110        0.777         ns
+hold slack (fast)                0.076        0.061         ns
+slew pins over (slow)            0            2
+capacitance pins over (slow)     0            2
+===============================  ===========  ============  ====
+
+The skew passed at every corner, with ``u_ingress.beat_data[21]`` 0.20 ns
+after the mean at the slow corner (2.500 against 2.299 ns), but the electrical
+check failed at the slow corner in both modes::
+
+    fail slew/func/slow_1p08V_125C: 2 pins over; worst remap17492/A 2.595 ns (at most 2.507), _22143_/Y 2.591 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 2 pins over; worst input16197/X 331 fF (at most 300), input16318/X 301.3 fF (at most 300)
+
+The two capacitance pins are the ``sg13g2_buf_1`` input buffers of
+``s_axis_tdata[107]`` and ``s_axis_tkeep[10]``, whose registers the root
+buffer clocked earlier. On the committed layout the second drives a hold
+buffer ahead of its register, which an earlier capture clock may not have
+needed. The attempt's netlist was not kept, so this was not checked. The
+router's extraction found no violation in the ECO stage, so nothing repaired
+these pins, and sign-off put ``input16197/X`` at 295.9 fF at the typical
+corner. The slew pins lie on the net from ``_22143_`` to ``remap17492``. The
+flow change was reverted and the block rebuilt from the committed flow, which
+gave the figures of the second whole run again (skew 0.503 ns, setup slack
+1.110 ns, hold slack 0.076 ns, electrical passed).
+
+The miss stays listed in ``signoff/pending``. The root buffer brings the skew
+well inside its limit, and it can return once the flow holds sign-off's
+capacitance and slew margins on the routed layout. The ECO stage starts its
+repair only when a pin fails at the nominal capacitance, which none of the four
+did.
