@@ -158,3 +158,11 @@ utilization-bad: $(PLACED_DEF)
 
 gating-final: $(FINAL_NETLIST)
 	python3 checks/gated_flops.py $<
+
+# read capture (setup from the SRAM outputs) and input hold at the SRAM pins, for the record
+sram-paths: $(CHECKS_DIR)/parasitics_slow.spef $(CHECKS_DIR)/parasitics_fast.spef
+	@for corner in slow fast; do \
+		$(call analysis_run,checks/sram_paths.tcl,sram_paths_$$corner,CORNER=$$corner ROUTED_DB=$(ROUTED_DB) SPEF=$(CHECKS_DIR)/parasitics_$$corner.spef SDC_FILE=$(SDC_FILE)) \
+			|| { tail -5 $(CHECKS_DIR)/sram_paths_$$corner.log; exit 1; }; \
+		grep -E '^(corner|read capture|input hold|hold cells|FAIL)' $(CHECKS_DIR)/sram_paths_$$corner.log; \
+	done
