@@ -118,6 +118,141 @@ puts [format "clock: %d balance buffers, gap now %.3f ns" $added $gap]
 detailed_placement
 estimate_parasitics -placement
 
+# root buffers
+# The tree builder hangs a unit's root clock gate as deep as a plain buffer, and its port registers then arrive
+# late against the mean of the whole tree, which sign-off bounds. A gate whose port registers are over 0.15 ns
+# late gets a buffer of its own from higher up its branch, with the tap and size that bring them nearest the mean.
+proc clock_arrivals {pins} {
+    set found {}
+    foreach pin $pins {
+        with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+        set at [string first "(clk ^) r " $text]
+        if {$at >= 0 && [scan [string range $text $at+10 end] %f:%f early late] == 2} {
+            dict set found $pin [expr {($early + $late) / 2}]
+        }
+    }
+    return $found
+}
+
+proc arrival_summary {label pins} {
+    set times [dict values [clock_arrivals $pins]]
+    puts [format "clock: %s, %d port registers of clk at %.3f ns mean, %.3f earliest, %.3f latest, tree mean %.3f ns" \
+        $label [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean_clock_arrival clk slow]]
+}
+
+set controls {rst_n s_axil_aresetn test_mode scan_en}
+set data_inputs [lmap port [all_inputs -no_clocks] {
+    if {[get_full_name $port] in $controls} continue
+    set port
+}]
+set port_cells {}
+foreach cell [concat [get_fanout -from $data_inputs -endpoints_only -only_cells] \
+        [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+    dict set port_cells [get_full_name $cell] 1
+}
+set port_pins {}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[dict exists $port_cells [get_full_name $cell]] && ![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+        lappend port_pins $pin
+    }
+}
+arrival_summary "after the tree" $port_pins
+
+set gate_pins {}
+foreach pin $port_pins {
+    set gate NULL
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+            set gate $inst
+            set input [$inst findITerm CLK]
+        } else {
+            set input [$inst findITerm A]
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    if {$gate ne "NULL"} {
+        dict lappend gate_pins $gate $pin
+    }
+}
+
+set tree_mean [mean_clock_arrival clk slow]
+proc late_by {pins} {
+    set times [dict values [clock_arrivals $pins]]
+    list [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $::tree_mean}] \
+        [expr {max([tcl::mathfunc::max {*}$times] - $::tree_mean, $::tree_mean - [tcl::mathfunc::min {*}$times])}]
+}
+
+dict for {gate pins} $gate_pins {
+    lassign [late_by $pins] late spread
+    if {$late <= 0.15} continue
+    set clock_pin [$gate findITerm CLK]
+    set name [$gate getName]
+
+    # The new buffer's input may join a net of the branch that stays inside the fanout limit of eight.
+    set taps {}
+    set net [$clock_pin getNet]
+    while {[llength $taps] < 3} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || [$driver getInst] eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} break
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {[llength [$net getITerms]] <= 8} {
+            lappend taps $net
+        }
+    }
+
+    set box [$clock_pin getBBox]
+    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    set buffer [insert_buffer -load_pins [sta::db_to_sta_pin $clock_pin] -buffer_cell sg13g2_buf_2 \
+        -location $location -buffer_name clock_root_buffer_$name -net_name clock_root_$name]
+    set buffer [sta::sta_to_db_inst $buffer]
+    set buffer_input [$buffer findITerm A]
+    set old_net [$buffer_input getNet]
+
+    set best {}
+    foreach tap $taps {
+        $buffer_input disconnect
+        $buffer_input connect $tap
+        foreach size {2 4 8 16} {
+            replace_cell [sta::db_inst_to_sta $buffer] sg13g2_buf_$size
+            estimate_parasitics -placement
+            lassign [late_by $pins] trial_late trial_spread
+            if {$best eq "" || $trial_spread < [lindex $best 0]} {
+                set best [list $trial_spread $trial_late $tap $size]
+            }
+        }
+    }
+    lassign $best best_spread best_late tap size
+    $buffer_input disconnect
+    $buffer_input connect $tap
+    replace_cell [sta::db_inst_to_sta $buffer] sg13g2_buf_$size
+
+    # tree buffers left without loads
+    set net $old_net
+    while {[llength [$net getITerms]] == 1} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set next [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $next
+    }
+    estimate_parasitics -placement
+    lassign [late_by $pins] late_now spread_now
+    puts [format "clock: %s from %s by sg13g2_buf_%d %s, %d port registers %.3f ns late, now %.3f ns" \
+        $name [$tap getName] $size [$buffer getName] [llength $pins] $late $late_now]
+}
+detailed_placement
+estimate_parasitics -placement
+arrival_summary "with root buffers" $port_pins
+
 # port budgets from the built tree
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
