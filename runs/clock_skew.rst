@@ -85,3 +85,65 @@ well inside its limit, and it can return once the flow holds sign-off's
 capacitance and slew margins on the routed layout. The ECO stage starts its
 repair only when a pin fails at the nominal capacitance, which none of the four
 did.
+
+Root buffer with repair at sign-off's margins
+---------------------------------------------
+
+The fifth attempt brought the root buffer step back into the clock tree stage
+as described above. The tap and the size are now those that bring the gate's
+port registers nearest the tree mean at their farthest register. That was
+``sg13g2_buf_4`` on the same tap, which left the registers early on placement
+estimates::
+
+    clock: after the tree, 332 port registers of clk at 2.495 ns mean, 2.321 earliest, 2.670 latest, tree mean 2.415 ns
+    clock: u_ingress.u_input_gate.u_cell from clknet_leaf_3_clk by sg13g2_buf_4 clock_root_buffer_u_ingress.u_input_gate.u_cell16559, 147 port registers 0.202 ns late, now -0.133 ns
+    clock: with root buffers, 332 port registers of clk at 2.365 ns mean, 2.250 earliest, 2.481 latest, tree mean 2.416 ns
+
+Hold repair in the tree stage added 687 cells. The ECO stage now runs the
+design repair with 12% capacitance and slew margins on every routed layout,
+then the timing repair, and legalizes and reroutes only the cells and nets
+that changed. Here it resized four drivers for capacitance and added 330 hold
+buffers::
+
+    eco: setup 1.236 ns, hold -0.043 ns, 0 electrical violations
+    eco: 346 cells changed, 26 nets rerouted
+    eco: setup 1.235 ns, hold 0.097 ns, 0 electrical violations
+
+The input buffers of ``s_axis_tdata[107]`` and ``s_axis_tkeep[10]`` stay
+``sg13g2_buf_1``. In this layout each drives its register directly, 265 um
+north of its pin on the south edge, with no hold buffer between. Sign-off's
+slow extraction puts them at 193 and 184 fF against the 300 fF limit, so the
+wire alone leaves them well inside it. The fourth layout's netlist was not
+kept, so what added the last 110 to 140 fF there is not known, but the hold
+buffer on the second path is the likely cause. The repair at
+sign-off's margins would now resize such a buffer once its load passed
+268 fF at nominal.
+
+``make final THREADS=8`` and sign-off's clocks, slack, electrical, routing and
+antenna checks gave the figures below::
+
+    pass port_skew/func/slow_1p08V_125C/clk: 0.14425 ns (at most 0.5), u_ingress.beat_data[96]$_DFF_PP0_/CLK at 2.168, mean 2.312
+    pass port_skew/func/typ_1p20V_25C/clk: 0.077358 ns (at most 0.5), u_egress.m_axis_tdata[58]$_DFFE_PN0P_/CLK at 1.554, mean 1.477
+    pass port_skew/func/fast_1p32V_m40C/clk: 0.052965 ns (at most 0.5), u_egress.m_axis_tkeep[7]$_DFF_PN0_/CLK at 1.044, mean 0.9907
+
+===============================  ===========  ============  ============  ====
+Figure                           Before       Root buffer   With repair   Unit
+===============================  ===========  ============  ============  ====
+port register skew, slow         0.503        0.201         0.144         ns
+port register skew, typical      0.289        0.098         0.077         ns
+port register skew, fast         0.170        0.066         0.053         ns
+setup slack (slow)               1.110        0.777         1.184         ns
+hold slack (fast)                0.076        0.061         0.083         ns
+slew pins over (slow)            0            2             0
+capacitance pins over (slow)     0            2             0
+routing violations               0            not run       0
+antenna nets                     0            not run       0
+===============================  ===========  ============  ============  ====
+
+The input gate's registers now lie 0.14 ns before the mean at the slow corner,
+where the fourth layout had them 0.20 ns after it. Every item passed but the
+pending row of the skew, which sign-off fails once nothing fails under it, so
+the row has been removed from ``signoff/pending``. The
+design area is 2,665,678 um2 (55% utilization). A whole sign-off run has not
+been made on this layout, so the bench, gate-level simulation, equivalence,
+DRC and LVS are unchecked.

@@ -14,3 +14,4 @@ signoff_build,final DEF and GDS (ECO found nothing),1.025,0.00,0.046,3241 over a
 signoff_whole_1,whole sign-off (FAIL: clocks electrical gatesim mutants record),0.902,0.00,0.082,3241 over adjusted capacity (0 over real),0,2661387,55.0,9c60951,signoff_full.rst
 build2_timing,sign-off slack electrical clocks (FAIL: clocks),1.110,0.00,0.076,,0,2655536,55.0,db542aa,clock_skew.rst
 signoff_whole_2,whole sign-off (FAIL: clocks pending, mutants),1.110,0.00,0.076,,0,2655536,55.0,8cb25cc,signoff_full.rst
+skew_root_buffer_repair,sign-off clocks slack electrical routing antenna (pass),1.184,0.00,0.083,,0,2665678,55.0,cf46137,clock_skew.rst
