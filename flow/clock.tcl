@@ -228,7 +228,7 @@ dict for {gate pins} $gate_pins {
             }
         }
     }
-    lassign $best best_spread best_late tap size
+    lassign [lrange $best 2 3] tap size
     $buffer_input disconnect
     $buffer_input connect $tap
     replace_cell [sta::db_inst_to_sta $buffer] sg13g2_buf_$size
@@ -245,7 +245,7 @@ dict for {gate pins} $gate_pins {
         set net $next
     }
     estimate_parasitics -placement
-    lassign [late_by $pins] late_now spread_now
+    set late_now [lindex [late_by $pins] 0]
     puts [format "clock: %s from %s by sg13g2_buf_%d %s, %d port registers %.3f ns late, now %.3f ns" \
         $name [$tap getName] $size [$buffer getName] [llength $pins] $late $late_now]
 }
