@@ -95,6 +95,7 @@ $(CHECKS_DIR)/parasitics_%.spef: $(ROUTED_DB)
 	@for spef in $(SIGNOFF_PARASITICS)/$*_*.spef; do \
 		if [ $$spef -nt $(ROUTED_DB) ]; then ln -sf $$(realpath $$spef) $@; echo "$@: sign-off's $$spef"; exit 0; fi; \
 	done; \
+	rm -f $@; \
 	$(call analysis_run,checks/parasitics.tcl,parasitics_$*,ROUTED_DB=$< SPEF_OUT=$@) || { tail -5 $(CHECKS_DIR)/parasitics_$*.log; exit 1; }; \
 	echo "$@: extracted from $(ROUTED_DB), no newer sign-off parasitics"
 

@@ -108,3 +108,34 @@ that copy, the RTL, the synthesized netlist and the final netlist all failed at
 the same cycle with identical port values, and with the committed testbench all
 three pass from every start. The interface document now states that such a
 frame leaves whole. No sign-off run should start while the sources change.
+
+Third whole run
+---------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on commit ``ac49215``, the flow with the root buffer for the ingress input gate and the ECO stage's repair with sign-off's margins (``runs/clock_skew.rst``, fifth attempt), passed 28 checks and left the mutants open::
+
+    SIGNOFF OPEN marabou_lse (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+DRC took 31 minutes and LVS 29, side by side. The figures went to ``runs/signoff.csv``.
+
+=============================  ==========  =========
+Figure                         Second run  Third run
+=============================  ==========  =========
+setup slack, slow (ns)         1.110       1.184
+hold slack, fast (ns)          0.076       0.083
+port register skew, slow (ns)  0.503       0.144
+clock-pin slew, typical (ps)   103         99
+IR drop                        0.20%       0.21%
+cell area (um2)                772,130     779,588
+wire length (m)                3.886       3.910
+workload power (mW)            34.52       34.50
+=============================  ==========  =========
+
+The project's own checks that ``make signoff`` runs after the command gave 12 passes and one failure::
+
+    FAIL slow: mean insertion delays differ by 0.222 ns, more than 0.15 ns
+    PASS fast: mean insertion delays differ by 0.068 ns, within 0.15 ns
+
+The clk registers reach 2.456 ns on average at the slow corner and the s_axil_aclk registers 2.678 ns. The flow balances the two trees on placement estimates (15 buffers at the s_axil_aclk root, gap 0.012 ns) and the chain comes out 0.2 ns late once routed. Moving the root buffer step ahead of the balance, and balancing on the mean of all registers in place of the port registers, gave the same 15 buffers, so the layout and the miss stayed. The miss is listed under ``clock-tree`` in ``signoff/pending``. Inter-clock paths are timed with these latencies and the 0.15 ns pin allowance on top, and pass setup and hold at every corner.
+
+The run's recorded figures were lost from the working tree after the run and were written back into ``runs/signoff.csv`` from the same run's ``report.json``.
