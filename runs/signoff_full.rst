@@ -136,6 +136,6 @@ The project's own checks that ``make signoff`` runs after the command gave 12 pa
     FAIL slow: mean insertion delays differ by 0.222 ns, more than 0.15 ns
     PASS fast: mean insertion delays differ by 0.068 ns, within 0.15 ns
 
-The clk registers reach 2.456 ns on average at the slow corner and the s_axil_aclk registers 2.678 ns. The flow balances the two trees on placement estimates (15 buffers at the s_axil_aclk root, gap 0.012 ns) and the chain comes out 0.2 ns late once routed. Moving the root buffer step ahead of the balance, and balancing on the mean of all registers in place of the port registers, gave the same 15 buffers, so the layout and the miss stayed. The miss is listed under ``clock-tree`` in ``signoff/pending``. Inter-clock paths are timed with these latencies and the 0.15 ns pin allowance on top, and pass setup and hold at every corner.
+The clk registers reach 2.456 ns on average at the slow corner and the s_axil_aclk registers 2.678 ns. The flow balances the two trees on placement estimates (15 buffers at the s_axil_aclk root, gap 0.012 ns) and the chain comes out 0.2 ns late once routed. Moving the root buffer step ahead of the balance, and balancing on the mean of all registers in place of the port registers, gave the same 15 balance buffers and no better balance (0.345 ns on the flow's own extraction), so the flow was left as it was. The miss is listed under ``clock-tree`` in ``signoff/pending``. Inter-clock paths are timed with these latencies and the 0.15 ns pin allowance on top, and pass setup and hold at every corner.
 
 The run's recorded figures were lost from the working tree after the run and were written back into ``runs/signoff.csv`` from the same run's ``report.json``.
