@@ -200,7 +200,7 @@ Clock gates are ``lse_clock_gate`` instances of ``sg13g2_slgcp_1``. A unit-level
 Scan
 ~~~~
 
-Full scan uses ``sg13g2_sdfrbpq_1``, swapped in after the floorplan. Eight chains (``scan_in[7:0]``, ``scan_out[7:0]``) are stitched by placement and balanced to within one flop. A chain crosses between the two clocks only through a lockup latch. In ``test_mode`` the reset synchronizers pass ``rst_n`` and ``s_axil_aresetn`` straight through, and ``scan_en`` drives the test enable of every clock gate. The scan ports are present in the RTL with ``scan_out`` tied low until the chains are stitched.
+Full scan uses ``sg13g2_sdfrbpq_1``, swapped in after the floorplan. Eight chains (``scan_in[7:0]``, ``scan_out[7:0]``) are stitched by placement and balanced to within one flop. A chain crosses between the two clocks only through a lockup latch. In ``test_mode`` the reset synchronizers pass ``rst_n`` and ``s_axil_aresetn`` straight through, and ``scan_en`` drives the test enable of every clock gate. The test enable also follows the reset of the registers behind the gate, so their clock runs while they are held in reset and every register takes its reset even from a power-up state in which the synchronizer's output is already low. The scan ports are present in the RTL with ``scan_out`` tied low until the chains are stitched.
 
 Floorplan
 ---------
