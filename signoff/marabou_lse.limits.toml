@@ -73,3 +73,8 @@ max = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+# outline frozen with the RTL, 3141.12 x 1570.56 um, 2:1 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4933400
