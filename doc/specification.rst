@@ -200,7 +200,7 @@ Clock gates are ``lse_clock_gate`` instances of ``sg13g2_slgcp_1``. A unit-level
 Scan
 ~~~~
 
-Full scan uses ``sg13g2_sdfrbpq_1``, swapped in after the floorplan. Eight chains (``scan_in[7:0]``, ``scan_out[7:0]``) are stitched by placement and balanced to within one flop. A chain crosses between the two clocks only through a lockup latch. In ``test_mode`` the reset synchronizers pass ``rst_n`` and ``s_axil_aresetn`` straight through, and ``scan_en`` drives the test enable of every clock gate. The test enable also follows the reset of the registers behind the gate, so their clock runs while they are held in reset and every register takes its reset even from a power-up state in which the synchronizer's output is already low. The scan ports are present in the RTL with ``scan_out`` tied low until the chains are stitched.
+Full scan uses ``sg13g2_sdfrbpq_1``, swapped in after the floorplan. Eight chains (``scan_in[7:0]``, ``scan_out[7:0]``) are stitched by placement and balanced to within one flop. A chain crosses between the two clocks only through a lockup latch. In ``test_mode`` the reset synchronizers pass ``rst_n`` and ``s_axil_aresetn`` straight through, and ``scan_en`` drives the test enable of every clock gate. ``scan_en`` is the only test enable: a gate does not open for a reset. While a reset is asserted, every gate enable below it comes from registers held in that reset, so the gated clock stops, and each register behind the gate takes its reset from the level of its asynchronous clear, as a silicon flop does, with no clock edge. No register without a reset of its own has to be known when a reset is released: each is written before a valid bit or a state register that is reset says it is read. An earlier revision also held every gate open while its registers were in reset. That term served only the simulator's edge-triggered flop model, in which a register whose reset is already low at time zero never sees a falling edge, and in silicon it would have kept the gated clocks running through a reset for no function. It was removed after the RTL freeze for that reason. The benches start each reset from its released level, long enough for every synchronizer output to rise from its random start, and then assert it, so that its fall is an edge in simulation too. The scan ports are present in the RTL with ``scan_out`` tied low until the chains are stitched.
 
 Floorplan
 ---------
@@ -261,7 +261,7 @@ Idle standard-cell power must be at most 15% of full load and power at 25% load 
 Outline
 ~~~~~~~
 
-The macro area is 8 x 784.48 x 191.34 um2 for the incoming-label banks, 2 x 784.48 x 191.34 um2 for the tunnel banks and 4 x 702.83 x 136.97 um2 for the FIFO, which is 1,501,024 + 385,067 = 1,886,091 um2, or 1.886 mm2. The standard cells are estimated at 0.55 to 0.8 mm2 with every flop counted at the area of its scan twin. At 52% utilization the core is (1.886 + 0.55) / 0.52 = 4.68 mm2 to (1.886 + 0.8) / 0.52 = 5.17 mm2, which at 2:1 is 3.06 x 1.53 mm to 3.21 x 1.61 mm. The first synthesis gave 0.654 mm2 of cells at twelve contexts with every flop counted as a scan flop (8,323 flops at 63.50 um2 each), so the floorplan derives a core of 3125.76 x 1553.58 um and a die of 3141.12 x 1570.56 um (4.933 mm2) at 52.3%.
+The macro area is 8 x 784.48 x 191.34 um2 for the incoming-label banks, 2 x 784.48 x 191.34 um2 for the tunnel banks and 4 x 702.83 x 136.97 um2 for the FIFO, which is 1,501,024 + 385,067 = 1,886,091 um2, or 1.886 mm2. The standard cells are estimated at 0.55 to 0.8 mm2 with every flop counted at the area of its scan twin. At 52% utilization the core is (1.886 + 0.55) / 0.52 = 4.68 mm2 to (1.886 + 0.8) / 0.52 = 5.17 mm2, which at 2:1 is 3.06 x 1.53 mm to 3.21 x 1.61 mm. The first synthesis gave 0.654 mm2 of cells at twelve contexts with every flop counted as a scan flop (8,323 flops at 63.50 um2 each), so the derivation gives a core of 3125.76 x 1553.58 um and a die of 3141.12 x 1570.56 um (4.933 mm2) at 52.3%. That outline was frozen with the RTL: the floorplan script now places the die and core at these figures whatever the netlist, so that a later synthesis cannot move the area that chip integration reserves. The starting utilization on the frozen outline (standard cells with every flop at its scan twin's area, and macros, over the core) must lie within 52% plus or minus 2 points; the floorplan check reports it and fails outside that band, and a netlist that leaves the band needs a new outline decision, not a silent change.
 
 A bank column is two facing pairs. Each pair is 191.34 + 120 + 191.34 = 502.68 um tall with a channel of about 120 um, so the column is 4 x 191.34 + 2 x 120 = 1,005 um of macros and channels, about 1,030 um with the halos. The FIFO row below it is 136.97 um tall and 4 x 702.83 = 2,811 um long, within the core width. The south band is sized from its logic: the ingress, realigner and egress cells, 124,642 um2 at the target utilization, need 79.38 um, against the plan's estimate of about 150 um. The stack from the south edge is 150 + 137 + 1,030 = 1,317 um, which leaves at least 213 um of the 1.53 mm core height for the row halos and the channel mouth at the top. The two columns take 2 x 784.48 = 1,569 um of the width and leave 1,492 um or more in the middle for the tunnel banks (784.48 um wide) and the centre logic.
 

@@ -136,28 +136,28 @@ module lse_action #(
   lse_clock_gate u_unit_gate (
     .clk         (clk),
     .enable      (unit_busy),
-    .test_enable (scan_en || !core_rst_n),
+    .test_enable (scan_en),
     .gated_clk   (unit_clk)
   );
 
   lse_clock_gate u_address_gate (
     .clk         (unit_clk),
     .enable      (finish_stage_valid),
-    .test_enable (scan_en || !core_rst_n),
+    .test_enable (scan_en),
     .gated_clk   (address_clk)
   );
 
   lse_clock_gate u_read_stage_gate (
     .clk         (unit_clk),
     .enable      (valid_d),
-    .test_enable (scan_en || !core_rst_n),
+    .test_enable (scan_en),
     .gated_clk   (read_stage_clk)
   );
 
   lse_clock_gate u_result_stage_gate (
     .clk         (unit_clk),
     .enable      (valid_e),
-    .test_enable (scan_en || !core_rst_n),
+    .test_enable (scan_en),
     .gated_clk   (result_stage_clk)
   );
 

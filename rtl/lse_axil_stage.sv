@@ -98,7 +98,7 @@ module lse_axil_stage (
   lse_clock_gate u_request_gate (
     .clk         (s_axil_aclk),
     .enable      (write_transfer || read_transfer),
-    .test_enable (scan_en || !axil_rst_n),
+    .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
 
@@ -126,7 +126,7 @@ module lse_axil_stage (
   lse_clock_gate u_response_gate (
     .clk         (s_axil_aclk),
     .enable      (answer),
-    .test_enable (scan_en || !axil_rst_n),
+    .test_enable (scan_en),
     .gated_clk   (response_clk)
   );
 

@@ -160,7 +160,7 @@ module lse_context_store #(
   lse_clock_gate u_unit_gate (
     .clk         (clk),
     .enable      (allocate | !empty),
-    .test_enable (scan_en || !core_rst_n),
+    .test_enable (scan_en),
     .gated_clk   (unit_clk)
   );
 
@@ -235,21 +235,21 @@ module lse_context_store #(
     lse_clock_gate u_header_gate (
       .clk         (unit_clk),
       .enable      (record_write && record_index == CW'(i)),
-      .test_enable (scan_en || !core_rst_n),
+      .test_enable (scan_en),
       .gated_clk   (header_clk)
     );
 
     lse_clock_gate u_end_gate (
       .clk         (unit_clk),
       .enable      (end_write && end_index == CW'(i)),
-      .test_enable (scan_en || !core_rst_n),
+      .test_enable (scan_en),
       .gated_clk   (end_clk)
     );
 
     lse_clock_gate u_result_gate (
       .clk         (unit_clk),
       .enable      (result_write && result_index == CW'(i)),
-      .test_enable (scan_en || !core_rst_n),
+      .test_enable (scan_en),
       .gated_clk   (result_clk)
     );
 

@@ -105,7 +105,7 @@ module lse_egress (
   lse_clock_gate u_unit_gate (
     .clk         (clk),
     .enable      (busy),
-    .test_enable (scan_en || !port_rst_n),
+    .test_enable (scan_en),
     .gated_clk   (unit_clk)
   );
 
@@ -136,7 +136,7 @@ module lse_egress (
     lse_clock_gate u_entry_gate (
       .clk         (unit_clk),
       .enable      (skid_write & (skid_tail == 2'(i))),
-      .test_enable (scan_en || !core_rst_n),
+      .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
@@ -193,7 +193,7 @@ module lse_egress (
   lse_clock_gate u_output_gate (
     .clk         (unit_clk),
     .enable      (output_load),
-    .test_enable (scan_en || !port_rst_n),
+    .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
 

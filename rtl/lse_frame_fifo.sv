@@ -52,7 +52,7 @@ module lse_frame_fifo (
   lse_clock_gate u_unit_gate (
     .clk         (clk),
     .enable      (write_enable | busy),
-    .test_enable (scan_en || !core_rst_n),
+    .test_enable (scan_en),
     .gated_clk   (unit_clk)
   );
 
@@ -83,7 +83,7 @@ module lse_frame_fifo (
   lse_clock_gate u_read_address_gate (
     .clk         (unit_clk),
     .enable      (read_request),
-    .test_enable (scan_en || !core_rst_n),
+    .test_enable (scan_en),
     .gated_clk   (read_address_clk)
   );
 
@@ -132,7 +132,7 @@ module lse_frame_fifo (
   lse_clock_gate u_capture_gate (
     .clk         (unit_clk),
     .enable      (capture_enable),
-    .test_enable (scan_en || !core_rst_n),
+    .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
 

@@ -127,7 +127,7 @@ module lse_ingress #(
   lse_clock_gate u_input_gate (
     .clk         (clk),
     .enable      (transfer),
-    .test_enable (scan_en || !core_rst_n),
+    .test_enable (scan_en),
     .gated_clk   (input_clk)
   );
 
@@ -174,7 +174,7 @@ module lse_ingress #(
   lse_clock_gate u_unit_gate (
     .clk         (clk),
     .enable      (beat_valid),
-    .test_enable (scan_en || !core_rst_n),
+    .test_enable (scan_en),
     .gated_clk   (unit_clk)
   );
 
@@ -189,7 +189,7 @@ module lse_ingress #(
   lse_clock_gate u_front_gate (
     .clk         (unit_clk),
     .enable      (beat_valid & (beat_index == 2'd0)),
-    .test_enable (scan_en || !core_rst_n),
+    .test_enable (scan_en),
     .gated_clk   (front_clk)
   );
 
@@ -205,7 +205,7 @@ module lse_ingress #(
   lse_clock_gate u_second_gate (
     .clk         (unit_clk),
     .enable      (beat_valid & (beat_index <= 2'd1)),
-    .test_enable (scan_en || !core_rst_n),
+    .test_enable (scan_en),
     .gated_clk   (second_clk)
   );
 

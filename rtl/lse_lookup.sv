@@ -149,28 +149,28 @@ module lse_lookup #(
   lse_clock_gate u_unit_gate (
     .clk         (clk),
     .enable      (unit_busy),
-    .test_enable (scan_en || !core_rst_n),
+    .test_enable (scan_en),
     .gated_clk   (unit_clk)
   );
 
   lse_clock_gate u_issue_gate (
     .clk         (unit_clk),
     .enable      (valid_c || lookup_valid || table_request),
-    .test_enable (scan_en || !core_rst_n),
+    .test_enable (scan_en),
     .gated_clk   (issue_clk)
   );
 
   lse_clock_gate u_read_stage_gate (
     .clk         (unit_clk),
     .enable      (valid_a),
-    .test_enable (scan_en || !core_rst_n),
+    .test_enable (scan_en),
     .gated_clk   (read_stage_clk)
   );
 
   lse_clock_gate u_decode_stage_gate (
     .clk         (unit_clk),
     .enable      (valid_b),
-    .test_enable (scan_en || !core_rst_n),
+    .test_enable (scan_en),
     .gated_clk   (decode_stage_clk)
   );
 

@@ -56,7 +56,7 @@ module lse_mbist (
   lse_clock_gate u_unit_gate (
     .clk         (clk),
     .enable      (bist_request || pending || running),
-    .test_enable (scan_en || !core_rst_n),
+    .test_enable (scan_en),
     .gated_clk   (unit_clk)
   );
 

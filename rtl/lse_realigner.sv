@@ -106,7 +106,7 @@ module lse_realigner #(
   lse_clock_gate u_unit_gate (
     .clk         (clk),
     .enable      (!context_empty | event_outcome_valid),
-    .test_enable (scan_en || !core_rst_n),
+    .test_enable (scan_en),
     .gated_clk   (unit_clk)
   );
 
@@ -244,7 +244,7 @@ module lse_realigner #(
     lse_clock_gate u_entry_gate (
       .clk         (unit_clk),
       .enable      (load),
-      .test_enable (scan_en || !core_rst_n),
+      .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
@@ -269,7 +269,7 @@ module lse_realigner #(
   lse_clock_gate u_previous_gate (
     .clk         (unit_clk),
     .enable      (consume),
-    .test_enable (scan_en || !core_rst_n),
+    .test_enable (scan_en),
     .gated_clk   (previous_clk)
   );
 

@@ -147,14 +147,14 @@ module lse_regs (
   lse_clock_gate u_register_gate (
     .clk         (clk),
     .enable      (busy),
-    .test_enable (scan_en || !core_rst_n),
+    .test_enable (scan_en),
     .gated_clk   (register_clk)
   );
 
   lse_clock_gate u_access_gate (
     .clk         (register_clk),
     .enable      (access || table_ack || bist_request),
-    .test_enable (scan_en || !core_rst_n),
+    .test_enable (scan_en),
     .gated_clk   (access_clk)
   );
 
@@ -243,7 +243,7 @@ module lse_regs (
     lse_clock_gate u_count_gate (
       .clk         (register_clk),
       .enable      (counter_event[index]),
-      .test_enable (scan_en || !core_rst_n),
+      .test_enable (scan_en),
       .gated_clk   (count_clk)
     );
 

@@ -78,7 +78,7 @@ module lse_sram_2p_256x32 (
   lse_clock_gate u_collar_gate (
     .clk         (clk),
     .enable      (bist_en),
-    .test_enable (scan_en || !rst_n),
+    .test_enable (scan_en),
     .gated_clk   (collar_clk)
   );
 

@@ -50,7 +50,7 @@ module lse_tunnel_bank (
   lse_clock_gate u_capture_gate (
     .clk         (clk),
     .enable      (capture_enable),
-    .test_enable (scan_en || !rst_n),
+    .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
 

@@ -1614,10 +1614,17 @@ module marabou_lse_tb;
       default:                        max_cycles = 40000;
     endcase
 
-    // both resets fall just after time 0, so that they act on a design that starts from random state
-    #1ps;
+    // Both resets start released, as after power-up, for long enough that every reset synchronizer's
+    // output has risen from its random start; they then fall, so that each register behind a closed
+    // clock gate sees its reset fall as an edge, as it sees the level in silicon.
+    // The design's own assertions describe it only from its first reset on.
+    $assertoff;
+    repeat (4) @(negedge s_axil_aclk);
+    repeat (4) @(negedge clk);
     rst_n = 1'b0;
     s_axil_aresetn = 1'b0;
+    #1ps;
+    $asserton;
     repeat (10) @(negedge clk);
     rst_n = 1'b1;
     s_axil_aresetn = 1'b1;
