@@ -7,6 +7,8 @@ import sys
 
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.02
+# the outline frozen with the RTL (specification, Outline)
+FROZEN_DIE = (3141.12, 1570.56)
 CHAINS = 8
 STREAM = re.compile(r"^[sm]_axis_")
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -95,6 +97,8 @@ utilization = cell_area / ((core_x1 - core_x0) * (core_y1 - core_y0))
 check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
       f"utilization at the floorplan {100 * utilization:.1f}% (target {100 * UTILIZATION:.0f}%)")
 check(abs((die[2] - die[0]) / (die[3] - die[1]) - 2.0) < 0.02, f"outline {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um is 2:1")
+check(abs(die[2] - die[0] - FROZEN_DIE[0]) < 0.005 and abs(die[3] - die[1] - FROZEN_DIE[1]) < 0.005,
+      f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um is the frozen {FROZEN_DIE[0]:.2f} x {FROZEN_DIE[1]:.2f} um")
 
 # placement
 die, rows, components, pins, nets, wire_layers = read_def(args.placed)

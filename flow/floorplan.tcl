@@ -31,20 +31,24 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The outline is frozen with the RTL (see the specification, Outline): the die and core below are the
+# figures that the first synthesis at twelve contexts gave at 52% utilization and 2:1, and they no longer
+# follow the netlist. The starting utilization on this outline is reported here and judged by the
+# floorplan check.
 set utilization 0.52
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {$site_width * round(sqrt(2.0 * $core_area) / $site_width)}]
+set die_width 3141.12
+set die_height 1570.56
 set margin_x [expr {16 * $site_width}]
 set margin_y [expr {2 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {0.01 * round($die_width / 2.0 / 0.01)}]
+set core_width [expr {$die_width - 2 * $margin_x}]
 set core_height [expr {$row_height * floor(($die_height - 2 * $margin_y) / $row_height)}]
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 if {$band_area == 0.0} {
     error "no cells of $band_units found to size the south band"
 }
 set band_height [expr {$row_height * ceil($band_area / $utilization / $core_width / $row_height)}]
-puts [format "floorplan: cells %.0f um2 (%d flops at %.2f um2), macros %.0f um2, utilization %.2f" \
-    $cell_area $flop_count $scan_flop_area $macro_area $utilization]
+puts [format "floorplan: cells %.0f um2 (%d flops at %.2f um2), macros %.0f um2, starting utilization %.3f (target %.2f)" \
+    $cell_area $flop_count $scan_flop_area $macro_area $start_utilization $utilization]
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um, south band %.2f um from %.0f um2" \
     $core_width $core_height $die_width $die_height $band_height $band_area]
 
