@@ -37,6 +37,121 @@ proc violations {} {
 
 violations
 
+# clock tree balance
+# The buffer chain at the root of s_axil_aclk was sized on placement estimates, and the routed clk tree comes out
+# faster than those said. With the routed parasitics of both corners, buffers leave the chain, or join it, until
+# the two trees' mean arrivals are closest at the worse of the two corners.
+proc tree_gaps {} {
+    set gaps {}
+    foreach corner $::corners {
+        dict set gaps $corner [expr {[mean_clock_arrival s_axil_aclk $corner] - [mean_clock_arrival clk $corner]}]
+    }
+    return $gaps
+}
+
+proc balance_chain {} {
+    set chain {}
+    set net [[$::block findBTerm s_axil_aclk] getNet]
+    while {1} {
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {[string match clock_balance* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq "NULL"} break
+        lappend chain $next
+        set net [[$next findITerm X] getNet]
+    }
+    return $chain
+}
+
+proc arrival_at {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    if {[regexp {\(s_axil_aclk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    error "no arrival of s_axil_aclk at $pin"
+}
+
+set gaps [tree_gaps]
+set chain [balance_chain]
+if {[llength $chain] == 0} {
+    error "no balance chain at the root of s_axil_aclk"
+}
+set stage_delay {}
+foreach corner $corners {
+    set total [expr {[arrival_at [[lindex $chain end] getName]/X $corner] - [arrival_at s_axil_aclk $corner]}]
+    dict set stage_delay $corner [expr {$total / [llength $chain]}]
+    puts [format "eco: %s, s_axil_aclk registers %+.3f ns against clk, %d chain buffers of %.3f ns" \
+        $corner [dict get $gaps $corner] [llength $chain] [dict get $stage_delay $corner]]
+}
+set best_change 0
+set best_error 1e9
+for {set change [expr {1 - [llength $chain]}]} {$change <= 10} {incr change} {
+    set error 0.0
+    foreach corner $corners {
+        set error [expr {max($error, abs([dict get $gaps $corner] + $change * [dict get $stage_delay $corner]))}]
+    }
+    if {$error < $best_error - 1e-6} {
+        set best_error $error
+        set best_change $change
+    }
+}
+puts [format "eco: balance chain changes by %+d buffers, worst corner expected at %.3f ns" $best_change $best_error]
+
+if {$best_change != 0} {
+    remove_fillers
+    global_route -start_incremental
+    set touched {}
+    if {$best_change < 0} {
+        # the buffers nearest the port leave first, and the port net takes their loads
+        set port_net [[$block findBTerm s_axil_aclk] getNet]
+        foreach buffer [lrange $chain 0 [expr {-$best_change - 1}]] {
+            set output [[$buffer findITerm X] getNet]
+            foreach iterm [$output getITerms] {
+                if {[$iterm getInst] ne $buffer} {
+                    $iterm disconnect
+                    $iterm connect $port_net
+                }
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+        }
+        dict set touched [$port_net getName] $port_net
+    } else {
+        set port [$block findBTerm s_axil_aclk]
+        set first [lindex $chain 0]
+        for {set i 0} {$i < $best_change} {incr i} {
+            insert_buffer -net [[$port getNet] getName] -buffer_cell [[$first getMaster] getName] \
+                -location [list [expr {[lindex [$first getLocation] 0] / double($dbu)}] [expr {[lindex [$first getLocation] 1] / double($dbu)}]] \
+                -buffer_name clock_balance_eco -net_name clock_balance_eco_net
+        }
+        detailed_placement
+        foreach inst [balance_chain] {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set touched [$net getName] $net
+                }
+            }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build_dir/eco_balance_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+        -droute_time_limit 3600
+    extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
+    dict for {corner gap} [tree_gaps] {
+        puts [format "eco: %s, s_axil_aclk registers %+.3f ns against clk after the balance" $corner $gap]
+    }
+    violations
+}
+
 # Cells that the repair leaves as they are stay locked, so only new and resized cells move.
 set before {}
 foreach inst [$block getInsts] {
