@@ -102,3 +102,8 @@ Before design work began, the plan of Marabou-LSE was reviewed by engineers who 
      - serious
      - The test enable of every clock gate also follows the reset of the registers below it, so their clock runs while they are held in reset. The stream port stages' gates follow only the reset that both resets assert.
      - all runs from three random starts in the simulator, and gate-level simulation from random starts in ``signoff run``
+   * - C3
+     - The fix of C1 holds every clock gate open while its registers are in reset. In silicon an asynchronous reset acts on its level, so a register behind a closed gate takes its reset whatever the synchronizer's output was at power-up. The case of C1 is one of the simulator's edge-triggered flop model, and the open gates kept the gated clocks running through every reset for no function.
+     - minor (power)
+     - The reset term is removed from every test enable, which is ``scan_en`` alone again. The testbench starts each reset from its released level until every synchronizer output has risen, so that the reset's fall is an edge in simulation as well. This is an RTL change after the freeze, and the whole flow and sign-off were run again on it.
+     - all eleven runs from three random starts in Verilator and four of them in the simulator, the four-state reset check on the routed netlist, and gate-level simulation in ``signoff run``
