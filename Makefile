@@ -112,6 +112,7 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean
 	$(MAKE) final
+	$(MAKE) handoff
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); status=$$?; $(MAKE) own-checks || status=1; exit $$status
 
 picture: doc/layout_placed.png doc/layout_routed.png
@@ -138,3 +139,4 @@ clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(FINAL_DIR) $(STAMPS)
 
 include checks/ci.mk
+include flow/handoff.mk
