@@ -7,7 +7,7 @@ VIEWS := $(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).l
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(DESIGN).gds $(DESIGN).v $(DESIGN)_pg.v $(VIEWS) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode).sdc))
 
-.PHONY: handoff update-views
+.PHONY: handoff update-views check-views check-views-bad
 
 # The views depend on the final database alone, so that building them never starts the flow again.
 handoff: $(HANDOFF_VIEWS)
@@ -50,3 +50,62 @@ $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_DIR)/$(DESIGN)_slow.spef constraints/%
 		flow/handoff_sdc.tcl flow/setup.tcl
 	$(call layout_run,flow/handoff_sdc.tcl,handoff_sdc_$*,FROM=8_eco CORNERS=slow MODE=$* \
 		SDC_FILE=$(abspath constraints/$*.sdc) SPEF=$(abspath $<) SDC_OUT=$(abspath $@))
+
+# own check of the views
+# The LEF and the timing models are read by OpenROAD and OpenSTA, as a chip flow reads them, and not by the
+# tool that wrote them.
+VIEWS_CHECK_DIR := $(HANDOFF_WORK)/check
+VIEWS_LEF ?= $(HANDOFF_DIR)/$(DESIGN).lef
+VIEWS_LIB_DIR ?= $(HANDOFF_DIR)
+PORT_SLACK_TOLERANCE := 0.005
+
+# the LEF: $(1) file, $(2) report name
+lef_view_check = { LEF_REPORT=$(VIEWS_CHECK_DIR)/$(2).txt VIEW_LEF=$(1) TECH_LEF=$(PLATFORM)/lef/sg13g2_tech.lef \
+	openroad -exit -no_init -no_splash checks/views_lef.tcl > $(VIEWS_CHECK_DIR)/$(2).log 2>&1 \
+	|| { tail -3 $(VIEWS_CHECK_DIR)/$(2).log; false; }; } \
+	&& python3 checks/views.py lef --report $(VIEWS_CHECK_DIR)/$(2).txt --netlist $(HANDOFF_DIR)/$(DESIGN).v \
+		--def $(FINAL_DIR)/$(DESIGN).def --sources $(LAYOUT_DIR)/power_sources.toml --macro-lef $(LEF_FILES)
+
+# port slacks through a timing model against the block's own: $(1) corner, $(2) Liberty, $(3) output name
+model_check = { CORNER=$(1) MODEL_LIB=$(2) WRAPPER=$(VIEWS_CHECK_DIR)/wrapper.v SDC_FILE=$(abspath $(FUNC_SDC)) \
+	PORT_SLACKS=$(VIEWS_CHECK_DIR)/$(3).txt sta -no_splash -exit checks/views_model.tcl > $(VIEWS_CHECK_DIR)/$(3).log 2>&1 \
+	|| { tail -3 $(VIEWS_CHECK_DIR)/$(3).log; false; }; } \
+	&& python3 checks/views.py timing --corner $(1) --block $(VIEWS_CHECK_DIR)/block_$(1).txt \
+		--model $(VIEWS_CHECK_DIR)/$(3).txt --tolerance $(PORT_SLACK_TOLERANCE)
+
+$(VIEWS_CHECK_DIR)/wrapper.v: $(HANDOFF_DIR)/$(DESIGN).v checks/views.py
+	@mkdir -p $(@D)
+	python3 checks/views.py wrapper --netlist $< --out $@
+
+# the block's own port slacks on the routed database, with the parasitics handed off
+$(VIEWS_CHECK_DIR)/block_%.txt: $(HANDOFF_DB) $(HANDOFF_DIR)/$(DESIGN)_%.spef checks/views_block.tcl checks/views_ports.tcl
+	@mkdir -p $(@D)
+	$(call layout_run,checks/views_block.tcl,views_block_$*,FROM=8_eco CORNERS=$* SDC_FILE=$(abspath $(FUNC_SDC)) \
+		SPEF=$(abspath $(HANDOFF_DIR))/$(DESIGN)_$*.spef PORT_SLACKS=$(abspath $@))
+
+check-views: $(VIEWS_LEF) $(HANDOFF_DIR)/$(DESIGN).v $(VIEWS_CHECK_DIR)/wrapper.v \
+		$(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_LIB_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_CHECK_DIR)/block_$(corner).txt)
+	@status=0; \
+	$(call lef_view_check,$(abspath $(VIEWS_LEF)),lef) || status=1; \
+	for corner in $(HANDOFF_CORNERS); do \
+		$(call model_check,$$corner,$(abspath $(VIEWS_LIB_DIR))/$(DESIGN)_$$corner.lib,model_$$corner) || status=1; \
+	done; exit $$status
+
+# a LEF without one stream pin, and a slow model whose setup arc at another asks 0.1 ns more
+DAMAGED_LEF_PIN := s_axis_tdata[0]
+DAMAGED_ARC_PIN := s_axis_tdata[5]
+
+check-views-bad: $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_slow.lib $(HANDOFF_DIR)/$(DESIGN).v \
+		$(VIEWS_CHECK_DIR)/wrapper.v $(VIEWS_CHECK_DIR)/block_slow.txt tests/cases/views_damage.py
+	python3 tests/cases/views_damage.py lef $(HANDOFF_DIR)/$(DESIGN).lef $(VIEWS_CHECK_DIR)/damaged.lef --pin '$(DAMAGED_LEF_PIN)'
+	python3 tests/cases/views_damage.py lib $(HANDOFF_DIR)/$(DESIGN)_slow.lib $(VIEWS_CHECK_DIR)/damaged_slow.lib --pin '$(DAMAGED_ARC_PIN)'
+	@rejected=0; \
+	$(call lef_view_check,$(abspath $(VIEWS_CHECK_DIR))/damaged.lef,lef_damaged) > $(VIEWS_CHECK_DIR)/lef_damaged.out; \
+	if [ $$? -ne 0 ] && grep -F 'FAIL lef: port $(DAMAGED_LEF_PIN) of the netlist is missing' $(VIEWS_CHECK_DIR)/lef_damaged.out; then \
+		rejected=$$((rejected + 1)); fi; \
+	$(call model_check,slow,$(abspath $(VIEWS_CHECK_DIR))/damaged_slow.lib,model_damaged_slow) > $(VIEWS_CHECK_DIR)/model_damaged.out; \
+	if [ $$? -ne 0 ] && grep -F 'FAIL slow: $(DAMAGED_ARC_PIN) setup through the model differs' $(VIEWS_CHECK_DIR)/model_damaged.out; then \
+		rejected=$$((rejected + 1)); fi; \
+	echo "the check rejected $$rejected of 2 damaged views"; test $$rejected -eq 2
+
+OWN_CHECKS += check-views check-views-bad
