@@ -82,3 +82,17 @@ sources.VSS = [["TopMetal2", 314.16, 788.76], ["TopMetal2", 942.48, 788.76], ["T
 # The die holds about 31,000 cells, and the extra rules run on one core for over an hour at this core size.
 [decks]
 extra_rules = false
+
+# The hand-off LEF and timing models are committed for review, and must equal those that make handoff builds from the
+# final database.
+[[rebuilt]]
+committed = "views/marabou_lse.lef"
+built = "build/handoff/marabou_lse.lef"
+
+[[rebuilt]]
+committed = "views/marabou_lse_slow.lib"
+built = "build/handoff/marabou_lse_slow.lib"
+
+[[rebuilt]]
+committed = "views/marabou_lse_fast.lib"
+built = "build/handoff/marabou_lse_fast.lib"
