@@ -10,6 +10,24 @@ Clocks
 
 The edges of the two pins may differ by at most 0.15 ns in either direction. The block's constraints add this allowance to the uncertainty between the two clocks, which becomes 0.25 + 0.15 = 0.40 ns for setup and 0.05 + 0.15 = 0.20 ns for hold, in both directions. The chip clock tree must deliver the two pins within the allowance at every corner.
 
+The insertion delay of a tree is taken as the mean clock arrival at its registers, midway between the early and the late arrival, which is also the point from which the port budgets count. The figures come from a routed database of the current RTL that precedes the final run, so they are preliminary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - clock
+     - slow corner (1.08 V, 125 C)
+     - fast corner (1.32 V, -40 C)
+   * - ``clk``
+     - 2.144 ns
+     - 0.959 ns
+   * - ``s_axil_aclk``
+     - 2.374 ns
+     - 1.000 ns
+
+The timing models hold the earliest and the latest arrival of each tree as clock-tree arcs on its clock pin.
+
 Resets
 ------
 
@@ -56,47 +74,72 @@ Pins
      - placement
    * - ingress stream (``s_axis_*``)
      - 147
-     - south edge, west half, in the order of the parser's pins
+     - south edge, west half, Metal2, in the order of the parser's pins
    * - egress stream (``m_axis_*``)
      - 155
-     - south edge, east half, in the order of the queue manager's pins
+     - south edge, east half, Metal2, in the order of the queue manager's pins
    * - ``clk``, ``rst_n``, AXI4-Lite (``s_axil_*``)
      - 118
-     - west edge
+     - west edge, Metal3
    * - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 18
-     - west edge
+     - west edge, Metal3
 
-The order of the stream pins along the south edge is taken from the pin-order file that is written at RTL freeze. The west-edge pins are placed below the west bank column and at the mouths of its channels. Signal pins are on the layers that the specification allows for signals.
+The order of the stream pins along the south edge is taken from the pin-order file that is written at RTL freeze. The west-edge pins are placed below the west bank column and at the mouths of its channels. Every signal pin is one shape, 0.2 um wide, that reaches 0.72 um into the block from the die's edge. The north and east edges have no pins.
 
-Supply enters through the TopMetal2 taps that the floorplan in the specification places. The static IR-drop limit of the block is measured from those taps, so the drop of the chip grid up to the taps adds to it and must be budgeted at the chip level.
+Supply enters through five TopMetal2 taps a rail. The power grid places them on the straps of each net nearest the middle of the die, at a tenth, three tenths, half, seven tenths and nine tenths of its width, and the LEF gives each tap as a 6 by 6 um square of its strap. The chip grid must reach every tap. The table gives the centres of the taps, in um from the lower left corner of the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - rail
+     - y
+     - x
+   * - VDD
+     - 802.76
+     - 314.11, 942.34, 1570.56, 2198.78, 2827.01
+   * - VSS
+     - 788.76
+     - 314.11, 942.34, 1570.56, 2198.78, 2827.01
+
+The static IR-drop limit of the block is measured from those taps, so the drop of the chip grid up to the taps adds to it and must be budgeted at the chip level.
 
 Hand-off views
 --------------
 
-The make flow builds every view from a checkout. Paths are named once the build layout is fixed.
+``make handoff`` builds every view from the final database into ``build/handoff/``, and ``make signoff`` builds them before it runs the sign-off command. The views depend on the final database alone, so the target never starts the flow again. The LEF and the two timing models are also committed under ``views/`` for review, and the sign-off command holds them equal to the ones just built. ``make update-views`` copies newly built ones there.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 20 32 48
 
    * - view
+     - file
      - content
    * - GDS
+     - ``build/handoff/marabou_lse.gds``
      - the merged layout of the block, macros included
    * - LEF
-     - the abstract with pins, obstructions and the supply taps
+     - ``build/handoff/marabou_lse.lef``, ``views/marabou_lse.lef``
+     - the abstract with its size, pins, supply taps and obstructions
    * - Liberty timing model
-     - the timing model of the block at the slow and fast corners
+     - ``build/handoff/marabou_lse_slow.lib``, ``build/handoff/marabou_lse_fast.lib``, and their copies in ``views/``
+     - the block as one cell in ``func``, at the slow and the fast corner
    * - scan-inserted netlist
-     - the routed netlist with the scan chains and lockup latches
+     - ``build/handoff/marabou_lse.v``, ``build/handoff/marabou_lse_pg.v``
+     - the routed netlist with the scan chains and lockup latches, without and with supply connections (the first leaves out the filler cells)
    * - SPEF
+     - ``build/handoff/marabou_lse_slow.spef``, ``build/handoff/marabou_lse_fast.spef``
      - parasitics extracted from the routed block
    * - SDC
-     - the constraints of ``func`` and ``shift``, including the uncertainty between the clocks
+     - ``build/handoff/marabou_lse_func.sdc``, ``build/handoff/marabou_lse_shift.sdc``
+     - the constraints of ``func`` and ``shift`` resolved on the routed database, including the allowance between the clock pins
    * - pin-order file
+     - ``flow/pin_order.txt``
      - the order of the stream pins agreed with the parser and queue manager
    * - power figures
+     - this section
      - standard-cell and macro power for the idle, load25 and workload runs of the testbench
 
 The three power figures come from the activity of those runs on the routed database, at the typical corner and from each run's first input beat (``make own-checks``): idle 2.24 mW (1.69 mW in standard cells), 25% load 11.58 mW (7.48 mW), full load 53.41 mW (21.21 mW), from the layout of commit ``ac49215``. The SRAM share rests on the kit's typical Liberty and is an estimate.
@@ -109,3 +152,25 @@ Scan and test mode
 ``scan_en`` is 1 during shift. It also drives the test enable of every clock gate, so all flops are clocked while a chain shifts. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``, balanced to within one flop, and each chain crosses between the two clock domains only through a lockup latch. The chains hold 1,041 flops (chains 0 to 2) or 1,040 flops (chains 3 to 7), and the lockup latch in chain 0 adds no shift cycle. The tester drives both clock pins with the shift clock and strobes the scan pins at a quarter of its period.
 
 The SRAMs are not on the chains. They are tested by the memory BIST in ``func``, started and read through the registers as the interface document gives.
+
+Using the views
+---------------
+
+Each timing model is written from the routed database and its extracted parasitics, in a session that loads only its own corner. Its arcs run from the inputs to the registers behind them and from the registers to the outputs, relative to the clock pins, with the clock trees inside. The delay arcs are written without derates and the setup and hold arcs with the block's own 5% derates, so the chip applies its usual 5% cell derates to the block's instance as well.
+
+The port budgets of the block count from a register near the mean clock arrival, which the SDC views name as the reference pin of each port delay, while the arcs of a model count from the clock pin. At the chip level the ports are therefore timed against the insertion delays given under Clocks. Where a port's register shares part of its clock path with the reference register, the block's own timing takes a credit for the shared part that no model can carry, so the models are pessimistic by that credit. It reaches 198 ps at the slow corner (``s_axil_rdata[24]``, setup) and 131 ps at the fast corner (``m_axis_tkeep[3]``, hold).
+
+The timing models leave out the following:
+
+- shift mode, which must be timed flat with the netlist, the SPEF and the SDC of ``shift``
+- paths between registers inside the block
+- arcs at ``test_mode`` and ``scan_en``, which ``func`` holds at 0 (their pin capacitance is given)
+- the bound of ``rst_n`` and ``s_axil_aresetn`` within one period of their clock from the pin, without clock latency
+
+The models time the two resets against their clock pins, with the block's clock tree inside the arc, so a chip constraint that ignores clock latency reads them up to one insertion delay optimistic. In the block's own timing at the slow corner the bound leaves 6.84 ns at ``rst_n`` and 15.66 ns at ``s_axil_aresetn``.
+
+Three scan inputs, ``scan_in[2]``, ``scan_in[3]`` and ``scan_in[6]``, drive 0.19, 0.13 and 0.11 pF inside the block, against no more than 0.021 pF at any other pin. A Liberty pin holds such a net only as a lumped load, so through the models these ports show up to 33 ps less setup slack and up to 31 ps more hold slack than in the block's own timing. Hold at these three ports must be checked flat.
+
+The LEF blocks every layer from Metal1 to TopMetal2 over the whole die, so the chip routes nothing across the block. The signal pins and the supply taps lie inside these obstructions, and the signal pins carry the antenna areas of their nets. The kit's extraction rules hold a single model, so the SPEF files of the two corners carry the same nominal parasitics. The SDC views source no script and give every value resolved. Their reference registers were chosen at the slow corner, and the driving cell of the inputs names no library, so the files serve both corners.
+
+``make check-views`` reads the LEF with the kit's technology LEF and checks its size against the die, its pins against the ports of the netlist, its supply pins against the taps and its obstructions over the die and the macros. It then times the ports through each model in a wrapper netlist with the port budgets of ``func``, and compares every port's setup and hold slack with the block's own timing of the routed database on the same parasitics, without the shared-path credit, within 5 ps. On the routed database of the insertion delays above, the LEF passes, and 835 of 844 port paths agree at the slow corner and 838 of 844 at the fast corner. The misses are the three scan inputs above and, at the slow corner, the setup of ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` by 5.2 ps. ``make check-views-bad`` shows that the check fails on a LEF without ``s_axis_tdata[0]`` and on a slow model whose setup arc at ``s_axis_tdata[5]`` asks 0.1 ns more.
