@@ -9,7 +9,7 @@ SIM_NETLIST := $(CHECKS_DIR)/$(DESIGN)_sim.v
 BENCH_FILES := tb/lse_model_pkg.sv tb/lse_bench_pkg.sv tb/marabou_lse_tb.sv
 LOADS := idle load25 workload
 OWN_CHECKS := scan-shift scan-shift-bad xreset xreset-bad sram-enables sram-enables-bad power-shares power-shares-bad \
-	clock-tree clock-tree-bad utilization utilization-bad gating-final
+	clock-tree clock-tree-bad utilization utilization-bad gating-final ir-full-load ir-full-load-bad
 
 SIGNOFF_PARASITICS := $(BUILD)/signoff/$(DESIGN)/parasitics
 
@@ -125,6 +125,35 @@ $(POWER_DIR)/idle_gates_open_window.vcd: $(POWER_DIR)/idle_window.vcd
 power-shares-bad: $(POWER_DIR)/idle_gates_open.rpt $(POWER_DIR)/workload.rpt
 	@python3 checks/power_shares.py --report idle $< --report workload $(POWER_DIR)/workload.rpt \
 		> $(CHECKS_DIR)/power_shares_bad.txt; $(rejected_on_fail)
+
+# Static IR drop on the full-load window's activity and at 1.25 times its power. Both corners are run, because the
+# targets are set at the slow one and the limit's 24 mV are 2% of the typical 1.2 V.
+IR_SOURCES ?= $(LAYOUT_DIR)/power_sources.toml
+
+ir_full_load_run = $(call analysis_run,checks/ir_full_load.tcl,$(3),CORNER=$(1) ROUTED_DB=$(2) SOURCES=$(4) \
+	IR_DIR=$(CHECKS_DIR)/$(3) SPEF=$(CHECKS_DIR)/parasitics_$(1).spef SDC_FILE=$(SDC_FILE) ACTIVITY=$(POWER_DIR)/workload_window.vcd); \
+	analysis=$$?; python3 checks/ir_full_load.py $(CHECKS_DIR)/$(3).log > $(CHECKS_DIR)/$(3).txt; status=$$?; \
+	cat $(CHECKS_DIR)/$(3).txt; if [ $$analysis -ne 0 ]; then tail -5 $(CHECKS_DIR)/$(3).log; status=1; fi
+
+ir-full-load: $(POWER_DIR)/workload_window.vcd $(CHECKS_DIR)/parasitics_slow.spef $(CHECKS_DIR)/parasitics_typ.spef
+	@failed=0; \
+	for corner in slow typ; do \
+		$(call ir_full_load_run,$$corner,$(ROUTED_DB),ir_full_load_$$corner,$(IR_SOURCES)); \
+		[ $$status -eq 0 ] || failed=1; \
+	done; exit $$failed
+
+# a copy of the database whose VDD straps on TopMetal2 reach TopMetal1 only in the west twentieth of the die, and a
+# copy of the tap list with VSS emptied
+ir-full-load-bad: $(POWER_DIR)/workload_window.vcd $(CHECKS_DIR)/parasitics_slow.spef
+	$(call analysis_run,tests/cases/ir_straps_cut.tcl,ir_straps_cut,ROUTED_DB=$(ROUTED_DB) DAMAGED_DB=$(CHECKS_DIR)/ir_straps_cut.odb) \
+		|| { tail -5 $(CHECKS_DIR)/ir_straps_cut.log; exit 1; }
+	sed 's/^sources\.VSS = .*/sources.VSS = []/' $(IR_SOURCES) > $(CHECKS_DIR)/power_sources_no_vss.toml
+	@rejected=0; \
+	$(call ir_full_load_run,slow,$(CHECKS_DIR)/ir_straps_cut.odb,ir_full_load_cut,$(IR_SOURCES)); \
+	if [ $$status -ne 0 ] && grep -q '^FAIL VDD: .* more than' $(CHECKS_DIR)/ir_full_load_cut.txt; then rejected=$$((rejected + 1)); fi; \
+	$(call ir_full_load_run,slow,$(ROUTED_DB),ir_full_load_no_vss,$(CHECKS_DIR)/power_sources_no_vss.toml); \
+	if [ $$status -ne 0 ] && grep -q '^FAIL VSS: no taps' $(CHECKS_DIR)/ir_full_load_no_vss.txt; then rejected=$$((rejected + 1)); fi; \
+	echo "the IR check rejected $$rejected of 2 bad inputs"; test $$rejected -eq 2
 
 # clock trees, one corner a session
 clock-tree: $(CHECKS_DIR)/parasitics_slow.spef $(CHECKS_DIR)/parasitics_fast.spef
