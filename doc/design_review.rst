@@ -107,3 +107,8 @@ Before design work began, the plan of Marabou-LSE was reviewed by engineers who 
      - minor (power)
      - The reset term is removed from every test enable, which is ``scan_en`` alone again. The testbench starts each reset from its released level until every synchronizer output has risen, so that the reset's fall is an edge in simulation as well. This is an RTL change after the freeze, and the whole flow and sign-off were run again on it.
      - all eleven runs from three random starts in Verilator and four of them in the simulator, the four-state reset check on the routed netlist, and gate-level simulation in ``signoff run``
+   * - C4
+     - IR at full-load power. The table of targets and results gives sign-off's IR figure as the drop at full-load power, but its ``ir`` check analyzes the average power of the whole workload run, 34.5 mW at the typical corner, which includes the table loading through the register interface. From the first input beat the run draws 54.4 mW, so the drop at full load, and at the 1.25 times full load that the limit names, had not been computed.
+     - minor (the figure, not the grid)
+     - An own check analyzes the routed grid from the five TopMetal2 taps per rail on the full-load window's activity, at the slow and the typical corner, once at that power and once with every instance at 1.25 times its power, and fails above 2% of the supply. The worst figure is 6.92 mV (0.58%) on VSS. The integration notes state which power each IR figure used.
+     - own checks ``ir-full-load`` and ``ir-full-load-bad`` (a grid whose TopMetal2 straps reach TopMetal1 only near the west edge, and an emptied tap list)

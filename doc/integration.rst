@@ -144,6 +144,54 @@ Hand-off views
 
 The three power figures come from the activity of those runs on the routed database, at the typical corner and from each run's first input beat (``make own-checks``): idle 2.24 mW (1.69 mW in standard cells), 25% load 11.58 mW (7.48 mW), full load 53.41 mW (21.21 mW), from the layout of commit ``ac49215``. The SRAM share rests on the kit's typical Liberty and is an estimate.
 
+Power and IR drop
+-----------------
+
+Static IR drop is limited to 2% of the supply per rail at 1.25 times full-load power, measured from the five TopMetal2 taps per rail. Two analyses give a figure, and they use different powers.
+
+The sign-off command's ``ir`` check takes the power of the whole workload run at the typical corner, 34.5 mW. That average includes the table loading through the register interface, which fills about a third of the run, so it lies well below full load, and the check holds the drop at that power to 1.6%.
+
+The own check ``ir-full-load`` takes the activity of the same run from its first input beat, which is the full-load window of the power figures above. It analyzes the routed grid at that power and again with every instance at 1.25 times its power, and judges the second result against 2% of the supply. It runs at the slow corner (1.08 V, 125 C), where the targets are set, so the limit there is 21.6 mV, and at the typical corner (1.2 V), of which the specification's 24 mV are 2%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 26 18 18
+
+   * - analysis
+     - corner
+     - power
+     - VDD drop
+     - VSS drop
+   * - sign-off ``ir``
+     - typical, 1.2 V
+     - 34.5 mW, whole workload run
+     - 2.47 mV (0.21%)
+     - 2.24 mV (0.19%)
+   * - ``ir-full-load``
+     - slow, 1.08 V, 125 C
+     - 45.4 mW, full-load window
+     - 4.93 mV (0.46%)
+     - 5.04 mV (0.47%)
+   * - ``ir-full-load``
+     - slow, 1.08 V, 125 C
+     - 56.8 mW, 1.25 times the window
+     - 6.16 mV (0.57%)
+     - 6.30 mV (0.58%)
+   * - ``ir-full-load``
+     - typical, 1.2 V
+     - 54.4 mW, full-load window
+     - 5.42 mV (0.45%)
+     - 5.53 mV (0.46%)
+   * - ``ir-full-load``
+     - typical, 1.2 V
+     - 68.0 mW, 1.25 times the window
+     - 6.78 mV (0.56%)
+     - 6.92 mV (0.58%)
+
+The largest drop at 1.25 times full load is 6.92 mV on VSS at the typical corner, 0.58% of the supply against 2%. The slow corner draws less power on the same activity because its supply is lower. In the scaled analysis the drop is 1.25 times the first within the rounding of the report, as a resistive grid gives. The worst points lie at the FIFO row: on VDD in the south band below it, near (1282, 80) um, in both analyses, and on VSS in the gap between its first two macros, near (823, 189) um. Per milliwatt the own figures are 1.4 (VDD) and 1.6 (VSS) times the sign-off ones. The window spreads its power differently (the SRAMs draw 59% of it, against 47% over the whole run), so the sign-off figure cannot simply be scaled to full load.
+
+The own figures come from the routed database of commit ``6a229e9``, with parasitics extracted from its wires and the kit's Liberty of each corner (``make ir-full-load``). The sign-off figures are those of the third whole sign-off run, on commit ``ac49215``. SRAM currents rest on the kit's Liberty and are estimates. The drop of the chip grid up to the taps is not included.
+
 Scan and test mode
 ------------------
 
