@@ -9,6 +9,31 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # parasitics
+# The platform's RC settings give every via a tenth of the technology LEF's resistance, which suits estimates
+# before routing. Routed nets are extracted with the LEF's own cut resistances, as sign-off extracts them: with the
+# platform's, the clk tree came out 0.08 ns faster than at sign-off, and the clock balance chose wrongly.
+proc extract_routed {} {
+    set lef [open $::platform/lef/sg13g2_tech.lef]
+    set layer ""
+    set cut 0
+    set ::cut_resistance {}
+    while {[gets $lef line] >= 0} {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+            lappend ::cut_resistance $layer $ohms
+            set cut 0
+        }
+    }
+    close $lef
+    puts "eco: cut resistances $::cut_resistance"
+    extract_parasitics -for_timing -ext_model_file $::platform/IHP_rcx_patterns.rules
+}
+
 # The sign-off run's own extraction is read where one exists for this layout, else the router's extraction.
 set spef_dir [expr {[info exists ::env(SIGNOFF_SPEF_DIR)] ? $::env(SIGNOFF_SPEF_DIR) : ""}]
 set signoff_spef 1
@@ -24,7 +49,7 @@ if {$signoff_spef} {
     }
     puts "eco: parasitics of the last sign-off run"
 } else {
-    extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
+    extract_routed
 }
 
 proc violations {} {
@@ -145,7 +170,7 @@ if {$best_change != 0} {
     global_route -end_incremental
     detailed_route -output_drc $build_dir/eco_balance_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
         -droute_time_limit 3600
-    extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
+    extract_routed
     dict for {corner gap} [tree_gaps] {
         puts [format "eco: %s, s_axil_aclk registers %+.3f ns against clk after the balance" $corner $gap]
     }
@@ -206,7 +231,7 @@ detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer Metal1 -
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
-extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
+extract_routed
 violations
 
 save_stage 8_eco
