@@ -65,6 +65,7 @@ proc capture_branch {macro} {
     return $net
 }
 
+set macro_branches {}
 dict for {macro pins} $macro_pins {
     set branch [capture_branch $macro]
     set name [regsub -all {[\\\[\]]} [$macro getName] _]
@@ -80,6 +81,18 @@ dict for {macro pins} $macro_pins {
     $buffer setLocation [$box xMin] [expr {[$box yMin] - 2 * 3780}]
     $buffer setPlacementStatus PLACED
     puts "clock: [$macro getName] on [$branch getName] by [$buffer getName]"
+    dict set macro_branches [$branch getName] $branch
+}
+
+# The tree builder sized each branch driver for its own sinks, before the macro buffers joined the branch from
+# far along the macro row: one leaf buffer then drove four FIFO macros' buffers over 440 fF at 1.4 ns of slew.
+# Each such driver takes the largest buffer.
+dict for {name branch} $macro_branches {
+    set driver [driver_of $branch]
+    if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        [$driver getInst] swapMaster [$db findMaster sg13g2_buf_16]
+        puts "clock: [[$driver getInst] getName] driving $name takes sg13g2_buf_16"
+    }
 }
 detailed_placement
 estimate_parasitics -placement
