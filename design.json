@@ -49,7 +49,8 @@
     "files": [
       "tb/lse_model_pkg.sv",
       "tb/lse_bench_pkg.sv",
-      "tb/marabou_lse_tb.sv"
+      "tb/marabou_lse_tb.sv",
+      "tb/lse_sram_checks.sv"
     ],
     "inc": [],
     "data": [],
