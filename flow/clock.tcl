@@ -14,8 +14,6 @@ proc driver_of {net} {
     return NULL
 }
 
-# port buffers
-buffer_ports -inputs -outputs
 estimate_parasitics -placement
 
 # sram clock pins

@@ -14,11 +14,29 @@ if {$::env(STEP) eq "global"} {
 }
 
 if {$::env(STEP) eq "detail"} {
+    # Ports get their buffers before the first repair, which otherwise hangs a distant slew buffer straight on a
+    # scan input pin and leaves a 1.6 mm wire on the port, too much load for the block's timing model to carry.
+    buffer_ports -inputs -outputs
     estimate_parasitics -placement
     repair_design
     global_placement -incremental -timing_driven -density 0.62 -pad_left 1 -pad_right 1
     estimate_parasitics -placement
     repair_design
+
+    # The placer pulls a port buffer along its net towards the logic. Each goes back to its pin before
+    # legalization, so that the port sees only its buffer's input and a short wire.
+    set core [$block getCoreArea]
+    foreach port [$block getBTerms] {
+        set net [$port getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] != 1} continue
+        set inst [[lindex [$net getITerms] 0] getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set pin [$port getBBox]
+        set x [expr {max([$core xMin], min([$core xMax] - [[$inst getMaster] getWidth], ([$pin xMin] + [$pin xMax]) / 2))}]
+        set y [expr {max([$core yMin], min([$core yMax] - [[$inst getMaster] getHeight], ([$pin yMin] + [$pin yMax]) / 2))}]
+        $inst setLocation $x $y
+    }
+
     set_placement_padding -global -left 1 -right 1
     detailed_placement
     optimize_mirroring
