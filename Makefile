@@ -40,6 +40,8 @@ gds: $(FINAL_DIR)/$(DESIGN).gds
 final: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds
 
 # A stage runs again only when the content of its inputs or settings changes: each stamp is rewritten only then.
+# A stage hashes the database of the one before as well as its DEF, since some settings, such as a cell kept from
+# repair, live in the database alone.
 define stamp
 	@mkdir -p $(@D)
 	@{ echo '$(2)'; cat $(1); } | sha256sum > $@.new
@@ -62,39 +64,39 @@ $(LAYOUT_DIR)/2_scan.def: $(STAMPS)/floorplan.sha
 	$(call layout_run,flow/floorplan.tcl,1_floorplan,FROM=)
 
 $(STAMPS)/pdn.sha: $(LAYOUT_DIR)/2_scan.def FORCE
-	$(call stamp,$< flow/setup.tcl flow/pdn.tcl)
+	$(call stamp,$< $(<:.def=.odb) flow/setup.tcl flow/pdn.tcl)
 
 $(LAYOUT_DIR)/3_pdn.def: $(STAMPS)/pdn.sha
 	$(call layout_run,flow/pdn.tcl,3_pdn,FROM=2_scan)
 
 $(STAMPS)/global.sha: $(LAYOUT_DIR)/3_pdn.def FORCE
-	$(call stamp,$< flow/setup.tcl flow/place.tcl flow/scan.tcl)
+	$(call stamp,$< $(<:.def=.odb) flow/setup.tcl flow/place.tcl flow/scan.tcl)
 
 $(LAYOUT_DIR)/4_global.def: $(STAMPS)/global.sha
 	$(call layout_run,flow/place.tcl,4_global,FROM=3_pdn STEP=global)
 
 $(STAMPS)/place.sha: $(LAYOUT_DIR)/4_global.def FORCE
-	$(call stamp,$< flow/setup.tcl flow/place.tcl)
+	$(call stamp,$< $(<:.def=.odb) flow/setup.tcl flow/place.tcl)
 
 $(LAYOUT_DIR)/5_place.def: $(STAMPS)/place.sha
 	$(call layout_run,flow/place.tcl,5_place,FROM=4_global STEP=detail)
 
 # from the clock tree on, repair sees the slow and the fast corner
 $(STAMPS)/cts.sha: $(LAYOUT_DIR)/5_place.def FORCE
-	$(call stamp,$< flow/setup.tcl flow/clock.tcl constraints/common.sdc $(FUNC_SDC) $(FLOW_SDC))
+	$(call stamp,$< $(<:.def=.odb) flow/setup.tcl flow/clock.tcl constraints/common.sdc $(FUNC_SDC) $(FLOW_SDC))
 
 $(LAYOUT_DIR)/6_cts.def: $(STAMPS)/cts.sha
 	$(call layout_run,flow/clock.tcl,6_cts,FROM=5_place CORNERS="slow fast" SDC_FILE=$(abspath $(FLOW_SDC)))
 
 $(STAMPS)/route.sha: $(LAYOUT_DIR)/6_cts.def FORCE
-	$(call stamp,$< flow/setup.tcl flow/route.tcl constraints/common.sdc $(FUNC_SDC) $(FLOW_SDC))
+	$(call stamp,$< $(<:.def=.odb) flow/setup.tcl flow/route.tcl constraints/common.sdc $(FUNC_SDC) $(FLOW_SDC))
 
 $(LAYOUT_DIR)/7_route.def: $(STAMPS)/route.sha
 	$(call layout_run,flow/route.tcl,7_route,FROM=6_cts CORNERS="slow fast" SDC_FILE=$(abspath $(FLOW_SDC)))
 
 # The ECO stage reads the parasitics of the last sign-off run when they are newer than the routed database.
 $(STAMPS)/eco.sha: $(LAYOUT_DIR)/7_route.def FORCE
-	$(call stamp,$< flow/setup.tcl flow/eco.tcl constraints/common.sdc $(FUNC_SDC) $(FLOW_SDC))
+	$(call stamp,$< $(<:.def=.odb) flow/setup.tcl flow/eco.tcl constraints/common.sdc $(FUNC_SDC) $(FLOW_SDC))
 
 $(FINAL_DIR)/$(DESIGN).def: $(STAMPS)/eco.sha
 	@mkdir -p $(@D)

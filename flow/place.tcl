@@ -23,8 +23,9 @@ if {$::env(STEP) eq "detail"} {
     estimate_parasitics -placement
     repair_design
 
-    # The placer pulls a port buffer along its net towards the logic. Each goes back to its pin before
-    # legalization, so that the port sees only its buffer's input and a short wire.
+    # The placer pulls a port buffer along its net towards the logic, and later repairs replace it with a
+    # buffer of their own anywhere along the net. Each goes back to its pin before legalization and is kept
+    # from repair, so that the port sees only its buffer's input and a short wire.
     set core [$block getCoreArea]
     foreach port [$block getBTerms] {
         set net [$port getNet]
@@ -35,6 +36,7 @@ if {$::env(STEP) eq "detail"} {
         set x [expr {max([$core xMin], min([$core xMax] - [[$inst getMaster] getWidth], ([$pin xMin] + [$pin xMax]) / 2))}]
         set y [expr {max([$core yMin], min([$core yMax] - [[$inst getMaster] getHeight], ([$pin yMin] + [$pin yMax]) / 2))}]
         $inst setLocation $x $y
+        $inst setDoNotTouch 1
     }
 
     set_placement_padding -global -left 1 -right 1
