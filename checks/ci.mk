@@ -5,7 +5,7 @@ CI_STEPS := function ci-flow flow-gate flow-gate-bad equivalence signoff-early c
 GLOBAL_DB := $(LAYOUT_DIR)/4_global.odb
 GLOBAL_DEF := $(LAYOUT_DIR)/4_global.def
 
-.PHONY: ci function flow-gate flow-gate-bad signoff-early
+.PHONY: ci function flow-gate flow-gate-bad signoff-early drc-extra-rules
 
 # Every step runs even after a failure, so that the summary is complete.
 ci:
@@ -64,6 +64,11 @@ flow-gate-bad: $(GLOBAL_DEF)
 
 signoff-early: $(GLOBAL_DEF)
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(GLOBAL_DEF)
+
+# The kit's extra rules take over an hour on one core, so they stay out of CI and the whole run. This reads the
+# layout already in $(FINAL_DIR) and builds nothing.
+drc-extra-rules:
+	signoff run signoff/$(DESIGN)_extra_rules.toml -j $(THREADS) -D build=$(BUILD) --only drc --out $(BUILD)/signoff/drc-extra-rules
 
 include checks/bench.mk
 include checks/checks.mk
