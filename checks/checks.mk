@@ -6,7 +6,7 @@ ROUTED_DB ?= $(LAYOUT_DIR)/8_eco.odb
 FINAL_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
 SCAN_ORDER ?= $(LAYOUT_DIR)/scan_chains.txt
 SIM_NETLIST := $(CHECKS_DIR)/$(DESIGN)_sim.v
-BENCH_FILES := tb/lse_model_pkg.sv tb/lse_bench_pkg.sv tb/marabou_lse_tb.sv
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 LOADS := idle load25 workload
 OWN_CHECKS := scan-shift scan-shift-bad xreset xreset-bad sram-enables sram-enables-bad power-shares power-shares-bad \
 	clock-tree clock-tree-bad utilization utilization-bad gating-final ir-full-load ir-full-load-bad
