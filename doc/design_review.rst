@@ -117,3 +117,13 @@ Before design work began, the plan of Marabou-LSE was reviewed by engineers who 
      - minor (the figure, not the grid)
      - An own check analyzes the routed grid from the five TopMetal2 taps per rail on the full-load window's activity, at the slow and the typical corner, once at that power and once with every instance at 1.25 times its power, and fails above 2% of the supply. The worst figure is 6.92 mV (0.58%) on VSS. The integration notes state which power each IR figure used.
      - own checks ``ir-full-load`` and ``ir-full-load-bad`` (a grid whose TopMetal2 straps reach TopMetal1 only near the west edge, and an emptied tap list)
+   * - C5
+     - The two clock trees after routing. The buffer chain at the root of ``s_axil_aclk`` is sized at the clock tree on placement estimates. The routed ``clk`` tree comes out faster than those said, and the ``s_axil_aclk`` registers arrived 0.222 ns after the ``clk`` registers at the slow corner with sign-off's parasitics, against the 0.15 ns allowed between the pins.
+     - minor for the block, serious at the chip
+     - The ECO stage measures both trees' mean arrivals on the routed database at both corners and takes buffers out of the chain, or adds them, to minimize the worse corner's gap, then routes the change. It extracts with the technology LEF's cut resistances, as sign-off does. Each attempt is in the run records under clock balance.
+     - own check ``clock-tree`` at both corners with sign-off's parasitics, and ``clock-tree-bad``. Sign-off's ``clocks`` check
+   * - C6
+     - The outline moves with synthesis. The floorplan script derived the die from the netlist's cell area on every run, so a later RTL or synthesis change would move the area that chip integration reserves.
+     - minor for the block, serious at the chip
+     - The die and core are fixed in the floorplan script at the frozen 3141.12 x 1570.56 um. The derivation stays in the specification, and the floorplan check fails when the die differs or the starting utilization on it leaves 52% plus or minus 2 points.
+     - ``make check-floorplan`` and ``check-floorplan-bad`` in CI, and sign-off's die-area goal

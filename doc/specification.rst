@@ -200,7 +200,7 @@ Clock gates are ``lse_clock_gate`` instances of ``sg13g2_slgcp_1``. A unit-level
 Scan
 ~~~~
 
-Full scan uses ``sg13g2_sdfrbpq_1``, swapped in after the floorplan. Eight chains (``scan_in[7:0]``, ``scan_out[7:0]``) are stitched by placement and balanced to within one flop. A chain crosses between the two clocks only through a lockup latch. In ``test_mode`` the reset synchronizers pass ``rst_n`` and ``s_axil_aresetn`` straight through, and ``scan_en`` drives the test enable of every clock gate. ``scan_en`` is the only test enable: a gate does not open for a reset. While a reset is asserted, every gate enable below it comes from registers held in that reset, so the gated clock stops, and each register behind the gate takes its reset from the level of its asynchronous clear, as a silicon flop does, with no clock edge. No register without a reset of its own has to be known when a reset is released: each is written before a valid bit or a state register that is reset says it is read. An earlier revision also held every gate open while its registers were in reset. That term served only the simulator's edge-triggered flop model, in which a register whose reset is already low at time zero never sees a falling edge, and in silicon it would have kept the gated clocks running through a reset for no function. It was removed after the RTL freeze for that reason. The benches start each reset from its released level, long enough for every synchronizer output to rise from its random start, and then assert it, so that its fall is an edge in simulation too. The scan ports are present in the RTL with ``scan_out`` tied low until the chains are stitched.
+Full scan uses ``sg13g2_sdfrbpq_1``, swapped in after the floorplan. Eight chains (``scan_in[7:0]``, ``scan_out[7:0]``) are stitched by placement and balanced to within one flop. A chain crosses between the two clocks only through a lockup latch. In ``test_mode`` the reset synchronizers pass ``rst_n`` and ``s_axil_aresetn`` straight through, and ``scan_en`` drives the test enable of every clock gate. ``scan_en`` is the only test enable: a gate does not open for a reset. While a reset is asserted, every gate enable below it comes from registers held in that reset, so the gated clock stops, and each register behind the gate takes its reset from the level of its asynchronous clear, as a silicon flop does, with no clock edge. No register without a reset of its own has to be known when a reset is released, because each is written before a valid bit or a state register that is reset lets it be read. The four-state reset check of the routed netlist and the testbench runs from random starts agree with that. An earlier revision also held every gate open while its registers were in reset. That term served only the simulator's edge-triggered flop model, in which a register whose reset is already low at time zero never sees a falling edge, and in silicon it would have kept the gated clocks running through a reset for no function. It was removed after the RTL freeze for that reason. The benches start each reset from its released level, long enough for every synchronizer output to rise from its random start, and then assert it, so that its fall is an edge in simulation too. The scan ports are present in the RTL with ``scan_out`` tied low until the chains are stitched.
 
 Floorplan
 ---------
