@@ -49,12 +49,24 @@ proc capture_branch {macro} {
     if {$gate eq "NULL"} {
         error "no capture gate found for [$macro getName]"
     }
+    # The tree builder may put buffers between a unit gate and the gates below it, so the whole path up to the
+    # port is walked, and the branch is the clock input of the gate nearest the root.
     set net [[$gate findITerm CLK] getNet]
+    set branch $net
     while {1} {
         set driver [driver_of $net]
-        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_slgcp_1"} break
-        set net [[[$driver getInst] findITerm CLK] getNet]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+            set net [[$inst findITerm CLK] getNet]
+            set branch $net
+        } else {
+            set input [$inst findITerm A]
+            if {$input eq "NULL"} break
+            set net [$input getNet]
+        }
     }
+    set net $branch
     # stay below the fanout limit with the new macro buffer
     while {[llength [$net getITerms]] > 8} {
         set driver [driver_of $net]
