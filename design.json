@@ -49,8 +49,7 @@
     "files": [
       "tb/lse_model_pkg.sv",
       "tb/lse_bench_pkg.sv",
-      "tb/marabou_lse_tb.sv",
-      "tb/lse_sram_checks.sv"
+      "tb/marabou_lse_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -105,8 +105,8 @@ Before design work began, the plan of Marabou-LSE was reviewed by engineers who 
    * - C2
      - Mutant survivors. Once the gates no longer open for a reset, a register that loses its reset keeps its value through a core reset, because its gated clock stops. The frame FIFO's read enable, high when a core reset cuts traffic, then holds ``B_MEN`` of the four FIFO macros high for the whole reset, and no port, register or frame shows it. Four other survivors change no port, register read or memory pin in any run: the end record of context 9 and the compare pattern of a BIST collar without reset are always written before they are read, the lookup unit's gate held open only clocks registers that keep their values while it is idle, and the realigner's previous-beat register skips the loads of dropped frames, which the first beat of the next frame never reads.
      - minor (power, and a gap in the testbench)
-     - No RTL change. A checker bound to both SRAM macro types fails when any memory enable, functional or BIST, is high at a clock edge while ``rst_n`` holds the core in reset. The other four are left as survivors, within the sign-off bar.
-     - every run, on the RTL and on both netlists, and the resets run in particular (the FIFO case was caught there). Sign-off's ``mutants`` check: 90% (27 of 30) and 95% of control mutants
+     - No change to the logic. Each SRAM wrapper asserts that no memory enable, functional or BIST, is high at a clock edge while the wrapper is held in reset, and that assertion fires on the FIFO case in the resets run on the RTL. The mutant still survives in sign-off, which mutates a synthesized model of the RTL that carries no assertions, and which lets no bench reach inside the design. A checker bound to the macros from the bench caught it there and was refused for that reason. The FIFO case and the other three survivors of the set stand, within the sign-off bar.
+     - every run on the RTL, and the resets run in particular (the FIFO case was caught there). Sign-off's ``mutants`` check
    * - C3
      - The fix of C1 holds every clock gate open while its registers are in reset. In silicon an asynchronous reset acts on its level, so a register behind a closed gate takes its reset whatever the synchronizer's output was at power-up. The case of C1 is one of the simulator's edge-triggered flop model, and the open gates kept the gated clocks running through every reset for no function.
      - minor (power)

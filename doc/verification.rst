@@ -42,12 +42,12 @@ The bench drives ``clk`` at the period given by ``+period_ns`` and ``s_axil_aclk
 Assertions
 ----------
 
-The bench asserts AXI4-Stream stability on the egress stream under back-pressure, the TKEEP rules, constant TDEST and traffic class within a frame, abort only on a closing beat after a core reset, no transfer taken while the core is in reset, and the AXI4-Lite response rules. A checker bound to both SRAM macro types asserts that no memory enable, functional or BIST, is high at a clock edge while ``rst_n`` holds the core in reset, since a core in reset is idle. It uses only the macro's pins and the bench's ``rst_n``, so it runs unchanged on the RTL and on both netlists. The RTL asserts what the ports can't show: at most one incoming-label bank enabled in a cycle and only for a chain's lookup or a table command, no SRAM access while BIST owns the macros, the BIST guard cycles around every change of ``BIST_EN``, frame FIFO writes never when full and reads never when empty, and egress stability.
+The bench asserts AXI4-Stream stability on the egress stream under back-pressure, the TKEEP rules, constant TDEST and traffic class within a frame, abort only on a closing beat after a core reset, no transfer taken while the core is in reset, and the AXI4-Lite response rules. The RTL asserts what the ports can't show: no memory enable, functional or BIST, high at a clock edge while the SRAM wrapper is held in reset, since a core in reset is idle, at most one incoming-label bank enabled in a cycle and only for a chain's lookup or a table command, no SRAM access while BIST owns the macros, the BIST guard cycles around every change of ``BIST_EN``, frame FIFO writes never when full and reads never when empty, and egress stability.
 
 Coverage and mutants
 --------------------
 
-The sign-off command measures line and branch coverage of the RTL over all runs and injects mutants into it. Both run in CI. A surviving mutant gets a better test. A lost reset on a register behind a clock gate shows only where the register reaches a port, a register read or a memory enable, which is why the SRAM checker above watches the enables through every reset. The survivors that remain change nothing that a port, a register or a memory pin can show: registers without reset that are always written before they are read, and gate enables that only change power. The design review lists them under C2.
+The sign-off command measures line and branch coverage of the RTL over all runs and injects mutants into it. Both run in CI. A surviving mutant gets a better test. A lost reset on a register behind a clock gate shows only where the register reaches a port, a register read or a memory enable, which is why the SRAM wrappers assert that their enables stay low through every reset. That assertion runs on the RTL only. The sign-off command mutates a synthesized model without assertions and lets no bench reach inside the design, so the lost reset of the frame FIFO's read enable, which holds the FIFO macros enabled through a core reset and shows at no port, survives there. The other survivors change nothing that a port, a register or a memory pin can show: registers without reset that are always written before they are read, and gate enables that only change power. The design review lists them under C2.
 
 The project's own checks
 ------------------------

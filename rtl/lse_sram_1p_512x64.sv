@@ -95,4 +95,8 @@ module lse_sram_1p_512x64 (
   one_port_enabled: assert property (@(posedge clk) disable iff (!rst_n) !(men && bist_men));
   men_with_access: assert property (@(posedge clk) disable iff (!rst_n) men |-> (wen || ren));
 
+  // A wrapper held in reset belongs to an idle core, so no memory enable may be high.
+  idle_in_reset: assert property (@(posedge clk) !rst_n |-> !(men || bist_men))
+    else $error("memory enabled while its wrapper is held in reset");
+
 endmodule

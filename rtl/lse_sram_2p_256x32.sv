@@ -117,4 +117,8 @@ module lse_sram_2p_256x32 (
   enables_off_in_bist: assert property (@(posedge clk) disable iff (!rst_n) !(bist_en && (write_enable || read_enable)));
   one_port_enabled: assert property (@(posedge clk) disable iff (!rst_n) !((write_enable || read_enable) && bist_men));
 
+  // A wrapper held in reset belongs to an idle core, so no memory enable may be high.
+  idle_in_reset: assert property (@(posedge clk) !rst_n |-> !(write_enable || read_enable || bist_write_men || bist_read_men))
+    else $error("memory enabled while its wrapper is held in reset");
+
 endmodule
