@@ -16,3 +16,6 @@ build2_timing,sign-off slack electrical clocks (FAIL: clocks),1.110,0.00,0.076,,
 signoff_whole_2,whole sign-off (FAIL: clocks pending, mutants),1.110,0.00,0.076,,0,2655536,55.0,8cb25cc,signoff_full.rst
 skew_root_buffer_repair,sign-off clocks slack electrical routing antenna (pass),1.184,0.00,0.083,,0,2665678,55.0,cf46137,clock_skew.rst
 signoff_whole_3,whole sign-off (OPEN: mutants; own checks: clock-tree),1.184,0.00,0.083,,0,2665679,54.9,ac49215,signoff_full.rst
+eco_balance_1,sign-off parasitics slack electrical clocks (ECO balance on the platform's RC),0.401,0.00,0.103,,,,,80df594,clock_balance.rst
+eco_balance_2,sign-off parasitics slack electrical clocks (ECO balance on the LEF's cut resistances),0.392,0.00,0.116,,,,,db71d7d,clock_balance.rst
+sram_branch_fix,sign-off equiv slack electrical clocks (SRAM clocks above every gate),1.313,0.00,0.110,,,,,da4246f,sram_clock_branch.rst
