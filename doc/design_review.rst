@@ -100,7 +100,7 @@ Before design work began, the plan of Marabou-LSE was reviewed by engineers who 
    * - C1
      - A change after the reviews, reviewed the same way. From a random power-up state a reset synchronizer's output can already be low, so the reset brings no edge, and registers behind a gate whose enable came up low never take their reset. The memory BIST enables then came up high after reset in one of three random starts of the RTL.
      - serious
-     - The test enable of every clock gate also follows the reset of the registers below it, so their clock runs while they are held in reset. The stream port stages' gates follow only the reset that both resets assert.
+     - The test enable of every clock gate also follows the reset of the registers below it, so their clock runs while they are held in reset. The stream port stages' gates follow only the reset that both resets assert. This fix was later withdrawn, see C3.
      - all runs from three random starts in the simulator, and gate-level simulation from random starts in ``signoff run``
    * - C2
      - Mutant survivors. Once the gates no longer open for a reset, a register that loses its reset keeps its value through a core reset, because its gated clock stops. The frame FIFO's read enable, high when a core reset cuts traffic, then holds ``B_MEN`` of the four FIFO macros high for the whole reset, and no port, register or frame shows it. Four other survivors change no port, register read or memory pin in any run: the end record of context 9 and the compare pattern of a BIST collar without reset are always written before they are read, the lookup unit's gate held open only clocks registers that keep their values while it is idle, and the realigner's previous-beat register skips the loads of dropped frames, which the first beat of the next frame never reads.
