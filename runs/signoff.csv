@@ -1,17 +1,17 @@
 name,figure,value
-marabou_lse,bench_cycles,4225
+marabou_lse,bench_cycles,4235
 marabou_lse,bench_frame_cycles,4
 marabou_lse,bench_latency_cycles,18
-marabou_lse,cell_area_um2,779588
+marabou_lse,cell_area_um2,769825
 marabou_lse,core_area_um2,4.85612e+06
 marabou_lse,die_area_um2,4.93332e+06
-marabou_lse,excepted_endpoints,17126
+marabou_lse,excepted_endpoints,17118
 marabou_lse,exceptions,8
-marabou_lse,hold_slack_ns,0.082868
+marabou_lse,hold_slack_ns,0.109977
 marabou_lse,max_delays_ns,65.53
 marabou_lse,period_ns,8.51
-marabou_lse,power_mw,34.4995
-marabou_lse,setup_slack_ns,1.18362
-marabou_lse,synth_cells,21185
-marabou_lse,timed_endpoints,54522
-marabou_lse,wire_length_um,3.91033e+06
+marabou_lse,power_mw,34.1843
+marabou_lse,setup_slack_ns,1.31277
+marabou_lse,synth_cells,21203
+marabou_lse,timed_endpoints,54412
+marabou_lse,wire_length_um,3.92317e+06
