@@ -10,7 +10,7 @@ Clocks
 
 The edges of the two pins may differ by at most 0.15 ns in either direction. The block's constraints add this allowance to the uncertainty between the two clocks, which becomes 0.25 + 0.15 = 0.40 ns for setup and 0.05 + 0.15 = 0.20 ns for hold, in both directions. The chip clock tree must deliver the two pins within the allowance at every corner.
 
-The insertion delay of a tree is taken as the mean clock arrival at its registers, midway between the early and the late arrival, which is also the point from which the port budgets count. The figures come from a routed database of the current RTL that precedes the final run, so they are preliminary.
+The insertion delay of a tree is taken as the mean clock arrival at its registers, midway between the early and the late arrival, which is also the point from which the port budgets count. The figures are sign-off's mean clock arrivals at the registers and SRAM clock pins of the fourth whole sign-off run, on commit ``1ac4f7b``.
 
 .. list-table::
    :header-rows: 1
@@ -20,11 +20,11 @@ The insertion delay of a tree is taken as the mean clock arrival at its register
      - slow corner (1.08 V, 125 C)
      - fast corner (1.32 V, -40 C)
    * - ``clk``
-     - 2.144 ns
-     - 0.959 ns
+     - 2.344 ns
+     - 1.008 ns
    * - ``s_axil_aclk``
-     - 2.374 ns
-     - 1.000 ns
+     - 2.364 ns
+     - 0.997 ns
 
 The timing models hold the earliest and the latest arrival of each tree as clock-tree arcs on its clock pin.
 
@@ -142,14 +142,14 @@ Hand-off views
      - this section
      - standard-cell and macro power for the idle, load25 and workload runs of the testbench
 
-The three power figures come from the activity of those runs on the routed database, at the typical corner and from each run's first input beat (``make own-checks``): idle 2.24 mW (1.69 mW in standard cells), 25% load 11.58 mW (7.48 mW), full load 53.41 mW (21.21 mW), from the layout of commit ``ac49215``. The SRAM share rests on the kit's typical Liberty and is an estimate.
+The three power figures come from the activity of those runs on the routed database, at the typical corner and from each run's first input beat (``make own-checks``): idle 2.26 mW (1.72 mW in standard cells), 25% load 11.56 mW (7.46 mW), full load 53.32 mW (21.11 mW), from the layout of the fourth whole sign-off run, on commit ``1ac4f7b``. The SRAM share rests on the kit's typical Liberty and is an estimate.
 
 Power and IR drop
 -----------------
 
 Static IR drop is limited to 2% of the supply per rail at 1.25 times full-load power, measured from the five TopMetal2 taps per rail. Two analyses give a figure, and they use different powers.
 
-The sign-off command's ``ir`` check takes the power of the whole workload run at the typical corner, 34.5 mW. That average includes the table loading through the register interface, which fills about a third of the run, so it lies well below full load, and the check holds the drop at that power to 1.6%.
+The sign-off command's ``ir`` check takes the power of the whole workload run at the typical corner, 34.2 mW. That average includes the table loading through the register interface, which fills about a third of the run, so it lies well below full load, and the check holds the drop at that power to 1.6%.
 
 The own check ``ir-full-load`` takes the activity of the same run from its first input beat, which is the full-load window of the power figures above. It analyzes the routed grid at that power and again with every instance at 1.25 times its power, and judges the second result against 2% of the supply. It runs at the slow corner (1.08 V, 125 C), where the targets are set, so the limit there is 21.6 mV, and at the typical corner (1.2 V), of which the specification's 24 mV are 2%.
 
@@ -164,33 +164,33 @@ The own check ``ir-full-load`` takes the activity of the same run from its first
      - VSS drop
    * - sign-off ``ir``
      - typical, 1.2 V
-     - 34.5 mW, whole workload run
-     - 2.47 mV (0.21%)
-     - 2.24 mV (0.19%)
+     - 34.2 mW, whole workload run
+     - 2.46 mV (0.21%)
+     - 2.34 mV (0.20%)
    * - ``ir-full-load``
      - slow, 1.08 V, 125 C
-     - 45.4 mW, full-load window
-     - 4.93 mV (0.46%)
-     - 5.04 mV (0.47%)
+     - 45.3 mW, full-load window
+     - 6.65 mV (0.62%)
+     - 7.31 mV (0.68%)
    * - ``ir-full-load``
      - slow, 1.08 V, 125 C
-     - 56.8 mW, 1.25 times the window
-     - 6.16 mV (0.57%)
-     - 6.30 mV (0.58%)
+     - 56.6 mW, 1.25 times the window
+     - 8.32 mV (0.77%)
+     - 9.13 mV (0.85%)
    * - ``ir-full-load``
      - typical, 1.2 V
-     - 54.4 mW, full-load window
-     - 5.42 mV (0.45%)
-     - 5.53 mV (0.46%)
+     - 53.3 mW, full-load window
+     - 6.85 mV (0.57%)
+     - 7.50 mV (0.62%)
    * - ``ir-full-load``
      - typical, 1.2 V
-     - 68.0 mW, 1.25 times the window
-     - 6.78 mV (0.56%)
-     - 6.92 mV (0.58%)
+     - 66.6 mW, 1.25 times the window
+     - 8.56 mV (0.71%)
+     - 9.37 mV (0.78%)
 
-The largest drop at 1.25 times full load is 6.92 mV on VSS at the typical corner, 0.58% of the supply against 2%. The slow corner draws less power on the same activity because its supply is lower. In the scaled analysis the drop is 1.25 times the first within the rounding of the report, as a resistive grid gives. The worst points lie at the FIFO row: on VDD in the south band below it, near (1282, 80) um, in both analyses, and on VSS in the gap between its first two macros, near (823, 189) um. Per milliwatt the own figures are 1.4 (VDD) and 1.6 (VSS) times the sign-off ones. The window spreads its power differently (the SRAMs draw 59% of it, against 47% over the whole run), so the sign-off figure cannot simply be scaled to full load.
+The largest drop at 1.25 times full load is 9.37 mV on VSS at the typical corner (0.78% of the supply) and 9.13 mV on VSS at the slow corner (0.85%), against 2%. The slow corner draws less power on the same activity because its supply is lower. In the scaled analysis the drop is 1.25 times the first within the rounding of the report, as a resistive grid gives. Sign-off's worst points lie in the south band below the FIFO row, near (1274, 79) um on VDD and (1277, 76) um on VSS. Per milliwatt the own figures at the typical corner are 1.8 (VDD) and 2.1 (VSS) times the sign-off ones. The window spreads its power differently (the SRAMs draw 60% of it, against 47% over the whole run), so the sign-off figure cannot simply be scaled to full load.
 
-The own figures come from the routed database of commit ``6a229e9``, with parasitics extracted from its wires and the kit's Liberty of each corner (``make ir-full-load``). The sign-off figures are those of the third whole sign-off run, on commit ``ac49215``. SRAM currents rest on the kit's Liberty and are estimates. The drop of the chip grid up to the taps is not included.
+The own figures come from the routed database of the fourth whole sign-off run, on commit ``1ac4f7b``, with sign-off's parasitics of each corner and the kit's Liberty (``make ir-full-load``, run by ``make signoff``). The sign-off figures are those of the same run. SRAM currents rest on the kit's Liberty and are estimates. The drop of the chip grid up to the taps is not included.
 
 Scan and test mode
 ------------------
@@ -206,7 +206,7 @@ Using the views
 
 Each timing model is written from the routed database and its extracted parasitics, in a session that loads only its own corner. Its arcs run from the inputs to the registers behind them and from the registers to the outputs, relative to the clock pins, with the clock trees inside. The delay arcs are written without derates and the setup and hold arcs with the block's own 5% derates, so the chip applies its usual 5% cell derates to the block's instance as well.
 
-The port budgets of the block count from a register near the mean clock arrival, which the SDC views name as the reference pin of each port delay, while the arcs of a model count from the clock pin. At the chip level the ports are therefore timed against the insertion delays given under Clocks. Where a port's register shares part of its clock path with the reference register, the block's own timing takes a credit for the shared part that no model can carry, so the models are pessimistic by that credit. It reaches 198 ps at the slow corner (``s_axil_rdata[24]``, setup) and 131 ps at the fast corner (``m_axis_tkeep[3]``, hold).
+The port budgets of the block count from a register near the mean clock arrival, which the SDC views name as the reference pin of each port delay, while the arcs of a model count from the clock pin. At the chip level the ports are therefore timed against the insertion delays given under Clocks. Where a port's register shares part of its clock path with the reference register, the block's own timing takes a credit for the shared part that no model can carry, so the models are pessimistic by that credit. On the layout of the fourth whole sign-off run it reaches 193.5 ps at the slow corner (``s_axil_arready``, setup) and 93.3 ps at the fast corner (``m_axis_tdata[13]``, setup).
 
 The timing models leave out the following:
 
@@ -215,10 +215,10 @@ The timing models leave out the following:
 - arcs at ``test_mode`` and ``scan_en``, which ``func`` holds at 0 (their pin capacitance is given)
 - the bound of ``rst_n`` and ``s_axil_aresetn`` within one period of their clock from the pin, without clock latency
 
-The models time the two resets against their clock pins, with the block's clock tree inside the arc, so a chip constraint that ignores clock latency reads them up to one insertion delay optimistic. In the block's own timing at the slow corner the bound leaves 6.84 ns at ``rst_n`` and 15.66 ns at ``s_axil_aresetn``.
+The models time the two resets against their clock pins, with the block's clock tree inside the arc, so a chip constraint that ignores clock latency reads them up to one insertion delay optimistic. In the fourth whole sign-off run at the slow corner the bound leaves 6.83 ns at ``rst_n``, the least of the path-delay group, so ``s_axil_aresetn`` has more.
 
-Three scan inputs, ``scan_in[2]``, ``scan_in[3]`` and ``scan_in[6]``, drive 0.19, 0.13 and 0.11 pF inside the block, against no more than 0.021 pF at any other pin. A Liberty pin holds such a net only as a lumped load, so through the models these ports show up to 33 ps less setup slack and up to 31 ps more hold slack than in the block's own timing. Hold at these three ports must be checked flat.
+Every port pin drives only a buffer placed at the pin, so the pin load that a model holds as a lump is a short wire and one buffer input. An earlier layout left three scan inputs with 0.11 to 0.19 pF inside the block, which the models carried up to 33 ps off, and the flow now keeps each port buffer at its pin.
 
 The LEF blocks every layer from Metal1 to TopMetal2 over the whole die, so the chip routes nothing across the block. The signal pins and the supply taps lie inside these obstructions, and the signal pins carry the antenna areas of their nets. The kit's extraction rules hold a single model, so the SPEF files of the two corners carry the same nominal parasitics. The SDC views source no script and give every value resolved. Their reference registers were chosen at the slow corner, and the driving cell of the inputs names no library, so the files serve both corners.
 
-``make check-views`` reads the LEF with the kit's technology LEF and checks its size against the die, its pins against the ports of the netlist, its supply pins against the taps and its obstructions over the die and the macros. It then times the ports through each model in a wrapper netlist with the port budgets of ``func``, and compares every port's setup and hold slack with the block's own timing of the routed database on the same parasitics, without the shared-path credit, within 5 ps. On the routed database of the insertion delays above, the LEF passes, and 835 of 844 port paths agree at the slow corner and 838 of 844 at the fast corner. The misses are the three scan inputs above and, at the slow corner, the setup of ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` by 5.2 ps. ``make check-views-bad`` shows that the check fails on a LEF without ``s_axis_tdata[0]`` and on a slow model whose setup arc at ``s_axis_tdata[5]`` asks 0.1 ns more.
+``make check-views`` reads the LEF with the kit's technology LEF and checks its size against the die, its pins against the ports of the netlist, its supply pins against the taps and its obstructions over the die and the macros. It then times the ports through each model in a wrapper netlist with the port budgets of ``func``, and compares every port's setup and hold slack with the block's own timing of the routed database on the same parasitics, without the shared-path credit, within 5 ps. On the routed database of the insertion delays above, the LEF passes, and all 844 port paths agree at both corners, the largest difference being 4.9 ps at the slow corner (``s_axis_tready``, setup) and 3.0 ps at the fast corner. ``make check-views-bad`` shows that the check fails on a LEF without ``s_axis_tdata[0]`` and on a slow model whose setup arc at ``s_axis_tdata[5]`` asks 0.1 ns more.
