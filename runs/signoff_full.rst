@@ -139,3 +139,31 @@ The project's own checks that ``make signoff`` runs after the command gave 12 pa
 The clk registers reach 2.456 ns on average at the slow corner and the s_axil_aclk registers 2.678 ns. The flow balances the two trees on placement estimates (15 buffers at the s_axil_aclk root, gap 0.012 ns) and the chain comes out 0.2 ns late once routed. Moving the root buffer step ahead of the balance, and balancing on the mean of all registers in place of the port registers, gave the same 15 balance buffers and no better balance (0.345 ns on the flow's own extraction), so the flow was left as it was. The miss is listed under ``clock-tree`` in ``signoff/pending``. Inter-clock paths are timed with these latencies and the 0.15 ns pin allowance on top, and pass setup and hold at every corner.
 
 The run's recorded figures were lost from the working tree after the run and were written back into ``runs/signoff.csv`` from the same run's ``report.json``.
+
+Fourth whole run
+----------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on commit ``1ac4f7b``. Since the third run the RTL stopped opening clock gates for a reset, the SRAM wrappers gained an assertion, the ECO stage balances the two clock trees on routed parasitics, the SRAM clock branches hang above every gate with a strong driver, the port buffers sit at their pins, and ``make signoff`` builds the hand-off views first. Every check that applies passed::
+
+    SIGNOFF PASS marabou_lse: 30 passed; not applicable: frozen, levels, faults, record
+
+DRC took 32 minutes and LVS 30, side by side. The figures went to ``runs/signoff.csv``. All 17 own checks passed, the clock-tree check among them::
+
+    PASS slow: mean insertion delays differ by -0.011 ns, within 0.15 ns
+    PASS fast: mean insertion delays differ by -0.039 ns, within 0.15 ns
+
+=============================  =========  ==========
+Figure                         Third run  Fourth run
+=============================  =========  ==========
+setup slack, slow (ns)         1.184      1.313
+hold slack, fast (ns)          0.083      0.110
+port register skew, slow (ns)  0.144      0.092
+clock-pin slew, typical (ps)   99         69
+IR drop, sign-off              0.21%      0.21%
+cell area (um2)                779,588    769,825
+wire length (m)                3.910      3.923
+workload power (mW)            34.50      34.18
+mutants, all                   80.0%      86.7%
+=============================  =========  ==========
+
+An attempt at this run on commit ``6040120`` was stopped after its first checks, which failed on the gated FIFO clock and on the bench's bound SRAM checker (``runs/sram_clock_branch.rst`` and review row C2).
