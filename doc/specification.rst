@@ -162,7 +162,7 @@ Clocks, reset and test
 Clocks
 ~~~~~~
 
-``clk`` clocks everything except the AXI4-Lite protocol stage, which runs on ``s_axil_aclk``. The register clock is divided by two from ``clk`` outside the block and enters on its own pin, with its rising edges aligned with every other rising edge of ``clk``. The two clocks are timed as synchronous clocks (``related_clocks`` in the sign-off configuration), their trees are balanced against each other, and the paths between them need no synchronizer. The allowed skew between the two pins is given in the integration notes.
+``clk`` clocks everything except the AXI4-Lite protocol stage, which runs on ``s_axil_aclk``. The register clock is divided by two from ``clk`` outside the block and enters on its own pin, with its rising edges aligned with every other rising edge of ``clk``. The two clocks are timed as synchronous clocks (``related_clocks`` in the sign-off configuration), their trees are balanced against each other, and the paths between them need no synchronizer. The clock tree stage delays the short ``s_axil_aclk`` tree at its root with a chain of buffers sized on placement estimates, and the ECO stage takes buffers out of that chain, or adds them, on the routed parasitics of both corners, until the mean arrivals of the two trees differ least at the worse corner. The allowed skew between the two pins is given in the integration notes.
 
 A ``clk`` edge can fall on either phase of ``s_axil_aclk``. Every transfer between the domains is therefore a toggle handshake, so each request and each result is taken exactly once whatever the phase.
 
