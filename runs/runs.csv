@@ -20,3 +20,4 @@ eco_balance_1,sign-off parasitics slack electrical clocks (ECO balance on the pl
 eco_balance_2,sign-off parasitics slack electrical clocks (ECO balance on the LEF's cut resistances),0.392,0.00,0.116,,,,,db71d7d,clock_balance.rst
 sram_branch_fix,sign-off equiv slack electrical clocks (SRAM clocks above every gate),1.313,0.00,0.110,,,,,da4246f,sram_clock_branch.rst
 signoff_whole_4,whole sign-off (PASS; own checks 17 of 17),1.313,0.00,0.110,,0,2655915,54.7,1ac4f7b,signoff_full.rst
+signoff_whole_5,whole sign-off from a clean checkout (PASS; own checks 17 of 17),1.313,0.00,0.110,,0,2655915,54.7,744148d,signoff_full.rst

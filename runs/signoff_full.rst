@@ -167,3 +167,12 @@ mutants, all                   80.0%      86.7%
 =============================  =========  ==========
 
 An attempt at this run on commit ``6040120`` was stopped after its first checks, which failed on the gated FIFO clock and on the bench's bound SRAM checker (``runs/sram_clock_branch.rst`` and review row C2).
+
+Fifth whole run, from a clean checkout
+--------------------------------------
+
+``make signoff THREADS=8``, without ``--record``, in a fresh clone of commit ``744148d`` whose build folder started empty. Since the fourth run only the recorded figures and documents had changed. Every check that applies passed, the record check among them::
+
+    SIGNOFF PASS marabou_lse: 30 passed; not applicable: lock, frozen, levels, faults
+
+``lock`` has nothing to judge in a clone that has no locked limits beside it. The flow rebuilt a final DEF byte for byte equal to the fourth run's, and every figure of the report equalled the fourth run's but the simulation time. All 17 own checks passed with the same figures. DRC took 36 minutes and LVS 34.
