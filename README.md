@@ -4,11 +4,11 @@ Marabou-LSE is the MPLS label-switching engine of a carrier Ethernet access swit
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture is drawn by `make picture` from the routed layout of commit `1ac4f7b`.
+The picture is drawn by `make picture` from the routed layout of commit `1ac4f7b`, whose final DEF the clean rebuild of commit `744148d` repeated byte for byte.
 
 ## Targets and results
 
-Figures come from the fourth whole sign-off run (`make signoff` with `--record`, commit `1ac4f7b`, recorded in `runs/signoff.csv` and `runs/signoff_full.rst`) and from the project's own checks that the same `make signoff` ran on the same layout, unless the row names another run. The fifth run, from a clean checkout, repeated them without the flag (see Status).
+Figures come from the fifth whole sign-off run (`make signoff` from a clean checkout of commit `744148d`, `runs/signoff_full.rst`) and from the project's own checks that the same `make signoff` ran on the same layout, unless the row names another run. They equal those of the fourth run (`--record`, commit `1ac4f7b`, `runs/signoff.csv`) in every figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -40,7 +40,7 @@ Power for the three loads at the typical corner, over each run from its first in
 
 ## Status
 
-The fourth whole run (`make signoff` with `--record`, commit `1ac4f7b`) ended `SIGNOFF PASS marabou_lse`: 30 checks passed, and frozen, levels, faults and record had nothing to judge. All 17 of the project's own checks passed. `signoff/pending` is empty. A fifth whole run from a clean checkout, without `--record`, and the release run follow in `runs/signoff_full.rst`.
+The block is signed off. The fifth whole run (`make signoff` from a clean checkout of commit `744148d`, build folder empty, without `--record`) ended `SIGNOFF PASS marabou_lse`: 30 checks passed, the record check against the fourth run among them, and lock, frozen, levels and faults had nothing to judge. All 17 of the project's own checks passed. `signoff/pending` is empty. The release run is under Release 1.0.
 
 Closed:
 
