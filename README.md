@@ -61,6 +61,10 @@ Open or not run:
 
 RTL freeze: the RTL was frozen at commit `bfe45b0`. Two changes followed, each with its reason in the review table: clock gates no longer open for a reset (commit `80091dd`, row C3), and the SRAM wrappers assert that no memory is enabled while held in reset (commit `1feb953`, row C2), which leaves the netlist unchanged. The die is 3141.12 um wide and 1570.56 um high, 4.933 mm2, with a core of 3125.76 x 1553.58 um, fixed in the floorplan script.
 
+## Release 1.0
+
+The release run, `signoff run signoff/marabou_lse.toml --release` on the clean checkout of commit `744148d` after its `make signoff`, has not yet finished, and no release is tagged.
+
 ## Hand-off
 
 `make handoff` builds the views of the block from the final database into `build/handoff/`: the GDS, the routed scan-inserted netlist with and without supplies, the LEF abstract, timing models at the slow and fast corners for `func`, SPEF at both corners, and self-contained SDC files for `func` and `shift`. The LEF and the two timing models are committed under `views/`, and sign-off's `rebuilt` check holds them equal to those just built (`make update-views` refreshes them). The pin-order file is `flow/pin_order.txt`. `doc/integration.rst` gives the path of each view, the pins by side and layer, the clock insertion delays, the pin allowance, the supply taps, the power and IR figures, scan and BIST use, and what the views leave out.
