@@ -21,3 +21,4 @@ eco_balance_2,sign-off parasitics slack electrical clocks (ECO balance on the LE
 sram_branch_fix,sign-off equiv slack electrical clocks (SRAM clocks above every gate),1.313,0.00,0.110,,,,,da4246f,sram_clock_branch.rst
 signoff_whole_4,whole sign-off (PASS; own checks 17 of 17),1.313,0.00,0.110,,0,2655915,54.7,1ac4f7b,signoff_full.rst
 signoff_whole_5,whole sign-off from a clean checkout (PASS; own checks 17 of 17),1.313,0.00,0.110,,0,2655915,54.7,744148d,signoff_full.rst
+signoff_release,release sign-off (PASS),1.313,0.00,0.110,,0,2655915,54.7,744148d,signoff_full.rst

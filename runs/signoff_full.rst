@@ -176,3 +176,12 @@ Fifth whole run, from a clean checkout
     SIGNOFF PASS marabou_lse: 30 passed; not applicable: lock, frozen, levels, faults
 
 ``lock`` has nothing to judge in a clone that has no locked limits beside it. The flow rebuilt a final DEF byte for byte equal to the fourth run's, and every figure of the report equalled the fourth run's but the simulation time. All 17 own checks passed with the same figures. DRC took 36 minutes and LVS 34.
+
+Release run
+-----------
+
+``signoff run signoff/marabou_lse.toml --release`` in the same clean checkout of commit ``744148d``, on the build that the fifth run had left, passed every release bar::
+
+    SIGNOFF PASS marabou_lse: 30 passed; not applicable: lock, frozen, levels, faults
+
+Its report marks it a release with nothing left out of the run. Two notes stand on the drc check: the kit's extra rules were not run, since this is a release of over 10,000 cells, and density was not checked. The extra rules ran on their own on the same layout (``runs/drc_extra_rules.rst``). DRC took 34 minutes and LVS 31.
