@@ -22,3 +22,4 @@ sram_branch_fix,sign-off equiv slack electrical clocks (SRAM clocks above every 
 signoff_whole_4,whole sign-off (PASS; own checks 17 of 17),1.313,0.00,0.110,,0,2655915,54.7,1ac4f7b,signoff_full.rst
 signoff_whole_5,whole sign-off from a clean checkout (PASS; own checks 17 of 17),1.313,0.00,0.110,,0,2655915,54.7,744148d,signoff_full.rst
 signoff_release,release sign-off (PASS),1.313,0.00,0.110,,0,2655915,54.7,744148d,signoff_full.rst
+drc_extra_rules_1,sign-off drc with the extra rules (ERROR: extra deck not finished in 180 minutes; main deck 0 markers),,,,,,,,6a229e9,drc_extra_rules.rst

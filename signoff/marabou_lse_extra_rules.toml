@@ -1,5 +1,7 @@
 include = ["signoff/marabou_lse.limits.toml", "signoff/marabou_lse.common.toml"]
 name = "marabou_lse-extra_rules"
+# The extra deck runs on one core and had not finished after the standard three hours on this die.
+patience = 4
 
 # -D build=FOLDER runs the decks on a copy of the layout while the flow rewrites build/final
 [vars]
