@@ -13,7 +13,7 @@ signoff_structure_2,sign-off structure and crossings,,,,,,,,844414a,signoff_timi
 signoff_build,final DEF and GDS (ECO found nothing),1.025,0.00,0.046,3241 over adjusted capacity (0 over real),0,2661387,55.0,9c60951,signoff_full.rst
 signoff_whole_1,whole sign-off (FAIL: clocks electrical gatesim mutants record),0.902,0.00,0.082,3241 over adjusted capacity (0 over real),0,2661387,55.0,9c60951,signoff_full.rst
 build2_timing,sign-off slack electrical clocks (FAIL: clocks),1.110,0.00,0.076,,0,2655536,55.0,db542aa,clock_skew.rst
-signoff_whole_2,whole sign-off (FAIL: clocks pending, mutants),1.110,0.00,0.076,,0,2655536,55.0,8cb25cc,signoff_full.rst
+signoff_whole_2,whole sign-off (FAIL: clocks; pending: mutants),1.110,0.00,0.076,,0,2655536,55.0,8cb25cc,signoff_full.rst
 skew_root_buffer_repair,sign-off clocks slack electrical routing antenna (pass),1.184,0.00,0.083,,0,2665678,55.0,cf46137,clock_skew.rst
 signoff_whole_3,whole sign-off (OPEN: mutants; own checks: clock-tree),1.184,0.00,0.083,,0,2665679,54.9,ac49215,signoff_full.rst
 eco_balance_1,sign-off parasitics slack electrical clocks (ECO balance on the platform's RC),0.401,0.00,0.103,,,,,80df594,clock_balance.rst
