@@ -80,7 +80,7 @@ check-gating-bad: $(SYNTH_DIR)/$(DESIGN).v
 	@echo "the check rejected the netlist without clock gates"
 
 # The extra rules in overlapping windows, side by side, on the GDS that the drc-extra-rules run prepared. The bad
-# input is a copy with a Metal1 sliver, checked in its own window.
+# input is a copy with a Metal1 island under the minimum area, checked in its own window.
 EXTRA_RULES_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc
 EXTRA_RULES_GDS ?= $(BUILD)/signoff/drc-extra-rules/drc/checked.gds
 drc_windows_run = $(PYTHON_EXE) checks/drc_windows.py --gds $(1) --def $(FINAL_DIR)/$(DESIGN).def --top $(DESIGN) \
@@ -94,6 +94,6 @@ drc-extra-windows:
 drc-extra-windows-bad:
 	@mkdir -p $(BUILD)/drc-windows-bad
 	$(PYTHON_EXE) tests/cases/drc_window_damage.py $(EXTRA_RULES_GDS) $(BUILD)/drc-windows-bad/damaged.gds $(DESIGN)
-	$(call drc_windows_run,$(BUILD)/drc-windows-bad/damaged.gds,$(BUILD)/drc-windows-bad,--only w3_1) \
+	$(call drc_windows_run,$(BUILD)/drc-windows-bad/damaged.gds,$(BUILD)/drc-windows-bad,--only w0_1) \
 		> $(BUILD)/drc-windows-bad/result.txt; status=$$?; cat $(BUILD)/drc-windows-bad/result.txt | grep -v Warning; \
-		test $$status -ne 0 && grep -q '^M1.a ' $(BUILD)/drc-windows-bad/result.txt && echo "the check found the sliver"
+		test $$status -ne 0 && grep -q "^M1.d " $(BUILD)/drc-windows-bad/result.txt && echo "the check found the island"

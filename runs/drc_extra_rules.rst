@@ -47,8 +47,59 @@ time-outs.
 What was not checked
 --------------------
 
-No marker of the extra rules was read on this layout, so none was fixed or
-listed. A second run with the longer time-out ended on a termination signal
+No marker of the extra rules was read on this snapshot, so none was fixed or
+listed here. A second run with the longer time-out ended on a termination signal
 after three minutes, before the drc check had started, and was not
 repeated, because the release layout of commit ``744148d`` supersedes this
-one. The extra rules still need one finished run on the release layout.
+one. The release layout's runs follow.
+
+Release layout
+--------------
+
+``make drc-extra-rules BUILD=build/rel THREADS=2`` ran the same check on a
+copy of the release layout (commit ``1ac4f7b``, whose final DEF the release
+checkout of commit ``744148d`` repeated byte for byte). It ended the same way
+after 193 minutes, with the three parts of the main deck clean::
+
+    ERROR drc          2 of 3 items passed, 11596 s
+            error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
+
+A run of the extra deck by hand on the same GDS in deep mode with twelve
+threads kept to one core and was stopped after 44 minutes.
+
+Windows
+~~~~~~~
+
+``checks/drc_windows.py`` (``make drc-extra-windows``) then ran the kit's
+extra deck on the GDS that the sign-off run had prepared, in 32 windows of
+392.64 x 392.64 um. Each window was clipped with a 30 um halo, flattened, and
+checked alone in flat mode on one core, thirteen side by side. A marker counts
+only where its centre lies in its own window's area, so the halo gives each
+rule 30 um of context and no marker counts twice. The SRAM macros are empty in
+that GDS, as black boxes, so a marker inside a macro's outline would be listed
+apart. Each window took about 12 minutes, and the whole die 30.
+
+The run passed with no marker of the extra rules in any window's own area,
+and none inside a macro outline::
+
+    32 windows of 392.64 x 392.64 um with a 30 um halo, 272 rules
+    PASS 0 markers outside the SRAM macros
+
+All 27,596 markers that the deck drew fell in the halos, on 27 rules (NW.e,
+Act.c, Gat.c, pSD.c, M5.c and others). Those are the cut edges of the clip: a
+cell or wire cut by the window boundary loses its spacing, enclosure and area
+there. A trial window of 400 x 400 um at (1000, 20) um in deep mode showed the
+same, with every marker in a cell variant that the clip had made or on the
+cut.
+
+``make drc-extra-windows-bad`` checks window ``w0_1`` of a copy with an
+island of Metal1 of 0.2 x 0.2 um, under the 0.09 um2 minimum area (rule
+M1.d). The check found the island and failed::
+
+    M1.d              1 outside the macros      0 inside  [(3.1, 500.1)]
+    FAIL 1 markers outside the SRAM macros
+
+What the windows leave out: rules whose context reaches beyond 30 um, which
+a window sees only in part, and density, which the kit checks over whole
+areas and which this block, with no metal fill of its own, leaves to the
+chip.

@@ -23,3 +23,5 @@ signoff_whole_4,whole sign-off (PASS; own checks 17 of 17),1.313,0.00,0.110,,0,2
 signoff_whole_5,whole sign-off from a clean checkout (PASS; own checks 17 of 17),1.313,0.00,0.110,,0,2655915,54.7,744148d,signoff_full.rst
 signoff_release,release sign-off (PASS),1.313,0.00,0.110,,0,2655915,54.7,744148d,signoff_full.rst
 drc_extra_rules_1,sign-off drc with the extra rules (ERROR: extra deck not finished in 180 minutes; main deck 0 markers),,,,,,,,6a229e9,drc_extra_rules.rst
+drc_extra_rules_2,sign-off drc with the extra rules on the release layout (ERROR: extra deck not finished in 180 minutes; main deck 0 markers),,,,,,,,1ac4f7b,drc_extra_rules.rst
+drc_extra_windows,kit's extra rules in 32 windows with a 30 um halo (PASS: 0 markers),,,,,0,,,1ac4f7b,drc_extra_rules.rst
