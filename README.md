@@ -40,7 +40,7 @@ Power for the three loads at the typical corner, over each run from its first in
 
 ## Status
 
-The block is signed off. The fifth whole run (`make signoff` from a clean checkout of commit `744148d`, build folder empty, without `--record`) ended `SIGNOFF PASS marabou_lse`: 30 checks passed, the record check against the fourth run among them, and lock, frozen, levels and faults had nothing to judge. All 17 of the project's own checks passed. `signoff/pending` is empty. The release run is under Release 1.0.
+The block is signed off. The fifth whole run (`make signoff` from a clean checkout of commit `744148d`, build folder empty, without `--record`) ended `SIGNOFF PASS marabou_lse`: 30 checks passed, the record check against the fourth run among them, and lock, frozen, levels and faults had nothing to judge. All 17 of the project's own checks passed. `signoff/pending` is empty. The release run passed as well (see Release 1.0).
 
 Closed:
 
@@ -56,14 +56,24 @@ Closed:
 
 Open or not run:
 
-- The kit's extra DRC rules, which `--release` leaves out above 10,000 cells, run on their own with `make drc-extra-rules` (`runs/drc_extra_rules.rst`). The kit's density rules are not run.
+- The kit's extra DRC rules, which `--release` leaves out above 10,000 cells, did not finish on the whole die within sign-off's time-out. In 32 overlapping windows they found no marker (`runs/drc_extra_rules.rst`). The kit's density rules are not run, since the block carries no metal fill and density is judged at the chip.
 - Four mutants survive, within the bar. One is a lost reset of the frame FIFO's read enable, which holds the FIFO macros enabled through a core reset and shows at no port. The SRAM wrappers assert the rule on the RTL, but sign-off mutates a synthesized model without assertions and lets no bench reach inside the design.
 
 RTL freeze: the RTL was frozen at commit `bfe45b0`. Two changes followed, each with its reason in the review table: clock gates no longer open for a reset (commit `80091dd`, row C3), and the SRAM wrappers assert that no memory is enabled while held in reset (commit `1feb953`, row C2), which leaves the netlist unchanged. The die is 3141.12 um wide and 1570.56 um high, 4.933 mm2, with a core of 3125.76 x 1553.58 um, fixed in the floorplan script.
 
 ## Release 1.0
 
-The release run, `signoff run signoff/marabou_lse.toml --release` on the clean checkout of commit `744148d` after its `make signoff`, has not yet finished, and no release is tagged.
+Release 1.0 is the design of commit `744148d`. Later commits change no RTL, testbench, constraint, flow script or main sign-off configuration: they add documents, run records, the layout pictures, the windowed extra-rules check and a longer time-out for the extra-rules run. The tag `v1.0` marks the commit that records the release.
+
+| run | commit | verdict |
+|---|---|---|
+| `make signoff` from a clean checkout, build folder empty | `744148d` | `SIGNOFF PASS marabou_lse`: 30 passed, the record check among them; own checks 17 of 17 |
+| `signoff run signoff/marabou_lse.toml --release`, on that build | `744148d` | `SIGNOFF PASS marabou_lse`: 30 passed, every release bar met |
+| the kit's extra DRC rules in 32 windows (`make drc-extra-windows`) | `1ac4f7b`, the same DEF | no marker |
+
+Closed: everything that sign-off judges, and every own check (see Targets and results and Status).
+
+Open: the kit's extra DRC rules have no whole-die run that finished. On one core they did not finish within sign-off's 180-minute time-out, on the release layout or on an earlier one. Run in 32 overlapping windows with a 30 um halo (`make drc-extra-windows`), they gave no marker in any window's own area (`runs/drc_extra_rules.rst`); rules whose context reaches beyond 30 um are seen there only in part. The kit's density rules are not run, because the block carries no metal fill of its own and density is judged at the chip after its fill. Four mutants survive within the bar (see Status).
 
 ## Hand-off
 
@@ -89,7 +99,8 @@ The project needs the installed `signoff` command (the sign-off of every check, 
 | `make signoff` | rebuilds from a clean build folder to the GDS and the hand-off views, runs `signoff run signoff/marabou_lse.toml` and the project's own checks |
 | `make own-checks` | scan shift, four-state reset, SRAM enables, power shares, clock trees, utilization, gating, IR at full load and the hand-off views, each with its bad input, on the final layout |
 | `make handoff`, `make update-views`, `make check-views` | the hand-off views, their committed copies, and their own check |
-| `make drc-extra-rules` | the drc check with the kit's extra rules on the layout in `build/final` (over an hour) |
+| `make drc-extra-rules` | the drc check with the kit's extra rules on the layout in `build/final`, which does not finish on one core within sign-off's time-out |
+| `make drc-extra-windows` | the kit's extra rules in 32 overlapping windows side by side, on the layout that `make drc-extra-rules` prepared |
 | `make bench-contexts6` | the workload at six header contexts |
 | `make picture` | the placed and routed layout pictures in `doc/` |
 
