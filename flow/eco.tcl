@@ -34,23 +34,7 @@ proc extract_routed {} {
     extract_parasitics -for_timing -ext_model_file $::platform/IHP_rcx_patterns.rules
 }
 
-# The sign-off run's own extraction is read where one exists for this layout, else the router's extraction.
-set spef_dir [expr {[info exists ::env(SIGNOFF_SPEF_DIR)] ? $::env(SIGNOFF_SPEF_DIR) : ""}]
-set signoff_spef 1
-foreach corner $corners {
-    set spef $spef_dir/[dict get $cell_corner $corner].spef
-    if {![file exists $spef] || [file mtime $spef] < [file mtime $build_dir/$from.odb]} {
-        set signoff_spef 0
-    }
-}
-if {$signoff_spef} {
-    foreach corner $corners {
-        read_spef -corner $corner $spef_dir/[dict get $cell_corner $corner].spef
-    }
-    puts "eco: parasitics of the last sign-off run"
-} else {
-    extract_routed
-}
+extract_routed
 
 proc violations {} {
     set setup [sta::worst_slack_cmd max]
