@@ -1,17 +1,17 @@
 include tools/checks.mk
 
-CHECKS_DIR := $(BUILD)/checks
+# The checks judge one layout, named by the paths below: release 1.0's by default, an ECO's when they are set.
+CHECKS_DIR ?= $(BUILD)/checks
 POWER_DIR := $(CHECKS_DIR)/power
 ROUTED_DB ?= $(LAYOUT_DIR)/8_eco.odb
 FINAL_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
 SCAN_ORDER ?= $(LAYOUT_DIR)/scan_chains.txt
+DESIGN_JSON ?= design.json
 SIM_NETLIST := $(CHECKS_DIR)/$(DESIGN)_sim.v
-BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
 LOADS := idle load25 workload
 OWN_CHECKS := scan-shift scan-shift-bad xreset xreset-bad sram-enables sram-enables-bad power-shares power-shares-bad \
 	clock-tree clock-tree-bad utilization utilization-bad gating-final ir-full-load ir-full-load-bad
-
-SIGNOFF_PARASITICS := $(BUILD)/signoff/$(DESIGN)/parasitics
 
 .PHONY: own-checks $(OWN_CHECKS)
 .SECONDARY: $(foreach load,$(LOADS) idle_gates_open,$(POWER_DIR)/$(load)_window.vcd $(POWER_DIR)/$(load).rpt) \
@@ -89,15 +89,12 @@ sram-enables-bad: $(POWER_DIR)/idle_sram.vcd
 	@python3 checks/sram_enables.py --run idle $(POWER_DIR)/idle_enable_held.vcd $(POWER_DIR)/idle_sram.log \
 		> $(CHECKS_DIR)/sram_enables_bad.txt; $(rejected_on_fail)
 
-# Parasitics of a corner come from sign-off where its run is newer than the database, and are extracted from the
-# routed wires otherwise, with the one set of extraction rules for every corner.
-$(CHECKS_DIR)/parasitics_%.spef: $(ROUTED_DB)
-	@for spef in $(SIGNOFF_PARASITICS)/$*_*.spef; do \
-		if [ $$spef -nt $(ROUTED_DB) ]; then ln -sf $$(realpath $$spef) $@; echo "$@: sign-off's $$spef"; exit 0; fi; \
-	done; \
-	rm -f $@; \
-	$(call analysis_run,checks/parasitics.tcl,parasitics_$*,ROUTED_DB=$< SPEF_OUT=$@) || { tail -5 $(CHECKS_DIR)/parasitics_$*.log; exit 1; }; \
-	echo "$@: extracted from $(ROUTED_DB), no newer sign-off parasitics"
+# Parasitics are extracted from the routed database that the checks judge, and from nothing else, with the one
+# set of extraction rules for every corner.
+$(CHECKS_DIR)/parasitics_%.spef: $(ROUTED_DB) checks/parasitics.tcl
+	@mkdir -p $(@D)
+	$(call analysis_run,checks/parasitics.tcl,parasitics_$*,ROUTED_DB=$< SPEF_OUT=$@) || { tail -5 $(CHECKS_DIR)/parasitics_$*.log; exit 1; }
+	@echo "$@: extracted from $<"
 
 # power shares
 
@@ -114,7 +111,7 @@ $(POWER_DIR)/%.rpt: $(POWER_DIR)/%_window.vcd $(CHECKS_DIR)/parasitics_typ.spef 
 	cp $(CHECKS_DIR)/power_$*.log $@
 
 power-shares: $(foreach load,$(LOADS),$(POWER_DIR)/$(load).rpt)
-	@echo "$(ROUTED_DB), parasitics $$(realpath $(CHECKS_DIR)/parasitics_typ.spef), typical corner"
+	@echo "$(ROUTED_DB), parasitics $(CHECKS_DIR)/parasitics_typ.spef, typical corner"
 	@python3 checks/power_shares.py $(foreach load,$(LOADS),--report $(load) $(POWER_DIR)/$(load).rpt) > $(POWER_DIR)/shares.txt; \
 		status=$$?; cat $(POWER_DIR)/shares.txt; exit $$status
 
@@ -173,12 +170,15 @@ clock-tree-bad: $(CHECKS_DIR)/parasitics_slow.spef
 		grep -E '^(FAIL|PASS|s_axil_aclk|clk) ' $(CHECKS_DIR)/clock_tree_bad.log; \
 		if grep -q "^FAIL slow: mean insertion" $(CHECKS_DIR)/clock_tree_bad.log; then echo "the check rejected the database"; else exit 1; fi
 
-# utilization at the floorplan, by the floorplan check, and of the placed design
-utilization: $(LAYOUT_DIR)/3_pdn.def $(PLACED_DEF)
+# utilization at the floorplan, by the floorplan check, and of the placed design, or of an ECO's final layout
+UTILIZATION_DEF ?= $(PLACED_DEF)
+
+utilization: $(LAYOUT_DIR)/3_pdn.def $(PLACED_DEF) $(UTILIZATION_DEF)
+	@mkdir -p $(CHECKS_DIR)
 	@python3 checks/floorplan_check.py --floorplan $(LAYOUT_DIR)/3_pdn.def --placed $(PLACED_DEF) --flow flow \
 		> $(CHECKS_DIR)/floorplan_check.txt; status=$$?; grep utilization $(CHECKS_DIR)/floorplan_check.txt; \
 		echo "from $(LAYOUT_DIR)/3_pdn.def"; exit $$status
-	python3 checks/utilization.py $(PLACED_DEF)
+	python3 checks/utilization.py $(UTILIZATION_DEF)
 
 # a copy of the placed DEF cut off inside its components
 utilization-bad: $(PLACED_DEF)

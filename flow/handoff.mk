@@ -1,5 +1,10 @@
-HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_DB := $(LAYOUT_DIR)/8_eco.odb
+# The views of another layout, such as an ECO's, are built by setting the folders and the database below.
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_LAYOUT_DIR ?= $(LAYOUT_DIR)
+HANDOFF_FINAL_DIR ?= $(FINAL_DIR)
+HANDOFF_DB ?= $(HANDOFF_LAYOUT_DIR)/8_eco.odb
+HANDOFF_LOG ?=
+handoff_database = LAYOUT_DIR=$(abspath $(dir $(HANDOFF_DB))) FROM=$(basename $(notdir $(HANDOFF_DB)))
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func shift
@@ -19,17 +24,17 @@ update-views: $(addprefix $(HANDOFF_DIR)/,$(VIEWS))
 # the merged layout, copied whenever it differs
 $(HANDOFF_DIR)/$(DESIGN).gds: FORCE
 	@mkdir -p $(@D)
-	@test $(FINAL_DIR)/$(DESIGN).gds -nt $(FINAL_DIR)/$(DESIGN).def \
-		|| { echo "$(FINAL_DIR)/$(DESIGN).gds is missing or older than the final DEF: run make final"; exit 1; }
-	@cmp -s $(FINAL_DIR)/$(DESIGN).gds $@ || cp $(FINAL_DIR)/$(DESIGN).gds $@
+	@test $(HANDOFF_FINAL_DIR)/$(DESIGN).gds -nt $(HANDOFF_FINAL_DIR)/$(DESIGN).def \
+		|| { echo "$(HANDOFF_FINAL_DIR)/$(DESIGN).gds is missing or older than the final DEF: build the layout first"; exit 1; }
+	@cmp -s $(HANDOFF_FINAL_DIR)/$(DESIGN).gds $@ || cp $(HANDOFF_FINAL_DIR)/$(DESIGN).gds $@
 
 $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_pg.v $(HANDOFF_WORK)/abstract.lef &: $(HANDOFF_DB) flow/handoff_block.tcl
 	@mkdir -p $(HANDOFF_WORK)
-	$(call layout_run,flow/handoff_block.tcl,handoff_block,HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+	$(call layout_run,flow/handoff_block.tcl,$(HANDOFF_LOG)handoff_block,HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
 		HANDOFF_WORK=$(abspath $(HANDOFF_WORK)))
 
-$(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_WORK)/abstract.lef $(LAYOUT_DIR)/power_sources.toml flow/abstract_lef.py
-	python3 flow/abstract_lef.py --abstract $< --sources $(LAYOUT_DIR)/power_sources.toml --out $@
+$(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_WORK)/abstract.lef $(HANDOFF_LAYOUT_DIR)/power_sources.toml flow/abstract_lef.py
+	python3 flow/abstract_lef.py --abstract $< --sources $(HANDOFF_LAYOUT_DIR)/power_sources.toml --out $@
 
 # The timing models are written from func without the driving cell on the inputs, which would otherwise be
 # counted into every arc and name the library of one corner.
@@ -42,13 +47,13 @@ $(HANDOFF_WORK)/model_sdc/func.sdc: constraints/func.sdc constraints/common.sdc
 # Each corner has a session of its own, because with both loaded the fast model takes the slow corner's delays.
 $(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_DB) $(HANDOFF_WORK)/model_sdc/func.sdc \
 		flow/handoff_timing.tcl flow/setup.tcl
-	$(call layout_run,flow/handoff_timing.tcl,handoff_$*,FROM=8_eco CORNERS=$* \
+	$(call layout_run,flow/handoff_timing.tcl,$(HANDOFF_LOG)handoff_$*,$(handoff_database) CORNERS=$* \
 		SDC_FILE=$(abspath $(HANDOFF_WORK))/model_sdc/func.sdc HANDOFF_DIR=$(abspath $(HANDOFF_DIR)))
 
 # each mode's constraints resolved on the routed database at the slow corner
 $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_DIR)/$(DESIGN)_slow.spef constraints/%.sdc constraints/common.sdc \
 		flow/handoff_sdc.tcl flow/setup.tcl
-	$(call layout_run,flow/handoff_sdc.tcl,handoff_sdc_$*,FROM=8_eco CORNERS=slow MODE=$* \
+	$(call layout_run,flow/handoff_sdc.tcl,$(HANDOFF_LOG)handoff_sdc_$*,$(handoff_database) CORNERS=slow MODE=$* \
 		SDC_FILE=$(abspath constraints/$*.sdc) SPEF=$(abspath $<) SDC_OUT=$(abspath $@))
 
 # own check of the views
@@ -64,7 +69,7 @@ lef_view_check = { LEF_REPORT=$(VIEWS_CHECK_DIR)/$(2).txt VIEW_LEF=$(1) TECH_LEF
 	openroad -exit -no_init -no_splash checks/views_lef.tcl > $(VIEWS_CHECK_DIR)/$(2).log 2>&1 \
 	|| { tail -3 $(VIEWS_CHECK_DIR)/$(2).log; false; }; } \
 	&& python3 checks/views.py lef --report $(VIEWS_CHECK_DIR)/$(2).txt --netlist $(HANDOFF_DIR)/$(DESIGN).v \
-		--def $(FINAL_DIR)/$(DESIGN).def --sources $(LAYOUT_DIR)/power_sources.toml --macro-lef $(LEF_FILES)
+		--def $(HANDOFF_FINAL_DIR)/$(DESIGN).def --sources $(HANDOFF_LAYOUT_DIR)/power_sources.toml --macro-lef $(LEF_FILES)
 
 # port slacks through a timing model against the block's own: $(1) corner, $(2) Liberty, $(3) output name
 model_check = { CORNER=$(1) MODEL_LIB=$(2) WRAPPER=$(VIEWS_CHECK_DIR)/wrapper.v SDC_FILE=$(abspath $(FUNC_SDC)) \
@@ -80,7 +85,7 @@ $(VIEWS_CHECK_DIR)/wrapper.v: $(HANDOFF_DIR)/$(DESIGN).v checks/views.py
 # the block's own port slacks on the routed database, with the parasitics handed off
 $(VIEWS_CHECK_DIR)/block_%.txt: $(HANDOFF_DB) $(HANDOFF_DIR)/$(DESIGN)_%.spef checks/views_block.tcl checks/views_ports.tcl
 	@mkdir -p $(@D)
-	$(call layout_run,checks/views_block.tcl,views_block_$*,FROM=8_eco CORNERS=$* SDC_FILE=$(abspath $(FUNC_SDC)) \
+	$(call layout_run,checks/views_block.tcl,$(HANDOFF_LOG)views_block_$*,$(handoff_database) CORNERS=$* SDC_FILE=$(abspath $(FUNC_SDC)) \
 		SPEF=$(abspath $(HANDOFF_DIR))/$(DESIGN)_$*.spef PORT_SLACKS=$(abspath $@))
 
 check-views: $(VIEWS_LEF) $(HANDOFF_DIR)/$(DESIGN).v $(VIEWS_CHECK_DIR)/wrapper.v \
