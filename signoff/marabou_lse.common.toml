@@ -1,4 +1,3 @@
-design = "design.json"
 related_clocks = [["clk", "s_axil_aclk"]]
 
 # The scan ports stay wired in functional mode, scan_in to the first flop of each chain and scan_out from the

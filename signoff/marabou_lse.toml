@@ -1,4 +1,5 @@
 include = ["signoff/marabou_lse.limits.toml", "signoff/marabou_lse.common.toml"]
+design = "design.json"
 
 [files]
 synth = "build/synth/marabou_lse.v"

@@ -1,5 +1,6 @@
 include = ["signoff/marabou_lse.limits.toml", "signoff/marabou_lse.common.toml"]
 name = "marabou_lse-extra_rules"
+design = "design.json"
 # The extra deck runs on one core and had not finished after the standard three hours on this die.
 patience = 4
 
