@@ -94,28 +94,34 @@ $(STAMPS)/route.sha: $(LAYOUT_DIR)/6_cts.def FORCE
 $(LAYOUT_DIR)/7_route.def: $(STAMPS)/route.sha
 	$(call layout_run,flow/route.tcl,7_route,FROM=6_cts CORNERS="slow fast" SDC_FILE=$(abspath $(FLOW_SDC)))
 
-# The ECO stage reads the parasitics of the last sign-off run when they are newer than the routed database.
 $(STAMPS)/eco.sha: $(LAYOUT_DIR)/7_route.def FORCE
 	$(call stamp,$< $(<:.def=.odb) flow/setup.tcl flow/eco.tcl constraints/common.sdc $(FUNC_SDC) $(FLOW_SDC))
 
 $(FINAL_DIR)/$(DESIGN).def: $(STAMPS)/eco.sha
 	@mkdir -p $(@D)
-	$(call layout_run,flow/eco.tcl,8_eco,FROM=7_route CORNERS="slow fast" SDC_FILE=$(abspath $(FLOW_SDC)) FINAL_DIR=$(abspath $(FINAL_DIR)) \
-		SIGNOFF_SPEF_DIR=$(abspath $(BUILD))/signoff/$(DESIGN)/parasitics)
+	$(call layout_run,flow/eco.tcl,8_eco,FROM=7_route CORNERS="slow fast" SDC_FILE=$(abspath $(FLOW_SDC)) FINAL_DIR=$(abspath $(FINAL_DIR)))
 
 $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $< --top $(DESIGN) --out $@ \
 		--tech $(PLATFORM)/sg13g2.lyt --lef $(LEF_FILES) \
 		--gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 
-# A whole sign-off run takes about 45 minutes: start it in the background. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
+# Release 1.0 and its ECO are built and signed off in turn, each sign-off run taking about 45 minutes: start it in
+# the background. SIGNOFF_FLAGS=--record renews release 1.0's rows of runs/signoff.csv, and ECO_SIGNOFF_FLAGS=--record
+# the ECO's.
 SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_FLAGS ?=
 signoff:
-	$(MAKE) clean
+	$(MAKE) clean eco-clean
 	$(MAKE) final
+	$(MAKE) eco-final eco-synth
 	$(MAKE) handoff
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); status=$$?; $(MAKE) own-checks || status=1; exit $$status
+	$(MAKE) eco-handoff
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); status=$$?; \
+	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	exit $$status
 
 picture: doc/layout_placed.png doc/layout_routed.png
 
@@ -142,3 +148,4 @@ clean:
 
 include checks/ci.mk
 include flow/handoff.mk
+include eco/eco.mk

@@ -1,7 +1,7 @@
 Marabou-LSE design review
 =========================
 
-Before design work began, the plan of Marabou-LSE was reviewed by engineers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets, and reported only faults that they could show with a failing case. The plan was then fixed. Rows O, L and B come from that review (ordinary operation, limits and mode changes, budgets), rows R from a second review of the fixed plan, done the same way, and rows C from the review of later changes. The table keeps the result. The last column names testbench runs, except where it names a sign-off or flow step.
+Before design work began, the plan of Marabou-LSE was reviewed by engineers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets, and reported only faults that they could show with a failing case. The plan was then fixed. Rows O, L and B come from that review (ordinary operation, limits and mode changes, budgets), rows R from a second review of the fixed plan, done the same way, rows C from the review of later changes, rows D from a reading of release 1.0 before its first ECO, and rows E from the review of that ECO's plan (release 1.1, exception traffic class). The table keeps the result. The last column names testbench runs, except where it names a sign-off or flow step.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +127,58 @@ Before design work began, the plan of Marabou-LSE was reviewed by engineers who 
      - minor for the block, serious at the chip
      - The die and core are fixed in the floorplan script at the frozen 3141.12 x 1570.56 um. The derivation stays in the specification, and the floorplan check fails when the die differs or the starting utilization on it leaves 52% plus or minus 2 points.
      - ``make check-floorplan`` and ``check-floorplan-bad`` in CI, and sign-off's die-area goal
+   * - D1
+     - The README said that a tag ``v1.0`` marks release 1.0, and the repository holds no tag, so a reader who looks for the release by that name finds nothing.
+     - minor
+     - Each release is named in the README by its commit. A tag is cited only where the repository has one.
+     - the README's release sections
+   * - D2
+     - The ECO stage of the flow read the last sign-off run's parasitics when their files were newer than the routed database, and extracted its own otherwise. ``make final`` after a sign-off run could then build another layout than a clean build. The own checks chose their parasitics by file date in the same way.
+     - serious
+     - The ECO stage always extracts its own parasitics, the path that a clean build took, and a clean rebuild gives release 1.0's final DEF and database byte for byte. Each own check extracts the parasitics of the database that it judges, named by path. This is the only change to release 1.0's flow scripts.
+     - a clean ``make final`` compared byte for byte with release 1.0's DEF and database, and the own checks on both layouts in one ``make signoff``
+   * - D3
+     - The release runs recorded ``lock`` as having nothing to judge, because their checkout had no locked limits beside it.
+     - minor
+     - The release runs are made from a checkout that has the locked limits beside it, as CI has, so that ``lock`` is judged. The run records say so.
+     - the release runs of 1.0 and 1.1 in the run records
+   * - D4
+     - The core reset reaches the ingress registers from ``u_reset_core.stage2`` through about 25 buffers in series, most of them the smallest size, which the repair steps built: 5.3 ns of the 8.51 ns period at the slow corner, with recovery slack +2.45 ns. It is met, but it is not a planned reset tree.
+     - minor
+     - None in release 1.0 or in the ECO, which leaves the tree as it is. It stays an open point for a later layout, which should build the core reset as a tree of its own before repair.
+     - sign-off ``slack`` (recovery and removal) on both releases
+   * - D5
+     - Reads of the twelve-entry context arrays by a 4-bit index (lookup, output and fetch index) can pass the end by synthesis's own account, which gives X in simulation and any value in the netlist.
+     - minor
+     - The three ring pointers of the context store and the realigner's fetch index reset to 0 and only ever step by one, wrapping to 0 at ``HEADER_CONTEXTS - 1``, so none can reach twelve in functional operation. Release 1.1 adds an assertion that fires when any of the four is twelve or more.
+     - every run of the release 1.1 bench on the RTL, in which the assertion never fired
+   * - E1
+     - The ECO configuration includes the common settings, whose ``design`` named release 1.0's RTL and testbench, and an included file cannot be overridden. The ECO run would then simulate 1.0's bench on 1.0's RTL, and ``rtl`` would compare the ECO netlist with 1.0's RTL and fail.
+     - serious
+     - ``design`` moved out of the common settings into each configuration. The ECO's design description names the patched copy, which make builds before any sign-off run, in CI too.
+     - ``signoff run`` of the ECO configuration: bench, coverage, mutants and gate simulation on the patched RTL, ``rtl`` and ``equiv`` against it
+   * - E2
+     - A configuration of another name has no locked limits of its name, so ``lock`` judges nothing for it and ``record`` has no rows for it. Naming it ``marabou_lse`` instead would share, and empty, release 1.0's sign-off folder.
+     - serious
+     - The locked limits hold ``marabou_lse_eco1.limits.toml``, the same limits as the block. The ECO configuration is named ``marabou_lse_eco1`` and includes it. Its figures were recorded once with ``--record`` before the whole run.
+     - ``lock`` with both limits files judged, and ``record`` of the ECO in the whole run
+   * - E3
+     - The 8,323 flops stand in eight chains of 1,040 or 1,041. Three new flops in one chain would make it 1,043, and the chains would differ by more than one.
+     - serious
+     - One new flop goes into each of three 1,040-flop chains, right after a ``clk`` flop, and the ECO writes its own stitching order.
+     - own check ``scan-shift`` on the ECO layout, every chain
+   * - E4
+     - The listed tests pass a patch that resets EXC_TC with the register-interface reset too, one that takes the tunnel entry's class on a tunnel miss, and one that changes forwarded frames, because no run has ``s_axil_aresetn`` alone, a tunnel miss or forwarded frames with EXC_TC set.
+     - serious
+     - The ``exc_tc`` run has ``s_axil_aresetn`` alone with EXC_TC set, which must survive, with an access in the first cycle after it, a tunnel miss, and swap, push and penultimate-hop pop frames in the same run as a non-zero EXC_TC.
+     - the ``exc_tc`` run on the patched RTL, its netlist and the ECO netlist, and mutants on the patched RTL
+   * - E5
+     - The own checks chose their parasitics by file date, as the release 1.0 ECO stage did, so the ECO's power and IR checks could read release 1.0's parasitics when 1.0's sign-off ended after the ECO database was written.
+     - minor
+     - Each check extracts the parasitics of its own layout's database, named by path (see D2).
+     - own power and IR checks on both layouts in one ``make signoff``
+   * - D6
+     - The interface document said that a frame is counted in its outcome counter when its outcome is decided. The block counts it when its first beat is taken for output, which can be much later under back-pressure. A bench that reads the MISS counter to learn whether a frame's outcome, and with it EXC_PORT and EXC_TC, is already fixed then reads 0 for a frame that was decided long before and expects the new value of a CONTROL write that the frame never sees.
+     - minor (the document)
+     - The document now gives the moment the block counts, as release 1.0 already behaved. No logic change.
+     - the ``exc_tc`` run uses the counter only for a frame at the head of the output, where both moments agree

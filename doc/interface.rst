@@ -131,7 +131,7 @@ Each frame has exactly one outcome, decided in this order:
      - the chain ends in swap, swap and push, or penultimate-hop pop
      - the rewritten frame, to the entry's port
 
-A frame sent unchanged to the exception port leaves with ``m_axis_tdest`` equal to CONTROL.EXC_PORT, read when the frame's outcome is decided, and traffic class 0.
+A frame sent unchanged to the exception port leaves with ``m_axis_tdest`` equal to CONTROL.EXC_PORT and traffic class (``m_axis_tuser[2:0]``) equal to CONTROL.EXC_TC, both read when the frame's outcome is decided. A later write to CONTROL does not change a frame whose outcome is already decided. Release 1.0 has no EXC_TC field and sends such frames with traffic class 0, which is what release 1.1 does with EXC_TC at its reset value.
 
 Lookup chain
 ~~~~~~~~~~~~
@@ -224,7 +224,7 @@ The register interface is AXI4-Lite with a 16-bit byte address and 32-bit data. 
    * - 0x0004
      - CONTROL
      - RW
-     - bit 0 FWD_EN, bit 1 TTL_PIPE, bits 7:4 EXC_PORT; reset value 0
+     - bit 0 FWD_EN, bit 1 TTL_PIPE, bits 7:4 EXC_PORT, bits 10:8 EXC_TC (release 1.1 on); reset value 0
    * - 0x0008
      - STATUS
      - RO
@@ -298,7 +298,7 @@ The register interface is AXI4-Lite with a 16-bit byte address and 32-bit data. 
      - RO
      - incoming-label table reads made by lookup chains
 
-Counters are 32 bits wide, wrap at 2\ :sup:`32`, and are cleared only by ``rst_n``. A frame is counted in its outcome counter when the outcome is decided, and in FRAMES_OUT when its TLAST beat transfers, so a read during traffic can find a frame counted in one and not yet in the other.
+Counters are 32 bits wide, wrap at 2\ :sup:`32`, and are cleared only by ``rst_n``. A frame is counted in its outcome counter when its first beat is taken for output in frame order, or is discarded if the frame is dropped. That is at or after the moment its outcome is decided, and can be well after it while the output is stalled. It is counted in FRAMES_OUT when its TLAST beat transfers, so a read during traffic can find a frame counted in one and not yet in the other.
 
 Table commands
 ~~~~~~~~~~~~~~

@@ -282,3 +282,67 @@ Risks
 * The long incoming-label banks leave narrow channels, most of all at the small end of the outline.
 
 Each is measured at the first placement, and the floorplan or the microarchitecture is changed if it cannot be met.
+
+Release 1.1: exception traffic class
+------------------------------------
+
+Release 1.1 adds CONTROL.EXC_TC (bits 10:8). A frame sent unchanged to the exception port leaves with EXC_TC as its traffic class, so that the queue manager can sort MPLS-TP exception traffic, such as the TTL-expired frames of LSP traceroute, ahead of best-effort traffic in the control processor's queue. The field is defined in the Marabou-LSE interface, sections Frame processing and Registers. It is written, read back and reset as EXC_PORT is, and is taken into a frame's result by the same rule, when the outcome is decided.
+
+The change is made as an ECO on the routed database of release 1.0, which stays as it is and is rebuilt byte for byte by the flow. The RTL and testbench changes are patches that make applies to a copy of release 1.0's sources. The patched RTL is synthesized on its own as the reference for equivalence, and the ECO script edits the release 1.0 database to match it.
+
+RTL change
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - unit
+     - change
+   * - ``lse_regs``
+     - three flops ``cfg_exc_tc[2:0]`` beside ``cfg_exc_port``, in the same always block, and bits 10:8 of the CONTROL read value
+   * - ``lse_action``
+     - ``result_tc`` is ``cfg_exc_tc`` where the outcome is not forwarded, where it was 0
+   * - ``marabou_lse``
+     - the three wires between the two
+   * - ``lse_context_store``
+     - an assertion that every context index read stays below ``HEADER_CONTEXTS``
+
+Cells of the ECO
+~~~~~~~~~~~~~~~~
+
+The script finds every object by query from named registers of release 1.0, and stops if the netlist around them is not as it expects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - cells
+     - where
+     - why
+   * - three ``sg13g2_sdfrbpq_1``, EXC_TC bits 2:0
+     - register block, about (930, 855) um
+     - They are sinks of a leaf of the register group's gated clock (behind ``u_access_gate``, as CONTROL is). The leaf nearest to EXC_PORT with room for three more sinks under the library's fanout limit of 8 is chosen, and the flops are placed at the centre of its sinks. The reset comes from EXC_PORT's branch of the core reset tree, from the net nearest to the leaf with room for three loads.
+   * - three ``sg13g2_mux2_1`` (load)
+     - beside the flops
+     - Each holds its flop or takes ``request_wdata[10:8]`` on the write enable that loads EXC_PORT, so the rule that a CONTROL write setting FWD_EN during BIST is dropped whole applies to EXC_TC too.
+   * - three ``sg13g2_a21o_1`` (read)
+     - beside the load cells of ``response_rdata[10:8]``
+     - Each ORs the CONTROL read select, ANDed with its EXC_TC bit, into the read value ahead of the response register. The read value of those bits was 0 at CONTROL.
+   * - three ``sg13g2_mux2_1`` (class)
+     - in the action unit, beside the logic of ``result_tc``
+     - Each passes the old class where the forward select is high and EXC_TC where it is low. The forward select is the signal that passes EXC_PORT into the result port. The old class logic gives 0 on every outcome that is not forwarded, so forwarded frames are unchanged.
+   * - repair buffers
+     - where repair puts them
+     - The write enable, the read select and the forward select each gain three loads and pass the fanout limit, so repair splits them with an ``sg13g2_buf_1``.
+
+Every new cell goes into the run of fill cells nearest to its target that is wide enough for it, and only the fill under it is removed. The gaps left beside it are filled again. No cell of release 1.0 moves, and only the nets whose pins change are routed again, by an incremental global route and the detailed router.
+
+The new flops are scan flops, since the block is full scan. One goes into each of the three 1,040-flop chains whose nearest ``clk`` flop lies closest to the new flops, right after that flop: the new flop takes the scan input of that flop's successor, and the successor takes the new flop. The chains then hold 1,041 flops six times and 1,040 twice. The ECO writes its own stitching order, which the scan-shift check reads. Each scan enable is taken from the nearest scan-enable net with room for one more load.
+
+What the ECO keeps
+~~~~~~~~~~~~~~~~~~
+
+The ports, pin shapes, pin order, outline and the place of every cell of release 1.0 are kept, and the sign-off configuration of the ECO checks them against release 1.0's final DEF. The netlist is not kept, since the ECO adds cells, and neither is the clock tree, whose chosen leaf gains three sinks.
+
+The block has no spare cells, so the ECO places new cells and is an all-layer change: every mask from the base layers up differs from release 1.0. A later functional change to a block whose masks are made must be planned the same way, on new base layers.
