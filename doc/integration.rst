@@ -144,6 +144,17 @@ Hand-off views
 
 The three power figures come from the activity of those runs on the routed database, at the typical corner and from each run's first input beat (``make own-checks``): idle 2.26 mW (1.72 mW in standard cells), 25% load 11.56 mW (7.46 mW), full load 53.32 mW (21.11 mW), from the layout of the fourth whole sign-off run, on commit ``1ac4f7b``. The SRAM share rests on the kit's typical Liberty and is an estimate.
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 adds CONTROL.EXC_TC, made as an ECO on release 1.0's routed database (see the specification, section Release 1.1: exception traffic class). ``make handoff`` builds release 1.0's views in ``build/handoff/``, and ``make eco-handoff`` builds release 1.1's views from the ECO's database, under the same file names, in ``build/eco1/handoff/``. Release 1.1's LEF and timing models are committed as ``views/marabou_lse_eco1.lef``, ``views/marabou_lse_eco1_slow.lib`` and ``views/marabou_lse_eco1_fast.lib``, held equal to those built by sign-off's ``rebuilt`` check of the ECO configuration. The cell is still named ``marabou_lse``.
+
+No port or pin changes: the LEF of release 1.1 is identical to release 1.0's, and so are the pin-order file, the supply taps and the outline. The scan chains change in length: chains 3, 5 and 6 gain one flop each, so the chains hold 1,041 flops (chains 0, 1, 2, 3, 5 and 6) or 1,040 (chains 4 and 7). A chip that updates its test patterns must take the new stitching order, which the ECO writes beside its database.
+
+``make eco-compare-views`` compares every table of the two releases' timing models. Of 2,516 tables at each corner, 18 moved by more than 1 ps at the slow corner and 8 at the fast corner. The largest changes are on ``scan_in[2]`` (setup and hold, up to 11.1 ps slow and 4.1 ps fast), the recovery arc of ``s_axil_aresetn`` (8.4 ps and 3.4 ps), the recovery arc of ``rst_n`` (3.8 ps and 1.5 ps) the clock-to-output arcs of ``scan_out[2]`` and ``scan_out[3]`` (2.6 ps and 1.1 ps), and the setup and hold arcs of ``s_axil_wdata[19]`` (1.7 ps at the slow corner), whose wire was among the neighbours that the router moved. Every other arc moved by 1 ps or less, so the chip's timing of release 1.0 holds for release 1.1 within these amounts.
+
+The ECO places new cells, because the block has no spare cells, so release 1.1 differs from release 1.0 on every mask from the base layers up. A functional change after masks are made needs new base layers on release 1.0 too.
+
 Power and IR drop
 -----------------
 
