@@ -37,6 +37,19 @@ The bench drives ``clk`` at the period given by ``+period_ns`` and ``s_axil_aclk
    * - ``gaps``
      - Input gaps, among them a 30-cycle gap before the beat that holds the IPv4 checksum of a frame whose bottom entry is popped (R2).
 
+Release 1.1 adds a twelfth run. Its bench is the release 1.0 bench with the patch in ``eco/``, and the model gains CONTROL.EXC_TC. With EXC_TC at 0 the eleven runs above print exactly what they print for release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - what it checks
+   * - ``exc_tc``
+     - CONTROL read-back with every EXC_TC value beside the other fields, and its reset value. Six batches with EXC_TC at 3, 6, 1, 7, 5 and 4, each with every exception outcome (non-MPLS, label range, TTL expired, miss, not IPv4 and a tunnel miss, whose tunnel entry carries class 2, a value EXC_TC never takes), tagged and untagged, beside swap, push and penultimate-hop pop frames, which keep their own class. EXC_TC written while a frame is held before its outcome can be decided (the frame takes the new value), and after its outcome is counted with the output stalled (it keeps the old one). Twelve writes under traffic, where a frame in flight may take either value and later ones the new. ``rst_n`` alone in mid-traffic with EXC_TC at 5 (CONTROL reads 0 in the first cycle after the release, and exceptions then leave with class 0), and ``s_axil_aresetn`` alone with EXC_TC at 6 (CONTROL reads as before, with a read in the first cycle after the release, and exceptions keep class 6). A BIST request, which leaves EXC_TC, and a CONTROL write that sets FWD_EN during BIST, which is ignored whole.
+
+The ``exc_tc`` run fails on three wrong copies of the patched RTL that the other runs pass or partly pass: EXC_TC also cleared by ``s_axil_aresetn``, a tunnel miss that takes the tunnel entry's class, and swap and pop frames whose class is ORed with EXC_TC. These were made by hand and run once while the bench was written. They are not kept in the repository.
+
 ``make bench-contexts6`` runs the workload on the RTL built with six header contexts, the bottom of the accepted range (review finding B2).
 
 Assertions
@@ -47,7 +60,7 @@ The bench asserts AXI4-Stream stability on the egress stream under back-pressure
 Coverage and mutants
 --------------------
 
-The sign-off command measures line and branch coverage of the RTL over all runs and injects mutants into it. Both run in CI. A surviving mutant gets a better test. A lost reset on a register behind a clock gate shows only where the register reaches a port, a register read or a memory enable, which is why the SRAM wrappers assert that their enables stay low through every reset. That assertion runs on the RTL only. The sign-off command mutates a synthesized model without assertions and lets no bench reach inside the design, so the lost reset of the frame FIFO's read enable, which holds the FIFO macros enabled through a core reset and shows at no port, survives there. The other survivors change nothing that a port, a register or a memory pin can show: registers without reset that are always written before they are read, and gate enables that only change power. The design review lists them under C2.
+The sign-off command measures line and branch coverage of the RTL over all runs and injects mutants into it. Both run in CI. A surviving mutant gets a better test. A lost reset on a register behind a clock gate shows only where the register reaches a port, a register read or a memory enable, which is why the SRAM wrappers assert that their enables stay low through every reset. That assertion runs on the RTL only. The sign-off command mutates a synthesized model without assertions and lets no bench reach inside the design, so the lost reset of the frame FIFO's read enable, which holds the FIFO macros enabled through a core reset and shows at no port, survives there. The other survivors change nothing that a port, a register or a memory pin can show: registers without reset that are always written before they are read, and gate enables that only change power. The design review lists them under C2. On release 1.1's patched RTL the sign-off command draws another set, in which two further registers without reset, one in the BIST controller and one in the lookup unit, survive for the same reason and leave the score below the bar (see the pending list).
 
 The project's own checks
 ------------------------

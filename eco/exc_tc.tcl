@@ -78,15 +78,6 @@ proc partner_pin {pair pin} {
     return [lindex [lsearch -inline -all -not -exact $pair $pin] 0]
 }
 
-proc pin_on {cell pins net} {
-    foreach pin $pins {
-        if {[net_of $cell $pin] eq $net} {
-            return $pin
-        }
-    }
-    return ""
-}
-
 proc location_of {inst} {
     lassign [$inst getLocation] x y
     return [list [expr {$x + [[$inst getMaster] getWidth] / 2}] [expr {$y + [[$inst getMaster] getHeight] / 2}]]
@@ -112,7 +103,6 @@ if {[master_of $load_inverter] ne "sg13g2_inv_1"} {
     error "eco: EXC_PORT bit 0 is not loaded through an inverter"
 }
 lassign [pairs_of $load_cell $exc_port_q] hold_pair write_pair
-set wdata_4 [[$block findNet {u_regs.u_axil_stage.request_wdata[4]}] getName]
 set write_enable ""
 foreach pin $write_pair {
     if {[[source_of [net_of $load_cell $pin]] getName] ne {u_regs.u_axil_stage.request_wdata[4]$_DFF_PP0_}} {
