@@ -25,3 +25,6 @@ signoff_release,release sign-off (PASS),1.313,0.00,0.110,,0,2655915,54.7,744148d
 drc_extra_rules_1,sign-off drc with the extra rules (ERROR: extra deck not finished in 180 minutes; main deck 0 markers),,,,,,,,6a229e9,drc_extra_rules.rst
 drc_extra_rules_2,sign-off drc with the extra rules on the release layout (ERROR: extra deck not finished in 180 minutes; main deck 0 markers),,,,,,,,1ac4f7b,drc_extra_rules.rst
 drc_extra_windows,kit's extra rules in 32 windows with a 30 um halo (PASS: 0 markers),,,,,0,,,1ac4f7b,drc_extra_rules.rst
+eco1_build_1,release 1.1 ECO on release 1.0's final database; sign-off logic timing layout (FAIL: 32 nets without parasitics; bracketed names of new cells),,,,,,,,before 16d048e,eco1_exc_tc.rst
+eco1_build_3,release 1.1 ECO; sign-off logic timing layout (PASS; 15 cells added; 54 nets rerouted),1.313,0.00,0.110,,,2656275,54.7,before 16d048e,eco1_exc_tc.rst
+eco1_record,release 1.1 whole sign-off with --record (OPEN: mutants 83.3%; 30 passed),1.313,0.00,0.110,,0,2656275,54.7,239da07,eco1_exc_tc.rst
