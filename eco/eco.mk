@@ -94,3 +94,12 @@ eco-compare-views: eco-handoff handoff
 		python3 eco/compare_models.py --before $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib \
 			--after $(ECO_BUILD)/handoff/$(DESIGN)_$$corner.lib --corner $$corner || exit 1; \
 	done
+
+# the ECO's cells (green) and their nets (yellow) between the register block and the action unit
+ECO_PICTURE_AREA := 840 760 1960 960
+
+doc/layout_eco1.png: $(ECO_FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).def eco/picture.tcl eco/added_cells.py
+	@mkdir -p $(ECO_BUILD)
+	python3 eco/added_cells.py $(FINAL_DIR)/$(DESIGN).def $(ECO_FINAL_DIR)/$(DESIGN).def > $(ECO_BUILD)/added_cells.txt
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LEF_FILES)" PICTURE_DEF=$< PICTURE_CELLS=$(ECO_BUILD)/added_cells.txt \
+		PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_PNG=$@ openroad -gui -exit -no_init -no_splash eco/picture.tcl > /dev/null
