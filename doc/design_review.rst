@@ -121,7 +121,7 @@ Before design work began, the plan of Marabou-LSE was reviewed by engineers who 
      - The two clock trees after routing. The buffer chain at the root of ``s_axil_aclk`` is sized at the clock tree on placement estimates. The routed ``clk`` tree comes out faster than those said, and the ``s_axil_aclk`` registers arrived 0.222 ns after the ``clk`` registers at the slow corner with sign-off's parasitics, against the 0.15 ns allowed between the pins.
      - minor for the block, serious at the chip
      - The ECO stage measures both trees' mean arrivals on the routed database at both corners and takes buffers out of the chain, or adds them, to minimize the worse corner's gap, then routes the change. It extracts with the technology LEF's cut resistances, as sign-off does. Each attempt is in the run records under clock balance.
-     - own check ``clock-tree`` at both corners with sign-off's parasitics, and ``clock-tree-bad``. Sign-off's ``clocks`` check
+     - own check ``clock-tree`` at both corners, on the parasitics that it extracts from the routed database (sign-off's, until row D2 changed that), and ``clock-tree-bad``. Sign-off's ``clocks`` check
    * - C6
      - The outline moves with synthesis. The floorplan script derived the die from the netlist's cell area on every run, so a later RTL or synthesis change would move the area that chip integration reserves.
      - minor for the block, serious at the chip

@@ -142,7 +142,7 @@ Hand-off views
      - this section
      - standard-cell and macro power for the idle, load25 and workload runs of the testbench
 
-The three power figures come from the activity of those runs on the routed database, at the typical corner and from each run's first input beat (``make own-checks``): idle 2.26 mW (1.72 mW in standard cells), 25% load 11.56 mW (7.46 mW), full load 53.32 mW (21.11 mW), from the layout of the fourth whole sign-off run, on commit ``1ac4f7b``. The SRAM share rests on the kit's typical Liberty and is an estimate.
+The three power figures come from the activity of those runs on the routed database, at the typical corner and from each run's first input beat (``make own-checks``, and ``make eco-own-checks`` for release 1.1): idle 2.27 mW (1.73 mW in standard cells), 25% load 11.61 mW (7.51 mW), full load 53.46 mW (21.25 mW). Both releases give these figures within 0.01 mW, in the sixth whole sign-off run, on commit ``bf78a84``. The SRAM share rests on the kit's typical Liberty and is an estimate.
 
 Release 1.1
 ~~~~~~~~~~~
@@ -180,28 +180,28 @@ The own check ``ir-full-load`` takes the activity of the same run from its first
      - 2.34 mV (0.20%)
    * - ``ir-full-load``
      - slow, 1.08 V, 125 C
-     - 45.3 mW, full-load window
-     - 6.65 mV (0.62%)
-     - 7.31 mV (0.68%)
+     - 44.7 mW, full-load window
+     - 6.25 mV (0.58%)
+     - 6.83 mV (0.63%)
    * - ``ir-full-load``
      - slow, 1.08 V, 125 C
-     - 56.6 mW, 1.25 times the window
-     - 8.32 mV (0.77%)
-     - 9.13 mV (0.85%)
+     - 55.9 mW, 1.25 times the window
+     - 7.81 mV (0.72%)
+     - 8.54 mV (0.79%)
    * - ``ir-full-load``
      - typical, 1.2 V
-     - 53.3 mW, full-load window
-     - 6.85 mV (0.57%)
-     - 7.50 mV (0.62%)
+     - 53.5 mW, full-load window
+     - 6.87 mV (0.57%)
+     - 7.52 mV (0.63%)
    * - ``ir-full-load``
      - typical, 1.2 V
-     - 66.6 mW, 1.25 times the window
-     - 8.56 mV (0.71%)
-     - 9.37 mV (0.78%)
+     - 66.8 mW, 1.25 times the window
+     - 8.59 mV (0.72%)
+     - 9.40 mV (0.78%)
 
-The largest drop at 1.25 times full load is 9.37 mV on VSS at the typical corner (0.78% of the supply) and 9.13 mV on VSS at the slow corner (0.85%), against 2%. The slow corner draws less power on the same activity because its supply is lower. In the scaled analysis the drop is 1.25 times the first within the rounding of the report, as a resistive grid gives. Sign-off's worst points lie in the south band below the FIFO row, near (1274, 79) um on VDD and (1277, 76) um on VSS. Per milliwatt the own figures at the typical corner are 1.8 (VDD) and 2.1 (VSS) times the sign-off ones. The window spreads its power differently (the SRAMs draw 60% of it, against 47% over the whole run), so the sign-off figure cannot simply be scaled to full load.
+The largest drop at 1.25 times full load is 9.40 mV on VSS at the typical corner (0.78% of the supply) and 8.54 mV on VSS at the slow corner (0.79%), against 2%. The slow corner draws less power on the same activity because its supply is lower. In the scaled analysis the drop is 1.25 times the first within the rounding of the report, as a resistive grid gives. Sign-off's worst points lie in the south band below the FIFO row, near (1274, 79) um on VDD and (1277, 76) um on VSS. Per milliwatt the own figures at the typical corner are 1.8 (VDD) and 2.1 (VSS) times the sign-off ones. The window spreads its power differently (the SRAMs draw 60% of it, against 47% over the whole run), so the sign-off figure cannot simply be scaled to full load.
 
-The own figures come from the routed database of the fourth whole sign-off run, on commit ``1ac4f7b``, with sign-off's parasitics of each corner and the kit's Liberty (``make ir-full-load``, run by ``make signoff``). The sign-off figures are those of the same run. SRAM currents rest on the kit's Liberty and are estimates. The drop of the chip grid up to the taps is not included.
+The own figures come from the routed database of each release in the sixth whole sign-off run, on commit ``bf78a84``, with the nominal parasitics that the check extracts from that database and the kit's Liberty (``make ir-full-load`` and ``make eco-own-checks``, run by ``make signoff``). Both releases give the same figures to the digits shown. The sign-off figures are release 1.0's in the fourth whole sign-off run, on commit ``1ac4f7b``, and the ECO's ``ir`` check gives the same. SRAM currents rest on the kit's Liberty and are estimates. The drop of the chip grid up to the taps is not included.
 
 Scan and test mode
 ------------------

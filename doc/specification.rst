@@ -338,7 +338,7 @@ The script finds every object by query from named registers of release 1.0, and 
 
 Every new cell goes into the run of fill cells nearest to its target that is wide enough for it, and only the fill under it is removed. The gaps left beside it are filled again. No cell of release 1.0 moves, and only the nets whose pins change are routed again, by an incremental global route and the detailed router.
 
-The new flops are scan flops, since the block is full scan. One goes into each of the three 1,040-flop chains whose nearest ``clk`` flop lies closest to the new flops, right after that flop: the new flop takes the scan input of that flop's successor, and the successor takes the new flop. The chains then hold 1,041 flops six times and 1,040 twice. The ECO writes its own stitching order, which the scan-shift check reads. Each scan enable is taken from the nearest scan-enable net with room for one more load.
+The new flops are scan flops, since the block is full scan. One goes into each of the three 1,040-flop chains whose nearest ``clk`` flop lies closest to the new flops, right after that flop: the new flop takes the scan input of that flop's successor, and the successor takes the new flop. The chains then hold 1,041 flops six times and 1,040 twice. The ECO writes its own stitching order, which the scan-shift check reads. Each scan enable is taken from the nearest scan-enable net that has no more than five loads.
 
 What the ECO keeps
 ~~~~~~~~~~~~~~~~~~

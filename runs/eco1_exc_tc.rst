@@ -143,6 +143,38 @@ of the block moved beyond rounding. The worst new path runs from
 ``cfg_exc_tc[2]`` through its class cell to the header contexts' result
 registers, 700 um across the block.
 
+Record run
+----------
+
+``signoff run signoff/marabou_lse_eco1.toml --record`` on commit ``239da07``
+wrote the ECO's rows of ``runs/signoff.csv`` and ended::
+
+    PASS  frozen       5 of 5 items passed, 495 s
+    OPEN  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent, 2 set aside)
+    PASS  lvs          11 of 11 items passed, 1810 s
+    PASS  drc          3 of 3 items passed, 1939 s
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN marabou_lse_eco1 (not signed off): 30 passed; open: mutants; not applicable: levels, faults, record
+
+The goals read ``cells_added 15 (at most 15)``, ``cells_moved 0 (at most
+0)`` and ``nets_rerouted 54 (at most 60)``.
+
+The mutant score is the one open item. On the patched RTL the sign-off command
+draws another set of 30 mutants than on release 1.0. Five survive. Three are
+release 1.0's survivors (the frame FIFO's read enable and context 9's end
+record without reset, and the realigner's previous-beat gate), and two are
+new: ``u_mbist.element`` without reset, which the BIST controller loads with 0
+in the first cycle of every run before it reads it, and
+``u_lookup.next_row_c`` without reset, which every decode writes before a
+reissue reads it. Neither can change a port, a register read or a memory pin,
+so no test can catch them, and sign-off's bounded proofs of both stop at 8
+frames without a counterexample. Release 1.0's draw held neither, and caught
+26 of 30. No mutant in the logic that the patch changes survives: the
+``exc_tc`` run catches the wrong copies that the review names (E4). The miss
+stands in ``signoff/pending`` with this figure.
+
 What was not checked here
 -------------------------
 

@@ -28,3 +28,5 @@ drc_extra_windows,kit's extra rules in 32 windows with a 30 um halo (PASS: 0 mar
 eco1_build_1,release 1.1 ECO on release 1.0's final database; sign-off logic timing layout (FAIL: 32 nets without parasitics; bracketed names of new cells),,,,,,,,before 16d048e,eco1_exc_tc.rst
 eco1_build_3,release 1.1 ECO; sign-off logic timing layout (PASS; 15 cells added; 54 nets rerouted),1.313,0.00,0.110,,,2656275,54.7,before 16d048e,eco1_exc_tc.rst
 eco1_record,release 1.1 whole sign-off with --record (OPEN: mutants 83.3%; 30 passed),1.313,0.00,0.110,,0,2656275,54.7,239da07,eco1_exc_tc.rst
+signoff_whole_6_release_1_0,whole sign-off of both releases from a clean clone beside the locked limits: release 1.0 (PASS; 31 passed; own checks 17 of 17),1.313,0.00,0.110,,0,2655915,54.7,bf78a84,signoff_full.rst
+signoff_whole_6_release_1_1,whole sign-off of both releases from a clean clone beside the locked limits: release 1.1 (OPEN: mutants 83.3%; 31 passed; own checks 17 of 17),1.313,0.00,0.110,,0,2656275,54.7,bf78a84,signoff_full.rst

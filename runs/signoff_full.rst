@@ -185,3 +185,52 @@ Release run
     SIGNOFF PASS marabou_lse: 30 passed; not applicable: lock, frozen, levels, faults
 
 Its report marks it a release with nothing left out of the run. Two notes stand on the drc check: the kit's extra rules were not run, since this is a release of over 10,000 cells, and density was not checked. The extra rules ran on their own on the same layout (``runs/drc_extra_rules.rst``). DRC took 34 minutes and LVS 31.
+
+Sixth whole run: releases 1.0 and 1.1
+-------------------------------------
+
+``make signoff THREADS=8`` in a fresh clone of commit ``bf78a84`` beside the
+locked limits, so that ``lock`` had both limits files to judge, with an empty
+build folder. It rebuilt release 1.0 from synthesis to GDS, applied the ECO of
+release 1.1 to release 1.0's final database, synthesized the patched RTL,
+built both sets of hand-off views, ran sign-off on both configurations and
+the own checks on both layouts. Release 1.0's final DEF and database came out
+byte for byte equal to those of the release, after the one change to the flow
+scripts (review row D2), and the ECO's DEF, database and stitching order equal
+to those of its record run::
+
+    SIGNOFF PASS marabou_lse: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF OPEN marabou_lse_eco1 (not signed off): 31 passed; open: mutants; not applicable: levels, faults
+
+For release 1.0 the record check passed 18 of 18 figures against the fourth
+run's rows, and the mutants drawn were those of the release (26 of 30
+caught). For release 1.1 the record check passed 18 of 18 against its record
+run, the frozen keeps and goals held (15 cells added, none moved, removed or
+resized, 54 nets routed again), and the mutant score stayed at 83.3% (25 of
+30), the one open item (``runs/eco1_exc_tc.rst``).
+
+=============================  ==========  ==========
+Figure                         1.0         1.1
+=============================  ==========  ==========
+setup slack, slow (ns)         1.313       1.313
+hold slack, fast (ns)          0.110       0.110
+port register skew, slow (ns)  0.092       0.092
+clock-pin slew, typical (ps)   69          69
+cells after synthesis          21,203      21,224
+cell area (um2)                769,825     770,184
+wire length (m)                3.923       3.930
+workload power (mW)            34.18       34.19
+mutants, all                   86.7%       83.3%
+=============================  ==========  ==========
+
+The own checks then ran on both layouts, each extracting the parasitics of its
+own database, and all 17 passed on each (``make own-checks`` and ``make
+eco-own-checks``). Release 1.1's figures equal release 1.0's but for the gated
+flops (8,301 of 8,326) and the utilization of the final layout (54.7%).
+Power at the typical corner: idle 2.274 and 2.275 mW, 25% load 11.613 mW,
+full load 53.456 and 53.458 mW. IR at 1.25 times full load: 8.54 mV (0.79%)
+on VSS at the slow corner and 9.40 mV (0.78%) at the typical corner on both.
+The clock trees' mean insertions differ by +0.066 ns (slow) and -0.086 ns
+(fast), on the nominal parasitics that the check now extracts, where the
+fifth run read -0.011 and -0.039 ns on sign-off's. The whole run took 89
+minutes, DRC 35 and LVS 33 of each sign-off run.
