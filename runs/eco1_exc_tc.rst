@@ -86,10 +86,12 @@ Before and after
 ----------------
 
 Release 1.0 is the layout of commit ``744148d``, which the flow rebuilds byte
-for byte. The sign-off figures are those of release 1.0's record run and of
-the ECO's third build above. The own-check figures come from ``make
-own-checks`` and ``make eco-own-checks`` on the same two layouts, with the
-parasitics that each check extracts from its own database.
+for byte. The figures are those of the sixth whole run (``make signoff`` from
+a clean clone of commit ``bf78a84``, ``runs/signoff_full.rst``), which rebuilt
+both layouts byte for byte as they were judged here: sign-off's for each
+configuration, and the own checks' (``make own-checks`` and ``make
+eco-own-checks``) with the parasitics that each check extracts from its own
+database.
 
 .. list-table::
    :header-rows: 1
