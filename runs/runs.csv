@@ -30,3 +30,5 @@ eco1_build_3,release 1.1 ECO; sign-off logic timing layout (PASS; 15 cells added
 eco1_record,release 1.1 whole sign-off with --record (OPEN: mutants 83.3%; 30 passed),1.313,0.00,0.110,,0,2656275,54.7,239da07,eco1_exc_tc.rst
 signoff_whole_6_release_1_0,whole sign-off of both releases from a clean clone beside the locked limits: release 1.0 (PASS; 31 passed; own checks 17 of 17),1.313,0.00,0.110,,0,2655915,54.7,bf78a84,signoff_full.rst
 signoff_whole_6_release_1_1,whole sign-off of both releases from a clean clone beside the locked limits: release 1.1 (OPEN: mutants 83.3%; 31 passed; own checks 17 of 17),1.313,0.00,0.110,,0,2656275,54.7,bf78a84,signoff_full.rst
+signoff_release_1_1,release sign-off of release 1.1 beside the locked limits (FAIL: mutants 83.3%; 31 passed),1.313,0.00,0.110,,0,2656275,54.7,bf78a84,signoff_full.rst
+signoff_release_1_0_lock,release sign-off of release 1.0 beside the locked limits (PASS; 31 passed; lock judged),1.313,0.00,0.110,,0,2655915,54.7,bf78a84,signoff_full.rst

@@ -234,3 +234,24 @@ The clock trees' mean insertions differ by +0.066 ns (slow) and -0.086 ns
 (fast), on the nominal parasitics that the check now extracts, where the
 fifth run read -0.011 and -0.039 ns on sign-off's. The whole run took 89
 minutes, DRC 35 and LVS 33 of each sign-off run.
+
+Release runs on the sixth run's build
+-------------------------------------
+
+Both release runs were made in the clone of the sixth run, beside the locked
+limits, on the build that it left, each with a folder of its own::
+
+    signoff run signoff/marabou_lse_eco1.toml --release --out build/signoff/release-eco1
+    SIGNOFF FAIL marabou_lse_eco1 (not signed off): 31 passed; failed: mutants; not applicable: levels, faults
+
+    signoff run signoff/marabou_lse.toml --release --out build/signoff/release-1.0
+    SIGNOFF PASS marabou_lse: 31 passed; not applicable: frozen, levels, faults
+
+A release run takes no item from the pending list, so release 1.1's mutant
+score (83.3%, 25 of 30) fails it, and every other check of release 1.1
+passed. Release 1.0's release run passed every bar with ``lock`` judged
+against both locked limits files, which its first release run could not do
+(review row D3). In both runs the kit's extra DRC rules were left out, as a
+release of over 10,000 cells leaves them, and density was not checked. DRC
+took 29 minutes and LVS 27 in release 1.0's run.
+
