@@ -151,7 +151,11 @@ Release 1.1 adds CONTROL.EXC_TC, made as an ECO on release 1.0's routed database
 
 No port or pin changes: the LEF of release 1.1 is identical to release 1.0's, and so are the pin-order file, the supply taps and the outline. The scan chains change in length: chains 3, 5 and 6 gain one flop each, so the chains hold 1,041 flops (chains 0, 1, 2, 3, 5 and 6) or 1,040 (chains 4 and 7). A chip that updates its test patterns must take the new stitching order, which the ECO writes beside its database.
 
-``make eco-compare-views`` compares every table of the two releases' timing models. Of 2,516 tables at each corner, 18 moved by more than 1 ps at the slow corner and 8 at the fast corner. The largest changes are on ``scan_in[2]`` (setup and hold, up to 11.1 ps slow and 4.1 ps fast), the recovery arc of ``s_axil_aresetn`` (8.4 ps and 3.4 ps), the recovery arc of ``rst_n`` (3.8 ps and 1.5 ps) the clock-to-output arcs of ``scan_out[2]`` and ``scan_out[3]`` (2.6 ps and 1.1 ps), and the setup and hold arcs of ``s_axil_wdata[19]`` (1.7 ps at the slow corner), whose wire was among the neighbours that the router moved. Every other arc moved by 1 ps or less, so the chip's timing of release 1.0 holds for release 1.1 within these amounts.
+``make eco-compare-views`` compares every table of the two releases' timing models. Of 2,516 tables at each corner, 18 moved by more than 1 ps at the slow corner and 8 at the fast corner. The largest changes are on ``scan_in[2]`` (setup and hold, up to 11.1 ps slow and 4.1 ps fast), the recovery arc of ``s_axil_aresetn`` (8.4 ps and 3.4 ps), the recovery arc of ``rst_n`` (3.8 ps and 1.5 ps), the clock-to-output arcs of ``scan_out[2]`` and ``scan_out[3]`` (2.6 ps and 1.1 ps), and the setup and hold arcs of ``s_axil_wdata[19]`` (1.7 ps at the slow corner). Every other arc moved by 1 ps or less, so the chip's timing of release 1.0 holds for release 1.1 within these amounts.
+
+These arcs moved through coupling capacitance to the ECO's wires. No net on their paths was routed again, and the clock arrival at chain 2's first flop moved by 0.1 ps. Chain 2 starts at ``u_realigner.fetch_index[0]``, whose scan input is driven over ``net16471``, 1,228 um long, from the buffer ``load_slew16479``. The ECO's net ``u_regs.cfg_exc_tc[0]`` runs 1,025 um from the new flop in the register block to its result-class cell in the action unit, and on Metal5 it lies beside ``net16471`` for 226.6 um at a 1.26 um pitch and for 108.3 um at 2.10 um. The extraction behind the models counts that coupling as load, so ``net16471`` gains 3.2 fF (135.85 to 139.05 fF at the slow corner), and the slew at the scan input rises from 446 to 456 ps. The data delay grows by 7.7 ps and the flop's setup time by 3.5 ps, which gives the 11.1 ps of the setup arc. With the ECO's net deleted from a copy of release 1.1's database, the setup check of ``scan_in[2]`` fell by 10.7 ps and its hold check by 8.3 ps.
+
+The reset arcs moved the other way for the same reason. The ECO gave ``u_regs.u_axil_stage.request_wdata[8]`` a new load and routed it again, and it no longer runs 123.7 um beside the reset net ``net17450`` on Metal3, whose capacitance fell from 26.63 to 17.43 fF. ``scan_out[2]`` gained 0.8 fF from the rerouted ``request_wdata[10]``. The moves of ``s_axil_wdata[19]``, ``scan_out[1]`` and ``scan_out[3]``, 1.7 ps and less, were not traced to a neighbour. The models carry coupling as lumped capacitance, and no crosstalk delay analysis was run on either release.
 
 The ECO places new cells, because the block has no spare cells, so release 1.1 differs from release 1.0 on every mask from the base layers up. A functional change after masks are made needs new base layers on release 1.0 too.
 
