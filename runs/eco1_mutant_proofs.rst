@@ -1,0 +1,94 @@
+Release 1.1 mutant proofs
+=========================
+
+Release 1.1's mutant score is 25 of 30 (83.3%) against the bar of 85%, so its
+configuration ends SIGNOFF OPEN. The sign-off command draws its mutants from
+the patched RTL, and five of the 30 survive::
+
+    fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent, 2 set aside)
+
+The sign-off command replaces a mutant whose proof shows that no output
+changes, and one whose only effect is on a RAM's idle pins or unused reads.
+Each proof has two parts, whose logs lie in the mutants folder
+(``mutants/proofs``). The first is a bounded equivalence check of the mutated
+model against the original (``proofN.log``), with the SRAM macros cut out, so
+that their pins count as outputs. The second is a reachability proof
+(``spreadN.log``) that the difference never reaches a real output. This record
+covers three attempts to settle the five survivors, in the order in which they
+were made. The design, the mutant draw and the bar were not changed.
+
+What the proofs reached
+-----------------------
+
+The logs are those of the record run of commit ``239da07``. The whole run of
+commit ``bf78a84`` gave the same verdicts, with the same frames within one.
+Both proofs run under a CPU limit, 20 s for the first and 21 s for the
+second, which includes reading and reducing the model.
+
+==========  =================================================  ====================================  ======================================
+Mutant      Change                                             Equivalence check                     Reachability proof, when cut
+==========  =================================================  ====================================  ======================================
+2           ``u_frame_fifo.read_enable`` without reset          differs in frame 7, at a cut output   frame 12, 363 clauses, 20.5 s
+6           ``u_contexts.g_context[9].frame_end_stored``        no difference to its limit of 8       frame 3, 1,337 clauses, 10.5 s
+            without reset                                      frames
+9           ``u_mbist.element`` without reset                   no difference to its limit of 8       frame 2, 351 clauses, 3.2 s
+                                                               frames
+17          ``u_lookup.next_row_c`` without reset               no difference to its limit of 8       frame 3, 625 clauses, 10.5 s
+                                                               frames
+21          ``u_realigner.drop`` stuck at 0 in the previous-    no difference to its limit of 8       frame 3, 586 clauses, 8.9 s
+            beat gate's enable                                 frames
+==========  =================================================  ====================================  ======================================
+
+Lines from the logs::
+
+    proof2.log    Output 0 of miter "proof_proof_miter" was asserted in frame 7. Time =     0.00 sec
+    proof9.log    No output failed in 7 frames.  Time =     0.13 sec
+                  Reached limit on the number of timeframes (8).
+    spread2.log    12 : 0 4 8 24 26 44 61 78 122 131 261 853 568       11   363     20.48 sec
+    spread9.log     2 : 0 257 117                                      10   351      3.15 sec
+    spread17.log    3 : 0 25 188 574                                   12   625     10.47 sec
+
+More time cannot change the equivalence checks. Mutant 2 changes a cut
+output, the read enable of the frame FIFO's macros during and after a core
+reset, and the other four ran to the check's limit of eight frames, which is a
+depth and not a time. Each of the five can therefore only be settled by its
+reachability proof, and all five of those were still running when their CPU
+limit ended them.
+
+* Mutants 9 and 17 can plausibly be settled with more time. Release 1.0's run
+  of commit ``bf78a84`` proved the same two mutants equivalent, mutant 9 at
+  frame 17 in 4.1 s and mutant 17 at frame 6 in 0.7 s. On the patched RTL
+  their proofs start from a larger model and were cut at frames 2 and 3.
+* Mutant 2 may be set aside with more time, since its reachability proof had
+  reached frame 12, the depth at which the proof of mutant 31 closed in 15 s.
+* Mutants 6 and 21 are release 1.0's survivors, whose proofs were also cut at
+  frame 3 on release 1.0. More time may settle them, but no run has shown
+  progress beyond that depth.
+
+Giving the proofs time
+----------------------
+
+``patience = 10`` was set in ``signoff/marabou_lse_eco1.toml``, since the proofs
+that closed needed up to 15 s, and those of mutants 9 and 17 needed 14 to 15
+more frames than they reached. Release 1.0's configuration has no
+``patience``. The run::
+
+    signoff run signoff/marabou_lse_eco1.toml -j 8 --only mutants --out build/signoff/eco1-patience10
+
+ended in 172 s with the same figure and the same five survivors::
+
+    OPEN  mutants      1 of 2 items passed, 172 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent, 2 set aside)
+
+No proof was decided. The command lines beside the logs show why. The proofs
+still ran with the same CPU limits (``prlimit --cpu=20`` for the equivalence
+check and ``--cpu=21`` for the reachability proof), and the reachability
+proofs stopped at the same depths (mutant 2 at frame 12 in 18.2 s, mutant 17
+at frame 4 in 10.0 s, mutant 9 at frame 2 in 2.9 s). The sign-off command
+documents ``patience`` as a multiplier of every tool's time-out, but these
+limits do not follow it, so the command offers no way to give its mutant
+proofs more time. This is listed as a limit of the command in the pending
+row. No mutant was redrawn, so there was no replacement to test, and the
+record rows did not change. ``patience = 10`` stays in the configuration with
+its reason, so that the proofs get the time once the command applies it to
+them. Meanwhile it only lengthens the other checks' time-outs.
