@@ -110,6 +110,8 @@ Every shift that the realigner makes is a whole number of four-byte labels, so e
 
 The BIST collar in each wrapper expands the two-bit data background from ``lse_mbist`` and compares the read data beside the macro, so only a few wires run from the controller to each macro. BIST runs at speed in ``func``. A start request clears the forwarding enable and is taken only when the block has drained, that is when the input is stalled, every context is free and no table access is in flight. The input stays stalled until the run ends, and the tables must be loaded again afterwards. The functional and BIST memory enables are held low for one cycle on each side of every change of ``A_BIST_EN`` or ``B_BIST_EN``, as the datasheet asks.
 
+A core reset during a BIST run ends the run at once. The controller and the BIST bus return to their reset values, so the macros leave BIST mode in the same instant as their enables fall, without the guard cycle. After the release STATUS reads BIST_PENDING, BIST_RUNNING, BIST_DONE and BIST_FAIL as 0, BIST_RESULT reads 0, and CONTROL is 0 as after every core reset. The tables hold whatever the march had written, so they must be loaded again before FWD_EN is set. A START after the release runs a whole march from its first element.
+
 Header contexts
 ---------------
 

@@ -50,6 +50,12 @@ Release 1.1 adds a twelfth run. Its bench is the release 1.0 bench with the patc
 
 The ``exc_tc`` run fails on three wrong copies of the patched RTL that the other runs pass or partly pass: EXC_TC also cleared by ``s_axil_aresetn``, a tunnel miss that takes the tunnel entry's class, and swap and pop frames whose class is ORed with EXC_TC. These were made by hand and run once while the bench was written. They are not kept in the repository.
 
+Release 1.1's bench also adds cases to three runs. These are the cases in which a register without reset, or a previous-beat register that is not loaded, would show if the argument that it does no harm were wrong (``runs/eco1_mutant_proofs.rst``).
+
+- ``bist``: a core reset in march element 4 with CONTROL fields set and a frame waiting, the registers read from the first cycle after the release, and a whole BIST run after it.
+- ``resets``: a core reset between the decode of a pop and the lookup of the next label, with a pop chain offered from the first cycle after the release. It also has a core reset while the frame FIFO is read, and one while context 9 holds the end record of its frame, each followed by frames that shift their data.
+- ``errors``: dropped frames followed with no gap by push and penultimate-hop pop frames, behind a stalled or slow output.
+
 ``make bench-contexts6`` runs the workload on the RTL built with six header contexts, the bottom of the accepted range (review finding B2).
 
 Assertions
@@ -60,7 +66,7 @@ The bench asserts AXI4-Stream stability on the egress stream under back-pressure
 Coverage and mutants
 --------------------
 
-The sign-off command measures line and branch coverage of the RTL over all runs and injects mutants into it. Both run in CI. A surviving mutant gets a better test. A lost reset on a register behind a clock gate shows only where the register reaches a port, a register read or a memory enable, which is why the SRAM wrappers assert that their enables stay low through every reset. That assertion runs on the RTL only. The sign-off command mutates a synthesized model without assertions and lets no bench reach inside the design, so the lost reset of the frame FIFO's read enable, which holds the FIFO macros enabled through a core reset and shows at no port, survives there. The other survivors change nothing that a port, a register or a memory pin can show: registers without reset that are always written before they are read, and gate enables that only change power. The design review lists them under C2. On release 1.1's patched RTL the sign-off command draws another set, in which two further registers without reset, one in the BIST controller and one in the lookup unit, survive for the same reason and leave the score below the bar (see the pending list).
+The sign-off command measures line and branch coverage of the RTL over all runs and injects mutants into it. Both run in CI. A surviving mutant gets a better test. A lost reset on a register behind a clock gate shows only where the register reaches a port, a register read or a memory enable, which is why the SRAM wrappers assert that their enables stay low through every reset. That assertion runs on the RTL only. The sign-off command mutates a synthesized model without assertions and lets no bench reach inside the design, so the lost reset of the frame FIFO's read enable, which holds the FIFO macros enabled through a core reset and shows at no port, survives there. The other survivors change nothing that a port, a register or a memory pin can show: registers without reset that are always written before they are read, and gate enables that only change power. The design review lists them under C2. On release 1.1's patched RTL the sign-off command draws another set, in which two further registers without reset, one in the BIST controller and one in the lookup unit, survive for the same reason and leave the score at 25 of 30, below the bar. The cases above, added for the five survivors, catch none of them, and the sign-off command's proofs of them end at a CPU limit that its ``patience`` setting does not raise (see the pending list).
 
 The project's own checks
 ------------------------

@@ -195,7 +195,59 @@ diff -ruN a/tb/marabou_lse_tb.sv b/tb/marabou_lse_tb.sv
      end
      window_open = 1'b1;
    endtask
-@@ -1139,6 +1153,17 @@
+@@ -925,6 +939,21 @@
+     wait_drain(40000);
+   endtask
+ 
++  // a stack error over several beats, a frame cut before its first label, or one cut inside its second
++  function automatic tx_frame dropped_frame(int kind, bit vlan);
++    tx_frame frame = new("dropped");
++    int      header = vlan ? 18 : 14;
++    put_ethernet(frame.data, vlan, 16'h8847);
++    put_word(frame.data, label_entry(20'd2002, 3'd1, kind % 3 == 0, 8'd40));
++    put_word(frame.data, label_entry(20'd2005, 3'd1, 1'b1, 8'd40));
++    case (kind % 3)
++      0:       pad_to(frame.data, $urandom_range(40, 120));
++      1:       cut_to(frame.data, $urandom_range(1, header + 3));
++      default: cut_to(frame.data, header + $urandom_range(4, 7));
++    endcase
++    return frame;
++  endfunction
++
+   task automatic test_errors();
+     tx_frame frame;
+     int      header;
+@@ -1090,6 +1119,29 @@
+       send(frame);
+     end
+     wait_drain();
++
++    // dropped frames with no gap before frames that shift their data, behind a stalled or a slow output
++    table_write(1'b0, 2003, ilm_entry(1'b1, OP_PUSH, 4'd0, 10'd901, 20'h2468A));
++    table_write(1'b1, 901, tunnel_entry(1'b1, 4'd9, 3'd5, 8'd77, 20'h13579));
++    push_labels.push_back(20'd2003);
++    beat_gap_max = 0;
++    frame_gap_max = 0;
++    for (int round = 0; round < 6; round++) begin
++      set_control({24'd0, 4'hB, 2'd0, 1'(round % 2), 1'b1});
++      ready_mode = round < 2 ? READY_STALL : READY_RANDOM;
++      ready_percent = 10 * round;
++      for (int i = 0; i < 9; i++) begin
++        case ((i + round) % 3)
++          0:       send(chain_frame(OP_PUSH, 1, $urandom_range(0, 2), 1'($urandom()), $urandom_range(20, 90)));
++          1:       send(chain_frame(OP_PHP, $urandom_range(1, 3), 1, 1'($urandom()), $urandom_range(40, 90)));
++          default: send(chain_frame(OP_PUSH, 2, 1, 1'($urandom()), $urandom_range(30, 90)));
++        endcase
++        send(dropped_frame(i + round, 1'($urandom())));
++      end
++      wait_cycles(150);
++      ready_mode = READY_ALWAYS;
++      wait_drain();
++    end
+   endtask
+ 
+   task automatic test_backpressure();
+@@ -1139,6 +1191,17 @@
      wait_table_idle();
    endtask
  
@@ -213,7 +265,146 @@ diff -ruN a/tb/marabou_lse_tb.sv b/tb/marabou_lse_tb.sv
    task automatic test_tables();
      bit [63:0] entry;
      load_workload_tables();
-@@ -1514,6 +1539,230 @@
+@@ -1206,7 +1269,43 @@
+     set_control(32'h0000_0051);
+   endtask
+ 
++  // label 1 popped, then label 2 swapped or popped at the penultimate hop
++  function automatic tx_frame pop_chain_frame(bit [19:0] second_label, int length);
++    tx_frame frame = new($sformatf("pop, then label %0d", second_label));
++    put_ethernet(frame.data, 1'b0, 16'h8847);
++    put_word(frame.data, label_entry(20'd2002, 3'($urandom()), 1'b0, 8'($urandom_range(2, 255))));
++    put_word(frame.data, label_entry(second_label, 3'($urandom()), 1'b1, 8'($urandom_range(2, 255))));
++    put_ipv4(frame.data, 8'($urandom()), 8'($urandom()), 16'($urandom()));
++    pad_to(frame.data, length);
++    return frame;
++  endfunction
++
++  // returns at the falling edge after the first beat of the next frame transfers
++  task automatic wait_first_beat();
++    int taken = frames_accepted;
++    for (int i = 0; i < 5000 && frames_accepted == taken; i++) @(negedge clk);
++    if (frames_accepted == taken) fail("bench: no frame taken");
++  endtask
++
++  task automatic wait_first_output_beat();
++    for (int i = 0; i < 5000 && !rx_active; i++) @(negedge clk);
++    if (!rx_active) fail("bench: no frame leaves");
++  endtask
++
++  // frames that shift their data by whole labels, checked after a core reset
++  task automatic send_after_reset(int frames);
++    for (int i = 0; i < frames; i++) begin
++      case (i % 4)
++        0:       send(workload_frame(i % 8, 64 + 37 * i));
++        1:       send(pop_chain_frame(20'd2006, 48 + 16 * i));
++        2:       send(pop_chain_frame(20'd2005, 40 + 9 * i));
++        default: send(workload_frame(i % 8));
++      endcase
++    end
++  endtask
++
+   task automatic test_resets();
++    tx_frame   frame;
+     bit [31:0] data;
+     bit [1:0]  response;
+     bit        dropped;
+@@ -1335,6 +1434,57 @@
+ 
+     feed_workload = 1'b0;
+     wait_drain();
++
++    // core reset after the decode of a pop and before the lookup of the next label
++    table_write(1'b0, 2002, ilm_entry(1'b1, OP_POP, 4'd0, 10'd0, 20'd0));
++    table_write(1'b0, 2005, ilm_entry(1'b1, OP_SWAP, 4'd6, 10'd0, 20'hABCDE));
++    table_write(1'b0, 2006, ilm_entry(1'b1, OP_PHP, 4'd7, 10'd0, 20'd0));
++    beat_gap_max = 0;
++    for (int variant = 0; variant < 2; variant++) begin
++      send(pop_chain_frame(variant == 0 ? 20'd2005 : 20'd2006, 48));
++      wait_first_beat();
++      // the first lookup is decoded seven cycles after beat 0, so the reset falls before its reissue loads the address register
++      repeat (6) @(negedge clk);
++      core_reset_begin(1'b1);
++      wait_cycles(6);
++      core_reset_end();
++      send(pop_chain_frame(variant == 0 ? 20'd2006 : 20'd2005, 48));
++      send_after_reset(6);
++      after_core_reset();
++      wait_drain();
++    end
++
++    // core reset while the frame FIFO is read, with both streams in mid-frame
++    send(pop_chain_frame(20'd2005, 600));
++    wait_first_output_beat();
++    // the realigner reads the FIFO in every cycle that the output takes a beat, so the read enable is 1 at the reset
++    repeat (3) @(negedge clk);
++    core_reset_begin(1'b1);
++    wait_cycles(8);
++    core_reset_end();
++    send_after_reset(8);
++    after_core_reset();
++    wait_drain();
++
++    // core reset while context 9 holds the end of its frame, then frames until context 9 is used again
++    ready_mode = READY_STALL;
++    send_after_reset((22 - frames_since_reset % 12) % 12);
++    for (int i = 0; i < 5000 && !(frames_since_reset % 12 == 10 && tx_current == null); i++) @(negedge clk);
++    if (frames_since_reset % 12 != 10) fail("bench: the frame in context 9 was not taken");
++    // the end record is written in the cycle after the TLAST transfer, and the stalled output keeps the frame
++    while (cycle < driver_last_cycle + 6) @(negedge clk);
++    core_reset_begin(1'b1);
++    wait_cycles(4);
++    ready_mode = READY_ALWAYS;
++    wait_cycles(8);
++    core_reset_end();
++    after_core_reset();
++    send_after_reset(9);
++    frame = pop_chain_frame(20'd2005, 333);
++    frame.gaps = '{0, 0, 0, 0, 6, 6, 6, 6, 6, 6, 6};
++    send(frame);
++    send_after_reset(4);
++    wait_drain();
+   endtask
+ 
+   // TABLE_CMD and the data registers keep their values while a BIST run is pending or running
+@@ -1415,6 +1565,9 @@
+     bit [31:0] status;
+     bit [31:0] command;
+     bit [63:0] data;
++    bit [31:0] value;
++    bit [31:0] result;
++    bit [31:0] control;
+     longint    start_cycle;
+     tx_frame   frame;
+     load_workload_tables();
+@@ -1469,6 +1622,26 @@
+     reg_expect(REG_CONTROL, 32'd0);
+     reg_expect(REG_TABLE_CMD, 32'd0, 32'h8000_0000);
+     check_counters();
++
++    // a second cut with CONTROL fields set and a frame waiting at the input, read from the first cycle
++    set_control(32'h0000_06A3);
++    bist_start(start_cycle);
++    reg_expect(REG_CONTROL, 32'h0000_06A2);
++    // march element 4 runs from about 3,600 to 4,600 cycles after the start write, so the reset falls in a descending element
++    while (cycle < start_cycle + 4000) @(negedge clk);
++    send(workload_frame(6, 100));
++    core_reset_begin(1'b1);
++    wait_cycles(10);
++    core_reset_end();
++    reg_read(REG_STATUS, value, cycle);
++    reg_read(REG_BIST_RESULT, result);
++    reg_read(REG_CONTROL, control);
++    $display("core reset during BIST: STATUS 0x%02x, BIST_RESULT 0x%04x, CONTROL 0x%08x, s_axis_tready %0d",
++             value[5:0], result[13:0], control, s_axis_tready);
++    if (value[5:0] != 6'd0 || result[13:0] != 14'd0 || control != 32'd0) fail("registers after a core reset during BIST are not at their reset values");
++    reg_expect(REG_TABLE_CMD, 32'd0, 32'h8000_0000);
++    check_counters();
++    wait_cycles(100);
+     reg_read(REG_TABLE_CMD, command);
+     reg_read(REG_TABLE_DATA_LO, data[31:0]);
+     reg_read(REG_TABLE_DATA_HI, data[63:32]);
+@@ -1514,6 +1687,230 @@
      end
    endtask
  
@@ -444,7 +635,7 @@ diff -ruN a/tb/marabou_lse_tb.sv b/tb/marabou_lse_tb.sv
    event tests_start;
    event tests_done;
    initial begin
-@@ -1603,6 +1852,14 @@
+@@ -1603,6 +2000,14 @@
        -> tests_done;
      end
    end
