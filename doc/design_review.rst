@@ -177,6 +177,11 @@ Before design work began, the plan of Marabou-LSE was reviewed by engineers who 
      - minor
      - Each check extracts the parasitics of its own layout's database, named by path (see D2).
      - own power and IR checks on both layouts in one ``make signoff``
+   * - E6
+     - The patched RTL gives the sign-off command another mutant draw. Two further registers without reset survive there, ``u_mbist.element`` and ``u_lookup.next_row_c``, beside release 1.0's three survivors, so release 1.1 catches 25 of 30 mutants against 85% and cannot pass its release run. Release 1.0's proofs settled both registers in under 5 s, while release 1.1's proofs of all five survivors are cut by their CPU limit.
+     - serious (sign-off of release 1.1), none in function
+     - No design change, because the design and the draw stay as they are. The ``bist``, ``resets`` and ``errors`` runs of release 1.1 gained the case on which each survivor's argument rests, and ``patience = 10`` was set for the proofs. Neither settled a survivor: the new cases catch none, and the proofs keep their CPU limit. The item stays open in the pending list.
+     - mutants on the patched RTL with the new cases (``runs/eco1_mutant_proofs.rst``), and the ``bist``, ``resets`` and ``errors`` runs of release 1.1 with each survivor made by hand
    * - D6
      - The interface document said that a frame is counted in its outcome counter when its outcome is decided. The block counts it when its first beat is taken for output, which can be much later under back-pressure. A bench that reads the MISS counter to learn whether a frame's outcome, and with it EXC_PORT and EXC_TC, is already fixed then reads 0 for a frame that was decided long before and expects the new value of a CONTROL write that the frame never sees.
      - minor (the document)

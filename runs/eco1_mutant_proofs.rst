@@ -25,19 +25,34 @@ commit ``bf78a84`` gave the same verdicts, with the same frames within one.
 Both proofs run under a CPU limit, 20 s for the first and 21 s for the
 second, which includes reading and reducing the model.
 
-==========  =================================================  ====================================  ======================================
-Mutant      Change                                             Equivalence check                     Reachability proof, when cut
-==========  =================================================  ====================================  ======================================
-2           ``u_frame_fifo.read_enable`` without reset          differs in frame 7, at a cut output   frame 12, 363 clauses, 20.5 s
-6           ``u_contexts.g_context[9].frame_end_stored``        no difference to its limit of 8       frame 3, 1,337 clauses, 10.5 s
-            without reset                                      frames
-9           ``u_mbist.element`` without reset                   no difference to its limit of 8       frame 2, 351 clauses, 3.2 s
-                                                               frames
-17          ``u_lookup.next_row_c`` without reset               no difference to its limit of 8       frame 3, 625 clauses, 10.5 s
-                                                               frames
-21          ``u_realigner.drop`` stuck at 0 in the previous-    no difference to its limit of 8       frame 3, 586 clauses, 8.9 s
-            beat gate's enable                                 frames
-==========  =================================================  ====================================  ======================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 26 26
+
+   * - Mutant
+     - Change
+     - Equivalence check
+     - Reachability proof, when cut
+   * - 2
+     - ``u_frame_fifo.read_enable`` without reset
+     - differs in frame 7, at a cut output
+     - frame 12, 363 clauses, 20.5 s
+   * - 6
+     - ``u_contexts.g_context[9].frame_end_stored`` without reset
+     - no difference to its limit of 8 frames
+     - frame 3, 1,337 clauses, 10.5 s
+   * - 9
+     - ``u_mbist.element`` without reset
+     - no difference to its limit of 8 frames
+     - frame 2, 351 clauses, 3.2 s
+   * - 17
+     - ``u_lookup.next_row_c`` without reset
+     - no difference to its limit of 8 frames
+     - frame 3, 625 clauses, 10.5 s
+   * - 21
+     - ``u_realigner.drop`` stuck at 0 in the previous-beat gate's enable
+     - no difference to its limit of 8 frames
+     - frame 3, 586 clauses, 8.9 s
 
 Lines from the logs::
 
@@ -92,3 +107,93 @@ row. No mutant was redrawn, so there was no replacement to test, and the
 record rows did not change. ``patience = 10`` stays in the configuration with
 its reason, so that the proofs get the time once the command applies it to
 them. Meanwhile it only lengthens the other checks' time-outs.
+
+Tests where a missing reset would show
+--------------------------------------
+
+The release 1.1 bench (``eco/tb.patch``) gained the cases on which each
+survivor's argument rests. They stay in the bench although none catches a
+survivor. No run was added, so the bench keeps its twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - run
+     - survivor
+     - case
+   * - ``bist``
+     - 9, ``u_mbist.element``
+     - A core reset 4,000 cycles after START, in march element 4 (descending), with EXC_TC, EXC_PORT and TTL_PIPE set and a frame offered at the reset. STATUS, BIST_RESULT, CONTROL, TABLE_CMD and the counters are read from the first cycle after the release, and a new BIST run must end clean after 5,125 cycles. The frame then leaves exactly once the tables are loaded again.
+   * - ``resets``
+     - 17, ``u_lookup.next_row_c``
+     - A core reset in the cycle after the decode of a pop and before the lookup of the next label, once with a swap and once with a penultimate-hop pop behind the pop. A pop chain is offered from the first cycle after the release and taken when ``s_axis_tready`` first rises, with six frames behind it.
+   * - ``resets``
+     - 2, ``u_frame_fifo.read_enable``
+     - A core reset three cycles into the output of a 600-byte frame, with both streams in mid-frame and the FIFO read enable at 1, then eight frames that shift their data.
+   * - ``resets``
+     - 6, ``frame_end_stored`` of context 9
+     - A core reset six cycles after the TLAST of the frame in context 9, behind a stalled output, then nine frames and a 333-byte frame with input gaps that takes context 9 and starts to leave before its end record is written.
+   * - ``errors``
+     - 21, the previous-beat gate
+     - Six rounds of dropped frames (stack errors over several beats, and frames cut before or inside a label), each followed with no gap by push and penultimate-hop pop frames, behind a stalled or a slow output.
+
+Each case was also run against a copy of the patched RTL with the survivor's
+change made by hand, with sign-off's simulator command line, on all twelve
+runs with seed 1 and on ``errors``, ``resets`` and ``bist`` with seeds 2 to 5.
+The unchanged RTL passed every one of these runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - Mutant
+     - Caught
+     - What the run showed
+   * - 2
+     - no
+     - The read enable stays 1 through the reset and three cycles after it. Its one extra capture loads the FIFO's read-data register, which the realigner ignores, since its in-flight flags were reset, and a real read overwrites it before the next beat. The SRAM wrapper's assertion that no memory is enabled while held in reset fails in ``resets`` and ``exc_tc``, but sign-off's mutated model has no assertions.
+   * - 6
+     - no
+     - Context 9 keeps the old end record until the new frame's record is written. Its end fields are used only once the end-valid flag is set, which the same write sets.
+   * - 9
+     - no
+     - The element register keeps 1 or 4 through the reset. The entry phase, which the reset restores, sets the next element to 0 before any march step uses it.
+   * - 17
+     - no
+     - The register keeps its old row, but the reset clears the reissue flag, and the next decode writes the row on the same edge that can set the flag again.
+   * - 21
+     - no
+     - The previous-beat register skipped 25 to 39 loads a run. It is read only for the output beats after a frame's first, and the frame's own first beat reloads it.
+
+The sign-off command then ran the mutants again on the new bench::
+
+    signoff run signoff/marabou_lse_eco1.toml -j 6 --only design,bench,coverage,mutants --out build/signoff/eco1-tests14
+
+    PASS  bench        16 of 16 items passed, 48 s
+    PASS  coverage     3 of 3 items passed, 50 s
+    OPEN  mutants      1 of 2 items passed, 245 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent, 2 set aside)
+
+The draw was the same, and the same five survived. The twelve runs took
+1.29 s of simulation together (1.44 s before), and coverage stayed at
+99.50% of lines and 98.95% of branches.
+
+Result
+------
+
+==================================  ==================  ==================  ==================
+Figure                              Record run          patience = 10       New tests
+==================================  ==================  ==================  ==================
+mutants caught, all                 25 of 30 (83.3%)    25 of 30 (83.3%)    25 of 30 (83.3%)
+control mutants caught              19 of 20 (95%)      19 of 20 (95%)      19 of 20 (95%)
+survivors proved or set aside       0 of 5              0 of 5              0 of 5
+mutants run time                    381 s               172 s               245 s
+==================================  ==================  ==================  ==================
+
+The score stays below the bar. Each survivor changes nothing at a port, a
+register read or a memory pin in any case tried, apart from the memory enable
+of mutant 2 during reset, which only an RTL assertion sees. The sign-off
+command's proofs of the five are cut by a CPU limit that ``patience`` does not
+raise. The row in ``signoff/pending`` keeps the figure and gives this cause,
+and release 1.1 is not signed off.
