@@ -10,7 +10,7 @@ ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 ECO_DB := $(ECO_LAYOUT_DIR)/9_exc_tc.odb
 
 .PHONY: eco-clean eco-source eco-synth eco-final eco-handoff eco-update-views eco-check-views eco-own-checks eco-function \
-	eco-compare-views
+	eco-compare-views eco-drc-extra-windows
 
 eco-source: $(ECO_SOURCE)/patched
 eco-synth: $(ECO_SYNTH_DIR)/$(DESIGN).v
@@ -103,3 +103,12 @@ doc/layout_eco1.png: $(ECO_FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).def e
 	python3 eco/added_cells.py $(FINAL_DIR)/$(DESIGN).def $(ECO_FINAL_DIR)/$(DESIGN).def > $(ECO_BUILD)/added_cells.txt
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LEF_FILES)" PICTURE_DEF=$< PICTURE_CELLS=$(ECO_BUILD)/added_cells.txt \
 		PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_PNG=$@ openroad -gui -exit -no_init -no_splash eco/picture.tcl > /dev/null
+
+# The kit's extra DRC rules in the same 32 windows as release 1.0's, on the GDS that the ECO's sign-off drc check
+# prepared (make signoff, or signoff run $(ECO_CONFIG) --only drc). This builds nothing.
+ECO_CHECKED_GDS ?= $(BUILD)/signoff/$(DESIGN)_$(ECO)/drc/checked.gds
+
+eco-drc-extra-windows: FINAL_DIR := $(ECO_FINAL_DIR)
+eco-drc-extra-windows:
+	@test -f $(ECO_CHECKED_GDS) || { echo "no GDS from the ECO's sign-off drc check: $(ECO_CHECKED_GDS)"; exit 1; }
+	$(call drc_windows_run,$(ECO_CHECKED_GDS),$(ECO_BUILD)/drc-windows)
