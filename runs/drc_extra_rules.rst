@@ -103,3 +103,24 @@ What the windows leave out: rules whose context reaches beyond 30 um, which
 a window sees only in part, and density, which the kit checks over whole
 areas and which this block, with no metal fill of its own, leaves to the
 chip.
+
+Release 1.1
+-----------
+
+``make eco-drc-extra-windows`` ran the same deck in the same 32 windows on
+release 1.1's layout, on the GDS that the sixth whole run's drc check of
+``marabou_lse_eco1`` had prepared (commit ``bf78a84``). The ECO's final DEF of
+that run and of the later runs is byte for byte the same. Six windows ran side
+by side, and the whole die took 49 minutes::
+
+    make eco-drc-extra-windows THREADS=6 ECO_CHECKED_GDS=.../signoff/marabou_lse_eco1/drc/checked.gds
+
+    32 windows of 392.64 x 392.64 um with a 30 um halo, 272 rules
+    PASS 0 markers outside the SRAM macros
+
+The deck drew 27,606 markers in the halos, on the same 27 rules as on
+release 1.0 (27,596). They were not examined one by one. On release 1.0 such
+markers were the cut edges of the clip. The ECO's cells and wires lie in
+windows ``w2_1`` to ``w4_2`` (columns 2 to 4, rows 1 and 2). The same limits
+apply as on release 1.0: rules whose context reaches beyond 30 um are seen
+only in part, and density is not checked.

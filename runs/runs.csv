@@ -32,3 +32,7 @@ signoff_whole_6_release_1_0,whole sign-off of both releases from a clean clone b
 signoff_whole_6_release_1_1,whole sign-off of both releases from a clean clone beside the locked limits: release 1.1 (OPEN: mutants 83.3%; 31 passed; own checks 17 of 17),1.313,0.00,0.110,,0,2656275,54.7,bf78a84,signoff_full.rst
 signoff_release_1_1,release sign-off of release 1.1 beside the locked limits (FAIL: mutants 83.3%; 31 passed),1.313,0.00,0.110,,0,2656275,54.7,bf78a84,signoff_full.rst
 signoff_release_1_0_lock,release sign-off of release 1.0 beside the locked limits (PASS; 31 passed; lock judged),1.313,0.00,0.110,,0,2655915,54.7,bf78a84,signoff_full.rst
+eco1_mutant_proofs_read,release 1.1 mutant proof logs of the record run read (5 survivors undecided: each reachability proof cut by its CPU limit),,,,,,,,239da07,eco1_mutant_proofs.rst
+eco1_mutants_patience10,release 1.1 mutants with patience = 10 (OPEN: 25 of 30; the proofs kept their CPU limits of 20 and 21 s),,,,,,,,9d72b9d,eco1_mutant_proofs.rst
+eco1_mutants_new_tests,release 1.1 mutants with the cases for each survivor in the bist resets and errors runs (OPEN: 25 of 30; no survivor caught),,,,,,,,5d0dd9b,eco1_mutant_proofs.rst
+eco1_drc_extra_windows,release 1.1 kit's extra rules in 32 windows with a 30 um halo (PASS: 0 markers),,,,,0,,,bf78a84,drc_extra_rules.rst
