@@ -130,8 +130,8 @@ Before design work began, the plan of Marabou-LSE was reviewed by engineers who 
    * - D1
      - The README said that a tag ``v1.0`` marks release 1.0, and the repository holds no tag, so a reader who looks for the release by that name finds nothing.
      - minor
-     - Each release is named in the README by its commit. A tag is cited only where the repository has one.
-     - the README's release sections
+     - Each release is named by its commit, now in the Marabou-LSE releases document. A tag is cited only where the repository has one.
+     - the releases document, sections Release 1.0 and Release 1.1
    * - D2
      - The ECO stage of the flow read the last sign-off run's parasitics when their files were newer than the routed database, and extracted its own otherwise. ``make final`` after a sign-off run could then build another layout than a clean build. The own checks chose their parasitics by file date in the same way.
      - serious
@@ -152,6 +152,11 @@ Before design work began, the plan of Marabou-LSE was reviewed by engineers who 
      - minor
      - The three ring pointers of the context store and the realigner's fetch index reset to 0 and only ever step by one, wrapping to 0 at ``HEADER_CONTEXTS - 1``, so none can reach twelve in functional operation. Release 1.1 adds an assertion that fires when any of the four is twelve or more.
      - every run of the release 1.1 bench on the RTL, in which the assertion never fired
+   * - D7
+     - The hand-off views are extracted with the platform's via resistances, a tenth of the technology LEF's, and with nominal capacitance at both corners, while sign-off uses the LEF's cut resistances and scales capacitance by corner. Against models rebuilt from sign-off's parasitics, the committed models of release 1.0 give clock-to-output up to 0.32 ns early and input hold up to 0.16 ns short at the slow corner, so a chip that closes on them with less margin can fail.
+     - serious (the views), none inside the block
+     - None in this release, because release 1.0's flow scripts and views stay as they are and release 1.1 writes its views the same way. The integration notes give the differences by corner as margin for the chip. Writing the views from sign-off's parasitics is left open.
+     - the comparison in the integration notes, section Using the views, on release 1.0's final database
    * - E1
      - The ECO configuration includes the common settings, whose ``design`` named release 1.0's RTL and testbench, and an included file cannot be overridden. The ECO run would then simulate 1.0's bench on 1.0's RTL, and ``rtl`` would compare the ECO netlist with 1.0's RTL and fail.
      - serious

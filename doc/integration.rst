@@ -236,4 +236,25 @@ Every port pin drives only a buffer placed at the pin, so the pin load that a mo
 
 The LEF blocks every layer from Metal1 to TopMetal2 over the whole die, so the chip routes nothing across the block. The signal pins and the supply taps lie inside these obstructions, and the signal pins carry the antenna areas of their nets. The kit's extraction rules hold a single model, so the SPEF files of the two corners carry the same nominal parasitics. The SDC views source no script and give every value resolved. Their reference registers were chosen at the slow corner, and the driving cell of the inputs names no library, so the files serve both corners.
 
+The views carry less wire resistance and capacitance than the block's sign-off. Their extraction takes the platform's via resistances, a tenth of those in the technology LEF, and the nominal capacitance at both corners. Sign-off extracts with the LEF's cut resistances and scales capacitance by 1.12 at the slow corner and 0.88 at the fast corner. Timing models rebuilt from sign-off's parasitics of release 1.0 differ from the committed ones as the table shows (model from sign-off's parasitics minus committed model). Less than half of each difference comes from the via resistance. Until the views are written from sign-off's parasitics, the chip should add these amounts as margin on the block's outputs and on input hold. Sign-off's own timing of the block, its port budgets included, uses its own parasitics and is not affected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - corner
+     - clock to output
+     - input setup
+     - input hold
+   * - slow
+     - +0.01 to +0.32 ns, median +0.22 ns
+     - -0.14 to +0.03 ns, median -0.12 ns
+     - -0.02 to +0.16 ns, median +0.15 ns
+   * - fast
+     - -0.03 to +0.06 ns, median +0.01 ns
+     - -0.11 to +0.01 ns, median -0.04 ns
+     - 0.00 to +0.12 ns, median +0.05 ns
+
+The largest clock-to-output differences are on ``m_axis_tdata`` (``m_axis_tdata[76]``, +0.32 ns), and the largest hold differences at the fast corner on ``s_axis_tdata[109]``, ``s_axis_tdata[107]`` and ``scan_in[7]`` (+0.12 ns). The comparison was made once, on release 1.0's final database, for ``func`` and without the typical corner. Release 1.1's views are extracted the same way.
+
 ``make check-views`` reads the LEF with the kit's technology LEF and checks its size against the die, its pins against the ports of the netlist, its supply pins against the taps and its obstructions over the die and the macros. It then times the ports through each model in a wrapper netlist with the port budgets of ``func``, and compares every port's setup and hold slack with the block's own timing of the routed database on the same parasitics, without the shared-path credit, within 5 ps. On the routed database of the insertion delays above, the LEF passes, and all 844 port paths agree at both corners, the largest difference being 4.9 ps at the slow corner (``s_axis_tready``, setup) and 3.0 ps at the fast corner. ``make check-views-bad`` shows that the check fails on a LEF without ``s_axis_tdata[0]`` and on a slow model whose setup arc at ``s_axis_tdata[5]`` asks 0.1 ns more.
