@@ -197,3 +197,25 @@ of mutant 2 during reset, which only an RTL assertion sees. The sign-off
 command's proofs of the five are cut by a CPU limit that ``patience`` does not
 raise. The row in ``signoff/pending`` keeps the figure and gives this cause,
 and release 1.1 is not signed off.
+
+Trying the proofs again
+-----------------------
+
+The mutants were run once more on commit ``f2bdc42``, on a newly installed
+machine with the same sign-off command (1.6d), to see whether the proofs'
+limit had changed::
+
+    make eco-source
+    signoff run signoff/marabou_lse_eco1.toml --only mutants --out build/signoff/eco1-mut-retry
+
+    OPEN  mutants      1 of 2 items passed, 157 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent, 2 set aside)
+            note: all: set aside by rule, without proof, and redrawn: 19, 31. ...
+
+The same five survived (2, 6, 9, 17 and 21), and control mutant 109 again
+survived within its bar (19 of 20). Mutant 31, which the seventh whole run
+proved equivalent, was set aside by rule here, so which of the two verdicts
+a replacement gets varies between runs, while the score does not. The
+command lines beside the proof logs still carry ``prlimit --cpu=20`` (57
+proofs) and ``prlimit --cpu=21`` (16), with ``patience = 10`` in the
+configuration, so the limit of the pending row stands.

@@ -36,3 +36,4 @@ eco1_mutant_proofs_read,release 1.1 mutant proof logs of the record run read (5 
 eco1_mutants_patience10,release 1.1 mutants with patience = 10 (OPEN: 25 of 30; the proofs kept their CPU limits of 20 and 21 s),,,,,,,,9d72b9d,eco1_mutant_proofs.rst
 eco1_mutants_new_tests,release 1.1 mutants with the cases for each survivor in the bist resets and errors runs (OPEN: 25 of 30; no survivor caught),,,,,,,,5d0dd9b,eco1_mutant_proofs.rst
 eco1_drc_extra_windows,release 1.1 kit's extra rules in 32 windows with a 30 um halo (PASS: 0 markers),,,,,0,,,bf78a84,drc_extra_rules.rst
+eco1_mutants_retry,release 1.1 mutants again on a new machine with sign-off 1.6d (OPEN: 25 of 30; the proofs still carry CPU limits of 20 and 21 s),,,,,,,,f2bdc42,eco1_mutant_proofs.rst
