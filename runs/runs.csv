@@ -37,3 +37,5 @@ eco1_mutants_patience10,release 1.1 mutants with patience = 10 (OPEN: 25 of 30; 
 eco1_mutants_new_tests,release 1.1 mutants with the cases for each survivor in the bist resets and errors runs (OPEN: 25 of 30; no survivor caught),,,,,,,,5d0dd9b,eco1_mutant_proofs.rst
 eco1_drc_extra_windows,release 1.1 kit's extra rules in 32 windows with a 30 um halo (PASS: 0 markers),,,,,0,,,bf78a84,drc_extra_rules.rst
 eco1_mutants_retry,release 1.1 mutants again on a new machine with sign-off 1.6d (OPEN: 25 of 30; the proofs still carry CPU limits of 20 and 21 s),,,,,,,,f2bdc42,eco1_mutant_proofs.rst
+signoff_whole_8_release_1_0,whole sign-off of release 1.0 from a clean clone beside the locked limits (PASS; 31 passed; own checks 17 of 17),1.313,0.00,0.110,,0,2655915,54.7,f2bdc42,signoff_full.rst
+signoff_whole_8_release_1_1,whole sign-off of release 1.1 from a clean clone beside the locked limits (OPEN: mutants 83.3% alone; 31 passed; own checks 17 of 17),1.313,0.00,0.110,,0,2656275,54.7,f2bdc42,signoff_full.rst

@@ -255,3 +255,57 @@ against both locked limits files, which its first release run could not do
 release of over 10,000 cells leaves them, and density was not checked. DRC
 took 29 minutes and LVS 27 in release 1.0's run.
 
+
+Seventh whole run: interrupted
+------------------------------
+
+``make signoff THREADS=8`` in a fresh clone of commit ``ea9639d`` beside the
+locked limits, with an empty build folder. Both sign-off runs ended::
+
+    SIGNOFF PASS marabou_lse: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF OPEN marabou_lse_eco1 (not signed off): 31 passed; open: mutants; not applicable: levels, faults
+
+and the own checks passed 17 of 17 on release 1.0's layout. The machine was
+shut down while the own checks ran on release 1.1's layout, and its build
+folder and log were lost with it, so this run does not count as a whole run.
+The figures that had been read from it before then equal the sixth run's:
+both final DEF files, both databases and the ECO's stitching order were byte
+for byte those of the sixth run. One thing differed. Among release 1.1's
+mutants, number 31 was proved equivalent and not set aside ("5 others proved
+equivalent, 1 set aside"), with the same five survivors and the same score.
+
+Eighth whole run: releases 1.0 and 1.1
+--------------------------------------
+
+``make signoff THREADS=8`` in a fresh clone of commit ``f2bdc42`` beside the
+locked limits, on a newly installed machine with an empty build folder. Since
+the sixth run, the commits change documents, run records, the testbench patch
+of release 1.1 (new cases in three runs), the ECO configuration's
+``patience`` and pending row, and add the windowed extra-rules target. The
+run rebuilt release 1.0 from synthesis to GDS, applied the ECO, synthesized
+the patched RTL, built both sets of hand-off views, ran sign-off on both
+configurations and the own checks on both layouts, in 82 minutes::
+
+    SIGNOFF PASS marabou_lse: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF OPEN marabou_lse_eco1 (not signed off): 31 passed; open: mutants; not applicable: levels, faults
+
+    make own-checks      17 passed, 0 failed
+    make eco-own-checks  17 passed, 0 failed
+
+For both releases ``lock`` passed 2 of 2 and ``record`` 18 of 18. For
+release 1.1 the frozen keeps (5 of 5) and goals (8 of 8) held, with 15 cells
+added, none moved, removed or resized and 54 nets routed again, and the one
+open item was the mutant score, 25 of 30 (83.3%, "4 others proved
+equivalent, 2 set aside", mutants 19 and 31 set aside by rule), with the same
+five survivors. The bench passed 16 of 16 items for release 1.1 and 15 of 15
+for release 1.0.
+
+The figures equal the sixth run's to the digits of its table: setup slack
++1.313 ns on both, hold slack +0.110 ns, 21,203 and 21,224 cells after
+synthesis, 769,825 and 770,184 um2 of cells, 3.923 and 3.930 m of wire,
+34.18 and 34.19 mW of workload power, 86.7% and 83.3% of mutants, 95% of
+control mutants, and 99.5% of lines and 98.9% of branches covered. The own
+checks gave idle 2.274 and 2.275 mW (8.1% of the standard-cell full load),
+25% load 11.613 mW (35.4%), full load 53.456 and 53.458 mW, and mean clock
+insertions that differ by +0.066 ns at the slow corner. DRC took 2,031 s and
+1,884 s, LVS 1,878 s and 1,750 s, for release 1.0 and 1.1.
