@@ -39,3 +39,4 @@ eco1_drc_extra_windows,release 1.1 kit's extra rules in 32 windows with a 30 um 
 eco1_mutants_retry,release 1.1 mutants again on a new machine with sign-off 1.6d (OPEN: 25 of 30; the proofs still carry CPU limits of 20 and 21 s),,,,,,,,f2bdc42,eco1_mutant_proofs.rst
 signoff_whole_8_release_1_0,whole sign-off of release 1.0 from a clean clone beside the locked limits (PASS; 31 passed; own checks 17 of 17),1.313,0.00,0.110,,0,2655915,54.7,f2bdc42,signoff_full.rst
 signoff_whole_8_release_1_1,whole sign-off of release 1.1 from a clean clone beside the locked limits (OPEN: mutants 83.3% alone; 31 passed; own checks 17 of 17),1.313,0.00,0.110,,0,2656275,54.7,f2bdc42,signoff_full.rst
+signoff_release_1_0_8,release sign-off of release 1.0 on the eighth whole run's build beside the locked limits (PASS; 31 passed; lock judged),1.313,0.00,0.110,,0,2655915,54.7,f2bdc42,signoff_full.rst

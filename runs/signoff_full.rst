@@ -309,3 +309,18 @@ checks gave idle 2.274 and 2.275 mW (8.1% of the standard-cell full load),
 25% load 11.613 mW (35.4%), full load 53.456 and 53.458 mW, and mean clock
 insertions that differ by +0.066 ns at the slow corner. DRC took 2,031 s and
 1,884 s, LVS 1,878 s and 1,750 s, for release 1.0 and 1.1.
+
+Release run on the eighth run's build
+-------------------------------------
+
+Release 1.0's release run was made in the clone of the eighth run, beside the
+locked limits, on the build that it left, with a folder of its own::
+
+    signoff run signoff/marabou_lse.toml --release --out build/signoff/release-1.0
+    SIGNOFF PASS marabou_lse: 31 passed; not applicable: frozen, levels, faults
+
+``lock`` passed 2 of 2 and ``record`` 18 of 18. As in every release run of
+over 10,000 cells, the kit's extra DRC rules were left out, and density was
+not checked. DRC took 1,738 s and LVS 1,601 s. Release 1.1's release run was
+not repeated: a release run takes no item from the pending list, so its
+mutant score fails it, as on the sixth run's build.
