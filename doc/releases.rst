@@ -1,0 +1,155 @@
+Marabou-LSE releases
+====================
+
+Marabou-LSE has two releases. Release 1.0 is the block as first signed off,
+built by the flow from the RTL in ``rtl/``. Release 1.1 adds a traffic class of
+its own for exception frames (CONTROL.EXC_TC), made as an ECO on release 1.0's
+routed database. The repository holds no tag, so each release is named here by
+its commit. ``make signoff`` builds both from a clean build folder and signs off
+both, and ``runs/`` holds the record of each run named below.
+
+Release 1.1
+-----------
+
+Release 1.1 is the design of commit ``bf78a84``: release 1.0's database with
+the ECO of ``eco/exc_tc.tcl``, the patched RTL and testbench that make builds
+from ``eco/``, and the sign-off configuration ``signoff/marabou_lse_eco1.toml``.
+Later commits change only documents, run records, the ECO picture, the
+configuration's ``patience``, the pending row and the testbench patch, which
+gained cases in three runs. The specification describes the change
+(section Release 1.1: exception traffic class).
+
+The ECO adds three scan flops for EXC_TC on a leaf of the register group's
+gated clock, their load, read-back and result-class cells and three repair
+buffers, moves no cell of release 1.0, and routes 54 nets again
+(``runs/eco1_exc_tc.rst``). It is an all-layer change, because the block has
+no spare cells. The LEF is identical to release 1.0's, and the timing models
+differ by at most 11.1 ps (integration notes, section Hand-off views).
+
+.. figure:: layout_eco1.png
+
+   The ECO's cells (green) and the wires of their nets (yellow), from the
+   register block (left, about 930 um from the west edge) to the action unit
+   (right), 1,120 by 200 um of the die (``make doc/layout_eco1.png``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - run
+     - commit
+     - verdict
+   * - ``signoff run signoff/marabou_lse_eco1.toml --record``
+     - ``239da07``
+     - OPEN: 30 passed, mutants open; the ECO's figures written to ``runs/signoff.csv``
+   * - ``make signoff`` from a clean clone with the locked limits beside it, build folder empty
+     - ``bf78a84``
+     - OPEN: 31 passed, lock, frozen, goals and record among them; mutants open (83.3%); own checks 17 of 17
+   * - ``signoff run signoff/marabou_lse_eco1.toml --release``, on that build
+     - ``bf78a84``
+     - FAIL: 31 passed, the mutant score failed, since a release run takes no open item
+   * - the kit's extra DRC rules in 32 windows (``make eco-drc-extra-windows``)
+     - ``bf78a84``
+     - no marker (``runs/drc_extra_rules.rst``)
+   * - ``signoff run signoff/marabou_lse_eco1.toml --only mutants``, with ``patience = 10``
+     - ``9d72b9d``
+     - OPEN: 25 of 30, since the proofs kept their CPU limits (``runs/eco1_mutant_proofs.rst``)
+   * - the same with the new cases in the ``bist``, ``resets`` and ``errors`` runs
+     - ``5d0dd9b``
+     - OPEN: 25 of 30, no survivor caught
+   * - ``signoff run signoff/marabou_lse_eco1.toml --only mutants``, again, on a new machine
+     - ``f2bdc42``
+     - OPEN: 25 of 30, the proofs still under their CPU limits
+   * - ``make signoff`` from a clean clone with the locked limits beside it, build folder empty
+     - ``f2bdc42``
+     - OPEN: 31 passed, lock, frozen, goals and record among them; mutants open (83.3%); own checks 17 of 17
+
+Closed: the ECO's function, logic, timing, layout and deck checks, its frozen
+keeps and goals, its hand-off views, and every own check on its layout.
+
+Open: the mutant score, 83.3% against 85%, and therefore the release run. Three
+attempts left it there (``runs/eco1_mutant_proofs.rst``), and the pending row
+marks it as a limit of the sign-off command, whose proofs of the five
+survivors are cut by a CPU limit that its ``patience`` setting does not raise.
+The kit's density rules were not run on its layout.
+
+Release 1.0
+-----------
+
+Release 1.0 is the design of commit ``744148d``. Later commits change no RTL,
+testbench or constraint of release 1.0. The one change to its flow scripts is
+in the ECO stage, which now always extracts its own parasitics, the path that a
+clean build always took (review row D2), and a clean rebuild after it gives the
+same final DEF and database byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - run
+     - commit
+     - verdict
+   * - ``make signoff`` from a clean checkout, build folder empty
+     - ``744148d``
+     - PASS: 30 passed, the record check among them; own checks 17 of 17
+   * - ``signoff run signoff/marabou_lse.toml --release``, on that build
+     - ``744148d``
+     - PASS: 30 passed, every release bar met; ``lock`` had nothing to judge, since that checkout had no locked limits beside it
+   * - the kit's extra DRC rules in 32 windows (``make drc-extra-windows``)
+     - ``1ac4f7b``, the same DEF
+     - no marker
+   * - ``make signoff`` from a clean clone with the locked limits beside it, build folder empty
+     - ``bf78a84``, the same DEF and database
+     - PASS: 31 passed, lock and record among them
+   * - ``signoff run signoff/marabou_lse.toml --release``, on that build, with the locked limits beside it
+     - ``bf78a84``, the same DEF and database
+     - PASS: 31 passed, lock and record among them, every release bar met
+   * - ``make signoff`` from a clean clone with the locked limits beside it, build folder empty
+     - ``f2bdc42``
+     - PASS: 31 passed, lock and record among them; own checks 17 of 17
+   * - ``signoff run signoff/marabou_lse.toml --release``, on that build, with the locked limits beside it
+     - ``f2bdc42``
+     - PASS: 31 passed, lock and record among them, every release bar met
+
+Closed: everything that sign-off judges, and every own check.
+
+Open: the kit's extra DRC rules have no whole-die run that finished. On one
+core they did not finish within sign-off's 180-minute time-out, on the release
+layout or on an earlier one. Run in 32 overlapping windows with a 30 um halo,
+they gave no marker in any window's own area (``runs/drc_extra_rules.rst``).
+Rules whose context reaches beyond 30 um are seen there only in part. The
+kit's density rules are not run, because the block carries no metal fill of
+its own and density is judged at the chip after its fill. Four mutants
+survive within the bar. One is a lost reset of the frame FIFO's read enable,
+which holds the FIFO macros enabled through a core reset and shows at no
+port.
+
+Both releases
+-------------
+
+The RTL was frozen at commit ``bfe45b0``. Two changes followed, each with its
+reason in the review table: clock gates no longer open for a reset (commit
+``80091dd``, row C3), and the SRAM wrappers assert that no memory is enabled
+while held in reset (commit ``1feb953``, row C2), which leaves the netlist
+unchanged. Release 1.1 changes the RTL only through the patch in ``eco/``. The
+die is 3141.12 um wide and 1570.56 um high, 4.933 mm2, with a core of
+3125.76 x 1553.58 um, fixed in the floorplan script.
+
+The core reset reaches the ingress registers through about 25 small buffers
+in series, which the repair steps built (5.3 ns of the period at the slow
+corner, recovery slack +2.45 ns). It is met, but it is not a planned reset
+tree (review row D4), and neither release changes it.
+
+``make handoff`` builds release 1.0's views from the final database into
+``build/handoff/``: the GDS, the routed scan-inserted netlist with and without
+supplies, the LEF abstract, timing models at the slow and fast corners for
+``func``, SPEF at both corners, and SDC files for ``func`` and ``shift``.
+``make eco-handoff`` builds release 1.1's views into ``build/eco1/handoff/``.
+The LEF and timing models of both are committed under ``views/``, and
+sign-off's ``rebuilt`` check holds them equal to those just built. The
+integration notes give the pins, clock insertion delays, supply taps, power
+and IR figures, scan and BIST use, and what the views leave out. The views of
+both releases are extracted with less via resistance and capacitance than
+sign-off's, so their clock-to-output and input hold arcs are optimistic by up
+to 0.32 ns at the slow corner. The integration notes give the margin by corner
+(review row D7).
