@@ -20,6 +20,14 @@ LEF_FILES := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef 
 
 include tools/tools.mk
 
+# Parasitics as sign-off extracts them, by OpenROAD from a final DEF (flow/extraction.tcl): $(1) DEF, $(2) corners,
+# $(3) prefix of the SPEF files, $(4) log
+extraction_run = env EXTRACT_DEF=$(abspath $(1)) EXTRACT_LEFS="$(LEF_FILES)" SPEF_CORNERS="$(2)" SPEF_PREFIX=$(abspath $(3)) \
+	openroad -exit -no_init -no_splash -threads 1 flow/extraction.tcl > $(4) 2>&1 || { tail -5 $(4); exit 1; }
+
+# fails unless the DEF $(1) exists and is not older than the database $(2), with which the flow writes it
+def_of_database = @test -f $(1) -a ! $(2) -nt $(1) || { echo "$(1) is missing or older than $(2)"; exit 1; }
+
 export PYTHONDONTWRITEBYTECODE := 1
 
 export DESIGN
@@ -121,6 +129,8 @@ signoff:
 	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) compare-views-signoff || status=1; \
+	$(MAKE) eco-compare-views-signoff || status=1; \
 	exit $$status
 
 picture: doc/layout_placed.png doc/layout_routed.png

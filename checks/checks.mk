@@ -4,6 +4,8 @@ include tools/checks.mk
 CHECKS_DIR ?= $(BUILD)/checks
 POWER_DIR := $(CHECKS_DIR)/power
 ROUTED_DB ?= $(LAYOUT_DIR)/8_eco.odb
+# the same layout as DEF, which the extraction reads
+ROUTED_DEF ?= $(FINAL_DIR)/$(DESIGN).def
 FINAL_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
 SCAN_ORDER ?= $(LAYOUT_DIR)/scan_chains.txt
 DESIGN_JSON ?= design.json
@@ -89,12 +91,13 @@ sram-enables-bad: $(POWER_DIR)/idle_sram.vcd
 	@python3 checks/sram_enables.py --run idle $(POWER_DIR)/idle_enable_held.vcd $(POWER_DIR)/idle_sram.log \
 		> $(CHECKS_DIR)/sram_enables_bad.txt; $(rejected_on_fail)
 
-# Parasitics are extracted from the routed database that the checks judge, and from nothing else, with the one
-# set of extraction rules for every corner.
-$(CHECKS_DIR)/parasitics_%.spef: $(ROUTED_DB) checks/parasitics.tcl
-	@mkdir -p $(@D)
-	$(call analysis_run,checks/parasitics.tcl,parasitics_$*,ROUTED_DB=$< SPEF_OUT=$@) || { tail -5 $(CHECKS_DIR)/parasitics_$*.log; exit 1; }
-	@echo "$@: extracted from $<"
+# Parasitics are extracted from the final DEF of the layout that the checks judge, as sign-off extracts them
+# (flow/extraction.tcl), once for the three corners.
+$(CHECKS_DIR)/parasitics_slow.spef $(CHECKS_DIR)/parasitics_typ.spef $(CHECKS_DIR)/parasitics_fast.spef &: $(ROUTED_DB) flow/extraction.tcl
+	@mkdir -p $(CHECKS_DIR)
+	$(call def_of_database,$(ROUTED_DEF),$(ROUTED_DB))
+	$(call extraction_run,$(ROUTED_DEF),slow typ fast,$(CHECKS_DIR)/parasitics_,$(CHECKS_DIR)/parasitics.log)
+	@echo "$(CHECKS_DIR)/parasitics_*.spef: extracted from $(ROUTED_DEF)"
 
 # power shares
 

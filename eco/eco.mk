@@ -10,6 +10,7 @@ ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 ECO_DB := $(ECO_LAYOUT_DIR)/9_exc_tc.odb
 
 .PHONY: eco-clean eco-source eco-synth eco-final eco-handoff eco-update-views eco-check-views eco-own-checks eco-function \
+	eco-compare-views-signoff \
 	eco-compare-views eco-drc-extra-windows
 
 eco-source: $(ECO_SOURCE)/patched
@@ -71,6 +72,9 @@ eco_views = HANDOFF_DIR=$(ECO_BUILD)/handoff HANDOFF_LAYOUT_DIR=$(ECO_LAYOUT_DIR
 eco-handoff: eco-final $(ECO_DB)
 	$(MAKE) --no-print-directory handoff $(eco_views)
 
+eco-compare-views-signoff: eco-final $(ECO_DB)
+	$(MAKE) --no-print-directory compare-views-signoff SIGNOFF_PARASITICS=$(BUILD)/signoff/$(DESIGN)_$(ECO)/parasitics $(eco_views)
+
 eco-check-views: eco-final $(ECO_DB)
 	$(MAKE) --no-print-directory check-views check-views-bad $(eco_views)
 
@@ -80,7 +84,7 @@ eco-update-views: eco-handoff
 	cp $(ECO_BUILD)/handoff/$(DESIGN)_fast.lib views/$(DESIGN)_$(ECO)_fast.lib
 
 eco-own-checks: eco-final $(ECO_DB) eco-source
-	$(MAKE) --no-print-directory own-checks CHECKS_DIR=$(ECO_BUILD)/checks ROUTED_DB=$(ECO_DB) \
+	$(MAKE) --no-print-directory own-checks CHECKS_DIR=$(ECO_BUILD)/checks ROUTED_DB=$(ECO_DB) ROUTED_DEF=$(ECO_FINAL_DIR)/$(DESIGN).def \
 		FINAL_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v SCAN_ORDER=$(ECO_LAYOUT_DIR)/scan_chains.txt \
 		UTILIZATION_DEF=$(ECO_FINAL_DIR)/$(DESIGN).def IR_SOURCES=$(ECO_LAYOUT_DIR)/power_sources.toml \
 		DESIGN_JSON=eco/design.json $(eco_views)

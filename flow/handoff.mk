@@ -44,17 +44,47 @@ $(HANDOFF_WORK)/model_sdc/func.sdc: constraints/func.sdc constraints/common.sdc
 	sed '/^set_driving_cell /d' constraints/common.sdc > $(@D)/common.sdc
 	! grep -q set_driving_cell $(@D)/*.sdc
 
+# The parasitics of both corners, extracted from the final DEF as sign-off extracts them. The DEF is written with
+# the final database and is not a prerequisite, so that building the views never starts the flow again.
+$(HANDOFF_DIR)/$(DESIGN)_slow.spef $(HANDOFF_DIR)/$(DESIGN)_fast.spef &: $(HANDOFF_DB) flow/extraction.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	$(call def_of_database,$(HANDOFF_FINAL_DIR)/$(DESIGN).def,$(HANDOFF_DB))
+	$(call extraction_run,$(HANDOFF_FINAL_DIR)/$(DESIGN).def,slow fast,$(HANDOFF_DIR)/$(DESIGN)_,$(HANDOFF_WORK)/extraction.log)
+
 # Each corner has a session of its own, because with both loaded the fast model takes the slow corner's delays.
-$(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_DB) $(HANDOFF_WORK)/model_sdc/func.sdc \
+# PARASITICS_SPEF names the SPEF that the model is timed with: the hand-off SPEF of its corner by default.
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DB) $(HANDOFF_DIR)/$(DESIGN)_%.spef $(HANDOFF_WORK)/model_sdc/func.sdc \
 		flow/handoff_timing.tcl flow/setup.tcl
 	$(call layout_run,flow/handoff_timing.tcl,$(HANDOFF_LOG)handoff_$*,$(handoff_database) CORNERS=$* \
-		SDC_FILE=$(abspath $(HANDOFF_WORK))/model_sdc/func.sdc HANDOFF_DIR=$(abspath $(HANDOFF_DIR)))
+		SDC_FILE=$(abspath $(HANDOFF_WORK))/model_sdc/func.sdc HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+		PARASITICS_SPEF=$(abspath $(HANDOFF_DIR))/$(DESIGN)_$*.spef)
 
 # each mode's constraints resolved on the routed database at the slow corner
 $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_DIR)/$(DESIGN)_slow.spef constraints/%.sdc constraints/common.sdc \
 		flow/handoff_sdc.tcl flow/setup.tcl
 	$(call layout_run,flow/handoff_sdc.tcl,$(HANDOFF_LOG)handoff_sdc_$*,$(handoff_database) CORNERS=slow MODE=$* \
 		SDC_FILE=$(abspath constraints/$*.sdc) SPEF=$(abspath $<) SDC_OUT=$(abspath $@))
+
+# The timing models written again from sign-off's parasitics of the same layout (SIGNOFF_PARASITICS: the parasitics
+# folder of a sign-off run of this layout), and compared with the hand-off models by arc class, within 20 ps
+# (checks/views_compare.py). This builds no view.
+SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(DESIGN)/parasitics
+SIGNOFF_SPEF_slow := slow_1p08V_125C.spef
+SIGNOFF_SPEF_fast := fast_1p32V_m40C.spef
+VIEWS_SIGNOFF_DIR := $(HANDOFF_WORK)/signoff_parasitics
+
+.PHONY: compare-views-signoff
+compare-views-signoff: $(HANDOFF_DB) $(HANDOFF_WORK)/model_sdc/func.sdc $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
+	@mkdir -p $(VIEWS_SIGNOFF_DIR)
+	@status=0; for corner in $(HANDOFF_CORNERS); do \
+		case $$corner in slow) spef=$(SIGNOFF_SPEF_slow);; fast) spef=$(SIGNOFF_SPEF_fast);; esac; \
+		test -f $(SIGNOFF_PARASITICS)/$$spef || { echo "no sign-off parasitics $(SIGNOFF_PARASITICS)/$$spef"; exit 1; }; \
+		$(call layout_run,flow/handoff_timing.tcl,$(HANDOFF_LOG)views_signoff_$$corner,$(handoff_database) CORNERS=$$corner \
+			SDC_FILE=$(abspath $(HANDOFF_WORK))/model_sdc/func.sdc HANDOFF_DIR=$(abspath $(VIEWS_SIGNOFF_DIR)) \
+			PARASITICS_SPEF=$(abspath $(SIGNOFF_PARASITICS))/$$spef); \
+		python3 checks/views_compare.py --first $(VIEWS_SIGNOFF_DIR)/$(DESIGN)_$$corner.lib \
+			--second $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib --corner $$corner || status=1; \
+	done; exit $$status
 
 # own check of the views
 # The LEF and the timing models are read by OpenROAD and OpenSTA, as a chip flow reads them, and not by the
