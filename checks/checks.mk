@@ -199,3 +199,69 @@ sram-paths: $(CHECKS_DIR)/parasitics_slow.spef $(CHECKS_DIR)/parasitics_fast.spe
 			|| { tail -5 $(CHECKS_DIR)/sram_paths_$$corner.log; exit 1; }; \
 		grep -E '^(corner|read capture|input hold|hold cells|FAIL)' $(CHECKS_DIR)/sram_paths_$$corner.log; \
 	done
+
+# The memory-enable rules at the pins of every SRAM macro (checks/sram_pin_rules.sv), beside each of the bench's runs,
+# on the RTL, the synthesized netlist and the final netlist of the layout judged.
+PIN_RULES_DIR := $(CHECKS_DIR)/pin_rules
+PIN_RULES_JOBS ?= 4
+SYNTH_NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
+DESIGN_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+BENCH_RUNS := $(shell python3 -c "import json, sys; runs = json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']; \
+	names = [run[len('+test='):] for run in runs if run.startswith('+test=') and ' ' not in run]; \
+	print(' '.join(names) if len(names) == len(runs) else 'UNREAD_PLUSARGS')")
+PIN_RULES_FORMS := rtl synth final
+PIN_RULES_LOGS := $(foreach form,$(PIN_RULES_FORMS),$(foreach run,$(BENCH_RUNS),$(PIN_RULES_DIR)/$(form)/$(run).log))
+PIN_RULES_TOPS := marabou_lse_tb sram_pin_rules
+PERIOD_NS := 8.51
+
+.PHONY: sram-pin-rules sram-pin-rules-bad pin-rules-logs
+
+# Each run leaves its log with the simulator's exit status as its last line, and the summary judges them all.
+$(PIN_RULES_DIR)/rtl/%.log: $(DESIGN_RTL) $(BENCH_FILES) checks/sram_pin_rules.sv
+	@mkdir -p $(@D)
+	-$(call rtl_simulation,$(PIN_RULES_TOPS),$(DESIGN_RTL) $(BENCH_FILES) checks/sram_pin_rules.sv +test=$* +period_ns=$(PERIOD_NS),$@); \
+		echo "EXIT $$?" >> $@
+
+$(PIN_RULES_DIR)/synth/%.log: $(SYNTH_NETLIST) $(BENCH_FILES) checks/sram_pin_rules.sv
+	@mkdir -p $(@D)
+	-$(call netlist_simulation,$(PIN_RULES_TOPS),$(SYNTH_NETLIST) $(BENCH_FILES) checks/sram_pin_rules.sv +test=$* +period_ns=$(PERIOD_NS),$@); \
+		echo "EXIT $$?" >> $@
+
+$(PIN_RULES_DIR)/final/%.log: $(SIM_NETLIST) $(BENCH_FILES) checks/sram_pin_rules.sv
+	@mkdir -p $(@D)
+	-$(call netlist_simulation,$(PIN_RULES_TOPS),$(SIM_NETLIST) $(BENCH_FILES) checks/sram_pin_rules.sv +test=$* +period_ns=$(PERIOD_NS),$@); \
+		echo "EXIT $$?" >> $@
+
+pin-rules-logs: $(PIN_RULES_LOGS)
+
+sram-pin-rules: $(if $(filter final,$(PIN_RULES_FORMS)),$(SIM_NETLIST))
+	@test "$(BENCH_RUNS)" != UNREAD_PLUSARGS || { echo "$(DESIGN_JSON): a bench run is not a plain +test=NAME"; exit 1; }
+	@mkdir -p $(PIN_RULES_DIR)
+	@$(MAKE) --no-print-directory -j $(PIN_RULES_JOBS) pin-rules-logs THREADS=2 > $(PIN_RULES_DIR).make.log 2>&1 \
+		|| { tail -5 $(PIN_RULES_DIR).make.log; exit 1; }
+	python3 checks/sram_pin_rules.py --runs $(BENCH_RUNS) --forms $(foreach form,$(PIN_RULES_FORMS),$(form)=$(PIN_RULES_DIR)/$(form))
+
+# A copy of the RTL whose frame FIFO read enable has lost its reset, run from a random two-state start, as the
+# sign-off command's mutant runs start: the judge must fail the resets run on that enable in the core reset.
+PIN_RULES_BAD_DIR := $(CHECKS_DIR)/pin_rules_bad
+
+sram-pin-rules-bad: $(DESIGN_RTL) $(BENCH_FILES) checks/sram_pin_rules.sv tests/cases/fifo_read_enable_no_reset.py
+	@mkdir -p $(PIN_RULES_BAD_DIR)
+	python3 tests/cases/fifo_read_enable_no_reset.py --rtl $(DESIGN_RTL) --out $(PIN_RULES_BAD_DIR)/rtl
+	@$(call rtl_simulation,$(PIN_RULES_TOPS),$(two_state_start) \
+		$(foreach file,$(DESIGN_RTL),$(PIN_RULES_BAD_DIR)/rtl/$(notdir $(file))) $(BENCH_FILES) checks/sram_pin_rules.sv \
+		+test=resets +period_ns=$(PERIOD_NS),$(PIN_RULES_BAD_DIR)/resets.log); echo "EXIT $$?" >> $(PIN_RULES_BAD_DIR)/resets.log
+	@grep -E '^(PIN RULES|BENCH|EXIT)' $(PIN_RULES_BAD_DIR)/resets.log
+	@if grep -q '^PIN RULES FAIL B_MEN of .*u_frame_fifo.* in the core reset' $(PIN_RULES_BAD_DIR)/resets.log \
+		&& ! grep -q '^PIN RULES PASS' $(PIN_RULES_BAD_DIR)/resets.log; then echo "the check rejected the RTL"; else exit 1; fi
+
+OWN_CHECKS += sram-pin-rules sram-pin-rules-bad
+
+# the same on the RTL of both releases alone, with the bad input, for CI
+.PHONY: ci-pin-rules
+ci-pin-rules: eco-source
+	@status=0; \
+	$(MAKE) --no-print-directory sram-pin-rules PIN_RULES_FORMS=rtl CHECKS_DIR=$(BUILD)/ci-pin-rules || status=1; \
+	$(MAKE) --no-print-directory sram-pin-rules sram-pin-rules-bad PIN_RULES_FORMS=rtl DESIGN_JSON=eco/design.json \
+		CHECKS_DIR=$(BUILD)/ci-pin-rules-eco1 || status=1; \
+	exit $$status

@@ -108,6 +108,12 @@ Every shift that the realigner makes is a whole number of four-byte labels, so e
 
 ``A_DLY`` and ``B_DLY`` are tied high, as the macro datasheet asks. The bit masks ``A_BM`` and ``B_BM`` and their BIST twins are tied high too, because every write is a whole word. The functional and BIST clock pins of every macro are on the ``clk`` tree. A memory enable (``A_MEN``, ``B_MEN``) is high only in a cycle with an access, so no SRAM is enabled while the block is idle and a lookup enables exactly one bank.
 
+These rules hold at the macro pins, at every rising edge of ``clk``, in the windows below. The project's own check of the memory-enable rules judges them there (Marabou-LSE verification, section The project's own checks).
+
+- No memory enable, functional or BIST (``A_MEN``, ``B_MEN``, ``A_BIST_MEN``, ``B_BIST_MEN``), is high while the SRAM wrappers are held in the core reset, since a core in reset is idle. The window runs from the first rising edge of ``clk`` after ``rst_n`` falls through the second rising edge after ``rst_n`` rises. The reset synchronizer asserts the wrappers' reset at once and releases it only after that second edge, so the two release cycles belong to the reset. From a power-up state the rule holds from the first edge at which ``rst_n`` is low, when the reset has acted.
+- No memory enable is high while the block is idle. The block is idle at an edge when no BIST run is in progress and every valid signal of the two streams and of the five AXI4-Lite channels has been low for more than 64 edges, that edge included. The check judges this rule in the bench's idle run, which starts no BIST run, over the idle stretches that the idle power figure is measured on.
+- At most one incoming-label bank has its functional enable high at an edge. A BIST run enables every macro at once through the BIST enables, which this rule does not count.
+
 The BIST collar in each wrapper expands the two-bit data background from ``lse_mbist`` and compares the read data beside the macro, so only a few wires run from the controller to each macro. BIST runs at speed in ``func``. A start request clears the forwarding enable and is taken only when the block has drained, that is when the input is stalled, every context is free and no table access is in flight. The input stays stalled until the run ends, and the tables must be loaded again afterwards. The functional and BIST memory enables are held low for one cycle on each side of every change of ``A_BIST_EN`` or ``B_BIST_EN``, as the datasheet asks.
 
 A core reset during a BIST run ends the run at once. The controller and the BIST bus return to their reset values, so the macros leave BIST mode in the same instant as their enables fall, without the guard cycle. After the release STATUS reads BIST_PENDING, BIST_RUNNING, BIST_DONE and BIST_FAIL as 0, BIST_RESULT reads 0, and CONTROL is 0 as after every core reset. The tables hold whatever the march had written, so they must be loaded again before FWD_EN is set. A START after the release runs a whole march from its first element.

@@ -61,14 +61,16 @@ Release 1.1's bench also adds cases to three runs. These are the cases in which 
 Assertions
 ----------
 
-The bench asserts AXI4-Stream stability on the egress stream under back-pressure, the TKEEP rules, constant TDEST and traffic class within a frame, abort only on a closing beat after a core reset, no transfer taken while the core is in reset, and the AXI4-Lite response rules. The RTL asserts what the ports can't show: no memory enable, functional or BIST, high at a clock edge while the SRAM wrapper is held in reset, since a core in reset is idle, at most one incoming-label bank enabled in a cycle and only for a chain's lookup or a table command, no SRAM access while BIST owns the macros, the BIST guard cycles around every change of ``BIST_EN``, frame FIFO writes never when full and reads never when empty, and egress stability.
+The bench asserts AXI4-Stream stability on the egress stream under back-pressure, the TKEEP rules, constant TDEST and traffic class within a frame, abort only on a closing beat after a core reset, no transfer taken while the core is in reset, and the AXI4-Lite response rules. The RTL asserts what the ports can't show, and the project's own check below judges the memory rules among these at the macro pins in every netlist too: no memory enable, functional or BIST, high at a clock edge while the SRAM wrapper is held in reset, since a core in reset is idle, at most one incoming-label bank enabled in a cycle and only for a chain's lookup or a table command, no SRAM access while BIST owns the macros, the BIST guard cycles around every change of ``BIST_EN``, frame FIFO writes never when full and reads never when empty, and egress stability.
 
 Coverage and mutants
 --------------------
 
-The sign-off command measures line and branch coverage of the RTL over all runs and injects mutants into it. Both run in CI. A surviving mutant gets a better test. A lost reset on a register behind a clock gate shows only where the register reaches a port, a register read or a memory enable, which is why the SRAM wrappers assert that their enables stay low through every reset. That assertion runs on the RTL only. The sign-off command mutates a synthesized model without assertions and lets no bench reach inside the design, so the lost reset of the frame FIFO's read enable, which holds the FIFO macros enabled through a core reset and shows at no port, survives there. The other survivors change nothing that a port, a register or a memory pin can show: registers without reset that are always written before they are read, and gate enables that only change power. The design review lists them under C2. On release 1.1's patched RTL the sign-off command draws another set, in which two further registers without reset, one in the BIST controller and one in the lookup unit, survive for the same reason and leave the score at 25 of 30, below the bar. The cases above, added for the five survivors, catch none of them, and the sign-off command's proofs of them end at a CPU limit that its ``patience`` setting does not raise (see the pending list).
+The sign-off command measures line and branch coverage of the RTL over all runs and injects mutants into it. Both run in CI. A surviving mutant gets a better test. A lost reset on a register behind a clock gate shows only where the register reaches a port, a register read or a memory enable, which is why the SRAM wrappers assert that their enables stay low through every reset. That assertion runs on the RTL only. The sign-off command mutates a synthesized model without assertions and lets no bench reach inside the design, a bind included, so the lost reset of the frame FIFO's read enable, which holds the FIFO macros enabled through a core reset and shows at no port, survives there. The project's own check of the memory-enable rules at the macro pins, below, catches it beside the bench, in the sign-off command's mutated model too, but the sign-off figure counts the bench alone. The other survivors change nothing that a port, a register or a memory pin can show: registers without reset that are always written before they are read, and gate enables that only change power. The design review lists them under C2. On release 1.1's patched RTL the sign-off command draws another set, in which two further registers without reset, one in the BIST controller and one in the lookup unit, survive for the same reason and leave the score at 25 of 30, below the bar. The cases above, added for the five survivors, catch none of them, and the sign-off command's proofs of them end at a CPU limit that its ``patience`` setting does not raise (see the pending list).
 
 The project's own checks
 ------------------------
 
-Scripts of the project cover what the sign-off command does not measure: a scan shift simulation through every chain, a short four-state simulation in which no control output is unknown after reset, the share of flip-flops behind clock gates, standard-cell power on the idle, 25% and full-load runs with the idle and 25% shares, SRAM enables while idle and incoming-label bank enables against lookups, clock skew and insertion delay, and utilization. Each was seen to fail once on a bad input kept under ``tests/cases``.
+Scripts of the project cover what the sign-off command does not measure: a scan shift simulation through every chain, a short four-state simulation in which no control output is unknown after reset, the share of flip-flops behind clock gates, standard-cell power on the idle, 25% and full-load runs with the idle and 25% shares, SRAM enables while idle and incoming-label bank enables against lookups, the memory-enable rules at the macro pins, clock skew and insertion delay, utilization, and the hand-off views. Each was seen to fail once on a bad input kept under ``tests/cases``. The power, IR-drop and clock-tree checks time and weigh the layout with parasitics extracted as sign-off extracts them (``flow/extraction.tcl``).
+
+The memory-enable rules of the Marabou-LSE specification (section Memories) are judged at the pins of every SRAM macro by ``checks/sram_pin_rules.sv``, beside each of the bench's runs: no memory enable, functional or BIST, from the first rising edge of ``clk`` after ``rst_n`` falls through the second after it rises; none in the idle run's idle stretches, as the SRAM-enable check counts them; and at most one incoming-label bank enabled at an edge. A checker bound to each of the two macro cells reports the enables, and a judge beside the bench applies the windows. The bench itself cannot hold the checker, since the sign-off command fails a bench that binds into the design. ``make sram-pin-rules`` runs every run of the bench on the RTL, the synthesized netlist and the final netlist of each release (for release 1.1, the ECO's netlist), and fails unless every run ends with ``BENCH PASS`` and the judge's ``PIN RULES PASS``, which needs the checker bound to all fourteen macros and edges judged under every rule. ``make sram-pin-rules-bad`` runs ``resets`` on a copy of the RTL whose frame FIFO read enable has no reset, from a random two-state start, and must fail in the core reset. CI runs both on the RTL of both releases. The record is in ``runs/sram_pin_rules.rst``.

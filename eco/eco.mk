@@ -83,8 +83,9 @@ eco-update-views: eco-handoff
 	cp $(ECO_BUILD)/handoff/$(DESIGN)_slow.lib views/$(DESIGN)_$(ECO)_slow.lib
 	cp $(ECO_BUILD)/handoff/$(DESIGN)_fast.lib views/$(DESIGN)_$(ECO)_fast.lib
 
-eco-own-checks: eco-final $(ECO_DB) eco-source
+eco-own-checks: eco-final $(ECO_DB) eco-source eco-synth
 	$(MAKE) --no-print-directory own-checks CHECKS_DIR=$(ECO_BUILD)/checks ROUTED_DB=$(ECO_DB) ROUTED_DEF=$(ECO_FINAL_DIR)/$(DESIGN).def \
+		SYNTH_NETLIST=$(ECO_SYNTH_DIR)/$(DESIGN).v \
 		FINAL_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v SCAN_ORDER=$(ECO_LAYOUT_DIR)/scan_chains.txt \
 		UTILIZATION_DEF=$(ECO_FINAL_DIR)/$(DESIGN).def IR_SOURCES=$(ECO_LAYOUT_DIR)/power_sources.toml \
 		DESIGN_JSON=eco/design.json $(eco_views)
@@ -116,3 +117,26 @@ eco-drc-extra-windows: FINAL_DIR := $(ECO_FINAL_DIR)
 eco-drc-extra-windows:
 	@test -f $(ECO_CHECKED_GDS) || { echo "no GDS from the ECO's sign-off drc check: $(ECO_CHECKED_GDS)"; exit 1; }
 	$(call drc_windows_run,$(ECO_CHECKED_GDS),$(ECO_BUILD)/drc-windows)
+
+# The memory-enable rules at the SRAM pins, beside the bench, on the sign-off command's own mutated model of
+# release 1.1 from a mutants run (MUTANTS_RUN, the run's output folder), for each mutant in PIN_RULES_MUTANTS and
+# with no mutant on (number 150 of the draw), from a random two-state start as in the command's runs. This builds
+# nothing and judges nothing: it prints, for each mutant and run, whether the bench and the judge passed.
+MUTANTS_RUN ?= $(BUILD)/signoff/$(DESIGN)_$(ECO)/mutants
+PIN_RULES_MUTANTS ?= 2 6 9 17 21
+PIN_RULES_MUTANTS_DIR := $(ECO_BUILD)/pin_rules_mutants
+ECO_BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design.json'))['bench']['files']))")
+ECO_BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(run[len('+test='):] for run in json.load(open('eco/design.json'))['bench']['plusargs']))")
+
+.PHONY: eco-pin-rules-mutants
+eco-pin-rules-mutants: eco-source
+	@for file in mutated.v nets.v rtl16.sv; do test -f $(MUTANTS_RUN)/$$file || { echo "no $$file in $(MUTANTS_RUN)"; exit 1; }; done
+	@mkdir -p $(PIN_RULES_MUTANTS_DIR)
+	@for mutant in 150 $(PIN_RULES_MUTANTS); do for run in $(ECO_BENCH_RUNS); do \
+		log=$(PIN_RULES_MUTANTS_DIR)/$$mutant.$$run.log; \
+		$(call netlist_simulation,marabou_lse_tb sram_pin_rules,$(two_state_start) \
+			$(filter-out %/marabou_lse.sv,$(ECO_RTL_FILES)) $(MUTANTS_RUN)/rtl16.sv $(MUTANTS_RUN)/nets.v $(MUTANTS_RUN)/mutated.v \
+			$(ECO_BENCH_FILES) checks/sram_pin_rules.sv +test=$$run +period_ns=$(PERIOD_NS) +signoff_mutant=$$mutant,$$log); \
+		echo "EXIT $$?" >> $$log; \
+		echo "mutant $$mutant $$run: $$(grep -E '^(BENCH PASS|BENCH FAIL|PIN RULES PASS|PIN RULES FAIL|EXIT)' $$log | cut -c1-150 | tr '\n' ' ')"; \
+	done; done
