@@ -219,3 +219,33 @@ a replacement gets varies between runs, while the score does not. The
 command lines beside the proof logs still carry ``prlimit --cpu=20`` (57
 proofs) and ``prlimit --cpu=21`` (16), with ``patience = 10`` in the
 configuration, so the limit of the pending row stands.
+
+Without ``patience``, and the rules at the memory pins
+------------------------------------------------------
+
+``patience = 10`` settled no proof in any of the runs above: the proofs kept
+their CPU limits of 20 and 21 s, and the setting only multiplied every other
+check's time-out. It was removed from the ECO configuration, and the mutants
+were run again with their own output folder::
+
+    signoff run signoff/marabou_lse_eco1.toml -j 6 --only design,bench,coverage,mutants --out build/signoff/eco1-mutants-17
+
+    PASS  bench        16 of 16 items passed, 51 s
+    PASS  coverage     3 of 3 items passed, 54 s
+    OPEN  mutants      1 of 2 items passed, 276 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent, 2 set aside)
+
+The draw, the verdicts and the proof limits (``prlimit --cpu=20`` on 57
+proofs, ``--cpu=21`` on 16) were the same as with ``patience = 10``, and mutants
+19 and 31 were set aside by rule. The score was 25 of 30 before and after, and
+no bench, coverage or mutant figure moved, so the record rows were not renewed.
+
+The specification's rules at the memory pins, which survivor 2 breaks, are now
+judged at the pins of every macro by a check of the project's own
+(``runs/sram_pin_rules.rst``). It could not join the bench, because the sign-off
+command fails a bench that binds into the design. Beside the bench, on the
+sign-off command's own mutated model of this run, it fails survivor 2 in
+``resets`` and ``exc_tc`` and passes the other four survivors and the model
+with no mutant on. The sign-off figure stays at 25 of 30 (83.3%), since the
+command runs its mutants on the bench alone, and the pending row keeps that
+figure with this cause.

@@ -1,10 +1,5 @@
 include = ["signoff/marabou_lse_eco1.limits.toml", "signoff/marabou_lse.common.toml"]
 name = "marabou_lse_eco1"
-# Ten times the tools' time-outs, for the mutant proofs. In the record run the reachability proofs of four
-# survivors were cut by their CPU limit at frames 2 and 3, where release 1.0's proofs of the BIST controller's and
-# the lookup unit's mutants closed at frames 17 and 6 (runs/eco1_mutant_proofs.rst). Sign-off 1.6d does not yet
-# apply it to those proofs.
-patience = 10
 # release 1.1: the patched copy of the RTL and testbench, which make builds from eco/
 design = "eco/design.json"
 
