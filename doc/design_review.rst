@@ -153,10 +153,10 @@ Before design work began, the plan of Marabou-LSE was reviewed by engineers who 
      - The three ring pointers of the context store and the realigner's fetch index reset to 0 and only ever step by one, wrapping to 0 at ``HEADER_CONTEXTS - 1``, so none can reach twelve in functional operation. Release 1.1 adds an assertion that fires when any of the four is twelve or more.
      - every run of the release 1.1 bench on the RTL, in which the assertion never fired
    * - D7
-     - The hand-off views are extracted with the platform's via resistances, a tenth of the technology LEF's, and with nominal capacitance at both corners, while sign-off uses the LEF's cut resistances and scales capacitance by corner. Against models rebuilt from sign-off's parasitics, the committed models of release 1.0 give clock-to-output up to 0.32 ns early and input hold up to 0.16 ns short at the slow corner, so a chip that closes on them with less margin can fail.
+     - The hand-off views were extracted with the platform's via resistances, a tenth of the technology LEF's, and with nominal capacitance at both corners, while sign-off uses the LEF's cut resistances and scales capacitance by corner. Against models built on sign-off's parasitics, the first committed models of release 1.0 gave clock-to-output up to 0.32 ns early and input hold up to 0.16 ns short at the slow corner, so a chip that closed on them with less margin could fail.
      - serious (the views), none inside the block
-     - None in this release, because release 1.0's flow scripts and views stay as they are and release 1.1 writes its views the same way. The integration notes give the differences by corner as margin for the chip. Writing the views from sign-off's parasitics is left open.
-     - the comparison in the integration notes, section Using the views, on release 1.0's final database
+     - Fixed. The hand-off SPEF of both releases is extracted from the final DEF as sign-off extracts it (``flow/extraction.tcl``): the LEF's cut resistances and capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner. The layout tool's own extraction with the same settings still left models up to 53 ps off, so OpenROAD extracts. The own power, IR-drop and clock-tree checks use the same extraction. The committed Liberty of both releases was written again; the layouts, LEFs and the flow's own timing did not change.
+     - ``make compare-views-signoff`` and ``make eco-compare-views-signoff`` in every whole sign-off run: every arc of both corners within 20 ps of models built on sign-off's parasitics (``runs/view_parasitics.rst``)
    * - E1
      - The ECO configuration includes the common settings, whose ``design`` named release 1.0's RTL and testbench, and an included file cannot be overridden. The ECO run would then simulate 1.0's bench on 1.0's RTL, and ``rtl`` would compare the ECO netlist with 1.0's RTL and fail.
      - serious
@@ -187,6 +187,11 @@ Before design work began, the plan of Marabou-LSE was reviewed by engineers who 
      - serious (sign-off of release 1.1), none in function
      - No design change, because the design and the draw stay as they are. The ``bist``, ``resets`` and ``errors`` runs of release 1.1 gained the case on which each survivor's argument rests, and ``patience = 10`` was set for the proofs. Neither settled a survivor: the new cases catch none, and the proofs keep their CPU limit. The item stays open in the pending list.
      - mutants on the patched RTL with the new cases (``runs/eco1_mutant_proofs.rst``), and the ``bist``, ``resets`` and ``errors`` runs of release 1.1 with each survivor made by hand
+   * - E7
+     - No netlist run judged the specification's rules at the memory pins. Only RTL assertions in the SRAM wrappers and the lookup unit saw them, and assertions are in neither the netlists nor the sign-off command's mutated model. Survivor 2 of release 1.1 (the frame FIFO's read enable without reset) keeps the FIFO macros enabled through a core reset and three cycles after it, which the rules forbid, and passed every run.
+     - serious (verification), none in the design
+     - A checker bound to the two macro cells and a judge beside the bench (``checks/sram_pin_rules.sv``) judge the three rules at every macro's pins in every run of the bench, on the RTL, the synthesized netlist and the final netlist of both releases, and the specification states the windows. The checker could not go into release 1.1's bench, because the sign-off command fails a bench that binds into the design, so the mutant figure stays 25 of 30 and the pending row stays. Release 1.0's bench, frozen with its figures, is unchanged like release 1.1's; the check runs beside both.
+     - ``make sram-pin-rules`` in both releases' own checks and, on the RTL, in CI; ``make sram-pin-rules-bad`` (survivor 2 made by hand, caught in ``resets``); survivor 2 of the sign-off command's own mutated model caught in ``resets`` and ``exc_tc`` (``runs/sram_pin_rules.rst``)
    * - D6
      - The interface document said that a frame is counted in its outcome counter when its outcome is decided. The block counts it when its first beat is taken for output, which can be much later under back-pressure. A bench that reads the MISS counter to learn whether a frame's outcome, and with it EXC_PORT and EXC_TC, is already fixed then reads 0 for a frame that was decided long before and expects the new value of a CONTROL write that the frame never sees.
      - minor (the document)

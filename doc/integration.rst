@@ -234,9 +234,11 @@ The models time the two resets against their clock pins, with the block's clock 
 
 Every port pin drives only a buffer placed at the pin, so the pin load that a model holds as a lump is a short wire and one buffer input. An earlier layout left three scan inputs with 0.11 to 0.19 pF inside the block, which the models carried up to 33 ps off, and the flow now keeps each port buffer at its pin.
 
-The LEF blocks every layer from Metal1 to TopMetal2 over the whole die, so the chip routes nothing across the block. The signal pins and the supply taps lie inside these obstructions, and the signal pins carry the antenna areas of their nets. The kit's extraction rules hold a single model, so the SPEF files of the two corners carry the same nominal parasitics. The SDC views source no script and give every value resolved. Their reference registers were chosen at the slow corner, and the driving cell of the inputs names no library, so the files serve both corners.
+The LEF blocks every layer from Metal1 to TopMetal2 over the whole die, so the chip routes nothing across the block. The signal pins and the supply taps lie inside these obstructions, and the signal pins carry the antenna areas of their nets. The SPEF files are extracted from the final DEF as the block's sign-off extracts them (``flow/extraction.tcl``): with the kit's extraction rules, which hold a single model, with each cut layer at the technology LEF's resistance, and with the capacitance of each corner scaled as its capacitance unit, ``*C_UNIT 1.12 PF`` at the slow corner (max RC) and ``*C_UNIT 0.88 PF`` at the fast corner (min RC). A reader that takes the unit into account, as OpenSTA does, gets sign-off's parasitics. The SDC views source no script and give every value resolved. Their reference registers were chosen at the slow corner, and the driving cell of the inputs names no library, so the files serve both corners.
 
-The views carry less wire resistance and capacitance than the block's sign-off. Their extraction takes the platform's via resistances, a tenth of those in the technology LEF, and the nominal capacitance at both corners. Sign-off extracts with the LEF's cut resistances and scales capacitance by 1.12 at the slow corner and 0.88 at the fast corner. Timing models rebuilt from sign-off's parasitics of release 1.0 differ from the committed ones as the table shows (model from sign-off's parasitics minus committed model). Less than half of each difference comes from the via resistance. Until the views are written from sign-off's parasitics, the chip should add these amounts as margin on the block's outputs and on input hold. Sign-off's own timing of the block, its port budgets included, uses its own parasitics and is not affected.
+The views rest on the parasitics of the block's sign-off. The timing models are written from the hand-off SPEF, and ``make compare-views-signoff`` (``make eco-compare-views-signoff`` for release 1.1) writes them again from the SPEF files of the sign-off run of the same layout and compares every table by arc class (``checks/views_compare.py``), failing above 20 ps. On the layouts of the eighth whole sign-off run (commit ``f2bdc42``), with the scripts of commit ``0192958``, both releases' models equal those from sign-off's parasitics in every table at both corners: the largest difference in every class (clock to output, output transition, input setup, input hold, clock-tree and pulse-width arcs) is 0.0 ps. The hand-off SPEF holds the same nets and values as sign-off's (35,449 nets in release 1.0), its date line aside.
+
+Until commit ``0192958`` the views were extracted by the layout tool from the final database, with the platform's via resistances, a tenth of those in the technology LEF, and with nominal capacitance at both corners. Those first models, of both releases, were optimistic by the amounts below (model from sign-off's parasitics minus the first model, on the layouts of the eighth whole sign-off run, commit ``f2bdc42``). They are replaced in ``views/`` by the models written at ``0192958``, and a chip that was closed on them should be timed again with the new ones.
 
 .. list-table::
    :header-rows: 1
@@ -247,14 +249,16 @@ The views carry less wire resistance and capacitance than the block's sign-off. 
      - input setup
      - input hold
    * - slow
-     - +0.01 to +0.32 ns, median +0.22 ns
+     - +0.02 to +0.32 ns, median +0.22 ns
      - -0.14 to +0.03 ns, median -0.12 ns
      - -0.02 to +0.16 ns, median +0.15 ns
    * - fast
-     - -0.03 to +0.06 ns, median +0.01 ns
+     - -0.02 to +0.06 ns, median +0.01 ns
      - -0.11 to +0.01 ns, median -0.04 ns
-     - 0.00 to +0.12 ns, median +0.05 ns
+     - 0.00 to +0.12 ns, median +0.06 ns
 
-The largest clock-to-output differences are on ``m_axis_tdata`` (``m_axis_tdata[76]``, +0.32 ns), and the largest hold differences at the fast corner on ``s_axis_tdata[109]``, ``s_axis_tdata[107]`` and ``scan_in[7]`` (+0.12 ns). The comparison was made once, on release 1.0's final database, for ``func`` and without the typical corner. Release 1.1's views are extracted the same way.
+The same layout tool, given the LEF's cut resistances and the corner scales, still left models up to 53 ps away at the slow corner (clock to output, and 32 ps on input setup and hold) and 27 ps at the fast corner (the minimum-period arc, and 17 ps on the port arcs), because its extractor prices capacitance differently from sign-off's: the total capacitance of a net came out between 0.44 and 2.4 times sign-off's, 1.04 times at the median. The extraction is therefore done by OpenROAD, as in sign-off (``runs/view_parasitics.rst``).
+
+The first SPEF files held 8 nets more than sign-off's: the unread inputs ``s_axil_araddr[1:0]``, ``s_axil_awaddr[1:0]`` and ``s_axil_wstrb[3:0]``, which have a pin and no wire. The layout tool's extraction wrote each as a net with the capacitance of its pin shape, 0.12 fF, and OpenROAD's extraction writes no net that has no wire. The present SPEF files leave them out as sign-off's do.
 
 ``make check-views`` reads the LEF with the kit's technology LEF and checks its size against the die, its pins against the ports of the netlist, its supply pins against the taps and its obstructions over the die and the macros. It then times the ports through each model in a wrapper netlist with the port budgets of ``func``, and compares every port's setup and hold slack with the block's own timing of the routed database on the same parasitics, without the shared-path credit, within 5 ps. On the routed database of the insertion delays above, the LEF passes, and all 844 port paths agree at both corners, the largest difference being 4.9 ps at the slow corner (``s_axis_tready``, setup) and 3.0 ps at the fast corner. ``make check-views-bad`` shows that the check fails on a LEF without ``s_axis_tdata[0]`` and on a slow model whose setup arc at ``s_axis_tdata[5]`` asks 0.1 ns more.

@@ -15,8 +15,10 @@ Release 1.1 is the design of commit ``bf78a84``: release 1.0's database with
 the ECO of ``eco/exc_tc.tcl``, the patched RTL and testbench that make builds
 from ``eco/``, and the sign-off configuration ``signoff/marabou_lse_eco1.toml``.
 Later commits change only documents, run records, the ECO picture, the
-configuration's ``patience``, the pending row and the testbench patch, which
-gained cases in three runs. The specification describes the change
+configuration's ``patience`` (set at ``9d72b9d``, removed at ``7896172``), the
+pending row, the testbench patch, which gained cases in three runs, the own
+checks, and the hand-off timing models, written again from parasitics
+extracted as sign-off extracts them at ``0192958`` (review row D7). The specification describes the change
 (section Release 1.1: exception traffic class).
 
 The ECO adds three scan flops for EXC_TC on a leaf of the register group's
@@ -81,6 +83,23 @@ testbench or constraint of release 1.0. The one change to its flow scripts is
 in the ECO stage, which now always extracts its own parasitics, the path that a
 clean build always took (review row D2), and a clean rebuild after it gives the
 same final DEF and database byte for byte.
+
+Its committed timing models (``views/marabou_lse_slow.lib`` and
+``views/marabou_lse_fast.lib``) were written again at commit ``0192958`` by the
+corrected hand-off scripts, which extract the parasitics from the final DEF as
+sign-off does (review row D7). The first models, extracted with a tenth of the
+LEF's via resistance and nominal capacitance, were optimistic by up to 0.32 ns
+at the slow corner, and a chip timed with them should be timed again. The
+layout, the LEF, the netlists and every sign-off figure of release 1.0 are
+unchanged.
+
+Release 1.0's bench has the gap of review row E7: no run on a netlist judged
+the specification's memory-enable rules at the macro pins, which only RTL
+assertions saw. The bench stays as it is, since release 1.0 is frozen and its
+figures are recorded, and so does release 1.1's, since the sign-off command
+fails a bench that binds into the design. The project's own check of those
+rules (``make sram-pin-rules``) runs beside the bench on both releases' RTL,
+synthesized and final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -148,8 +167,7 @@ supplies, the LEF abstract, timing models at the slow and fast corners for
 The LEF and timing models of both are committed under ``views/``, and
 sign-off's ``rebuilt`` check holds them equal to those just built. The
 integration notes give the pins, clock insertion delays, supply taps, power
-and IR figures, scan and BIST use, and what the views leave out. The views of
-both releases are extracted with less via resistance and capacitance than
-sign-off's, so their clock-to-output and input hold arcs are optimistic by up
-to 0.32 ns at the slow corner. The integration notes give the margin by corner
-(review row D7).
+and IR figures, scan and BIST use, and what the views leave out. The SPEF and
+timing models of both releases rest on parasitics extracted as sign-off
+extracts them, and ``make signoff`` compares the models with models written
+from sign-off's own SPEF (review row D7).

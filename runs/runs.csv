@@ -40,3 +40,8 @@ eco1_mutants_retry,release 1.1 mutants again on a new machine with sign-off 1.6d
 signoff_whole_8_release_1_0,whole sign-off of release 1.0 from a clean clone beside the locked limits (PASS; 31 passed; own checks 17 of 17),1.313,0.00,0.110,,0,2655915,54.7,f2bdc42,signoff_full.rst
 signoff_whole_8_release_1_1,whole sign-off of release 1.1 from a clean clone beside the locked limits (OPEN: mutants 83.3% alone; 31 passed; own checks 17 of 17),1.313,0.00,0.110,,0,2656275,54.7,f2bdc42,signoff_full.rst
 signoff_release_1_0_8,release sign-off of release 1.0 on the eighth whole run's build beside the locked limits (PASS; 31 passed; lock judged),1.313,0.00,0.110,,0,2655915,54.7,f2bdc42,signoff_full.rst
+eco1_bench_pin_monitor_bind,release 1.1 bench with a monitor bound to the SRAM macro cells (FAIL design: sign-off counts each bind as reaching inside the design),,,,,,,,f2bdc42,sram_pin_rules.rst
+sram_pin_rules_both,memory-enable rules at the SRAM pins beside every bench run on the RTL and the synthesized and final netlists (PASS: release 1.1 36 of 36; release 1.0 33 of 33; sign-off's final netlist of release 1.1 12 of 12; survivor 2 made by hand rejected),,,,,,,,3bf1c27,sram_pin_rules.rst
+eco1_pin_rules_mutants,memory-enable rules at the SRAM pins on sign-off's mutated model of release 1.1 (survivor 2 caught in resets and exc_tc; survivors 6 9 17 21 and no mutant pass all 12 runs),,,,,,,,3bf1c27,sram_pin_rules.rst
+eco1_mutants_no_patience,release 1.1 mutants without patience (OPEN: 25 of 30; same draw and proof limits),,,,,,,,7896172,eco1_mutant_proofs.rst
+view_parasitics_compare,hand-off timing models against models from sign-off's SPEF of the same layout (first views up to 322 ps off; layout tool with the LEF's cuts and corner scales up to 53 ps; OpenROAD extraction 0.0 ps),,,,,,,,0192958,view_parasitics.rst
