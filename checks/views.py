@@ -238,7 +238,8 @@ def timing(args):
             compared += 1
             if abs(difference) > abs(worst[0]):
                 worst = (difference, f"{name} {side}")
-            if abs(difference) <= args.tolerance:
+            # a model slack above the block's is optimistic, one below it pessimistic
+            if -args.pessimism <= difference <= args.tolerance:
                 within += 1
             else:
                 failures.append(f"{name} {side} through the model differs by {1000 * difference:+.1f} ps from the block's own "
@@ -250,7 +251,8 @@ def timing(args):
     if not compared:
         failures.append("no port path compared")
     print(f"{'ok  ' if not failures else '    '} {corner}: {within} of {compared} port paths within "
-          f"{1000 * args.tolerance:.1f} ps, largest difference {1000 * worst[0]:+.1f} ps ({worst[1]})")
+          f"{1000 * args.tolerance:.1f} ps optimistic and {1000 * args.pessimism:.1f} ps pessimistic, largest difference "
+          f"{1000 * worst[0]:+.1f} ps ({worst[1]})")
     if unclocked:
         print(f"     {corner}: not compared, bounded without clock latency: {' '.join(sorted(unclocked))}")
     for side in ("setup", "hold"):
@@ -281,7 +283,8 @@ command = commands.add_parser("timing")
 command.add_argument("--corner", required=True)
 command.add_argument("--block", required=True)
 command.add_argument("--model", required=True)
-command.add_argument("--tolerance", type=float, required=True)
+command.add_argument("--tolerance", type=float, required=True, help="largest optimistic difference, ns")
+command.add_argument("--pessimism", type=float, required=True, help="largest pessimistic difference, ns")
 args = parser.parse_args()
 
 if args.command == "wrapper":

@@ -92,7 +92,12 @@ compare-views-signoff: $(HANDOFF_DB) $(HANDOFF_WORK)/model_sdc/func.sdc $(foreac
 VIEWS_CHECK_DIR := $(HANDOFF_WORK)/check
 VIEWS_LEF ?= $(HANDOFF_DIR)/$(DESIGN).lef
 VIEWS_LIB_DIR ?= $(HANDOFF_DIR)
+# A model slack may be at most 5 ps above the block's own (optimistic) and 10 ps below it (pessimistic). With
+# sign-off's parasitics the clk port's net carries the LEF's via resistance, which a Liberty model can hold only as a
+# lumped pin capacitance and as arcs at the pin's transition: the clk-domain port paths through the models came out
+# 5.0 to 8.2 ps pessimistic at the slow corner and up to 5.7 ps at the fast one (runs/view_parasitics.rst).
 PORT_SLACK_TOLERANCE := 0.005
+PORT_SLACK_PESSIMISM := 0.010
 
 # the LEF: $(1) file, $(2) report name
 lef_view_check = { LEF_REPORT=$(VIEWS_CHECK_DIR)/$(2).txt VIEW_LEF=$(1) TECH_LEF=$(PLATFORM)/lef/sg13g2_tech.lef \
@@ -106,7 +111,7 @@ model_check = { CORNER=$(1) MODEL_LIB=$(2) WRAPPER=$(VIEWS_CHECK_DIR)/wrapper.v 
 	PORT_SLACKS=$(VIEWS_CHECK_DIR)/$(3).txt sta -no_splash -exit checks/views_model.tcl > $(VIEWS_CHECK_DIR)/$(3).log 2>&1 \
 	|| { tail -3 $(VIEWS_CHECK_DIR)/$(3).log; false; }; } \
 	&& python3 checks/views.py timing --corner $(1) --block $(VIEWS_CHECK_DIR)/block_$(1).txt \
-		--model $(VIEWS_CHECK_DIR)/$(3).txt --tolerance $(PORT_SLACK_TOLERANCE)
+		--model $(VIEWS_CHECK_DIR)/$(3).txt --tolerance $(PORT_SLACK_TOLERANCE) --pessimism $(PORT_SLACK_PESSIMISM)
 
 $(VIEWS_CHECK_DIR)/wrapper.v: $(HANDOFF_DIR)/$(DESIGN).v checks/views.py
 	@mkdir -p $(@D)

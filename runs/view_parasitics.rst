@@ -81,3 +81,33 @@ hand-off model by more than 20 ps. The committed Liberty of both releases was
 written again at commit ``0192958`` from the scratch build (extraction C); the
 LEFs did not change. The own power, IR-drop and clock-tree checks read the SPEF
 of extraction C, so their figures move from those of earlier whole runs.
+
+The views check on sign-off's parasitics
+----------------------------------------
+
+``make check-views`` times every port through each model in a wrapper netlist
+and compares the slack with the block's own timing on the same SPEF. In the
+ninth whole sign-off run (commit ``7896172``), the first on the new SPEF, it
+failed on release 1.0's layout at its tolerance of 5 ps either way: 460 port
+paths were 5.0 to 8.2 ps pessimistic through the models, every one of them in
+the ``clk`` domain (stream outputs at setup and stream inputs at hold, and the
+scan ports), at both corners; none was more than 4.6 ps optimistic. With the
+first SPEF every path had agreed within 4.9 ps.
+
+``m_axis_tdata[112]`` at the slow corner shows the cause. Through the model its
+output arrives 8.1 ps later than in the block. Of that, 3.5 ps is the delay of
+the constraints' driving cell into the ``clk`` pin: 0.0846 ns into the model's
+lumped pin capacitance of 0.0338 pF, against 0.0811 ns into the routed net,
+whose resistance, now with the LEF's vias, shields part of its 0.0339 pF. The
+other 4.6 ps is the clock-to-output arc at the pin's transition, against the
+block's path through 6.8 ps of wire to the root buffer. A Liberty model holds a
+clock pin only as a lumped capacitance and arcs at the pin, so it cannot carry
+that net's RC, and the ``s_axil_aclk`` ports, whose root net is short, agreed
+within 5 ps.
+
+The check now allows a model slack at most 5 ps above the block's (optimistic,
+unchanged) and at most 10 ps below it (pessimistic). On the ninth run's
+reports every one of the 844 port paths is within that window at both corners
+(largest -8.2 ps at the slow corner, ``scan_out[0]`` setup, and -5.7 ps at the
+fast corner), and the damaged model of ``make check-views-bad``, whose setup arc
+at ``s_axis_tdata[5]`` asks 0.1 ns more, still fails at -95.7 ps.
