@@ -142,7 +142,7 @@ Hand-off views
      - this section
      - standard-cell and macro power for the idle, load25 and workload runs of the testbench
 
-The three power figures come from the activity of those runs on the routed database, at the typical corner and from each run's first input beat (``make own-checks``, and ``make eco-own-checks`` for release 1.1): idle 2.27 mW (1.73 mW in standard cells), 25% load 11.61 mW (7.51 mW), full load 53.46 mW (21.25 mW). Both releases give these figures within 0.01 mW, in the sixth whole sign-off run, on commit ``bf78a84``. The SRAM share rests on the kit's typical Liberty and is an estimate.
+The three power figures come from the activity of those runs on the routed database, at the typical corner and from each run's first input beat (``make own-checks``, and ``make eco-own-checks`` for release 1.1): idle 2.26 mW (1.72 mW in standard cells), 25% load 11.56 mW (7.46 mW), full load 53.32 mW (21.11 mW). Both releases give these figures within 0.01 mW, in the tenth whole sign-off run, on commit ``b7bc09c``, with the parasitics extracted as sign-off extracts them (``flow/extraction.tcl``). On the first extraction, with a tenth of the LEF's via resistance and nominal capacitance, the sixth run gave 2.27, 11.61 and 53.46 mW. The SRAM share rests on the kit's typical Liberty and is an estimate.
 
 Release 1.1
 ~~~~~~~~~~~
@@ -151,9 +151,9 @@ Release 1.1 adds CONTROL.EXC_TC, made as an ECO on release 1.0's routed database
 
 No port or pin changes: the LEF of release 1.1 is identical to release 1.0's, and so are the pin-order file, the supply taps and the outline. The scan chains change in length: chains 3, 5 and 6 gain one flop each, so the chains hold 1,041 flops (chains 0, 1, 2, 3, 5 and 6) or 1,040 (chains 4 and 7). A chip that updates its test patterns must take the new stitching order, which the ECO writes beside its database.
 
-``make eco-compare-views`` compares every table of the two releases' timing models. Of 2,516 tables at each corner, 18 moved by more than 1 ps at the slow corner and 8 at the fast corner. The largest changes are on ``scan_in[2]`` (setup and hold, up to 11.1 ps slow and 4.1 ps fast), the recovery arc of ``s_axil_aresetn`` (8.4 ps and 3.4 ps), the recovery arc of ``rst_n`` (3.8 ps and 1.5 ps), the clock-to-output arcs of ``scan_out[2]`` and ``scan_out[3]`` (2.6 ps and 1.1 ps), and the setup and hold arcs of ``s_axil_wdata[19]`` (1.7 ps at the slow corner). Every other arc moved by 1 ps or less, so the chip's timing of release 1.0 holds for release 1.1 within these amounts.
+``make eco-compare-views`` compares every table of the two releases' timing models. On the models written from sign-off's parasitics (commit ``0192958``), of 2,516 tables at each corner, 16 moved by more than 1 ps at the slow corner and 6 at the fast corner. The largest changes are on ``scan_in[2]`` (setup and hold, up to 11.7 ps slow and 3.8 ps fast), the recovery arc of ``s_axil_aresetn`` (10.9 ps and 3.8 ps), the recovery arc of ``rst_n`` (5.1 ps and 1.7 ps), and the clock-to-output arcs of ``scan_out[1]``, ``scan_out[2]`` and ``scan_out[3]`` (1.6 ps and less, at the slow corner). Every other arc moved by 1 ps or less, so the chip's timing of release 1.0 holds for release 1.1 within these amounts. On the first models, extracted by the layout tool, the same comparison gave 18 and 8 tables, up to 11.1 ps on ``scan_in[2]`` and 8.4 ps on ``s_axil_aresetn``, and 1.7 ps on ``s_axil_wdata[19]``, which now moves by 1 ps or less.
 
-These arcs moved through coupling capacitance to the ECO's wires. No net on their paths was routed again, and the clock arrival at chain 2's first flop moved by 0.1 ps. Chain 2 starts at ``u_realigner.fetch_index[0]``, whose scan input is driven over ``net16471``, 1,228 um long, from the buffer ``load_slew16479``. The ECO's net ``u_regs.cfg_exc_tc[0]`` runs 1,025 um from the new flop in the register block to its result-class cell in the action unit, and on Metal5 it lies beside ``net16471`` for 226.6 um at a 1.26 um pitch and for 108.3 um at 2.10 um. The extraction behind the models counts that coupling as load, so ``net16471`` gains 3.2 fF (135.85 to 139.05 fF at the slow corner), and the slew at the scan input rises from 446 to 456 ps. The data delay grows by 7.7 ps and the flop's setup time by 3.5 ps, which gives the 11.1 ps of the setup arc. With the ECO's net deleted from a copy of release 1.1's database, the setup check of ``scan_in[2]`` fell by 10.7 ps and its hold check by 8.3 ps.
+These arcs moved through coupling capacitance to the ECO's wires. The figures of this paragraph and the next were traced on the first models, extracted by the layout tool. No net on their paths was routed again, and the clock arrival at chain 2's first flop moved by 0.1 ps. Chain 2 starts at ``u_realigner.fetch_index[0]``, whose scan input is driven over ``net16471``, 1,228 um long, from the buffer ``load_slew16479``. The ECO's net ``u_regs.cfg_exc_tc[0]`` runs 1,025 um from the new flop in the register block to its result-class cell in the action unit, and on Metal5 it lies beside ``net16471`` for 226.6 um at a 1.26 um pitch and for 108.3 um at 2.10 um. The extraction behind the models counts that coupling as load, so ``net16471`` gains 3.2 fF (135.85 to 139.05 fF at the slow corner), and the slew at the scan input rises from 446 to 456 ps. The data delay grows by 7.7 ps and the flop's setup time by 3.5 ps, which gives the 11.1 ps of the setup arc. With the ECO's net deleted from a copy of release 1.1's database, the setup check of ``scan_in[2]`` fell by 10.7 ps and its hold check by 8.3 ps.
 
 The reset arcs moved the other way for the same reason. The ECO gave ``u_regs.u_axil_stage.request_wdata[8]`` a new load and routed it again, and it no longer runs 123.7 um beside the reset net ``net17450`` on Metal3, whose capacitance fell from 26.63 to 17.43 fF. ``scan_out[2]`` gained 0.8 fF from the rerouted ``request_wdata[10]``. The moves of ``s_axil_wdata[19]``, ``scan_out[1]`` and ``scan_out[3]``, 1.7 ps and less, were not traced to a neighbour. The models carry coupling as lumped capacitance, and no crosstalk delay analysis was run on either release.
 
@@ -184,28 +184,28 @@ The own check ``ir-full-load`` takes the activity of the same run from its first
      - 2.34 mV (0.20%)
    * - ``ir-full-load``
      - slow, 1.08 V, 125 C
-     - 44.7 mW, full-load window
-     - 6.25 mV (0.58%)
-     - 6.83 mV (0.63%)
+     - 45.3 mW, full-load window
+     - 6.65 mV (0.62%)
+     - 7.31 mV (0.68%)
    * - ``ir-full-load``
      - slow, 1.08 V, 125 C
-     - 55.9 mW, 1.25 times the window
-     - 7.81 mV (0.72%)
-     - 8.54 mV (0.79%)
+     - 56.6 mW, 1.25 times the window
+     - 8.32 mV (0.77%)
+     - 9.13 mV (0.85%)
    * - ``ir-full-load``
      - typical, 1.2 V
-     - 53.5 mW, full-load window
-     - 6.87 mV (0.57%)
-     - 7.52 mV (0.63%)
+     - 53.3 mW, full-load window
+     - 6.85 mV (0.57%)
+     - 7.50 mV (0.62%)
    * - ``ir-full-load``
      - typical, 1.2 V
-     - 66.8 mW, 1.25 times the window
-     - 8.59 mV (0.72%)
-     - 9.40 mV (0.78%)
+     - 66.6 mW, 1.25 times the window
+     - 8.56 mV (0.71%)
+     - 9.37 mV (0.78%)
 
-The largest drop at 1.25 times full load is 9.40 mV on VSS at the typical corner (0.78% of the supply) and 8.54 mV on VSS at the slow corner (0.79%), against 2%. The slow corner draws less power on the same activity because its supply is lower. In the scaled analysis the drop is 1.25 times the first within the rounding of the report, as a resistive grid gives. Sign-off's worst points lie in the south band below the FIFO row, near (1274, 79) um on VDD and (1277, 76) um on VSS. Per milliwatt the own figures at the typical corner are 1.8 (VDD) and 2.1 (VSS) times the sign-off ones. The window spreads its power differently (the SRAMs draw 60% of it, against 47% over the whole run), so the sign-off figure cannot simply be scaled to full load.
+The largest drop at 1.25 times full load is 9.37 mV on VSS at the typical corner (0.78% of the supply) and 9.13 mV on VSS at the slow corner (0.85%), against 2%. The slow corner draws less power on the same activity because its supply is lower. In the scaled analysis the drop is 1.25 times the first within the rounding of the report, as a resistive grid gives. Sign-off's worst points lie in the south band below the FIFO row, near (1274, 79) um on VDD and (1277, 76) um on VSS. Per milliwatt the own figures at the typical corner are 1.8 (VDD) and 2.1 (VSS) times the sign-off ones. The window spreads its power differently (the SRAMs draw 60% of it, against 47% over the whole run), so the sign-off figure cannot simply be scaled to full load.
 
-The own figures come from the routed database of each release in the sixth whole sign-off run, on commit ``bf78a84``, with the nominal parasitics that the check extracts from that database and the kit's Liberty (``make ir-full-load`` and ``make eco-own-checks``, run by ``make signoff``). Both releases give the same figures to the digits shown. The sign-off figures are release 1.0's in the fourth whole sign-off run, on commit ``1ac4f7b``, and the ECO's ``ir`` check gives the same. SRAM currents rest on the kit's Liberty and are estimates. The drop of the chip grid up to the taps is not included.
+The own figures come from the routed database of each release in the tenth whole sign-off run, on commit ``b7bc09c``, with the parasitics that the check extracts from the final DEF as sign-off extracts them (``flow/extraction.tcl``) and the kit's Liberty (``make ir-full-load`` and ``make eco-own-checks``, run by ``make signoff``). Both releases give the same figures to the digits shown. The sign-off figures are release 1.0's in the fourth whole sign-off run, on commit ``1ac4f7b``, and the ECO's ``ir`` check gives the same. SRAM currents rest on the kit's Liberty and are estimates. The drop of the chip grid up to the taps is not included.
 
 Scan and test mode
 ------------------
@@ -236,7 +236,7 @@ Every port pin drives only a buffer placed at the pin, so the pin load that a mo
 
 The LEF blocks every layer from Metal1 to TopMetal2 over the whole die, so the chip routes nothing across the block. The signal pins and the supply taps lie inside these obstructions, and the signal pins carry the antenna areas of their nets. The SPEF files are extracted from the final DEF as the block's sign-off extracts them (``flow/extraction.tcl``): with the kit's extraction rules, which hold a single model, with each cut layer at the technology LEF's resistance, and with the capacitance of each corner scaled as its capacitance unit, ``*C_UNIT 1.12 PF`` at the slow corner (max RC) and ``*C_UNIT 0.88 PF`` at the fast corner (min RC). A reader that takes the unit into account, as OpenSTA does, gets sign-off's parasitics. The SDC views source no script and give every value resolved. Their reference registers were chosen at the slow corner, and the driving cell of the inputs names no library, so the files serve both corners.
 
-The views rest on the parasitics of the block's sign-off. The timing models are written from the hand-off SPEF, and ``make compare-views-signoff`` (``make eco-compare-views-signoff`` for release 1.1) writes them again from the SPEF files of the sign-off run of the same layout and compares every table by arc class (``checks/views_compare.py``), failing above 20 ps. On the layouts of the eighth whole sign-off run (commit ``f2bdc42``), with the scripts of commit ``0192958``, both releases' models equal those from sign-off's parasitics in every table at both corners: the largest difference in every class (clock to output, output transition, input setup, input hold, clock-tree and pulse-width arcs) is 0.0 ps. The hand-off SPEF holds the same nets and values as sign-off's (35,449 nets in release 1.0), its date line aside.
+The views rest on the parasitics of the block's sign-off. The timing models are written from the hand-off SPEF, and ``make compare-views-signoff`` (``make eco-compare-views-signoff`` for release 1.1) writes them again from the SPEF files of the sign-off run of the same layout and compares every table by arc class (``checks/views_compare.py``), failing above 20 ps. On the layouts of the eighth whole sign-off run (commit ``f2bdc42``), with the scripts of commit ``0192958``, and again in the tenth whole sign-off run (commit ``b7bc09c``), both releases' models equal those from sign-off's parasitics in every table at both corners: the largest difference in every class (clock to output, output transition, input setup, input hold, clock-tree and pulse-width arcs) is 0.0 ps. The hand-off SPEF holds the same nets and values as sign-off's (35,449 nets in release 1.0), its date line aside.
 
 Until commit ``0192958`` the views were extracted by the layout tool from the final database, with the platform's via resistances, a tenth of those in the technology LEF, and with nominal capacitance at both corners. Those first models, of both releases, were optimistic by the amounts below (model from sign-off's parasitics minus the first model, on the layouts of the eighth whole sign-off run, commit ``f2bdc42``). They are replaced in ``views/`` by the models written at ``0192958``, and a chip that was closed on them should be timed again with the new ones.
 
@@ -261,4 +261,4 @@ The same layout tool, given the LEF's cut resistances and the corner scales, sti
 
 The first SPEF files held 8 nets more than sign-off's: the unread inputs ``s_axil_araddr[1:0]``, ``s_axil_awaddr[1:0]`` and ``s_axil_wstrb[3:0]``, which have a pin and no wire. The layout tool's extraction wrote each as a net with the capacitance of its pin shape, 0.12 fF, and OpenROAD's extraction writes no net that has no wire. The present SPEF files leave them out as sign-off's do.
 
-``make check-views`` reads the LEF with the kit's technology LEF and checks its size against the die, its pins against the ports of the netlist, its supply pins against the taps and its obstructions over the die and the macros. It then times the ports through each model in a wrapper netlist with the port budgets of ``func``, and compares every port's setup and hold slack with the block's own timing of the routed database on the same parasitics, without the shared-path credit, within 5 ps. On the routed database of the insertion delays above, the LEF passes, and all 844 port paths agree at both corners, the largest difference being 4.9 ps at the slow corner (``s_axis_tready``, setup) and 3.0 ps at the fast corner. ``make check-views-bad`` shows that the check fails on a LEF without ``s_axis_tdata[0]`` and on a slow model whose setup arc at ``s_axis_tdata[5]`` asks 0.1 ns more.
+``make check-views`` reads the LEF with the kit's technology LEF and checks its size against the die, its pins against the ports of the netlist, its supply pins against the taps and its obstructions over the die and the macros. It then times the ports through each model in a wrapper netlist with the port budgets of ``func``, and compares every port's setup and hold slack with the block's own timing of the routed database on the same parasitics, without the shared-path credit. A model slack may lie at most 5 ps above the block's (optimistic) and 10 ps below it (pessimistic). The ``clk`` pin's routed net carries the LEF's via resistance, which a model can hold only as a lumped pin capacitance and arcs at the pin, so the ``clk``-domain port paths come out a few picoseconds pessimistic through the models (``runs/view_parasitics.rst``). In the tenth whole sign-off run, on commit ``b7bc09c``, the LEF passes and all 844 port paths are within that window at both corners on both releases, the largest differences being -8.2 ps at the slow corner (``scan_out[0]``, setup) and -5.7 ps at the fast corner (``m_axis_tkeep[3]``, setup); none is more than 4.6 ps optimistic. With the first SPEF every path had agreed within 4.9 ps. ``make check-views-bad`` shows that the check fails on a LEF without ``s_axis_tdata[0]`` and on a slow model whose setup arc at ``s_axis_tdata[5]`` asks 0.1 ns more.

@@ -65,14 +65,29 @@ differ by at most 11.1 ps (integration notes, section Hand-off views).
    * - ``make signoff`` from a clean clone with the locked limits beside it, build folder empty
      - ``f2bdc42``
      - OPEN: 31 passed, lock, frozen, goals and record among them; mutants open (83.3%); own checks 17 of 17
+   * - the memory-enable rules at the SRAM pins beside the bench (``make sram-pin-rules``), on the eighth run's build
+     - ``3bf1c27``
+     - 36 runs pass on the RTL, synthesized and ECO netlists; survivor 2 made by hand, and in sign-off's own mutated model, fails (``runs/sram_pin_rules.rst``)
+   * - ``signoff run signoff/marabou_lse_eco1.toml --only design,bench,coverage,mutants``, without ``patience``
+     - ``7896172``
+     - OPEN: 25 of 30, the same draw and proof limits
+   * - ``make signoff`` from a clean clone with the locked limits beside it, build folder empty
+     - ``7896172``
+     - OPEN: 31 passed; mutants open (83.3%); own checks 18 of 19, ``check-views`` failed at its 5 ps (``runs/view_parasitics.rst``)
+   * - ``make signoff`` from a clean clone with the locked limits beside it, build folder empty
+     - ``b7bc09c``
+     - OPEN: 31 passed, lock, frozen, goals, record and rebuilt among them; mutants open (83.3%); own checks 19 of 19; views 0.0 ps from sign-off's parasitics
 
 Closed: the ECO's function, logic, timing, layout and deck checks, its frozen
 keeps and goals, its hand-off views, and every own check on its layout.
 
-Open: the mutant score, 83.3% against 85%, and therefore the release run. Three
-attempts left it there (``runs/eco1_mutant_proofs.rst``), and the pending row
-marks it as a limit of the sign-off command, whose proofs of the five
-survivors are cut by a CPU limit that its ``patience`` setting does not raise.
+Open: the mutant score, 83.3% against 85%, and therefore the release run
+(``runs/eco1_mutant_proofs.rst``). The pending row marks it as a limit of the
+sign-off command. Survivor 2 breaks the specification's memory-enable rule in
+reset, which the project's own check at the macro pins catches, but the
+command fails a bench that binds into the design, so its score counts the
+bench alone, and its proofs of the five survivors stop at a CPU limit that no
+setting raises (``runs/sram_pin_rules.rst``).
 The kit's density rules were not run on its layout.
 
 Release 1.0
@@ -129,6 +144,12 @@ synthesized and final netlists.
    * - ``signoff run signoff/marabou_lse.toml --release``, on that build, with the locked limits beside it
      - ``f2bdc42``
      - PASS: 31 passed, lock and record among them, every release bar met
+   * - ``make signoff`` from a clean clone with the locked limits beside it, build folder empty
+     - ``7896172``, the same DEF and database
+     - PASS: 31 passed, lock, record and rebuilt (the reissued models) among them; own checks 18 of 19, ``check-views`` failed at its 5 ps
+   * - ``make signoff`` from a clean clone with the locked limits beside it, build folder empty
+     - ``b7bc09c``, the same DEF and database
+     - PASS: 31 passed, lock, record and rebuilt among them; own checks 19 of 19; views 0.0 ps from sign-off's parasitics
 
 Closed: everything that sign-off judges, and every own check.
 
@@ -141,7 +162,8 @@ kit's density rules are not run, because the block carries no metal fill of
 its own and density is judged at the chip after its fill. Four mutants
 survive within the bar. One is a lost reset of the frame FIFO's read enable,
 which holds the FIFO macros enabled through a core reset and shows at no
-port.
+port. The project's check of the memory-enable rules at the macro pins sees it
+beside the bench (review row E7).
 
 Both releases
 -------------

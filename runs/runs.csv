@@ -45,3 +45,7 @@ sram_pin_rules_both,memory-enable rules at the SRAM pins beside every bench run 
 eco1_pin_rules_mutants,memory-enable rules at the SRAM pins on sign-off's mutated model of release 1.1 (survivor 2 caught in resets and exc_tc; survivors 6 9 17 21 and no mutant pass all 12 runs),,,,,,,,3bf1c27,sram_pin_rules.rst
 eco1_mutants_no_patience,release 1.1 mutants without patience (OPEN: 25 of 30; same draw and proof limits),,,,,,,,7896172,eco1_mutant_proofs.rst
 view_parasitics_compare,hand-off timing models against models from sign-off's SPEF of the same layout (first views up to 322 ps off; layout tool with the LEF's cuts and corner scales up to 53 ps; OpenROAD extraction 0.0 ps),,,,,,,,0192958,view_parasitics.rst
+signoff_whole_9_release_1_0,whole sign-off of release 1.0 from a clean clone beside the locked limits (PASS; 31 passed; own checks 18 of 19: check-views 5.0 to 8.2 ps pessimistic beyond 5 ps),1.313,0.00,0.110,,0,2655915,54.7,7896172,signoff_full.rst
+signoff_whole_9_release_1_1,whole sign-off of release 1.1 from a clean clone beside the locked limits (OPEN: mutants 83.3% alone; 31 passed; own checks 18 of 19: check-views as release 1.0),1.313,0.00,0.110,,0,2656275,54.7,7896172,signoff_full.rst
+signoff_whole_10_release_1_0,whole sign-off of release 1.0 from a clean clone beside the locked limits (PASS; 31 passed; own checks 19 of 19; views 0.0 ps from sign-off's parasitics),1.313,0.00,0.110,,0,2655915,54.7,b7bc09c,signoff_full.rst
+signoff_whole_10_release_1_1,whole sign-off of release 1.1 from a clean clone beside the locked limits (OPEN: mutants 83.3% alone; 31 passed; own checks 19 of 19; views 0.0 ps from sign-off's parasitics),1.313,0.00,0.110,,0,2656275,54.7,b7bc09c,signoff_full.rst
