@@ -150,6 +150,9 @@ synthesized and final netlists.
    * - ``make signoff`` from a clean clone with the locked limits beside it, build folder empty
      - ``b7bc09c``, the same DEF and database
      - PASS: 31 passed, lock, record and rebuilt among them; own checks 19 of 19; views 0.0 ps from sign-off's parasitics
+   * - ``signoff run signoff/marabou_lse.toml --release``, on that build, with the locked limits beside it
+     - ``b7bc09c``
+     - PASS: 31 passed, lock, record and rebuilt among them, every release bar met
 
 Closed: everything that sign-off judges, and every own check.
 

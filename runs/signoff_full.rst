@@ -400,3 +400,20 @@ their bad input, and every table of the models written from sign-off's SPEF
 equalled the hand-off models (0.0 ps in every class and corner, both
 releases). DRC took 1,792 s and 1,976 s, LVS 1,678 s and 1,807 s, for release
 1.0 and 1.1.
+
+Release run on the tenth run's build
+------------------------------------
+
+Release 1.0's release run was made in the clone of the tenth run, beside the
+locked limits, on the build that it left, with a folder of its own, in 28
+minutes::
+
+    signoff run signoff/marabou_lse.toml --release --out build/signoff/release-1.0
+    SIGNOFF PASS marabou_lse: 31 passed; not applicable: frozen, levels, faults
+
+``lock`` passed 2 of 2, ``record`` 18 of 18 and ``rebuilt`` 3 of 3, the last
+holding the reissued timing models equal to those built. The kit's extra DRC
+rules were left out, as in every release run of this block, and density was
+not checked. DRC took 1,678 s and LVS 1,598 s. Release 1.1's release run was
+not made: a release run takes no item from the pending list, so its mutant
+score fails it, as on the sixth run's build.
