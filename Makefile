@@ -159,3 +159,4 @@ clean:
 include checks/ci.mk
 include flow/handoff.mk
 include eco/eco.mk
+include releases.mk

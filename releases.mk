@@ -1,0 +1,19 @@
+# Releases 1.0 and 1.1 are rebuilt and judged from the last commit that holds both, in a git worktree under the build
+# folder, by that commit's own make signoff (about 100 minutes). RELEASE_LOCK names a folder of locked limits, which
+# is copied beside the worktree so that sign-off compares them, as it does beside a checkout.
+RELEASE_1_COMMIT := 94101dc228f0ae1257bddfb2eb063a242721e5c5
+RELEASE_DIR := $(BUILD)/releases
+RELEASE_1_TREE := $(RELEASE_DIR)/release-1
+RELEASE_LOCK ?=
+
+.PHONY: release-1
+
+release-1:
+	git cat-file -e $(RELEASE_1_COMMIT)^{commit}
+	rm -rf $(RELEASE_1_TREE) $(RELEASE_DIR)/shared
+	git worktree prune
+	mkdir -p $(RELEASE_DIR)
+	git worktree add --detach $(RELEASE_1_TREE) $(RELEASE_1_COMMIT)
+	$(if $(RELEASE_LOCK),mkdir -p $(RELEASE_DIR)/shared && cp -r $(RELEASE_LOCK) $(RELEASE_DIR)/shared/lock)
+	cd $(RELEASE_1_TREE) && $(MAKE) signoff THREADS=$(THREADS) > ../release-1.log 2>&1; \
+	status=$$?; grep -E '^(SIGNOFF|LOCK) ' ../release-1.log; exit $$status
