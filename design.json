@@ -5,8 +5,7 @@
     "rtl/lse_reset_sync.sv",
     "rtl/lse_sram_1p_512x64.sv",
     "rtl/lse_sram_2p_256x32.sv",
-    "rtl/lse_ilm_bank.sv",
-    "rtl/lse_tunnel_bank.sv",
+    "rtl/lse_table_bank.sv",
     "rtl/lse_lookup.sv",
     "rtl/lse_action.sv",
     "rtl/lse_context_store.sv",
@@ -65,7 +64,8 @@
       "+test=tables",
       "+test=resets",
       "+test=bist",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=exc_tc"
     ]
   },
   "spec": "doc/interface.rst",

@@ -8,6 +8,7 @@ module lse_action #(
 
   input  logic                  cfg_ttl_pipe,
   input  logic [3:0]            cfg_exc_port,
+  input  logic [2:0]            cfg_exc_tc,
 
   input  logic                  finish_stage_valid,
   input  logic                  finish_valid,
@@ -332,7 +333,7 @@ module lse_action #(
   always_comb begin
     if (!forward) begin
       result_port = cfg_exc_port;
-      result_tc = 3'd0;
+      result_tc = cfg_exc_tc;
     end else if (push) begin
       result_port = tunnel_entry[51:48];
       result_tc = tunnel_entry[42:40];
@@ -371,7 +372,7 @@ module lse_action #(
 
   // banks
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-    lse_tunnel_bank u_bank (
+    lse_table_bank u_bank (
       .clk            (clk),
       .rst_n          (core_rst_n),
       .scan_en        (scan_en),

@@ -367,4 +367,9 @@ module lse_context_store #(
   assign head_ip_ttl = head_result.ip_ttl;
   assign head_ip_checksum = head_result.ip_checksum;
 
+  // The rings wrap at LAST_INDEX, so no read of a context array passes its end.
+  index_in_range: assert property (@(posedge clk) disable iff (!core_rst_n)
+    (lookup_pointer <= LAST_INDEX) && (output_pointer <= LAST_INDEX) && (fetch_index <= LAST_INDEX))
+    else $error("context index past the last context");
+
 endmodule

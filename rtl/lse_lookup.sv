@@ -504,7 +504,7 @@ module lse_lookup #(
   // banks
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
-    lse_ilm_bank u_bank (
+    lse_table_bank u_bank (
       .clk            (clk),
       .rst_n          (core_rst_n),
       .scan_en        (scan_en),

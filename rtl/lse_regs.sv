@@ -29,6 +29,7 @@ module lse_regs (
   output logic        cfg_fwd_en,
   output logic        cfg_ttl_pipe,
   output logic [3:0]  cfg_exc_port,
+  output logic [2:0]  cfg_exc_tc,
 
   output logic        table_request,
   output logic        table_select,
@@ -184,12 +185,14 @@ module lse_regs (
       cfg_fwd_en <= 1'b0;
       cfg_ttl_pipe <= 1'b0;
       cfg_exc_port <= 4'd0;
+      cfg_exc_tc <= 3'd0;
     end else if (start_write) begin
       cfg_fwd_en <= 1'b0;
     end else if (control_write && !(request_wdata[0] && bist_active)) begin
       cfg_fwd_en <= request_wdata[0];
       cfg_ttl_pipe <= request_wdata[1];
       cfg_exc_port <= request_wdata[7:4];
+      cfg_exc_tc <= request_wdata[10:8];
     end
   end
 
@@ -263,7 +266,7 @@ module lse_regs (
     read_value = 32'd0;
     case (request_address)
       ADDRESS_ID: read_value = ID_VALUE;
-      ADDRESS_CONTROL: read_value = {24'd0, cfg_exc_port, 2'd0, cfg_ttl_pipe, cfg_fwd_en};
+      ADDRESS_CONTROL: read_value = {21'd0, cfg_exc_tc, cfg_exc_port, 2'd0, cfg_ttl_pipe, cfg_fwd_en};
       ADDRESS_STATUS: read_value = {26'd0, bist_fail, bist_done, bist_running, bist_pending, table_request, core_busy};
       ADDRESS_BIST_RESULT: read_value = {18'd0, bist_result};
       ADDRESS_TABLE_CMD: read_value = {table_request, 13'd0, table_write, table_select, 4'd0, table_index};

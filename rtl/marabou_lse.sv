@@ -108,6 +108,7 @@ module marabou_lse #(
   logic        cfg_fwd_en;
   logic        cfg_ttl_pipe;
   logic [3:0]  cfg_exc_port;
+  logic [2:0]  cfg_exc_tc;
   logic        event_frame_in;
   logic        event_frame_out;
   logic        event_aborted;
@@ -301,6 +302,7 @@ module marabou_lse #(
     .cfg_fwd_en          (cfg_fwd_en),
     .cfg_ttl_pipe        (cfg_ttl_pipe),
     .cfg_exc_port        (cfg_exc_port),
+    .cfg_exc_tc          (cfg_exc_tc),
     .table_request       (table_request),
     .table_select        (table_select),
     .table_write         (table_write),
@@ -563,6 +565,7 @@ module marabou_lse #(
     .scan_en                  (scan_en),
     .cfg_ttl_pipe             (cfg_ttl_pipe),
     .cfg_exc_port             (cfg_exc_port),
+    .cfg_exc_tc               (cfg_exc_tc),
     .finish_stage_valid       (finish_stage_valid),
     .finish_valid             (finish_valid),
     .finish_command           (finish_command),

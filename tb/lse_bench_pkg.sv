@@ -13,13 +13,14 @@ package lse_bench_pkg;
     endfunction
   endclass
 
-  // one frame that must leave, with a second accepted form for the table-write window
+  // one frame that must leave, with a second accepted form for a table or CONTROL write window
   class expected_frame;
     lse_result result;
     lse_result other;
     octet_t    input_data[$];
     bit        ttl_pipe;
     bit [3:0]  exc_port;
+    bit [2:0]  exc_tc;
     longint    accept_cycle;
     int        number;
     string     name;

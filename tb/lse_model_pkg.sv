@@ -87,6 +87,7 @@ package lse_model_pkg;
     bit          fwd_en;
     bit          ttl_pipe;
     bit [3:0]    exc_port;
+    bit [2:0]    exc_tc;
     int unsigned count [COUNTERS];
 
     function new();
@@ -102,6 +103,7 @@ package lse_model_pkg;
       fwd_en = 1'b0;
       ttl_pipe = 1'b0;
       exc_port = 4'd0;
+      exc_tc = 3'd0;
       foreach (count[i]) count[i] = 0;
     endfunction
 
@@ -121,20 +123,21 @@ package lse_model_pkg;
     endfunction
 
     function bit [31:0] control_word();
-      return {24'd0, exc_port, 2'd0, ttl_pipe, fwd_en};
+      return {21'd0, exc_tc, exc_port, 2'd0, ttl_pipe, fwd_en};
     endfunction
 
     function void set_control(bit [31:0] value);
       fwd_en = value[0];
       ttl_pipe = value[1];
       exc_port = value[7:4];
+      exc_tc = value[10:8];
     endfunction
 
     function lse_result process(octet_t frame[$]);
-      return process_with(frame, ttl_pipe, exc_port);
+      return process_with(frame, ttl_pipe, exc_port, exc_tc);
     endfunction
 
-    function lse_result process_with(octet_t frame[$], bit pipe, bit [3:0] exception_port);
+    function lse_result process_with(octet_t frame[$], bit pipe, bit [3:0] exception_port, bit [2:0] exception_class);
       lse_result result = new();
       int        length = frame.size();
       int        header = 14;
@@ -162,20 +165,20 @@ package lse_model_pkg;
         if (length < 18) return drop(result, OUTCOME_SHORT);
         ethertype = {frame[16], frame[17]};
       end
-      if (ethertype != 16'h8847) return exception(result, frame, OUTCOME_NON_MPLS, exception_port);
+      if (ethertype != 16'h8847) return exception(result, frame, OUTCOME_NON_MPLS, exception_port, exception_class);
 
       // lookup chain
       forever begin
         if (length < header + 4 * k) return drop(result, OUTCOME_SHORT);
         entry = stack_entry(frame, header, k);
         if (k == 1 || pipe) working_ttl = entry[7:0];
-        if (entry[31:12] >= 4096) return exception(result, frame, OUTCOME_LABEL_RANGE, exception_port);
-        if (working_ttl <= 1) return exception(result, frame, OUTCOME_TTL_EXPIRED, exception_port);
+        if (entry[31:12] >= 4096) return exception(result, frame, OUTCOME_LABEL_RANGE, exception_port, exception_class);
+        if (working_ttl <= 1) return exception(result, frame, OUTCOME_TTL_EXPIRED, exception_port, exception_class);
 
         if (!ilm_loaded[entry[23:12]]) result.unloaded_read = 1'b1;
         ilm = ilm_table[entry[23:12]];
         result.lookups++;
-        if (!ilm[63]) return exception(result, frame, OUTCOME_MISS, exception_port);
+        if (!ilm[63]) return exception(result, frame, OUTCOME_MISS, exception_port, exception_class);
 
         new_ttl = working_ttl - 8'd1;
         swapped = {ilm[19:0], entry[11:9], entry[8], new_ttl};
@@ -195,7 +198,7 @@ package lse_model_pkg;
           OP_PUSH: begin
             if (!tunnel_loaded[ilm[41:32]]) result.unloaded_read = 1'b1;
             tunnel = tunnel_table[ilm[41:32]];
-            if (!tunnel[63]) return exception(result, frame, OUTCOME_MISS, exception_port);
+            if (!tunnel[63]) return exception(result, frame, OUTCOME_MISS, exception_port, exception_class);
             pushed = {tunnel[19:0], tunnel[42:40], 1'b0, pipe ? tunnel[39:32] : new_ttl};
             copy_bytes(result.data, frame, 0, header);
             put_word(result.data, pushed);
@@ -214,7 +217,7 @@ package lse_model_pkg;
               if (!pipe && result.data.size() > header + 3) result.data[header + 3] = new_ttl;
             end else begin
               if (length < payload + 12) return drop(result, OUTCOME_SHORT);
-              if (frame[payload][7:4] != 4'd4) return exception(result, frame, OUTCOME_NOT_IPV4, exception_port);
+              if (frame[payload][7:4] != 4'd4) return exception(result, frame, OUTCOME_NOT_IPV4, exception_port, exception_class);
               copy_bytes(result.data, frame, 0, header);
               copy_bytes(result.data, frame, payload, length);
               result.data[header - 2] = 8'h08;
@@ -261,11 +264,12 @@ package lse_model_pkg;
       return result;
     endfunction
 
-    static function lse_result exception(lse_result result, octet_t frame[$], outcome_t outcome, bit [3:0] port);
+    static function lse_result exception(lse_result result, octet_t frame[$], outcome_t outcome, bit [3:0] port,
+                                         bit [2:0] traffic_class);
       result.outcome = outcome;
       result.leaves = 1'b1;
       result.port = port;
-      result.traffic_class = 3'd0;
+      result.traffic_class = traffic_class;
       result.data = frame;
       return result;
     endfunction

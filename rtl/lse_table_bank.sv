@@ -1,4 +1,4 @@
-module lse_ilm_bank (
+module lse_table_bank (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
