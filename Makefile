@@ -35,11 +35,13 @@ export LAYOUT_DIR := $(abspath $(LAYOUT_DIR))
 export NETLIST := $(abspath $(SYNTH_DIR))/$(DESIGN).v
 export SDC_FILE := $(abspath $(FUNC_SDC))
 
-.PHONY: synth floorplan place cts route eco gds final signoff picture ci-flow check-floorplan check-floorplan-bad check-gating clean FORCE
+.PHONY: synth floorplan reset-tree spares place cts route eco gds final signoff picture ci-flow check-floorplan check-floorplan-bad check-gating clean FORCE
 
 synth: $(SYNTH_DIR)/$(DESIGN).v
 floorplan: $(LAYOUT_DIR)/3_pdn.def
 ci-flow: $(LAYOUT_DIR)/4_global.def
+reset-tree: $(LAYOUT_DIR)/4_reset.def
+spares: $(LAYOUT_DIR)/4_spares.def
 place: $(LAYOUT_DIR)/5_place.def
 cts: $(LAYOUT_DIR)/6_cts.def
 route: $(LAYOUT_DIR)/7_route.def
@@ -83,11 +85,26 @@ $(STAMPS)/global.sha: $(LAYOUT_DIR)/3_pdn.def FORCE
 $(LAYOUT_DIR)/4_global.def: $(STAMPS)/global.sha
 	$(call layout_run,flow/place.tcl,4_global,FROM=3_pdn STEP=global)
 
-$(STAMPS)/place.sha: $(LAYOUT_DIR)/4_global.def FORCE
+# the core reset tree, then the spare groups, between global placement and repair
+$(STAMPS)/reset.sha: $(LAYOUT_DIR)/4_global.def FORCE
+	$(call stamp,$< $(<:.def=.odb) flow/setup.tcl flow/reset_tree.tcl)
+
+$(LAYOUT_DIR)/4_reset.def: $(STAMPS)/reset.sha
+	$(call layout_run,flow/reset_tree.tcl,4_reset,FROM=4_global)
+	grep '^reset tree: ' $(LAYOUT_DIR)/4_reset.log
+
+$(STAMPS)/spares.sha: $(LAYOUT_DIR)/4_reset.def FORCE
+	$(call stamp,$< $(<:.def=.odb) flow/setup.tcl flow/spares.tcl)
+
+$(LAYOUT_DIR)/4_spares.def: $(STAMPS)/spares.sha
+	$(call layout_run,flow/spares.tcl,4_spares,FROM=4_reset)
+	grep '^spares: ' $(LAYOUT_DIR)/4_spares.log
+
+$(STAMPS)/place.sha: $(LAYOUT_DIR)/4_spares.def FORCE
 	$(call stamp,$< $(<:.def=.odb) flow/setup.tcl flow/place.tcl)
 
 $(LAYOUT_DIR)/5_place.def: $(STAMPS)/place.sha
-	$(call layout_run,flow/place.tcl,5_place,FROM=4_global STEP=detail)
+	$(call layout_run,flow/place.tcl,5_place,FROM=4_spares STEP=detail)
 
 # from the clock tree on, repair sees the slow and the fast corner
 $(STAMPS)/cts.sha: $(LAYOUT_DIR)/5_place.def FORCE

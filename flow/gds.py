@@ -56,7 +56,10 @@ def main():
     if missing:
         sys.exit("gds: no layout for " + ", ".join(sorted(missing)))
 
-    merged.write(args.out)
+    # no time stamps, so that one DEF always gives the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(args.out, options)
     print(f"gds: wrote {args.out} with {merged.cells()} cells")
 
 

@@ -39,6 +39,13 @@ if {$::env(STEP) eq "detail"} {
         $inst setDoNotTouch 1
     }
 
+    # the reset tree and the spares, firm through incremental placement, are legalized with the rest
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+
     set_placement_padding -global -left 1 -right 1
     detailed_placement
     optimize_mirroring
