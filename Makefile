@@ -131,23 +131,16 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def flow/gds.py
 		--tech $(PLATFORM)/sg13g2.lyt --lef $(LEF_FILES) \
 		--gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 
-# Release 1.0 and its ECO are built and signed off in turn, each sign-off run taking about 45 minutes: start it in
-# the background. SIGNOFF_FLAGS=--record renews release 1.0's rows of runs/signoff.csv, and ECO_SIGNOFF_FLAGS=--record
-# the ECO's.
+# One whole sign-off: the flow from an empty build folder, the hand-off views, the sign-off command, the project's own
+# checks and the views against models on sign-off's parasitics. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-ECO_SIGNOFF_FLAGS ?=
 signoff:
-	$(MAKE) clean eco-clean
+	$(MAKE) clean
 	$(MAKE) final
-	$(MAKE) eco-final eco-synth
 	$(MAKE) handoff
-	$(MAKE) eco-handoff
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); status=$$?; \
-	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
 	$(MAKE) compare-views-signoff || status=1; \
-	$(MAKE) eco-compare-views-signoff || status=1; \
 	exit $$status
 
 picture: doc/layout_placed.png doc/layout_routed.png
@@ -175,5 +168,4 @@ clean:
 
 include checks/ci.mk
 include flow/handoff.mk
-include eco/eco.mk
 include releases.mk

@@ -1,6 +1,6 @@
 include tools/checks.mk
 
-# The checks judge one layout, named by the paths below: release 1.0's by default, an ECO's when they are set.
+# layout judged
 CHECKS_DIR ?= $(BUILD)/checks
 POWER_DIR := $(CHECKS_DIR)/power
 ROUTED_DB ?= $(LAYOUT_DIR)/8_eco.odb
@@ -173,7 +173,7 @@ clock-tree-bad: $(CHECKS_DIR)/parasitics_slow.spef
 		grep -E '^(FAIL|PASS|s_axil_aclk|clk) ' $(CHECKS_DIR)/clock_tree_bad.log; \
 		if grep -q "^FAIL slow: mean insertion" $(CHECKS_DIR)/clock_tree_bad.log; then echo "the check rejected the database"; else exit 1; fi
 
-# utilization at the floorplan, by the floorplan check, and of the placed design, or of an ECO's final layout
+# utilization at the floorplan, by the floorplan check, and of the placed design
 UTILIZATION_DEF ?= $(PLACED_DEF)
 
 utilization: $(LAYOUT_DIR)/3_pdn.def $(PLACED_DEF) $(UTILIZATION_DEF)
@@ -257,11 +257,7 @@ sram-pin-rules-bad: $(DESIGN_RTL) $(BENCH_FILES) checks/sram_pin_rules.sv tests/
 
 OWN_CHECKS += sram-pin-rules sram-pin-rules-bad
 
-# the same on the RTL of both releases alone, with the bad input, for CI
+# the RTL alone, with the bad input, for CI
 .PHONY: ci-pin-rules
-ci-pin-rules: eco-source
-	@status=0; \
-	$(MAKE) --no-print-directory sram-pin-rules PIN_RULES_FORMS=rtl CHECKS_DIR=$(BUILD)/ci-pin-rules || status=1; \
-	$(MAKE) --no-print-directory sram-pin-rules sram-pin-rules-bad PIN_RULES_FORMS=rtl DESIGN_JSON=eco/design.json \
-		CHECKS_DIR=$(BUILD)/ci-pin-rules-eco1 || status=1; \
-	exit $$status
+ci-pin-rules:
+	$(MAKE) --no-print-directory sram-pin-rules sram-pin-rules-bad PIN_RULES_FORMS=rtl CHECKS_DIR=$(BUILD)/ci-pin-rules
