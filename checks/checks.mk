@@ -261,3 +261,14 @@ OWN_CHECKS += sram-pin-rules sram-pin-rules-bad
 .PHONY: ci-pin-rules
 ci-pin-rules:
 	$(MAKE) --no-print-directory sram-pin-rules sram-pin-rules-bad PIN_RULES_FORMS=rtl CHECKS_DIR=$(BUILD)/ci-pin-rules
+
+# core reset figures for the run record: loads, depth, recovery at slow, removal at fast, arrival spread
+.PHONY: reset-tree-figures
+reset-tree-figures: $(CHECKS_DIR)/parasitics_slow.spef $(CHECKS_DIR)/parasitics_fast.spef
+	@status=0; \
+	for corner in slow fast; do \
+		$(call analysis_run,checks/reset_tree.tcl,reset_tree_$$corner,CORNER=$$corner ROUTED_DB=$(ROUTED_DB) SPEF=$(CHECKS_DIR)/parasitics_$$corner.spef SDC_FILE=$(SDC_FILE)) \
+			|| status=1; \
+		grep -E '^(corner|core reset|FAIL)' $(CHECKS_DIR)/reset_tree_$$corner.log; \
+		! grep -q '^FAIL' $(CHECKS_DIR)/reset_tree_$$corner.log || status=1; \
+	done; exit $$status
