@@ -1,9 +1,3 @@
-"""Run the kit's extra DRC rules on a layout in overlapping windows, side by side.
-
-The extra rules run on one core over the whole die and took more than three hours here. Each window is clipped
-with a halo, flattened and checked alone, and a marker counts only where it lies in its window's own area, so
-the halo gives every rule its context and no marker counts twice.
-"""
 import argparse
 import collections
 import concurrent.futures
@@ -61,6 +55,7 @@ if args.only is not None:
     if len(windows) != len(args.only):
         sys.exit(f"FAIL unknown window in {args.only}")
 
+# each window clipped with its halo and flattened
 for name, core in windows:
     path = os.path.join(args.out, f"{name}.gds")
     if os.path.exists(path):

@@ -1,6 +1,3 @@
-"""Judges the logs of the memory-enable rules at the SRAM pins (checks/sram_pin_rules.sv), one for each of the
-bench's runs and each form of the design. A run passes when the simulator exited with 0, the bench's last word is
-BENCH PASS and the judge printed PIN RULES PASS with no PIN RULES FAIL. A missing or unreadable log fails."""
 import argparse
 import os
 import re

@@ -1,17 +1,3 @@
-// The memory-enable rules of the Marabou-LSE specification (section Memories), checked at the pins of every SRAM
-// macro, beside the bench and outside it: the sign-off command fails a bench that reaches inside the design, and a
-// bind counts as reaching inside. A checker is bound to each of the two macro cells, which are the same instances
-// in the RTL and in every netlist, so that it sees the same pins in all of them. Each checker reports the enables
-// that are high (or unknown) at each rising edge of their clock pin, and the judge, a second top beside the bench,
-// compares the reports of each edge with the windows of the rules, from the first edge at which rst_n is low:
-// - no memory enable, functional or BIST, at an edge while the SRAM wrappers are held in the core reset: from the
-//   first rising edge of clk after rst_n falls through the second rising edge after it rises, the last edge before
-//   the reset synchronizer releases the wrappers;
-// - in the idle run, no memory enable at an edge at which every valid signal of the ports has been low for more than
-//   64 edges, this one included, the idle cycles of the project's own SRAM-enable check;
-// - at most one incoming-label bank with its functional enable high at an edge.
-// The judge prints PIN RULES PASS at the end of a run only if the checkers were bound to the fourteen macros, eight
-// of them incoming-label banks, and every rule had edges to judge.
 package lse_macro_rules_pkg;
 
   timeunit 1ns;
@@ -55,7 +41,7 @@ package lse_macro_rules_pkg;
 
 endpackage
 
-// bound into every macro; a single-port macro's port B inputs are tied low
+// checker bound into every macro
 module lse_macro_pins (
   input logic a_clk,
   input logic a_men,
@@ -73,6 +59,7 @@ module lse_macro_pins (
 
   initial macro = lse_macro_rules_pkg::register($sformatf("%m"));
 
+  // an unknown enable counts as high
   always @(posedge a_clk) if (a_men !== 1'b0) lse_macro_rules_pkg::report(macro, "A_MEN", 1'b1);
   always @(posedge a_bist_clk) if (a_bist_men !== 1'b0) lse_macro_rules_pkg::report(macro, "A_BIST_MEN", 1'b0);
   always @(posedge b_clk) if (b_men !== 1'b0) lse_macro_rules_pkg::report(macro, "B_MEN", 1'b0);
@@ -89,7 +76,7 @@ bind RM_IHPSG13_2P_256x32_c2_bm_bist lse_macro_pins u_enable_rules (
   .b_clk (B_CLK), .b_men (B_MEN), .b_bist_clk (B_BIST_CLK), .b_bist_men (B_BIST_MEN)
 );
 
-// the judge, a second top beside the bench, reading the bench's copies of the ports
+// The judge is a second top beside the bench, because sign-off fails a bench that binds into the design.
 module sram_pin_rules;
   timeunit 1ns;
   timeprecision 1ps;
@@ -165,7 +152,7 @@ module sram_pin_rules;
     label_edges += label_accesses == 1;
   end
 
-  // what was judged, and whether the checkers were bound and the windows met
+  // summary and verdict
   final begin
     automatic int banks = 0;
     foreach (lse_macro_rules_pkg::label_bank[i]) banks += lse_macro_rules_pkg::label_bank[i];

@@ -1,8 +1,7 @@
 import re
 import sys
 
-# The window opens at the first input beat, so table loading after reset stays out of the figures. Times are
-# shifted so that the window starts at 0, with every signal's value at that moment.
+# The window opens at the first input beat, so that table loading after reset stays out of the power figures.
 TRIGGER = "s_axis_tvalid"
 
 source, window = sys.argv[1:3]
@@ -39,6 +38,7 @@ with open(source) as vcd, open(window, "w") as out:
                 continue
             code = line.split()[-1] if line[0] in "bBrR" else line[1:].strip()
             values[code] = line
+            # the window starts at time 0 with every value held at that moment
             if code == trigger and line[0] == "1":
                 start = time
                 out.write("#0\n$dumpvars\n")

@@ -212,8 +212,8 @@ def timing(args):
     for name in sorted(set(block) ^ set(model)):
         failures.append(f"port {name} is timed in {'the block' if name in block else 'the model'} only")
 
-    # Budgets count from the clock edge at the model's pin, but from the reference register inside the block, so a
-    # model slack is moved by that register's late arrival for input setup and output hold, and its early one else.
+    # A model's arcs count from the clock pin and the block's budgets from the reference register, so each model
+    # slack is moved by that register's early or late arrival before the two are compared.
     shifts = {("input", "setup"): "late", ("input", "hold"): "early", ("output", "setup"): "early", ("output", "hold"): "late"}
     signs = {("input", "setup"): 1, ("input", "hold"): -1, ("output", "setup"): -1, ("output", "hold"): 1}
     compared, within, unclocked, worst, credit = 0, 0, set(), (0.0, ""), (0.0, "")

@@ -1,10 +1,3 @@
-"""Compares two timing models of the block, table by table, and sums the differences up by arc class.
-
-Each arc's difference is the one of largest size over the index points that both tables hold, with its sign (second model minus
-first). The classes are clock to output (delay tables of the arcs from a clock pin), output transition, input setup,
-input hold, recovery and removal (the reset pins), and any other table. A difference above --limit_ps in any class
-fails, unless --report_only is given.
-"""
 import argparse
 import re
 import statistics
@@ -18,12 +11,9 @@ def numbers_of(text):
     return [float(number) for number in NUMBER.findall(text)]
 
 
+# Tables are keyed by (pin, arc, related pin, timing type, table) and held by index point, from their own index or
+# their template's, because the two models choose their own index values.
 def read_tables(path):
-    """{(pin, arc number, related pin, timing type, table): {index point: value}} of a block's Liberty view.
-
-    The models choose their own index values, so each entry is keyed by its index point, from the table's own
-    index or its template's.
-    """
     templates = {}
     template = None
     tables = {}

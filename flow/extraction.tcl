@@ -1,17 +1,4 @@
-# Parasitics of a routed layout, extracted as the block's sign-off extracts them, for the hand-off views and for the
-# project's own power, IR-drop and clock-tree checks. OpenROAD reads the final DEF with the LEFs that sign-off
-# reads, and extracts it once:
-# - with the kit's extraction rules, which hold a single model;
-# - with each cut layer at the resistance of the technology LEF, where the platform's setRC.tcl gives a tenth of it.
-# Each corner's SPEF then carries its capacitance scale as its capacitance unit, as sign-off's corner SPEF files do:
-# 1.12 times nominal at the slow corner (max RC), nominal at the typical corner, 0.88 times at the fast corner
-# (min RC). The layout tool's own extraction, with the same rules and cut resistances, gave timing models up to
-# 53 ps away from models built on sign-off's parasitics (runs/view_parasitics.rst), so it is not used here.
-# The flow's own stages keep the platform's settings, so that their results do not move.
-#
-# Environment: EXTRACT_DEF, EXTRACT_LEFS (technology LEF first), SPEF_CORNERS, SPEF_PREFIX (each corner's SPEF is
-# SPEF_PREFIX followed by CORNER.spef).
-
+# capacitance scales of sign-off's corners
 set capacitance_scale [dict create slow 1.12 typ 1 fast 0.88]
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
@@ -21,12 +8,13 @@ foreach corner $::env(SPEF_CORNERS) {
     }
 }
 
+# the final DEF with sign-off's LEFs, technology LEF first
 foreach lef $::env(EXTRACT_LEFS) {
     read_lef $lef
 }
 read_def $::env(EXTRACT_DEF)
 
-# cut resistances of the technology LEF
+# Cut layers take the technology LEF's resistances, because the platform's setRC.tcl gives a tenth of them.
 set tech_lef [lindex $::env(EXTRACT_LEFS) 0]
 set lef [open $tech_lef]
 set layer ""
@@ -50,6 +38,7 @@ if {$cuts != 7} {
     error "extraction: $cuts cut resistances read from $tech_lef, not 7"
 }
 
+# one extraction, since the kit's rules hold a single model
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $rules
 set raw $::env(SPEF_PREFIX)nominal.spef.raw
@@ -64,6 +53,7 @@ if {![regexp {\n\*C_UNIT 1 PF\n} $text] || ![string match "*\n\*D_NET *" $text]}
 }
 # no time stamp, so that the files of one layout are the same from run to run
 regsub {\n\*DATE "[^"\n]*"\n} $text "\n*DATE \"\"\n" text
+# each corner's scale written as its capacitance unit, as in sign-off's corner SPEF files
 foreach corner $::env(SPEF_CORNERS) {
     set scale [dict get $capacitance_scale $corner]
     regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n" scaled

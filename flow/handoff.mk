@@ -1,4 +1,4 @@
-# The views of another layout, such as an ECO's, are built by setting the folders and the database below.
+# Another layout's views are built by setting these folders and its database.
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_LAYOUT_DIR ?= $(LAYOUT_DIR)
 HANDOFF_FINAL_DIR ?= $(FINAL_DIR)
@@ -44,8 +44,9 @@ $(HANDOFF_WORK)/model_sdc/func.sdc: constraints/func.sdc constraints/common.sdc
 	sed '/^set_driving_cell /d' constraints/common.sdc > $(@D)/common.sdc
 	! grep -q set_driving_cell $(@D)/*.sdc
 
-# The parasitics of both corners, extracted from the final DEF as sign-off extracts them. The DEF is written with
-# the final database and is not a prerequisite, so that building the views never starts the flow again.
+# parasitics of both corners from the final DEF
+# The DEF is written with the final database and is not a prerequisite, so that building the views never starts
+# the flow again.
 $(HANDOFF_DIR)/$(DESIGN)_slow.spef $(HANDOFF_DIR)/$(DESIGN)_fast.spef &: $(HANDOFF_DB) flow/extraction.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	$(call def_of_database,$(HANDOFF_FINAL_DIR)/$(DESIGN).def,$(HANDOFF_DB))
@@ -65,9 +66,7 @@ $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_DIR)/$(DESIGN)_slow.spef constraints/%
 	$(call layout_run,flow/handoff_sdc.tcl,$(HANDOFF_LOG)handoff_sdc_$*,$(handoff_database) CORNERS=slow MODE=$* \
 		SDC_FILE=$(abspath constraints/$*.sdc) SPEF=$(abspath $<) SDC_OUT=$(abspath $@))
 
-# The timing models written again from sign-off's parasitics of the same layout (SIGNOFF_PARASITICS: the parasitics
-# folder of a sign-off run of this layout), and compared with the hand-off models by arc class, within 20 ps
-# (checks/views_compare.py). This builds no view.
+# hand-off models against models from a sign-off run's parasitics of the same layout
 SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(DESIGN)/parasitics
 SIGNOFF_SPEF_slow := slow_1p08V_125C.spef
 SIGNOFF_SPEF_fast := fast_1p32V_m40C.spef
@@ -87,15 +86,11 @@ compare-views-signoff: $(HANDOFF_DB) $(HANDOFF_WORK)/model_sdc/func.sdc $(foreac
 	done; exit $$status
 
 # own check of the views
-# The LEF and the timing models are read by OpenROAD and OpenSTA, as a chip flow reads them, and not by the
-# tool that wrote them.
 VIEWS_CHECK_DIR := $(HANDOFF_WORK)/check
 VIEWS_LEF ?= $(HANDOFF_DIR)/$(DESIGN).lef
 VIEWS_LIB_DIR ?= $(HANDOFF_DIR)
-# A model slack may be at most 5 ps above the block's own (optimistic) and 10 ps below it (pessimistic). With
-# sign-off's parasitics the clk port's net carries the LEF's via resistance, which a Liberty model can hold only as a
-# lumped pin capacitance and as arcs at the pin's transition: the clk-domain port paths through the models came out
-# 5.0 to 8.2 ps pessimistic at the slow corner and up to 5.7 ps at the fast one (runs/view_parasitics.rst).
+# Model slacks may be 10 ps pessimistic but only 5 ps optimistic, because a model holds the clk net's via
+# resistance only as a lumped pin load.
 PORT_SLACK_TOLERANCE := 0.005
 PORT_SLACK_PESSIMISM := 0.010
 

@@ -1,5 +1,3 @@
-"""Copies the RTL into a folder, with the frame FIFO's read enable taken out of the reset branch, so that it keeps
-its value through a core reset: the lost reset of the sign-off command's surviving mutant 2, made by hand."""
 import argparse
 import os
 import shutil
@@ -15,6 +13,8 @@ changed = 0
 for path in args.rtl:
     target = os.path.join(args.out, os.path.basename(path))
     shutil.copyfile(path, target)
+
+    # the frame FIFO's read enable out of its reset branch
     if os.path.basename(path) == "lse_frame_fifo.sv":
         text = open(path).read()
         reset_line = "      read_enable <= 1'b0;\n"

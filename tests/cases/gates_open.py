@@ -4,8 +4,7 @@ import sys
 sys.path.insert(0, "checks")
 from netlist import read_cells
 
-# Every clock gate of the idle run is made to pass its clock: enables held high, and each gated clock net,
-# down to the flops, toggles with the clock at the gate's input.
+# every clock gate of the idle run held open, its gated clock nets toggling down to the flops
 netlist, source, damaged = sys.argv[1:4]
 cells = read_cells(netlist)
 readers = {}
