@@ -197,3 +197,48 @@ Before design work began, the plan of Marabou-LSE was reviewed by engineers who 
      - minor (the document)
      - The document now gives the moment the block counts, as release 1.0 already behaved. No logic change.
      - the ``exc_tc`` run uses the counter only for a frame at the head of the output, where both moments agree
+
+Revision 2.0
+------------
+
+The plan of revision 2.0 was reviewed the same way, with only the requirements, the architecture and the plan as input. Rows V1 to V4 come from that review. Rows V5 and V6 are faults of the plan that were found and fixed when the design was settled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - V1
+     - The plan put one release flop for each region behind the synchronizer, all with the same data, clear and clock. Synthesis merges identical registers, so the netlist would hold one flop for six regions. Kept apart, each flop adds a lost-reset mutant of its own, which shows only when ``rst_n`` falls in the cycle before a table write reaches that region's bank, so up to six survivors would stand that no short run reaches. The flops would also move the first accepted transfer and the memory-enable window by one cycle, with no timing need for it.
+     - serious
+     - No release flops and no extra cycle. The core reset stays the one synchronized net of the RTL, and the flow lays it out as a planned trunk to each region and local trees below it, before placement repair.
+     - the run record of the reset tree (``runs/reset_tree.rst``), with recovery at the slow corner, removal at the fast corner, cell depth and arrival spread before and after, the floorplan check's reset depth in CI, and sign-off's ``mutants`` on revision 2.0
+   * - V2
+     - About 80 spare flops with their clock pins tied low join the 8,323 flops and sit behind no gate, so the gated share falls. With the plan's figures it goes from 99.7% (8,298 of 8,323) to about 98.7%, still well above 90%, but the plan did not give the figure.
+     - minor
+     - The specification states that the spares lower the share, and the gating check counts them as ungated flops, with no exception.
+     - own check ``gating-final`` on the layout of revision 2.0
+   * - V3
+     - The plan counted fifteen cells in a spare group that lists sixteen. Its fourteen logic cells have 33 inputs, and the two tie cells first listed would carry at least 17 pins on one, more than twice the fanout limit of eight. The restated group of eighteen cells is still one tie cell short, because 31 inputs tied low and two tied high need four tie-low cells and one tie-high cell when none drives more than eight pins.
+     - minor
+     - Nineteen cells a group: the fourteen logic cells, four ``sg13g2_tielo`` on 8, 8, 8 and 7 pins, and one ``sg13g2_tiehi`` on the two ``RESET_B`` pins.
+     - sign-off's ``electrical`` check, which holds every tie net to the fanout limit
+   * - V4
+     - The rule for using a spare flop in a later ECO named only the nearest clock leaf and a scan chain. A three-bit register field that resets to 0, built so, keeps its reset pin tied inactive and is unknown after a core reset, and a flop on a leaf behind a counter gate that closes while idle loses writes.
+     - minor (for the ECO that first uses a spare flop)
+     - The flop is connected to the clock leaf whose clock and gate match what the patched RTL gives its register (for a register field, the register group's gated leaf), to a leaf of its region's reset tree that has room when the register has a reset, and into a scan chain, whose stitching order is then written again.
+     - the floorplan check's reset-tree fanout, which keeps room on every leaf, and later the bench and equivalence on that ECO's netlist
+   * - V5
+     - The plan let every buffer of the local reset trees drive up to 15 loads, to leave room for a spare flop. The kit's Liberty sets a fanout limit of eight, which sign-off's electrical check applies to every net, so every buffer with more than eight loads would fail.
+     - serious (sign-off's ``electrical`` check fails)
+     - A leaf buffer drives at most seven loads and an upper buffer at most eight. Seven leaves room for one spare flop on every leaf within the limit.
+     - sign-off's ``electrical`` check, and the floorplan check's reset-tree fanout in CI
+   * - V6
+     - The wrappers of the incoming-label banks and of the tunnel banks were the same code under two names, so a fix made in one could be missed in the other.
+     - minor
+     - One wrapper, ``lse_table_bank``, serves all ten banks. The instance paths are unchanged, so the floorplan's queries and the memory-pin rules check find the banks as before.
+     - the bench's twelve runs, and equivalence of the netlist with the RTL

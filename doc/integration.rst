@@ -108,7 +108,7 @@ The static IR-drop limit of the block is measured from those taps, so the drop o
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the final database into ``build/handoff/``, and ``make signoff`` builds them before it runs the sign-off command. The views depend on the final database alone, so the target never starts the flow again. The LEF and the two timing models are also committed under ``views/`` for review, and the sign-off command holds them equal to the ones just built. ``make update-views`` copies newly built ones there.
+``make handoff`` builds every view from the final database into ``build/handoff/``, and ``make signoff`` builds them before it runs the sign-off command. The views depend on the final database alone, so the target never starts the flow again. The LEF and the two timing models are also committed under ``views/`` for review, and the sign-off command holds them equal to the ones just built. ``make update-views`` copies newly built ones there. The GDS merge writes fixed time stamps, so two builds of one DEF give the same GDS byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +147,7 @@ The three power figures come from the activity of those runs on the routed datab
 Release 1.1
 ~~~~~~~~~~~
 
-Release 1.1 adds CONTROL.EXC_TC, made as an ECO on release 1.0's routed database (see the specification, section Release 1.1: exception traffic class). ``make handoff`` builds release 1.0's views in ``build/handoff/``, and ``make eco-handoff`` builds release 1.1's views from the ECO's database, under the same file names, in ``build/eco1/handoff/``. Release 1.1's LEF and timing models are committed as ``views/marabou_lse_eco1.lef``, ``views/marabou_lse_eco1_slow.lib`` and ``views/marabou_lse_eco1_fast.lib``, held equal to those built by sign-off's ``rebuilt`` check of the ECO configuration. The cell is still named ``marabou_lse``.
+Release 1.1 adds CONTROL.EXC_TC, made as an ECO on release 1.0's routed database (see the Marabou-LSE releases document, section Release 1.1). ``make handoff`` builds release 1.0's views in ``build/handoff/``, and ``make eco-handoff`` builds release 1.1's views from the ECO's database, under the same file names, in ``build/eco1/handoff/``. Release 1.1's LEF and timing models are committed as ``views/marabou_lse_eco1.lef``, ``views/marabou_lse_eco1_slow.lib`` and ``views/marabou_lse_eco1_fast.lib``, held equal to those built by sign-off's ``rebuilt`` check of the ECO configuration. The cell is still named ``marabou_lse``.
 
 No port or pin changes: the LEF of release 1.1 is identical to release 1.0's, and so are the pin-order file, the supply taps and the outline. The scan chains change in length: chains 3, 5 and 6 gain one flop each, so the chains hold 1,041 flops (chains 0, 1, 2, 3, 5 and 6) or 1,040 (chains 4 and 7). A chip that updates its test patterns must take the new stitching order, which the ECO writes beside its database.
 
@@ -234,9 +234,9 @@ The models time the two resets against their clock pins, with the block's clock 
 
 Every port pin drives only a buffer placed at the pin, so the pin load that a model holds as a lump is a short wire and one buffer input. An earlier layout left three scan inputs with 0.11 to 0.19 pF inside the block, which the models carried up to 33 ps off, and the flow now keeps each port buffer at its pin.
 
-The LEF blocks every layer from Metal1 to TopMetal2 over the whole die, so the chip routes nothing across the block. The signal pins and the supply taps lie inside these obstructions, and the signal pins carry the antenna areas of their nets. The SPEF files are extracted from the final DEF as the block's sign-off extracts them (``flow/extraction.tcl``): with the kit's extraction rules, which hold a single model, with each cut layer at the technology LEF's resistance, and with the capacitance of each corner scaled as its capacitance unit, ``*C_UNIT 1.12 PF`` at the slow corner (max RC) and ``*C_UNIT 0.88 PF`` at the fast corner (min RC). A reader that takes the unit into account, as OpenSTA does, gets sign-off's parasitics. The SDC views source no script and give every value resolved. Their reference registers were chosen at the slow corner, and the driving cell of the inputs names no library, so the files serve both corners.
+The LEF blocks every layer from Metal1 to TopMetal2 over the whole die, so the chip routes nothing across the block. The signal pins and the supply taps lie inside these obstructions, and the signal pins carry the antenna areas of their nets. The SPEF files are extracted from the final DEF as the block's sign-off extracts them (``flow/extraction.tcl``): with the kit's extraction rules, which hold a single model, with each cut layer at the technology LEF's resistance, and with the capacitance of each corner scaled as its capacitance unit, ``*C_UNIT 1.12 PF`` at the slow corner (max RC) and ``*C_UNIT 0.88 PF`` at the fast corner (min RC). A reader that takes the unit into account, as OpenSTA does, gets sign-off's parasitics. The project's own checks take the typical corner's SPEF from the same extraction at nominal capacitance. The date line of every SPEF is left empty, so the files of one layout are the same from run to run. The flow's own stages keep the platform's extraction settings, so that their results do not move. The SDC views source no script and give every value resolved. Their reference registers were chosen at the slow corner, and the driving cell of the inputs names no library, so the files serve both corners.
 
-The views rest on the parasitics of the block's sign-off. The timing models are written from the hand-off SPEF, and ``make compare-views-signoff`` (``make eco-compare-views-signoff`` for release 1.1) writes them again from the SPEF files of the sign-off run of the same layout and compares every table by arc class (``checks/views_compare.py``), failing above 20 ps. On the layouts of the eighth whole sign-off run (commit ``f2bdc42``), with the scripts of commit ``0192958``, and again in the tenth whole sign-off run (commit ``b7bc09c``), both releases' models equal those from sign-off's parasitics in every table at both corners: the largest difference in every class (clock to output, output transition, input setup, input hold, clock-tree and pulse-width arcs) is 0.0 ps. The hand-off SPEF holds the same nets and values as sign-off's (35,449 nets in release 1.0), its date line aside.
+The views rest on the parasitics of the block's sign-off. The timing models are written from the hand-off SPEF, and ``make compare-views-signoff`` (``make eco-compare-views-signoff`` for release 1.1) writes them again from the SPEF files of the sign-off run of the same layout and compares every table by arc class (``checks/views_compare.py``), failing above 20 ps. The difference of a table is the largest over the index points that both models hold, since each model chooses its own index values, and keeps its sign (hand-off model minus the model from sign-off's parasitics). The classes are clock to output, output transition, input setup, input hold, recovery and removal at the reset pins, and any other arc on its own. On the layouts of the eighth whole sign-off run (commit ``f2bdc42``), with the scripts of commit ``0192958``, and again in the tenth whole sign-off run (commit ``b7bc09c``), both releases' models equal those from sign-off's parasitics in every table at both corners: the largest difference in every class (clock to output, output transition, input setup, input hold, clock-tree and pulse-width arcs) is 0.0 ps. The hand-off SPEF holds the same nets and values as sign-off's (35,449 nets in release 1.0), its date line aside.
 
 Until commit ``0192958`` the views were extracted by the layout tool from the final database, with the platform's via resistances, a tenth of those in the technology LEF, and with nominal capacitance at both corners. Those first models, of both releases, were optimistic by the amounts below (model from sign-off's parasitics minus the first model, on the layouts of the eighth whole sign-off run, commit ``f2bdc42``). They are replaced in ``views/`` by the models written at ``0192958``, and a chip that was closed on them should be timed again with the new ones.
 
@@ -261,4 +261,4 @@ The same layout tool, given the LEF's cut resistances and the corner scales, sti
 
 The first SPEF files held 8 nets more than sign-off's: the unread inputs ``s_axil_araddr[1:0]``, ``s_axil_awaddr[1:0]`` and ``s_axil_wstrb[3:0]``, which have a pin and no wire. The layout tool's extraction wrote each as a net with the capacitance of its pin shape, 0.12 fF, and OpenROAD's extraction writes no net that has no wire. The present SPEF files leave them out as sign-off's do.
 
-``make check-views`` reads the LEF with the kit's technology LEF and checks its size against the die, its pins against the ports of the netlist, its supply pins against the taps and its obstructions over the die and the macros. It then times the ports through each model in a wrapper netlist with the port budgets of ``func``, and compares every port's setup and hold slack with the block's own timing of the routed database on the same parasitics, without the shared-path credit. A model slack may lie at most 5 ps above the block's (optimistic) and 10 ps below it (pessimistic). The ``clk`` pin's routed net carries the LEF's via resistance, which a model can hold only as a lumped pin capacitance and arcs at the pin, so the ``clk``-domain port paths come out a few picoseconds pessimistic through the models (``runs/view_parasitics.rst``). In the tenth whole sign-off run, on commit ``b7bc09c``, the LEF passes and all 844 port paths are within that window at both corners on both releases, the largest differences being -8.2 ps at the slow corner (``scan_out[0]``, setup) and -5.7 ps at the fast corner (``m_axis_tkeep[3]``, setup); none is more than 4.6 ps optimistic. With the first SPEF every path had agreed within 4.9 ps. ``make check-views-bad`` shows that the check fails on a LEF without ``s_axis_tdata[0]`` and on a slow model whose setup arc at ``s_axis_tdata[5]`` asks 0.1 ns more.
+``make check-views`` reads the views with OpenROAD and OpenSTA, as a chip flow reads them, and not with the tool that wrote them. It reads the LEF with the kit's technology LEF and checks its size against the die, its pins against the ports of the netlist, its supply pins against the taps and its obstructions over the die and the macros. It then times the ports through each model in a wrapper netlist with the port budgets of ``func``, and compares every port's setup and hold slack with the block's own timing of the routed database on the same parasitics, without the shared-path credit. Because a model's arcs count from the clock pin and the block's budgets from the reference register, each model slack is first moved by that register's late arrival for input setup and output hold, and by its early arrival for input hold and output setup. A model slack may lie at most 5 ps above the block's (optimistic) and 10 ps below it (pessimistic). The ``clk`` pin's routed net carries the LEF's via resistance, which a model can hold only as a lumped pin capacitance and arcs at the pin, so the ``clk``-domain port paths come out 5.0 to 8.2 ps pessimistic through the models at the slow corner and up to 5.7 ps at the fast one (``runs/view_parasitics.rst``). In the tenth whole sign-off run, on commit ``b7bc09c``, the LEF passes and all 844 port paths are within that window at both corners on both releases, the largest differences being -8.2 ps at the slow corner (``scan_out[0]``, setup) and -5.7 ps at the fast corner (``m_axis_tkeep[3]``, setup); none is more than 4.6 ps optimistic. With the first SPEF every path had agreed within 4.9 ps. ``make check-views-bad`` shows that the check fails on a LEF without ``s_axis_tdata[0]`` and on a slow model whose setup arc at ``s_axis_tdata[5]`` asks 0.1 ns more.

@@ -131,7 +131,7 @@ Each frame has exactly one outcome, decided in this order:
      - the chain ends in swap, swap and push, or penultimate-hop pop
      - the rewritten frame, to the entry's port
 
-A frame sent unchanged to the exception port leaves with ``m_axis_tdest`` equal to CONTROL.EXC_PORT and traffic class (``m_axis_tuser[2:0]``) equal to CONTROL.EXC_TC, both read when the frame's outcome is decided. A later write to CONTROL does not change a frame whose outcome is already decided. Release 1.0 has no EXC_TC field and sends such frames with traffic class 0, which is what release 1.1 does with EXC_TC at its reset value.
+A frame sent unchanged to the exception port leaves with ``m_axis_tdest`` equal to CONTROL.EXC_PORT and traffic class (``m_axis_tuser[2:0]``) equal to CONTROL.EXC_TC, both read when the frame's outcome is decided. A later write to CONTROL does not change a frame whose outcome is already decided.
 
 Lookup chain
 ~~~~~~~~~~~~
@@ -224,7 +224,7 @@ The register interface is AXI4-Lite with a 16-bit byte address and 32-bit data. 
    * - 0x0004
      - CONTROL
      - RW
-     - bit 0 FWD_EN, bit 1 TTL_PIPE, bits 7:4 EXC_PORT, bits 10:8 EXC_TC (release 1.1 on); reset value 0
+     - bit 0 FWD_EN, bit 1 TTL_PIPE, bits 7:4 EXC_PORT, bits 10:8 EXC_TC; reset value 0
    * - 0x0008
      - STATUS
      - RO

@@ -1,12 +1,15 @@
 Marabou-LSE releases
 ====================
 
-Marabou-LSE has two releases. Release 1.0 is the block as first signed off,
-built by the flow from the RTL in ``rtl/``. Release 1.1 adds a traffic class of
-its own for exception frames (CONTROL.EXC_TC), made as an ECO on release 1.0's
-routed database. The repository holds no tag, so each release is named here by
-its commit. ``make signoff`` builds both from a clean build folder and signs off
-both, and ``runs/`` holds the record of each run named below.
+Marabou-LSE has two releases, and the head of the repository is revision 2.0,
+which the Marabou-LSE specification describes. Release 1.0 is the block as
+first signed off. Release 1.1 adds a traffic class of its own for exception
+frames (CONTROL.EXC_TC), made as an ECO on release 1.0's routed database. The
+repository holds no tag, so each release is named here by its commit. Both are
+rebuilt and judged from commit ``94101dc``, the last that holds both, by ``make
+release-1``, which checks that commit out in a git worktree under the build
+folder and runs its own ``make signoff``. ``runs/`` holds the record of each
+run named below.
 
 Release 1.1
 -----------
@@ -18,15 +21,59 @@ Later commits change only documents, run records, the ECO picture, the
 configuration's ``patience`` (set at ``9d72b9d``, removed at ``7896172``), the
 pending row, the testbench patch, which gained cases in three runs, the own
 checks, and the hand-off timing models, written again from parasitics
-extracted as sign-off extracts them at ``0192958`` (review row D7). The specification describes the change
-(section Release 1.1: exception traffic class).
+extracted as sign-off extracts them at ``0192958`` (review row D7).
 
-The ECO adds three scan flops for EXC_TC on a leaf of the register group's
-gated clock, their load, read-back and result-class cells and three repair
-buffers, moves no cell of release 1.0, and routes 54 nets again
-(``runs/eco1_exc_tc.rst``). It is an all-layer change, because the block has
-no spare cells. The LEF is identical to release 1.0's, and the timing models
-differ by at most 11.1 ps (integration notes, section Hand-off views).
+The ECO left release 1.0's routed database as it was, and the flow rebuilt that
+database byte for byte. The RTL and testbench changes were patches that make
+applied to a copy of release 1.0's sources, and the patched RTL was synthesized
+on its own as the reference for equivalence. In ``lse_regs`` the patch added
+three flops ``cfg_exc_tc[2:0]`` beside ``cfg_exc_port``, in the same always
+block, with bits 10:8 of the CONTROL read value. In ``lse_action`` it made
+``result_tc`` equal to ``cfg_exc_tc`` where the outcome is not forwarded, where
+it had been 0, and ``lse_context_store`` gained an assertion that every context
+index stays below ``HEADER_CONTEXTS``. Revision 2.0 holds the same change in
+its RTL.
+
+The ECO script found every object by query from named registers of release 1.0
+and stopped if the netlist around them was not as it expected. It added these
+cells:
+
+- Three ``sg13g2_sdfrbpq_1`` for EXC_TC in the register block, about (930, 855)
+  um. They were placed at the centre of the sinks of the leaf of the register
+  group's gated clock (behind ``u_access_gate``, as CONTROL is) nearest to
+  EXC_PORT with room for three more sinks under the library's fanout limit of
+  eight. Their reset came from the net of EXC_PORT's branch of the core reset
+  nearest to that leaf with room for three loads.
+- Three ``sg13g2_mux2_1`` beside the flops, which load ``request_wdata[10:8]`` on
+  the write enable of EXC_PORT, so that a CONTROL write that sets FWD_EN during
+  BIST was dropped whole for EXC_TC too.
+- Three ``sg13g2_a21o_1`` beside the load cells of ``response_rdata[10:8]``,
+  which OR the CONTROL read select, ANDed with each EXC_TC bit, into the read
+  value, which had been 0 there.
+- Three ``sg13g2_mux2_1`` in the action unit, which pass the old class where the
+  forward select (the signal that passes EXC_PORT into the result port) is high
+  and EXC_TC where it is low. The old class logic gave 0 on every outcome that
+  was not forwarded, so forwarded frames were unchanged.
+- One ``sg13g2_buf_1`` from repair on each of the write enable, the read select
+  and the forward select, which passed the fanout limit with three more loads.
+
+Each new cell went into the nearest run of fill cells wide enough for it, only
+the fill under it was removed, and the gaps beside it were filled again. No
+cell of release 1.0 moved, and only the nets whose pins changed, 54 of them,
+were routed again by an incremental global route and the detailed router
+(``runs/eco1_exc_tc.rst``). One new flop went into each of the three 1,040-flop
+chains whose nearest ``clk`` flop lay closest to the new flops, right after
+that flop, so the chains held 1,041 flops six times and 1,040 twice. The ECO
+wrote its own stitching order, which the scan-shift check read, and took each
+scan enable from the nearest scan-enable net with no more than five loads.
+
+The ECO kept the ports, pin shapes, pin order, outline and the place of every
+cell of release 1.0, and its sign-off configuration checked them against
+release 1.0's final DEF. It kept neither the netlist nor the clock tree, whose
+chosen leaf gained three sinks. The block had no spare cells, so the ECO placed
+new cells and was an all-layer change, and every mask from the base layers up
+differs from release 1.0. The LEF is identical to release 1.0's, and the timing
+models differ by at most 11.1 ps (integration notes, section Hand-off views).
 
 .. figure:: layout_eco1.png
 
@@ -184,8 +231,8 @@ in series, which the repair steps built (5.3 ns of the period at the slow
 corner, recovery slack +2.45 ns). It is met, but it is not a planned reset
 tree (review row D4), and neither release changes it.
 
-``make handoff`` builds release 1.0's views from the final database into
-``build/handoff/``: the GDS, the routed scan-inserted netlist with and without
+At commit ``94101dc``, ``make handoff`` builds release 1.0's views from the
+final database into ``build/handoff/``: the GDS, the routed scan-inserted netlist with and without
 supplies, the LEF abstract, timing models at the slow and fast corners for
 ``func``, SPEF at both corners, and SDC files for ``func`` and ``shift``.
 ``make eco-handoff`` builds release 1.1's views into ``build/eco1/handoff/``.

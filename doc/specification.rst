@@ -5,6 +5,8 @@ Marabou-LSE is the MPLS label-switching engine of the carrier Ethernet access sw
 
 The block is flat on IHP SG13G2, with fourteen SRAM macros and 21,185 standard cells before scan at twelve header contexts, against a planned 29,000. What is seen at the ports and registers, the frame outcomes and the table entry formats are given in the Marabou-LSE interface document. This document gives the microarchitecture, the floorplan, the clocking and the budgets behind them.
 
+This is revision 2.0, an all-layer revision of the block. Its function at the ports and registers is that of release 1.1, and its top module, sign-off name, limits, outline, pins, macro places, grid and clock plan are those of release 1.0. The releases are listed in the Marabou-LSE releases document.
+
 Names
 -----
 
@@ -53,15 +55,12 @@ Units and data flow
    * - lookup
      - ``lse_lookup``
      - three-cycle lookup loop over the eight incoming-label banks, lookup again after each pop, slots for table access
-   * - incoming-label banks
-     - ``lse_ilm_bank`` (8)
+   * - table banks
+     - ``lse_table_bank`` (10: eight incoming-label, two tunnel)
      - 512 x 64 single-port SRAM wrapper with its capture register and BIST collar
    * - action
      - ``lse_action``
      - swap, push from the tunnel table, TTL check with uniform or pipe propagation, penultimate-hop pop with the IPv4 TTL and checksum update, egress port and traffic class
-   * - tunnel banks
-     - ``lse_tunnel_bank`` (2)
-     - 512 x 64 single-port SRAM wrapper
    * - realigner
      - ``lse_realigner``
      - FIFO read, shift by whole labels in each byte slice, insertion of the new labels and rewritten fields, discard of dropped frames
@@ -79,6 +78,8 @@ Units and data flow
      - the only places where kit cells and macros are instantiated
 
 A frame takes a free header context at its first beat, and the input stalls while none is free. Its beats are written into the FIFO as they arrive, and the label stack and first IPv4 bytes are copied into the context. The lookup unit resolves the stack, the action unit writes the rewrite into the context, and the realigner then reads the frame out of the FIFO with its new stack. Frames are cut through, so the tail of a frame can still be arriving while its head leaves.
+
+The action unit also gives each frame its egress port and traffic class. A forwarded frame takes them from its incoming-label entry, or from the tunnel entry after a push. A frame that leaves unchanged for the exception port takes CONTROL.EXC_PORT and CONTROL.EXC_TC as they are when its outcome is decided (``result_port`` and ``result_tc`` are ``cfg_exc_port`` and ``cfg_exc_tc``). EXC_TC lets the queue manager sort MPLS-TP exception traffic, such as the TTL-expired frames of LSP traceroute, ahead of best-effort traffic in the control processor's queue. Its three flops ``cfg_exc_tc[2:0]`` stand beside ``cfg_exc_port`` in ``lse_regs``, in the same always block, so EXC_TC is written, read back (CONTROL bits 10:8) and reset as EXC_PORT is.
 
 Memories
 --------
@@ -121,7 +122,7 @@ A core reset during a BIST run ends the run at once. The controller and the BIST
 Header contexts
 ---------------
 
-The contexts are held as a ring in arrival order. A context is allocated at the first beat of a frame and freed when the last beat of that frame has left, so at most ``HEADER_CONTEXTS`` frames are in the block and frames leave in the order in which they arrived.
+The contexts are held as a ring in arrival order. A context is allocated at the first beat of a frame and freed when the last beat of that frame has left, so at most ``HEADER_CONTEXTS`` frames are in the block and frames leave in the order in which they arrived. The ring pointers reset to 0 and step by one, wrapping to 0 after the last context. An assertion in ``lse_context_store`` checks at every edge that the indexes by which the context arrays are read (the lookup and output pointers and the realigner's fetch index) stay within the last context.
 
 The first lookup of a frame waits until its context holds the first three beats, or the whole frame if it is shorter. These 3 x 16 = 48 bytes contain every field that a lookup chain can read. The deepest case is a VLAN-tagged frame with four labels that ends in a penultimate-hop pop, whose IPv4 header up to its checksum lies within the first 14 + 4 + 4 x 4 + 12 = 46 bytes.
 
@@ -198,6 +199,38 @@ After power-up and after every BIST run the forwarding enable bit of CONTROL is 
 
 ``m_axis_tuser[3]`` (abort) is valid only on the TLAST beat and must be sampled there. ``m_axis_tdest`` and ``m_axis_tuser[2:0]`` are constant within a frame.
 
+Core reset tree
+~~~~~~~~~~~~~~~
+
+The core reset is one net in the RTL, the output of ``u_reset_core``, which holds two flops on ``clk`` and the test-mode mux behind them. The flow lays that net out as a planned tree, in a stage of its own after global placement and before placement repair, and changes nothing in the RTL's reset behaviour. The loads are split into six regions, which follow the floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - region
+     - core reset loads
+   * - FIFO band
+     - ``u_ingress``, ``u_frame_fifo``, ``u_egress``
+   * - realigner
+     - ``u_realigner``
+   * - west bank column
+     - the capture registers of ``u_lookup.g_bank[*]`` west of the die's centre line
+   * - east bank column
+     - the capture registers of ``u_lookup.g_bank[*]`` east of the die's centre line
+   * - centre
+     - the rest of ``u_lookup``, ``u_contexts``, and ``u_action`` with its two tunnel banks
+   * - register and BIST logic
+     - ``u_regs``, ``u_mbist`` and every other core reset load
+
+The flow moves the two flops and the mux of ``u_reset_core`` to the point where the trunk is shortest, which is the median of the region centres, taken in x and in y separately. A root buffer beside the synchronizer drives a line of ``sg13g2_buf_8`` repeaters to each region, no more than 500 um apart, and each line ends in the region buffer at the mean position of the region's loads.
+
+Below each region buffer a local tree is built bottom-up by recursive bisection of the loads by position, and each buffer is placed at the mean position of what it drives. A leaf buffer drives at most seven loads and an upper buffer at most eight. The kit's Liberty sets a fanout limit of eight, which sign-off's electrical check applies to every net, so seven loads leave room for one spare flop on every leaf. No core reset load is more than twelve cells from the synchronizer, counting its output mux as the first.
+
+The buffers and nets of the tree are dont_touch, so placement repair and the clock tree builder leave them as built. The other synchronizers (``u_reset_port``, ``u_reset_handshake_core``, ``u_reset_axil``, ``u_reset_handshake_axil`` and ``u_reset_core_axil``) keep their places, and any of their nets with more than 64 loads gets a local tree built the same way.
+
+In release 1.0 the core reset reached the ingress through about 25 buffers in series, which placement repair had built, with a recovery slack of +2.45 ns at the slow corner. The figures of revision 2.0 are given in the run record of the reset tree (``runs/reset_tree.rst``).
+
 Clock gating
 ~~~~~~~~~~~~
 
@@ -208,7 +241,7 @@ Clock gates are ``lse_clock_gate`` instances of ``sg13g2_slgcp_1``. A unit-level
 Scan
 ~~~~
 
-Full scan uses ``sg13g2_sdfrbpq_1``, swapped in after the floorplan. Eight chains (``scan_in[7:0]``, ``scan_out[7:0]``) are stitched by placement and balanced to within one flop. A chain crosses between the two clocks only through a lockup latch. In ``test_mode`` the reset synchronizers pass ``rst_n`` and ``s_axil_aresetn`` straight through, and ``scan_en`` drives the test enable of every clock gate. ``scan_en`` is the only test enable: a gate does not open for a reset. While a reset is asserted, every gate enable below it comes from registers held in that reset, so the gated clock stops, and each register behind the gate takes its reset from the level of its asynchronous clear, as a silicon flop does, with no clock edge. No register without a reset of its own has to be known when a reset is released, because each is written before a valid bit or a state register that is reset lets it be read. The four-state reset check of the routed netlist and the testbench runs from random starts agree with that. An earlier revision also held every gate open while its registers were in reset. That term served only the simulator's edge-triggered flop model, in which a register whose reset is already low at time zero never sees a falling edge, and in silicon it would have kept the gated clocks running through a reset for no function. It was removed after the RTL freeze for that reason. The benches start each reset from its released level, long enough for every synchronizer output to rise from its random start, and then assert it, so that its fall is an edge in simulation too. The scan ports are present in the RTL with ``scan_out`` tied low until the chains are stitched.
+Full scan uses ``sg13g2_sdfrbpq_1``, swapped in after the floorplan. Eight chains (``scan_in[7:0]``, ``scan_out[7:0]``) are stitched by placement and balanced to within one flop. The spare flops are in no chain. A chain crosses between the two clocks only through a lockup latch. In ``test_mode`` the reset synchronizers pass ``rst_n`` and ``s_axil_aresetn`` straight through, and ``scan_en`` drives the test enable of every clock gate. ``scan_en`` is the only test enable: a gate does not open for a reset. While a reset is asserted, every gate enable below it comes from registers held in that reset, so the gated clock stops, and each register behind the gate takes its reset from the level of its asynchronous clear, as a silicon flop does, with no clock edge. No register without a reset of its own has to be known when a reset is released, because each is written before a valid bit or a state register that is reset lets it be read. The four-state reset check of the routed netlist and the testbench runs from random starts agree with that. An earlier revision also held every gate open while its registers were in reset. That term served only the simulator's edge-triggered flop model, in which a register whose reset is already low at time zero never sees a falling edge, and in silicon it would have kept the gated clocks running through a reset for no function. It was removed after the RTL freeze for that reason. The benches start each reset from its released level, long enough for every synchronizer output to rise from its random start, and then assert it, so that its fall is an edge in simulation too. The scan ports are present in the RTL with ``scan_out`` tied low until the chains are stitched.
 
 Floorplan
 ---------
@@ -237,6 +270,48 @@ The core is a 2:1 rectangle with its long axis running east to west, sized in th
 Macros are never rotated by 90 degrees, because their pins are on Metal2 along one long edge. The capture and address registers of the banks are placed in the channels beside the bank pins, and soft blockages keep other logic out of the channels.
 
 The grid has Metal1 rails, Metal5 straps over every macro across its Metal4 supply pins, TopMetal1 straps across the core and TopMetal2 straps along the long axis. Supply enters through five TopMetal2 taps per rail, at 0.1, 0.3, 0.5, 0.7 and 0.9 of the width, which the sign-off configuration gives as power sources. Signals are routed on Metal1 to Metal5 only.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare-cell groups are placed after global placement, so that a later functional change can be made in the metal layers alone. Each group holds fourteen logic cells and five tie cells, 19 cells in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - cell
+     - count
+     - inputs
+   * - ``sg13g2_nand2_1``
+     - 2
+     - tied low
+   * - ``sg13g2_nor2_1``
+     - 2
+     - tied low
+   * - ``sg13g2_inv_1``
+     - 2
+     - tied low
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``, ``sg13g2_a21oi_1`` (AOI21), ``sg13g2_buf_2``
+     - 1 each
+     - tied low
+   * - ``sg13g2_sdfrbpq_1``, scan flop with reset
+     - 2
+     - ``CLK``, ``D``, ``SCD`` and ``SCE`` tied low, ``RESET_B`` tied high
+   * - ``sg13g2_tielo``
+     - 4
+     - none, driving 8, 8, 8 and 7 of the 31 low inputs
+   * - ``sg13g2_tiehi``
+     - 1
+     - none, driving the two ``RESET_B`` pins
+
+No tie cell drives more than eight pins, and the outputs are left open. The cells are named ``spare_<gg>_<function>_<k>``, with a two-digit group number.
+
+The sites are chosen by a greedy cover of the standard cells as they are globally placed. Candidate sites lie on a 20 um grid over the standard-cell area, which the script finds by query of the rows, cut around every macro and its halo, outside the soft blockages of the bank channels. Each step takes the site that covers the most standard cells not yet within 225 um of a group, until every cell is covered, and a group that the others cover whole is then dropped. The groups follow the logic and are denser where it is dense. The plan for the block estimated about 40 groups. The cover needs about 50, because the standard-cell area is split into the south band, the bank channels and the centre, each of which needs its own groups. Every standard cell must lie within 250 um of the centre of a group, and the 25 um below that rule allow for legalization.
+
+The spare gates are dont_touch. The spare flops are not, because the clock tree builder stops on a dont_touch flop. With their clock pins tied low they add no clock load. They are in no scan chain and behind no clock gate, so the spare flops, two a group, lower the share of gated flops.
+
+A metal-only ECO that uses a spare flop connects it to the clock leaf whose clock and gate match what the patched RTL gives its register. For a register field that is the register group's gated leaf, not a leaf behind a counter gate that closes while idle, which would lose writes. When the register has a reset, ``RESET_B`` goes to a leaf of its region's reset tree that has room, because a flop left on its tie cell would be unknown after a core reset. The flop also goes into a scan chain, whose stitching order is then written again.
 
 Budgets
 -------
@@ -290,67 +365,3 @@ Risks
 * The long incoming-label banks leave narrow channels, most of all at the small end of the outline.
 
 Each is measured at the first placement, and the floorplan or the microarchitecture is changed if it cannot be met.
-
-Release 1.1: exception traffic class
-------------------------------------
-
-Release 1.1 adds CONTROL.EXC_TC (bits 10:8). A frame sent unchanged to the exception port leaves with EXC_TC as its traffic class, so that the queue manager can sort MPLS-TP exception traffic, such as the TTL-expired frames of LSP traceroute, ahead of best-effort traffic in the control processor's queue. The field is defined in the Marabou-LSE interface, sections Frame processing and Registers. It is written, read back and reset as EXC_PORT is, and is taken into a frame's result by the same rule, when the outcome is decided.
-
-The change is made as an ECO on the routed database of release 1.0, which stays as it is and is rebuilt byte for byte by the flow. The RTL and testbench changes are patches that make applies to a copy of release 1.0's sources. The patched RTL is synthesized on its own as the reference for equivalence, and the ECO script edits the release 1.0 database to match it.
-
-RTL change
-~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 76
-
-   * - unit
-     - change
-   * - ``lse_regs``
-     - three flops ``cfg_exc_tc[2:0]`` beside ``cfg_exc_port``, in the same always block, and bits 10:8 of the CONTROL read value
-   * - ``lse_action``
-     - ``result_tc`` is ``cfg_exc_tc`` where the outcome is not forwarded, where it was 0
-   * - ``marabou_lse``
-     - the three wires between the two
-   * - ``lse_context_store``
-     - an assertion that every context index read stays below ``HEADER_CONTEXTS``
-
-Cells of the ECO
-~~~~~~~~~~~~~~~~
-
-The script finds every object by query from named registers of release 1.0, and stops if the netlist around them is not as it expects.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 20 54
-
-   * - cells
-     - where
-     - why
-   * - three ``sg13g2_sdfrbpq_1``, EXC_TC bits 2:0
-     - register block, about (930, 855) um
-     - They are sinks of a leaf of the register group's gated clock (behind ``u_access_gate``, as CONTROL is). The leaf nearest to EXC_PORT with room for three more sinks under the library's fanout limit of 8 is chosen, and the flops are placed at the centre of its sinks. The reset comes from EXC_PORT's branch of the core reset tree, from the net nearest to the leaf with room for three loads.
-   * - three ``sg13g2_mux2_1`` (load)
-     - beside the flops
-     - Each holds its flop or takes ``request_wdata[10:8]`` on the write enable that loads EXC_PORT, so the rule that a CONTROL write setting FWD_EN during BIST is dropped whole applies to EXC_TC too.
-   * - three ``sg13g2_a21o_1`` (read)
-     - beside the load cells of ``response_rdata[10:8]``
-     - Each ORs the CONTROL read select, ANDed with its EXC_TC bit, into the read value ahead of the response register. The read value of those bits was 0 at CONTROL.
-   * - three ``sg13g2_mux2_1`` (class)
-     - in the action unit, beside the logic of ``result_tc``
-     - Each passes the old class where the forward select is high and EXC_TC where it is low. The forward select is the signal that passes EXC_PORT into the result port. The old class logic gives 0 on every outcome that is not forwarded, so forwarded frames are unchanged.
-   * - repair buffers
-     - where repair puts them
-     - The write enable, the read select and the forward select each gain three loads and pass the fanout limit, so repair splits them with an ``sg13g2_buf_1``.
-
-Every new cell goes into the run of fill cells nearest to its target that is wide enough for it, and only the fill under it is removed. The gaps left beside it are filled again. No cell of release 1.0 moves, and only the nets whose pins change are routed again, by an incremental global route and the detailed router.
-
-The new flops are scan flops, since the block is full scan. One goes into each of the three 1,040-flop chains whose nearest ``clk`` flop lies closest to the new flops, right after that flop: the new flop takes the scan input of that flop's successor, and the successor takes the new flop. The chains then hold 1,041 flops six times and 1,040 twice. The ECO writes its own stitching order, which the scan-shift check reads. Each scan enable is taken from the nearest scan-enable net that has no more than five loads.
-
-What the ECO keeps
-~~~~~~~~~~~~~~~~~~
-
-The ports, pin shapes, pin order, outline and the place of every cell of release 1.0 are kept, and the sign-off configuration of the ECO checks them against release 1.0's final DEF. The netlist is not kept, since the ECO adds cells, and neither is the clock tree, whose chosen leaf gains three sinks.
-
-The block has no spare cells, so the ECO places new cells and is an all-layer change: every mask from the base layers up differs from release 1.0. A later functional change to a block whose masks are made must be planned the same way, on new base layers.
