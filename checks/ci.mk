@@ -4,6 +4,9 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS := function ci-pin-rules ci-flow flow-gate flow-gate-bad equivalence signoff-early check-floorplan check-floorplan-bad check-gating check-gating-bad
 GLOBAL_DB := $(LAYOUT_DIR)/4_global.odb
 GLOBAL_DEF := $(LAYOUT_DIR)/4_global.def
+# after the reset tree, the spares and repair
+CI_PLACED_DB := $(LAYOUT_DIR)/5_place.odb
+CI_PLACED_DEF := $(LAYOUT_DIR)/5_place.def
 
 .PHONY: ci function flow-gate flow-gate-bad signoff-early drc-extra-rules
 
@@ -24,11 +27,11 @@ ci:
 function:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-function
 
-# last netlist of the flow
-$(LAYOUT_DIR)/4_global.v $(EQUIVALENCE_INPUTS)/netlist.v &: $(GLOBAL_DEF)
+# last netlist of the flow in CI, with the reset trees and spares
+$(LAYOUT_DIR)/5_place.v $(EQUIVALENCE_INPUTS)/netlist.v &: $(CI_PLACED_DEF)
 	@mkdir -p $(EQUIVALENCE_INPUTS)
-	$(call layout_run,checks/placed_netlist.tcl,placed_netlist,PLACED_DB=$(GLOBAL_DB) \
-		PLACED_NETLIST=$(LAYOUT_DIR)/4_global.v SCANLESS_NETLIST=$(abspath $(EQUIVALENCE_INPUTS))/netlist.v)
+	$(call layout_run,checks/placed_netlist.tcl,placed_netlist,PLACED_DB=$(CI_PLACED_DB) \
+		PLACED_NETLIST=$(LAYOUT_DIR)/5_place.v SCANLESS_NETLIST=$(abspath $(EQUIVALENCE_INPUTS))/netlist.v)
 
 # flow gate
 gate_run = ( $(call layout_run,checks/flow_gate.tcl,$(2),GATE_DB=$(1) GATE_REPORT=$(LAYOUT_DIR)/$(2).rpt) ) > /dev/null; status=$$?
@@ -62,8 +65,8 @@ flow-gate-bad: $(GLOBAL_DEF)
 	echo "the gate rejected $$rejected of $(words $(GATE_CASES)) damaged databases"; \
 	test $$rejected -eq $(words $(GATE_CASES))
 
-signoff-early: $(GLOBAL_DEF)
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(GLOBAL_DEF)
+signoff-early: $(CI_PLACED_DEF)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(CI_PLACED_DEF)
 
 # The kit's extra rules take over an hour on one core, so they stay out of CI and the whole run. This reads the
 # layout already in $(FINAL_DIR) and builds nothing.
