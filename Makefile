@@ -39,7 +39,7 @@ export SDC_FILE := $(abspath $(FUNC_SDC))
 
 synth: $(SYNTH_DIR)/$(DESIGN).v
 floorplan: $(LAYOUT_DIR)/3_pdn.def
-ci-flow: $(LAYOUT_DIR)/4_global.def
+ci-flow: $(LAYOUT_DIR)/5_place.def
 reset-tree: $(LAYOUT_DIR)/4_reset.def
 spares: $(LAYOUT_DIR)/4_spares.def
 place: $(LAYOUT_DIR)/5_place.def
@@ -154,11 +154,33 @@ doc/layout_routed.png: $(FINAL_DIR)/$(DESIGN).def flow/picture.tcl
 check-floorplan: $(LAYOUT_DIR)/3_pdn.def $(PLACED_DEF)
 	python3 checks/floorplan_check.py --floorplan $(LAYOUT_DIR)/3_pdn.def --placed $(PLACED_DEF) --flow flow
 
-# the check must reject a floorplan with a turned bank and a stream pin off the south edge
-check-floorplan-bad: $(LAYOUT_DIR)/3_pdn.def
+# Each case damages a copy of the placed DEF, and the check must fail on the line named after the last colon.
+PLACED_CASES := spare:group:within_250_um spare:cell:spare_groups_of spare:ties:no_tie_cell spare:input:spare_inputs_tied \
+	spare:chain:no_spare_flop_on_a_chain reset:depth:cells_of_the_synchronizer reset:fanout:no_core_reset_net \
+	reset:root:core_reset_root
+
+# the check must reject a floorplan with a turned bank and a stream pin off the south edge, and placed designs with
+# a spare group or the core reset tree damaged
+check-floorplan-bad: $(LAYOUT_DIR)/3_pdn.def $(PLACED_DEF)
 	$(call layout_run,tests/cases/floorplan_bad.tcl,floorplan_bad,FROM=3_pdn)
-	! python3 checks/floorplan_check.py --floorplan $(LAYOUT_DIR)/floorplan_bad.def --placed $(LAYOUT_DIR)/floorplan_bad.def --flow flow
-	@echo "the check rejected the bad floorplan"
+	@python3 checks/floorplan_check.py --floorplan $(LAYOUT_DIR)/floorplan_bad.def --placed $(LAYOUT_DIR)/floorplan_bad.def --flow flow \
+		> $(LAYOUT_DIR)/floorplan_bad.txt; status=$$?; grep -E '^FAIL .*(turned|stream pins)' $(LAYOUT_DIR)/floorplan_bad.txt; \
+		if [ $$status -ne 0 ] && [ $$(grep -cE '^FAIL .*(turned|stream pins)' $(LAYOUT_DIR)/floorplan_bad.txt) -eq 2 ]; then \
+			echo "the check rejected the bad floorplan"; else exit 1; fi
+	@rejected=0; \
+	for entry in $(PLACED_CASES); do \
+		script=$${entry%%:*}; damage=$$(echo $$entry | cut -d: -f2); line=$$(echo $${entry##*:} | tr _ ' '); \
+		case=$(LAYOUT_DIR)/placed_$${script}_$$damage; \
+		python3 tests/cases/$${script}_damage.py --damage $$damage --out $$case.def $(PLACED_DEF) || { echo "$$script $$damage: damage failed"; continue; }; \
+		python3 checks/floorplan_check.py --floorplan $(LAYOUT_DIR)/3_pdn.def --placed $$case.def --flow flow > $$case.txt; \
+		if [ $$? -ne 0 ] && grep -q "^FAIL .*$$line" $$case.txt; then \
+			grep "^FAIL .*$$line" $$case.txt | sed 's/^/    /'; rejected=$$((rejected + 1)); \
+		else \
+			echo "$$script $$damage: not rejected on '$$line'"; \
+		fi; \
+	done; \
+	echo "the check rejected $$rejected of $(words $(PLACED_CASES)) damaged placements"; \
+	test $$rejected -eq $(words $(PLACED_CASES))
 
 check-gating: $(SYNTH_DIR)/$(DESIGN).v
 	python3 checks/gated_flops.py $<

@@ -12,7 +12,7 @@ DESIGN_JSON ?= design.json
 SIM_NETLIST := $(CHECKS_DIR)/$(DESIGN)_sim.v
 BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
 LOADS := idle load25 workload
-OWN_CHECKS := scan-shift scan-shift-bad xreset xreset-bad sram-enables sram-enables-bad power-shares power-shares-bad \
+OWN_CHECKS := scan-shift scan-shift-bad scan-chains-bad xreset xreset-bad sram-enables sram-enables-bad power-shares power-shares-bad \
 	clock-tree clock-tree-bad utilization utilization-bad gating-final ir-full-load ir-full-load-bad
 
 .PHONY: own-checks $(OWN_CHECKS)
@@ -56,6 +56,15 @@ scan-shift-bad: $(CHECKS_DIR)/scan_lengths.f
 		if [ $$status -ne 0 ] && grep -q FAIL $(CHECKS_DIR)/scan_$$damage.log; then rejected=$$((rejected + 1)); fi; \
 	done; \
 	echo "scan shift rejected $$rejected of 2 damaged netlists"; test $$rejected -eq 2
+
+# a copy of the stitching order with a spare flop listed in chain 0
+scan-chains-bad: $(SIM_NETLIST) $(SCAN_ORDER)
+	python3 tests/cases/spare_listed.py --chains $(SCAN_ORDER) --netlist $(SIM_NETLIST) --out $(CHECKS_DIR)/scan_chains_spare.txt
+	@python3 checks/scan_chains.py --chains $(CHECKS_DIR)/scan_chains_spare.txt --netlist $(SIM_NETLIST) \
+		--plusargs $(CHECKS_DIR)/scan_lengths_spare.f > $(CHECKS_DIR)/scan_chains_bad.txt 2>&1; status=$$?; \
+		tail -1 $(CHECKS_DIR)/scan_chains_bad.txt; \
+		if [ $$status -ne 0 ] && grep -q 'spare flops listed in a chain' $(CHECKS_DIR)/scan_chains_bad.txt; then \
+			echo "the check rejected the stitching order"; else exit 1; fi
 
 # four-state reset
 xreset_run = $(call netlist_simulation,xreset_tb,$(1) checks/xreset_tb.sv,$(2)); \

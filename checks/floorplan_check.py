@@ -13,6 +13,17 @@ CHAINS = 8
 STREAM = re.compile(r"^[sm]_axis_")
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 TURNED = {"E", "W", "FE", "FW"}
+SPARE = re.compile(r"^spare_(\d\d)_(.+)$")
+SPARE_CELLS = {f"{function}_{k}": master for function, master, count in [
+    ("nand2", "sg13g2_nand2_1", 2), ("nor2", "sg13g2_nor2_1", 2), ("inv", "sg13g2_inv_1", 2), ("and2", "sg13g2_and2_1", 1),
+    ("or2", "sg13g2_or2_1", 1), ("xor2", "sg13g2_xor2_1", 1), ("mux2", "sg13g2_mux2_1", 1), ("aoi21", "sg13g2_a21oi_1", 1),
+    ("buf", "sg13g2_buf_2", 1), ("flop", "sg13g2_sdfrbpq_1", 2), ("tielo", "sg13g2_tielo", 4), ("tiehi", "sg13g2_tiehi", 1),
+] for k in range(count)}
+SPARE_REACH = 250.0
+TIE_FANOUT = 8
+RESET_SYNCHRONIZER = re.compile(r"^u_reset_core\.stage2\$")
+RESET_DEPTH = 12
+RESET_FANOUT = 8
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--floorplan", required=True)
@@ -23,16 +34,28 @@ args = parser.parse_args()
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 sizes = {}
 blocks = set()
+standard = set()
+directions = collections.defaultdict(dict)
 for lef in [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")] + glob.glob(os.path.join(kit, "sg13g2_sram", "lef", "*.lef")):
-    master = None
+    master, pin = None, None
     for line in open(lef):
         words = line.split()
         if words[:1] == ["MACRO"]:
-            master = words[1]
+            master, pin = words[1], None
         elif master and words[:1] == ["SIZE"]:
             sizes[master] = (float(words[1]), float(words[3]))
         elif master and words[:2] == ["CLASS", "BLOCK"]:
             blocks.add(master)
+        elif master and words == ["CLASS", "CORE", ";"]:
+            standard.add(master)
+        elif master and words[:1] == ["PIN"]:
+            pin = words[1]
+        elif pin and words[:1] == ["DIRECTION"]:
+            directions[master][pin] = words[1]
+        elif pin and words[:2] in (["USE", "POWER"], ["USE", "GROUND"]):
+            directions[master].pop(pin, None)
+        elif words == ["END", pin]:
+            pin = None
 
 
 def read_def(path):
@@ -146,12 +169,141 @@ check(flow_layers == "Metal1-Metal5", f"signal layers of the flow {flow_layers}"
 high = {layer for layer, x, y in pins.values() if layer not in SIGNAL_LAYERS} | (wire_layers - set(SIGNAL_LAYERS))
 check(not high, f"signal pins and wires on Metal1 to Metal5 {' '.join(sorted(high))}")
 
-# scan chains
+# connectivity
 pins_of = collections.defaultdict(dict)
 for net, connections in nets.items():
     for instance, pin in connections:
         pins_of[instance][pin] = net
+
+
+def master_of(instance):
+    return components.get(instance, ("",))[0]
+
+
+def is_output(instance, pin):
+    return directions[master_of(instance)].get(pin) == "OUTPUT"
+
+
+def outputs(instance):
+    return [net for pin, net in pins_of[instance].items() if is_output(instance, pin)]
+
+
+def loads(net):
+    return [(instance, pin) for instance, pin in nets.get(net, []) if not is_output(instance, pin)]
+
+
+def driver(net):
+    return next((instance for instance, pin in nets.get(net, []) if is_output(instance, pin)), None)
+
+
+# spare groups
+groups = collections.defaultdict(dict)
+strays = []
+for name, (master, x, y, orientation) in components.items():
+    match = SPARE.match(name)
+    if match and SPARE_CELLS.get(match.group(2)) == master and x is not None:
+        groups[match.group(1)][match.group(2)] = name
+    elif name.startswith("spare_"):
+        strays.append(name)
+spares = [name for cells in groups.values() for name in cells.values()]
+incomplete = sorted(number for number, cells in groups.items() if len(cells) < len(SPARE_CELLS))
+if groups:
+    check(not incomplete and not strays,
+          f"spare groups of {len(SPARE_CELLS)} cells ({len(groups)} groups, {len(spares)} spare cells, "
+          f"{len(incomplete)} incomplete, {len(strays)} misnamed, wrong or unplaced) {' '.join(incomplete[:3] + strays[:3])}")
+else:
+    check(False, f"spare groups of {len(SPARE_CELLS)} cells (none found, {len(strays)} misnamed, wrong or unplaced)")
+
+centres = []
+for cells in groups.values():
+    origins = [components[name][1:3] for name in cells.values()]
+    centres.append((sum(x for x, y in origins) / len(origins), sum(y for x, y in origins) / len(origins)))
+farthest, farthest_cell = 0.0, ""
+unplaced = 0
+for name, (master, x, y, orientation) in components.items():
+    if master not in standard or name.startswith("spare_"):
+        continue
+    if x is None:
+        unplaced += 1
+        continue
+    distance = min((((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in centres), default=float("inf"))
+    if distance > farthest:
+        farthest, farthest_cell = distance, name
+summary = f"farthest {farthest:.1f} um, {farthest_cell}, {unplaced} unplaced" if centres else "no group"
+check(bool(centres) and farthest <= SPARE_REACH and not unplaced,
+      f"every standard cell within {SPARE_REACH:.0f} um of a spare group ({summary})")
+
+untied = []
+for name in spares:
+    for pin, direction in directions[master_of(name)].items():
+        if direction != "INPUT":
+            continue
+        tie = driver(pins_of[name].get(pin))
+        if master_of(tie) != ("sg13g2_tiehi" if pin == "RESET_B" else "sg13g2_tielo"):
+            untied.append(f"{name}/{pin}")
+check(not untied, f"spare inputs tied, RESET_B high and the rest low ({len(untied)} open or wrong) {' '.join(untied[:3])}")
+
+ties = {name: sum(len(loads(net)) for net in outputs(name)) for name, place in components.items()
+        if place[0] in ("sg13g2_tielo", "sg13g2_tiehi")}
+largest_tie = max(ties, key=ties.get, default="")
+check(ties.get(largest_tie, 0) <= TIE_FANOUT,
+      f"no tie cell drives more than {TIE_FANOUT} pins ({len(ties)} tie cells, largest {ties.get(largest_tie, 0)} on {largest_tie})")
+
+
+# core reset tree
+def is_buffer(instance):
+    return master_of(instance).startswith("sg13g2_buf_")
+
+
+def reset_tree(root, depth):
+    """Loads of a cell's outputs through buffers as (depth, instance, pin), and the pin count of every net passed."""
+    found, fanouts = [], {}
+    queue = [(net, depth) for net in outputs(root)]
+    while queue:
+        net, depth = queue.pop()
+        if net in fanouts:
+            continue
+        fanouts[net] = len(loads(net))
+        for instance, pin in loads(net):
+            if is_buffer(instance) and pin == "A":
+                queue.extend((output, depth + 1) for output in outputs(instance))
+            else:
+                found.append((depth, instance, pin))
+    return found, fanouts
+
+
+synchronizers = [name for name in components if RESET_SYNCHRONIZER.match(name)]
+# The synchronizer's Q also feeds the next flop's scan input, so flops are passed over in the search for the root,
+# and where several cells remain, the root is the one with the most loads.
+candidates = []
+queue, seen = [(pins_of[name].get("Q"), 1) for name in synchronizers], set()
+while queue:
+    net, depth = queue.pop()
+    if net in seen:
+        continue
+    seen.add(net)
+    for instance, pin in loads(net):
+        if instance == "PIN" or re.match(r"sg13g2_(s?df|dl)", master_of(instance)):
+            continue
+        if is_buffer(instance):
+            queue.extend((output, depth + 1) for output in outputs(instance))
+        else:
+            candidates.append((len(reset_tree(instance, depth)[0]), instance, depth))
+count, root, root_depth = max(candidates, default=(0, None, 0))
+summary = f"{root} {master_of(root)}, {count} loads" if count else "none found"
+check(len(synchronizers) == 1 and count > 0, f"core reset root behind {' '.join(synchronizers) or 'u_reset_core.stage2'} ({summary})")
+if count:
+    tree_loads, fanouts = reset_tree(root, root_depth)
+    depth, instance, pin = max(tree_loads)
+    check(depth <= RESET_DEPTH, f"every core reset load within {RESET_DEPTH} cells of the synchronizer "
+          f"({len(tree_loads)} loads, deepest {depth} at {instance}/{pin})")
+    widest = max(fanouts, key=fanouts.get)
+    check(fanouts[widest] <= RESET_FANOUT, f"no core reset net drives more than {RESET_FANOUT} pins "
+          f"({len(fanouts)} nets, largest {fanouts[widest]} on {widest})")
+
+# scan chains
 scan_flops = {name for name, place in components.items() if place[0] == "sg13g2_sdfrbpq_1"}
+spare_flops = {name for name in scan_flops if name.startswith("spare_")}
 port_net = {pin.replace("\\", ""): net for net, connections in nets.items() for instance, pin in connections if instance == "PIN"}
 
 
@@ -178,6 +330,7 @@ def next_stage(net):
 
 lengths = []
 broken = []
+chained = []
 for chain in range(CHAINS):
     start = port_net.get(f"scan_in[{chain}]")
     count, net, end = 0, start, None
@@ -190,6 +343,7 @@ for chain in range(CHAINS):
             end = name
             break
         count += 1
+        chained.append(name)
         net = pins_of[name]["Q"]
     if end != f"scan_out[{chain}]":
         broken.append(chain)
@@ -197,7 +351,12 @@ for chain in range(CHAINS):
 if any(lengths):
     check(not broken, f"{CHAINS} chains from scan_in to scan_out (broken: {broken})")
     check(max(lengths) - min(lengths) <= 1, f"chains balanced within one flop ({min(lengths)} to {max(lengths)})")
-    check(sum(lengths) == len(scan_flops), f"every scan flop on a chain ({sum(lengths)} of {len(scan_flops)})")
+    design_flops = scan_flops - spare_flops
+    on_chain = design_flops.intersection(chained)
+    check(on_chain == design_flops and len(set(chained)) == len(chained),
+          f"every scan flop on a chain ({len(on_chain)} of {len(design_flops)}, {len(spare_flops)} spare flops left out)")
+    stitched_spares = sorted(spare_flops.intersection(chained))
+    check(not stitched_spares, f"no spare flop on a chain ({len(stitched_spares)} of {len(spare_flops)}) {' '.join(stitched_spares[:3])}")
 else:
     print("note  no chain stitched yet")
 

@@ -23,8 +23,10 @@ def gated(net):
     return False
 
 
-flops = [pins["CLK"] for master, name, pins in cells if is_flop(master)]
-behind = sum(gated(net) for net in flops)
+flops = [(name, pins["CLK"]) for master, name, pins in cells if is_flop(master)]
+spares = [name for name, net in flops if name.startswith("spare_")]
+behind = sum(gated(net) for name, net in flops if not name.startswith("spare_"))
 share = behind / len(flops) if flops else 0.0
-print(f"{behind} of {len(flops)} flops behind clock gates ({100 * share:.1f}%, at least {100 * LEAST_SHARE:.0f}% required)")
+print(f"{behind} of {len(flops)} flops behind clock gates ({100 * share:.1f}%, {len(spares)} spare flops ungated, "
+      f"at least {100 * LEAST_SHARE:.0f}% required)")
 sys.exit(0 if share >= LEAST_SHARE else 1)

@@ -13,6 +13,8 @@ args = parser.parse_args()
 
 masters = {name: master for master, name, pins in read_cells(args.netlist)}
 scan_flops = {name for name, master in masters.items() if master == "sg13g2_sdfrbpq_1"}
+spare_flops = {name for name in scan_flops if name.startswith("spare_")}
+scan_flops -= spare_flops
 
 lengths = {}
 listed = set()
@@ -32,6 +34,9 @@ for line in open(args.chains):
     listed.update(flops)
     print(f"chain {chain}: {len(flops)} flops, {len(latches)} lockup latches")
 
+stitched_spares = sorted(listed & spare_flops)
+if stitched_spares:
+    sys.exit(f"{len(stitched_spares)} spare flops listed in a chain, first {stitched_spares[0]}")
 if sorted(lengths) != list(range(CHAINS)):
     sys.exit(f"{args.chains}: chains {sorted(lengths)}, expected 0 to {CHAINS - 1}")
 if listed != scan_flops:
@@ -42,4 +47,4 @@ if max(lengths.values()) - min(lengths.values()) > 1:
 with open(args.plusargs, "w") as out:
     for chain, length in sorted(lengths.items()):
         out.write(f"+length{chain}={length}\n")
-print(f"{len(listed)} scan flops in {CHAINS} chains")
+print(f"{len(listed)} scan flops in {CHAINS} chains, and {len(spare_flops)} spare flops (spare_*) in none")
