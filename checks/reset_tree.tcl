@@ -26,16 +26,33 @@ if {$stage2 eq "NULL"} {
     puts "FAIL no u_reset_core second stage"
     exit 1
 }
+# The root is the non-flop cell behind the second stage, through any buffers that repair put on its output, with
+# the most loads.
 set root NULL
-foreach iterm [[[$stage2 findITerm Q] getNet] getITerms] {
-    if {[$iterm getInst] ne $stage2 && [[$iterm getMTerm] getName] ne "SCD"} {
-        set root [$iterm getInst]
+set most -1
+set nets [list [[$stage2 findITerm Q] getNet]]
+while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master findMTerm CLK] ne "NULL"} continue
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            if {[string match sg13g2_buf_* [$master getName]]} {
+                lappend nets [$output getNet]
+            } elseif {[llength [[$output getNet] getITerms]] > $most} {
+                set most [llength [[$output getNet] getITerms]]
+                set root $inst
+                set root_net [$output getNet]
+            }
+        }
     }
 }
-foreach iterm [$root getITerms] {
-    if {[$iterm isOutputSignal]} {
-        set root_net [$iterm getNet]
-    }
+if {$root eq "NULL"} {
+    puts "FAIL no core reset root behind [$stage2 getName]"
+    exit 1
 }
 
 # loads and depth through buffers, the synchronizer's output cell counting as the first
