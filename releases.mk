@@ -1,6 +1,6 @@
-# Releases 1.0 and 1.1 are rebuilt and judged from the last commit that holds both, in a git worktree under the build
-# folder, by that commit's own make signoff (about 100 minutes). RELEASE_LOCK names a folder of locked limits, which
-# is copied beside the worktree so that sign-off compares them, as it does beside a checkout.
+# releases 1.0 and 1.1, rebuilt and judged by their own make signoff
+# RELEASE_LOCK names a folder of locked limits. It is copied beside the worktree, because sign-off looks for the lock
+# beside the project.
 RELEASE_1_COMMIT := 94101dc228f0ae1257bddfb2eb063a242721e5c5
 RELEASE_DIR := $(BUILD)/releases
 RELEASE_1_TREE := $(RELEASE_DIR)/release-1

@@ -127,7 +127,7 @@ proc clusters {items size} {
     concat [clusters [lrange $sorted 0 $cut-1] $size] [clusters [lrange $sorted $cut end] $size]
 }
 
-# local tree over items {x y iterm}, built bottom-up; the items left are for the region buffer
+# local tree, bottom-up, over items of x, y and pin, returning the items for the region buffer
 proc local_tree {items prefix} {
     set level 0
     set size $::leaf_loads
@@ -147,7 +147,7 @@ proc local_tree {items prefix} {
     return $items
 }
 
-# line of repeaters from a net to the region buffer, which drives the items
+# repeaters from a net to the region buffer
 proc trunk_line {net from to items prefix} {
     lassign $from x0 y0
     lassign $to x1 y1
