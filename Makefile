@@ -143,10 +143,13 @@ signoff:
 	$(MAKE) compare-views-signoff || status=1; \
 	exit $$status
 
-picture: doc/layout_placed.png doc/layout_routed.png
+picture: doc/layout_placed.png doc/layout_routed.png doc/layout_reset_spares.png
 
 doc/layout_placed.png: $(PLACED_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LEF_FILES)" PICTURE_DEF=$< PICTURE_PNG=$@ openroad -exit -no_init -no_splash flow/picture.tcl > /dev/null
+
+doc/layout_reset_spares.png: $(FINAL_DIR)/$(DESIGN).def flow/picture_reset_spares.py
+	$(PYTHON_EXE) flow/picture_reset_spares.py --def $< --lef $(filter-out %_tech.lef,$(LEF_FILES)) --out $@
 
 doc/layout_routed.png: $(FINAL_DIR)/$(DESIGN).def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LEF_FILES)" PICTURE_DEF=$< PICTURE_PNG=$@ openroad -exit -no_init -no_splash flow/picture.tcl > /dev/null
