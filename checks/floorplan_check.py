@@ -164,6 +164,19 @@ for name, (layer, x, y) in pins.items():
         wrong_side.append(port)
 check(not wrong_side, f"stream pins south (ingress west, egress east), others west ({len(wrong_side)} misplaced) {' '.join(wrong_side[:3])}")
 
+# pins at release 1.1's places
+frozen = {}
+for line in open(os.path.join(args.flow, "pin_places.txt")):
+    if line.startswith("#") or not line.strip():
+        continue
+    pin, layer, x0, y0, x1, y1 = line.split()
+    frozen[pin] = (layer, (float(x0) + float(x1)) / 2, (float(y0) + float(y1)) / 2)
+placed_pins = {name.replace("\\", ""): place for name, place in pins.items()}
+moved = sorted(pin for pin in set(frozen) | set(placed_pins)
+               if pin not in frozen or pin not in placed_pins or frozen[pin][0] != placed_pins[pin][0]
+               or abs(frozen[pin][1] - placed_pins[pin][1]) > 0.001 or abs(frozen[pin][2] - placed_pins[pin][2]) > 0.001)
+check(frozen and not moved, f"every pin at release 1.1's place ({len(frozen)} frozen, {len(moved)} moved or missing) {' '.join(moved[:3])}")
+
 flow_layers = re.search(r"^set signal_layers (\S+)", open(os.path.join(args.flow, "setup.tcl")).read(), re.M).group(1)
 check(flow_layers == "Metal1-Metal5", f"signal layers of the flow {flow_layers}")
 high = {layer for layer, x, y in pins.values() if layer not in SIGNAL_LAYERS} | (wire_layers - set(SIGNAL_LAYERS))

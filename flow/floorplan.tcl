@@ -157,25 +157,25 @@ foreach box $channels {
 }
 
 # pins
-set middle [expr {$die_width / 2}]
-set ingress [get_ports {s_axis_*}]
-set egress [get_ports {m_axis_*}]
-set_io_pin_constraint -pin_names $ingress -region bottom:[snap $margin_x 0.48]-[snap $middle 0.48]
-set_io_pin_constraint -pin_names $egress -region bottom:[snap $middle 0.48]-[snap [expr {$die_width - $margin_x}] 0.48]
-set control [get_ports {clk rst_n s_axil_*}]
-set_io_pin_constraint -pin_names $control -region left:[snap $fifo_bottom 0.42]-[snap [expr {$column_bottom - $halo}] 0.42]
-set mouths [lrange $channels 0 1]
-set test_groups [list [get_ports {test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_out[0] scan_out[1] scan_out[2] scan_out[3]}] \
-    [get_ports {scan_en scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]]
-foreach mouth $mouths group $test_groups {
-    lassign $mouth x0 y0 x1 y1
-    set_io_pin_constraint -pin_names $group -region left:[snap [expr {$y0 + $halo}] 0.42]-[snap [expr {$y1 - $halo}] 0.42]
+# Every pin keeps release 1.1's place, which the parser, the queue manager and the control hub were built to.
+set places [open [file join $flow_dir pin_places.txt]]
+set placed 0
+foreach line [split [read $places] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    lassign $line pin layer x0 y0 x1 y1
+    if {[$block findBTerm $pin] eq "NULL"} {
+        error "pin_places.txt: no port $pin"
+    }
+    place_pin -pin_name $pin -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    incr placed
 }
-set pin_order [file join $flow_dir pin_order.tcl]
-if {[file exists $pin_order]} {
-    source $pin_order
+close $places
+if {$placed != [llength [$block getBTerms]]} {
+    error "pin_places.txt places $placed pins of [llength [$block getBTerms]]"
 }
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
 
 save_stage 1_floorplan
 
