@@ -8,7 +8,7 @@ FLOW_SDC := constraints/flow.sdc
 SYNTH_DIR := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/layout
 STAMPS := $(BUILD)/stamps
-PLACED_DEF ?= $(LAYOUT_DIR)/5_place.def
+PLACED_DEF ?= $(LAYOUT_DIR)/5_spares.def
 FINAL_DIR := $(BUILD)/final
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -39,9 +39,9 @@ export SDC_FILE := $(abspath $(FUNC_SDC))
 
 synth: $(SYNTH_DIR)/$(DESIGN).v
 floorplan: $(LAYOUT_DIR)/3_pdn.def
-ci-flow: $(LAYOUT_DIR)/5_place.def
+ci-flow: $(LAYOUT_DIR)/5_spares.def
 reset-tree: $(LAYOUT_DIR)/4_reset.def
-spares: $(LAYOUT_DIR)/4_spares.def
+spares: $(LAYOUT_DIR)/5_spares.def
 place: $(LAYOUT_DIR)/5_place.def
 cts: $(LAYOUT_DIR)/6_cts.def
 route: $(LAYOUT_DIR)/7_route.def
@@ -67,7 +67,7 @@ $(SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/synth.sha
 	python3 checks/cell_counts.py $@ | tee $(SYNTH_DIR)/cell_counts.txt
 
 $(STAMPS)/floorplan.sha: $(SYNTH_DIR)/$(DESIGN).v FORCE
-	$(call stamp,$< flow/setup.tcl flow/floorplan.tcl flow/scan.tcl $(wildcard flow/pin_order.tcl) constraints/common.sdc $(FUNC_SDC))
+	$(call stamp,$< flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pin_places.txt constraints/common.sdc $(FUNC_SDC))
 
 $(LAYOUT_DIR)/2_scan.def: $(STAMPS)/floorplan.sha
 	@mkdir -p $(@D)
@@ -85,7 +85,7 @@ $(STAMPS)/global.sha: $(LAYOUT_DIR)/3_pdn.def FORCE
 $(LAYOUT_DIR)/4_global.def: $(STAMPS)/global.sha
 	$(call layout_run,flow/place.tcl,4_global,FROM=3_pdn STEP=global)
 
-# the core reset tree, then the spare groups, between global placement and repair
+# the core reset tree between global placement and repair, and the spare groups after repair
 $(STAMPS)/reset.sha: $(LAYOUT_DIR)/4_global.def FORCE
 	$(call stamp,$< $(<:.def=.odb) flow/setup.tcl flow/reset_tree.tcl)
 
@@ -93,25 +93,25 @@ $(LAYOUT_DIR)/4_reset.def: $(STAMPS)/reset.sha
 	$(call layout_run,flow/reset_tree.tcl,4_reset,FROM=4_global)
 	grep '^reset tree: ' $(LAYOUT_DIR)/4_reset.log
 
-$(STAMPS)/spares.sha: $(LAYOUT_DIR)/4_reset.def FORCE
-	$(call stamp,$< $(<:.def=.odb) flow/setup.tcl flow/spares.tcl)
-
-$(LAYOUT_DIR)/4_spares.def: $(STAMPS)/spares.sha
-	$(call layout_run,flow/spares.tcl,4_spares,FROM=4_reset)
-	grep '^spares: ' $(LAYOUT_DIR)/4_spares.log
-
-$(STAMPS)/place.sha: $(LAYOUT_DIR)/4_spares.def FORCE
+$(STAMPS)/place.sha: $(LAYOUT_DIR)/4_reset.def FORCE
 	$(call stamp,$< $(<:.def=.odb) flow/setup.tcl flow/place.tcl)
 
 $(LAYOUT_DIR)/5_place.def: $(STAMPS)/place.sha
-	$(call layout_run,flow/place.tcl,5_place,FROM=4_spares STEP=detail)
+	$(call layout_run,flow/place.tcl,5_place,FROM=4_reset STEP=detail)
+
+$(STAMPS)/spares.sha: $(LAYOUT_DIR)/5_place.def FORCE
+	$(call stamp,$< $(<:.def=.odb) flow/setup.tcl flow/spares.tcl)
+
+$(LAYOUT_DIR)/5_spares.def: $(STAMPS)/spares.sha
+	$(call layout_run,flow/spares.tcl,5_spares,FROM=5_place)
+	grep '^spares: ' $(LAYOUT_DIR)/5_spares.log
 
 # from the clock tree on, repair sees the slow and the fast corner
-$(STAMPS)/cts.sha: $(LAYOUT_DIR)/5_place.def FORCE
+$(STAMPS)/cts.sha: $(LAYOUT_DIR)/5_spares.def FORCE
 	$(call stamp,$< $(<:.def=.odb) flow/setup.tcl flow/clock.tcl constraints/common.sdc $(FUNC_SDC) $(FLOW_SDC))
 
 $(LAYOUT_DIR)/6_cts.def: $(STAMPS)/cts.sha
-	$(call layout_run,flow/clock.tcl,6_cts,FROM=5_place CORNERS="slow fast" SDC_FILE=$(abspath $(FLOW_SDC)))
+	$(call layout_run,flow/clock.tcl,6_cts,FROM=5_spares CORNERS="slow fast" SDC_FILE=$(abspath $(FLOW_SDC)))
 
 $(STAMPS)/route.sha: $(LAYOUT_DIR)/6_cts.def FORCE
 	$(call stamp,$< $(<:.def=.odb) flow/setup.tcl flow/route.tcl constraints/common.sdc $(FUNC_SDC) $(FLOW_SDC))
@@ -162,13 +162,13 @@ PLACED_CASES := spare:group:within_250_um spare:cell:spare_groups_of spare:ties:
 	spare:chain:no_spare_flop_on_a_chain reset:depth:cells_of_the_synchronizer reset:fanout:no_core_reset_net \
 	reset:root:core_reset_root
 
-# the check must reject a floorplan with a turned bank and a stream pin off the south edge, and placed designs with
+# the check must reject a floorplan with a turned bank and a stream pin moved off its place on the south edge, and placed designs with
 # a spare group or the core reset tree damaged
 check-floorplan-bad: $(LAYOUT_DIR)/3_pdn.def $(PLACED_DEF)
 	$(call layout_run,tests/cases/floorplan_bad.tcl,floorplan_bad,FROM=3_pdn)
 	@python3 checks/floorplan_check.py --floorplan $(LAYOUT_DIR)/floorplan_bad.def --placed $(LAYOUT_DIR)/floorplan_bad.def --flow flow \
-		> $(LAYOUT_DIR)/floorplan_bad.txt; status=$$?; grep -E '^FAIL .*(turned|stream pins)' $(LAYOUT_DIR)/floorplan_bad.txt; \
-		if [ $$status -ne 0 ] && [ $$(grep -cE '^FAIL .*(turned|stream pins)' $(LAYOUT_DIR)/floorplan_bad.txt) -eq 2 ]; then \
+		> $(LAYOUT_DIR)/floorplan_bad.txt; status=$$?; grep -E '^FAIL .*(turned|stream pins|release 1.1)' $(LAYOUT_DIR)/floorplan_bad.txt; \
+		if [ $$status -ne 0 ] && [ $$(grep -cE '^FAIL .*(turned|stream pins|release 1.1)' $(LAYOUT_DIR)/floorplan_bad.txt) -eq 3 ]; then \
 			echo "the check rejected the bad floorplan"; else exit 1; fi
 	@rejected=0; \
 	for entry in $(PLACED_CASES); do \

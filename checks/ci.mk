@@ -4,9 +4,9 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS := function ci-pin-rules ci-flow flow-gate flow-gate-bad equivalence signoff-early check-floorplan check-floorplan-bad check-gating check-gating-bad
 GLOBAL_DB := $(LAYOUT_DIR)/4_global.odb
 GLOBAL_DEF := $(LAYOUT_DIR)/4_global.def
-# after the reset tree, the spares and repair
-CI_PLACED_DB := $(LAYOUT_DIR)/5_place.odb
-CI_PLACED_DEF := $(LAYOUT_DIR)/5_place.def
+# after the reset tree, repair and the spares
+CI_PLACED_DB := $(LAYOUT_DIR)/5_spares.odb
+CI_PLACED_DEF := $(LAYOUT_DIR)/5_spares.def
 
 .PHONY: ci function flow-gate flow-gate-bad signoff-early drc-extra-rules
 
@@ -28,10 +28,10 @@ function:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-function
 
 # last netlist of the flow in CI, with the reset trees and spares
-$(LAYOUT_DIR)/5_place.v $(EQUIVALENCE_INPUTS)/netlist.v &: $(CI_PLACED_DEF)
+$(LAYOUT_DIR)/5_spares.v $(EQUIVALENCE_INPUTS)/netlist.v &: $(CI_PLACED_DEF)
 	@mkdir -p $(EQUIVALENCE_INPUTS)
 	$(call layout_run,checks/placed_netlist.tcl,placed_netlist,PLACED_DB=$(CI_PLACED_DB) \
-		PLACED_NETLIST=$(LAYOUT_DIR)/5_place.v SCANLESS_NETLIST=$(abspath $(EQUIVALENCE_INPUTS))/netlist.v)
+		PLACED_NETLIST=$(LAYOUT_DIR)/5_spares.v SCANLESS_NETLIST=$(abspath $(EQUIVALENCE_INPUTS))/netlist.v)
 
 # flow gate
 gate_run = ( $(call layout_run,checks/flow_gate.tcl,$(2),GATE_DB=$(1) GATE_REPORT=$(LAYOUT_DIR)/$(2).rpt) ) > /dev/null; status=$$?

@@ -39,7 +39,7 @@ if {$::env(STEP) eq "detail"} {
         $inst setDoNotTouch 1
     }
 
-    # the reset tree and the spares, firm through incremental placement, are legalized with the rest
+    # the reset tree, firm through incremental placement, is legalized with the rest
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
             $inst setPlacementStatus PLACED

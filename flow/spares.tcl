@@ -19,8 +19,9 @@ set group_cells {
 }
 set tie_pins 8
 
-# Every standard cell must lie within 250 um of a group. Sites are chosen for 225 um, and cells are counted in bins of
-# 20 um, whose centres stand up to 14 um from a cell, so that legalization and later moves keep inside the rule.
+# Every standard cell, repair buffers included, must lie within 250 um of a group. Sites are chosen for 225 um, and
+# cells are counted in bins of 20 um, whose centres stand up to 14 um from a cell, so that legalization and later
+# moves keep inside the rule.
 set cover_radius 225.0
 set bin 20.0
 
@@ -151,7 +152,7 @@ foreach site [lsort -integer -index 1 [lsort -integer -index 0 $chosen]] {
             # two rows of cells, about 40 um wide
             set row [expr {$width >= 40.0 ? 1 : 0}]
             $inst setLocation [expr {round(($x + $width - 40.0 * $row) * $dbu)}] [expr {round(($y + $row * $row_height) * $dbu)}]
-            $inst setPlacementStatus FIRM
+            $inst setPlacementStatus PLACED
             set width [expr {$width + [[$inst getMaster] getWidth] / double($dbu)}]
             foreach pin $pins {
                 lappend low_pins [$inst findITerm $pin]
@@ -170,7 +171,7 @@ foreach site [lsort -integer -index 1 [lsort -integer -index 0 $chosen]] {
         for {set k 0} {$k * $tie_pins < [llength $pins]} {incr k} {
             set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_${kind}_$k]
             $inst setLocation [expr {round(($x + $width - 40.0 + 2.0 * $ties) * $dbu)}] [expr {round(($y + $row_height) * $dbu)}]
-            $inst setPlacementStatus FIRM
+            $inst setPlacementStatus PLACED
             lappend kept $inst
             set net [odb::dbNet_create $block ${prefix}_${kind}_${k}_net]
             [$inst findITerm $output] connect $net
@@ -191,4 +192,9 @@ foreach site [lsort -integer -index 1 [lsort -integer -index 0 $chosen]] {
 puts [format "spares: %d groups of %d cells" $group [expr {[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] spare_*]] / $group}]]
 
 global_connect
-save_stage 4_spares
+
+# legalization, with the padding of placement
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+check_placement -verbose
+save_stage 5_spares
