@@ -267,14 +267,14 @@ The core is a 2:1 rectangle with its long axis running east to west, sized in th
    * - west edge
      - ``clk``, resets, AXI4-Lite and test pins, below the west column and at its channel mouths
 
-Macros are never rotated by 90 degrees, because their pins are on Metal2 along one long edge. The capture and address registers of the banks are placed in the channels beside the bank pins, and soft blockages keep other logic out of the channels.
+Every signal pin keeps the place and layer that it has in release 1.1, which the floorplan reads from ``flow/pin_places.txt``, written from release 1.1's LEF by ``flow/pin_places_gen.py``. The pin placer is not run, so a change of the netlist cannot move a pin. Macros are never rotated by 90 degrees, because their pins are on Metal2 along one long edge. The capture and address registers of the banks are placed in the channels beside the bank pins, and soft blockages keep other logic out of the channels.
 
 The grid has Metal1 rails, Metal5 straps over every macro across its Metal4 supply pins, TopMetal1 straps across the core and TopMetal2 straps along the long axis. Supply enters through five TopMetal2 taps per rail, at 0.1, 0.3, 0.5, 0.7 and 0.9 of the width, which the sign-off configuration gives as power sources. Signals are routed on Metal1 to Metal5 only.
 
 Spare cells
 ~~~~~~~~~~~
 
-Spare-cell groups are placed after global placement, so that a later functional change can be made in the metal layers alone. Each group holds fourteen logic cells and five tie cells, 19 cells in all.
+Spare-cell groups are placed after placement repair, in a stage of their own that legalizes them with the design, so that a later functional change can be made in the metal layers alone. Each group holds fourteen logic cells and five tie cells, 19 cells in all.
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +307,7 @@ Spare-cell groups are placed after global placement, so that a later functional 
 
 No tie cell drives more than eight pins, and the outputs are left open. The cells are named ``spare_<gg>_<function>_<k>``, with a two-digit group number.
 
-The sites are chosen by a greedy cover of the standard cells as they are globally placed. Candidate sites lie on a 20 um grid over the standard-cell area, which the script finds by query of the rows, cut around every macro and its halo, outside the soft blockages of the bank channels. Each step takes the site that covers the most standard cells not yet within 225 um of a group, until every cell is covered, and a group that the others cover whole is then dropped. The groups follow the logic and are denser where it is dense. The plan for the block estimated about 40 groups. The cover needs about 50, because the standard-cell area is split into the south band, the bank channels and the centre, each of which needs its own groups. Every standard cell must lie within 250 um of the centre of a group, and the 25 um below that rule allow for legalization.
+The sites are chosen by a greedy cover of the standard cells as they stand after repair, repair buffers included. Candidate sites lie on a 20 um grid over the standard-cell area, which the script finds by query of the rows, cut around every macro and its halo, outside the soft blockages of the bank channels. Each step takes the site that covers the most standard cells not yet within 225 um of a group, until every cell is covered, and a group that the others cover whole is then dropped. The groups follow the logic and are denser where it is dense. Every standard cell must lie within 250 um of the centre of a group, and the 25 um below that rule allow for the cells' legalization and for the buffers of later stages.
 
 The spare gates are dont_touch. The spare flops are not, because the clock tree builder stops on a dont_touch flop. With their clock pins tied low they add no clock load. They are in no scan chain and behind no clock gate, so the spare flops, two a group, lower the share of gated flops.
 

@@ -64,7 +64,7 @@ The memory-enable rules of the Marabou-LSE specification (section Memories) are 
 
 ``make sram-pin-rules`` runs every run of the bench on the RTL, the synthesized netlist and the final netlist of revision 2.0. A run passes only when the simulator exits with 0, the bench's last word is ``BENCH PASS``, and the judge prints ``PIN RULES PASS`` and no ``PIN RULES FAIL``. The judge passes only with the checker bound to all fourteen macros, eight of them incoming-label banks, and with edges judged under every rule. A missing log, or one without these lines, fails. ``make sram-pin-rules-bad`` runs ``resets`` from a random two-state start on a copy of the RTL whose frame FIFO read enable is taken out of its reset branch, the lost reset of row C2 of the Marabou-LSE design review, and must fail in the core reset. CI runs both on the RTL. The record is in ``runs/sram_pin_rules.rst``.
 
-In CI the floorplan check (``make check-floorplan``) holds the floorplan and the globally placed design to the floorplan and scan targets: the starting utilization on the frozen 2:1 outline within 52% plus or minus 2 points, macros inside the die, never turned by 90 degrees, apart from each other and with no cell in their halos, the stream pins on the south edge (ingress west, egress east) and the other pins on the west edge, signals on Metal1 to Metal5 only, and eight scan chains balanced to within one flop. It also judges the spare cells and the core reset tree. Every spare group must be whole and correctly named, with its inputs tied and no tie cell on more than eight pins, and every standard cell must lie within 250 um of the centre of a group. Every core reset load must lie within twelve cells of the synchronizer, and no net of the core reset tree may drive more than eight pins. ``make check-floorplan-bad`` must fail on a floorplan with a turned bank, a stream pin on the west edge and a utilization far from the target.
+In CI the floorplan check (``make check-floorplan``) holds the floorplan and the placed design with its spares to the floorplan and scan targets: the starting utilization on the frozen 2:1 outline within 52% plus or minus 2 points, macros inside the die, never turned by 90 degrees, apart from each other and with no cell in their halos, the stream pins on the south edge (ingress west, egress east) and the other pins on the west edge, every pin at release 1.1's place and layer (``flow/pin_places.txt``), signals on Metal1 to Metal5 only, and eight scan chains balanced to within one flop. It also judges the spare cells and the core reset tree. Every spare group must be whole and correctly named, with its inputs tied and no tie cell on more than eight pins, and every standard cell must lie within 250 um of the centre of a group. Every core reset load must lie within twelve cells of the synchronizer, and no net of the core reset tree may drive more than eight pins. ``make check-floorplan-bad`` must fail on a floorplan with a turned bank, a stream pin moved to the west edge and a utilization far from the target, and on eight damaged copies of the placed design, one for each rule of the spares and the reset tree.
 
 The spare flops are in no scan chain and behind no clock gate. The floorplan check fails if one is on a chain, the scan-shift check counts them apart from the chained flops, and the gating check of the final netlist (``gating-final``) counts them as ungated flops, with no exception.
 
