@@ -10,7 +10,8 @@ HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func shift
 VIEWS := $(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib)
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(DESIGN).gds $(DESIGN).v $(DESIGN)_pg.v $(VIEWS) \
-	$(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode).sdc))
+	$(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(mode).sdc) \
+	$(DESIGN)_scan_chains.txt)
 
 .PHONY: handoff update-views check-views check-views-bad
 
@@ -20,6 +21,11 @@ handoff: $(HANDOFF_VIEWS)
 update-views: $(addprefix $(HANDOFF_DIR)/,$(VIEWS))
 	@mkdir -p views
 	cp $^ views/
+
+# stitching order of the scan chains, for the tester's patterns
+$(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt: $(HANDOFF_LAYOUT_DIR)/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
 
 # the merged layout, copied whenever it differs
 $(HANDOFF_DIR)/$(DESIGN).gds: FORCE
