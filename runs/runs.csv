@@ -50,3 +50,5 @@ signoff_whole_9_release_1_1,whole sign-off of release 1.1 from a clean clone bes
 signoff_whole_10_release_1_0,whole sign-off of release 1.0 from a clean clone beside the locked limits (PASS; 31 passed; own checks 19 of 19; views 0.0 ps from sign-off's parasitics),1.313,0.00,0.110,,0,2655915,54.7,b7bc09c,signoff_full.rst
 signoff_whole_10_release_1_1,whole sign-off of release 1.1 from a clean clone beside the locked limits (OPEN: mutants 83.3% alone; 31 passed; own checks 19 of 19; views 0.0 ps from sign-off's parasitics),1.313,0.00,0.110,,0,2656275,54.7,b7bc09c,signoff_full.rst
 signoff_release_1_0_10,release sign-off of release 1.0 on the tenth whole run's build beside the locked limits (PASS; 31 passed; lock record and rebuilt judged),1.313,0.00,0.110,,0,2655915,54.7,b7bc09c,signoff_full.rst
+release_1_rebuild_release_1_0,whole sign-off of release 1.0 rebuilt from 94101dc by make release-1 in a worktree beside the locked limits (PASS; 31 passed; own checks 19 of 19; views 0.0 ps),1.313,0.00,0.110,,0,2655915,54.7,3395256,signoff_full.rst
+release_1_rebuild_release_1_1,whole sign-off of release 1.1 rebuilt from 94101dc by make release-1 in a worktree beside the locked limits (OPEN: mutants 83.3% alone; 31 passed; own checks 19 of 19; views 0.0 ps),1.313,0.00,0.110,,0,2656275,54.7,3395256,signoff_full.rst

@@ -417,3 +417,25 @@ rules were left out, as in every release run of this block, and density was
 not checked. DRC took 1,678 s and LVS 1,598 s. Release 1.1's release run was
 not made: a release run takes no item from the pending list, so its mutant
 score fails it, as on the sixth run's build.
+
+Releases 1.0 and 1.1 rebuilt from commit 94101dc
+------------------------------------------------
+
+Once the head held revision 2.0, ``make release-1 THREADS=8 RELEASE_LOCK=<folder of the locked limits>`` (commit
+``3395256``) checked commit ``94101dc`` out in a git worktree under the build folder, with the locked limits copied
+beside it, and ran that commit's own ``make signoff`` from an empty build folder, in 97 minutes::
+
+    SIGNOFF PASS marabou_lse: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF OPEN marabou_lse_eco1 (not signed off): 31 passed; open: mutants; not applicable: levels, faults
+
+    make own-checks      19 passed, 0 failed
+    make eco-own-checks  19 passed, 0 failed
+
+    make compare-views-signoff, make eco-compare-views-signoff:
+    slow: 0 classes beyond 20 ps
+    fast: 0 classes beyond 20 ps
+
+Both final DEFs equal the tenth run's byte for byte. ``lock`` passed 2 of 2 on release 1.0 and 1 of 1 on release
+1.1, whose own limits file is no longer among the locked limits, ``record`` 18 of 18 and ``rebuilt`` 3 of 3 on both.
+The mutant score of release 1.1 is again 25 of 30. DRC took 2,019 s and 2,145 s, LVS 1,904 s and 2,036 s, for
+release 1.0 and 1.1. No release run was made on this build.
