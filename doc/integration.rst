@@ -10,7 +10,7 @@ Clocks
 
 The edges of the two pins may differ by at most 0.15 ns in either direction. The block's constraints add this allowance to the uncertainty between the two clocks, which becomes 0.25 + 0.15 = 0.40 ns for setup and 0.05 + 0.15 = 0.20 ns for hold, in both directions. The chip clock tree must deliver the two pins within the allowance at every corner.
 
-The insertion delay of a tree is taken as the mean clock arrival at its registers, midway between the early and the late arrival, which is also the point from which the port budgets count. The figures are sign-off's mean clock arrivals at the registers and SRAM clock pins of the fourth whole sign-off run, on commit ``1ac4f7b``.
+The insertion delay of a tree is taken as the mean clock arrival at its registers, midway between the early and the late arrival, which is also the point from which the port budgets count. The figures are sign-off's mean clock arrivals at the registers and SRAM clock pins of revision 2.0, in its whole sign-off runs (the Marabou-LSE releases document).
 
 .. list-table::
    :header-rows: 1
@@ -20,11 +20,11 @@ The insertion delay of a tree is taken as the mean clock arrival at its register
      - slow corner (1.08 V, 125 C)
      - fast corner (1.32 V, -40 C)
    * - ``clk``
-     - 2.344 ns
-     - 1.008 ns
+     - 2.321 ns
+     - 0.979 ns
    * - ``s_axil_aclk``
-     - 2.364 ns
-     - 0.997 ns
+     - 2.303 ns
+     - 0.965 ns
 
 The timing models hold the earliest and the latest arrival of each tree as clock-tree arcs on its clock pin.
 
@@ -142,29 +142,41 @@ Hand-off views
      - this section
      - standard-cell and macro power for the idle, load25 and workload runs of the testbench
 
-The three power figures come from the activity of those runs on the routed database, at the typical corner and from each run's first input beat (``make own-checks``, and ``make eco-own-checks`` for release 1.1): idle 2.26 mW (1.72 mW in standard cells), 25% load 11.56 mW (7.46 mW), full load 53.32 mW (21.11 mW). Both releases give these figures within 0.01 mW, in the tenth whole sign-off run, on commit ``b7bc09c``, with the parasitics extracted as sign-off extracts them (``flow/extraction.tcl``). On the first extraction, with a tenth of the LEF's via resistance and nominal capacitance, the sixth run gave 2.27, 11.61 and 53.46 mW. The SRAM share rests on the kit's typical Liberty and is an estimate.
+The three power figures come from the activity of those runs on the routed database, at the typical corner and from each run's first input beat (``make own-checks``): idle 2.29 mW (1.74 mW in standard cells), 25% load 11.80 mW (7.70 mW), full load 53.93 mW (21.73 mW). They are revision 2.0's, from its whole sign-off runs, with the parasitics extracted as sign-off extracts them (``flow/extraction.tcl``). Release 1.0 gave 2.26, 11.56 and 53.32 mW. The SRAM share rests on the kit's typical Liberty and is an estimate.
 
-Release 1.1
-~~~~~~~~~~~
+Changes in revision 2.0
+-----------------------
 
-Release 1.1 adds CONTROL.EXC_TC, made as an ECO on release 1.0's routed database (see the Marabou-LSE releases document, section Release 1.1). ``make handoff`` builds release 1.0's views in ``build/handoff/``, and ``make eco-handoff`` builds release 1.1's views from the ECO's database, under the same file names, in ``build/eco1/handoff/``. Release 1.1's LEF and timing models are committed as ``views/marabou_lse_eco1.lef``, ``views/marabou_lse_eco1_slow.lib`` and ``views/marabou_lse_eco1_fast.lib``, held equal to those built by sign-off's ``rebuilt`` check of the ECO configuration. The cell is still named ``marabou_lse``.
+Revision 2.0 is an all-layer revision of the block with release 1.1's function. For the chip it changes the
+following, and nothing at the ports.
 
-No port or pin changes: the LEF of release 1.1 is identical to release 1.0's, and so are the pin-order file, the supply taps and the outline. The scan chains change in length: chains 3, 5 and 6 gain one flop each, so the chains hold 1,041 flops (chains 0, 1, 2, 3, 5 and 6) or 1,040 (chains 4 and 7). A chip that updates its test patterns must take the new stitching order, which the ECO writes beside its database.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
 
-``make eco-compare-views`` compares every table of the two releases' timing models. On the models written from sign-off's parasitics (commit ``0192958``), of 2,516 tables at each corner, 16 moved by more than 1 ps at the slow corner and 6 at the fast corner. The largest changes are on ``scan_in[2]`` (setup and hold, up to 11.7 ps slow and 3.8 ps fast), the recovery arc of ``s_axil_aresetn`` (10.9 ps and 3.8 ps), the recovery arc of ``rst_n`` (5.1 ps and 1.7 ps), and the clock-to-output arcs of ``scan_out[1]``, ``scan_out[2]`` and ``scan_out[3]`` (1.6 ps and less, at the slow corner). Every other arc moved by 1 ps or less, so the chip's timing of release 1.0 holds for release 1.1 within these amounts. On the first models, extracted by the layout tool, the same comparison gave 18 and 8 tables, up to 11.1 ps on ``scan_in[2]`` and 8.4 ps on ``s_axil_aresetn``, and 1.7 ps on ``s_axil_wdata[19]``, which now moves by 1 ps or less.
+   * - item
+     - change
+   * - pins, outline, supply taps
+     - unchanged: every pin keeps release 1.1's place and layer, and the LEF differs only in the antenna areas of the pins' nets
+   * - timing models
+     - written again from revision 2.0's routed database, so every arc moved (see the figures under Clocks and Using the views)
+   * - scan chains
+     - the same eight chains, stitched afresh by placement: chains 0 to 5 hold 1,041 flops and chains 6 and 7 hold 1,040, in an order of their own, handed off as ``build/handoff/marabou_lse_scan_chains.txt``. Test patterns of release 1.0 or 1.1 do not apply.
+   * - spare cells
+     - 42 groups of 19 cells (798 cells) spread over the standard-cell area, so that a later fix can be made in the metal layers alone. Their flops are in no chain and their outputs are open.
+   * - core reset
+     - a planned tree from ``u_reset_core`` to six regions, at most eight cells deep, replacing the buffer chains of earlier releases. The reset behaviour at the ports is unchanged, and the recovery arc of ``rst_n`` in the models reflects the new tree.
+   * - GDS
+     - written without time stamps, so two builds of one DEF give the same bytes
 
-These arcs moved through coupling capacitance to the ECO's wires. The figures of this paragraph and the next were traced on the first models, extracted by the layout tool. No net on their paths was routed again, and the clock arrival at chain 2's first flop moved by 0.1 ps. Chain 2 starts at ``u_realigner.fetch_index[0]``, whose scan input is driven over ``net16471``, 1,228 um long, from the buffer ``load_slew16479``. The ECO's net ``u_regs.cfg_exc_tc[0]`` runs 1,025 um from the new flop in the register block to its result-class cell in the action unit, and on Metal5 it lies beside ``net16471`` for 226.6 um at a 1.26 um pitch and for 108.3 um at 2.10 um. The extraction behind the models counts that coupling as load, so ``net16471`` gains 3.2 fF (135.85 to 139.05 fF at the slow corner), and the slew at the scan input rises from 446 to 456 ps. The data delay grows by 7.7 ps and the flop's setup time by 3.5 ps, which gives the 11.1 ps of the setup arc. With the ECO's net deleted from a copy of release 1.1's database, the setup check of ``scan_in[2]`` fell by 10.7 ps and its hold check by 8.3 ps.
-
-The reset arcs moved the other way for the same reason. The ECO gave ``u_regs.u_axil_stage.request_wdata[8]`` a new load and routed it again, and it no longer runs 123.7 um beside the reset net ``net17450`` on Metal3, whose capacitance fell from 26.63 to 17.43 fF. ``scan_out[2]`` gained 0.8 fF from the rerouted ``request_wdata[10]``. The moves of ``s_axil_wdata[19]``, ``scan_out[1]`` and ``scan_out[3]``, 1.7 ps and less, were not traced to a neighbour. The models carry coupling as lumped capacitance, and no crosstalk delay analysis was run on either release.
-
-The ECO places new cells, because the block has no spare cells, so release 1.1 differs from release 1.0 on every mask from the base layers up. A functional change after masks are made needs new base layers on release 1.0 too.
+Releases 1.0 and 1.1 are rebuilt, with their own views, by ``make release-1`` from commit ``94101dc`` (the Marabou-LSE releases document).
 
 Power and IR drop
 -----------------
 
 Static IR drop is limited to 2% of the supply per rail at 1.25 times full-load power, measured from the five TopMetal2 taps per rail. Two analyses give a figure, and they use different powers.
 
-The sign-off command's ``ir`` check takes the power of the whole workload run at the typical corner, 34.2 mW. That average includes the table loading through the register interface, which fills about a third of the run, so it lies well below full load, and the check holds the drop at that power to 1.6%.
+The sign-off command's ``ir`` check takes the power of the whole workload run at the typical corner, 34.6 mW. That average includes the table loading through the register interface, which fills about a third of the run, so it lies well below full load, and the check holds the drop at that power to 1.6%.
 
 The own check ``ir-full-load`` takes the activity of the same run from its first input beat, which is the full-load window of the power figures above. It analyzes the routed grid at that power and again with every instance at 1.25 times its power, and judges the second result against 2% of the supply. It runs at the slow corner (1.08 V, 125 C), where the targets are set, so the limit there is 21.6 mV, and at the typical corner (1.2 V), of which the specification's 24 mV are 2%.
 
@@ -179,40 +191,40 @@ The own check ``ir-full-load`` takes the activity of the same run from its first
      - VSS drop
    * - sign-off ``ir``
      - typical, 1.2 V
-     - 34.2 mW, whole workload run
-     - 2.46 mV (0.21%)
-     - 2.34 mV (0.20%)
+     - 34.6 mW, whole workload run
+     - 2.14 mV (0.18%)
+     - 2.13 mV (0.18%)
    * - ``ir-full-load``
      - slow, 1.08 V, 125 C
-     - 45.3 mW, full-load window
-     - 6.65 mV (0.62%)
-     - 7.31 mV (0.68%)
+     - 45.8 mW, full-load window
+     - 5.00 mV (0.46%)
+     - 4.80 mV (0.44%)
    * - ``ir-full-load``
      - slow, 1.08 V, 125 C
-     - 56.6 mW, 1.25 times the window
-     - 8.32 mV (0.77%)
-     - 9.13 mV (0.85%)
+     - 57.2 mW, 1.25 times the window
+     - 6.25 mV (0.58%)
+     - 6.00 mV (0.56%)
    * - ``ir-full-load``
      - typical, 1.2 V
-     - 53.3 mW, full-load window
-     - 6.85 mV (0.57%)
-     - 7.50 mV (0.62%)
+     - 53.9 mW, full-load window
+     - 5.19 mV (0.43%)
+     - 4.99 mV (0.42%)
    * - ``ir-full-load``
      - typical, 1.2 V
-     - 66.6 mW, 1.25 times the window
-     - 8.56 mV (0.71%)
-     - 9.37 mV (0.78%)
+     - 67.4 mW, 1.25 times the window
+     - 6.48 mV (0.54%)
+     - 6.24 mV (0.52%)
 
-The largest drop at 1.25 times full load is 9.37 mV on VSS at the typical corner (0.78% of the supply) and 9.13 mV on VSS at the slow corner (0.85%), against 2%. The slow corner draws less power on the same activity because its supply is lower. In the scaled analysis the drop is 1.25 times the first within the rounding of the report, as a resistive grid gives. Sign-off's worst points lie in the south band below the FIFO row, near (1274, 79) um on VDD and (1277, 76) um on VSS. Per milliwatt the own figures at the typical corner are 1.8 (VDD) and 2.1 (VSS) times the sign-off ones. The window spreads its power differently (the SRAMs draw 60% of it, against 47% over the whole run), so the sign-off figure cannot simply be scaled to full load.
+The largest drop at 1.25 times full load is 6.48 mV on VDD at the typical corner (0.54% of the supply) and 6.25 mV on VDD at the slow corner (0.58%), against 2%. The slow corner draws less power on the same activity because its supply is lower. In the scaled analysis the drop is 1.25 times the first within the rounding of the report, as a resistive grid gives. Sign-off's worst points lie in the south band below the FIFO row, near (1134, 79) um on VDD and (1261, 83) um on VSS. Per milliwatt the own figures at the typical corner are 1.6 (VDD) and 1.5 (VSS) times the sign-off ones. The window spreads its power differently from the whole run, so the sign-off figure cannot simply be scaled to full load. Release 1.0 dropped 9.37 mV (0.78%) at the typical corner and 9.13 mV (0.85%) at the slow corner on VSS at 1.25 times full load, with its worst points near (1274, 79) um and (1277, 76) um. The cause of the lower figure of revision 2.0 was not traced.
 
-The own figures come from the routed database of each release in the tenth whole sign-off run, on commit ``b7bc09c``, with the parasitics that the check extracts from the final DEF as sign-off extracts them (``flow/extraction.tcl``) and the kit's Liberty (``make ir-full-load`` and ``make eco-own-checks``, run by ``make signoff``). Both releases give the same figures to the digits shown. The sign-off figures are release 1.0's in the fourth whole sign-off run, on commit ``1ac4f7b``, and the ECO's ``ir`` check gives the same. SRAM currents rest on the kit's Liberty and are estimates. The drop of the chip grid up to the taps is not included.
+The own figures come from revision 2.0's routed database in its whole sign-off runs, with the parasitics that the check extracts from the final DEF as sign-off extracts them (``flow/extraction.tcl``) and the kit's Liberty (``make ir-full-load``, run by ``make signoff``). SRAM currents rest on the kit's Liberty and are estimates. The drop of the chip grid up to the taps is not included.
 
 Scan and test mode
 ------------------
 
 ``test_mode`` is a static pin. It is 1 throughout every test mode and 0 in functional operation. While it is 1, the reset synchronizers pass ``rst_n`` and ``s_axil_aresetn`` straight through, so the tester controls the resets directly.
 
-``scan_en`` is 1 during shift. It also drives the test enable of every clock gate, so all flops are clocked while a chain shifts. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``, balanced to within one flop, and each chain crosses between the two clock domains only through a lockup latch. The chains hold 1,041 flops (chains 0 to 2) or 1,040 flops (chains 3 to 7), and the lockup latch in chain 0 adds no shift cycle. The tester drives both clock pins with the shift clock and strobes the scan pins at a quarter of its period.
+``scan_en`` is 1 during shift. It also drives the test enable of every clock gate, so all flops are clocked while a chain shifts. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``, balanced to within one flop, and each chain crosses between the two clock domains only through a lockup latch. The chains hold 1,041 flops (chains 0 to 5) or 1,040 flops (chains 6 and 7), and the lockup latch in chain 0 adds no shift cycle. The stitching order is handed off with the views. The tester drives both clock pins with the shift clock and strobes the scan pins at a quarter of its period.
 
 The SRAMs are not on the chains. They are tested by the memory BIST in ``func``, started and read through the registers as the interface document gives.
 
@@ -221,7 +233,7 @@ Using the views
 
 Each timing model is written from the routed database and its extracted parasitics, in a session that loads only its own corner. Its arcs run from the inputs to the registers behind them and from the registers to the outputs, relative to the clock pins, with the clock trees inside. The delay arcs are written without derates and the setup and hold arcs with the block's own 5% derates, so the chip applies its usual 5% cell derates to the block's instance as well.
 
-The port budgets of the block count from a register near the mean clock arrival, which the SDC views name as the reference pin of each port delay, while the arcs of a model count from the clock pin. At the chip level the ports are therefore timed against the insertion delays given under Clocks. Where a port's register shares part of its clock path with the reference register, the block's own timing takes a credit for the shared part that no model can carry, so the models are pessimistic by that credit. On the layout of the fourth whole sign-off run it reaches 193.5 ps at the slow corner (``s_axil_arready``, setup) and 93.3 ps at the fast corner (``m_axis_tdata[13]``, setup).
+The port budgets of the block count from a register near the mean clock arrival, which the SDC views name as the reference pin of each port delay, while the arcs of a model count from the clock pin. At the chip level the ports are therefore timed against the insertion delays given under Clocks. Where a port's register shares part of its clock path with the reference register, the block's own timing takes a credit for the shared part that no model can carry, so the models are pessimistic by that credit. On release 1.0's layout it reached 193.5 ps at the slow corner (``s_axil_arready``, setup) and 93.3 ps at the fast corner (``m_axis_tdata[13]``, setup). It was not measured again on revision 2.0.
 
 The timing models leave out the following:
 
@@ -230,35 +242,12 @@ The timing models leave out the following:
 - arcs at ``test_mode`` and ``scan_en``, which ``func`` holds at 0 (their pin capacitance is given)
 - the bound of ``rst_n`` and ``s_axil_aresetn`` within one period of their clock from the pin, without clock latency
 
-The models time the two resets against their clock pins, with the block's clock tree inside the arc, so a chip constraint that ignores clock latency reads them up to one insertion delay optimistic. In the fourth whole sign-off run at the slow corner the bound leaves 6.83 ns at ``rst_n``, the least of the path-delay group, so ``s_axil_aresetn`` has more.
+The models time the two resets against their clock pins, with the block's clock tree inside the arc, so a chip constraint that ignores clock latency reads them up to one insertion delay optimistic. In revision 2.0's record run at the slow corner the bound leaves 6.98 ns at ``rst_n`` (1.32 ns of arrival at the synchronizer, which now stands near the centre of the die), against 6.83 ns in release 1.0.
 
 Every port pin drives only a buffer placed at the pin, so the pin load that a model holds as a lump is a short wire and one buffer input. An earlier layout left three scan inputs with 0.11 to 0.19 pF inside the block, which the models carried up to 33 ps off, and the flow now keeps each port buffer at its pin.
 
 The LEF blocks every layer from Metal1 to TopMetal2 over the whole die, so the chip routes nothing across the block. The signal pins and the supply taps lie inside these obstructions, and the signal pins carry the antenna areas of their nets. The SPEF files are extracted from the final DEF as the block's sign-off extracts them (``flow/extraction.tcl``): with the kit's extraction rules, which hold a single model, with each cut layer at the technology LEF's resistance, and with the capacitance of each corner scaled as its capacitance unit, ``*C_UNIT 1.12 PF`` at the slow corner (max RC) and ``*C_UNIT 0.88 PF`` at the fast corner (min RC). A reader that takes the unit into account, as OpenSTA does, gets sign-off's parasitics. The project's own checks take the typical corner's SPEF from the same extraction at nominal capacitance. The date line of every SPEF is left empty, so the files of one layout are the same from run to run. The flow's own stages keep the platform's extraction settings, so that their results do not move. The SDC views source no script and give every value resolved. Their reference registers were chosen at the slow corner, and the driving cell of the inputs names no library, so the files serve both corners.
 
-The views rest on the parasitics of the block's sign-off. The timing models are written from the hand-off SPEF, and ``make compare-views-signoff`` (``make eco-compare-views-signoff`` for release 1.1) writes them again from the SPEF files of the sign-off run of the same layout and compares every table by arc class (``checks/views_compare.py``), failing above 20 ps. The difference of a table is the largest over the index points that both models hold, since each model chooses its own index values, and keeps its sign (hand-off model minus the model from sign-off's parasitics). The classes are clock to output, output transition, input setup, input hold, recovery and removal at the reset pins, and any other arc on its own. On the layouts of the eighth whole sign-off run (commit ``f2bdc42``), with the scripts of commit ``0192958``, and again in the tenth whole sign-off run (commit ``b7bc09c``), both releases' models equal those from sign-off's parasitics in every table at both corners: the largest difference in every class (clock to output, output transition, input setup, input hold, clock-tree and pulse-width arcs) is 0.0 ps. The hand-off SPEF holds the same nets and values as sign-off's (35,449 nets in release 1.0), its date line aside.
+The views rest on the parasitics of the block's sign-off. The timing models are written from the hand-off SPEF, and ``make compare-views-signoff`` writes them again from the SPEF files of the sign-off run of the same layout and compares every table by arc class (``checks/views_compare.py``), failing above 20 ps. The difference of a table is the largest over the index points that both models hold, since each model chooses its own index values, and keeps its sign (hand-off model minus the model from sign-off's parasitics). The classes are clock to output, output transition, input setup, input hold, recovery and removal at the reset pins, and any other arc on its own. In revision 2.0's whole sign-off runs the models equal those from sign-off's parasitics in every table at both corners: the largest difference in every class is 0.0 ps, as it was for both earlier releases. The hand-off SPEF holds the same nets and values as sign-off's, its date line aside.
 
-Until commit ``0192958`` the views were extracted by the layout tool from the final database, with the platform's via resistances, a tenth of those in the technology LEF, and with nominal capacitance at both corners. Those first models, of both releases, were optimistic by the amounts below (model from sign-off's parasitics minus the first model, on the layouts of the eighth whole sign-off run, commit ``f2bdc42``). They are replaced in ``views/`` by the models written at ``0192958``, and a chip that was closed on them should be timed again with the new ones.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 24 24 24
-
-   * - corner
-     - clock to output
-     - input setup
-     - input hold
-   * - slow
-     - +0.02 to +0.32 ns, median +0.22 ns
-     - -0.14 to +0.03 ns, median -0.12 ns
-     - -0.02 to +0.16 ns, median +0.15 ns
-   * - fast
-     - -0.02 to +0.06 ns, median +0.01 ns
-     - -0.11 to +0.01 ns, median -0.04 ns
-     - 0.00 to +0.12 ns, median +0.06 ns
-
-The same layout tool, given the LEF's cut resistances and the corner scales, still left models up to 53 ps away at the slow corner (clock to output, and 32 ps on input setup and hold) and 27 ps at the fast corner (the minimum-period arc, and 17 ps on the port arcs), because its extractor prices capacitance differently from sign-off's: the total capacitance of a net came out between 0.44 and 2.4 times sign-off's, 1.04 times at the median. The extraction is therefore done by OpenROAD, as in sign-off (``runs/view_parasitics.rst``).
-
-The first SPEF files held 8 nets more than sign-off's: the unread inputs ``s_axil_araddr[1:0]``, ``s_axil_awaddr[1:0]`` and ``s_axil_wstrb[3:0]``, which have a pin and no wire. The layout tool's extraction wrote each as a net with the capacitance of its pin shape, 0.12 fF, and OpenROAD's extraction writes no net that has no wire. The present SPEF files leave them out as sign-off's do.
-
-``make check-views`` reads the views with OpenROAD and OpenSTA, as a chip flow reads them, and not with the tool that wrote them. It reads the LEF with the kit's technology LEF and checks its size against the die, its pins against the ports of the netlist, its supply pins against the taps and its obstructions over the die and the macros. It then times the ports through each model in a wrapper netlist with the port budgets of ``func``, and compares every port's setup and hold slack with the block's own timing of the routed database on the same parasitics, without the shared-path credit. Because a model's arcs count from the clock pin and the block's budgets from the reference register, each model slack is first moved by that register's late arrival for input setup and output hold, and by its early arrival for input hold and output setup. A model slack may lie at most 5 ps above the block's (optimistic) and 10 ps below it (pessimistic). The ``clk`` pin's routed net carries the LEF's via resistance, which a model can hold only as a lumped pin capacitance and arcs at the pin, so the ``clk``-domain port paths come out 5.0 to 8.2 ps pessimistic through the models at the slow corner and up to 5.7 ps at the fast one (``runs/view_parasitics.rst``). In the tenth whole sign-off run, on commit ``b7bc09c``, the LEF passes and all 844 port paths are within that window at both corners on both releases, the largest differences being -8.2 ps at the slow corner (``scan_out[0]``, setup) and -5.7 ps at the fast corner (``m_axis_tkeep[3]``, setup); none is more than 4.6 ps optimistic. With the first SPEF every path had agreed within 4.9 ps. ``make check-views-bad`` shows that the check fails on a LEF without ``s_axis_tdata[0]`` and on a slow model whose setup arc at ``s_axis_tdata[5]`` asks 0.1 ns more.
+``make check-views`` reads the views with OpenROAD and OpenSTA, as a chip flow reads them, and not with the tool that wrote them. It reads the LEF with the kit's technology LEF and checks its size against the die, its pins against the ports of the netlist, its supply pins against the taps and its obstructions over the die and the macros. It then times the ports through each model in a wrapper netlist with the port budgets of ``func``, and compares every port's setup and hold slack with the block's own timing of the routed database on the same parasitics, without the shared-path credit. Because a model's arcs count from the clock pin and the block's budgets from the reference register, each model slack is first moved by that register's late arrival for input setup and output hold, and by its early arrival for input hold and output setup. A model slack may lie at most 5 ps above the block's (optimistic) and 10 ps below it (pessimistic). The ``clk`` pin's routed net carries the LEF's via resistance, which a model can hold only as a lumped pin capacitance and arcs at the pin, so the ``clk``-domain port paths came out 5.0 to 8.2 ps pessimistic through release 1.0's models at the slow corner and up to 5.7 ps at the fast one (``runs/view_parasitics.rst``). In revision 2.0's whole sign-off runs the LEF passes and all 844 port paths are within that window at both corners, the largest differences being -9.1 ps at the slow corner (``scan_out[6]``, setup) and -3.5 ps at the fast corner (``m_axis_tdata[84]``, setup). ``make check-views-bad`` shows that the check fails on a LEF without ``s_axis_tdata[0]`` and on a slow model whose setup arc at ``s_axis_tdata[5]`` asks 0.1 ns more.

@@ -215,6 +215,32 @@ which holds the FIFO macros enabled through a core reset and shows at no
 port. The project's check of the memory-enable rules at the macro pins sees it
 beside the bench (review row E7).
 
+Timing models of releases 1.0 and 1.1
+-------------------------------------
+
+Until commit ``0192958`` the views were extracted by the layout tool from the final database, with the platform's via resistances, a tenth of those in the technology LEF, and with nominal capacitance at both corners. Those first models, of both releases, were optimistic by the amounts below (model from sign-off's parasitics minus the first model, on the layouts of the eighth whole sign-off run, commit ``f2bdc42``). They are replaced in ``views/`` by the models written at ``0192958``, and a chip that was closed on them should be timed again with the new ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - corner
+     - clock to output
+     - input setup
+     - input hold
+   * - slow
+     - +0.02 to +0.32 ns, median +0.22 ns
+     - -0.14 to +0.03 ns, median -0.12 ns
+     - -0.02 to +0.16 ns, median +0.15 ns
+   * - fast
+     - -0.02 to +0.06 ns, median +0.01 ns
+     - -0.11 to +0.01 ns, median -0.04 ns
+     - 0.00 to +0.12 ns, median +0.06 ns
+
+The same layout tool, given the LEF's cut resistances and the corner scales, still left models up to 53 ps away at the slow corner (clock to output, and 32 ps on input setup and hold) and 27 ps at the fast corner (the minimum-period arc, and 17 ps on the port arcs), because its extractor prices capacitance differently from sign-off's: the total capacitance of a net came out between 0.44 and 2.4 times sign-off's, 1.04 times at the median. The extraction is therefore done by OpenROAD, as in sign-off (``runs/view_parasitics.rst``).
+
+The first SPEF files held 8 nets more than sign-off's: the unread inputs ``s_axil_araddr[1:0]``, ``s_axil_awaddr[1:0]`` and ``s_axil_wstrb[3:0]``, which have a pin and no wire. The layout tool's extraction wrote each as a net with the capacitance of its pin shape, 0.12 fF, and OpenROAD's extraction writes no net that has no wire. The present SPEF files leave them out as sign-off's do.
+
 Both releases
 -------------
 
