@@ -201,7 +201,7 @@ Before design work began, the plan of Marabou-LSE was reviewed by engineers who 
 Revision 2.0
 ------------
 
-The plan of revision 2.0 was reviewed the same way, with only the requirements, the architecture and the plan as input. Rows V1 to V4 come from that review. Rows V5 and V6 are faults of the plan that were found and fixed when the design was settled.
+The plan of revision 2.0 was reviewed the same way, with only the requirements, the architecture and the plan as input. Rows V1 to V4 come from that review. Rows V5 and V6 are faults of the plan that were found and fixed when the design was settled, and rows V7 and V8 faults of the first layouts of revision 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +231,7 @@ The plan of revision 2.0 was reviewed the same way, with only the requirements, 
      - The rule for using a spare flop in a later ECO named only the nearest clock leaf and a scan chain. A three-bit register field that resets to 0, built so, keeps its reset pin tied inactive and is unknown after a core reset, and a flop on a leaf behind a counter gate that closes while idle loses writes.
      - minor (for the ECO that first uses a spare flop)
      - The flop is connected to the clock leaf whose clock and gate match what the patched RTL gives its register (for a register field, the register group's gated leaf), to a leaf of its region's reset tree that has room when the register has a reset, and into a scan chain, whose stitching order is then written again.
-     - the floorplan check's reset-tree fanout, which keeps room on every leaf, and later the bench and equivalence on that ECO's netlist
+     - the reset-tree stage, which puts at most seven loads on a leaf (``runs/reset_tree.rst``), and later the bench and equivalence on that ECO's netlist
    * - V5
      - The plan let every buffer of the local reset trees drive up to 15 loads, to leave room for a spare flop. The kit's Liberty sets a fanout limit of eight, which sign-off's electrical check applies to every net, so every buffer with more than eight loads would fail.
      - serious (sign-off's ``electrical`` check fails)
@@ -242,3 +242,13 @@ The plan of revision 2.0 was reviewed the same way, with only the requirements, 
      - minor
      - One wrapper, ``lse_table_bank``, serves all ten banks. The instance paths are unchanged, so the floorplan's queries and the memory-pin rules check find the banks as before.
      - the bench's twelve runs, and equivalence of the netlist with the RTL
+   * - V7
+     - The floorplan left the pin placer to place the pins within their edges and order. On revision 2.0's netlist it moved 386 of the 438 signal pins, in order but off release 1.1's places, which the parser, the queue manager and the control hub are built to.
+     - serious
+     - The floorplan places every pin at release 1.1's place and layer, read from ``flow/pin_places.txt``, which ``flow/pin_places_gen.py`` writes from release 1.1's LEF. The pin placer is no longer run.
+     - the floorplan check's rule that every pin stands at its frozen place, which the bad floorplan fails, in CI, and sign-off's ``rebuilt`` check of the LEF
+   * - V8
+     - Spare groups placed right after global placement cover the cells as they were then. Repair later put a max-cap buffer beside the outputs of a FIFO macro, 333.6 um from the nearest group.
+     - minor
+     - The groups are placed after repair, on the legal placement, and legalized with it.
+     - the floorplan check's spare spread on the placed design in CI (``runs/spares.rst``)
