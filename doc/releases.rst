@@ -11,6 +11,26 @@ release-1``, which checks that commit out in a git worktree under the build
 folder and runs its own ``make signoff``. ``runs/`` holds the record of each
 run named below.
 
+Revision 2.0
+------------
+
+Revision 2.0 is the design of commit ``248369a``, judged by ``make signoff`` at the head. It holds release 1.1's
+function with CONTROL.EXC_TC written into ``lse_regs`` and ``lse_action``, one wrapper ``lse_table_bank`` for the
+ten table banks, the core reset laid out as a planned tree, 42 spare groups placed after repair, every pin at
+release 1.1's place, and a GDS merge without time stamps. Its LEF and timing models in ``views/`` were written from
+its final database, and the LEF equals release 1.1's apart from the pins' antenna areas.
+
+The record run (commit ``fb22e3e``, ``make signoff SIGNOFF_FLAGS=--record``) renewed ``runs/signoff.csv`` and left
+the views to be committed. The whole run of commit ``248369a``, from a clean checkout beside the locked limits with
+an empty build folder, gave::
+
+    SIGNOFF OPEN marabou_lse (not signed off): 30 passed; open: mutants; not applicable: frozen, levels, faults
+
+The only item open is the mutant score, 25 of 30 against 26 (``runs/mutants_2_0.rst``), so revision 2.0 is not
+signed off, and its release run, which takes nothing from the pending list, was not made. The kit's extra DRC rules
+and density rules were not run. The runs are in ``runs/signoff_full.rst``, the reset tree in ``runs/reset_tree.rst``
+and the spares in ``runs/spares.rst``.
+
 Release 1.1
 -----------
 

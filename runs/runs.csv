@@ -52,3 +52,5 @@ signoff_whole_10_release_1_1,whole sign-off of release 1.1 from a clean clone be
 signoff_release_1_0_10,release sign-off of release 1.0 on the tenth whole run's build beside the locked limits (PASS; 31 passed; lock record and rebuilt judged),1.313,0.00,0.110,,0,2655915,54.7,b7bc09c,signoff_full.rst
 release_1_rebuild_release_1_0,whole sign-off of release 1.0 rebuilt from 94101dc by make release-1 in a worktree beside the locked limits (PASS; 31 passed; own checks 19 of 19; views 0.0 ps),1.313,0.00,0.110,,0,2655915,54.7,3395256,signoff_full.rst
 release_1_rebuild_release_1_1,whole sign-off of release 1.1 rebuilt from 94101dc by make release-1 in a worktree beside the locked limits (OPEN: mutants 83.3% alone; 31 passed; own checks 19 of 19; views 0.0 ps),1.313,0.00,0.110,,0,2656275,54.7,3395256,signoff_full.rst
+signoff_record_2_0,whole sign-off of revision 2.0 with --record from a clean clone beside the locked limits (FAIL: rebuilt with the views of an earlier layout; mutants 83.3% open; 28 passed; own checks 20 of 20),0.450,0.00,0.118,,0,2682149,55.2,fb22e3e,signoff_full.rst
+signoff_whole_2_0,whole sign-off of revision 2.0 from a clean clone beside the locked limits (OPEN: mutants 83.3% alone; 30 passed; own checks 20 of 20; views 0.0 ps),0.450,0.00,0.118,,0,2682149,55.2,248369a,signoff_full.rst

@@ -439,3 +439,43 @@ Both final DEFs equal the tenth run's byte for byte. ``lock`` passed 2 of 2 on r
 1.1, whose own limits file is no longer among the locked limits, ``record`` 18 of 18 and ``rebuilt`` 3 of 3 on both.
 The mutant score of release 1.1 is again 25 of 30. DRC took 2,019 s and 2,145 s, LVS 1,904 s and 2,036 s, for
 release 1.0 and 1.1. No release run was made on this build.
+
+Revision 2.0: record run
+------------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=6`` in a fresh clone of commit ``fb22e3e`` beside the locked limits,
+with an empty build folder, in 50 minutes. The timing models in ``views/`` were still those of an earlier layout of
+revision 2.0, so ``rebuilt`` failed as expected, and the run renewed ``runs/signoff.csv``::
+
+    SIGNOFF FAIL marabou_lse (not signed off): 28 passed; failed: rebuilt; open: mutants; not applicable: frozen, levels, faults, record
+
+    make own-checks      20 passed, 0 failed
+    make compare-views-signoff: slow: 0 classes beyond 20 ps, fast: 0 classes beyond 20 ps
+
+Every other check passed, LVS (2,160 s) and DRC (2,246 s) among them, with the spares and the reset trees taken as
+they are and no entry in the configuration. Setup slack is +0.450 ns at the slow corner, on the port path from
+``m_axis_tready`` to ``u_egress.m_axis_tkeep[0]``. On that path a ``sg13g2_nor2_1`` in the egress skid logic drives
+a ``sg13g2_nor4_1`` 212 um away, with a slew of 2.31 ns against its limit of 2.51 ns, the slowest pin of the block
+at that corner. Hold slack is +0.118 ns at the fast corner. The own checks passed, the new ``scan-chains-bad``
+among them. The final DEF, the GDS and the views equal those of the development build of the same scripts at 4
+and 6 threads byte for byte.
+
+Revision 2.0: whole run
+-----------------------
+
+``make signoff THREADS=6`` in a fresh clone of commit ``248369a`` beside the locked limits, with an empty build
+folder, in 49 minutes::
+
+    SIGNOFF OPEN marabou_lse (not signed off): 30 passed; open: mutants; not applicable: frozen, levels, faults
+
+    make own-checks      20 passed, 0 failed
+    make compare-views-signoff: slow: 0 classes beyond 20 ps, fast: 0 classes beyond 20 ps
+
+``lock`` passed 2 of 2, ``rebuilt`` 3 of 3 and ``record`` 18 of 18. The mutant score is 25 of 30 against 26, the
+item in the pending list (``runs/mutants_2_0.rst``), so revision 2.0 is not signed off. The final DEF, the GDS and
+every figure of sign-off's report equal the record run's. Own figures: idle 2.288 mW (8.0% of 21.728 mW in standard
+cells at full load), 25% load 11.802 mW (35.4%), full load 53.934 mW, IR drop at 1.25 times full load 6.25 mV slow
+and 6.48 mV typical on VDD (0.58% and 0.54%), mean clock insertions that differ by -0.025 ns slow and -0.022 ns
+fast, 8,301 of 8,410 flops behind clock gates (98.7%), and the memory-enable rules at the SRAM pins in 36 runs. DRC
+took 2,168 s and LVS 2,026 s. The release run was not made, because a release run takes nothing from the pending
+list and would fail on the mutant score.
