@@ -54,3 +54,6 @@ release_1_rebuild_release_1_0,whole sign-off of release 1.0 rebuilt from 94101dc
 release_1_rebuild_release_1_1,whole sign-off of release 1.1 rebuilt from 94101dc by make release-1 in a worktree beside the locked limits (OPEN: mutants 83.3% alone; 31 passed; own checks 19 of 19; views 0.0 ps),1.313,0.00,0.110,,0,2656275,54.7,3395256,signoff_full.rst
 signoff_record_2_0,whole sign-off of revision 2.0 with --record from a clean clone beside the locked limits (FAIL: rebuilt with the views of an earlier layout; mutants 83.3% open; 28 passed; own checks 20 of 20),0.450,0.00,0.118,,0,2682149,55.2,fb22e3e,signoff_full.rst
 signoff_whole_2_0,whole sign-off of revision 2.0 from a clean clone beside the locked limits (OPEN: mutants 83.3% alone; 30 passed; own checks 20 of 20; views 0.0 ps),0.450,0.00,0.118,,0,2682149,55.2,248369a,signoff_full.rst
+reset_tree_2_0,core reset tree of revision 2.0 on the final database (depth 7 to 8 cells against 5 to 23 in release 1.0; recovery +4.775 ns slow against +2.363; removal +0.530 ns fast against +0.402; spread 1.179 ns slow against 4.111),,,,,,,,fb22e3e,reset_tree.rst
+spares_2_0,spare groups of revision 2.0 after repair (42 groups of 19 cells; farthest standard cell 235.5 um; largest tie fanout 8; 84 spare flops ungated; gated share 98.7%),,,,,,,,fb22e3e,spares.rst
+mutants_2_0,mutants on revision 2.0's RTL (25 of 30 caught against 26; control 19 of 20; three attempts; pending),,,,,,,,a7a9dfa,mutants_2_0.rst
