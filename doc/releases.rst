@@ -157,6 +157,15 @@ bench alone, and its proofs of the five survivors stop at a CPU limit that no
 setting raises (``runs/sram_pin_rules.rst``).
 The kit's density rules were not run on its layout.
 
+Rebuilt from commit 94101dc
+---------------------------
+
+Once the head held revision 2.0, ``make release-1`` rebuilt both releases from commit ``94101dc`` in a git
+worktree under the build folder, with the locked limits beside it, and judged them by that commit's own ``make
+signoff`` (``runs/signoff_full.rst``). Release 1.0 gave ``SIGNOFF PASS marabou_lse`` and release 1.1 ``SIGNOFF OPEN
+marabou_lse_eco1`` on the mutant score alone, as in the tenth whole run, with 19 of 19 own checks passed on each
+layout and both final DEFs equal to the tenth run's byte for byte.
+
 Release 1.0
 -----------
 
