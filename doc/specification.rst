@@ -225,9 +225,9 @@ The core reset is one net in the RTL, the output of ``u_reset_core``, which hold
 
 The flow moves the two flops and the mux of ``u_reset_core`` to the point where the trunk is shortest, which is the median of the region centres, taken in x and in y separately. A root buffer beside the synchronizer drives a line of ``sg13g2_buf_8`` repeaters to each region, no more than 500 um apart, and each line ends in the region buffer at the mean position of the region's loads.
 
-Below each region buffer a local tree is built bottom-up by recursive bisection of the loads by position, and each buffer is placed at the mean position of what it drives. A leaf buffer drives at most seven loads and an upper buffer at most eight. The kit's Liberty sets a fanout limit of eight, which sign-off's electrical check applies to every net, so seven loads leave room for one spare flop on every leaf. No core reset load is more than twelve cells from the synchronizer, counting its output mux as the first.
+Below each region buffer a local tree is built bottom-up by recursive bisection of the loads by position, and each buffer is placed at the mean position of what it drives, or at the nearest point of a row where that point lies over a macro. A cut falls at the widest gap in the middle half of the loads, so that no leaf spans two bank channels. A leaf buffer drives at most seven loads and an upper buffer at most eight. The kit's Liberty sets a fanout limit of eight, which sign-off's electrical check applies to every net, so seven loads leave room for one spare flop on every leaf. No core reset load is more than twelve cells from the synchronizer, counting its output mux as the first.
 
-The buffers and nets of the tree are dont_touch, so placement repair and the clock tree builder leave them as built. The other synchronizers (``u_reset_port``, ``u_reset_handshake_core``, ``u_reset_axil``, ``u_reset_handshake_axil`` and ``u_reset_core_axil``) keep their places, and any of their nets with more than 64 loads gets a local tree built the same way.
+The buffers and nets of the tree are dont_touch, so placement repair and the clock tree builder leave them as built. They stay firm through the incremental placement of the repair stage and are legalized with the rest of the design. In revision 2.0 the core reset reaches its 8,065 loads through seven or eight cells. The other synchronizers (``u_reset_port``, ``u_reset_handshake_core``, ``u_reset_axil``, ``u_reset_handshake_axil`` and ``u_reset_core_axil``) keep their places, and any of their nets with more than 64 loads gets a local tree built the same way.
 
 In release 1.0 the core reset reached the ingress through about 25 buffers in series, which placement repair had built, with a recovery slack of +2.45 ns at the slow corner. The figures of revision 2.0 are given in the run record of the reset tree (``runs/reset_tree.rst``).
 
