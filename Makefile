@@ -194,3 +194,4 @@ clean:
 include checks/ci.mk
 include flow/handoff.mk
 include releases.mk
+include eco/eco.mk
