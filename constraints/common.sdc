@@ -19,6 +19,12 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_max_fanout 8 [current_design]
 
+# transition limits
+# Derived in the specification (Transition limits) from the core period and the range of the Liberty tables, and
+# tighter than the Liberty pin limits, which reach the last table point.
+set_max_transition 1.25 [current_design]
+set_max_transition -clock_path 0.43 [all_clocks]
+
 # asynchronous resets
 # Each reset is asserted asynchronously and released through the synchronizer of its own domain, so it is bounded
 # within one period of that domain instead of getting an input delay.

@@ -333,6 +333,10 @@ Timing
      - 8.51 ns less 6.6 ns clock to output of the 1P macro at the slow corner, 0.33 ns of 5% derate on it, 0.25 ns uncertainty, up to 0.49 ns setup of the scan flop and about 0.2 ns of derate on unshared clock paths, which leaves 0.64 ns. The capture flop is therefore within tens of um of its pin, with no logic in front, on a clock branch that it shares with the macro.
    * - SRAM input hold
      - The macros need up to 1.1 ns of hold on address, data and enable pins at the slow corner. Each such net gets its delay before it fans out, and the hold cells are counted in the size and the channel area.
+   * - data transition
+     - The kit's Liberty tables are characterized for input transitions from 0.0186 to 2.5074 ns, and their pin limits sit at the last point, so a slew near the limit is read from the widest and least accurate step of each table and gives the next cell a slow, noise-prone edge. The data limit is the smaller of half the characterized range (1.254 ns) and 15% of the 8.51 ns period (1.277 ns), rounded down to 1.25 ns. Every net, resets and scan paths included, must meet it at the slow corner.
+   * - clock transition
+     - 5% of the period, 0.43 ns, about a third of the data limit and below the table point of 0.6408 ns, so that an edge's slope adds little to the insertion delay and to the spread between the corners. It holds for every net of both clock trees and of the gated branches.
 
 Power
 ~~~~~
