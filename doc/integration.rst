@@ -215,7 +215,9 @@ The own check ``ir-full-load`` takes the activity of the same run from its first
      - 6.48 mV (0.54%)
      - 6.24 mV (0.52%)
 
-The largest drop at 1.25 times full load is 6.48 mV on VDD at the typical corner (0.54% of the supply) and 6.25 mV on VDD at the slow corner (0.58%), against 2%. The slow corner draws less power on the same activity because its supply is lower. In the scaled analysis the drop is 1.25 times the first within the rounding of the report, as a resistive grid gives. Sign-off's worst points lie in the south band below the FIFO row, near (1134, 79) um on VDD and (1261, 83) um on VSS. Per milliwatt the own figures at the typical corner are 1.6 (VDD) and 1.5 (VSS) times the sign-off ones. The window spreads its power differently from the whole run, so the sign-off figure cannot simply be scaled to full load. Release 1.0 dropped 9.37 mV (0.78%) at the typical corner and 9.13 mV (0.85%) at the slow corner on VSS at 1.25 times full load, with its worst points near (1274, 79) um and (1277, 76) um. The cause of the lower figure of revision 2.0 was not traced.
+The largest drop at 1.25 times full load is 6.48 mV on VDD at the typical corner (0.54% of the supply) and 6.25 mV on VDD at the slow corner (0.58%), against 2%. The slow corner draws less power on the same activity because its supply is lower. In the scaled analysis the drop is 1.25 times the first within the rounding of the report, as a resistive grid gives. Sign-off's worst points lie in the south band below the FIFO row, near (1134, 79) um on VDD and (1261, 83) um on VSS. Per milliwatt the own figures at the typical corner are 1.6 (VDD) and 1.5 (VSS) times the sign-off ones. The window spreads its power differently from the whole run, so the sign-off figure cannot simply be scaled to full load. Release 1.0 dropped 9.37 mV (0.78%) at the typical corner and 9.13 mV (0.85%) at the slow corner on VSS at 1.25 times full load, with its worst points near (1274, 79) um and (1277, 76) um. 
+
+Release 1.0's higher figure comes from its placement. The grid, the taps, the activity window and the analysis are the same in both releases, and the full-load power differs by 1%. Its worst points lay on the Metal1 rails at y = 75.6 um (VSS) and 79.4 um (VDD), where placement repair had put a cluster of buffers on the ingress beat data and the FIFO read data that drew 0.35 mW within 100 um of three rows, twice the load on any stretch of rail away from it. Those cells alone account for 5.74 mV of the 9.13 mV at the worst VSS node, and with them at zero release 1.0 drops 5.98 mV on VSS and 6.51 mV on VDD at the slow corner, within 0.3 mV of revision 2.0. Over the south band both layouts drop alike (mean 3.2 mV and 99th percentile 4.7 mV on VSS at the slow corner, at 1.25 times full load), so the worst point of this check can move by about 0.3% of the supply with the placement of a few hundred microwatts of cells on one rail. The analysis is in ``runs/ir_drop_2_0.rst``.
 
 The own figures come from revision 2.0's routed database in its whole sign-off runs, with the parasitics that the check extracts from the final DEF as sign-off extracts them (``flow/extraction.tcl``) and the kit's Liberty (``make ir-full-load``, run by ``make signoff``). SRAM currents rest on the kit's Liberty and are estimates. The drop of the chip grid up to the taps is not included.
 
