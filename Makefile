@@ -131,16 +131,25 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def flow/gds.py
 		--tech $(PLATFORM)/sg13g2.lyt --lef $(LEF_FILES) \
 		--gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 
-# One whole sign-off: the flow from an empty build folder, the hand-off views, the sign-off command, the project's own
-# checks and the views against models on sign-off's parasitics. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# One whole sign-off of revision 2.0 and of release 2.1, its ECO: the flow from an empty build folder, the ECO on
+# 2.0's final database, the hand-off views of both, the sign-off command on both, the project's own checks and the
+# views against models on sign-off's parasitics. Each sign-off run takes about 45 minutes: start it in the
+# background. SIGNOFF_FLAGS=--record renews revision 2.0's rows of runs/signoff.csv, and ECO_SIGNOFF_FLAGS=--record
+# release 2.1's.
 SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_FLAGS ?=
 signoff:
-	$(MAKE) clean
+	$(MAKE) clean eco-clean
 	$(MAKE) final
+	$(MAKE) eco-final eco-synth
 	$(MAKE) handoff
+	$(MAKE) eco-handoff
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); status=$$?; \
+	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
 	$(MAKE) compare-views-signoff || status=1; \
+	$(MAKE) eco-compare-views-signoff || status=1; \
 	exit $$status
 
 picture: doc/layout_placed.png doc/layout_routed.png doc/layout_reset_spares.png

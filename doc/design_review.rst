@@ -252,3 +252,43 @@ The plan of revision 2.0 was reviewed the same way, with only the requirements, 
      - minor
      - The groups are placed after repair, on the legal placement, and legalized with it.
      - the floorplan check's spare spread on the placed design in CI (``runs/spares.rst``)
+
+Release 2.1
+-----------
+
+The plan of release 2.1 (CONTROL.STACK_EXC as a metal-only ECO on revision 2.0's spare cells) was reviewed the same way, with the requirements, the architecture, the plan and revision 2.0's layout as input. Rows R21-1 to R21-5 come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R21-1
+     - The ECO stitches a spare flop into a chain. The scan check treats every ``spare_*`` flop as unused and stops with "1 spare flops listed in a chain", so the scan-shift simulation cannot run on 2.1. The floorplan check fails "no spare flop on a chain" and "spare inputs tied" on every pin taken off a tie cell, and the gating check counts the flop as an ungated spare. A flop in chains 0 to 5 makes 1,042 flops against 1,040 and breaks the balance rule.
+     - serious
+     - The ECO writes the list of the spares that it uses, and the scan, floorplan and gating checks read it. A listed flop is a design flop on its chain and behind its gate, and listed gates leave the tie rule. The flop goes into chain 6 or 7 after a ``clk`` flop near it.
+     - the scan-shift simulation through every chain of 2.1, and the floorplan and gating checks on 2.1's layout, each seen to fail on a used spare left out of the list
+   * - R21-2
+     - The bench has twelve runs, sign-off's maximum, taking about 38 of its 40 s. A run of its own for STACK_EXC makes thirteen, and the design check fails before any test runs.
+     - serious
+     - The new cases go into the ``errors``, ``resets`` and ``bist`` runs: both settings of the bit on stack-error frames with port, class and counters, a CONTROL write in the decision cycle, the bit across a core reset and across a register-interface reset alone with an access in the first cycle after each, and a START that leaves the bit. The time of all runs on 2.1's RTL is measured before the first whole run.
+     - 2.1's bench on its RTL, its synthesized netlist and the ECO netlist, and its mutants
+   * - R21-3
+     - The patch touches none of the five modules that hold revision 2.0's mutant survivors, so 2.1 keeps them and catches at most 25 of 30. The pending row of ``marabou_lse`` does not cover ``marabou_lse_eco2``, so the miss ends 2.1's run in FAIL and ``make signoff`` fails with it.
+     - serious
+     - A miss is listed under ``marabou_lse_eco2:mutants:all`` with its figure and cause, naming the survivors, and is removed if the draw reaches 26. Survivors in the new logic get better tests first.
+     - sign-off of ``marabou_lse_eco2``, mutants
+   * - R21-4
+     - Release 1.1's ECO changed the pins of 35 nets, and the router rerouted 54 because it moves neighbours and clock trunks. A bound that counts only the changed nets fails the goals check, and a moved trunk shifts the two clock insertions with no cell allowed to rebalance them.
+     - minor
+     - The bound is the changed nets times release 1.1's ratio of 54 to 35, and the mean insertion difference of the two clock trees is read again on 2.1. Holding every other net as special wiring and splicing the new wiring in stays the fallback if a trunk moves.
+     - sign-off ``frozen`` and ``goals`` of 2.1, and the own clock-tree check on 2.1
+   * - R21-5
+     - The spare gates, tie cells and tie nets and the reset tree's buffers and nets are dont_touch, so disconnecting a tied pin or joining a reset leaf stops with a database error. Clearing the flags before a repair command lets repair buffer or resize them, which breaks the goal of no cell added or resized.
+     - minor
+     - The ECO script clears dont_touch only on the cells and nets that it edits, sets it again afterwards, and runs no repair command. A net that needs a buffer takes a spare ``sg13g2_buf_2``.
+     - sign-off ``frozen`` (base layers) and ``goals`` of 2.1
