@@ -33,8 +33,10 @@ foreach inst [$block getInsts] {
 }
 
 # trees
-# The kit's fanout limit of eight holds on clock nets too.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.25
+# The kit's fanout limit of eight holds on clock nets too. The tree would take the constraints' clock transition
+# limit as its aim, which sign-off's 150 ps at the clock pins at the typical corner does not allow, so the sinks'
+# slew is held to that figure instead.
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.25 -max_sink_slew 0.15
 set_propagated_clock [all_clocks]
 
 # The capture gate of a bank sits in the bank wrapper, and that of the frame fifo one level above the slices. Behind
