@@ -148,6 +148,7 @@ signoff:
 	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) eco-check-floorplan eco-check-floorplan-bad || status=1; \
 	$(MAKE) compare-views-signoff || status=1; \
 	$(MAKE) eco-compare-views-signoff || status=1; \
 	exit $$status

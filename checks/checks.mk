@@ -8,6 +8,11 @@ ROUTED_DB ?= $(LAYOUT_DIR)/8_eco.odb
 ROUTED_DEF ?= $(FINAL_DIR)/$(DESIGN).def
 FINAL_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
 SCAN_ORDER ?= $(LAYOUT_DIR)/scan_chains.txt
+# spare cells that an ECO put to use, empty for a layout without one
+SPARES_USED ?=
+spares_used_option = $(if $(SPARES_USED),--spares-used $(SPARES_USED))
+# --routed when PLACED_DEF is a final layout
+FLOORPLAN_CHECK_OPTIONS ?=
 DESIGN_JSON ?= design.json
 SIM_NETLIST := $(CHECKS_DIR)/$(DESIGN)_sim.v
 BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
@@ -37,8 +42,8 @@ $(SIM_NETLIST): $(FINAL_NETLIST) checks/sim_netlist.py
 	python3 checks/sim_netlist.py $< $@
 
 # scan shift
-$(CHECKS_DIR)/scan_lengths.f: $(SIM_NETLIST) $(SCAN_ORDER) checks/scan_chains.py
-	python3 checks/scan_chains.py --chains $(SCAN_ORDER) --netlist $(SIM_NETLIST) --plusargs $@
+$(CHECKS_DIR)/scan_lengths.f: $(SIM_NETLIST) $(SCAN_ORDER) $(SPARES_USED) checks/scan_chains.py
+	python3 checks/scan_chains.py --chains $(SCAN_ORDER) --netlist $(SIM_NETLIST) --plusargs $@ $(spares_used_option)
 
 scan_shift_run = $(call netlist_simulation,scan_shift_tb,$(1) checks/scan_shift_tb.sv -f $(CHECKS_DIR)/scan_lengths.f,$(2)); \
 	status=$$?; grep -E '^(CHAIN|SCAN|ERROR)' $(2); echo "from $(2)"
@@ -58,9 +63,9 @@ scan-shift-bad: $(CHECKS_DIR)/scan_lengths.f
 	echo "scan shift rejected $$rejected of 2 damaged netlists"; test $$rejected -eq 2
 
 # a copy of the stitching order with a spare flop listed in chain 0
-scan-chains-bad: $(SIM_NETLIST) $(SCAN_ORDER)
+scan-chains-bad: $(SIM_NETLIST) $(SCAN_ORDER) $(SPARES_USED)
 	python3 tests/cases/spare_listed.py --chains $(SCAN_ORDER) --netlist $(SIM_NETLIST) --out $(CHECKS_DIR)/scan_chains_spare.txt
-	@python3 checks/scan_chains.py --chains $(CHECKS_DIR)/scan_chains_spare.txt --netlist $(SIM_NETLIST) \
+	@python3 checks/scan_chains.py --chains $(CHECKS_DIR)/scan_chains_spare.txt --netlist $(SIM_NETLIST) $(spares_used_option) \
 		--plusargs $(CHECKS_DIR)/scan_lengths_spare.f > $(CHECKS_DIR)/scan_chains_bad.txt 2>&1; status=$$?; \
 		tail -1 $(CHECKS_DIR)/scan_chains_bad.txt; \
 		if [ $$status -ne 0 ] && grep -q 'spare flops listed in a chain' $(CHECKS_DIR)/scan_chains_bad.txt; then \
@@ -185,10 +190,10 @@ clock-tree-bad: $(CHECKS_DIR)/parasitics_slow.spef
 # utilization at the floorplan, by the floorplan check, and of the placed design
 UTILIZATION_DEF ?= $(PLACED_DEF)
 
-utilization: $(LAYOUT_DIR)/3_pdn.def $(PLACED_DEF) $(UTILIZATION_DEF)
+utilization: $(LAYOUT_DIR)/3_pdn.def $(PLACED_DEF) $(UTILIZATION_DEF) $(SPARES_USED)
 	@mkdir -p $(CHECKS_DIR)
-	@python3 checks/floorplan_check.py --floorplan $(LAYOUT_DIR)/3_pdn.def --placed $(PLACED_DEF) --flow flow \
-		> $(CHECKS_DIR)/floorplan_check.txt; status=$$?; grep utilization $(CHECKS_DIR)/floorplan_check.txt; \
+	@python3 checks/floorplan_check.py --floorplan $(LAYOUT_DIR)/3_pdn.def --placed $(PLACED_DEF) --flow flow $(spares_used_option) $(FLOORPLAN_CHECK_OPTIONS) \
+		> $(CHECKS_DIR)/floorplan_check.txt; status=$$?; grep -E 'utilization|^FAIL' $(CHECKS_DIR)/floorplan_check.txt; \
 		echo "from $(LAYOUT_DIR)/3_pdn.def"; exit $$status
 	python3 checks/utilization.py $(UTILIZATION_DEF)
 
@@ -198,8 +203,32 @@ utilization-bad: $(PLACED_DEF)
 	! python3 checks/utilization.py $(CHECKS_DIR)/placed_cut.def
 	@echo "the check rejected the DEF"
 
-gating-final: $(FINAL_NETLIST)
-	python3 checks/gated_flops.py $<
+gating-final: $(FINAL_NETLIST) $(SPARES_USED)
+	python3 checks/gated_flops.py $< $(spares_used_option)
+
+# With a list of used spares, the scan and gating checks must reject a copy of it with the used flop left out.
+ifneq ($(SPARES_USED),)
+OWN_CHECKS += scan-chains-unlisted gating-unlisted
+endif
+
+.PHONY: scan-chains-unlisted gating-unlisted
+
+$(CHECKS_DIR)/spares_used_no_flop.txt: $(SPARES_USED) tests/cases/spare_unlisted.py
+	@mkdir -p $(@D)
+	python3 tests/cases/spare_unlisted.py --leave-out flop --out $@ $<
+
+scan-chains-unlisted: $(SIM_NETLIST) $(SCAN_ORDER) $(CHECKS_DIR)/spares_used_no_flop.txt
+	@python3 checks/scan_chains.py --chains $(SCAN_ORDER) --netlist $(SIM_NETLIST) --spares-used $(CHECKS_DIR)/spares_used_no_flop.txt \
+		--plusargs $(CHECKS_DIR)/scan_lengths_unlisted.f > $(CHECKS_DIR)/scan_chains_unlisted.txt 2>&1; status=$$?; \
+		tail -1 $(CHECKS_DIR)/scan_chains_unlisted.txt; \
+		if [ $$status -ne 0 ] && grep -q 'spare flops listed in a chain' $(CHECKS_DIR)/scan_chains_unlisted.txt; then \
+			echo "the check rejected the list"; else exit 1; fi
+
+gating-unlisted: $(FINAL_NETLIST) $(CHECKS_DIR)/spares_used_no_flop.txt
+	@python3 checks/gated_flops.py $< --spares-used $(CHECKS_DIR)/spares_used_no_flop.txt > $(CHECKS_DIR)/gating_unlisted.txt; \
+		status=$$?; cat $(CHECKS_DIR)/gating_unlisted.txt; \
+		if [ $$status -ne 0 ] && grep -q '^FAIL .*spare flops clocked' $(CHECKS_DIR)/gating_unlisted.txt; then \
+			echo "the check rejected the list"; else exit 1; fi
 
 # read capture (setup from the SRAM outputs) and input hold at the SRAM pins, for the record
 sram-paths: $(CHECKS_DIR)/parasitics_slow.spef $(CHECKS_DIR)/parasitics_fast.spef

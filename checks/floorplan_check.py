@@ -5,6 +5,8 @@ import os
 import re
 import sys
 
+from netlist import read_spares_used
+
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.02
 # the outline frozen with the RTL (specification, Outline)
@@ -29,6 +31,9 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--floorplan", required=True)
 parser.add_argument("--placed", required=True)
 parser.add_argument("--flow", required=True)
+parser.add_argument("--spares-used", help="spare cells that an ECO put to use, with their output nets")
+parser.add_argument("--routed", action="store_true",
+                    help="the placed DEF is a final layout, whose clock tree and repair cells came after the spares")
 args = parser.parse_args()
 
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
@@ -243,11 +248,25 @@ for name, (master, x, y, orientation) in components.items():
     if distance > farthest:
         farthest, farthest_cell = distance, name
 summary = f"farthest {farthest:.1f} um, {farthest_cell}, {unplaced} unplaced" if centres else "no group"
-check(bool(centres) and farthest <= SPARE_REACH and not unplaced,
-      f"every standard cell within {SPARE_REACH:.0f} um of a spare group ({summary})")
+if args.routed:
+    # the reach is a rule of the placed design, before the clock tree and its repair add cells
+    print(f"note: reach of the spare groups not judged on a final layout ({summary})")
+else:
+    check(bool(centres) and farthest <= SPARE_REACH and not unplaced,
+          f"every standard cell within {SPARE_REACH:.0f} um of a spare group ({summary})")
+
+# used spares leave the tie rule, and the list must name spare cells by the nets of their outputs
+used = read_spares_used(args.spares_used) if args.spares_used else {}
+if args.spares_used:
+    misused = sorted(name for name, net in used.items()
+                     if name not in spares or [net.replace("\\", "") for net in outputs(name)] != [net])
+    check(not misused, f"used spares listed are spare cells driving the nets listed ({len(used)} listed, {len(misused)} wrong) "
+          f"{' '.join(misused[:3])}")
 
 untied = []
 for name in spares:
+    if name in used:
+        continue
     for pin, direction in directions[master_of(name)].items():
         if direction != "INPUT":
             continue
@@ -316,12 +335,12 @@ if count:
 
 # scan chains
 scan_flops = {name for name, place in components.items() if place[0] == "sg13g2_sdfrbpq_1"}
-spare_flops = {name for name in scan_flops if name.startswith("spare_")}
+spare_flops = {name for name in scan_flops if name.startswith("spare_") and name not in used}
 port_net = {pin.replace("\\", ""): net for net, connections in nets.items() for instance, pin in connections if instance == "PIN"}
 
 
 def next_stage(net):
-    """The next flop of a chain, or the scan output, through buffers, inverters and lockup latches."""
+    """The next flop of a chain, or the scan output, through buffers, inverters, hold delay cells and lockup latches."""
     queue, seen, found = [net], set(), []
     while queue:
         net = queue.pop()
@@ -336,7 +355,7 @@ def next_stage(net):
                 found.append(("flop", instance))
             elif pin == "D" and master == "sg13g2_dllrq_1":
                 queue.append(pins_of[instance]["Q"])
-            elif pin == "A" and re.match(r"sg13g2_(buf|inv)_", master):
+            elif pin == "A" and re.match(r"sg13g2_(buf_|inv_|dlygate)", master):
                 queue.append(pins_of[instance].get("X", pins_of[instance].get("Y")))
     return found
 
@@ -373,5 +392,6 @@ if any(lengths):
 else:
     print("note  no chain stitched yet")
 
-print(f"{len(failures)} failed")
+in_use = f", spares used: {' '.join(used)}" if args.spares_used else ""
+print(f"{len(failures)} failed{in_use}")
 sys.exit(1 if failures else 0)

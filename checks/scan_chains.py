@@ -1,7 +1,7 @@
 import argparse
 import sys
 
-from netlist import read_cells
+from netlist import misused_spares, read_cells, read_spares_used
 
 CHAINS = 8
 
@@ -9,11 +9,19 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--chains", required=True, help="stitching order written by the layout")
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--plusargs", required=True)
+parser.add_argument("--spares-used", help="spare cells that an ECO put to use, with their output nets")
 args = parser.parse_args()
 
-masters = {name: master for master, name, pins in read_cells(args.netlist)}
+cells = read_cells(args.netlist)
+masters = {name: master for master, name, pins in cells}
+used = read_spares_used(args.spares_used) if args.spares_used else {}
+misused = misused_spares(used, cells)
+if misused:
+    sys.exit(f"{args.spares_used}: {len(misused)} listed cells not spare cells of {args.netlist} driving the listed net, first {misused[0]}")
+
+# a used spare flop is a design flop
 scan_flops = {name for name, master in masters.items() if master == "sg13g2_sdfrbpq_1"}
-spare_flops = {name for name in scan_flops if name.startswith("spare_")}
+spare_flops = {name for name in scan_flops if name.startswith("spare_") and name not in used}
 scan_flops -= spare_flops
 
 lengths = {}
@@ -47,4 +55,5 @@ if max(lengths.values()) - min(lengths.values()) > 1:
 with open(args.plusargs, "w") as out:
     for chain, length in sorted(lengths.items()):
         out.write(f"+length{chain}={length}\n")
-print(f"{len(listed)} scan flops in {CHAINS} chains, and {len(spare_flops)} spare flops (spare_*) in none")
+in_use = f", spares used: {' '.join(used)}" if args.spares_used else ""
+print(f"{len(listed)} scan flops in {CHAINS} chains, and {len(spare_flops)} spare flops (spare_*) in none{in_use}")

@@ -66,6 +66,6 @@ The memory-enable rules of the Marabou-LSE specification (section Memories) are 
 
 In CI the floorplan check (``make check-floorplan``) holds the floorplan and the placed design with its spares to the floorplan and scan targets: the starting utilization on the frozen 2:1 outline within 52% plus or minus 2 points, macros inside the die, never turned by 90 degrees, apart from each other and with no cell in their halos, the stream pins on the south edge (ingress west, egress east) and the other pins on the west edge, every pin at release 1.1's place and layer (``flow/pin_places.txt``), signals on Metal1 to Metal5 only, and eight scan chains balanced to within one flop. It also judges the spare cells and the core reset tree. Every spare group must be whole and correctly named, with its inputs tied and no tie cell on more than eight pins, and every standard cell must lie within 250 um of the centre of a group. Every core reset load must lie within twelve cells of the synchronizer, and no net of the core reset tree may drive more than eight pins. ``make check-floorplan-bad`` must fail on a floorplan with a turned bank, a stream pin moved to the west edge and a utilization far from the target, and on eight damaged copies of the placed design, one for each rule of the spares and the reset tree.
 
-The spare flops are in no scan chain and behind no clock gate. The floorplan check fails if one is on a chain, the scan-shift check counts them apart from the chained flops, and the gating check of the final netlist (``gating-final``) counts them as ungated flops, with no exception.
+The spare flops are in no scan chain and behind no clock gate. The floorplan check fails if one is on a chain, the scan-shift check counts them apart from the chained flops, and the gating check of the final netlist (``gating-final``) counts them as ungated flops, with no exception. Release 2.1 puts nine spares to use, and its ECO script writes them to ``spares_used.txt``. The scan, floorplan and gating checks read that list through ``SPARES_USED``: a listed flop is a design flop, which must be on a chain, counts in the chain balance and is judged behind its gate, and listed gates leave the tie rule. Every other spare is held to every rule. The list itself is checked, and each name must be a spare that drives the net given. With the list, ``scan-chains-unlisted`` and ``gating-unlisted`` must fail on a copy of it without the used flop, and ``make eco-check-floorplan-bad`` must fail on copies without the used flop and without a used gate. On 2.1's final layout the floorplan check does not judge the reach of the spare groups, which is a rule of the placed design: the clock tree and its repair place cells after the spares, and 2.1's placement is 2.0's.
 
 The kit's extra DRC rules took more than three hours on one core over the whole die, so ``make drc-extra-windows`` runs them outside CI in 32 overlapping windows (eight columns by four rows, with a 30 um halo), side by side, on the GDS that the sign-off run of those rules prepared. Each window is clipped with its halo, flattened and checked alone. A marker counts only where its centre lies in the window's own area, so the halo gives every rule its context and no marker counts twice. Markers inside the SRAM macros are listed apart and not counted, and a window on which the deck does not finish fails the check. Rules whose context reaches beyond the halo are seen only in part. ``make drc-extra-windows-bad`` adds a Metal1 island of 0.04 um2, under the 0.09 um2 minimum area, in window w0_1 and must report it.
