@@ -126,12 +126,12 @@ Each frame has exactly one outcome, decided in this order:
      - the frame unchanged, to the exception port
    * - stack error
      - see the lookup chain below
-     - nothing (dropped)
+     - nothing (dropped), or with CONTROL.STACK_EXC set the frame unchanged, to the exception port
    * - forwarded
      - the chain ends in swap, swap and push, or penultimate-hop pop
      - the rewritten frame, to the entry's port
 
-A frame sent unchanged to the exception port leaves with ``m_axis_tdest`` equal to CONTROL.EXC_PORT and traffic class (``m_axis_tuser[2:0]``) equal to CONTROL.EXC_TC, both read when the frame's outcome is decided. A later write to CONTROL does not change a frame whose outcome is already decided.
+A frame sent unchanged to the exception port leaves with ``m_axis_tdest`` equal to CONTROL.EXC_PORT and traffic class (``m_axis_tuser[2:0]``) equal to CONTROL.EXC_TC, both read when the frame's outcome is decided. CONTROL.STACK_EXC is read at the same moment, so the CONTROL value in force in the cycle in which a stack error is decided settles both whether the frame leaves and with which port and class. A later write to CONTROL does not change a frame whose outcome is already decided.
 
 Lookup chain
 ~~~~~~~~~~~~
@@ -224,7 +224,7 @@ The register interface is AXI4-Lite with a 16-bit byte address and 32-bit data. 
    * - 0x0004
      - CONTROL
      - RW
-     - bit 0 FWD_EN, bit 1 TTL_PIPE, bits 7:4 EXC_PORT, bits 10:8 EXC_TC; reset value 0
+     - bit 0 FWD_EN, bit 1 TTL_PIPE, bit 2 STACK_EXC, bits 7:4 EXC_PORT, bits 10:8 EXC_TC; reset value 0
    * - 0x0008
      - STATUS
      - RO
@@ -298,6 +298,8 @@ The register interface is AXI4-Lite with a 16-bit byte address and 32-bit data. 
      - RO
      - incoming-label table reads made by lookup chains
 
+STACK_EXC is present from release 2.1. A stack error that it sends to the exception port keeps its outcome and is counted in STACK_ERROR. Revision 2.0 reads bit 2 of CONTROL as 0 and always drops stack errors.
+
 Counters are 32 bits wide, wrap at 2\ :sup:`32`, and are cleared only by ``rst_n``. A frame is counted in its outcome counter when its first beat is taken for output in frame order, or is discarded if the frame is dropped. That is at or after the moment its outcome is decided, and can be well after it while the output is stalled. It is counted in FRAMES_OUT when its TLAST beat transfers, so a read during traffic can find a frame counted in one and not yet in the other.
 
 Table commands
@@ -323,7 +325,7 @@ Requests on one resource
    * - two commands
      - They cannot meet: a command is ignored while another is busy.
    * - BIST and traffic
-     - A START write sets BIST_PENDING and clears FWD_EN. The input stops taking frames after the TLAST of a frame in progress. BIST starts once every frame has left and no command is busy, and BIST_PENDING then becomes BIST_RUNNING. While a run is pending or running, writes that set FWD_EN are ignored, and a START write has no further effect. At the end BIST_RUNNING clears, BIST_DONE is set, and BIST_FAIL and BIST_RESULT give the result. BIST_DONE is cleared by the next START. The tables must be reloaded before FWD_EN is set again.
+     - A START write sets BIST_PENDING and clears FWD_EN, and leaves the other CONTROL fields as they are. The input stops taking frames after the TLAST of a frame in progress. BIST starts once every frame has left and no command is busy, and BIST_PENDING then becomes BIST_RUNNING. While a run is pending or running, writes that set FWD_EN are ignored, and a START write has no further effect. At the end BIST_RUNNING clears, BIST_DONE is set, and BIST_FAIL and BIST_RESULT give the result. BIST_DONE is cleared by the next START. The tables must be reloaded before FWD_EN is set again.
    * - a write and a read on AXI4-Lite
      - The write is taken first.
 
