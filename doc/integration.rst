@@ -171,6 +171,33 @@ following, and nothing at the ports.
 
 Releases 1.0 and 1.1 are rebuilt, with their own views, by ``make release-1`` from commit ``94101dc`` (the Marabou-LSE releases document).
 
+Changes in release 2.1
+----------------------
+
+Release 2.1 adds CONTROL bit 2, STACK_EXC, as a metal-only change of revision 2.0. With the bit set, a frame whose outcome is stack error leaves unchanged to the exception port with EXC_PORT and EXC_TC instead of being dropped (the Marabou-LSE interface specification, Registers). With the bit clear, which is its reset value, the block behaves as revision 2.0, so software that never sets it sees no change. Every cell of revision 2.0 keeps its master, place and orientation, and only Metal1 to Metal5 and their vias differ. The masks below Metal1 are revision 2.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - change
+   * - pins, outline, supply taps
+     - unchanged, and the LEF is revision 2.0's but for the antenna areas of the pins' nets
+   * - register
+     - STACK_EXC on a spare flop, clocked from a leaf of the register group's gated clock and reset by the core reset
+   * - scan chains
+     - chain 6 is one flop longer (1,041 flops, the new register after ``u_contexts.g_context[9].header_stored[93]``), so every chain holds 1,041 flops but chain 7 (1,040). The stitching order is handed off again as ``build/eco2/handoff/marabou_lse_scan_chains.txt``.
+   * - spare cells
+     - nine of the 798 are in use, listed in ``build/eco2/layout/spares_used.txt``: one flop, one ``mux2``, two ``and2``, one ``or2``, one ``nand2``, two inverters and one ``a21oi``
+   * - views
+     - written from release 2.1's database into ``build/eco2/handoff/``, with the LEF and models committed as ``views/marabou_lse_eco2*``
+
+Metal fill and density
+----------------------
+
+The block carries no metal fill. Its GDS holds the filler cells of the rows and no fill shapes on the metal or active layers, so the chip integrator fills it with the chip, to the kit's density rules, after the block is placed. The kit's density rules were not run on the block, because an unfilled block fails them by construction and the figure would say nothing about the filled chip.
+
 Power and IR drop
 -----------------
 
