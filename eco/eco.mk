@@ -155,3 +155,7 @@ $(ECO_BAD_DIR)/%/result.txt: eco/rtl.patch eco/tb.patch FORCE
 		| cat - $(@D)/runs.txt > $@
 	@cat $@
 	@! grep -q ' error: ' $@
+
+# the used spares (green) and their nets (yellow) over the other spares (dark red) and the macros
+doc/layout_eco2.png: $(ECO_FINAL_DIR)/$(DESIGN).def $(ECO_SPARES_USED) eco/picture.py
+	$(PYTHON_EXE) eco/picture.py --def $< --lef $(filter-out %_tech.lef,$(LEF_FILES)) --spares-used $(ECO_SPARES_USED) --out $@
