@@ -124,6 +124,33 @@ proc has_room {net {more 1}} {
     return [expr {[llength [loads_of $net]] + $more <= $::fanout_limit}]
 }
 
+# Of a set of nets that carry one signal, the one with room for a load whose driver or nearest load lies closest
+# to a place, so that a new load takes the shortest branch of a repair tree.
+proc nearest_branch {nets place} {
+    set found ""
+    set best 1e15
+    foreach net [lsort -unique $nets] {
+        if {![has_room $net]} continue
+        set gap [distance [location_of [driver_of $net]] $place]
+        foreach iterm [loads_of $net] {
+            set gap [expr {min($gap, [distance [location_of [$iterm getInst]] $place])}]
+        }
+        if {$gap < $best} {
+            set best $gap
+            set found $net
+        }
+    }
+    return $found
+}
+
+proc branches_of {net} {
+    set nets [list $net]
+    foreach iterm [loads_below $net] {
+        lappend nets [$iterm getNet]
+    }
+    return $nets
+}
+
 set start_cells {}
 foreach cell [$block getInsts] {
     dict set start_cells [$cell getName] [list [master_of $cell] [$cell getLocation] [$cell getOrient]]
@@ -454,21 +481,8 @@ foreach cell [$block getInsts] {
         lappend outcome_nets [net_of $cell Q]
     }
 }
-set outcome_root [[output_of $outcome_source] getNet]
-lappend outcome_nets $outcome_root
-foreach iterm [loads_below $outcome_root] {
-    lappend outcome_nets [$iterm getNet]
-}
-set outcome_net ""
-set best 1e15
-foreach net [lsort -unique $outcome_nets] {
-    if {![has_room $net]} continue
-    set gap [distance [location_of [driver_of $net]] [location_of $drop_source]]
-    if {$gap < $best} {
-        set best $gap
-        set outcome_net $net
-    }
-}
+lappend outcome_nets {*}[branches_of [[output_of $outcome_source] getNet]]
+set outcome_net [nearest_branch $outcome_nets [location_of $drop_source]]
 if {$outcome_net eq ""} {
     error "eco: no net of outcome bit 0 with room for a load"
 }
@@ -516,6 +530,13 @@ set load [take_spare mux2 $flop_place]
 set next [new_net eco2_stack_exc_next]
 join_pin $flop Q $stack_exc
 join_pin $load A0 $stack_exc
+# write data bit 2 runs from the register interface stage at the west edge through repair buffers, so the mux
+# takes the branch nearest to it
+set write_data [nearest_branch [branches_of $write_data] [location_of $load]]
+if {$write_data eq ""} {
+    error "eco: no branch of request_wdata\[2\] with room for a load"
+}
+puts "eco: write data bit 2 from [$write_data getName]"
 join_pin $load A1 $write_data
 join_pin $load S $write_enable
 join_pin $load X $next
