@@ -86,13 +86,20 @@ check-gating-bad: $(SYNTH_DIR)/$(DESIGN).v
 # input is a copy with a Metal1 island under the minimum area, checked in its own window.
 EXTRA_RULES_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc
 EXTRA_RULES_GDS ?= $(BUILD)/signoff/drc-extra-rules/drc/checked.gds
-drc_windows_run = $(PYTHON_EXE) checks/drc_windows.py --gds $(1) --def $(FINAL_DIR)/$(DESIGN).def --top $(DESIGN) \
+WINDOWS_DEF ?= $(FINAL_DIR)/$(DESIGN).def
+drc_windows_run = $(PYTHON_EXE) checks/drc_windows.py --gds $(1) --def $(WINDOWS_DEF) --top $(DESIGN) \
 	--deck $(EXTRA_RULES_DECK) --out $(2) --jobs $(THREADS) $(3)
 
-.PHONY: drc-extra-windows drc-extra-windows-bad
+.PHONY: drc-extra-windows drc-extra-windows-2 drc-extra-windows-bad
 
 drc-extra-windows:
 	$(call drc_windows_run,$(EXTRA_RULES_GDS),$(BUILD)/drc-windows)
+
+# Revision 2.0 adds windows over the spare groups, the reset trunks and what changed against PREVIOUS_DEF, an
+# earlier release's final DEF.
+drc-extra-windows-2:
+	@test -f "$(PREVIOUS_DEF)" || { echo "FAIL PREVIOUS_DEF names no DEF: '$(PREVIOUS_DEF)'"; exit 1; }
+	$(call drc_windows_run,$(EXTRA_RULES_GDS),$(BUILD)/drc-windows-2,--previous-def $(PREVIOUS_DEF))
 
 drc-extra-windows-bad:
 	@mkdir -p $(BUILD)/drc-windows-bad

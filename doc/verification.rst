@@ -41,6 +41,8 @@ The bench drives ``clk`` at the period given by ``+period_ns`` and ``s_axil_aclk
 
 The ``exc_tc`` run fails on three wrong copies of the RTL that the other runs pass or partly pass: EXC_TC also cleared by ``s_axil_aresetn``, a tunnel miss that takes the tunnel entry's class, and swap and pop frames whose class is ORed with EXC_TC. These were made by hand and run once while the run was written. They are not kept in the repository.
 
+Release 2.1's bench is a patch of this one (``eco/tb.patch``), applied with the RTL patch to a copy, and keeps the twelve runs. ``errors`` sends stack-error and short frames with STACK_EXC clear and set, checking port, class, the unchanged frame and the STACK_ERROR and FRAMES_OUT counters, and sweeps a CONTROL write one cycle at a time across a stack-error decision, where the outcome must change exactly once. ``resets`` sets the bit, then checks that a core reset clears it and a register-interface reset alone keeps it, with a read in the first cycle after each. ``bist`` checks that START leaves the bit. ``make eco-bench-bad`` runs the twelve runs on six wrong copies of the RTL patch in ``tests/cases/`` (the bit ignored, reset by ``s_axil_aresetn``, cleared by START, short frames sent to the exception port, the bit not read back, and the bit read a cycle late), and passes only when each fails a run and the real patch passes them all. CI runs it.
+
 The cases that close the ``errors``, ``resets`` and ``bist`` rows are those in which a register without reset, or a previous-beat register that is not loaded, would show if the argument that it does no harm were wrong (``runs/eco1_mutant_proofs.rst``).
 
 ``make bench-contexts6`` runs the workload on the RTL built with six header contexts, the bottom of the accepted range (review finding B2).
