@@ -50,6 +50,7 @@ gds: $(FINAL_DIR)/$(DESIGN).gds
 final: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).gds
 
 # A stage runs again only when the content of its inputs or settings changes: each stamp is rewritten only then.
+# Every stage reads the constraints through flow/setup.tcl, so every stamp holds them.
 # A stage hashes the database of the one before as well as its DEF, since some settings, such as a cell kept from
 # repair, live in the database alone.
 define stamp
@@ -74,33 +75,33 @@ $(LAYOUT_DIR)/2_scan.def: $(STAMPS)/floorplan.sha
 	$(call layout_run,flow/floorplan.tcl,1_floorplan,FROM=)
 
 $(STAMPS)/pdn.sha: $(LAYOUT_DIR)/2_scan.def FORCE
-	$(call stamp,$< $(<:.def=.odb) flow/setup.tcl flow/pdn.tcl)
+	$(call stamp,$< $(<:.def=.odb) flow/setup.tcl flow/pdn.tcl constraints/common.sdc $(FUNC_SDC))
 
 $(LAYOUT_DIR)/3_pdn.def: $(STAMPS)/pdn.sha
 	$(call layout_run,flow/pdn.tcl,3_pdn,FROM=2_scan)
 
 $(STAMPS)/global.sha: $(LAYOUT_DIR)/3_pdn.def FORCE
-	$(call stamp,$< $(<:.def=.odb) flow/setup.tcl flow/place.tcl flow/scan.tcl)
+	$(call stamp,$< $(<:.def=.odb) flow/setup.tcl flow/place.tcl flow/scan.tcl constraints/common.sdc $(FUNC_SDC))
 
 $(LAYOUT_DIR)/4_global.def: $(STAMPS)/global.sha
 	$(call layout_run,flow/place.tcl,4_global,FROM=3_pdn STEP=global)
 
 # the core reset tree between global placement and repair, and the spare groups after repair
 $(STAMPS)/reset.sha: $(LAYOUT_DIR)/4_global.def FORCE
-	$(call stamp,$< $(<:.def=.odb) flow/setup.tcl flow/reset_tree.tcl)
+	$(call stamp,$< $(<:.def=.odb) flow/setup.tcl flow/reset_tree.tcl constraints/common.sdc $(FUNC_SDC))
 
 $(LAYOUT_DIR)/4_reset.def: $(STAMPS)/reset.sha
 	$(call layout_run,flow/reset_tree.tcl,4_reset,FROM=4_global)
 	grep '^reset tree: ' $(LAYOUT_DIR)/4_reset.log
 
 $(STAMPS)/place.sha: $(LAYOUT_DIR)/4_reset.def FORCE
-	$(call stamp,$< $(<:.def=.odb) flow/setup.tcl flow/place.tcl)
+	$(call stamp,$< $(<:.def=.odb) flow/setup.tcl flow/place.tcl constraints/common.sdc $(FUNC_SDC))
 
 $(LAYOUT_DIR)/5_place.def: $(STAMPS)/place.sha
 	$(call layout_run,flow/place.tcl,5_place,FROM=4_reset STEP=detail)
 
 $(STAMPS)/spares.sha: $(LAYOUT_DIR)/5_place.def FORCE
-	$(call stamp,$< $(<:.def=.odb) flow/setup.tcl flow/spares.tcl)
+	$(call stamp,$< $(<:.def=.odb) flow/setup.tcl flow/spares.tcl constraints/common.sdc $(FUNC_SDC))
 
 $(LAYOUT_DIR)/5_spares.def: $(STAMPS)/spares.sha
 	$(call layout_run,flow/spares.tcl,5_spares,FROM=5_place)
