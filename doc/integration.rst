@@ -163,7 +163,7 @@ following, and nothing at the ports.
    * - scan chains
      - the same eight chains, stitched afresh by placement: chains 0 to 5 hold 1,041 flops and chains 6 and 7 hold 1,040, in an order of their own, handed off as ``build/handoff/marabou_lse_scan_chains.txt``. Test patterns of release 1.0 or 1.1 do not apply.
    * - spare cells
-     - 42 groups of 19 cells (798 cells) spread over the standard-cell area, so that a later fix can be made in the metal layers alone. Their flops are in no chain and their outputs are open.
+     - 45 groups of 19 cells (855 cells) spread over the standard-cell area, so that a later fix can be made in the metal layers alone. Their flops are in no chain and their outputs are open.
    * - core reset
      - a planned tree from ``u_reset_core`` to six regions, at most eight cells deep, replacing the buffer chains of earlier releases. The reset behaviour at the ports is unchanged, and the recovery arc of ``rst_n`` in the models reflects the new tree.
    * - GDS
@@ -189,7 +189,7 @@ Release 2.1 adds CONTROL bit 2, STACK_EXC, as a metal-only change of revision 2.
    * - scan chains
      - chain 6 is one flop longer (1,041 flops, the new register after ``u_contexts.g_context[9].header_stored[93]``), so every chain holds 1,041 flops but chain 7 (1,040). The stitching order is handed off again as ``build/eco2/handoff/marabou_lse_scan_chains.txt``.
    * - spare cells
-     - nine of the 798 are in use, listed in ``build/eco2/layout/spares_used.txt``: one flop, one ``mux2``, two ``and2``, one ``or2``, one ``nand2``, two inverters and one ``a21oi``
+     - nine of the 855 are in use, listed in ``build/eco2/layout/spares_used.txt``: one flop, one ``mux2``, two ``and2``, one ``or2``, one ``nand2``, two inverters and one ``a21oi``
    * - views
      - written from release 2.1's database into ``build/eco2/handoff/``, with the LEF and models committed as ``views/marabou_lse_eco2*``
 

@@ -307,11 +307,16 @@ Spare-cell groups are placed after placement repair, in a stage of their own tha
 
 No tie cell drives more than eight pins, and the outputs are left open. The cells are named ``spare_<gg>_<function>_<k>``, with a two-digit group number.
 
-The sites are chosen by a greedy cover of the standard cells as they stand after repair, repair buffers included. Candidate sites lie on a 20 um grid over the standard-cell area, which the script finds by query of the rows, cut around every macro and its halo, outside the soft blockages of the bank channels. Each step takes the site that covers the most standard cells not yet within 225 um of a group, until every cell is covered, and a group that the others cover whole is then dropped. The groups follow the logic and are denser where it is dense. Every standard cell must lie within 250 um of the centre of a group, and the 25 um below that rule allow for the cells' legalization and for the buffers of later stages.
+The sites are chosen by a greedy cover of the standard cells as they stand after repair, repair buffers included. Candidate sites lie on a 20 um grid over the standard-cell area, which the script finds by query of the rows, cut around every macro and its halo, outside the soft blockages of the bank channels. Each step takes the site that covers the most standard cells not yet within 225 um of a group, until every cell is covered, and a group that the others cover whole is then dropped. The groups follow the logic and are denser where it is dense. Every standard cell of the placed design must lie within 250 um of the centre of a group, and the 25 um below that rule allow for the cells' legalization. The clock tree and the repair after it add cells later, and a few of those lie farther out (251.3 um in revision 2.0's final layout), so the rule is judged on the placed design.
 
 The spare gates are dont_touch. The spare flops are not, because the clock tree builder stops on a dont_touch flop. With their clock pins tied low they add no clock load. They are in no scan chain and behind no clock gate, so the spare flops, two a group, lower the share of gated flops.
 
 A metal-only ECO that uses a spare flop connects it to the clock leaf whose clock and gate match what the patched RTL gives its register. For a register field that is the register group's gated leaf, not a leaf behind a counter gate that closes while idle, which would lose writes. When the register has a reset, ``RESET_B`` goes to a leaf of its region's reset tree that has room, because a flop left on its tie cell would be unknown after a core reset. The flop also goes into a scan chain, whose stitching order is then written again.
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 adds CONTROL bit 2, STACK_EXC, as a metal-only ECO on revision 2.0's database, made from nine spare cells by ``eco/stack_exc.tcl``. The register is a spare flop on a leaf of the register group's gated clock and on a leaf of the core reset tree, both with room under the fanout limit, loaded by a spare ``mux2`` from write data bit 2 under CONTROL's write enable. A spare ``and2`` and ``or2`` add it to bit 2 of the read value. Five spare gates beside the action unit change the action field stored in the header contexts: a drop whose outcome has bit 0 set, which is a stack error, becomes an exception while STACK_EXC is set. The flop goes into chain 6 after a ``clk`` flop near it, since chains 6 and 7 held one flop fewer than the others. Every input that the ECO uses is taken off its tie cell, dont_touch is cleared only on the cells and nets that are edited and set again afterwards, and no repair runs, so no cell is added, removed, moved or resized. The changed nets are routed on Metal1 to Metal5, and antennas are cured by bridges on other layers alone, since no diode can be added. The script lists the spares that it used, and the scan, floorplan and gating checks read that list.
 
 Budgets
 -------

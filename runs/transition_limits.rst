@@ -50,28 +50,35 @@ Results
 Sign-off's timing checks (``signoff run signoff/marabou_lse.toml --only timing``) on each layout. Slack is in ns,
 setup and hold in ``func``, slow, typical and fast.
 
-=====================  =======================  =======================  =======================  ======================
-figure                 ``248369a``              limits alone             limits and tree aim      band region (dropped)
-=====================  =======================  =======================  =======================  ======================
-setup slack            +0.450, +2.274, +3.313   +1.628, +2.904, +3.580   +1.536, +2.829, +3.519   +1.205, +2.807, +3.564
-hold slack             +0.348, +0.206, +0.119   +0.314, +0.215, +0.084   +0.337, +0.205, +0.110   +0.230, +0.183, +0.094
-worst path, slow       ``m_axis_tready`` to     ``u_lookup.select_c[1]``  bank 5 read capture      ``u_contexts``
-                       ``m_axis_tkeep[0]``      to ``table_wdata[3]``                             ``.output_pointer[1]``
-                                                                                                   to ``m_axis_tdata[117]``
-worst transition, slow 2.31 ns (limit 2.51)     1.133 ns (limit 1.25)    1.220 ns (limit 1.25)    1.173 ns (limit 1.25)
-clock-pin slew, typ    within 150 ps            213.6 ps, fails          within 150 ps            not judged
-standard cells         35,177                   36,767                   36,481                   37,440
-repair cells           8,637                    10,327                   9,979                    10,993
-=====================  =======================  =======================  =======================  ======================
+The second and third columns were built incrementally on ``248369a``'s placement. The stamps of the placement
+stages did not hold the constraints then, so global placement, the reset tree, placement repair and the spares
+were kept from ``248369a`` while the clock tree and routing were built anew. The stamps now hold the constraints
+(``Makefile``). The fourth column is revision 2.0 as finished, a clean build of ``87f2df7``, whose placement
+repair also works to the limits and whose spare cover then took 45 groups. Its figures are from the ``--record``
+runs of that build.
 
-The third column is revision 2.0's layout as finished. Its ``m_axis_tready`` paths have +2.829 ns at the typical
-corner and +3.519 ns at the fast one, and at the slow corner they are not among the five worst paths of ``clk``,
-so they have more than +1.54 ns. The worst path at the slow corner is now an SRAM read again, as in release 1.0.
-Repair cells are those that the layout tool names after a repair (``rebuffer``, ``fanout``, ``load_slew``,
-``max_cap``, ``hold``, ``remap`` and the port buffers). The hold repair added 116 cells more than before.
+======================  ======================  ========================  ======================  ======================  ========================
+figure                  ``248369a``             limits alone              limits and tree aim     revision 2.0, clean     band region (dropped)
+======================  ======================  ========================  ======================  ======================  ========================
+setup slack             +0.450, +2.274, +3.313  +1.628, +2.904, +3.580    +1.536, +2.829, +3.519  +1.573, +2.935, +3.592  +1.205, +2.807, +3.564
+hold slack              +0.348, +0.206, +0.119  +0.314, +0.215, +0.084    +0.337, +0.205, +0.110  +0.353, +0.211, +0.113  +0.230, +0.183, +0.094
+worst path, slow        ``m_axis_tready`` to    ``u_lookup.select_c[1]``  bank 5 read capture     bank 7 read capture     ``u_contexts``
+                        ``m_axis_tkeep[0]``     to ``table_wdata[3]``                                                     ``.output_pointer[1]``
+                                                                                                                          to ``m_axis_tdata[117]``
+worst transition, slow  2.31 ns (limit 2.51)    1.133 ns (limit 1.25)     1.220 ns (limit 1.25)   1.208 ns (limit 1.25)   1.173 ns (limit 1.25)
+clock-pin slew, typ     within 150 ps           213.6 ps, fails           within 150 ps           74.2 ps                 not judged
+standard cells          35,177                  36,767                    36,481                  36,886                  37,440
+repair cells            8,637                   10,327                    9,979                   10,177                  10,993
+======================  ======================  ========================  ======================  ======================  ========================
+
+In the finished layout the worst path at the slow corner is an SRAM read again, as in release 1.0. The worst
+paths at the typical and fast corners run from ``s_axis_tvalid`` to the ingress ready register (+2.935 ns) and
+from ``m_axis_tready`` to the egress output register (+3.592 ns). Repair cells are those that the layout tool
+names after a repair (``rebuffer``, ``fanout``, ``load_slew``, ``max_cap``, ``hold``, ``remap`` and the port
+buffers).
 
 Not checked
 -----------
 
-The band region was judged on timing alone and not taken to a whole run. The limits alone were not taken to a
-whole run either. The figures of the finished layout in the README come from its whole run, not from this table.
+The band region was judged on timing alone and not taken to a whole run, and neither were the second and third
+columns. The figures of the finished layout in the README come from its whole run, not from this table.
