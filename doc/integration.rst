@@ -10,7 +10,7 @@ Clocks
 
 The edges of the two pins may differ by at most 0.15 ns in either direction. The block's constraints add this allowance to the uncertainty between the two clocks, which becomes 0.25 + 0.15 = 0.40 ns for setup and 0.05 + 0.15 = 0.20 ns for hold, in both directions. The chip clock tree must deliver the two pins within the allowance at every corner.
 
-The insertion delay of a tree is taken as the mean clock arrival at its registers, midway between the early and the late arrival, which is also the point from which the port budgets count. The figures are sign-off's mean clock arrivals at the registers and SRAM clock pins of revision 2.0, in its whole sign-off runs (the Marabou-LSE releases document).
+The insertion delay of a tree is taken as the mean clock arrival at its registers, midway between the early and the late arrival, which is also the point from which the port budgets count. The figures are sign-off's mean clock arrivals at the registers and SRAM clock pins of revision 2.0, in the whole run of commit ``4f3308f`` (the Marabou-LSE releases document). Release 2.1's differ by at most 1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -20,11 +20,11 @@ The insertion delay of a tree is taken as the mean clock arrival at its register
      - slow corner (1.08 V, 125 C)
      - fast corner (1.32 V, -40 C)
    * - ``clk``
-     - 2.321 ns
-     - 0.979 ns
+     - 2.340 ns
+     - 0.992 ns
    * - ``s_axil_aclk``
-     - 2.303 ns
-     - 0.965 ns
+     - 2.252 ns
+     - 0.944 ns
 
 The timing models hold the earliest and the latest arrival of each tree as clock-tree arcs on its clock pin.
 
@@ -142,7 +142,7 @@ Hand-off views
      - this section
      - standard-cell and macro power for the idle, load25 and workload runs of the testbench
 
-The three power figures come from the activity of those runs on the routed database, at the typical corner and from each run's first input beat (``make own-checks``): idle 2.29 mW (1.74 mW in standard cells), 25% load 11.80 mW (7.70 mW), full load 53.93 mW (21.73 mW). They are revision 2.0's, from its whole sign-off runs, with the parasitics extracted as sign-off extracts them (``flow/extraction.tcl``). Release 1.0 gave 2.26, 11.56 and 53.32 mW. The SRAM share rests on the kit's typical Liberty and is an estimate.
+The three power figures come from the activity of those runs on the routed database, at the typical corner and from each run's first input beat (``make own-checks``): idle 2.15 mW (1.61 mW in standard cells), 25% load 11.73 mW (7.63 mW), full load 54.07 mW (21.86 mW). They are revision 2.0's, from the whole run of commit ``4f3308f``, and release 2.1's are the same to 0.01 mW, with the parasitics extracted as sign-off extracts them (``flow/extraction.tcl``). Release 1.0 gave 2.26, 11.56 and 53.32 mW. The SRAM share rests on the kit's typical Liberty and is an estimate.
 
 Changes in revision 2.0
 -----------------------
@@ -219,34 +219,34 @@ The own check ``ir-full-load`` takes the activity of the same run from its first
    * - sign-off ``ir``
      - typical, 1.2 V
      - 34.6 mW, whole workload run
-     - 2.14 mV (0.18%)
-     - 2.13 mV (0.18%)
+     - 2.15 mV (0.18%)
+     - 2.16 mV (0.18%)
    * - ``ir-full-load``
      - slow, 1.08 V, 125 C
-     - 45.8 mW, full-load window
-     - 5.00 mV (0.46%)
-     - 4.80 mV (0.44%)
+     - 45.9 mW, full-load window
+     - 4.99 mV (0.46%)
+     - 5.29 mV (0.49%)
    * - ``ir-full-load``
      - slow, 1.08 V, 125 C
-     - 57.2 mW, 1.25 times the window
-     - 6.25 mV (0.58%)
-     - 6.00 mV (0.56%)
+     - 57.4 mW, 1.25 times the window
+     - 6.24 mV (0.58%)
+     - 6.61 mV (0.61%)
    * - ``ir-full-load``
      - typical, 1.2 V
-     - 53.9 mW, full-load window
-     - 5.19 mV (0.43%)
-     - 4.99 mV (0.42%)
+     - 54.1 mW, full-load window
+     - 5.16 mV (0.43%)
+     - 5.54 mV (0.46%)
    * - ``ir-full-load``
      - typical, 1.2 V
-     - 67.4 mW, 1.25 times the window
-     - 6.48 mV (0.54%)
-     - 6.24 mV (0.52%)
+     - 67.6 mW, 1.25 times the window
+     - 6.45 mV (0.54%)
+     - 6.93 mV (0.58%)
 
-The largest drop at 1.25 times full load is 6.48 mV on VDD at the typical corner (0.54% of the supply) and 6.25 mV on VDD at the slow corner (0.58%), against 2%. The slow corner draws less power on the same activity because its supply is lower. In the scaled analysis the drop is 1.25 times the first within the rounding of the report, as a resistive grid gives. Sign-off's worst points lie in the south band below the FIFO row, near (1134, 79) um on VDD and (1261, 83) um on VSS. Per milliwatt the own figures at the typical corner are 1.6 (VDD) and 1.5 (VSS) times the sign-off ones. The window spreads its power differently from the whole run, so the sign-off figure cannot simply be scaled to full load. Release 1.0 dropped 9.37 mV (0.78%) at the typical corner and 9.13 mV (0.85%) at the slow corner on VSS at 1.25 times full load, with its worst points near (1274, 79) um and (1277, 76) um. 
+The largest drop at 1.25 times full load is 6.93 mV on VSS at the typical corner (0.58% of the supply) and 6.61 mV on VSS at the slow corner (0.61%), against 2%. The slow corner draws less power on the same activity because its supply is lower. In the scaled analysis the drop is 1.25 times the first within the rounding of the report, as a resistive grid gives. Sign-off's worst points lie in the south band below the FIFO row, near (1233, 65) um on VDD and (1075, 83) um on VSS. Per milliwatt the own figures at the typical corner are 1.5 (VDD) and 1.6 (VSS) times the sign-off ones. The window spreads its power differently from the whole run, so the sign-off figure cannot simply be scaled to full load. Release 1.0 dropped 9.37 mV (0.78%) at the typical corner and 9.13 mV (0.85%) at the slow corner on VSS at 1.25 times full load, with its worst points near (1274, 79) um and (1277, 76) um. 
 
-Release 1.0's higher figure comes from its placement. The grid, the taps, the activity window and the analysis are the same in both releases, and the full-load power differs by 1%. Its worst points lay on the Metal1 rails at y = 75.6 um (VSS) and 79.4 um (VDD), where placement repair had put a cluster of buffers on the ingress beat data and the FIFO read data that drew 0.35 mW within 100 um of three rows, twice the load on any stretch of rail away from it. Those cells alone account for 5.74 mV of the 9.13 mV at the worst VSS node, and with them at zero release 1.0 drops 5.98 mV on VSS and 6.51 mV on VDD at the slow corner, within 0.3 mV of revision 2.0. Over the south band both layouts drop alike (mean 3.2 mV and 99th percentile 4.7 mV on VSS at the slow corner, at 1.25 times full load), so the worst point of this check can move by about 0.3% of the supply with the placement of a few hundred microwatts of cells on one rail. The analysis is in ``runs/ir_drop_2_0.rst``.
+Release 1.0's higher figure comes from its placement. The grid, the taps, the activity window and the analysis are the same in both releases, and the full-load power differs by 1%. Its worst points lay on the Metal1 rails at y = 75.6 um (VSS) and 79.4 um (VDD), where placement repair had put a cluster of buffers on the ingress beat data and the FIFO read data that drew 0.35 mW within 100 um of three rows, twice the load on any stretch of rail away from it. Those cells alone account for 5.74 mV of the 9.13 mV at the worst VSS node, and with them at zero release 1.0 drops 5.98 mV on VSS and 6.51 mV on VDD at the slow corner, within 0.3 mV of revision 2.0 as first judged at commit ``248369a`` (6.00 mV on VSS and 6.25 mV on VDD). Over the south band both layouts drop alike (mean 3.2 mV and 99th percentile 4.7 mV on VSS at the slow corner, at 1.25 times full load), so the worst point of this check can move by about 0.3% of the supply with the placement of a few hundred microwatts of cells on one rail. The analysis is in ``runs/ir_drop_2_0.rst``.
 
-The own figures come from revision 2.0's routed database in its whole sign-off runs, with the parasitics that the check extracts from the final DEF as sign-off extracts them (``flow/extraction.tcl``) and the kit's Liberty (``make ir-full-load``, run by ``make signoff``). SRAM currents rest on the kit's Liberty and are estimates. The drop of the chip grid up to the taps is not included.
+The own figures come from revision 2.0's routed database in the whole run of commit ``4f3308f``, and release 2.1's are the same, with the parasitics that the check extracts from the final DEF as sign-off extracts them (``flow/extraction.tcl``) and the kit's Liberty (``make ir-full-load``, run by ``make signoff``). SRAM currents rest on the kit's Liberty and are estimates. The drop of the chip grid up to the taps is not included.
 
 Scan and test mode
 ------------------
@@ -277,6 +277,6 @@ Every port pin drives only a buffer placed at the pin, so the pin load that a mo
 
 The LEF blocks every layer from Metal1 to TopMetal2 over the whole die, so the chip routes nothing across the block. The signal pins and the supply taps lie inside these obstructions, and the signal pins carry the antenna areas of their nets. The SPEF files are extracted from the final DEF as the block's sign-off extracts them (``flow/extraction.tcl``): with the kit's extraction rules, which hold a single model, with each cut layer at the technology LEF's resistance, and with the capacitance of each corner scaled as its capacitance unit, ``*C_UNIT 1.12 PF`` at the slow corner (max RC) and ``*C_UNIT 0.88 PF`` at the fast corner (min RC). A reader that takes the unit into account, as OpenSTA does, gets sign-off's parasitics. The project's own checks take the typical corner's SPEF from the same extraction at nominal capacitance. The date line of every SPEF is left empty, so the files of one layout are the same from run to run. The flow's own stages keep the platform's extraction settings, so that their results do not move. The SDC views source no script and give every value resolved. Their reference registers were chosen at the slow corner, and the driving cell of the inputs names no library, so the files serve both corners.
 
-The views rest on the parasitics of the block's sign-off. The timing models are written from the hand-off SPEF, and ``make compare-views-signoff`` writes them again from the SPEF files of the sign-off run of the same layout and compares every table by arc class (``checks/views_compare.py``), failing above 20 ps. The difference of a table is the largest over the index points that both models hold, since each model chooses its own index values, and keeps its sign (hand-off model minus the model from sign-off's parasitics). The classes are clock to output, output transition, input setup, input hold, recovery and removal at the reset pins, and any other arc on its own. In revision 2.0's whole sign-off runs the models equal those from sign-off's parasitics in every table at both corners: the largest difference in every class is 0.0 ps, as it was for both earlier releases. The hand-off SPEF holds the same nets and values as sign-off's, its date line aside.
+The views rest on the parasitics of the block's sign-off. The timing models are written from the hand-off SPEF, and ``make compare-views-signoff`` writes them again from the SPEF files of the sign-off run of the same layout and compares every table by arc class (``checks/views_compare.py``), failing above 20 ps. The difference of a table is the largest over the index points that both models hold, since each model chooses its own index values, and keeps its sign (hand-off model minus the model from sign-off's parasitics). The classes are clock to output, output transition, input setup, input hold, recovery and removal at the reset pins, and any other arc on its own. In the whole run of commit ``4f3308f`` the models of revision 2.0 and of release 2.1 equal those from sign-off's parasitics in every table at both corners: the largest difference in every class is 0.0 ps, as it was for the earlier releases. The hand-off SPEF holds the same nets and values as sign-off's, its date line aside.
 
-``make check-views`` reads the views with OpenROAD and OpenSTA, as a chip flow reads them, and not with the tool that wrote them. It reads the LEF with the kit's technology LEF and checks its size against the die, its pins against the ports of the netlist, its supply pins against the taps and its obstructions over the die and the macros. It then times the ports through each model in a wrapper netlist with the port budgets of ``func``, and compares every port's setup and hold slack with the block's own timing of the routed database on the same parasitics, without the shared-path credit. Because a model's arcs count from the clock pin and the block's budgets from the reference register, each model slack is first moved by that register's late arrival for input setup and output hold, and by its early arrival for input hold and output setup. A model slack may lie at most 5 ps above the block's (optimistic) and 10 ps below it (pessimistic). The ``clk`` pin's routed net carries the LEF's via resistance, which a model can hold only as a lumped pin capacitance and arcs at the pin, so the ``clk``-domain port paths came out 5.0 to 8.2 ps pessimistic through release 1.0's models at the slow corner and up to 5.7 ps at the fast one (``runs/view_parasitics.rst``). In revision 2.0's whole sign-off runs the LEF passes and all 844 port paths are within that window at both corners, the largest differences being -9.1 ps at the slow corner (``scan_out[6]``, setup) and -3.5 ps at the fast corner (``m_axis_tdata[84]``, setup). ``make check-views-bad`` shows that the check fails on a LEF without ``s_axis_tdata[0]`` and on a slow model whose setup arc at ``s_axis_tdata[5]`` asks 0.1 ns more.
+``make check-views`` reads the views with OpenROAD and OpenSTA, as a chip flow reads them, and not with the tool that wrote them. It reads the LEF with the kit's technology LEF and checks its size against the die, its pins against the ports of the netlist, its supply pins against the taps and its obstructions over the die and the macros. It then times the ports through each model in a wrapper netlist with the port budgets of ``func``, and compares every port's setup and hold slack with the block's own timing of the routed database on the same parasitics, without the shared-path credit. Because a model's arcs count from the clock pin and the block's budgets from the reference register, each model slack is first moved by that register's late arrival for input setup and output hold, and by its early arrival for input hold and output setup. A model slack may lie at most 5 ps above the block's (optimistic) and 10 ps below it (pessimistic). The ``clk`` pin's routed net carries the LEF's via resistance, which a model can hold only as a lumped pin capacitance and arcs at the pin, so the ``clk``-domain port paths came out 5.0 to 8.2 ps pessimistic through release 1.0's models at the slow corner and up to 5.7 ps at the fast one (``runs/view_parasitics.rst``). In the whole run of commit ``4f3308f`` the LEF passes and all 844 port paths are within that window at both corners, on revision 2.0 and on release 2.1 alike, the largest differences being -5.8 ps at the slow corner (``m_axis_tdata[77]``, setup) and -2.4 ps at the fast corner (``scan_out[4]``, setup). ``make check-views-bad`` shows that the check fails on a LEF without ``s_axis_tdata[0]`` and on a slow model whose setup arc at ``s_axis_tdata[5]`` asks 0.1 ns more.

@@ -1,35 +1,47 @@
 Marabou-LSE releases
 ====================
 
-Marabou-LSE has two releases, and the head of the repository is revision 2.0,
-which the Marabou-LSE specification describes. Release 1.0 is the block as
-first signed off. Release 1.1 adds a traffic class of its own for exception
-frames (CONTROL.EXC_TC), made as an ECO on release 1.0's routed database. The
-repository holds no tag, so each release is named here by its commit. Both are
-rebuilt and judged from commit ``94101dc``, the last that holds both, by ``make
-release-1``, which checks that commit out in a git worktree under the build
-folder and runs its own ``make signoff``. ``runs/`` holds the record of each
-run named below.
+Marabou-LSE has three releases, and the head of the repository holds revision 2.0 and release 2.1, which the
+Marabou-LSE specification describes. Release 1.0 is the block as first signed off. Release 1.1 adds a traffic
+class of its own for exception frames (CONTROL.EXC_TC), made as an ECO on release 1.0's routed database.
+Revision 2.0 is an all-layer revision with release 1.1's function, spare cells and a planned core reset tree.
+Release 2.1 adds CONTROL.STACK_EXC as a metal-only ECO on revision 2.0's routed database, made from its spare
+cells. The repository holds no tag, so each release is named here by its commit. Releases 1.0 and 1.1 are
+rebuilt and judged from commit ``94101dc``, the last that holds both, by ``make release-1``, which checks that
+commit out in a git worktree under the build folder and runs its own ``make signoff``. Revision 2.0 and release
+2.1 are built and judged by ``make signoff`` at the head. ``runs/`` holds the record of each run named below.
+
+Release 2.1
+-----------
+
+Release 2.1 is revision 2.0's final database with the ECO of ``eco/stack_exc.tcl``, the patched RTL and
+testbench that make builds from ``eco/`` (``eco/rtl.patch``, ``eco/tb.patch``), and the sign-off configuration
+``signoff/marabou_lse_eco2.toml``, which includes the locked limits of its name. Its base is commit ``4f3308f``,
+whose whole run judged revision 2.0, and after which revision 2.0's RTL, testbench, constraints and flow are
+unchanged. The ECO uses nine of
+revision 2.0's 855 spare cells and changes only Metal1 to Metal5 and their vias. Its ``[frozen]`` table keeps
+the ports, the base layers, the pins, the pin order and the outline of revision 2.0's final DEF, and its goals
+allow no cell added, removed, moved or resized and at most 42 nets rerouted (``runs/eco2_stack_exc.rst``).
 
 Revision 2.0
 ------------
 
-Revision 2.0 is the design of commit ``248369a``, judged by ``make signoff`` at the head. It holds release 1.1's
-function with CONTROL.EXC_TC written into ``lse_regs`` and ``lse_action``, one wrapper ``lse_table_bank`` for the
-ten table banks, the core reset laid out as a planned tree, 42 spare groups placed after repair, every pin at
-release 1.1's place, and a GDS merge without time stamps. Its LEF and timing models in ``views/`` were written from
-its final database, and the LEF equals release 1.1's apart from the pins' antenna areas.
+Revision 2.0 holds release 1.1's function with CONTROL.EXC_TC written into ``lse_regs`` and ``lse_action``, one
+wrapper ``lse_table_bank`` for the ten table banks, the core reset laid out as a planned tree, spare groups placed
+after repair, every pin at release 1.1's place, and a GDS merge without time stamps. It was first judged at commit
+``248369a`` (``SIGNOFF OPEN marabou_lse``, 30 passed, open on the mutant score). Before its base layers froze it was
+finished: the constraints gained a maximum transition of 1.25 ns on data nets and 0.43 ns on clock nets, the clock
+tree's sink slew is held to 150 ps, and the stage stamps hold the constraints (``runs/transition_limits.rst``).
+Repair then built 10,177 cells where it had built 8,637, the spare cover took 45 groups, and the worst setup path
+at the slow corner is an SRAM read again (+1.573 ns, where ``248369a`` had +0.450 ns on ``m_axis_tready``). The
+fall of the own IR figure from release 1.0 was traced to a cluster of repair buffers in release 1.0
+(``runs/ir_drop_2_0.rst``). The kit's extra DRC rules ran in windows over the spare groups, the reset trunks and
+what changed since release 1.0 (``runs/drc_extra_rules.rst``).
 
-The record run (commit ``fb22e3e``, ``make signoff SIGNOFF_FLAGS=--record``) renewed ``runs/signoff.csv`` and left
-the views to be committed. The whole run of commit ``248369a``, from a clean checkout beside the locked limits with
-an empty build folder, gave::
-
-    SIGNOFF OPEN marabou_lse (not signed off): 30 passed; open: mutants; not applicable: frozen, levels, faults
-
-The only item open is the mutant score, 25 of 30 against 26 (``runs/mutants_2_0.rst``), so revision 2.0 is not
-signed off, and its release run, which takes nothing from the pending list, was not made. The kit's extra DRC rules
-and density rules were not run. The runs are in ``runs/signoff_full.rst``, the reset tree in ``runs/reset_tree.rst``
-and the spares in ``runs/spares.rst``.
+Commit ``4f3308f`` is revision 2.0 as finished and release 2.1's base. Its whole run is recorded in
+``runs/signoff_full.rst``. Revision 2.0 ends ``SIGNOFF OPEN marabou_lse``, with every check passed but the mutant
+score, 25 of 30 against 26, which the pending list holds after three attempts (``runs/mutants_2_0.rst``). It is not
+signed off, and its release run, which takes nothing from the pending list, was not made.
 
 Release 1.1
 -----------

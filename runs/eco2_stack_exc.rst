@@ -60,6 +60,31 @@ at 1.264 ns against the 1.25 ns limit. Write data bit 2 leaves the register inte
 the branch of the repair tree nearest to the mux. On the final database that is the flop's own net, because the
 spare group lies toward the west edge. No spare ``sg13g2_buf_2`` was needed.
 
+Bench
+-----
+
+The new cases went into the ``errors``, ``resets`` and ``bist`` runs, and ``exc_tc`` reads bit 2 back with the
+rest of CONTROL, so the bench keeps its twelve runs. Their time was measured on release 2.1's RTL before the
+first whole run, with ``signoff run signoff/marabou_lse_eco2.toml --only lock,design,bench``, against the same RTL
+with the unpatched bench. The simulated time of the runs (the report's ``rtl_simulation_s``) went from 1.426 to
+1.529 s, and the bench check as a whole, most of it the build of the simulator, from 48.1 to 51.6 s.
+
+===============  ==============  ==============  =====================
+run              before (s)      after (s)       cycles after
+===============  ==============  ==============  =====================
+``errors``       0.062           0.057           4,513 (2,861 before)
+``resets``       0.086           0.130           9,615 (8,799 before)
+``bist``         0.268           0.353           22,069
+``exc_tc``       0.211           0.337           16,421
+all twelve       1.426           1.529           95,530 (93,062 before)
+===============  ==============  ==============  =====================
+
+The mutant draw on 2.1's RTL caught 26 of 30 (86.7%) and 19 of 20 control mutants in two runs, with no survivor
+in the new logic. The four survivors are the frame FIFO's read enable and context 9's end record without reset,
+``compare_pattern`` of incoming-label bank 0 without reset, and the realigner's previous-beat gate. Revision 2.0's
+draw holds the same mutants, and the proofs of three of them (``u_mbist.element``, ``u_lookup.next_row_c`` and
+``compare_pattern``) came out differently from run to run, which moves the score between 25 and 26.
+
 Frozen figures and targets
 --------------------------
 
@@ -71,6 +96,21 @@ The targets follow from the change, not from the run:
 * ``nets_rerouted`` at most 42: the 27 nets whose pins change (the nets of the nine spare outputs, and the tie,
   clock, reset, scan, data and stored-result nets that gain or lose a pin), at release 1.1's ratio of 54 nets
   rerouted for 35 changed (27 x 54 / 35 = 41.7).
+
+Results
+-------
+
+In the whole run of ``4f3308f`` (``runs/signoff_full.rst``) sign-off's ``frozen`` check found no change in ports,
+base layers, pins, pin order or outline against revision 2.0's final DEF, and its goals read::
+
+    cells_added 0   cells_removed 0   cells_moved 0   cells_resized 0   nets_rerouted 29 (at most 42)
+
+The router moved two nets beyond the 27 that changed. Setup and hold slack are revision 2.0's at every corner
+(+1.573 ns slow, +0.113 ns hold fast), since the new paths have slack to spare, and the mean insertions of the two
+clock trees differ by -0.100 ns at the slow corner and -0.058 ns at the fast one, against -0.099 and -0.058 ns on
+revision 2.0. Equivalence with release 2.1's RTL, as synthesis builds it, matched the spare flop to
+``cfg_stack_exc`` with no setting. The own checks passed 22 of 22 on 2.1's layout, among them the scan shift
+through chain 6, now 1,041 flops, and the two cases of a used spare left out of the list.
 
 Not checked
 -----------

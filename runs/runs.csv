@@ -57,3 +57,8 @@ signoff_whole_2_0,whole sign-off of revision 2.0 from a clean clone beside the l
 reset_tree_2_0,core reset tree of revision 2.0 on the final database (depth 7 to 8 cells against 5 to 23 in release 1.0; recovery +4.775 ns slow against +2.363; removal +0.530 ns fast against +0.402; spread 1.179 ns slow against 4.111),,,,,,,,fb22e3e,reset_tree.rst
 spares_2_0,spare groups of revision 2.0 after repair (42 groups of 19 cells; farthest standard cell 235.5 um; largest tie fanout 8; 84 spare flops ungated; gated share 98.7%),,,,,,,,fb22e3e,spares.rst
 mutants_2_0,mutants on revision 2.0's RTL (25 of 30 caught against 26; control 19 of 20; three attempts; pending),,,,,,,,a7a9dfa,mutants_2_0.rst
+transition_limits,sign-off timing of revision 2.0 with the transition limits and the tree held to 150 ps (clean build; worst transition 1.208 ns against 1.25; clock-pin slew 74 ps),1.573,0.00,0.113,,,2696361,55.5,87f2df7,transition_limits.rst
+egress_band,sign-off timing with the egress held in the south band for global placement (dropped; HPWL 3.62 against 2.92 m; worst path the contexts to the egress output register),1.205,0.00,0.094,,,,,7761375,transition_limits.rst
+signoff_whole_2_1,whole sign-off of revision 2.0 and release 2.1 from a clean clone beside the locked limits (2.0 OPEN: mutants 83.3% alone; 30 passed; own checks 20 of 20; 2.1 PASS: 32 passed; own checks 22 of 22; 0 cells changed; 29 nets rerouted; views 0.0 ps),1.573,0.00,0.113,,0,2696361,55.5,4f3308f,signoff_full.rst
+eco2_stack_exc,release 2.1's ECO on revision 2.0's final database (9 spare cells; 27 nets changed; 0 antenna violations; mutants 26 of 30),1.573,0.00,0.113,,0,2696361,55.5,4f3308f,eco2_stack_exc.rst
+ir_drop_2_0,own IR figure of release 1.0 against revision 2.0 at 248369a (release 1.0's cluster of repair buffers at zero gives 0.55% VSS slow against 2.0's 0.56%),,,,,,,,248369a,ir_drop_2_0.rst

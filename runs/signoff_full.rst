@@ -479,3 +479,34 @@ and 6.48 mV typical on VDD (0.58% and 0.54%), mean clock insertions that differ 
 fast, 8,301 of 8,410 flops behind clock gates (98.7%), and the memory-enable rules at the SRAM pins in 36 runs. DRC
 took 2,168 s and LVS 2,026 s. The release run was not made, because a release run takes nothing from the pending
 list and would fail on the mutant score.
+
+Revision 2.0 finished and release 2.1: whole run
+------------------------------------------------
+
+``make signoff THREADS=8`` in a fresh clone of commit ``4f3308f`` beside the locked limits, with an empty build
+folder, in 109 minutes. It builds revision 2.0 with the transition limits, makes release 2.1's ECO on its final
+database, writes the views of both and judges both::
+
+    SIGNOFF OPEN marabou_lse (not signed off): 30 passed; open: mutants; not applicable: frozen, levels, faults
+    SIGNOFF PASS marabou_lse_eco2: 32 passed; not applicable: levels, faults
+
+    make own-checks                                20 passed, 0 failed
+    make eco-own-checks                            22 passed, 0 failed
+    make eco-check-floorplan eco-check-floorplan-bad  0 failed; the check rejected 2 of 2 lists
+    make compare-views-signoff                     slow: 0 classes beyond 20 ps, fast: 0 classes beyond 20 ps
+    make eco-compare-views-signoff                 slow: 0 classes beyond 20 ps, fast: 0 classes beyond 20 ps
+
+The figures of both had been recorded with ``--record`` on a clean build of commit ``87f2df7``, whose final DEFs
+and GDS this run rebuilt byte for byte, and ``record`` passed 18 of 18 for each. Revision 2.0's only open item is
+the mutant score, 25 of 30 against 26, held in the pending list (``runs/mutants_2_0.rst``). Release 2.1 caught 26
+of 30, and its ``frozen`` check found no change in ports, base layers, pins, pin order or outline, with 0 cells
+added, removed, moved or resized and 29 nets rerouted against the goal of 42. Setup slack is +1.573 ns at the slow
+corner on both, on an incoming-label bank's read, and hold slack +0.113 ns at the fast corner. The worst transition
+at the slow corner is 1.208 ns against the constraints' 1.25 ns. DRC took 2,425 s and LVS 2,405 s on revision 2.0.
+
+Own figures, the same on both layouts unless given twice: idle 2.154 mW (7.4% of 21.86 mW in standard cells at
+full load), 25% load 11.730 mW (34.9%), full load 54.07 mW, IR drop at 1.25 times full load 6.61 mV on VSS at the
+slow corner (0.61%) and 6.93 mV at the typical corner (0.58%), mean clock insertions that differ by -0.099 ns slow
+and -0.058 ns fast on revision 2.0 and by -0.100 and -0.058 ns on release 2.1, 8,301 of 8,416 flops behind clock
+gates on revision 2.0 and 8,302 on release 2.1 (98.6%), and the memory-enable rules at the SRAM pins in 36 runs on
+each. Chain 6 of release 2.1 shifts 1,041 flops through the new register.
