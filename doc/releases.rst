@@ -23,6 +23,17 @@ revision 2.0's 855 spare cells and changes only Metal1 to Metal5 and their vias.
 the ports, the base layers, the pins, the pin order and the outline of revision 2.0's final DEF, and its goals
 allow no cell added, removed, moved or resized and at most 42 nets rerouted (``runs/eco2_stack_exc.rst``).
 
+The whole run of commit ``4f3308f``, from a clean checkout beside the locked limits with an empty build folder,
+judged release 2.1 ``SIGNOFF PASS marabou_lse_eco2`` (32 passed), with its own checks 22 of 22, 0 cells added,
+removed, moved or resized, and 29 nets rerouted. Its release run on that build,
+``signoff run signoff/marabou_lse_eco2.toml --release --out build/signoff/release21``, also gave
+``SIGNOFF PASS marabou_lse_eco2`` with 32 passed. Release 2.1 is signed off. Its mutant score, 26 of 30, rests on
+proofs that have come out differently from run to run on the same draw (``runs/eco2_stack_exc.rst``).
+
+``make release-1`` now copies into its worktree's lock only the limits files that commit ``94101dc`` holds, since
+the locked limits no longer hold ``marabou_lse_eco1`` and do hold ``marabou_lse_eco2``. The copy was tried on its
+own, and the rebuild of releases 1.0 and 1.1 was not run again after the change.
+
 Revision 2.0
 ------------
 

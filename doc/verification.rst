@@ -55,7 +55,7 @@ The bench asserts AXI4-Stream stability on the egress stream under back-pressure
 Coverage and mutants
 --------------------
 
-The sign-off command measures line and branch coverage of the RTL over all runs and injects mutants into it. Both run in CI. The mutants of revision 2.0 are drawn on its RTL by the sign-off command, and a surviving mutant gets a better test. The draw follows the text of each expression, so revision 2.0, which holds release 1.1's expressions, draws release 1.1's mutants, and 25 of 30 are caught against the bar of 26. Three attempts to catch a sixth are recorded in ``runs/mutants_2_0.rst``, and the score stands in the pending list. Release 2.1's RTL draws the same mutants and its bench catches 26 of 30 (86.7%), with no survivor in the new logic, because the proofs of three of the survivors that release 2.1 shares with revision 2.0 came out as equivalent in its runs. The proofs of those mutants have changed between runs before (``runs/eco2_stack_exc.rst``), so release 2.1's score rests on them as much as on the bench. A lost reset on a register behind a clock gate shows only where the register reaches a port, a register read or a memory enable, which is why the SRAM wrappers assert that their enables stay low through every reset. That assertion runs on the RTL only. The sign-off command mutates a synthesized model without assertions and lets no bench reach inside the design, a bind included, so a lost reset that shows only at the memory pins, such as one on the frame FIFO's read enable, which holds the FIFO macros enabled through a core reset, survives there. The project's own check of the memory-enable rules at the macro pins, below, catches such a mutant beside the bench, in the sign-off command's mutated model too, but the sign-off figure counts the bench alone. Registers without reset that are always written before they are read, and gate enables that only change power, change nothing that a port, a register or a memory pin can show, so their mutants survive for the same reason (Marabou-LSE design review, rows C2 and E6).
+The sign-off command measures line and branch coverage of the RTL over all runs and injects mutants into it. Both run in CI. The mutants of revision 2.0 are drawn on its RTL by the sign-off command, and a surviving mutant gets a better test. The draw follows the text of each expression, so revision 2.0, which holds release 1.1's expressions, draws release 1.1's mutants, and 25 of 30 are caught against the bar of 26. Three attempts to catch a sixth are recorded in ``runs/mutants_2_0.rst``, and the score stands in the pending list. Release 2.1's RTL draws the same mutants and its bench catches 26 of 30 (86.7%), with no survivor in the new logic, because its proofs find two of revision 2.0's survivors (``u_mbist.element``, ``u_lookup.next_row_c``) equivalent and leave one mutant that revision 2.0's proofs find equivalent (``compare_pattern`` of bank 0) a survivor. The proofs of those mutants have changed between runs before (``runs/eco2_stack_exc.rst``), so release 2.1's score rests on them as much as on the bench. A lost reset on a register behind a clock gate shows only where the register reaches a port, a register read or a memory enable, which is why the SRAM wrappers assert that their enables stay low through every reset. That assertion runs on the RTL only. The sign-off command mutates a synthesized model without assertions and lets no bench reach inside the design, a bind included, so a lost reset that shows only at the memory pins, such as one on the frame FIFO's read enable, which holds the FIFO macros enabled through a core reset, survives there. The project's own check of the memory-enable rules at the macro pins, below, catches such a mutant beside the bench, in the sign-off command's mutated model too, but the sign-off figure counts the bench alone. Registers without reset that are always written before they are read, and gate enables that only change power, change nothing that a port, a register or a memory pin can show, so their mutants survive for the same reason (Marabou-LSE design review, rows C2 and E6).
 
 The project's own checks
 ------------------------

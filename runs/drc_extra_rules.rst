@@ -124,3 +124,98 @@ markers were the cut edges of the clip. The ECO's cells and wires lie in
 windows ``w2_1`` to ``w4_2`` (columns 2 to 4, rows 1 and 2). The same limits
 apply as on release 1.0: rules whose context reaches beyond 30 um are seen
 only in part, and density is not checked.
+
+Revision 2.0
+------------
+
+Revision 2.0 was synthesized, placed and routed anew, so the windows of
+release 1.0 no longer sit on what changed. ``make drc-extra-windows-2`` keeps
+release 1.0's 32 grid windows and adds windows that ``checks/drc_windows.py``
+derives from revision 2.0's final DEF and, with ``--previous-def``, from
+release 1.0's. ``--list`` prints the windows with their reasons and stops::
+
+    make drc-extra-windows-2 THREADS=12 WINDOWS_DEF=build/final/marabou_lse.def \
+        PREVIOUS_DEF=<release 1.0's final DEF> \
+        EXTRA_RULES_GDS=build/signoff/drc20/drc/checked.gds
+
+The GDS that sign-off checks is not a copy of the final GDS: it holds 59 cells
+against 353, the SRAM macros are empty, and layers 8/29, 10/29, 30/29, 16/0,
+50/2 and 50/25 are left out. The windows therefore read the ``checked.gds``
+that sign-off's drc check prepared (``signoff run signoff/marabou_lse.toml
+--only drc --out build/signoff/drc20``, stopped once the file was written) from
+the final GDS of a clean build of commit ``87f2df7``. That GDS equals the one
+of the whole run of ``4f3308f`` byte for byte (MD5
+``a0af89558373853f42c76e30b5f76f25``), and release 2.1 keeps its base layers.
+Release 1.0's final DEF came from the rebuild of commit ``94101dc`` by ``make
+release-1``.
+
+Windows
+~~~~~~~
+
+The DEFs were compared before the windows were chosen. No pin moved, and
+23,742 of the 23,861 cells that keep their names moved by more than 1 um
+(median 238 um). Synthesis and repair number their cells anew, so cells are
+compared by name with the numbers taken out. Moves are measured as the change
+of placed cell area in tiles of 98.16 x 98.16 um.
+
+=================================  =====  ==================================================
+Windows                            Count  Reason
+=================================  =====  ==================================================
+``spare_00`` to ``spare_44``       45     each spare group's 19 cells, with a 10 um margin
+``reset_core_0`` to ``_13``        14     core reset: synchronizer with the root buffer,
+                                          trunk repeaters and the six region buffers
+``reset_port_0`` to ``_3``         4      port reset: synchronizer, trunk, region buffer
+``reset_axil_0``                   1      AXI4-Lite reset synchronizer
+``new_cfg_exc_tc_0`` to ``_7``     8      the three ``cfg_exc_tc`` flops and 50 cells
+                                          within two data nets of them
+``new_rebuffer#_#_0`` to ``_10``   11     a kind of repair cell that release 1.0 lacks,
+                                          with the cells within two nets of it
+``new_wire#_0``, ``_1``            2      the same for another new kind of repair cell
+``removed_clkbuf_s_axil_aclk``     1      the clock buffer that revision 2.0 drops
+``moved_4_0`` to ``moved_23_4``    24     placed cell area changed by 15% of the tile or
+                                          more
+``w0_0`` to ``w7_3``               32     release 1.0's grid
+=================================  =====  ==================================================
+
+The local levels of the reset trees (about 2,100 buffers over the whole die)
+and the rest of the moved cells are covered by the grid windows alone.
+
+Result
+~~~~~~
+
+All 142 windows were checked. The first 128 ran three side by side for 93
+minutes beside the whole run, and the last 14 twelve side by side for 15
+minutes, reusing the reports of the first. The summary reads::
+
+    142 windows with a 30 um halo, 272 rules
+    79095 markers in the halos alone, on 31 rules
+    PASS 0 markers outside the SRAM macros
+
+No rule drew a marker in any window's own area, and none fell inside a macro
+outline, so there is no marker to name. The markers in the halos lie where the
+clip cuts shapes, and are not judged. On the first layout of revision 2.0
+(commit ``248369a``) every halo marker lay within 0.68 um of the clip
+boundary, as on release 1.0; on this layout their distance was not measured.
+
+``make drc-extra-windows-bad`` ran on a copy of the checked GDS of that first
+layout and found the island in ``w0_1`` in 11 minutes::
+
+    M1.d              1 outside the macros      0 inside
+      M1.d         (3.1, 500.1) in w0_1
+    FAIL 1 markers outside the SRAM macros
+    the check found the island
+
+It was not run again on this layout. A window's report is reused only while
+the GDS, the deck, the halo and the window's box stay the same.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+* The block carries no metal fill. The chip integrator fills it, so the kit's
+  density rules were not run on the unfilled block, which fails them by
+  construction. The filler rules of the deck ran but find no fill to check.
+* The SRAM macros are empty in the checked GDS, so nothing inside them was
+  checked.
+* Rules whose context reaches beyond the 30 um halo are seen only in part.
+* Release 2.1's metal was not checked with the extra rules. Its base layers are
+  revision 2.0's, and sign-off's main deck passed on its GDS.

@@ -82,8 +82,10 @@ all twelve       1.426           1.529           95,530 (93,062 before)
 The mutant draw on 2.1's RTL caught 26 of 30 (86.7%) and 19 of 20 control mutants in two runs, with no survivor
 in the new logic. The four survivors are the frame FIFO's read enable and context 9's end record without reset,
 ``compare_pattern`` of incoming-label bank 0 without reset, and the realigner's previous-beat gate. Revision 2.0's
-draw holds the same mutants, and the proofs of three of them (``u_mbist.element``, ``u_lookup.next_row_c`` and
-``compare_pattern``) came out differently from run to run, which moves the score between 25 and 26.
+draw holds the same mutants. On release 2.1 the proofs found ``u_mbist.element`` and ``u_lookup.next_row_c``
+equivalent and left ``compare_pattern`` a survivor, and on revision 2.0 the reverse, in the whole run of
+``4f3308f`` as in the runs before it, which gives 26 and 25. ``compare_pattern`` is a register without reset of the
+same kind as revision 2.0's survivors, and no better test for it was written.
 
 Frozen figures and targets
 --------------------------

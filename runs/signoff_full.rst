@@ -510,3 +510,14 @@ slow corner (0.61%) and 6.93 mV at the typical corner (0.58%), mean clock insert
 and -0.058 ns fast on revision 2.0 and by -0.100 and -0.058 ns on release 2.1, 8,301 of 8,416 flops behind clock
 gates on revision 2.0 and 8,302 on release 2.1 (98.6%), and the memory-enable rules at the SRAM pins in 36 runs on
 each. Chain 6 of release 2.1 shifts 1,041 flops through the new register.
+
+Release run of release 2.1 on that build
+----------------------------------------
+
+``signoff run signoff/marabou_lse_eco2.toml -j 6 --release --out build/signoff/release21`` in the same clone, on
+the whole run's build, after its sign-off checks had ended::
+
+    SIGNOFF PASS marabou_lse_eco2: 32 passed; not applicable: levels, faults
+
+Every figure equals the whole run's. Revision 2.0's release run was not made, because a release run takes nothing
+from the pending list and would fail on the mutant score.
