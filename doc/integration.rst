@@ -187,7 +187,7 @@ Release 2.1 adds CONTROL bit 2, STACK_EXC, as a metal-only change of revision 2.
    * - register
      - STACK_EXC on a spare flop, clocked from a leaf of the register group's gated clock and reset by the core reset
    * - scan chains
-     - chain 6 is one flop longer (1,041 flops, the new register after ``u_contexts.g_context[9].header_stored[93]``), so every chain holds 1,041 flops but chain 7 (1,040). The stitching order is handed off again as ``build/eco2/handoff/marabou_lse_scan_chains.txt``.
+     - chain 6 is one flop longer (1,041 flops, the new register after ``u_regs.g_counter[0].count[15]``), so every chain holds 1,041 flops but chain 7 (1,040). The stitching order is handed off again as ``build/eco2/handoff/marabou_lse_scan_chains.txt``.
    * - spare cells
      - nine of the 855 are in use, listed in ``build/eco2/layout/spares_used.txt``: one flop, one ``mux2``, two ``and2``, one ``or2``, one ``nand2``, two inverters and one ``a21oi``
    * - views
