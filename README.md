@@ -39,9 +39,11 @@ Figures come from the whole sign-off run of commit `4f3308f` (`make signoff`, `r
 | DRC, LVS, routing, antennas | no marker | none | none |
 | line and branch coverage | 90% | 99.5%, 98.9% | 99.5%, 98.9% |
 | mutants caught, all and control | 85%, 70% | **83.3%**, 95% | 86.7%, 95% |
-| core reset: cells from the synchronizer; recovery slack slow; removal slack fast | 12 cells | 7 to 8; +4.591 ns; +0.319 ns (`make reset-tree-figures`) | the same |
+| core reset: cells from the synchronizer; recovery slack slow; removal slack fast | 12 cells | 7 to 8; +4.591 ns; +0.319 ns | the same |
 | spare groups, largest distance from a placed standard cell | 250 um | 45 groups of 19 cells, 236.9 um | 9 of 855 spare cells used |
 | ECO: cells added, removed, moved or resized; nets rerouted | 0; 42 | | 0; 29 |
+
+The core reset figures and the reach of the spare groups come from `make reset-tree-figures` and the floorplan check on a clean build of commit `87f2df7`, whose DEFs and GDS the whole run rebuilt byte for byte.
 
 Full-load power is 54.07 mW at the typical corner (21.86 mW in standard cells), the SRAM share being an estimate from the kit's Liberty. The integration notes give the power and IR figures in full. The worst setup path at the slow corner is an SRAM read, as in release 1.0, since the constraints gained transition limits of their own (`runs/transition_limits.rst`).
 
