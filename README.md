@@ -45,7 +45,7 @@ Figures come from the whole sign-off run of commit `4f3308f` (`make signoff`, `r
 
 The core reset figures and the reach of the spare groups come from `make reset-tree-figures` and the floorplan check on a clean build of commit `87f2df7`, whose DEFs and GDS the whole run rebuilt byte for byte.
 
-Full-load power is 54.07 mW at the typical corner (21.86 mW in standard cells), the SRAM share being an estimate from the kit's Liberty. The integration notes give the power and IR figures in full. The worst setup path at the slow corner is an SRAM read, as in release 1.0, since the constraints gained transition limits of their own (`runs/transition_limits.rst`).
+Full-load power is 54.07 mW at the typical corner (21.86 mW in standard cells), the SRAM share being an estimate from the kit's Liberty. The integration notes give the power and IR figures in full. The own IR figure first fell from release 1.0's 0.85% to 0.58% on revision 2.0 because release 1.0's worst node sat on a cluster of repair buffers under FIFO slice 1, with grid, taps, activity and analysis unchanged (`runs/ir_drop_2_0.rst`). The worst setup path at the slow corner is an SRAM read, as in release 1.0, since the constraints gained transition limits of their own (`runs/transition_limits.rst`).
 
 ## Status
 
