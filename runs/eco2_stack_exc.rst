@@ -85,7 +85,9 @@ in the new logic. The four survivors are the frame FIFO's read enable and contex
 draw holds the same mutants. On release 2.1 the proofs found ``u_mbist.element`` and ``u_lookup.next_row_c``
 equivalent and left ``compare_pattern`` a survivor, and on revision 2.0 the reverse, in the whole run of
 ``4f3308f`` as in the runs before it, which gives 26 and 25. ``compare_pattern`` is a register without reset of the
-same kind as revision 2.0's survivors, and no better test for it was written.
+same kind as revision 2.0's survivors: it is loaded on every edge of the collar clock, on the same edge as
+``compare_pending``, which alone lets the compare reach ``bist_fail``, so its reset value is never read and no
+test can show the mutant. No test for it was written.
 
 Frozen figures and targets
 --------------------------
