@@ -35,7 +35,8 @@ export LAYOUT_DIR := $(abspath $(LAYOUT_DIR))
 export NETLIST := $(abspath $(SYNTH_DIR))/$(DESIGN).v
 export SDC_FILE := $(abspath $(FUNC_SDC))
 
-.PHONY: synth floorplan reset-tree spares place cts route eco gds final signoff picture ci-flow check-floorplan check-floorplan-bad check-gating clean FORCE
+.PHONY: synth floorplan reset-tree spares place cts route eco gds final signoff picture ci-flow check-floorplan check-floorplan-bad \
+	check-floorplan-final check-floorplan-final-bad check-gating clean FORCE
 
 synth: $(SYNTH_DIR)/$(DESIGN).v
 floorplan: $(LAYOUT_DIR)/3_pdn.def
@@ -132,26 +133,18 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def flow/gds.py
 		--tech $(PLATFORM)/sg13g2.lyt --lef $(LEF_FILES) \
 		--gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 
-# One whole sign-off of revision 2.0 and of release 2.1, its ECO: the flow from an empty build folder, the ECO on
-# 2.0's final database, the hand-off views of both, the sign-off command on both, the project's own checks and the
-# views against models on sign-off's parasitics. Each sign-off run takes about 45 minutes: start it in the
-# background. SIGNOFF_FLAGS=--record renews revision 2.0's rows of runs/signoff.csv, and ECO_SIGNOFF_FLAGS=--record
-# release 2.1's.
+# One whole sign-off: the flow from an empty build folder, the hand-off views, the sign-off command, the project's own
+# checks and the views against models on sign-off's parasitics. The sign-off run takes about 45 minutes: start it in
+# the background. SIGNOFF_FLAGS=--record renews the rows of runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-ECO_SIGNOFF_FLAGS ?=
 signoff:
-	$(MAKE) clean eco-clean
+	$(MAKE) clean
 	$(MAKE) final
-	$(MAKE) eco-final eco-synth
 	$(MAKE) handoff
-	$(MAKE) eco-handoff
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); status=$$?; \
-	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
-	$(MAKE) eco-check-floorplan eco-check-floorplan-bad || status=1; \
+	$(MAKE) check-floorplan-final check-floorplan-final-bad || status=1; \
 	$(MAKE) compare-views-signoff || status=1; \
-	$(MAKE) eco-compare-views-signoff || status=1; \
 	exit $$status
 
 picture: doc/layout_placed.png doc/layout_routed.png doc/layout_reset_spares.png
@@ -196,6 +189,18 @@ check-floorplan-bad: $(LAYOUT_DIR)/3_pdn.def $(PLACED_DEF)
 	echo "the check rejected $$rejected of $(words $(PLACED_CASES)) damaged placements"; \
 	test $$rejected -eq $(words $(PLACED_CASES))
 
+# The final layout is judged too, since the clock tree and the repairs after it add cells that the spare groups
+# must reach. The bad case is the final DEF without the group whose cells then lie farthest from another.
+check-floorplan-final: $(LAYOUT_DIR)/3_pdn.def $(FINAL_DIR)/$(DESIGN).def
+	python3 checks/floorplan_check.py --floorplan $(LAYOUT_DIR)/3_pdn.def --placed $(FINAL_DIR)/$(DESIGN).def --flow flow
+
+check-floorplan-final-bad: $(LAYOUT_DIR)/3_pdn.def $(FINAL_DIR)/$(DESIGN).def
+	python3 tests/cases/spare_damage.py --damage group --out $(LAYOUT_DIR)/final_spare_group.def $(FINAL_DIR)/$(DESIGN).def
+	@python3 checks/floorplan_check.py --floorplan $(LAYOUT_DIR)/3_pdn.def --placed $(LAYOUT_DIR)/final_spare_group.def --flow flow \
+		> $(LAYOUT_DIR)/final_spare_group.txt; status=$$?; grep '^FAIL .*within 250 um' $(LAYOUT_DIR)/final_spare_group.txt; \
+		if [ $$status -ne 0 ] && grep -q '^FAIL .*within 250 um' $(LAYOUT_DIR)/final_spare_group.txt; then \
+			echo "the check rejected the final layout"; else exit 1; fi
+
 check-gating: $(SYNTH_DIR)/$(DESIGN).v
 	python3 checks/gated_flops.py $<
 
@@ -205,4 +210,3 @@ clean:
 include checks/ci.mk
 include flow/handoff.mk
 include releases.mk
-include eco/eco.mk

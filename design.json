@@ -22,13 +22,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.51,
-      "target_ns": 8.51
+      "period_ns": 7.14,
+      "target_ns": 7.14
     },
     {
       "port": "s_axil_aclk",
-      "period_ns": 17.02,
-      "target_ns": 17.02
+      "period_ns": 14.28,
+      "target_ns": 14.28
     }
   ],
   "reset": {

@@ -1,23 +1,34 @@
-# releases 1.0 and 1.1, rebuilt and judged by their own make signoff
-# RELEASE_LOCK names a folder of locked limits. It is copied beside the worktree, because sign-off looks for the lock
-# beside the project, and only the limits files that the release's commit holds are copied, so that a configuration
-# added later, such as marabou_lse_eco2, is not looked for in the older release.
+# Earlier releases, each rebuilt and judged by its own commit's make signoff in a git worktree. Sign-off looks for the
+# locked limits beside the project, so the limits files that the commit itself holds, which are the ones locked when
+# it was judged, are written into a lock folder beside the worktree.
 RELEASE_1_COMMIT := 94101dc228f0ae1257bddfb2eb063a242721e5c5
+RELEASE_2_COMMIT := 4f3308f00efbf02883e9f156a8f8967ffa834082
 RELEASE_DIR := $(BUILD)/releases
-RELEASE_1_TREE := $(RELEASE_DIR)/release-1
-RELEASE_LOCK ?=
 
-.PHONY: release-1
-
-release-1:
-	git cat-file -e $(RELEASE_1_COMMIT)^{commit}
-	rm -rf $(RELEASE_1_TREE) $(RELEASE_DIR)/shared
+# $(1) name, $(2) commit
+define release_run
+	git cat-file -e $(2)^{commit}
+	rm -rf $(RELEASE_DIR)/$(1)
 	git worktree prune
-	mkdir -p $(RELEASE_DIR)
-	git worktree add --detach $(RELEASE_1_TREE) $(RELEASE_1_COMMIT)
-	$(if $(RELEASE_LOCK),mkdir -p $(RELEASE_DIR)/shared/lock/signoff && \
-		for limits in $$(git ls-tree --name-only $(RELEASE_1_COMMIT) signoff/ | grep '\.limits\.toml$$'); do \
-			test ! -f $(RELEASE_LOCK)/$$limits || cp $(RELEASE_LOCK)/$$limits $(RELEASE_DIR)/shared/lock/signoff/; \
-		done; ls $(RELEASE_DIR)/shared/lock/signoff)
-	cd $(RELEASE_1_TREE) && $(MAKE) signoff THREADS=$(THREADS) > ../release-1.log 2>&1; \
-	status=$$?; grep -E '^(SIGNOFF|LOCK) ' ../release-1.log; exit $$status
+	mkdir -p $(RELEASE_DIR)/$(1)/shared/lock/signoff
+	git worktree add --detach $(RELEASE_DIR)/$(1)/marabou-lse $(2)
+	for limits in $$(git ls-tree --name-only $(2) signoff/ | grep '\.limits\.toml$$'); do \
+		git show $(2):$$limits > $(RELEASE_DIR)/$(1)/shared/lock/$$limits; \
+	done
+	ls $(RELEASE_DIR)/$(1)/shared/lock/signoff
+	cd $(RELEASE_DIR)/$(1)/marabou-lse && $(MAKE) signoff THREADS=$(THREADS) > ../signoff.log 2>&1; \
+	status=$$?; grep -E '^(SIGNOFF|LOCK) ' ../signoff.log; \
+	for def in final/marabou_lse.def $$(cd build && ls eco*/final/marabou_lse.def 2>/dev/null); do \
+		sha256sum build/$$def; \
+	done; exit $$status
+endef
+
+.PHONY: release-1 release-2
+
+# releases 1.0 and 1.1, the second an ECO on the first
+release-1:
+	$(call release_run,release-1,$(RELEASE_1_COMMIT))
+
+# revision 2.0 and release 2.1, the second an ECO on the first
+release-2:
+	$(call release_run,release-2,$(RELEASE_2_COMMIT))

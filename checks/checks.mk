@@ -11,13 +11,13 @@ SCAN_ORDER ?= $(LAYOUT_DIR)/scan_chains.txt
 # spare cells that an ECO put to use, empty for a layout without one
 SPARES_USED ?=
 spares_used_option = $(if $(SPARES_USED),--spares-used $(SPARES_USED))
-# --routed when PLACED_DEF is a final layout
-FLOORPLAN_CHECK_OPTIONS ?=
 DESIGN_JSON ?= design.json
+# the core clock's period, which every own run of the bench is given
+PERIOD_NS := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 SIM_NETLIST := $(CHECKS_DIR)/$(DESIGN)_sim.v
 BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
 LOADS := idle load25 workload
-OWN_CHECKS := scan-shift scan-shift-bad scan-chains-bad xreset xreset-bad sram-enables sram-enables-bad power-shares power-shares-bad \
+OWN_CHECKS := scan-shift scan-shift-bad scan-chains-bad xreset xreset-bad sram-enables sram-enables-bad power-shares power-shares-bad power-period-bad \
 	clock-tree clock-tree-bad utilization utilization-bad gating-final ir-full-load ir-full-load-bad
 
 .PHONY: own-checks $(OWN_CHECKS)
@@ -93,7 +93,7 @@ $(CHECKS_DIR)/sram_monitor.sv: $(SIM_NETLIST) checks/sram_monitor.py
 	python3 checks/sram_monitor.py $< $@
 
 $(POWER_DIR)/%_sram.vcd $(POWER_DIR)/%_sram.log &: $(CHECKS_DIR)/sram_monitor.sv $(BENCH_FILES)
-	$(call netlist_simulation,marabou_lse_tb sram_monitor,$(SIM_NETLIST) $(BENCH_FILES) $< +test=$* \
+	$(call netlist_simulation,marabou_lse_tb sram_monitor,$(SIM_NETLIST) $(BENCH_FILES) $< +test=$* +period_ns=$(PERIOD_NS) \
 		+sram_vcd=$(POWER_DIR)/$*_sram.vcd,$(POWER_DIR)/$*_sram.log) || { tail -5 $(POWER_DIR)/$*_sram.log; exit 1; }
 
 sram-enables: $(POWER_DIR)/idle_sram.vcd $(POWER_DIR)/workload_sram.vcd
@@ -116,10 +116,10 @@ $(CHECKS_DIR)/parasitics_slow.spef $(CHECKS_DIR)/parasitics_typ.spef $(CHECKS_DI
 # power shares
 
 $(POWER_DIR)/%_window.vcd: $(SIM_NETLIST) $(BENCH_FILES) checks/vcd_window.py
-	$(call netlist_activity,marabou_lse_tb,$(SIM_NETLIST) $(BENCH_FILES) +test=$*,$(POWER_DIR)/$*.log,$(POWER_DIR)/$*.vcd) \
+	$(call netlist_activity,marabou_lse_tb,$(SIM_NETLIST) $(BENCH_FILES) +test=$* +period_ns=$(PERIOD_NS),$(POWER_DIR)/$*.log,$(POWER_DIR)/$*.vcd) \
 		|| { tail -5 $(POWER_DIR)/$*.log; exit 1; }
 	grep -q "BENCH PASS" $(POWER_DIR)/$*.log
-	python3 checks/vcd_window.py $(POWER_DIR)/$*.vcd $@
+	python3 checks/vcd_window.py $(POWER_DIR)/$*.vcd $@ --period-ns $(PERIOD_NS)
 	rm $(POWER_DIR)/$*.vcd
 
 $(POWER_DIR)/%.rpt: $(POWER_DIR)/%_window.vcd $(CHECKS_DIR)/parasitics_typ.spef checks/power.tcl
@@ -135,6 +135,14 @@ power-shares: $(foreach load,$(LOADS),$(POWER_DIR)/$(load).rpt)
 # the idle run's activity with every clock gate held open
 $(POWER_DIR)/idle_gates_open_window.vcd: $(POWER_DIR)/idle_window.vcd
 	python3 tests/cases/gates_open.py $(SIM_NETLIST) $< $@
+
+# the idle run left at the bench's default period, whose activity the window must refuse
+power-period-bad: $(SIM_NETLIST) $(BENCH_FILES) checks/vcd_window.py
+	$(call netlist_activity,marabou_lse_tb,$(SIM_NETLIST) $(BENCH_FILES) +test=idle,$(POWER_DIR)/idle_default_period.log,$(POWER_DIR)/idle_default_period.vcd) \
+		|| { tail -5 $(POWER_DIR)/idle_default_period.log; exit 1; }
+	@python3 checks/vcd_window.py $(POWER_DIR)/idle_default_period.vcd $(POWER_DIR)/idle_default_period_window.vcd --period-ns $(PERIOD_NS) \
+		> $(CHECKS_DIR)/power_period_bad.txt; $(rejected_on_fail)
+	rm -f $(POWER_DIR)/idle_default_period.vcd $(POWER_DIR)/idle_default_period_window.vcd
 
 power-shares-bad: $(POWER_DIR)/idle_gates_open.rpt $(POWER_DIR)/workload.rpt
 	@python3 checks/power_shares.py --report idle $< --report workload $(POWER_DIR)/workload.rpt \
@@ -192,7 +200,7 @@ UTILIZATION_DEF ?= $(PLACED_DEF)
 
 utilization: $(LAYOUT_DIR)/3_pdn.def $(PLACED_DEF) $(UTILIZATION_DEF) $(SPARES_USED)
 	@mkdir -p $(CHECKS_DIR)
-	@python3 checks/floorplan_check.py --floorplan $(LAYOUT_DIR)/3_pdn.def --placed $(PLACED_DEF) --flow flow $(spares_used_option) $(FLOORPLAN_CHECK_OPTIONS) \
+	@python3 checks/floorplan_check.py --floorplan $(LAYOUT_DIR)/3_pdn.def --placed $(PLACED_DEF) --flow flow $(spares_used_option) \
 		> $(CHECKS_DIR)/floorplan_check.txt; status=$$?; grep -E 'utilization|^FAIL' $(CHECKS_DIR)/floorplan_check.txt; \
 		echo "from $(LAYOUT_DIR)/3_pdn.def"; exit $$status
 	python3 checks/utilization.py $(UTILIZATION_DEF)
@@ -250,7 +258,6 @@ BENCH_RUNS := $(shell python3 -c "import json, sys; runs = json.load(open('$(DES
 PIN_RULES_FORMS := rtl synth final
 PIN_RULES_LOGS := $(foreach form,$(PIN_RULES_FORMS),$(foreach run,$(BENCH_RUNS),$(PIN_RULES_DIR)/$(form)/$(run).log))
 PIN_RULES_TOPS := marabou_lse_tb sram_pin_rules
-PERIOD_NS := 8.51
 
 .PHONY: sram-pin-rules sram-pin-rules-bad pin-rules-logs
 

@@ -32,8 +32,6 @@ parser.add_argument("--floorplan", required=True)
 parser.add_argument("--placed", required=True)
 parser.add_argument("--flow", required=True)
 parser.add_argument("--spares-used", help="spare cells that an ECO put to use, with their output nets")
-parser.add_argument("--routed", action="store_true",
-                    help="the placed DEF is a final layout, whose clock tree and repair cells came after the spares")
 args = parser.parse_args()
 
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
@@ -248,12 +246,8 @@ for name, (master, x, y, orientation) in components.items():
     if distance > farthest:
         farthest, farthest_cell = distance, name
 summary = f"farthest {farthest:.1f} um, {farthest_cell}, {unplaced} unplaced" if centres else "no group"
-if args.routed:
-    # the reach is a rule of the placed design, before the clock tree and its repair add cells
-    print(f"note: reach of the spare groups not judged on a final layout ({summary})")
-else:
-    check(bool(centres) and farthest <= SPARE_REACH and not unplaced,
-          f"every standard cell within {SPARE_REACH:.0f} um of a spare group ({summary})")
+check(bool(centres) and farthest <= SPARE_REACH and not unplaced,
+      f"every standard cell within {SPARE_REACH:.0f} um of a spare group ({summary})")
 
 # used spares leave the tie rule, and the list must name spare cells by the nets of their outputs
 used = read_spares_used(args.spares_used) if args.spares_used else {}
@@ -283,8 +277,9 @@ check(ties.get(largest_tie, 0) <= TIE_FANOUT,
 
 
 # core reset tree
+# Repair may put an inverter pair on a reset net, so inverters are passed through like buffers.
 def is_buffer(instance):
-    return master_of(instance).startswith("sg13g2_buf_")
+    return re.match(r"sg13g2_(buf|inv)_", master_of(instance)) is not None
 
 
 def reset_tree(root, depth):
@@ -323,7 +318,8 @@ while queue:
             candidates.append((len(reset_tree(instance, depth)[0]), instance, depth))
 count, root, root_depth = max(candidates, default=(0, None, 0))
 summary = f"{root} {master_of(root)}, {count} loads" if count else "none found"
-check(len(synchronizers) == 1 and count > 0, f"core reset root behind {' '.join(synchronizers) or 'u_reset_core.stage2'} ({summary})")
+check(len(synchronizers) == 1 and count > 0 and master_of(root).startswith("sg13g2_mux2"),
+      f"core reset root is the test-mode mux behind {' '.join(synchronizers) or 'u_reset_core.stage2'} ({summary})")
 if count:
     tree_loads, fanouts = reset_tree(root, root_depth)
     depth, instance, pin = max(tree_loads)

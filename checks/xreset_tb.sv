@@ -1,6 +1,6 @@
 `timescale 1ns/10ps
 module xreset_tb;
-  localparam real PERIOD_NS = 8.51;
+  localparam real PERIOD_NS = 7.14;
   localparam int RESET_CYCLES = 8;
   localparam int IDLE_CYCLES = 64;
 

@@ -22,8 +22,8 @@ set_max_fanout 8 [current_design]
 # transition limits
 # Derived in the specification (Transition limits) from the core period and the range of the Liberty tables, and
 # tighter than the Liberty pin limits, which reach the last table point.
-set_max_transition 1.25 [current_design]
-set_max_transition -clock_path 0.43 [all_clocks]
+set_max_transition 1.07 [current_design]
+set_max_transition -clock_path 0.35 [all_clocks]
 
 # asynchronous resets
 # Each reset is asserted asynchronously and released through the synchronizer of its own domain, so it is bounded

@@ -1,6 +1,6 @@
 # clocks
-create_clock -name clk -period 8.51 [get_ports clk]
-create_clock -name s_axil_aclk -period 17.02 [get_ports s_axil_aclk]
+create_clock -name clk -period 7.14 [get_ports clk]
+create_clock -name s_axil_aclk -period 14.28 [get_ports s_axil_aclk]
 
 # mode
 # The layout flow sets flow_modes and leaves both pins free, so that its repairs see the shift paths as well.
@@ -11,8 +11,8 @@ if {![info exists flow_modes]} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
-set core_reset_bound 8.51
-set register_reset_bound 17.02
+set core_reset_bound 7.14
+set register_reset_bound 14.28
 source [file join [file dirname [info script]] common.sdc]
 
 # loads

@@ -9,6 +9,7 @@ module lse_action #(
   input  logic                  cfg_ttl_pipe,
   input  logic [3:0]            cfg_exc_port,
   input  logic [2:0]            cfg_exc_tc,
+  input  logic                  cfg_stack_exc,
 
   input  logic                  finish_stage_valid,
   input  logic                  finish_valid,
@@ -323,7 +324,7 @@ module lse_action #(
   always_comb begin
     if (forward) begin
       result_action = ACTION_FORWARD;
-    end else if ((outcome == OUTCOME_SHORT) || (outcome == OUTCOME_STACK_ERROR)) begin
+    end else if ((outcome == OUTCOME_SHORT) || ((outcome == OUTCOME_STACK_ERROR) && !cfg_stack_exc)) begin
       result_action = ACTION_DROP;
     end else begin
       result_action = ACTION_EXCEPTION;

@@ -30,6 +30,7 @@ module lse_regs (
   output logic        cfg_ttl_pipe,
   output logic [3:0]  cfg_exc_port,
   output logic [2:0]  cfg_exc_tc,
+  output logic        cfg_stack_exc,
 
   output logic        table_request,
   output logic        table_select,
@@ -186,6 +187,7 @@ module lse_regs (
       cfg_ttl_pipe <= 1'b0;
       cfg_exc_port <= 4'd0;
       cfg_exc_tc <= 3'd0;
+      cfg_stack_exc <= 1'b0;
     end else if (start_write) begin
       cfg_fwd_en <= 1'b0;
     end else if (control_write && !(request_wdata[0] && bist_active)) begin
@@ -193,6 +195,7 @@ module lse_regs (
       cfg_ttl_pipe <= request_wdata[1];
       cfg_exc_port <= request_wdata[7:4];
       cfg_exc_tc <= request_wdata[10:8];
+      cfg_stack_exc <= request_wdata[2];
     end
   end
 
@@ -266,7 +269,7 @@ module lse_regs (
     read_value = 32'd0;
     case (request_address)
       ADDRESS_ID: read_value = ID_VALUE;
-      ADDRESS_CONTROL: read_value = {21'd0, cfg_exc_tc, cfg_exc_port, 2'd0, cfg_ttl_pipe, cfg_fwd_en};
+      ADDRESS_CONTROL: read_value = {21'd0, cfg_exc_tc, cfg_exc_port, 1'b0, cfg_stack_exc, cfg_ttl_pipe, cfg_fwd_en};
       ADDRESS_STATUS: read_value = {26'd0, bist_fail, bist_done, bist_running, bist_pending, table_request, core_busy};
       ADDRESS_BIST_RESULT: read_value = {18'd0, bist_result};
       ADDRESS_TABLE_CMD: read_value = {table_request, 13'd0, table_write, table_select, 4'd0, table_index};

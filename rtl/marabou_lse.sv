@@ -109,6 +109,7 @@ module marabou_lse #(
   logic        cfg_ttl_pipe;
   logic [3:0]  cfg_exc_port;
   logic [2:0]  cfg_exc_tc;
+  logic        cfg_stack_exc;
   logic        event_frame_in;
   logic        event_frame_out;
   logic        event_aborted;
@@ -303,6 +304,7 @@ module marabou_lse #(
     .cfg_ttl_pipe        (cfg_ttl_pipe),
     .cfg_exc_port        (cfg_exc_port),
     .cfg_exc_tc          (cfg_exc_tc),
+    .cfg_stack_exc       (cfg_stack_exc),
     .table_request       (table_request),
     .table_select        (table_select),
     .table_write         (table_write),
@@ -566,6 +568,7 @@ module marabou_lse #(
     .cfg_ttl_pipe             (cfg_ttl_pipe),
     .cfg_exc_port             (cfg_exc_port),
     .cfg_exc_tc               (cfg_exc_tc),
+    .cfg_stack_exc            (cfg_stack_exc),
     .finish_stage_valid       (finish_stage_valid),
     .finish_valid             (finish_valid),
     .finish_command           (finish_command),

@@ -16,7 +16,7 @@ top_supply_layer = "TopMetal2"
 [[timing.clock]]
 name = ["s_axil_aclk"]
 modes = ["func"]
-period_ns = 17.02
+period_ns = 14.28
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
@@ -25,10 +25,11 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 
+# core clock of the 140 MHz grade
 [[timing.clock]]
 name = ["*"]
 modes = ["func"]
-period_ns = 8.51
+period_ns = 7.14
 uncertainty_ns = [0.05, 0.25]
 
 # streams, with the parser and queue manager abutting

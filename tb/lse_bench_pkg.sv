@@ -21,6 +21,7 @@ package lse_bench_pkg;
     bit        ttl_pipe;
     bit [3:0]  exc_port;
     bit [2:0]  exc_tc;
+    bit        stack_exc;
     longint    accept_cycle;
     int        number;
     string     name;

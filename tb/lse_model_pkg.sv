@@ -88,6 +88,7 @@ package lse_model_pkg;
     bit          ttl_pipe;
     bit [3:0]    exc_port;
     bit [2:0]    exc_tc;
+    bit          stack_exc;
     int unsigned count [COUNTERS];
 
     function new();
@@ -104,6 +105,7 @@ package lse_model_pkg;
       ttl_pipe = 1'b0;
       exc_port = 4'd0;
       exc_tc = 3'd0;
+      stack_exc = 1'b0;
       foreach (count[i]) count[i] = 0;
     endfunction
 
@@ -123,21 +125,23 @@ package lse_model_pkg;
     endfunction
 
     function bit [31:0] control_word();
-      return {21'd0, exc_tc, exc_port, 2'd0, ttl_pipe, fwd_en};
+      return {21'd0, exc_tc, exc_port, 1'b0, stack_exc, ttl_pipe, fwd_en};
     endfunction
 
     function void set_control(bit [31:0] value);
       fwd_en = value[0];
       ttl_pipe = value[1];
+      stack_exc = value[2];
       exc_port = value[7:4];
       exc_tc = value[10:8];
     endfunction
 
     function lse_result process(octet_t frame[$]);
-      return process_with(frame, ttl_pipe, exc_port, exc_tc);
+      return process_with(frame, ttl_pipe, exc_port, exc_tc, stack_exc);
     endfunction
 
-    function lse_result process_with(octet_t frame[$], bit pipe, bit [3:0] exception_port, bit [2:0] exception_class);
+    function lse_result process_with(octet_t frame[$], bit pipe, bit [3:0] exception_port, bit [2:0] exception_class,
+                                     bit stack_exception);
       lse_result result = new();
       int        length = frame.size();
       int        header = 14;
@@ -184,7 +188,10 @@ package lse_model_pkg;
         swapped = {ilm[19:0], entry[11:9], entry[8], new_ttl};
         case (ilm[62:61])
           OP_POP: begin
-            if (entry[8] || k == 4) return drop(result, OUTCOME_STACK_ERROR);
+            if (entry[8] || k == 4) begin
+              if (stack_exception) return exception(result, frame, OUTCOME_STACK_ERROR, exception_port, exception_class);
+              return drop(result, OUTCOME_STACK_ERROR);
+            end
             k++;
           end
 

@@ -16,15 +16,25 @@ design = Def(args.placed)
 stage2 = next((name for name in design.components if re.match(r"u_reset_core\.stage2\$", name)), None)
 if stage2 is None:
     sys.exit(f"{args.placed}: no u_reset_core.stage2 flop")
-synchronized = design.pins_of[stage2]["Q"]
-root, root_pin = next(((instance, pin) for instance, pin in design.loads(synchronized)
-                       if instance != "PIN" and not design.master(instance).startswith("sg13g2_sdf")), (None, None))
-if root is None:
-    sys.exit(f"{args.placed}: nothing behind {stage2} but the scan path")
-
-
 def is_buffer(instance):
-    return design.master(instance).startswith("sg13g2_buf_")
+    return re.match(r"sg13g2_(buf|inv)_", design.master(instance)) is not None
+
+
+# the test-mode mux, behind any buffers or inverters that repair put after the synchronizer
+root, root_pin = None, None
+queue = [design.pins_of[stage2]["Q"]]
+while queue and root is None:
+    net = queue.pop(0)
+    for instance, pin in design.loads(net):
+        if instance == "PIN" or design.master(instance).startswith("sg13g2_sdf"):
+            continue
+        if is_buffer(instance):
+            queue.extend(net for pin, net in design.pins_of[instance].items() if pin in ("X", "Y"))
+        elif design.master(instance).startswith("sg13g2_mux2"):
+            root, root_pin = instance, pin
+            break
+if root is None:
+    sys.exit(f"{args.placed}: no test-mode mux behind {stage2}")
 
 
 # loads and buffer nets of the tree, with the depth of each in cells
@@ -34,8 +44,9 @@ while queue:
     net, depth = queue.pop()
     for instance, pin in design.loads(net):
         if is_buffer(instance) and pin == "A":
-            queue.append((design.pins_of[instance]["X"], depth + 1))
-            branches.append((depth + 1, design.pins_of[instance]["X"]))
+            output = design.pins_of[instance].get("X", design.pins_of[instance].get("Y"))
+            queue.append((output, depth + 1))
+            branches.append((depth + 1, output))
         else:
             loads.append((depth, net, instance, pin))
 
@@ -68,6 +79,6 @@ elif args.damage == "fanout":
 
 else:
     design.disconnect(root, root_pin)
-    print(f"{args.out}: {root}/{root_pin} cut from {stage2}")
+    print(f"{args.out}: {root}/{root_pin} cut from the synchronizer {stage2}")
 
 design.save(args.out)

@@ -49,31 +49,32 @@ Full-load power is 54.07 mW at the typical corner (21.86 mW in standard cells), 
 
 ## Status
 
-Release 2.1 is signed off. The whole run of commit `4f3308f`, from a clean checkout beside the locked limits with an empty build folder, ended `SIGNOFF PASS marabou_lse_eco2` (32 passed), with its 22 own checks passing and its ECO goals met (0 cells added, removed, moved or resized, 29 nets rerouted against 42), and its release run on that build (`signoff run signoff/marabou_lse_eco2.toml --release`) gave `SIGNOFF PASS marabou_lse_eco2` too.
+Revision 3.0, the 140 MHz grade of the block with release 2.1's function in the RTL, is in progress and not signed off. The constraints, `design.json` and the locked limits are at 7.14 ns for `clk` and 14.28 ns for `s_axil_aclk`, the locked testbench is release 2.1's, and CONTROL.STACK_EXC is part of the RTL. The table above still gives revision 2.0's and release 2.1's figures from the whole run of commit `4f3308f`. Revision 3.0 has no layout result yet.
 
-Revision 2.0 is not signed off. The same run ended `SIGNOFF OPEN marabou_lse`: every check passed but the mutant score, 25 of 30 (83.3%) against 85%, and all 20 own checks passed. The draw is release 1.1's, and the survivors are registers without reset that are always written before they are read and a clock-gate enable that changes only power. Three attempts found no case in which any of them shows at a port or a register read (`runs/mutants_2_0.rst`), and the row in `signoff/pending` gives the figure and cause. Release 2.1's draw holds the same mutants. There the proofs found `u_mbist.element` and `u_lookup.next_row_c` equivalent and left `compare_pattern` of incoming-label bank 0 a survivor, where revision 2.0's had done the reverse, which gives 26 of 30 (`runs/eco2_stack_exc.rst`). Revision 2.0's release run was not made, because a release run takes nothing from the pending list.
+Release 2.1 is signed off, and revision 2.0 is not (mutants 25 of 30 against 26). Both are rebuilt from commit `4f3308f` by `make release-2`, as releases 1.0 and 1.1 are from commit `94101dc` by `make release-1`, each with the limits that its commit holds.
 
 Open or not run:
 
 - The kit's extra DRC rules ran on revision 2.0 in 142 windows, over every spare group, the reset trunks, the EXC_TC logic and what changed since release 1.0, with no marker (`runs/drc_extra_rules.rst`), and not over the whole die or on release 2.1's metal. The density rules were not run, because the block carries no metal fill and the chip integrator fills it.
 - On the final layout three cells that the clock tree and its repair placed after the spares lie up to 251.3 um from a spare group, beyond the 250 um that the placed design meets.
-- `make release-1` now copies into its worktree only the locked limits that commit `94101dc` holds. The rebuild of releases 1.0 and 1.1 was not run again after that change.
+- `make release-1` and `make release-2` take the limits from their commit's own copies. Neither has run from a clean build folder yet in this form.
 - The shared-path credit of the timing models, measured on release 1.0, was not measured again on revision 2.0 or release 2.1.
 
 ## Releases
 
 | release | design | judged at | verdict | rebuild |
 |---|---|---|---|---|
-| 1.0 | commit `744148d` | `94101dc` | `SIGNOFF PASS marabou_lse`; its release run passed on the tenth whole run's build | `make release-1 RELEASE_LOCK=<locked limits>` |
-| 1.1 | commit `bf78a84`, an ECO on 1.0's database | `94101dc` | `SIGNOFF OPEN marabou_lse_eco1`, mutants 83.3% | `make release-1 RELEASE_LOCK=<locked limits>` |
-| 2.0 | commit `4f3308f`, first judged at `248369a` | `4f3308f` | `SIGNOFF OPEN marabou_lse`, mutants 83.3% | `make signoff` |
-| 2.1 | commit `4f3308f`, a metal-only ECO on 2.0's database | `4f3308f` | `SIGNOFF PASS marabou_lse_eco2`; its release run passed on that build | `make signoff` |
+| 1.0 | commit `744148d` | `94101dc` | `SIGNOFF PASS marabou_lse`; its release run passed on the tenth whole run's build | `make release-1` |
+| 1.1 | commit `bf78a84`, an ECO on 1.0's database | `94101dc` | `SIGNOFF OPEN marabou_lse_eco1`, mutants 83.3% | `make release-1` |
+| 2.0 | commit `4f3308f`, first judged at `248369a` | `4f3308f` | `SIGNOFF OPEN marabou_lse`, mutants 83.3% | `make release-2` |
+| 2.1 | commit `4f3308f`, a metal-only ECO on 2.0's database | `4f3308f` | `SIGNOFF PASS marabou_lse_eco2`; its release run passed on that build | `make release-2` |
+| 3.0 | in progress | | not judged yet | `make signoff` |
 
-`make signoff` builds revision 2.0, makes release 2.1's ECO on its final database, and judges both. `make release-1` checks commit `94101dc` out in a git worktree under the build folder, with the locked limits copied beside it when `RELEASE_LOCK` names them, and runs that commit's own `make signoff`, which builds and judges both releases. Rebuilt so, both gave their earlier verdicts and final DEFs (`runs/signoff_full.rst`). `doc/releases.rst` gives the history and every run of each release.
+`make release-1` and `make release-2` check their commit out in a git worktree under the build folder, write the limits files that the commit holds into a lock folder beside it, and run that commit's own `make signoff`, which builds and judges both releases of the commit. Rebuilt so, both gave their earlier verdicts and final DEFs (`runs/signoff_full.rst`). `doc/releases.rst` gives the history and every run of each release.
 
 ## Hand-off
 
-`make handoff` builds revision 2.0's views from its final database, and `make eco-handoff` release 2.1's from the ECO's, into `build/eco2/handoff/`: the GDS, the routed netlist with and without supplies, the LEF, Liberty timing models at the slow and fast corners, SPEF at both corners, SDC for `func` and `shift`, and the stitching order of the scan chains. The LEF and models of both are committed in `views/` (release 2.1's as `marabou_lse_eco2*`), and sign-off holds them equal to the built ones. The GDS merge writes no time stamps, so two builds of one DEF give the same GDS. The SPEF is extracted from the final DEF as sign-off extracts it, and `make signoff` writes the models again from sign-off's own SPEF and compares them (0.0 ps in every class). The integration notes give the pins, clocks, resets, supply taps, power and IR figures, what changed for the chip in revision 2.0 and in release 2.1, that the block carries no metal fill, and what the views leave out.
+`make handoff` builds the views from the final database into `build/handoff/`: the GDS, the routed netlist with and without supplies, the LEF, Liberty timing models at the slow and fast corners, SPEF at both corners, SDC for `func` and `shift`, and the stitching order of the scan chains. The LEF and models are committed in `views/`, and sign-off holds them equal to the built ones. Until revision 3.0 has a final layout, `views/` holds revision 2.0's. The GDS merge writes no time stamps, so two builds of one DEF give the same GDS. The SPEF is extracted from the final DEF as sign-off extracts it, and `make signoff` writes the models again from sign-off's own SPEF and compares them (0.0 ps in every class). The integration notes give the pins, clocks, resets, supply taps, power and IR figures, what changed for the chip in revision 2.0 and in release 2.1, that the block carries no metal fill, and what the views leave out.
 
 ## Building
 
@@ -81,17 +82,16 @@ The project needs the installed `signoff` command (`signoff help`), the IHP SG13
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks of revision 2.0 and release 2.1, the bench against wrong release 2.1 RTL patches, the memory-enable rules on the RTL, the flow through placement with the reset tree and spares, the flow gate, equivalence, early sign-off, and the floorplan and gating checks |
+| `make ci` | the test command: function checks, the bench against wrong forms of the STACK_EXC logic, the memory-enable rules on the RTL, the flow through placement with the reset tree and spares, the flow gate, equivalence, early sign-off, and the floorplan and gating checks |
 | `make final` | the flow to the final DEF and GDS |
-| `make signoff` | the flow from an empty build folder, release 2.1's ECO, the views, sign-off of both, the own checks of both and the views against sign-off's parasitics |
-| `make eco-final` | release 2.1's ECO on revision 2.0's final database, with its GDS |
-| `make eco-own-checks` | the own checks on release 2.1's layout, with the list of used spares |
+| `make signoff` | the flow from an empty build folder, the views, sign-off, the own checks, the floorplan check on the final layout and the views against sign-off's parasitics |
 | `make handoff` | the hand-off views |
 | `make own-checks` | the project's own checks of the layout, among them `sram-pin-rules`, the memory-enable rules at the macro pins beside every bench run |
 | `make reset-tree-figures` | the core reset's depth, recovery and removal slack and arrival spread on the routed layout |
 | `make compare-views-signoff` | the timing models written again from sign-off's SPEF and compared with the hand-off models, within 20 ps |
 | `make release-1` | releases 1.0 and 1.1, rebuilt and judged from commit `94101dc` |
-| `make picture` | the layout pictures in `doc/`, and `make doc/layout_eco2.png` release 2.1's |
+| `make release-2` | revision 2.0 and release 2.1, rebuilt and judged from commit `4f3308f` |
+| `make picture` | the layout pictures in `doc/` |
 | `make drc-extra-windows-2` | the kit's extra DRC rules in windows on revision 2.0's checked GDS (`PREVIOUS_DEF` names release 1.0's final DEF) |
 
 The documents are in `doc/`: the specification, the interface, the integration notes, the verification plan, the review table and the releases. `runs/` holds the record of every run that decided something.
