@@ -1,11 +1,11 @@
 Marabou-LSE specification
 =========================
 
-Marabou-LSE is the MPLS label-switching engine of the carrier Ethernet access switch. It sits between the parser and the queue manager, takes one 128-bit frame stream in and gives one out, and rewrites the label stack of each frame as the incoming-label table says. The switch has one engine, which serves eight 1GbE and two 2.5GbE ports. The engine sustains one 64-byte frame with a three-label stack every four cycles. At 117.5 MHz that is 512 bits x 117.5 MHz / 4 = 15.0 Gb/s, against 8 x 1 + 2 x 2.5 = 13 Gb/s from the ports.
+Marabou-LSE is the MPLS label-switching engine of the carrier Ethernet access switch. It sits between the parser and the queue manager, takes one 128-bit frame stream in and gives one out, and rewrites the label stack of each frame as the incoming-label table says. The switch has one engine, which serves eight 1GbE and two 2.5GbE ports. The engine sustains one 64-byte frame with a three-label stack every four cycles. At 140 MHz that is 512 bits x 140.06 MHz / 4 = 17.9 Gb/s, against 8 x 1 + 2 x 2.5 = 13 Gb/s from the ports.
 
-The block is flat on IHP SG13G2, with fourteen SRAM macros and 21,185 standard cells before scan at twelve header contexts, against a planned 29,000. What is seen at the ports and registers, the frame outcomes and the table entry formats are given in the Marabou-LSE interface document. This document gives the microarchitecture, the floorplan, the clocking and the budgets behind them.
+The block is flat on IHP SG13G2, with fourteen SRAM macros. Its first synthesis gave 21,185 standard cells before scan at twelve header contexts, against a planned 29,000. What is seen at the ports and registers, the frame outcomes and the table entry formats are given in the Marabou-LSE interface document. This document gives the microarchitecture, the floorplan, the clocking and the budgets behind them.
 
-This is revision 2.0, an all-layer revision of the block. Its function at the ports and registers is that of release 1.1, and its top module, sign-off name, limits, outline, pins, macro places, grid and clock plan are those of release 1.0. The releases are listed in the Marabou-LSE releases document.
+This is revision 3.0, the 140 MHz speed grade of the block, made as an all-layer revision. Its function at the ports and registers is that of release 2.1, with CONTROL.STACK_EXC now held in the RTL instead of added by a metal-only ECO. Its outline, pins and pin order, macro set, grid, supply taps and routing layers are those of revision 2.0, because the parser and the queue manager abut the block and the chip floorplan does not change. The top module and sign-off name are unchanged, and every target other than the clock periods stands as before. The releases are listed in the Marabou-LSE releases document.
 
 Names
 -----
@@ -23,7 +23,7 @@ The sign-off configuration and its limits use these names.
    * - modes
      - ``func``, ``shift``
    * - clocks (the SDC name is the port name)
-     - ``clk`` at 8.51 ns and ``s_axil_aclk`` at 17.02 ns in ``func``, both at 40 ns in ``shift``
+     - ``clk`` at 7.14 ns and ``s_axil_aclk`` at 14.28 ns in ``func``, both at 40 ns in ``shift``
    * - resets, active low
      - ``rst_n`` (core), ``s_axil_aresetn`` (register interface)
    * - sizing parameter
@@ -31,7 +31,7 @@ The sign-off configuration and its limits use these names.
    * - testbench figures
      - ``FIGURE frame_cycles`` from the workload run, ``FIGURE latency_cycles`` from the latency run
 
-The 117.5 MHz target has a period of 8.5106 ns. The constraints round it down to 8.51 ns so that they are never slower than the target.
+The 140 MHz target has a period of 7.1429 ns. The constraints round it down to 7.14 ns (140.06 MHz) so that they are never slower than the target. Revision 2.0 ran ``clk`` at 8.51 ns (117.5 MHz).
 
 Units and data flow
 -------------------
@@ -80,6 +80,8 @@ Units and data flow
 A frame takes a free header context at its first beat, and the input stalls while none is free. Its beats are written into the FIFO as they arrive, and the label stack and first IPv4 bytes are copied into the context. The lookup unit resolves the stack, the action unit writes the rewrite into the context, and the realigner then reads the frame out of the FIFO with its new stack. Frames are cut through, so the tail of a frame can still be arriving while its head leaves.
 
 The action unit also gives each frame its egress port and traffic class. A forwarded frame takes them from its incoming-label entry, or from the tunnel entry after a push. A frame that leaves unchanged for the exception port takes CONTROL.EXC_PORT and CONTROL.EXC_TC as they are when its outcome is decided (``result_port`` and ``result_tc`` are ``cfg_exc_port`` and ``cfg_exc_tc``). EXC_TC lets the queue manager sort MPLS-TP exception traffic, such as the TTL-expired frames of LSP traceroute, ahead of best-effort traffic in the control processor's queue. Its three flops ``cfg_exc_tc[2:0]`` stand beside ``cfg_exc_port`` in ``lse_regs``, in the same always block, so EXC_TC is written, read back (CONTROL bits 10:8) and reset as EXC_PORT is.
+
+CONTROL.STACK_EXC (bit 2) decides what becomes of a frame whose outcome is a stack error. Its flop ``cfg_stack_exc`` stands in the same always block of ``lse_regs``, so it is loaded from write data bit 2 by a CONTROL write, read back as bit 2, cleared by ``rst_n`` only and kept by a BIST start, which clears only the forwarding enable. ``lse_action`` reads it in the cycle in which it decides the frame's action, together with EXC_PORT and EXC_TC. While the bit is 0 a stack error is dropped, and while it is 1 it becomes an exception and leaves unchanged for the exception port with CONTROL.EXC_PORT and CONTROL.EXC_TC, as every exception does. The outcome stays a stack error, so the frame is still counted in STACK_ERROR. A short frame is dropped whatever the bit. The bit is specified in the Marabou-LSE interface document, sections Classification and Registers.
 
 Memories
 --------
@@ -173,6 +175,8 @@ Clocks
 
 ``clk`` clocks everything except the AXI4-Lite protocol stage, which runs on ``s_axil_aclk``. The register clock is divided by two from ``clk`` outside the block and enters on its own pin, with its rising edges aligned with every other rising edge of ``clk``. The two clocks are timed as synchronous clocks (``related_clocks`` in the sign-off configuration), their trees are balanced against each other, and the paths between them need no synchronizer. The clock tree stage delays the short ``s_axil_aclk`` tree at its root with a chain of buffers sized on placement estimates, and the ECO stage takes buffers out of that chain, or adds them, on the routed parasitics of both corners, until the mean arrivals of the two trees differ least at the worse corner. The allowed skew between the two pins is given in the integration notes.
 
+The clock pins of the ten single-port macros are planned to receive the clock early against their capture registers, by the amount derived in the budgets (single-port SRAM read capture). The four FIFO macros stay on the branch that clocks their read capture, with no planned skew.
+
 A ``clk`` edge can fall on either phase of ``s_axil_aclk``. Every transfer between the domains is therefore a toggle handshake, so each request and each result is taken exactly once whatever the phase.
 
 Resets
@@ -227,7 +231,7 @@ The flow moves the two flops and the mux of ``u_reset_core`` to the point where 
 
 Below each region buffer a local tree is built bottom-up by recursive bisection of the loads by position, and each buffer is placed at the mean position of what it drives, or at the nearest point of a row where that point lies over a macro. A cut falls at the widest gap in the middle half of the loads, so that no leaf spans two bank channels. A leaf buffer drives at most seven loads and an upper buffer at most eight. The kit's Liberty sets a fanout limit of eight, which sign-off's electrical check applies to every net, so seven loads leave room for one spare flop on every leaf. No core reset load is more than twelve cells from the synchronizer, counting its output mux as the first.
 
-The buffers and nets of the tree are dont_touch, so placement repair and the clock tree builder leave them as built. They stay firm through the incremental placement of the repair stage and are legalized with the rest of the design. In revision 2.0 the core reset reaches its 8,065 loads through seven or eight cells. The other synchronizers (``u_reset_port``, ``u_reset_handshake_core``, ``u_reset_axil``, ``u_reset_handshake_axil`` and ``u_reset_core_axil``) keep their places, and any of their nets with more than 64 loads gets a local tree built the same way.
+The buffers and nets of the tree are dont_touch, so placement repair and the clock tree builder leave them as built. They stay firm through the incremental placement of the repair stage and are legalized with the rest of the design. In revision 2.0 the core reset reached its 8,065 loads through seven or eight cells. The other synchronizers (``u_reset_port``, ``u_reset_handshake_core``, ``u_reset_axil``, ``u_reset_handshake_axil`` and ``u_reset_core_axil``) keep their places, and any of their nets with more than 64 loads gets a local tree built the same way.
 
 In release 1.0 the core reset reached the ingress through about 25 buffers in series, which placement repair had built, with a recovery slack of +2.45 ns at the slow corner. The figures of revision 2.0 are given in the run record of the reset tree (``runs/reset_tree.rst``).
 
@@ -267,7 +271,7 @@ The core is a 2:1 rectangle with its long axis running east to west, sized in th
    * - west edge
      - ``clk``, resets, AXI4-Lite and test pins, below the west column and at its channel mouths
 
-Every signal pin keeps the place and layer that it has in release 1.1, which the floorplan reads from ``flow/pin_places.txt``, written from release 1.1's LEF by ``flow/pin_places_gen.py``. The pin placer is not run, so a change of the netlist cannot move a pin. Macros are never rotated by 90 degrees, because their pins are on Metal2 along one long edge. The capture and address registers of the banks are placed in the channels beside the bank pins, and soft blockages keep other logic out of the channels.
+Every signal pin keeps the place and layer that it has in release 1.1, which the floorplan reads from ``flow/pin_places.txt``, written from release 1.1's LEF by ``flow/pin_places_gen.py``. The pin placer is not run, so a change of the netlist cannot move a pin. Macros are never rotated by 90 degrees, because their pins are on Metal2 along one long edge. The capture registers of the banks are placed in the channels beside the bank data pins, and soft blockages keep other logic out of the channels.
 
 The grid has Metal1 rails, Metal5 straps over every macro across its Metal4 supply pins, TopMetal1 straps across the core and TopMetal2 straps along the long axis. Supply enters through five TopMetal2 taps per rail, at 0.1, 0.3, 0.5, 0.7 and 0.9 of the width, which the sign-off configuration gives as power sources. Signals are routed on Metal1 to Metal5 only.
 
@@ -307,16 +311,13 @@ Spare-cell groups are placed after placement repair, in a stage of their own tha
 
 No tie cell drives more than eight pins, and the outputs are left open. The cells are named ``spare_<gg>_<function>_<k>``, with a two-digit group number.
 
-The sites are chosen by a greedy cover of the standard cells as they stand after repair, repair buffers included. Candidate sites lie on a 20 um grid over the standard-cell area, which the script finds by query of the rows, cut around every macro and its halo, outside the soft blockages of the bank channels. Each step takes the site that covers the most standard cells not yet within 225 um of a group, until every cell is covered, and a group that the others cover whole is then dropped. The groups follow the logic and are denser where it is dense. Every standard cell of the placed design must lie within 250 um of the centre of a group, and the 25 um below that rule allow for the cells' legalization. The clock tree and the repair after it add cells later, and a few of those lie farther out (251.3 um in revision 2.0's final layout), so the rule is judged on the placed design.
+Sites are chosen by a greedy cover of every row bin of the core (20 um bins, a bin weighted by one plus the cells in it, so the groups still follow the logic), at 225 um, so that a cell placed anywhere in a row later, by the clock tree or a repair, lies within the 250 um rule. The rule is judged on the final layout. The rows, and with them the bins, are found by query, cut around every macro and its halo. Candidate sites lie on the same 20 um grid, outside the soft blockages of the bank channels. Each step takes the site that covers the most weight not yet within 225 um of a group, until every bin is covered, and a group that the others cover whole is then dropped. The count follows the cover. Every standard cell must lie within 250 um of the centre of a group, and the 25 um below that rule allow for the cells' legalization.
+
+Revision 2.0 covered only the standard cells as they stood after repair. The clock tree and the repair after it then placed a few cells farther out, and that procedure reached 251.3 um on revision 2.0's final layout, which is why the cover was changed to the whole row area.
 
 The spare gates are dont_touch. The spare flops are not, because the clock tree builder stops on a dont_touch flop. With their clock pins tied low they add no clock load. They are in no scan chain and behind no clock gate, so the spare flops, two a group, lower the share of gated flops.
 
 A metal-only ECO that uses a spare flop connects it to the clock leaf whose clock and gate match what the patched RTL gives its register. For a register field that is the register group's gated leaf, not a leaf behind a counter gate that closes while idle, which would lose writes. When the register has a reset, ``RESET_B`` goes to a leaf of its region's reset tree that has room, because a flop left on its tie cell would be unknown after a core reset. The flop also goes into a scan chain, whose stitching order is then written again.
-
-Release 2.1
-~~~~~~~~~~~
-
-Release 2.1 adds CONTROL bit 2, STACK_EXC, as a metal-only ECO on revision 2.0's database, made from nine spare cells by ``eco/stack_exc.tcl``. The register is a spare flop on a leaf of the register group's gated clock and on a leaf of the core reset tree, both with room under the fanout limit, loaded by a spare ``mux2`` from write data bit 2 under CONTROL's write enable. A spare ``and2`` and ``or2`` add it to bit 2 of the read value. Five spare gates beside the action unit change the action field stored in the header contexts: a drop whose outcome has bit 0 set, which is a stack error, becomes an exception while STACK_EXC is set. The flop goes into chain 6 after a ``clk`` flop near it, since chains 6 and 7 held one flop fewer than the others. Every input that the ECO uses is taken off its tie cell, dont_touch is cleared only on the cells and nets that are edited and set again afterwards, and no repair runs, so no cell is added, removed, moved or resized. The changed nets are routed on Metal1 to Metal5, and antennas are cured by bridges on other layers alone, since no diode can be added. The script lists the spares that it used, and the scan, floorplan and gating checks read that list.
 
 Budgets
 -------
@@ -331,17 +332,25 @@ Timing
    * - budget
      - derivation
    * - stream port paths
-     - 8.51 - 3.4 - 0.25 = 4.86 ns inside the block, so the stream ports are registered beside their pins.
+     - 7.14 - 3.4 - 0.25 = 3.49 ns inside the block, so the stream ports are registered beside their pins. The port delays stay in nanoseconds at the faster clock, because the output logic of the parser and the queue manager does not become faster with it, and the share inside the block falls from the 4.86 ns of revision 2.0. ``m_axis_tready`` and ``s_axis_tvalid`` must each reach their registers within this share. Slice 2 of the FIFO row spans the x range of the ``m_axis`` pins (1,681 to 1,830 um) just north of the south band and blocks Metal1 to Metal4 there, so the floorplan sets the place of the output register and of the drivers of its enable.
    * - AXI4-Lite port paths
-     - 17.02 - 9.4 - 0.25 = 7.37 ns.
-   * - SRAM read capture
-     - 8.51 ns less 6.6 ns clock to output of the 1P macro at the slow corner, 0.33 ns of 5% derate on it, 0.25 ns uncertainty, up to 0.49 ns setup of the scan flop and about 0.2 ns of derate on unshared clock paths, which leaves 0.64 ns. The capture flop is therefore within tens of um of its pin, with no logic in front, on a clock branch that it shares with the macro.
+     - 14.28 - 9.4 - 0.25 = 4.63 ns. The delay stays at 9.4 ns because the wire from the control hub across the die does not become faster with the clock. Paths between ``clk`` and ``s_axil_aclk`` carry the 0.15 ns clock-pin allowance on top of the uncertainty, in both directions, as ``constraints/common.sdc`` sets it.
+   * - core and register reset bounds
+     - ``rst_n`` is bounded by ``set_max_delay`` to one ``clk`` period, 7.14 ns, since it is asserted asynchronously and released through its synchronizer. ``s_axil_aresetn`` is bounded the same way to one ``s_axil_aclk`` period, 14.28 ns.
+   * - single-port SRAM read capture
+     - From the kit's slow-corner Liberty, at a clock slew of 0.05 to 0.15 ns and a load of 5 to 15 fF on the read data pins, the 512x64 macro's clock-to-output is 6.44 to 6.50 ns for rising data (6.33 to 6.38 ns falling), which is 6.76 to 6.82 ns with the 5% late derate. The output slew is then 0.05 to 0.10 ns, at which the setup of ``sg13g2_sdfrbpq_1`` on D is 0.31 to 0.35 ns at the same clock slews. With 0.25 ns of uncertainty and 0.06 to 0.13 ns of OCV on the split clock branches of the macro and its capture registers, a read needs 7.40 to 7.52 ns against the 7.14 ns period. The clock pins of each single-port macro therefore get a planned early arrival of about 0.7 ns against its capture registers, which leaves +0.3 to +0.4 ns. The clock script sets the early arrival with its figure and reason on macros found by query, and the arrival is read again on the routed database. The capture registers stand at the macro's data pins with no logic in front.
+   * - single-port SRAM inputs
+     - The paths into a single-port macro (address, enables, write data and BIST) give up the same 0.7 ns. One address and enable register drives all eight incoming-label banks, and the BIST bus reaches all fourteen macros, so these registers stay where they are. They are planned to keep about 3 ns of setup slack with the clock 0.7 ns early, which is read on the routed database.
    * - SRAM input hold
-     - The macros need up to 1.1 ns of hold on address, data and enable pins at the slow corner. Each such net gets its delay before it fans out, and the hold cells are counted in the size and the channel area.
+     - The macros need up to 1.1 ns of hold on address, data and enable pins at the slow corner. Each such net gets its delay before it fans out, and the hold cells are counted in the size and the channel area. At the single-port macros the early clock adds 0.7 ns to the hold margin.
+   * - two-port SRAM read capture
+     - From the 256x32 macro's slow-corner Liberty at the same clock slews and loads, clock-to-output on the read port is 5.29 to 5.34 ns for rising data (5.18 to 5.23 ns falling), which is 5.55 to 5.61 ns with the 5% late derate. With the capture flop's setup of 0.31 to 0.35 ns, 0.25 ns of uncertainty and 0.1 ns of wire, a read needs 6.23 to 6.28 ns, about 6.3 ns, so the frame FIFO macros stay on the branch of their capture registers with no planned skew.
+   * - lookup decode cycle
+     - The third cycle of the loop decodes the entry, selects the next exposed label from the context and picks one of eight banks, from a bank's capture register into the address register, within 7.14 - 0.25 = 6.89 ns less the capture register's clock-to-output and the address register's setup. The banks stand at the west and east edges of the die. The entry fields sit at the inner ends of the two columns, which are about 1,537 um apart (3,125.76 - 2 x 784.48 - 2 x 10 um of halo), so a decode path runs about half of that across to the lookup unit in the centre, and the two channels of a column lie about 520 um apart in height (one pair of 502.68 um and two halos). The wire delay on this path is read from the first placement at 7.14 ns.
    * - data transition
-     - The kit's Liberty tables are characterized for input transitions from 0.0186 to 2.5074 ns, and their pin limits sit at the last point, so a slew near the limit is read from the widest and least accurate step of each table and gives the next cell a slow, noise-prone edge. The data limit is the smaller of half the characterized range (1.254 ns) and 15% of the 8.51 ns period (1.277 ns), rounded down to 1.25 ns. Every net, resets and scan paths included, must meet it at the slow corner.
+     - The kit's Liberty tables are characterized for input transitions from 0.0186 to 2.5074 ns, and their pin limits sit at the last point, so a slew near the limit is read from the widest and least accurate step of each table and gives the next cell a slow, noise-prone edge. The data limit is the smaller of half the characterized range (1.254 ns) and 15% of the 7.14 ns period (1.071 ns), rounded down to 1.07 ns. Every net, resets and scan paths included, must meet it at the slow corner.
    * - clock transition
-     - 5% of the period, 0.43 ns, about a third of the data limit and below the table point of 0.6408 ns, so that an edge's slope adds little to the insertion delay and to the spread between the corners. It holds for every net of both clock trees and of the gated branches.
+     - 5% of the period, 0.357 ns, rounded down to 0.35 ns. That is about a third of the data limit and below the table point of 0.6408 ns, so that an edge's slope adds little to the insertion delay and to the spread between the corners. It holds for every net of both clock trees and of the gated branches. The constraints set 1.07 ns for data and 0.35 ns for clocks, and the clock tree is still aimed at 150 ps at the sinks.
 
 Power
 ~~~~~
@@ -349,6 +358,8 @@ Power
 Static IR drop is limited to 2% (24 mV) per rail at 1.25 times full-load power. Static drop scales with current, so the limit at the power of the workload run is 2% / 1.25 = 1.6% (19.2 mV).
 
 Idle standard-cell power must be at most 15% of full load and power at 25% load at most 40%. If the power above idle grows in proportion to the load, idle at its limit gives 15 + 0.25 x 85 = 36.25% at 25% load. The 25% budget would allow idle up to 20% (x + 0.25 (100 - x) = 40), so the idle budget is the one that binds, and the clock trunk, which toggles while the block is idle, must fit inside it. The three figures are measured on the idle, load25 and workload runs.
+
+The targets are shares of full load, so they stand at the faster clock. Full-load standard-cell power scales about with the clock: revision 2.0's 21.9 mW at 117.5 MHz gives about 26 mW at 140 MHz (21.9 x 140.06 / 117.5 = 26.1), an estimate. The IR drop at 1.25 times full load rises with it from revision 2.0's 0.61% to about 0.73% against 2%, also an estimate until it is measured. The testbench's default period is revision 2.0's 8.51 ns, so every own bench run that gives activity for power passes ``+period_ns=7.14``, and the power check fails on activity whose clock period is not the constraints' period. Measured figures are in the run records.
 
 Outline
 ~~~~~~~
@@ -368,9 +379,10 @@ Risks
 -----
 
 * The third loop cycle must reach from the capture register of the farthest bank to the lookup unit and back to the address register within one period.
-* The 1P and 2P SRAMs leave little time after their outputs.
+* The 1P SRAM read does not fit one period without the planned early clock, and the 2P read leaves less than a nanosecond.
+* The stream ports have 3.49 ns inside the block, and FIFO slice 2 blocks the lower layers north of the ``m_axis`` pins.
 * The 256 stream bits and the realigner converge on the south edge under the TopMetal straps and their via stacks.
 * The clock trunk toggles while the block is idle.
 * The long incoming-label banks leave narrow channels, most of all at the small end of the outline.
 
-Each is measured at the first placement, and the floorplan or the microarchitecture is changed if it cannot be met.
+Each is measured at the first placement at the new clock, and the floorplan or the microarchitecture is changed if it cannot be met.
