@@ -317,3 +317,16 @@ reset-tree-figures: $(CHECKS_DIR)/parasitics_slow.spef $(CHECKS_DIR)/parasitics_
 		grep -E '^(corner|core reset|FAIL)' $(CHECKS_DIR)/reset_tree_$$corner.log; \
 		! grep -q '^FAIL' $(CHECKS_DIR)/reset_tree_$$corner.log || status=1; \
 	done; exit $$status
+
+# worst setup and hold slack by path class at the slow and fast corners, for the run records: CLASSES_DB names a
+# stage's database, judged with estimated wires, and without it the final layout is judged on its extracted parasitics
+.PHONY: timing-classes
+CLASSES_DB ?=
+timing-classes: $(if $(CLASSES_DB),,$(CHECKS_DIR)/parasitics_slow.spef $(CHECKS_DIR)/parasitics_fast.spef)
+	@mkdir -p $(CHECKS_DIR)
+	@for corner in slow fast; do \
+		$(call analysis_run,checks/timing_classes.tcl,timing_classes_$$corner,CORNER=$$corner SDC_FILE=$(SDC_FILE) \
+			ROUTED_DB=$(if $(CLASSES_DB),$(CLASSES_DB),$(ROUTED_DB)) SPEF=$(if $(CLASSES_DB),,$(CHECKS_DIR)/parasitics_$$corner.spef)) \
+			|| { tail -5 $(CHECKS_DIR)/timing_classes_$$corner.log; exit 1; }; \
+		echo "corner $$corner"; grep -E '^(clocks|parasitics|max|min) ' $(CHECKS_DIR)/timing_classes_$$corner.log; \
+	done

@@ -278,6 +278,88 @@ detailed_placement
 estimate_parasitics -placement
 arrival_summary "with root buffers" $port_pins
 
+# early clock of the single-port macros
+# A single-port read needs 7.4 to 7.5 ns at the slow corner against the 7.14 ns period (specification, Budgets), so
+# each such macro takes its clock about 0.7 ns before its capture registers. The input of its clock buffer may join
+# the branch it hangs on or any net above it with room under the fanout limit, and the tap and size whose lead at
+# the slow corner comes nearest the figure are kept. The paths into the macro give up the same time.
+set macro_lead 0.7
+proc mean_of {values} {
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+proc capture_pins {macro} {
+    set outputs {}
+    foreach iterm [$macro getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend outputs [sta::db_to_sta_pin $iterm]
+        }
+    }
+    set pins {}
+    foreach cell [get_fanout -from $outputs -endpoints_only -only_cells] {
+        set clock_pin [[sta::sta_to_db_inst $cell] findITerm CLK]
+        if {$clock_pin ne "NULL"} {
+            lappend pins [sta::db_to_sta_pin $clock_pin]
+        }
+    }
+    return $pins
+}
+
+proc lead_of {macro_pin captures} {
+    set macro [dict values [clock_arrivals [list $macro_pin]]]
+    set capture [dict values [clock_arrivals $captures]]
+    if {[llength $macro] != 1 || [llength $capture] == 0} {
+        error "no clock arrival at [get_full_name $macro_pin] or its capture registers"
+    }
+    expr {[mean_of $capture] - $macro}
+}
+
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock] || [[$macro getMaster] findMTerm A_DOUT\[0\]] eq "NULL"
+            || [[$macro getMaster] findMTerm B_DOUT\[0\]] ne "NULL"} continue
+    set name [regsub -all {[\\\[\]]} [$macro getName] _]
+    set buffer [$block findInst clock_macro_buffer_$name]
+    if {$buffer eq "NULL"} {
+        error "no clock buffer for [$macro getName]"
+    }
+    set buffer_input [$buffer findITerm A]
+    set macro_pin [sta::db_to_sta_pin [$macro findITerm A_CLK]]
+    set captures [capture_pins $macro]
+    set before [lead_of $macro_pin $captures]
+
+    set taps [list [$buffer_input getNet]]
+    set net [$buffer_input getNet]
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} break
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {[llength [$net getITerms]] <= 8} {
+            lappend taps $net
+        }
+    }
+
+    set best {}
+    foreach tap $taps {
+        $buffer_input disconnect
+        $buffer_input connect $tap
+        foreach size {2 4 8 16} {
+            replace_cell [sta::db_inst_to_sta $buffer] sg13g2_buf_$size
+            estimate_parasitics -placement
+            set lead [lead_of $macro_pin $captures]
+            if {$best eq "" || abs($lead - $macro_lead) < abs([lindex $best 0] - $macro_lead)} {
+                set best [list $lead $tap $size]
+            }
+        }
+    }
+    lassign $best lead tap size
+    $buffer_input disconnect
+    $buffer_input connect $tap
+    replace_cell [sta::db_inst_to_sta $buffer] sg13g2_buf_$size
+    estimate_parasitics -placement
+    puts [format "clock: %s early by %.3f ns, was %.3f, from %s by sg13g2_buf_%d, %d capture registers" \
+        [$macro getName] [lead_of $macro_pin $captures] $before [$tap getName] $size [llength $captures]]
+}
+
 # port budgets from the built tree
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -19,9 +19,10 @@ set group_cells {
 }
 set tie_pins 8
 
-# Every standard cell, repair buffers included, must lie within 250 um of a group. Sites are chosen for 225 um, and
-# cells are counted in bins of 20 um, whose centres stand up to 14 um from a cell, so that legalization and later
-# moves keep inside the rule.
+# Every standard cell of the final layout must lie within 250 um of a group, clock tree and repair cells included,
+# and those come after this stage. So every 20 um bin of the rows is covered, not only the cells placed now, and each
+# bin is weighted by one plus its cells, so that the groups still follow the logic. Sites are chosen for 225 um, and
+# a bin's centre stands up to 14 um from a cell in it, so that legalization keeps inside the rule.
 set cover_radius 225.0
 set bin 20.0
 
@@ -67,6 +68,12 @@ foreach inst [$block getInsts] {
     incr cell_count
 }
 
+set weights [dict create]
+dict for {key rows} $row_cover {
+    dict set weights $key [expr {1 + ([dict exists $cells $key] ? [dict get $cells $key] : 0)}]
+}
+set cells $weights
+
 # greedy cover
 set all_cells $cells
 set reach [expr {int(ceil($cover_radius / $bin))}]
@@ -98,7 +105,7 @@ while {[dict size $cells] > 0} {
         }
     }
     if {$best eq ""} {
-        error "[dict size $cells] bins of standard cells lie beyond every site"
+        error "[dict size $cells] bins of the rows lie beyond every site"
     }
     lappend chosen $best
     lassign $best i j
@@ -132,7 +139,7 @@ foreach site [lreverse $chosen] {
         set chosen $others
     }
 }
-puts [format "spares: %d groups cover %d standard cells" [llength $chosen] $cell_count]
+puts [format "spares: %d groups cover %d bins of the rows and %d standard cells" [llength $chosen] [dict size $all_cells] $cell_count]
 
 # groups
 set row_height [expr {[[$db findMaster sg13g2_inv_1] getHeight] / double($dbu)}]
