@@ -128,7 +128,7 @@ def groups_of(points, reach):
     return sorted(groups.values())
 
 
-units, die, components, pins, nets = read_def(args.def_file, with_nets=args.previous_def is not None)
+units, die, components, pins, nets = read_def(args.def_file, with_nets=True)
 
 
 def centre(name):
@@ -179,6 +179,29 @@ for tree in sorted({name.split("_")[2] for name in trunk}):
     for index, group in enumerate(groups_of(list(points), BUFFER_REACH)):
         parts = sorted(set().union(*(points[point] for point in group)))
         windows.append((f"reset_{tree}_{index}", box_around(group, 20.0, 60.0), f"{tree} reset " + ", ".join(parts)))
+
+# clock branches of the single-port macros, from the tree buffer that a macro's clock buffer was moved to
+tap_of = {}
+for net, members in nets.items():
+    buffers = [cell for cell, pin in members if cell.startswith("clock_macro_buffer_") and pin == "A"]
+    drivers = [cell for cell, pin in members if cell in components and pin in ("X", "Y")]
+    for buffer in buffers:
+        tap_of[buffer] = drivers[0] if drivers else None
+for buffer in sorted(tap_of):
+    points = [centre(buffer)] + ([centre(tap_of[buffer])] if tap_of[buffer] else [])
+    label = re.sub(r"[^A-Za-z0-9]+", "_", buffer[len("clock_macro_buffer_"):]).strip("_")
+    windows.append((f"clock_{label}", box_around(points, 20.0, 60.0),
+                    f"clock branch from {tap_of[buffer]} to {buffer}"))
+
+# the egress under the m_axis pins and in the FIFO row's gap west of them
+fifo = sorted((box for box in macros if abs(box.height() - 136.97) < 0.01), key=lambda box: box.left)
+stream_pins = [(x / units, y / units) for name, (x, y) in pins.items() if name.startswith("m_axis_")]
+if len(fifo) != 4 or not stream_pins:
+    sys.exit("FAIL no FIFO row or no m_axis pins in the DEF")
+gap_left, gap_right = max(((left.right, right.left) for left, right in zip(fifo, fifo[1:])), key=lambda gap: gap[1] - gap[0])
+egress_right = max(x for x, y in stream_pins) + 30.0
+windows.append(("egress", in_die(db.DBox(gap_left, die[1], egress_right, fifo[0].top + 30.0)),
+                f"egress under the m_axis pins and the FIFO gap from {gap_left:.1f} to {gap_right:.1f} um"))
 
 if args.previous_def is not None:
     previous_units, previous_die, previous, previous_pins, unused = read_def(args.previous_def)

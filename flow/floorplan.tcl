@@ -85,18 +85,59 @@ proc place_at {name x y orientation} {
     [$::block findInst $name] setPlacementStatus FIRM
 }
 
+# pins
+# Every pin keeps release 1.1's place, which the parser, the queue manager and the control hub were built to.
+set places [open [file join $flow_dir pin_places.txt]]
+set placed 0
+foreach line [split [read $places] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    lassign $line pin layer x0 y0 x1 y1
+    if {[$block findBTerm $pin] eq "NULL"} {
+        error "pin_places.txt: no port $pin"
+    }
+    place_pin -pin_name $pin -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    incr placed
+}
+close $places
+if {$placed != [llength [$block getBTerms]]} {
+    error "pin_places.txt places $placed pins of [llength [$block getBTerms]]"
+}
+
 # frame fifo row
 set fifo_master [$db findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
 set fifo_width [expr {[$fifo_master getWidth] / double($dbu)}]
 set fifo_height [expr {[$fifo_master getHeight] / double($dbu)}]
 set fifo_slices [instances_of RM_IHPSG13_2P_256x32_c2_bm_bist]
-set fifo_gap [expr {($core_width - [llength $fifo_slices] * $fifo_width) / ([llength $fifo_slices] + 1)}]
 set fifo_bottom [expr {$core_bottom + $band_height + $halo}]
-set x [expr {$core_left + $fifo_gap}]
+
+# The m_axis pins lie under the FIFO row, which blocks Metal1 to Metal4 above the band. The egress output register
+# and the drivers of its enable must reach m_axis_tready within the 3.49 ns stream share, so the row's spare width
+# goes into one gap just west of those pins, where egress logic can stand and its nets can pass north. The other
+# gaps keep 36 um, two halos and a 16 um channel.
+set narrow_gap 36.0
+set egress_west $core_right
+foreach port [$block getBTerms] {
+    if {[string match m_axis_* [$port getName]]} {
+        set egress_west [expr {min($egress_west, [[$port getBBox] xMin] / double($dbu))}]
+    }
+}
+set wide_gap [expr {$core_width - [llength $fifo_slices] * ($fifo_width + $narrow_gap)}]
+set west_slices 0
+while {$west_slices < [llength $fifo_slices]
+        && $core_left + ($west_slices + 1) * ($narrow_gap + $fifo_width) + $wide_gap <= $egress_west} {
+    incr west_slices
+}
+set x [expr {$core_left + $narrow_gap}]
+set slice 0
 foreach name $fifo_slices {
     place_at $name $x $fifo_bottom R0
-    set x [expr {$x + $fifo_width + $fifo_gap}]
+    incr slice
+    set x [expr {$x + $fifo_width + ($slice == $west_slices ? $wide_gap : $narrow_gap)}]
 }
+puts [format "floorplan: fifo gap of %.2f um after slice %d, the m_axis pins from %.2f um" $wide_gap [expr {$west_slices - 1}] $egress_west]
 set fifo_top [expr {$fifo_bottom + $fifo_height}]
 
 # incoming-label columns
@@ -154,27 +195,6 @@ foreach box $channels {
     set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round(($y0 + $halo + $pin_strip) * $dbu)}] \
         [expr {round($x1 * $dbu)}] [expr {round(($y1 - $halo - $pin_strip) * $dbu)}]]
     $blockage setSoft
-}
-
-# pins
-# Every pin keeps release 1.1's place, which the parser, the queue manager and the control hub were built to.
-set places [open [file join $flow_dir pin_places.txt]]
-set placed 0
-foreach line [split [read $places] "\n"] {
-    if {$line eq "" || [string index $line 0] eq "#"} {
-        continue
-    }
-    lassign $line pin layer x0 y0 x1 y1
-    if {[$block findBTerm $pin] eq "NULL"} {
-        error "pin_places.txt: no port $pin"
-    }
-    place_pin -pin_name $pin -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
-        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
-    incr placed
-}
-close $places
-if {$placed != [llength [$block getBTerms]]} {
-    error "pin_places.txt places $placed pins of [llength [$block getBTerms]]"
 }
 
 save_stage 1_floorplan
