@@ -328,5 +328,5 @@ timing-classes: $(if $(CLASSES_DB),,$(CHECKS_DIR)/parasitics_slow.spef $(CHECKS_
 		$(call analysis_run,checks/timing_classes.tcl,timing_classes_$$corner,CORNER=$$corner SDC_FILE=$(SDC_FILE) \
 			ROUTED_DB=$(if $(CLASSES_DB),$(CLASSES_DB),$(ROUTED_DB)) SPEF=$(if $(CLASSES_DB),,$(CHECKS_DIR)/parasitics_$$corner.spef)) \
 			|| { tail -5 $(CHECKS_DIR)/timing_classes_$$corner.log; exit 1; }; \
-		echo "corner $$corner"; grep -E '^(clocks|parasitics|max|min) ' $(CHECKS_DIR)/timing_classes_$$corner.log; \
+		echo "corner $$corner"; grep -E '^(clocks|parasitics|max|min|lead) ' $(CHECKS_DIR)/timing_classes_$$corner.log; \
 	done

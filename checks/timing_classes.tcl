@@ -57,3 +57,27 @@ foreach delay {max min} {
         puts [format "%-5s %-28s %8.3f ns  %s -> %s" $delay $name $slack $startpoint $endpoint]
     }
 }
+
+# early clock of each single-port macro against the mean of its capture registers
+proc clock_arrival {pin} {
+    with_output_to_variable text [list report_arrival -digits 6 $pin]
+    set at [string first "(clk ^) r " $text]
+    if {$at < 0 || [scan [string range $text $at+10 end] %f:%f early late] != 2} {
+        error "no arrival of clk at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+foreach macro $single_port {
+    set outputs [get_pins -of_objects $macro -filter "direction == output"]
+    set arrivals {}
+    foreach cell [get_fanout -from $outputs -endpoints_only -only_cells] {
+        set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+        if {$clock_pin ne ""} {
+            lappend arrivals [clock_arrival $clock_pin]
+        }
+    }
+    set macro_arrival [clock_arrival [get_pins [get_full_name $macro]/A_CLK]]
+    puts [format "lead  %-44s %6.3f ns  clock pin at %.3f ns, %d capture registers at %.3f ns mean" [get_full_name $macro] \
+        [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $macro_arrival}] $macro_arrival [llength $arrivals] \
+        [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+}
