@@ -7,6 +7,11 @@ The block is flat on IHP SG13G2, with fourteen SRAM macros. Its first synthesis 
 
 This is revision 3.0, the 140 MHz speed grade of the block, made as an all-layer revision. Its function at the ports and registers is that of release 2.1, with CONTROL.STACK_EXC now held in the RTL instead of added by a metal-only ECO. Its outline, pins and pin order, macro set, grid, supply taps and routing layers are those of revision 2.0, because the parser and the queue manager abut the block and the chip floorplan does not change. The top module and sign-off name are unchanged, and every target other than the clock periods stands as before. The releases are listed in the Marabou-LSE releases document.
 
+RTL freeze
+----------
+
+The RTL of revision 3.0 is frozen at commit ``62c6b2c``, which took release 2.1's STACK_EXC logic into ``lse_regs``, ``lse_action`` and the top. Revision 3.0 closes timing at 7.14 ns by clock skew, floorplan, placement and repair alone, so no RTL change was made for timing, and the counts that the testbench holds exactly (the BIST run of 5,125 cycles, the FIFO room bound of 253 beats and the latency of 18 cycles) are those of release 2.1. A later RTL change must name the report, review row or failing test that calls for it, and the mutant score is run on it.
+
 Names
 -----
 
