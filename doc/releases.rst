@@ -1,15 +1,36 @@
 Marabou-LSE releases
 ====================
 
-Marabou-LSE has three releases, and the head of the repository holds revision 2.0 and release 2.1, which the
-Marabou-LSE specification describes. Release 1.0 is the block as first signed off. Release 1.1 adds a traffic
-class of its own for exception frames (CONTROL.EXC_TC), made as an ECO on release 1.0's routed database.
-Revision 2.0 is an all-layer revision with release 1.1's function, spare cells and a planned core reset tree.
-Release 2.1 adds CONTROL.STACK_EXC as a metal-only ECO on revision 2.0's routed database, made from its spare
-cells. The repository holds no tag, so each release is named here by its commit. Releases 1.0 and 1.1 are
-rebuilt and judged from commit ``94101dc``, the last that holds both, by ``make release-1``, which checks that
-commit out in a git worktree under the build folder and runs its own ``make signoff``. Revision 2.0 and release
-2.1 are built and judged by ``make signoff`` at the head. ``runs/`` holds the record of each run named below.
+Marabou-LSE has four releases and a revision in hand. Release 1.0 is the block as first signed off at 117.5 MHz.
+Release 1.1 adds a traffic class of its own for exception frames (CONTROL.EXC_TC), made as an ECO on release 1.0's
+routed database. Revision 2.0 is an all-layer revision with release 1.1's function, spare cells and a planned core
+reset tree. Release 2.1 adds CONTROL.STACK_EXC as a metal-only ECO on revision 2.0's routed database, made from its
+spare cells. Revision 3.0, at the head of the repository, is the 140 MHz grade of the block with release 2.1's
+function in the RTL, which the Marabou-LSE specification describes. The repository holds no tag, so each release is
+named here by its commit. Releases 1.0 and 1.1 are rebuilt and judged from commit ``94101dc`` by ``make
+release-1``, and revision 2.0 and release 2.1 from commit ``4f3308f`` by ``make release-2``. Each target checks
+its commit out in a git worktree under the build folder, writes the limits files that the commit holds into a lock
+folder beside it, and runs that commit's own ``make signoff``. Revision 3.0 is built and judged by ``make signoff``
+at the head. ``runs/`` holds the record of each run named below.
+
+Revision 3.0
+------------
+
+Revision 3.0 runs ``clk`` at 7.14 ns and ``s_axil_aclk`` at 14.28 ns, under limits locked at those periods, with
+release 2.1's testbench, on revision 2.0's outline, pins, pin order, macro set, grid and supply taps. Its RTL is
+release 2.1's patched RTL, frozen at commit ``62c6b2c``. The constraints derive the transition limits (1.07 ns on
+data nets and 0.35 ns on clock nets) and the reset bounds from the new periods. Three changes of the flow closed it
+without an RTL change: the clock script clocks each single-port macro about 0.7 ns ahead of its capture registers
+(``runs/trial_7_14.rst``), the FIFO row gives its spare width to one gap just west of the ``m_axis`` pins
+(``runs/egress_gap.rst``), and the spare groups cover every row bin, so that the cells of the clock tree and the
+later repairs stay within 250 um of a group.
+
+The whole run of commit ``658aafe``, from a clean checkout beside the locked limits with an empty build folder,
+gave ``SIGNOFF PASS marabou_lse`` (31 passed), with its 21 own checks passing, the spare reach on the final layout
+at 230.3 um, and the models from sign-off's parasitics equal to the hand-off models. Its release run on that build
+also gave ``SIGNOFF PASS marabou_lse``. Revision 3.0 is signed off (``runs/signoff_full.rst``). Its mutant score is
+26 of 30, the same draw and survivors as release 2.1's, and a run of the layout of ``f33c681`` caught 27, so the
+score again rests on proofs that can end differently from run to run.
 
 Release 2.1
 -----------
@@ -30,9 +51,10 @@ removed, moved or resized, and 29 nets rerouted. Its release run on that build,
 ``SIGNOFF PASS marabou_lse_eco2`` with 32 passed. Release 2.1 is signed off. Its mutant score, 26 of 30, rests on
 proofs that have come out differently from run to run on the same draw (``runs/eco2_stack_exc.rst``).
 
-``make release-1`` now copies into its worktree's lock only the limits files that commit ``94101dc`` holds, since
-the locked limits no longer hold ``marabou_lse_eco1`` and do hold ``marabou_lse_eco2``. The copy was tried on its
-own, and the rebuild of releases 1.0 and 1.1 was not run again after the change.
+Rebuilt from commit ``4f3308f`` by ``make release-2`` with revision 3.0 at the head, revision 2.0 gave ``SIGNOFF
+OPEN marabou_lse`` on the mutant score alone (25 of 30) and release 2.1 ``SIGNOFF PASS marabou_lse_eco2`` (32
+passed), as in the whole run, with own checks 20 of 20 and 22 of 22 and both final DEFs equal to the whole run's
+byte for byte (``runs/signoff_full.rst``).
 
 Revision 2.0
 ------------
@@ -188,6 +210,13 @@ worktree under the build folder, with the locked limits beside it, and judged th
 signoff`` (``runs/signoff_full.rst``). Release 1.0 gave ``SIGNOFF PASS marabou_lse`` and release 1.1 ``SIGNOFF OPEN
 marabou_lse_eco1`` on the mutant score alone, as in the tenth whole run, with 19 of 19 own checks passed on each
 layout and both final DEFs equal to the tenth run's byte for byte.
+
+With revision 3.0 at the head, ``make release-1`` now writes the limits files of commit ``94101dc`` into the lock
+folder beside the worktree. Run so from an empty build folder, it gave ``SIGNOFF PASS marabou_lse`` for release 1.0,
+own checks 19 of 19 on both layouts, and both final DEFs equal to the earlier rebuild's byte for byte. The sign-off
+run of release 1.1 was killed by the kernel when the machine ran out of memory, with four sign-off runs at once, and
+run again alone on the same build, where it gave ``SIGNOFF OPEN marabou_lse_eco1`` on the mutant score alone, 25 of
+30, as before (``runs/signoff_full.rst``).
 
 Release 1.0
 -----------

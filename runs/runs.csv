@@ -62,3 +62,12 @@ egress_band,sign-off timing with the egress held in the south band for global pl
 signoff_whole_2_1,whole sign-off of revision 2.0 and release 2.1 from a clean clone beside the locked limits (2.0 OPEN: mutants 83.3% alone; 30 passed; own checks 20 of 20; 2.1 PASS: 32 passed; own checks 22 of 22; 0 cells changed; 29 nets rerouted; views 0.0 ps),1.573,0.00,0.113,,0,2696361,55.5,4f3308f,signoff_full.rst
 eco2_stack_exc,release 2.1's ECO on revision 2.0's final database (9 spare cells; 27 nets changed; 0 antenna violations; mutants 26 of 30),1.573,0.00,0.113,,0,2696361,55.5,4f3308f,eco2_stack_exc.rst
 ir_drop_2_0,own IR figure of release 1.0 against revision 2.0 at 248369a (release 1.0's cluster of repair buffers at zero gives 0.55% VSS slow against 2.0's 0.56%),,,,,,,,248369a,ir_drop_2_0.rst
+trial_7_14_place,revision 3.0 placed at 7.14 ns with ideal clocks (single-port read -0.223 ns as budgeted; m_axis_tready +0.188 ns),-0.223,,,,,,54.5,62c6b2c,trial_7_14.rst
+trial_7_14_cts,revision 3.0 after the clock tree with the early macro clock (0.64 to 0.76 ns lead; estimated wires),0.219,0.00,0.065,,,,,c45cb42,trial_7_14.rst
+route_even_gaps,revision 3.0 routed with revision 2.0's five even FIFO gaps (m_axis_tready -0.101 ns on extracted parasitics),-0.101,,0.094,,0,,,c45cb42,egress_gap.rst
+place_egress_region,FIFO gap with the egress cone held in a region (dropped; HPWL 3.473 against 3.254 m),-1.370,,,,,,,f33c681,egress_gap.rst
+route_wide_gap,revision 3.0 routed with one 170.4 um FIFO gap west of the m_axis pins (m_axis_tready +0.492 ns),0.324,0.00,0.101,,0,,,f33c681,egress_gap.rst
+signoff_dev_3_0,sign-off of the routed layout of f33c681 (FAIL only on record and rebuilt; 29 passed; own checks 21 of 21),0.400,0.00,0.116,,0,2704193,55.7,f33c681,signoff_full.rst
+signoff_whole_3_0,whole sign-off of revision 3.0 from a clean clone beside the locked limits (PASS; 31 passed; own checks 21 of 21; views 0.0 ps; spare reach 230.3 um),0.400,0.00,0.116,,0,2704193,55.7,658aafe,signoff_full.rst
+release_2_rebuild,revision 2.0 and release 2.1 rebuilt from 4f3308f by make release-2 (2.0 OPEN on mutants 25 of 30; 2.1 PASS; own checks 20 and 22; DEFs equal),1.573,0.00,0.113,,0,2696361,55.5,62c6b2c,signoff_full.rst
+release_1_rebuild,releases 1.0 and 1.1 rebuilt from 94101dc by make release-1 (1.0 PASS; 1.1 sign-off killed out of memory and run again alone: OPEN on mutants 25 of 30; own checks 19 and 19; DEFs equal),1.313,0.00,0.110,,0,2655915,54.7,62c6b2c,signoff_full.rst

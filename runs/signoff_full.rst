@@ -521,3 +521,92 @@ the whole run's build, after its sign-off checks had ended::
 
 Every figure equals the whole run's. Revision 2.0's release run was not made, because a release run takes nothing
 from the pending list and would fail on the mutant score.
+
+Whole run of revision 3.0
+-------------------------
+
+Before the whole run, the routed layout of commit ``f33c681`` was judged by ``signoff run`` on its own: every check
+passed but ``record``, whose figures were still revision 2.0's, and ``rebuilt``, which ran before the views were
+built. The views were committed from that layout (``da84058``), and the figures recorded with ``--record`` on the
+bench, size, placement, routing, power, slack, sdc and exceptions checks (``658aafe``).
+
+``make signoff THREADS=8`` then ran in a fresh clone of commit ``658aafe`` beside the locked limits, with an empty
+build folder, in 47 minutes (2,794 s), beside the rebuild of release 1.1's sign-off and the extra-rule DRC windows::
+
+    SIGNOFF PASS marabou_lse: 31 passed; not applicable: frozen, levels, faults
+
+    make own-checks                                      21 passed, 0 failed
+    make check-floorplan-final check-floorplan-final-bad  farthest cell 230.3 um; the check rejected the final layout
+    make compare-views-signoff                           slow: 0 classes beyond 20 ps, fast: 0 classes beyond 20 ps
+
+The final DEF and GDS equal those of ``f33c681`` byte for byte, so ``rebuilt`` and ``record`` passed. DRC took 1,927 s
+and LVS 1,850 s.
+
+==============================  ===========================================================================
+figure                          whole run of ``658aafe``
+==============================  ===========================================================================
+setup, ``func``                 +0.400 ns slow (bank 0 read capture), +1.657 typical, +2.313 fast
+hold, ``func``                  +0.335 ns slow, +0.206 typical, +0.116 fast
+setup and hold, ``shift``       +17.075 and +0.335 ns slow, +18.648 and +0.116 ns fast
+worst transition, slow          0.873 ns against 1.07 ns
+clock-pin slew, typical         74.3 ps
+mean clock insertion            ``clk`` 2.322 ns slow, 1.015 fast; ``s_axil_aclk`` 2.337 and 0.984 ns
+mutants, coverage               26 of 30 (86.7%), control 95%; lines 99.5%, branches 98.9%
+cells                           21,218 after synthesis, 38,058 placed, 818,102 um2; 3.988 m of wire
+power (sign-off)                41.24 mW in its workload window; IR drop 0.229% (2.74 mV, VSS)
+==============================  ===========================================================================
+
+Own figures: idle 2.989 mW (9.1% of 25.78 mW in standard cells at full load), 25% load 14.194 mW (36.1%), full
+load 64.15 mW at the typical corner, IR drop at 1.25 times full load 9.29 mV on VDD at the slow corner (0.86%) and
+9.58 mV at the typical corner (0.80%), mean clock insertions that differ by +0.009 ns slow and -0.040 ns fast, 8,302
+of 8,433 flops behind clock gates (98.4%, the 106 spare flops ungated), one incoming-label bank enable per lookup
+(1,920 for 1,920) and the memory-enable rules at the SRAM pins in 36 runs on the RTL and both netlists. The views
+check found every port path within its window (-7.2 ps slow, -5.0 ps fast) and a shared-path credit of up to
+197.4 ps slow and 83.3 ps fast, against 193.5 and 93.3 ps on release 1.0.
+
+Release run of revision 3.0 on that build
+-----------------------------------------
+
+``signoff run signoff/marabou_lse.toml -j 8 --release --out build/signoff/release30`` in the same clone, on the whole
+run's build, after its make had ended::
+
+    SIGNOFF PASS marabou_lse: 31 passed; not applicable: frozen, levels, faults
+
+Its report marks it a release with nothing left out of the run, and ``record`` passed 18 of 18. Two notes stand on
+the drc check: the kit's extra rules were not run, since this is a release of over 10,000 cells, and density was not
+checked. The extra rules ran in windows on the same GDS (``runs/drc_extra_rules.rst``).
+
+Releases rebuilt by make release-1 and make release-2
+-----------------------------------------------------
+
+With revision 3.0 at the head, ``make release-2 THREADS=4`` and ``make release-1 THREADS=4`` ran side by side from
+an empty build folder at commit ``62c6b2c``. Each checked its commit out in a git worktree under
+``build/releases``, wrote the limits files that the commit holds into a lock folder beside it, and ran that
+commit's own ``make signoff``. Both ran beside the flow and sign-off runs of revision 3.0, with up to four sign-off
+runs at once on the machine.
+
+Release 2 (commit ``4f3308f``) took 98 minutes and gave its earlier verdicts::
+
+    SIGNOFF OPEN marabou_lse (not signed off): 30 passed; open: mutants; not applicable: frozen, levels, faults
+    SIGNOFF PASS marabou_lse_eco2: 32 passed; not applicable: levels, faults
+
+Its own checks passed 20 of 20 on revision 2.0 and 22 of 22 on release 2.1, the ECO's floorplan check rejected
+both damaged lists, and the models from sign-off's parasitics differed from the hand-off models in no class beyond
+20 ps. The mutant score of revision 2.0 was again 25 of 30. Both final DEFs equal those of the whole run of commit
+``4f3308f`` byte for byte (SHA-256 ``d9bdbf22...`` for revision 2.0 and ``ebcdbdba...`` for release 2.1).
+
+Release 1 (commit ``94101dc``) gave ``SIGNOFF PASS marabou_lse`` for release 1.0, with 31 passed, and its own checks
+passed 19 of 19 on both layouts. The sign-off run of release 1.1 (``marabou_lse_eco1``) was killed by the kernel
+while its DRC and LVS ran, when four sign-off runs on the machine had taken 45 of its 48 GiB, so that ``make
+release-1`` ended with an error after its other steps. Its checks up to then matched the earlier runs, the mutant
+score 25 of 30 among them. Both final DEFs equal those of the earlier rebuild from ``94101dc`` byte for byte
+(``8e132fb3...`` for release 1.0 and ``b2f842ba...`` for release 1.1), which equalled the tenth whole run's.
+
+Release 1.1's sign-off was then run again by itself in the same worktree, on the layout that ``make release-1`` had
+built, with ``signoff run signoff/marabou_lse_eco1.toml -j 4`` and the same lock folder. It gave its earlier verdict::
+
+    SIGNOFF OPEN marabou_lse_eco1 (not signed off): 31 passed; open: mutants; not applicable: levels, faults
+
+The mutant score was 25 of 30 (83.3%) against 85%, under the pending row of commit ``94101dc``. ``make release-1``
+itself has therefore not ended without an error in this form, and its release 1.1 verdict rests on this second run.
+
