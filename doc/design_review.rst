@@ -1,7 +1,7 @@
 Marabou-LSE design review
 =========================
 
-Before design work began, the plan of Marabou-LSE was reviewed by engineers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets, and reported only faults that they could show with a failing case. The plan was then fixed. Rows O, L and B come from that review (ordinary operation, limits and mode changes, budgets), rows R from a second review of the fixed plan, done the same way, rows C from the review of later changes, rows D from a reading of release 1.0 before its first ECO, rows E from the review of that ECO's plan (release 1.1, exception traffic class), rows V from the review of revision 2.0's plan and its first layouts, rows R21 from the review of release 2.1's plan, and rows R3 from the review of revision 3.0's plan (the 140 MHz grade). The table keeps the result. The last column names testbench runs, except where it names a sign-off or flow step.
+Before design work began, the plan of Marabou-LSE was reviewed by engineers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets, and reported only faults that they could show with a failing case. The plan was then fixed. Rows O, L and B come from that review (ordinary operation, limits and mode changes, budgets), and rows R from a second review of the fixed plan, done the same way. Rows C come from the review of later changes, rows D from a reading of release 1.0 before its first ECO, and rows E from the review of that ECO's plan (release 1.1, exception traffic class). Rows V come from the review of revision 2.0's plan and its first layouts, rows R21 from the review of release 2.1's plan, and rows R3 from the review of revision 3.0's plan (the 140 MHz grade). The table keeps the result. The last column names testbench runs, except where it names a sign-off or flow step.
 
 .. list-table::
    :header-rows: 1
@@ -308,37 +308,37 @@ The plan of revision 3.0 (the 140 MHz speed grade, with release 2.1's function t
      - fix, or reason for none
      - covered by
    * - R3-1
-     - The plan landed the locked limits and the merged RTL first and the new periods later. On that landing the early check fails on the constraints, which still create ``clk`` at 8.51 ns and ``s_axil_aclk`` at 17.02 ns against the locked 7.14 and 14.28 ns. The step that builds release 2.1's function fails too, because the ECO's RTL and bench patches no longer apply to the merged sources, and ``lock`` fails for ``marabou_lse_eco2``, whose limits have left the lock. CI would stay red until all of it had landed.
+     - The plan lands the locked limits and the merged RTL first and the new periods later. On that landing the early check fails on the constraints, which still create ``clk`` at 8.51 ns and ``s_axil_aclk`` at 17.02 ns against the locked 7.14 and 14.28 ns. The step that builds release 2.1's function fails as well, because the ECO's RTL and bench patches no longer apply to the merged sources, and ``lock`` fails for ``marabou_lse_eco2``, whose limits have left the lock. CI stays red until every part has landed.
      - serious
-     - One first landing carries the locked limits, the merged RTL and the new periods in the constraints (both clocks and both reset bounds) and in ``design.json``. It also removes ``marabou_lse_eco2``, ``eco/`` and their CI steps, and ``make release-2`` takes their place.
+     - The first landing carries the locked limits, the merged RTL, and the new periods in the constraints (both clocks and both reset bounds) and in ``design.json``. It also removes ``marabou_lse_eco2``, ``eco/`` and their CI steps, and adds ``make release-2`` in their place.
      - CI on the first landing of revision 3.0, where ``lock``, the early check and the bench pass
    * - R3-2
-     - The plan kept revision 2.0's spare procedure, 45 groups from a cover of the cells at 225 um, placed before the clock tree, and asked for the 250 um reach on the final layout. That procedure reached 251.3 um on revision 2.0's final layout, through three cells that the clock tree and its repair placed later. At 7.14 ns more cells come later (the tighter data transition limit, setup repair on the shorter period, the planned macro clock branches), so the floorplan check fails on the final layout.
+     - The plan keeps revision 2.0's spare procedure, with 45 groups placed before the clock tree from a cover of the cells at 225 um, and asks for the 250 um reach on the final layout. That procedure reached 251.3 um on revision 2.0's final layout, through three cells that the clock tree and its repair placed later. At 7.14 ns more cells are placed later (for the tighter data transition limit, setup repair on the shorter period and the planned macro clock branches), and the floorplan check fails on the final layout.
      - serious
-     - The cover takes every row bin of the core, so that a cell placed later anywhere in a row lies within reach, and the group count follows that cover instead of a fixed figure. The rule is judged on the final layout.
+     - The cover takes every row bin of the core, so that a cell placed later anywhere in a row lies within reach, and the number of groups follows from that cover instead of a fixed figure. The rule is judged on the final layout.
      - the floorplan check on 3.0's final DEF (``make check-floorplan-final``), with the clock tree and repair cells counted, and its bad case (``make check-floorplan-final-bad``)
    * - R3-3
-     - The plan gave the single-port read as 7.1 to 7.3 ns and planned 0.5 ns of early clock. From the kit's slow-corner Liberty at the layout's slews, clock-to-output with the 5% late derate, the capture flop's setup, 0.25 ns of uncertainty and 0.06 to 0.13 ns of OCV on the split clock branches add up to 7.4 to 7.5 ns, so 0.5 ns of early clock would leave only about +0.1 to +0.2 ns.
+     - The plan gives the single-port read as 7.1 to 7.3 ns and plans 0.5 ns of early clock. From the kit's slow-corner Liberty at the layout's slews, the clock-to-output with the 5% late derate, the capture flop's setup, 0.25 ns of uncertainty and 0.06 to 0.13 ns of OCV on the split clock branches add up to 7.4 to 7.5 ns. With 0.5 ns of early clock only about +0.1 to +0.2 ns would remain.
      - minor
-     - About 0.7 ns of planned early arrival at each single-port macro's clock pins, and the read budget of the specification restated from the Liberty.
+     - Each single-port macro's clock pins get a planned early arrival of about 0.7 ns, and the read budget of the specification is restated from the Liberty.
      - sign-off setup slack at the slow corner on the read capture of each bank, and the early arrival of each macro clock read on the routed database
    * - R3-4
-     - The plan took its figures for the frame FIFO read (-0.14 ns of slack at 7.14 ns) and for the early arrival of the macro clocks (0.14 to 0.83 ns) from release 1.0's record instead of revision 2.0's. In revision 2.0's whole run every slow-corner path had +1.573 ns or more, and the two-port read needs about 6.3 ns.
+     - The plan takes its figures for the frame FIFO read (-0.14 ns of slack at 7.14 ns) and for the early arrival of the macro clocks (0.14 to 0.83 ns) from release 1.0's record instead of revision 2.0's. In revision 2.0's whole run every slow-corner path had +1.573 ns or more, and the two-port read needs about 6.3 ns.
      - minor
      - The plan takes its figures from revision 2.0's whole run, and the frame FIFO gets no planned skew.
-     - none beyond sign-off's slack check
+     - sign-off's slack check alone
    * - R3-5
-     - The plan placed the launch registers of each macro beside it. One address and enable register drives all eight banks, about 2,330 um apart, the BIST bus reaches all fourteen macros, and the FIFO write data must stay at the ``s_axis`` pins. Duplicating these registers would change the BIST run of 5,125 cycles and the FIFO room bound of 253, which the locked bench holds exactly.
+     - The plan places the launch registers of each macro beside it. One address and enable register drives all eight banks, which stand about 2,330 um apart, the BIST bus reaches all fourteen macros, and the FIFO write data must stay at the ``s_axis`` pins. Duplicating these registers would change the BIST run of 5,125 cycles and the FIFO room bound of 253, which the locked bench checks as fixed figures.
      - minor
      - The rule is withdrawn. The input paths give up the 0.7 ns of early clock and keep about 3 ns of setup slack, which is read on the routed database.
      - sign-off setup slack at the macro inputs, slow corner
    * - R3-6
-     - Release 2.1's RTL catches exactly 26 of 30 mutants, and revision 2.0 caught 25 on the same draw. The locked bench cannot take a test for a new survivor, and an extra bench does not count at a release, so an RTL change made for timing can fail the release's mutant check.
+     - On release 2.1's RTL the bench catches 26 of 30 mutants, the least that passes, and on revision 2.0 it caught 25 with the same draw. The locked bench cannot take a test for a new survivor, and an extra bench does not count at a release, so an RTL change made for timing can fail the release's mutant check.
      - minor
-     - Timing is closed by clock skew, placement and repair first, and the RTL is changed only where these cannot close a path. Every RTL change before the freeze has the mutant score run on it.
+     - Timing is closed by clock skew, placement and repair first, and the RTL is changed only where these cannot close a path. The mutant score is run on every RTL change before the freeze.
      - sign-off mutants on 3.0's RTL
    * - R3-7
-     - The plan proposed a routing channel through the FIFO row under the ``m_axis`` pins. With slice 2 moved to start east of the pins, at 1,832 um, slice 3 would end at 3,257 um, past the core edge less its halo at 3,123 um.
+     - The plan proposes a routing channel through the FIFO row under the ``m_axis`` pins. With slice 2 moved to start east of the pins, at 1,832 um, slice 3 would end at 3,257 um, past the core edge less its halo at 3,123 um.
      - minor
-     - A channel fits only west of the pins, at most 168.7 um wide (x = 1,486 to 1,655 um). The floorplan sets the place of the output register and of the drivers of its enable.
+     - A channel fits only west of the pins. The FIFO row's spare width goes into one gap there, 170.4 um wide (x = 1,485.3 to 1,655.7 um), and the enable nets reach the output register through it.
      - sign-off setup slack on the ``m_axis_tready`` and ``s_axis_tvalid`` paths, slow corner

@@ -5,12 +5,12 @@ Marabou-LSE is the MPLS label-switching engine of the carrier Ethernet access sw
 
 The block is flat on IHP SG13G2, with fourteen SRAM macros. Its first synthesis gave 21,185 standard cells before scan at twelve header contexts, against a planned 29,000. What is seen at the ports and registers, the frame outcomes and the table entry formats are given in the Marabou-LSE interface document. This document gives the microarchitecture, the floorplan, the clocking and the budgets behind them.
 
-This is revision 3.0, the 140 MHz speed grade of the block, made as an all-layer revision. Its function at the ports and registers is that of release 2.1, with CONTROL.STACK_EXC now held in the RTL instead of added by a metal-only ECO. Its outline, pins and pin order, macro set, grid, supply taps and routing layers are those of revision 2.0, because the parser and the queue manager abut the block and the chip floorplan does not change. The top module and sign-off name are unchanged, and every target other than the clock periods stands as before. The releases are listed in the Marabou-LSE releases document.
+This is revision 3.0, the 140 MHz speed grade of the block and an all-layer revision. Its function at the ports and registers is that of release 2.1, with CONTROL.STACK_EXC now held in the RTL instead of added by a metal-only ECO. Its outline, pins and pin order, macro set, grid, supply taps and routing layers are those of revision 2.0, because the parser and the queue manager abut the block and the chip floorplan does not change. The top module and sign-off name are unchanged, and every target other than the clock periods stands as before. The releases are listed in the Marabou-LSE releases document.
 
 RTL freeze
 ----------
 
-The RTL of revision 3.0 is frozen at commit ``62c6b2c``, which took release 2.1's STACK_EXC logic into ``lse_regs``, ``lse_action`` and the top. Revision 3.0 closes timing at 7.14 ns by clock skew, floorplan, placement and repair alone, so no RTL change was made for timing, and the counts that the testbench holds exactly (the BIST run of 5,125 cycles, the FIFO room bound of 253 beats and the latency of 18 cycles) are those of release 2.1. A later RTL change must name the report, review row or failing test that calls for it, and the mutant score is run on it.
+The RTL of revision 3.0 is frozen at commit ``62c6b2c``, which took release 2.1's STACK_EXC logic into ``lse_regs``, ``lse_action`` and the top. Timing at 7.14 ns is closed by clock skew, floorplan, placement and repair alone, and no RTL change was made for timing. The counts that the testbench checks as fixed figures are therefore those of release 2.1: the BIST run of 5,125 cycles, the FIFO room bound of 253 beats and the latency of 18 cycles. A later RTL change must name the report, review row or failing test that calls for it, and the mutant score must be run on it.
 
 Names
 -----
@@ -180,7 +180,7 @@ Clocks
 
 ``clk`` clocks everything except the AXI4-Lite protocol stage, which runs on ``s_axil_aclk``. The register clock is divided by two from ``clk`` outside the block and enters on its own pin, with its rising edges aligned with every other rising edge of ``clk``. The two clocks are timed as synchronous clocks (``related_clocks`` in the sign-off configuration), their trees are balanced against each other, and the paths between them need no synchronizer. The clock tree stage delays the short ``s_axil_aclk`` tree at its root with a chain of buffers sized on placement estimates, and the ECO stage takes buffers out of that chain, or adds them, on the routed parasitics of both corners, until the mean arrivals of the two trees differ least at the worse corner. The allowed skew between the two pins is given in the integration notes.
 
-The clock pins of the ten single-port macros are planned to receive the clock early against their capture registers, by the amount derived in the budgets (single-port SRAM read capture). The four FIFO macros stay on the branch that clocks their read capture, with no planned skew.
+The ten single-port macros receive their clock early against their capture registers, by the lead derived in the timing budgets (single-port SRAM read capture). The four FIFO macros stay on the branch that clocks their read capture, with no planned skew.
 
 A ``clk`` edge can fall on either phase of ``s_axil_aclk``. Every transfer between the domains is therefore a toggle handshake, so each request and each result is taken exactly once whatever the phase.
 
@@ -316,9 +316,9 @@ Spare-cell groups are placed after placement repair, in a stage of their own tha
 
 No tie cell drives more than eight pins, and the outputs are left open. The cells are named ``spare_<gg>_<function>_<k>``, with a two-digit group number.
 
-Sites are chosen by a greedy cover of every row bin of the core (20 um bins, a bin weighted by one plus the cells in it, so the groups still follow the logic), at 225 um, so that a cell placed anywhere in a row later, by the clock tree or a repair, lies within the 250 um rule. The rule is judged on the final layout. The rows, and with them the bins, are found by query, cut around every macro and its halo. Candidate sites lie on the same 20 um grid, outside the soft blockages of the bank channels. Each step takes the site that covers the most weight not yet within 225 um of a group, until every bin is covered, and a group that the others cover whole is then dropped. The count follows the cover. Every standard cell must lie within 250 um of the centre of a group, and the 25 um below that rule allow for the cells' legalization.
+Every standard cell of the final layout must lie within 250 um of the centre of a group, the cells of the clock tree and of the later repairs included. Because these cells are placed after the spare stage, the cover takes every row bin of the core and not only the cells placed so far. The rows, and with them the 20 um bins, are found by query, cut around every macro and its halo. Each bin is weighted by one plus the cells in it, so that the groups still follow the logic. Candidate sites are the bin centres outside the soft blockages of the bank channels. Each step of the greedy cover takes the site that covers the most weight not yet within 225 um of a group, until every bin is covered, and a group that the others cover whole is then dropped. The number of groups follows from the cover. The margin of 25 um between the cover radius and the rule allows for the cells' legalization.
 
-Revision 2.0 covered only the standard cells as they stood after repair. The clock tree and the repair after it then placed a few cells farther out, and that procedure reached 251.3 um on revision 2.0's final layout, which is why the cover was changed to the whole row area.
+Revision 2.0 covered only the cells placed by the end of placement repair. On its final layout, cells that the clock tree and its repair placed later lay up to 251.3 um from the nearest group, and the cover was changed to the whole row area for that reason.
 
 The spare gates are dont_touch. The spare flops are not, because the clock tree builder stops on a dont_touch flop. With their clock pins tied low they add no clock load. They are in no scan chain and behind no clock gate, so the spare flops, two a group, lower the share of gated flops.
 
@@ -337,25 +337,25 @@ Timing
    * - budget
      - derivation
    * - stream port paths
-     - 7.14 - 3.4 - 0.25 = 3.49 ns inside the block, so the stream ports are registered beside their pins. The port delays stay in nanoseconds at the faster clock, because the output logic of the parser and the queue manager does not become faster with it, and the share inside the block falls from the 4.86 ns of revision 2.0. ``m_axis_tready`` and ``s_axis_tvalid`` must each reach their registers within this share. Slice 2 of the FIFO row spans the x range of the ``m_axis`` pins (1,681 to 1,830 um) just north of the south band and blocks Metal1 to Metal4 there, so the floorplan sets the place of the output register and of the drivers of its enable.
+     - 7.14 - 3.4 - 0.25 = 3.49 ns inside the block, so the stream ports are registered beside their pins. The port delay stays at 3.4 ns at the faster clock, because the output logic of the parser and the queue manager does not become faster with it, and the share inside the block falls from 4.86 ns in revision 2.0. ``m_axis_tready`` and ``s_axis_tvalid`` must each reach their registers within this share. FIFO slice 2 stands just north of the south band over the ``m_axis`` pins (x = 1,681 to 1,830 um) and blocks Metal1 to Metal4 there. The floorplan therefore gives the FIFO row's spare width to one gap just west of the pins, 3,125.76 - 4 x 702.83 - 4 x 36 = 170.4 um wide (x = 1,485.3 to 1,655.7 um), and the other four gaps keep 36 um (two halos and a 16 um channel). The egress control can be placed in that gap, and the enable nets of the output register pass north through it.
    * - AXI4-Lite port paths
-     - 14.28 - 9.4 - 0.25 = 4.63 ns. The delay stays at 9.4 ns because the wire from the control hub across the die does not become faster with the clock. Paths between ``clk`` and ``s_axil_aclk`` carry the 0.15 ns clock-pin allowance on top of the uncertainty, in both directions, as ``constraints/common.sdc`` sets it.
+     - 14.28 - 9.4 - 0.25 = 4.63 ns. The delay stays at 9.4 ns, because the wire from the control hub across the die does not become faster with the clock. Paths between ``clk`` and ``s_axil_aclk`` carry a clock-pin allowance of 0.15 ns on top of the uncertainty, in both directions.
    * - core and register reset bounds
-     - ``rst_n`` is bounded by ``set_max_delay`` to one ``clk`` period, 7.14 ns, since it is asserted asynchronously and released through its synchronizer. ``s_axil_aresetn`` is bounded the same way to one ``s_axil_aclk`` period, 14.28 ns.
+     - ``rst_n`` is asserted asynchronously and released through its synchronizer, so it is bounded by ``set_max_delay`` to one ``clk`` period (7.14 ns) instead of getting an input delay. ``s_axil_aresetn`` is bounded the same way to one ``s_axil_aclk`` period (14.28 ns).
    * - single-port SRAM read capture
-     - From the kit's slow-corner Liberty, at a clock slew of 0.05 to 0.15 ns and a load of 5 to 15 fF on the read data pins, the 512x64 macro's clock-to-output is 6.44 to 6.50 ns for rising data (6.33 to 6.38 ns falling), which is 6.76 to 6.82 ns with the 5% late derate. The output slew is then 0.05 to 0.10 ns, at which the setup of ``sg13g2_sdfrbpq_1`` on D is 0.31 to 0.35 ns at the same clock slews. With 0.25 ns of uncertainty and 0.06 to 0.13 ns of OCV on the split clock branches of the macro and its capture registers, a read needs 7.40 to 7.52 ns against the 7.14 ns period. The clock pins of each single-port macro therefore get a planned early arrival of about 0.7 ns against its capture registers, which leaves +0.3 to +0.4 ns. The clock script sets the early arrival with its figure and reason on macros found by query, and the arrival is read again on the routed database. The capture registers stand at the macro's data pins with no logic in front.
+     - In the kit's slow-corner Liberty, at a clock slew of 0.05 to 0.15 ns and a load of 5 to 15 fF on the read data pins, the clock-to-output of the 512x64 macro is 6.44 to 6.50 ns for rising data and 6.33 to 6.38 ns for falling data. The 5% late derate makes it 6.76 to 6.82 ns. The output slew is then 0.05 to 0.10 ns, at which the D setup of ``sg13g2_sdfrbpq_1`` is 0.31 to 0.35 ns at the same clock slews. With 0.25 ns of uncertainty and 0.06 to 0.13 ns of OCV on the split clock branches of the macro and its capture registers, a read needs 7.40 to 7.52 ns against the 7.14 ns period. The clock pins of each single-port macro are therefore planned to receive the clock about 0.7 ns before its capture registers, which leaves +0.3 to +0.4 ns. The clock script finds these macros by query and sets the lead, and the lead is read again on the routed database. The capture registers stand at the macro's data pins with no logic in front.
    * - single-port SRAM inputs
-     - The paths into a single-port macro (address, enables, write data and BIST) give up the same 0.7 ns. One address and enable register drives all eight incoming-label banks, and the BIST bus reaches all fourteen macros, so these registers stay where they are. They are planned to keep about 3 ns of setup slack with the clock 0.7 ns early, which is read on the routed database.
+     - The paths into a single-port macro (address, enables, write data and BIST) give up the same 0.7 ns. Their launch registers stay where they are, because one address and enable register drives all eight incoming-label banks and the BIST bus reaches all fourteen macros. These paths were planned to keep about 3 ns of setup slack with the early clock. On the routed layout of the whole run of commit ``658aafe`` they keep +1.75 ns at the slow corner (``u_lookup.row_a[3]`` to bank 5), less than planned because the early clock came out at up to 0.86 ns, and still positive.
    * - SRAM input hold
      - The macros need up to 1.1 ns of hold on address, data and enable pins at the slow corner. Each such net gets its delay before it fans out, and the hold cells are counted in the size and the channel area. At the single-port macros the early clock adds 0.7 ns to the hold margin.
    * - two-port SRAM read capture
-     - From the 256x32 macro's slow-corner Liberty at the same clock slews and loads, clock-to-output on the read port is 5.29 to 5.34 ns for rising data (5.18 to 5.23 ns falling), which is 5.55 to 5.61 ns with the 5% late derate. With the capture flop's setup of 0.31 to 0.35 ns, 0.25 ns of uncertainty and 0.1 ns of wire, a read needs 6.23 to 6.28 ns, about 6.3 ns, so the frame FIFO macros stay on the branch of their capture registers with no planned skew.
+     - At the same clock slews and loads, the slow-corner clock-to-output of the 256x32 macro's read port is 5.29 to 5.34 ns for rising data and 5.18 to 5.23 ns for falling data, or 5.55 to 5.61 ns with the 5% late derate. With the capture flop's setup of 0.31 to 0.35 ns, 0.25 ns of uncertainty and 0.1 ns of wire, a read needs 6.23 to 6.28 ns. The frame FIFO macros therefore stay on the branch of their capture registers with no planned skew.
    * - lookup decode cycle
-     - The third cycle of the loop decodes the entry, selects the next exposed label from the context and picks one of eight banks, from a bank's capture register into the address register, within 7.14 - 0.25 = 6.89 ns less the capture register's clock-to-output and the address register's setup. The banks stand at the west and east edges of the die. The entry fields sit at the inner ends of the two columns, which are about 1,537 um apart (3,125.76 - 2 x 784.48 - 2 x 10 um of halo), so a decode path runs about half of that across to the lookup unit in the centre, and the two channels of a column lie about 520 um apart in height (one pair of 502.68 um and two halos). The wire delay on this path is read from the first placement at 7.14 ns.
+     - The third cycle of the loop runs from a bank's capture register into the address register. It decodes the entry, selects the next exposed label from the context and picks one of eight banks within 7.14 - 0.25 = 6.89 ns, less the capture register's clock-to-output and the address register's setup. The banks stand at the west and east edges of the die, and the entry fields sit at the inner ends of the two columns. These ends are about 1,537 um apart (3,125.76 - 2 x 784.48 - 2 x 10 um of halo), so a decode path runs about half that distance to the lookup unit in the centre. The two channels of a column lie about 520 um apart in height (one pair of 502.68 um and two halos). The wire delay of this path is read from the first placement at 7.14 ns.
    * - data transition
      - The kit's Liberty tables are characterized for input transitions from 0.0186 to 2.5074 ns, and their pin limits sit at the last point, so a slew near the limit is read from the widest and least accurate step of each table and gives the next cell a slow, noise-prone edge. The data limit is the smaller of half the characterized range (1.254 ns) and 15% of the 7.14 ns period (1.071 ns), rounded down to 1.07 ns. Every net, resets and scan paths included, must meet it at the slow corner.
    * - clock transition
-     - 5% of the period, 0.357 ns, rounded down to 0.35 ns. That is about a third of the data limit and below the table point of 0.6408 ns, so that an edge's slope adds little to the insertion delay and to the spread between the corners. It holds for every net of both clock trees and of the gated branches. The constraints set 1.07 ns for data and 0.35 ns for clocks, and the clock tree is still aimed at 150 ps at the sinks.
+     - 5% of the period is 0.357 ns, rounded down to 0.35 ns. That is about a third of the data limit and below the table point of 0.6408 ns, so that an edge's slope adds little to the insertion delay and to the spread between the corners. It holds for every net of both clock trees and of the gated branches. Both transition limits are set in the constraints, and the clock tree is still aimed at 150 ps at the sinks.
 
 Power
 ~~~~~
@@ -364,7 +364,7 @@ Static IR drop is limited to 2% (24 mV) per rail at 1.25 times full-load power. 
 
 Idle standard-cell power must be at most 15% of full load and power at 25% load at most 40%. If the power above idle grows in proportion to the load, idle at its limit gives 15 + 0.25 x 85 = 36.25% at 25% load. The 25% budget would allow idle up to 20% (x + 0.25 (100 - x) = 40), so the idle budget is the one that binds, and the clock trunk, which toggles while the block is idle, must fit inside it. The three figures are measured on the idle, load25 and workload runs.
 
-The targets are shares of full load, so they stand at the faster clock. Full-load standard-cell power scales about with the clock: revision 2.0's 21.9 mW at 117.5 MHz gives about 26 mW at 140 MHz (21.9 x 140.06 / 117.5 = 26.1), an estimate. The IR drop at 1.25 times full load rises with it from revision 2.0's 0.61% to about 0.73% against 2%, also an estimate until it is measured. The testbench's default period is revision 2.0's 8.51 ns, so every own bench run that gives activity for power passes ``+period_ns=7.14``, and the power check fails on activity whose clock period is not the constraints' period. Measured figures are in the run records.
+The targets are shares of full load, so they stand at the faster clock. Full-load standard-cell power grows about in proportion to the clock, and revision 2.0's 21.9 mW at 117.5 MHz gives an estimate of about 26 mW at 140 MHz (21.9 x 140.06 / 117.5 = 26.1). The IR drop at 1.25 times full load rises with it, from 0.61% in revision 2.0 to an estimated 0.73% against 2%. The whole sign-off run of commit ``658aafe`` measured 25.78 mW in the standard cells at full load (64.15 mW in all, typical corner) and an IR drop of 0.86% on VDD at 1.25 times full load at the slow corner. The testbench's default period is still revision 2.0's 8.51 ns. Every bench run that gives activity for the power figures therefore passes ``+period_ns=7.14``, and the power check refuses activity whose clock period differs from the constraints'.
 
 Outline
 ~~~~~~~
@@ -385,7 +385,7 @@ Risks
 
 * The third loop cycle must reach from the capture register of the farthest bank to the lookup unit and back to the address register within one period.
 * The 1P SRAM read does not fit one period without the planned early clock, and the 2P read leaves less than a nanosecond.
-* The stream ports have 3.49 ns inside the block, and FIFO slice 2 blocks the lower layers north of the ``m_axis`` pins.
+* The stream ports have only 3.49 ns inside the block, and FIFO slice 2 blocks the lower layers north of the ``m_axis`` pins.
 * The 256 stream bits and the realigner converge on the south edge under the TopMetal straps and their via stacks.
 * The clock trunk toggles while the block is idle.
 * The long incoming-label banks leave narrow channels, most of all at the small end of the outline.

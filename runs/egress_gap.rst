@@ -14,7 +14,7 @@ The flow's own figure after the ECO stage was -0.032 ns with two slew violations
 Cause
 -----
 
-The ``m_axis`` pins stand at x = 1,681 to 1,822 um on the south edge, under FIFO slice 2 (x = 1,602 to 2,305 um with
+The ``m_axis`` pins stand at x = 1,681 to 1,829 um on the south edge, under FIFO slice 2 (x = 1,602 to 2,305 um with
 the row's five even gaps of 62.9 um). The slice blocks Metal1 to Metal4 from the band to the row's top at y = 234 um.
 The placer put the egress control (the acceptance flag, the skid pointers and the output gate) north of the slice at
 y = 246 to 295 um and spread the output register from y = 11 to 401 um. The ``m_axis_tready`` port net carried

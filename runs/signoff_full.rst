@@ -542,6 +542,44 @@ build folder, in 47 minutes (2,794 s), beside the rebuild of release 1.1's sign-
 The final DEF and GDS equal those of ``f33c681`` byte for byte, so ``rebuilt`` and ``record`` passed. DRC took 1,927 s
 and LVS 1,850 s.
 
+The sign-off report, check by check::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 3 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  size         2 of 2 items passed, 7 s
+    PASS  structure    7 of 7 items passed, 45 s
+    PASS  bench        16 of 16 items passed, 54 s
+    PASS  equiv        6 of 6 items passed, 112 s
+    PASS  crossings    4 of 4 items passed, 122 s
+    PASS  placement    3 of 3 items passed, 143 s
+    PASS  antenna      1 of 1 items passed, 165 s
+    PASS  coverage     3 of 3 items passed, 174 s
+    PASS  parasitics   3 of 3 items passed, 205 s
+    PASS  electrical   19 of 19 items passed, 206 s
+    PASS  slack        39 of 39 items passed, 223 s
+    PASS  gatesim      24 of 24 items passed, 232 s
+    PASS  grid         7 of 7 items passed, 279 s
+    PASS  corners      12 of 12 items passed, 312 s
+    PASS  macros       11 of 11 items passed, 338 s
+    PASS  rtl          6 of 6 items passed, 382 s
+    PASS  mutants      2 of 2 items passed, 383 s
+    PASS  exceptions   3 of 3 items passed, 444 s
+    PASS  clocks       16 of 16 items passed, 444 s
+    PASS  constrained  19 of 19 items passed, 444 s
+    PASS  sdc          21 of 21 items passed, 450 s
+    PASS  power        4 of 4 items passed, 470 s
+    PASS  routing      6 of 6 items passed, 968 s
+    PASS  ir           2 of 2 items passed, 1079 s
+    PASS  lvs          11 of 11 items passed, 1850 s
+    PASS  drc          3 of 3 items passed, 1927 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS marabou_lse: 31 passed; not applicable: frozen, levels, faults
+
 ==============================  ===========================================================================
 figure                          whole run of ``658aafe``
 ==============================  ===========================================================================

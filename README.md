@@ -1,14 +1,14 @@
 # Marabou-LSE
 
-Marabou-LSE is the MPLS label-switching engine of a carrier Ethernet access switch. It takes frames from the parser on a 128-bit AXI4-Stream, rewrites each label stack from its incoming-label and tunnel tables (swap, pop and look up again, push, penultimate-hop pop with the IPv4 update), and passes the frame to the queue manager with its egress port and traffic class. Software loads the tables and reads the counters over AXI4-Lite. The block is flat, on IHP SG13G2, with fourteen SRAM macros and 38,058 placed cells.
+Marabou-LSE is the MPLS label-switching engine of a carrier Ethernet access switch. It takes frames from the parser on a 128-bit AXI4-Stream, rewrites each label stack from its incoming-label and tunnel tables, and passes the frame to the queue manager with its egress port and traffic class. Software loads the tables over AXI4-Lite. The block is flat, on IHP SG13G2, with fourteen SRAM macros and 38,058 placed cells.
 
-The head holds revision 3.0, the 140 MHz grade of the block: `clk` at 7.14 ns and `s_axil_aclk` at 14.28 ns, with release 2.1's function (CONTROL.STACK_EXC) in the RTL. Outline, pins, macro set, grid and supply taps are revision 2.0's. Each single-port macro takes its clock about 0.7 ns ahead of its capture registers, and the FIFO row leaves one wide gap west of the `m_axis` pins for the egress.
+The head holds revision 3.0, the 140 MHz grade: `clk` at 7.14 ns, `s_axil_aclk` at 14.28 ns, and release 2.1's CONTROL.STACK_EXC in the RTL, on revision 2.0's outline, pins, macros, grid and supply taps. Each single-port macro is clocked about 0.7 ns ahead of its capture registers, and the FIFO row leaves one wide gap west of the `m_axis` pins for the egress.
 
 ![Routed layout](doc/layout_routed.png)
 
 ## Targets and results
 
-Figures come from the whole run of commit `658aafe` (`make signoff`, `runs/signoff_full.rst`): sign-off's checks, or the project's own checks where sign-off does not measure the target.
+Figures come from the whole run of commit `658aafe` (`runs/signoff_full.rst`), by sign-off or, where it measures nothing, by the project's own checks.
 
 | target | limit | revision 3.0 |
 |---|---|---|
@@ -37,11 +37,11 @@ The SRAM share of the power rests on the kit's typical Liberty and is an estimat
 
 ## Status
 
-Revision 3.0 is signed off. The whole run of commit `658aafe`, from a clean checkout beside the locked limits with an empty build folder, ended `SIGNOFF PASS marabou_lse` (31 passed) in 47 minutes, with all 21 own checks, the floorplan check of the final layout and the views against sign-off's parasitics passing, and its release run on that build (`--release`) also passed. The RTL is frozen at `62c6b2c`: timing closed by clock skew, floorplan, placement and repair, with no RTL change. The signoff/pending file holds no row.
+Revision 3.0 is signed off. The whole run of commit `658aafe`, from a clean checkout beside the locked limits with an empty build folder, ended `SIGNOFF PASS marabou_lse` (31 passed), with all 21 own checks, the final floorplan check and the views check passing, and its `--release` run on that build passed too. The RTL is frozen at `62c6b2c`, since skew, floorplan, placement and repair closed timing. `signoff/pending` holds no row.
 
 Open or not run:
 
-- The mutant score is 26 of 30, exactly the bar. The survivors are registers without reset that are always written before they are read and a gate enable that changes only power, and the proofs behind the score have ended differently between runs (27 of 30 on the same layout earlier).
+- The mutant score is 26 of 30, exactly the bar, and rests on proofs that have ended differently between runs (27 of 30 earlier on the same RTL).
 - The kit's extra DRC rules ran in 121 windows over the spare groups, the reset trunks, the macro clock branches, the egress and a grid over the die, on the whole run's GDS; their result is recorded in `runs/drc_extra_rules.rst`. Density was not run, because the block carries no metal fill and the chip integrator fills it.
 - `make release-1` gave release 1.0 its earlier verdict and both final DEFs equal to the earlier rebuild's, but release 1.1's sign-off was killed when the machine ran out of memory. Run again alone on that build it gave its earlier verdict, `SIGNOFF OPEN marabou_lse_eco1` (`runs/signoff_full.rst`).
 
@@ -59,7 +59,7 @@ Open or not run:
 
 ## Building
 
-The project needs the installed `signoff` command (`signoff help`), which is its sign-off, the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, Verilator, KLayout, and the synthesis, layout, simulation and equivalence tools listed with their versions in `tools/README.rst`. `THREADS` (default 4) sets every tool's thread count.
+The project needs the installed `signoff` command, which is its sign-off, the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, Verilator, KLayout, and the tools listed in `tools/README.rst`. `THREADS` (default 4) sets every tool's thread count.
 
 | command | what it does |
 |---|---|
