@@ -216,7 +216,8 @@ folder beside the worktree. Run so from an empty build folder, it gave ``SIGNOFF
 own checks 19 of 19 on both layouts, and both final DEFs equal to the earlier rebuild's byte for byte. The sign-off
 run of release 1.1 was killed by the kernel when the machine ran out of memory, with four sign-off runs at once, and
 run again alone on the same build, where it gave ``SIGNOFF OPEN marabou_lse_eco1`` on the mutant score alone, 25 of
-30, as before (``runs/signoff_full.rst``).
+30, as before. ``make release-1`` was then run once more from an empty build folder and ended without an error,
+with both verdicts, own checks and final DEFs as before (``runs/signoff_full.rst``).
 
 Release 1.0
 -----------

@@ -645,6 +645,14 @@ built, with ``signoff run signoff/marabou_lse_eco1.toml -j 4`` and the same lock
 
     SIGNOFF OPEN marabou_lse_eco1 (not signed off): 31 passed; open: mutants; not applicable: levels, faults
 
-The mutant score was 25 of 30 (83.3%) against 85%, under the pending row of commit ``94101dc``. ``make release-1``
-itself has therefore not ended without an error in this form, and its release 1.1 verdict rests on this second run.
+The mutant score was 25 of 30 (83.3%) against 85%, under the pending row of commit ``94101dc``.
+
+``make release-1 THREADS=4`` was then run once more from an empty build folder, beside the extra-rule DRC windows
+alone, and ended without an error in 79 minutes::
+
+    SIGNOFF PASS marabou_lse: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF OPEN marabou_lse_eco1 (not signed off): 31 passed; open: mutants; not applicable: levels, faults
+
+Own checks passed 19 of 19 on each layout, the models from sign-off's parasitics differed in no class beyond 20 ps,
+and both final DEFs again equal the earlier rebuild's byte for byte (``8e132fb3...`` and ``b2f842ba...``).
 

@@ -16,17 +16,15 @@ Figures come from the whole run of commit `658aafe` (`runs/signoff_full.rst`), b
 | worst setup path: slow; typical and fast | | incoming-label bank 0 read capture; `s_axis_tvalid` to the ingress ready register |
 | hold slack in `func`: slow, typical, fast | 0 ns | +0.335, +0.206, +0.116 ns |
 | setup and hold slack in `shift` at 25 MHz, worst corner | 0 ns | +17.07 ns, +0.116 ns |
-| single-port read, worst bank at the slow corner; early clock of the ten macros | 0 ns | +0.400 ns; 0.69 to 0.86 ns ahead of the capture registers |
+| single-port read, worst bank, slow; early clock of the ten macros; their inputs | 0 ns | +0.400 ns; 0.69 to 0.86 ns; +1.75 ns |
 | stream and register port paths, block's own timing, slow corner | 0 ns | streams +0.439 ns (`s_axis_tvalid`), `m_axis_tready` +0.492 ns; register interface +2.04 ns |
-| worst transition, slow corner | 1.07 ns (constraints) | 0.873 ns |
-| clock-pin slew, typical corner | 150 ps | 74 ps |
+| worst transition, slow; clock-pin slew, typical | 1.07 ns; 150 ps | 0.873 ns; 74 ps |
 | frames of 64 bytes with three labels; first beat in to first beat out | 4 cycles; 20 cycles | 4.00 cycles (17.9 Gb/s); 18 cycles |
 | idle and 25% load standard-cell power, share of full load | 15%, 40% | 9.1%, 36.1% |
 | full-load power, typical corner | | 64.15 mW, 25.78 mW of it in standard cells |
 | IR drop at 1.25 times full load, worst rail: slow, typical | 2% | 0.86%, 0.80% (VDD) |
 | flops behind clock gates | 90% | 98.4% (8,302 of 8,433, the 106 spare flops ungated) |
-| SRAMs enabled while idle; incoming-label bank enables per lookup | none; one | none; one (1,920 for 1,920 lookups) |
-| memory enables at the macro pins in reset, idle, or on two banks | none | none, in 36 runs on the RTL and both netlists |
+| SRAMs enabled while idle; bank enables per lookup; enables at the macro pins in reset, idle or on two banks | none; one; none | none; one (1,920 for 1,920); none in 36 runs on the RTL and both netlists |
 | mean insertion difference of the two clock trees: slow, fast | 0.15 ns | +0.009, -0.040 ns |
 | spare groups of 19 cells, farthest standard cell of the final layout | 250 um | 53 groups, 230.3 um |
 | DRC, LVS, routing, antennas | no marker | none |
@@ -43,7 +41,6 @@ Open or not run:
 
 - The mutant score is 26 of 30, exactly the bar, and rests on proofs that have ended differently between runs (27 of 30 earlier on the same RTL).
 - The kit's extra DRC rules ran in 121 windows over the spare groups, the reset trunks, the macro clock branches, the egress and a grid over the die, on the whole run's GDS; their result is recorded in `runs/drc_extra_rules.rst`. Density was not run, because the block carries no metal fill and the chip integrator fills it.
-- `make release-1` gave release 1.0 its earlier verdict and both final DEFs equal to the earlier rebuild's, but release 1.1's sign-off was killed when the machine ran out of memory. Run again alone on that build it gave its earlier verdict, `SIGNOFF OPEN marabou_lse_eco1` (`runs/signoff_full.rst`).
 
 ## Releases
 
@@ -55,7 +52,7 @@ Open or not run:
 | 2.1 | commit `4f3308f`, a metal-only ECO on 2.0 | `4f3308f` | `SIGNOFF PASS marabou_lse_eco2` | `make release-2` |
 | 3.0 | commit `658aafe` | `658aafe` | `SIGNOFF PASS marabou_lse`; its release run passed on that build | `make signoff` |
 
-`make release-1` and `make release-2` check their commit out in a git worktree under the build folder, write the limits files that the commit holds into a lock folder beside it, and run that commit's own `make signoff`. `make release-2` gave revision 2.0 and release 2.1 their earlier verdicts with final DEFs equal to their whole run's. The history of every release is in `doc/releases.rst`.
+`make release-1` and `make release-2` check their commit out in a git worktree under the build folder, write the limits files that the commit holds into a lock folder beside it, and run that commit's own `make signoff`. Run from an empty build folder, each gave its commit's earlier verdicts with final DEFs equal to the earlier runs' (`runs/signoff_full.rst`). The history of every release is in `doc/releases.rst`.
 
 ## Building
 
