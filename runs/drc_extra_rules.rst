@@ -219,3 +219,24 @@ What was not run
 * Rules whose context reaches beyond the 30 um halo are seen only in part.
 * Release 2.1's metal was not checked with the extra rules. Its base layers are
   revision 2.0's, and sign-off's main deck passed on its GDS.
+
+Revision 3.0
+------------
+
+``make drc-extra-windows THREADS=3`` ran the kit's extra rules on the checked GDS of the sign-off run of commit
+``f33c681``, whose GDS the whole run of ``658aafe`` rebuilt byte for byte, with the final DEF of that layout::
+
+    make drc-extra-windows THREADS=3 EXTRA_RULES_GDS=build/signoff/dev1/drc/checked.gds WINDOWS_DEF=build/final/marabou_lse.def
+
+``checks/drc_windows.py`` now adds a window over each macro's clock branch, from the tree buffer that the clock
+script chose as its tap to the macro's clock buffer, and one over the egress, from the FIFO row's wide gap to past
+the ``m_axis`` pins and up to the top of the row. With the 53 spare groups, the reset trunks and release 1.0's grid
+of 32 windows over the whole die, that makes 121 windows. All ran, three side by side, in 164 minutes beside the
+rebuild of releases 1.0 and 1.1::
+
+    121 windows with a 30 um halo, 272 rules
+    87469 markers in the halos alone, on 30 rules
+    PASS 0 markers outside the SRAM macros
+
+No marker lies in the area of any window, so none was fixed. The markers in the halos come from the cut edges of
+each clipped window and are not counted, as before. Density was not run, since the block carries no metal fill.

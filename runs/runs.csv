@@ -71,3 +71,4 @@ signoff_dev_3_0,sign-off of the routed layout of f33c681 (FAIL only on record an
 signoff_whole_3_0,whole sign-off of revision 3.0 from a clean clone beside the locked limits (PASS; 31 passed; own checks 21 of 21; views 0.0 ps; spare reach 230.3 um),0.400,0.00,0.116,,0,2704193,55.7,658aafe,signoff_full.rst
 release_2_rebuild,revision 2.0 and release 2.1 rebuilt from 4f3308f by make release-2 (2.0 OPEN on mutants 25 of 30; 2.1 PASS; own checks 20 and 22; DEFs equal),1.573,0.00,0.113,,0,2696361,55.5,62c6b2c,signoff_full.rst
 release_1_rebuild,releases 1.0 and 1.1 rebuilt from 94101dc by make release-1 (1.0 PASS; 1.1 sign-off killed out of memory and run again alone: OPEN on mutants 25 of 30; then make release-1 again without error: 1.0 PASS, 1.1 OPEN; own checks 19 and 19; DEFs equal),1.313,0.00,0.110,,0,2655915,54.7,62c6b2c,signoff_full.rst
+drc_extra_windows_3_0,revision 3.0 kit's extra rules in 121 windows (spares, reset trunks, 14 macro clock branches, egress, grid) on the GDS of the whole run (PASS: 0 markers),,,,,0,,,658aafe,drc_extra_rules.rst

@@ -40,7 +40,7 @@ Revision 3.0 is signed off. The whole run of commit `658aafe`, from a clean chec
 Open or not run:
 
 - The mutant score is 26 of 30, exactly the bar, and rests on proofs that have ended differently between runs (27 of 30 earlier on the same RTL).
-- The kit's extra DRC rules ran in 121 windows over the spare groups, the reset trunks, the macro clock branches, the egress and a grid over the die, on the whole run's GDS; their result is recorded in `runs/drc_extra_rules.rst`. Density was not run, because the block carries no metal fill and the chip integrator fills it.
+- The kit's extra DRC rules, which a release of this size leaves out, ran apart in 121 windows over the spare groups, the reset trunks, the 14 macro clock branches, the egress and a grid over the die, with no marker (`runs/drc_extra_rules.rst`). Density was not run, because the block carries no metal fill and the chip integrator fills it.
 
 ## Releases
 
