@@ -25,13 +25,13 @@ Attempts
 
 Two changes were judged at placement, with ideal clocks, on the placed design of each.
 
-================================================  ===============  ==========  ==================================
-floorplan                                         ``m_axis_tready``  HPWL      result
-================================================  ===============  ==========  ==================================
-five even gaps of 62.9 um (revision 2.0)          +0.188 ns        3.245 m     routed -0.101 ns
-one gap of 170.4 um west of the pins, four of 36  +0.463 ns        3.254 m     kept, routed +0.492 ns
-the same, egress cone held in a region            -1.370 ns        3.473 m     dropped
-================================================  ===============  ==========  ==================================
+================================================  =================  ==========  ==================================
+floorplan                                         ``m_axis_tready``  HPWL        result
+================================================  =================  ==========  ==================================
+five even gaps of 62.9 um (revision 2.0)          +0.188 ns          3.245 m     routed -0.101 ns
+one gap of 170.4 um west of the pins, four of 36  +0.463 ns          3.254 m     kept, routed +0.492 ns
+the same, egress cone held in a region            -1.370 ns          3.473 m     dropped
+================================================  =================  ==========  ==================================
 
 The region held the 1,044 cells that ``m_axis_tready`` reaches, with the output register's flops, in the band from
 the gap's west edge to past the pins and up to the top of the FIFO row. Repair buffers join no region, so the
