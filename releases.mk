@@ -3,6 +3,7 @@
 # it was judged, are written into a lock folder beside the worktree.
 RELEASE_1_COMMIT := 94101dc228f0ae1257bddfb2eb063a242721e5c5
 RELEASE_2_COMMIT := 4f3308f00efbf02883e9f156a8f8967ffa834082
+RELEASE_3_COMMIT := 658aafe02e0661a00aac66d6fcf63c4ca6d133a1
 RELEASE_DIR := $(BUILD)/releases
 
 # $(1) name, $(2) commit
@@ -23,7 +24,7 @@ define release_run
 	done; exit $$status
 endef
 
-.PHONY: release-1 release-2
+.PHONY: release-1 release-2 release-3
 
 # releases 1.0 and 1.1, the second an ECO on the first
 release-1:
@@ -32,3 +33,8 @@ release-1:
 # revision 2.0 and release 2.1, the second an ECO on the first
 release-2:
 	$(call release_run,release-2,$(RELEASE_2_COMMIT))
+
+
+# revision 3.0, the 140 MHz grade
+release-3:
+	$(call release_run,release-3,$(RELEASE_3_COMMIT))
