@@ -20,8 +20,9 @@ LOADS := idle load25 workload
 OWN_CHECKS := scan-shift scan-shift-bad scan-chains-bad xreset xreset-bad sram-enables sram-enables-bad power-shares power-shares-bad power-period-bad \
 	clock-tree clock-tree-bad utilization utilization-bad gating-final ir-full-load ir-full-load-bad
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks $(OWN_CHECKS) power-breakdown
 .SECONDARY: $(foreach load,$(LOADS) idle_gates_open,$(POWER_DIR)/$(load)_window.vcd $(POWER_DIR)/$(load).rpt) \
+	$(foreach load,$(LOADS),$(POWER_DIR)/$(load)_cells.json $(POWER_DIR)/$(load)_flop_clock.json) \
 	$(foreach run,idle workload,$(POWER_DIR)/$(run)_sram.vcd $(POWER_DIR)/$(run)_sram.log)
 
 own-checks:
@@ -131,6 +132,18 @@ power-shares: $(foreach load,$(LOADS),$(POWER_DIR)/$(load).rpt)
 	@echo "$(ROUTED_DB), parasitics $(CHECKS_DIR)/parasitics_typ.spef, typical corner"
 	@python3 checks/power_shares.py $(foreach load,$(LOADS),--report $(load) $(POWER_DIR)/$(load).rpt) > $(POWER_DIR)/shares.txt; \
 		status=$$?; cat $(POWER_DIR)/shares.txt; exit $$status
+
+# Power by class of cell at each load (checks/power_breakdown.py), on the same activity and parasitics as the power
+# shares. A record-making run, not one of the own checks.
+$(POWER_DIR)/%_cells.json $(POWER_DIR)/%_flop_clock.json &: $(POWER_DIR)/%_window.vcd $(CHECKS_DIR)/parasitics_typ.spef checks/power_breakdown.tcl
+	$(call analysis_run,checks/power_breakdown.tcl,power_breakdown_$*,ROUTED_DB=$(ROUTED_DB) SPEF=$(CHECKS_DIR)/parasitics_typ.spef SDC_FILE=$(SDC_FILE) ACTIVITY=$< OUT_PREFIX=$(POWER_DIR)/$*) \
+		|| { tail -5 $(CHECKS_DIR)/power_breakdown_$*.log; exit 1; }
+
+power-breakdown: $(SIM_NETLIST) $(foreach load,$(LOADS),$(POWER_DIR)/$(load)_cells.json $(POWER_DIR)/$(load)_flop_clock.json) checks/power_breakdown.py
+	@echo "$(ROUTED_DB), parasitics $(CHECKS_DIR)/parasitics_typ.spef, typical corner"
+	@cd checks && python3 power_breakdown.py --netlist $(abspath $(FINAL_NETLIST)) --csv $(abspath $(POWER_DIR))/breakdown.csv \
+		$(foreach load,$(LOADS),--load $(load) $(abspath $(POWER_DIR))/$(load)_cells.json $(abspath $(POWER_DIR))/$(load)_flop_clock.json) \
+		> $(abspath $(POWER_DIR))/breakdown.txt; status=$$?; cat $(abspath $(POWER_DIR))/breakdown.txt; exit $$status
 
 # the idle run's activity with every clock gate held open
 $(POWER_DIR)/idle_gates_open_window.vcd: $(POWER_DIR)/idle_window.vcd
