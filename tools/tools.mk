@@ -10,3 +10,6 @@ layout_run = env $(3) $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) -l
 
 layout_version = $(LAYOUT) --version
 synthesis_version = $(SYNTHESIS) --version
+
+# laypnr's own settings for every layout step (flow/setup.tcl sources them)
+export LAYOUT_HOOKS := $(abspath tools/layout_hooks.tcl)
