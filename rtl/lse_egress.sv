@@ -130,8 +130,17 @@ module lse_egress (
     end
   end
 
+  // A beat is written to the skid only when it cannot go straight out, which needs a beat in the output register,
+  // a cut or a beat already in the skid. Only then, and only at the tail entry, does the beat reach an entry's data
+  // pins, so that the beats that go straight out leave the four entries still.
+  logic skid_may_write;
+  assign skid_may_write = beat_valid & (m_axis_tvalid | cut | skid_ready);
+
   for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_skid
     logic entry_clk;
+    logic [127:0] entry_data;
+
+    assign entry_data = beat_data & {128{skid_may_write & (skid_tail == 2'(i))}};
 
     lse_clock_gate u_entry_gate (
       .clk         (unit_clk),
@@ -154,7 +163,7 @@ module lse_egress (
         stored_port <= '0;
         stored_tc <= '0;
       end else begin
-        stored_data <= beat_data;
+        stored_data <= entry_data;
         stored_keep <= beat_keep;
         stored_last <= beat_last;
         stored_port <= beat_port;

@@ -223,13 +223,18 @@ module lse_realigner #(
     logic [127:0] entry_data;
     logic entry_last;
 
+    // An entry loads from the FIFO only on an arriving beat with the count at its place or one above, so the
+    // FIFO's read data reaches its data pins only then; the beats bound for other entries leave it still.
+    logic [127:0] fifo_data;
+    assign fifo_data = fifo_read_data & {128{arrive & ((queue_count == 4'(i)) | (queue_count == 4'(i + 1)))}};
+
     if (i + 1 < QUEUE_DEPTH) begin : g_shift
       assign shift_in = (queue_count > 4'(i + 1));
-      assign entry_data = shift_in ? queue_data[i+1] : fifo_read_data;
+      assign entry_data = shift_in ? queue_data[i+1] : fifo_data;
       assign entry_last = shift_in ? queue_last[i+1] : flight_last[2];
     end else begin : g_tail
       assign shift_in = 1'b0;
-      assign entry_data = fifo_read_data;
+      assign entry_data = fifo_data;
       assign entry_last = flight_last[2];
     end
 

@@ -82,6 +82,11 @@ module lse_sram_2p_256x32 (
     .gated_clk   (collar_clk)
   );
 
+  // The macro's read data reaches the compare register only in a BIST run, so that the frames read in function
+  // leave its data pins still.
+  logic [31:0] bist_read_data;
+  assign bist_read_data = read_data & {32{bist_en}};
+
   // read data is registered before the compare, since the macro's
   // clock-to-output leaves no room for logic in front of a register
   always_ff @(posedge collar_clk or negedge rst_n) begin
@@ -95,7 +100,7 @@ module lse_sram_2p_256x32 (
       // no BIST access here from address 256 up
       read_pending <= bist_check && bist_men;
       read_pattern <= bist_pattern;
-      captured <= read_data;
+      captured <= bist_read_data;
       compare_pending <= read_pending;
       compare_pattern <= read_pattern;
     end
