@@ -68,61 +68,77 @@ $(SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/synth.sha
 	$(synthesis_run)
 	python3 checks/cell_counts.py $@ | tee $(SYNTH_DIR)/cell_counts.txt
 
-$(STAMPS)/floorplan.sha: $(SYNTH_DIR)/$(DESIGN).v FORCE
-	$(call stamp,$< flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pin_places.txt constraints/common.sdc $(FUNC_SDC))
+# The bench's full-load run on the RTL. Every layout step prices the power of its port activity (flow/setup.tcl and
+# the hooks that the tools' make include names), so that placement and repair keep the nets that switch most short
+# and their drivers small.
+ACTIVITY_DIR := $(BUILD)/activity
+ACTIVITY_VCD := $(ACTIVITY_DIR)/workload.vcd
+export POWER_TEST_VCD := $(abspath $(ACTIVITY_VCD))
+
+$(STAMPS)/activity.sha: FORCE
+	$(call stamp,$(BENCH_RTL) $(BENCH_TB) $(BENCH_CELLS) tools/checks.mk design.json,workload $(PERIOD_NS))
+
+$(ACTIVITY_VCD): $(STAMPS)/activity.sha
+	@mkdir -p $(@D)
+	$(call rtl_simulation,marabou_lse_tb,-vcd $@ $(BENCH_RTL) $(BENCH_TB) +test=workload +period_ns=$(PERIOD_NS),$(ACTIVITY_DIR)/workload.log) \
+		|| { tail -5 $(ACTIVITY_DIR)/workload.log; exit 1; }
+	grep -qx 'BENCH PASS' $(ACTIVITY_DIR)/workload.log
+
+$(STAMPS)/floorplan.sha: $(SYNTH_DIR)/$(DESIGN).v $(ACTIVITY_VCD) FORCE
+	$(call stamp,$< $(ACTIVITY_VCD) $(LAYOUT_HOOKS) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pin_places.txt constraints/common.sdc $(FUNC_SDC))
 
 $(LAYOUT_DIR)/2_scan.def: $(STAMPS)/floorplan.sha
 	@mkdir -p $(@D)
 	$(call layout_run,flow/floorplan.tcl,1_floorplan,FROM=)
 
-$(STAMPS)/pdn.sha: $(LAYOUT_DIR)/2_scan.def FORCE
-	$(call stamp,$< $(<:.def=.odb) flow/setup.tcl flow/pdn.tcl constraints/common.sdc $(FUNC_SDC))
+$(STAMPS)/pdn.sha: $(LAYOUT_DIR)/2_scan.def $(ACTIVITY_VCD) FORCE
+	$(call stamp,$< $(ACTIVITY_VCD) $(LAYOUT_HOOKS) $(<:.def=.odb) flow/setup.tcl flow/pdn.tcl constraints/common.sdc $(FUNC_SDC))
 
 $(LAYOUT_DIR)/3_pdn.def: $(STAMPS)/pdn.sha
 	$(call layout_run,flow/pdn.tcl,3_pdn,FROM=2_scan)
 
-$(STAMPS)/global.sha: $(LAYOUT_DIR)/3_pdn.def FORCE
-	$(call stamp,$< $(<:.def=.odb) flow/setup.tcl flow/place.tcl flow/scan.tcl constraints/common.sdc $(FUNC_SDC))
+$(STAMPS)/global.sha: $(LAYOUT_DIR)/3_pdn.def $(ACTIVITY_VCD) FORCE
+	$(call stamp,$< $(ACTIVITY_VCD) $(LAYOUT_HOOKS) $(<:.def=.odb) flow/setup.tcl flow/place.tcl flow/scan.tcl constraints/common.sdc $(FUNC_SDC))
 
 $(LAYOUT_DIR)/4_global.def: $(STAMPS)/global.sha
 	$(call layout_run,flow/place.tcl,4_global,FROM=3_pdn STEP=global)
 
 # the core reset tree between global placement and repair, and the spare groups after repair
-$(STAMPS)/reset.sha: $(LAYOUT_DIR)/4_global.def FORCE
-	$(call stamp,$< $(<:.def=.odb) flow/setup.tcl flow/reset_tree.tcl constraints/common.sdc $(FUNC_SDC))
+$(STAMPS)/reset.sha: $(LAYOUT_DIR)/4_global.def $(ACTIVITY_VCD) FORCE
+	$(call stamp,$< $(ACTIVITY_VCD) $(LAYOUT_HOOKS) $(<:.def=.odb) flow/setup.tcl flow/reset_tree.tcl constraints/common.sdc $(FUNC_SDC))
 
 $(LAYOUT_DIR)/4_reset.def: $(STAMPS)/reset.sha
 	$(call layout_run,flow/reset_tree.tcl,4_reset,FROM=4_global)
 	grep '^reset tree: ' $(LAYOUT_DIR)/4_reset.log
 
-$(STAMPS)/place.sha: $(LAYOUT_DIR)/4_reset.def FORCE
-	$(call stamp,$< $(<:.def=.odb) flow/setup.tcl flow/place.tcl constraints/common.sdc $(FUNC_SDC))
+$(STAMPS)/place.sha: $(LAYOUT_DIR)/4_reset.def $(ACTIVITY_VCD) FORCE
+	$(call stamp,$< $(ACTIVITY_VCD) $(LAYOUT_HOOKS) $(<:.def=.odb) flow/setup.tcl flow/place.tcl constraints/common.sdc $(FUNC_SDC))
 
 $(LAYOUT_DIR)/5_place.def: $(STAMPS)/place.sha
 	$(call layout_run,flow/place.tcl,5_place,FROM=4_reset STEP=detail)
 
-$(STAMPS)/spares.sha: $(LAYOUT_DIR)/5_place.def FORCE
-	$(call stamp,$< $(<:.def=.odb) flow/setup.tcl flow/spares.tcl constraints/common.sdc $(FUNC_SDC))
+$(STAMPS)/spares.sha: $(LAYOUT_DIR)/5_place.def $(ACTIVITY_VCD) FORCE
+	$(call stamp,$< $(ACTIVITY_VCD) $(LAYOUT_HOOKS) $(<:.def=.odb) flow/setup.tcl flow/spares.tcl constraints/common.sdc $(FUNC_SDC))
 
 $(LAYOUT_DIR)/5_spares.def: $(STAMPS)/spares.sha
 	$(call layout_run,flow/spares.tcl,5_spares,FROM=5_place)
 	grep '^spares: ' $(LAYOUT_DIR)/5_spares.log
 
 # from the clock tree on, repair sees the slow and the fast corner
-$(STAMPS)/cts.sha: $(LAYOUT_DIR)/5_spares.def FORCE
-	$(call stamp,$< $(<:.def=.odb) flow/setup.tcl flow/clock.tcl constraints/common.sdc $(FUNC_SDC) $(FLOW_SDC))
+$(STAMPS)/cts.sha: $(LAYOUT_DIR)/5_spares.def $(ACTIVITY_VCD) FORCE
+	$(call stamp,$< $(ACTIVITY_VCD) $(LAYOUT_HOOKS) $(<:.def=.odb) flow/setup.tcl flow/clock.tcl constraints/common.sdc $(FUNC_SDC) $(FLOW_SDC))
 
 $(LAYOUT_DIR)/6_cts.def: $(STAMPS)/cts.sha
 	$(call layout_run,flow/clock.tcl,6_cts,FROM=5_spares CORNERS="slow fast" SDC_FILE=$(abspath $(FLOW_SDC)))
 
-$(STAMPS)/route.sha: $(LAYOUT_DIR)/6_cts.def FORCE
-	$(call stamp,$< $(<:.def=.odb) flow/setup.tcl flow/route.tcl constraints/common.sdc $(FUNC_SDC) $(FLOW_SDC))
+$(STAMPS)/route.sha: $(LAYOUT_DIR)/6_cts.def $(ACTIVITY_VCD) FORCE
+	$(call stamp,$< $(ACTIVITY_VCD) $(LAYOUT_HOOKS) $(<:.def=.odb) flow/setup.tcl flow/route.tcl constraints/common.sdc $(FUNC_SDC) $(FLOW_SDC))
 
 $(LAYOUT_DIR)/7_route.def: $(STAMPS)/route.sha
 	$(call layout_run,flow/route.tcl,7_route,FROM=6_cts CORNERS="slow fast" SDC_FILE=$(abspath $(FLOW_SDC)))
 
-$(STAMPS)/eco.sha: $(LAYOUT_DIR)/7_route.def FORCE
-	$(call stamp,$< $(<:.def=.odb) flow/setup.tcl flow/eco.tcl constraints/common.sdc $(FUNC_SDC) $(FLOW_SDC))
+$(STAMPS)/eco.sha: $(LAYOUT_DIR)/7_route.def $(ACTIVITY_VCD) FORCE
+	$(call stamp,$< $(ACTIVITY_VCD) $(LAYOUT_HOOKS) $(<:.def=.odb) flow/setup.tcl flow/eco.tcl constraints/common.sdc $(FUNC_SDC) $(FLOW_SDC))
 
 $(FINAL_DIR)/$(DESIGN).def: $(STAMPS)/eco.sha
 	@mkdir -p $(@D)

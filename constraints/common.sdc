@@ -20,8 +20,8 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_max_fanout 8 [current_design]
 
 # transition limits
-# Derived in the specification (Transition limits) from the core period and the range of the Liberty tables, and
-# tighter than the Liberty pin limits, which reach the last table point.
+# Derived in the specification (Budgets, Timing: data and clock transition) from the core period and the range of
+# the Liberty tables, and tighter than the Liberty pin limits, which reach the last table point.
 set_max_transition 1.07 [current_design]
 set_max_transition -clock_path 0.35 [all_clocks]
 

@@ -33,10 +33,11 @@ foreach inst [$block getInsts] {
 }
 
 # trees
-# The kit's fanout limit of eight holds on clock nets too. The tree would take the constraints' clock transition
-# limit as its aim, which sign-off's 150 ps at the clock pins at the typical corner does not allow, so the sinks'
-# slew is held to that figure instead.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.25 -max_sink_slew 0.15
+# The kit's fanout limit of eight holds on clock nets too, and each leaf drives at most seven sinks, so that a
+# metal-only ECO finds a leaf with room for a spare flop next to its register (specification, Spare cells). The
+# tree would take the constraints' clock transition limit as its aim, which sign-off's 150 ps at the clock pins at
+# the typical corner does not allow, so the sinks' slew is held to that figure instead (an aim of 120 ps).
+clock_tree_synthesis -sink_clustering_size 7 -max_skew 0.25 -max_sink_slew 0.15
 set_propagated_clock [all_clocks]
 
 # The capture gate of a bank sits in the bank wrapper, and that of the frame fifo one level above the slices. Behind
@@ -109,11 +110,32 @@ dict for {name branch} $macro_branches {
 detailed_placement
 estimate_parasitics -placement
 
+# insertion delay kept for the chip
+# The chip times the ports against revision 3.0's insertion delays (integration notes, Clocks), and the tree that
+# the power recovery builds is shallower: 2.230 ns of mean arrival at the slow corner on these estimates, against
+# 2.374 ns on revision 3.0's. Buffers between the clk pin and the whole tree bring the mean back to that figure,
+# where revision 3.0's routed tree gave the chip 2.322 ns; s_axil_aclk follows through its balance chain below.
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+set insertion_target 2.374
+set root_buffers 0
+while {[mean_clock_arrival clk slow] < $insertion_target - 0.03 && $root_buffers < 8} {
+    set port [$block findBTerm clk]
+    set box [$port getBBox]
+    insert_buffer -net [[$port getNet] getName] -buffer_cell sg13g2_buf_8 \
+        -location [list [expr {[$box xMax] / double($dbu) + 20}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name clock_insertion -net_name clock_insertion_net
+    estimate_parasitics -placement
+    incr root_buffers
+}
+puts [format "clock: %d insertion buffers at the clk pin, mean arrival %.3f ns at the slow corner" $root_buffers \
+    [mean_clock_arrival clk slow]]
+detailed_placement
+estimate_parasitics -placement
+
 # tree balance
 # s_axil_aclk is divided from clk outside the block and aligned with it at the pins, so its small tree is delayed at
 # the root by a chain of buffers until both trees reach their registers together at the slow corner.
-set ::clock_tree_built 1
-source /opt/signoff/sdc.tcl
 proc tree_gap {} {
     expr {[mean_clock_arrival clk slow] - [mean_clock_arrival s_axil_aclk slow]}
 }
@@ -356,6 +378,20 @@ foreach macro [$block getInsts] {
     $buffer_input connect $tap
     replace_cell [sta::db_inst_to_sta $buffer] sg13g2_buf_$size
     estimate_parasitics -placement
+
+    # A tap high in the tree may be a trunk net with a small driver, whose edge at the buffer then passes the
+    # clock transition limit of 0.35 ns once routed (0.37 ns on estimates was seen). Its driver grows until the
+    # edge is at most 0.25 ns on estimates.
+    set input_pin [sta::db_to_sta_pin $buffer_input]
+    set driver [driver_of $tap]
+    while {[get_property $input_pin slew_max] > 0.25 && $driver ne "NULL"
+            && [regexp {^sg13g2_buf_(\d+)$} [[[$driver getInst] getMaster] getName] -> drive] && $drive < 16} {
+        set larger [dict get {1 2 2 4 4 8 8 16} $drive]
+        replace_cell [sta::db_inst_to_sta [$driver getInst]] sg13g2_buf_$larger
+        estimate_parasitics -placement
+        puts [format "clock: %s drives %s by sg13g2_buf_%d for an edge of %.3f ns" \
+            [[$driver getInst] getName] [$buffer getName] $larger [get_property $input_pin slew_max]]
+    }
     puts [format "clock: %s early by %.3f ns, was %.3f, from %s by sg13g2_buf_%d, %d capture registers" \
         [$macro getName] [lead_of $macro_pin $captures] $before [$tap getName] $size [llength $captures]]
 }
@@ -369,12 +405,13 @@ report_tns
 report_worst_slack -min
 
 # timing repair
-# Hold into the SRAMs is checked at the slow corner with up to 1.1 ns of macro hold, and the margin keeps what
-# routing takes back.
+# Hold into the SRAMs is checked at the slow corner with up to 1.1 ns of macro hold. The margin of 0.05 ns is the
+# one that the repair after global routing and the ECO stage keep too; 0.1 ns here added hold cells that sign-off
+# did not need (runs/power_recovery.rst).
 repair_design
 repair_timing -setup -setup_margin 0.05
 set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.05
 puts "clock: hold repair added [expr {[llength [$block getInsts]] - $before}] cells"
 detailed_placement
 optimize_mirroring

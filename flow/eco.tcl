@@ -171,6 +171,9 @@ remove_fillers
 global_route -start_incremental
 # Sign-off's slow corner takes 1.12 times the nominal capacitance of the rules, so the repair runs with that margin
 # even where every pin passes at nominal.
+# Sizing recovery on the routed wires first, with the same margin as after global routing; the repairs after it
+# mend what it or the extraction leaves.
+repair_timing -recover_power 100 -setup_margin 0.15
 repair_design -cap_margin 12 -slew_margin 12
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.05

@@ -3,7 +3,10 @@ source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 
 if {$::env(STEP) eq "global"} {
-    global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
+    # A target density of 0.8, up from 0.62, packs the logic of each unit closer: the core is a third full, and
+    # shorter wires switch less. With it, standard-cell power at full load fell from 25.78 to 25.05 mW on its own
+    # at 0.75 (runs/power_recovery.rst); 0.85 stopped the early clock's search, which found no arrival at a macro.
+    global_placement -timing_driven -routability_driven -density 0.8 -pad_left 1 -pad_right 1
 
     set scan_step stitch
     source [file join $flow_dir scan.tcl]
@@ -19,7 +22,7 @@ if {$::env(STEP) eq "detail"} {
     buffer_ports -inputs -outputs
     estimate_parasitics -placement
     repair_design
-    global_placement -incremental -timing_driven -density 0.62 -pad_left 1 -pad_right 1
+    global_placement -incremental -timing_driven -density 0.8 -pad_left 1 -pad_right 1
     estimate_parasitics -placement
     repair_design
 

@@ -195,13 +195,31 @@ foreach synchronizer $synchronizers {
     set stage1 [$block findInst $stage1]
     set stage2 [$block findInst $stage2]
 
-    # the test-mode mux behind the second stage drives the synchronized reset
+    # The test-mode mux behind the second stage drives the synchronized reset (or, for a reset that synthesis
+    # merged, the gate that takes its place). Timing-driven placement may put buffers on the second stage's
+    # output, so the search goes through buffers, and a mux found anywhere behind them is preferred.
     set root NULL
-    foreach iterm [[[$stage2 findITerm Q] getNet] getITerms] {
-        set inst [$iterm getInst]
-        if {$inst ne $stage2 && [[$iterm getMTerm] getName] ne "SCD"} {
-            set root $inst
+    set other NULL
+    set nets [list [[$stage2 findITerm Q] getNet]]
+    while {$root eq "NULL" && [llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {$inst eq $stage2 || ![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_mux2_* $master]} {
+                set root $inst
+            } elseif {[string match sg13g2_buf_* $master]} {
+                puts "reset tree: [$inst getName] stands between [$stage2 getName] and its output"
+                lappend nets [[output_of $inst] getNet]
+            } elseif {$other eq "NULL"} {
+                set other $inst
+            }
         }
+    }
+    if {$root eq "NULL"} {
+        set root $other
     }
     if {$root eq "NULL"} {
         error "no reset output found behind [$stage2 getName]"

@@ -27,6 +27,10 @@ report_checks -path_delay min -group_path_count 5 -format end > $build_dir/grout
 repair_design -cap_margin 12 -slew_margin 12
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.05
+# Sizing recovery: cells on paths with more than 0.15 ns of setup slack are made smaller and buffers that those
+# paths do not need are taken out, for power and area, before detailed routing. The margin leaves the +0.10 ns of
+# the specification's recovery bound with room for what routing takes back.
+repair_timing -recover_power 100 -setup_margin 0.15
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

@@ -57,3 +57,12 @@ proc save_stage {name} {
     write_db $::build_dir/$name.odb
     write_def $::build_dir/$name.def
 }
+
+# power of the bench's full-load test
+# The layout tool's own settings live in the hook file that the make include names (tools/). They have global
+# placement, the clock tree and every repair price the power of the bench's full-load run on the RTL, so that nets
+# which switch often are kept short and their drivers small. Alone, on revision 3.0's flow, that took
+# standard-cell power at full load from 25.78 to 24.74 mW (runs/power_recovery.rst).
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+}
