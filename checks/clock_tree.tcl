@@ -75,9 +75,75 @@ foreach pin $macro_pins {
     puts [format "%-50s %.3f ns, capture registers %.3f ns (%d), difference %+.3f ns" [get_full_name $pin] $arrival $capture_mean $count [expr {$arrival - $capture_mean}]]
 }
 
+set failures 0
 set difference [expr {[dict get $means s_axil_aclk] - [dict get $means clk]}]
 if {abs($difference) > $limit} {
     puts [format "FAIL %s: mean insertion delays differ by %.3f ns, more than %.2f ns" $corner $difference $limit]
+    incr failures
+}
+
+# Insertion delay as the integration notes give it to the chip: the mean over the registers' and SRAMs' clock
+# pins, midway between the early and the late arrival. The chip times the ports against revision 3.0's figures,
+# so each tree stays within 0.1 ns of them. These are revision 3.0's figures by this script, on the layout of the
+# whole run of commit 658aafe (runs/power_recovery.rst).
+set handoff_limit 0.1
+set handoff_reference [dict create slow {clk 2.320 s_axil_aclk 2.340} fast {clk 1.014 s_axil_aclk 0.984}]
+foreach clock {clk s_axil_aclk} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late]} {
+            puts "FAIL no arrival at [get_full_name $pin]"
+            exit 1
+        }
+        set sum [expr {$sum + ($early + $late) / 2}]
+        incr count
+    }
+    set mean [expr {$sum / $count}]
+    set reference [dict get $handoff_reference $corner $clock]
+    set off [expr {$mean - $reference}]
+    if {abs($off) > $handoff_limit} {
+        puts [format "FAIL %s: %s hand-off insertion %.3f ns, %+.3f ns from revision 3.0's %.3f ns, more than %.1f ns" \
+            $corner $clock $mean $off $reference $handoff_limit]
+        incr failures
+    } else {
+        puts [format "ok   %s: %s hand-off insertion %.3f ns over %d clock pins, %+.3f ns from revision 3.0's %.3f ns" \
+            $corner $clock $mean $count $off $reference]
+    }
+}
+
+# Every clock leaf drives at most seven sinks, so that a metal-only ECO finds a leaf with room for a spare flop
+# within the fanout limit of eight.
+set leaf_limit 7
+set leaves [dict create]
+foreach clock {clk s_axil_aclk} {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        dict incr leaves [get_full_name [get_nets -of_objects $pin]]
+    }
+}
+set largest 0
+set largest_net ""
+set full {}
+dict for {net sinks} $leaves {
+    if {$sinks > $largest} {
+        set largest $sinks
+        set largest_net $net
+    }
+    if {$sinks > $leaf_limit} {
+        lappend full $net
+    }
+}
+puts [format "%s clock leaves, largest %s with %d sinks" [dict size $leaves] $largest_net $largest]
+if {[llength $full] > 0} {
+    puts [format "FAIL %s: %d clock leaves drive more than %d sinks, such as %s" $corner [llength $full] $leaf_limit \
+        [join [lrange [lsort $full] 0 4] ", "]]
+    incr failures
+}
+
+if {$failures > 0} {
     exit 1
 }
-puts [format "PASS %s: mean insertion delays differ by %.3f ns, within %.2f ns" $corner $difference $limit]
+puts [format "PASS %s: mean insertion delays differ by %.3f ns, within %.2f ns; hand-off insertion within %.1f ns of revision 3.0's; leaves of at most %d sinks" \
+    $corner $difference $limit $handoff_limit $leaf_limit]

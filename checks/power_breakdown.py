@@ -27,6 +27,8 @@ CLOCK_PORTS = {"clk": "clk", "s_axil_aclk": "s_axil_aclk"}
 # reset tree and spare scripts) and by the placer's and the repairs' own naming
 REPAIR_NAMES = [
     ("rebuffer", "repair: timing buffers and sizing (rebuffer*)"),
+    ("remap", "repair: rebuilt logic (remap*)"),
+    ("clone", "repair: cloned gates (clone*)"),
     ("hold", "repair: hold cells (hold*)"),
     ("load_slew", "repair: slew and load buffers (load_slew*)"),
     ("fanout", "repair: fanout buffers (fanout*)"),
