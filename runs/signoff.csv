@@ -2,16 +2,16 @@ name,figure,value
 marabou_lse,bench_cycles,4235
 marabou_lse,bench_frame_cycles,4
 marabou_lse,bench_latency_cycles,18
-marabou_lse,cell_area_um2,818102
+marabou_lse,cell_area_um2,802959
 marabou_lse,core_area_um2,4.85612e+06
 marabou_lse,die_area_um2,4.93332e+06
 marabou_lse,excepted_endpoints,17126
 marabou_lse,exceptions,8
-marabou_lse,hold_slack_ns,0.116457
+marabou_lse,hold_slack_ns,0.114309
 marabou_lse,max_delays_ns,61.42
 marabou_lse,period_ns,7.14
-marabou_lse,power_mw,41.2351
-marabou_lse,setup_slack_ns,0.399738
-marabou_lse,synth_cells,21218
+marabou_lse,power_mw,38.6273
+marabou_lse,setup_slack_ns,0.254999
+marabou_lse,synth_cells,22106
 marabou_lse,timed_endpoints,54436
-marabou_lse,wire_length_um,3.98841e+06
+marabou_lse,wire_length_um,3.76802e+06

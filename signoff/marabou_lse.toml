@@ -23,3 +23,11 @@ built = "build/handoff/marabou_lse_slow.lib"
 [[rebuilt]]
 committed = "views/marabou_lse_fast.lib"
 built = "build/handoff/marabou_lse_fast.lib"
+
+# Standard-cell power, sign-off's power less that of the 14 SRAMs, held to revision 3.1's figure from the record run
+# on its layout (19.481 mW on sign-off's own activity), so that a later change that raises it fails and a cut in SRAM
+# power cannot hide a rise in the cells (specification, Power).
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 19.481
