@@ -1,7 +1,7 @@
 Marabou-LSE design review
 =========================
 
-Before design work began, the plan of Marabou-LSE was reviewed by engineers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets, and reported only faults that they could show with a failing case. The plan was then fixed. Rows O, L and B come from that review (ordinary operation, limits and mode changes, budgets), and rows R from a second review of the fixed plan, done the same way. Rows C come from the review of later changes, rows D from a reading of release 1.0 before its first ECO, and rows E from the review of that ECO's plan (release 1.1, exception traffic class). Rows V come from the review of revision 2.0's plan and its first layouts, rows R21 from the review of release 2.1's plan, and rows R3 from the review of revision 3.0's plan (the 140 MHz grade). The table keeps the result. The last column names testbench runs, except where it names a sign-off or flow step.
+Before design work began, the plan of Marabou-LSE was reviewed by engineers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets, and reported only faults that they could show with a failing case. The plan was then fixed. Rows O, L and B come from that review (ordinary operation, limits and mode changes, budgets), and rows R from a second review of the fixed plan, done the same way. Rows C come from the review of later changes, rows D from a reading of release 1.0 before its first ECO, and rows E from the review of that ECO's plan (release 1.1, exception traffic class). Rows V come from the review of revision 2.0's plan and its first layouts, rows R21 from the review of release 2.1's plan, rows R3 from the review of revision 3.0's plan (the 140 MHz grade), and rows R31 from the review of revision 3.1's plan (power recovery). The table keeps the result. The last column names testbench runs, except where it names a sign-off or flow step.
 
 .. list-table::
    :header-rows: 1
@@ -342,3 +342,63 @@ The plan of revision 3.0 (the 140 MHz speed grade, with release 2.1's function t
      - minor
      - A channel fits only west of the pins. The FIFO row's spare width goes into one gap there, 170.4 um wide (x = 1,485.3 to 1,655.7 um), and the enable nets reach the output register through it.
      - sign-off setup slack on the ``m_axis_tready`` and ``s_axis_tvalid`` paths, slow corner
+
+Revision 3.1
+------------
+
+The plan of revision 3.1 (standard-cell power recovery at 140 MHz, a drop-in replacement for revision 3.0) was reviewed the same way, by two reviewers in turn, with the requirements, the architecture, the plan and revision 3.0's whole run as input. Rows R31-1 to R31-9 come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R31-1
+     - The plan moved and cloned every clock gate. The ingress input gate is enabled by ``s_axis_tvalid & s_axis_tready`` and clocks 147 port registers, with +0.439 ns on the ``s_axis_tvalid`` paths; cloned, its enable needs two buffer levels and fails, and left as one gate with the tree below it, its gating check loses the same.
+     - serious
+     - No gate is moved or cloned. The breakdown found the gates within 190 um of their sinks' centres already, with the sinks spread over 300 to 1,400 um, so cloning would only move trunk from the gated to the ungated part. The input-stage gates and the ingress root buffer stay as the flow built them, and no enable is put on the lookup loop (the RTL masks are in the realigner, egress and FIFO collars).
+     - ``runs/power_breakdown_3_0.rst``; sign-off ``slack`` and ``make timing-classes`` (``s_axis_tvalid``, ``m_axis_tready``) in ``runs/power_recovery.rst``.
+   * - R31-2
+     - The plan spent the slew room between 74 ps and 150 ps; a tree aimed at 185 ps once reached 214 ps, and the read budget assumes 0.05 to 0.15 ns of slow-corner clock slew at the single-port macros.
+     - serious
+     - The tree keeps the 120 ps aim (``-max_sink_slew 0.15``), buffers are not sized below what the builder chooses, and each macro clock buffer's input edge is held at 0.25 ns on estimates. The flop clock pin's energy is flat from 19 to 330 ps of edge, so a slower edge would save nothing.
+     - Sign-off ``clocks``; ``make timing-classes`` (single-port reads and each macro's lead); the breakdown's clock-pin power before and after (``runs/power_recovery.rst``).
+   * - R31-3
+     - The plan said only the timing models and power figures of the hand-off change; the GDS, netlists, SPEF and scan stitching order change too, so chip-level scan patterns from 3.0's order fail on 3.1.
+     - serious
+     - Outline, pins, pin order and LEF geometry stay; the committed views are rebuilt from the 3.1 layout, and the integration notes list what changed and that chip-level scan patterns are generated again from the new stitching order.
+     - Sign-off ``rebuilt``; ``make check-views``; the LEF equal to revision 3.0's apart from its antenna figures (``runs/power_recovery.rst``).
+   * - R31-4
+     - The plan's baseline came from release 1.0 and revision 2.0, and the 10% cut (2.58 mW) is more than the idle figure; a cut at full load alone can be at most 2.505 mW before the 25% share passes 40%.
+     - serious
+     - The breakdown was taken on revision 3.0's routed database, repair cells counted by the names each step gives, and each lever is given at all three loads.
+     - ``make power-breakdown``, ``runs/power_breakdown_3_0.rst``; own ``power-shares`` on 3.1.
+   * - R31-5
+     - A goal on sign-off's ``power_mw`` includes the 14 SRAMs, so a cut in SRAM power would hide a rise in the cells.
+     - minor
+     - The project's configuration holds ``power_mw - macro_power_mw`` to the figure of the record run.
+     - Sign-off ``goals`` on 3.1.
+   * - R31-6
+     - A shallower tree moves the insertion delays that the chip times the ports against (``clk`` 2.322 and 1.015 ns, ``s_axil_aclk`` 2.337 and 0.984 ns), and the stream ports keep under 0.5 ns.
+     - serious
+     - The clock stage puts buffers at the ``clk`` pin until the mean arrival on estimates is revision 3.0's, and ``s_axil_aclk`` follows through its balance chain; the clock-tree check holds each tree's hand-off insertion within 0.1 ns of revision 3.0's at both corners, with a bad case.
+     - Own ``clock-tree`` and ``clock-tree-bad``; the insertion table of the integration notes.
+   * - R31-7
+     - Recovery and a 10% power cut move figures past the record check's 2%, so the whole run would fail on the record.
+     - serious
+     - A ``--record`` run on the chosen layout renewed ``runs/signoff.csv`` before the whole run.
+     - The record run and the whole run's ``record`` check (``runs/power_recovery.rst``).
+   * - R31-8
+     - Clock leaves of eight sinks leave a metal-only ECO no matching leaf within the fanout limit.
+     - minor
+     - Leaves of seven sinks at most (``-sink_clustering_size 7``); the clock-tree check fails a leaf of eight, with a bad case that moves an eighth flop onto a leaf.
+     - Own ``clock-tree`` and ``clock-leaf-bad``.
+   * - R31-9
+     - A data-gating enable stuck open changes only power, so its mutant survives the locked bench, and the score stands at the bar.
+     - minor (serious if the saving rests on RTL gating)
+     - RTL masks only where the placement, clock and repair levers fell short (23.74 mW), only on registers whose data pins switch while no frame writes them, none on the lookup loop, and the mutant score run on each RTL change: 27 of 30 and 19 of 20 in control, as before. A first form that masked the context-store buses raised power by 0.72 mW and was dropped.
+     - Sign-off ``mutants`` on the changed RTL (``runs/power_recovery.rst``).

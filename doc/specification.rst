@@ -5,12 +5,14 @@ Marabou-LSE is the MPLS label-switching engine of the carrier Ethernet access sw
 
 The block is flat on IHP SG13G2, with fourteen SRAM macros. Its first synthesis gave 21,185 standard cells before scan at twelve header contexts, against a planned 29,000. What is seen at the ports and registers, the frame outcomes and the table entry formats are given in the Marabou-LSE interface document. This document gives the microarchitecture, the floorplan, the clocking and the budgets behind them.
 
-This is revision 3.0, the 140 MHz speed grade of the block and an all-layer revision. Its function at the ports and registers is that of release 2.1, with CONTROL.STACK_EXC now held in the RTL instead of added by a metal-only ECO. Its outline, pins and pin order, macro set, grid, supply taps and routing layers are those of revision 2.0, because the parser and the queue manager abut the block and the chip floorplan does not change. The top module and sign-off name are unchanged, and every target other than the clock periods stands as before. The releases are listed in the Marabou-LSE releases document.
+This is revision 3.0, the 140 MHz speed grade of the block and an all-layer revision. Its function at the ports and registers is that of release 2.1, with CONTROL.STACK_EXC now held in the RTL instead of added by a metal-only ECO. Its outline, pins and pin order, macro set, grid, supply taps and routing layers are those of revision 2.0, because the parser and the queue manager abut the block and the chip floorplan does not change. The top module and sign-off name are unchanged, and every target other than the clock periods stands as before. The releases are listed in the Marabou-LSE releases document. Revision 3.1 lowers its standard-cell power at the same clock as a drop-in replacement: the outline, pins, pin order, LEF abstract, macros and their places, grid and supply taps, function and cycle counts are revision 3.0's (Power, below).
 
 RTL freeze
 ----------
 
 The RTL of revision 3.0 is frozen at commit ``62c6b2c``, which took release 2.1's STACK_EXC logic into ``lse_regs``, ``lse_action`` and the top. Timing at 7.14 ns is closed by clock skew, floorplan, placement and repair alone, and no RTL change was made for timing. The counts that the testbench checks as fixed figures are therefore those of release 2.1: the BIST run of 5,125 cycles, the FIFO room bound of 253 beats and the latency of 18 cycles. A later RTL change must name the report, review row or failing test that calls for it, and the mutant score must be run on it.
+
+Revision 3.1 changes the RTL for power alone, in three places where the power breakdown of revision 3.0 (``runs/power_breakdown_3_0.rst``) showed data pins switching that no frame needs: the FIFO read data reaches a realigner queue entry only on an arriving beat at that entry's place, a beat reaches an egress skid entry only when it may be written and only at the tail, and the FIFO read data reaches the BIST compare register only in a BIST run. Each is a mask on the data of registers whose clock gate already decides when they load, so no register takes a different value and the cycle counts stand. None touches the lookup loop. The mutant score was run on the changed RTL (27 of 30, 19 of 20 in control). The RTL of revision 3.1 is frozen at commit ``8e09ce1``.
 
 Names
 -----
@@ -365,6 +367,16 @@ Static IR drop is limited to 2% (24 mV) per rail at 1.25 times full-load power. 
 Idle standard-cell power must be at most 15% of full load and power at 25% load at most 40%. If the power above idle grows in proportion to the load, idle at its limit gives 15 + 0.25 x 85 = 36.25% at 25% load. The 25% budget would allow idle up to 20% (x + 0.25 (100 - x) = 40), so the idle budget is the one that binds, and the clock trunk, which toggles while the block is idle, must fit inside it. The three figures are measured on the idle, load25 and workload runs.
 
 The targets are shares of full load, so they stand at the faster clock. Full-load standard-cell power grows about in proportion to the clock, and revision 2.0's 21.9 mW at 117.5 MHz gives an estimate of about 26 mW at 140 MHz (21.9 x 140.06 / 117.5 = 26.1). The IR drop at 1.25 times full load rises with it, from 0.61% in revision 2.0 to an estimated 0.73% against 2%. The whole sign-off run of commit ``658aafe`` measured 25.78 mW in the standard cells at full load (64.15 mW in all, typical corner) and an IR drop of 0.86% on VDD at 1.25 times full load at the slow corner. The testbench's default period is still revision 2.0's 8.51 ns. Every bench run that gives activity for the power figures therefore passes ``+period_ns=7.14``, and the power check refuses activity whose clock period differs from the constraints'.
+
+Revision 3.1 lowers full-load standard-cell power by at least 10%, to at most 23.2 mW, with idle at most 15% and 25% load at most 40% of the new full load (9.28 mW at 23.2 mW), and cell area not above revision 3.0's 818,102 um2. Recovery keeps at least +0.10 ns of setup at the slow corner and +0.05 ns of hold at the fast corner. A cut at full load alone could be at most 2.505 mW before the 25% share passed 40% (9.310 / 0.40 = 23.275 mW), so the plan takes levers that also act at 25% load. The breakdown of revision 3.0 (``runs/power_breakdown_3_0.rst``) puts 7.59 mW in the flops' data pins and outputs, 4.88 mW in 7,134 timing buffers that global placement added, 5.65 mW in the clock tree's buffers, 3.68 mW in the flops' clock pins, 2.0 mW in synthesized logic and 0.46 mW in 2,068 hold cells; leakage is 10 uW and SRAM accesses are at the least the function needs. The plan, with the saving that each step made in the trials at full load, 25% load and idle (``runs/power_recovery.rst``):
+
+- Clock tree and hold: leaves of at most seven sinks, hold margin of 0.05 ns after the tree and sizing recovery in the ECO stage, -0.45, -0.27 and -0.27 mW. The gates stand within 190 um of their sinks' centres already, and their sinks spread over 300 to 1,400 um, so gates are neither moved nor cloned; the input-stage gates and the ingress root buffer stay as they are.
+- Placement and repair that price the bench's full-load activity, at a placement density of 0.75: -1.26, -0.46 and -0.12 mW.
+- Density 0.8 and sizing recovery after global routing, above 0.15 ns of slack: -0.33, -0.13 and +0.07 mW.
+- RTL data masks in the realigner queue and the egress skid: -0.51, -0.09 and -0.06 mW; in the FIFO BIST compare registers: -0.28, -0.02 and +0.12 mW.
+- Buffers at the ``clk`` pin that keep each tree's mean insertion within 0.1 ns of revision 3.0's at both corners, as the integration notes give it to the chip: +0.04 mW at each load.
+
+Together -2.80, -0.94 and -0.22 mW: 22.99 mW at full load, 8.37 mW (36.4%) at 25% load and 2.12 mW (9.2%) idle. Between placements of one flow the gated clock tree moves by up to 0.5 mW, which is why the plan aims below 23.2 mW by more than any one step. The sign-off configuration of the project holds standard-cell power, sign-off's ``power_mw - macro_power_mw``, to the revision's measured figure as a goal, so that a cut in SRAM power cannot hide a rise in the cells.
 
 Outline
 ~~~~~~~
