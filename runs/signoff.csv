@@ -3,6 +3,7 @@ marabou_lse,bench_cycles,4235
 marabou_lse,bench_frame_cycles,4
 marabou_lse,bench_latency_cycles,18
 marabou_lse,cell_area_um2,802959
+marabou_lse,cell_power_mw,19.4805
 marabou_lse,core_area_um2,4.85612e+06
 marabou_lse,die_area_um2,4.93332e+06
 marabou_lse,excepted_endpoints,17126
