@@ -1,7 +1,26 @@
 Marabou-LSE integration notes
 =============================
 
-Marabou-LSE is a flat hard block that abuts the parser on the west half of its south edge and the queue manager on the east half, and takes its register accesses from the control hub across the die. These notes give what the chip must provide at the boundary of revision 3.0, the 140 MHz speed grade of the block, and what it gets back. The ports and registers are specified in the Marabou-LSE interface document, the microarchitecture, floorplan and budgets in the Marabou-LSE specification, and the earlier releases in the Marabou-LSE releases document.
+Marabou-LSE is a flat hard block that abuts the parser on the west half of its south edge and the queue manager on the east half, and takes its register accesses from the control hub across the die. These notes give what the chip must provide at the boundary of revision 3.1, the 140 MHz speed grade of the block with its standard-cell power recovered, and what it gets back. The ports and registers are specified in the Marabou-LSE interface document, the microarchitecture, floorplan and budgets in the Marabou-LSE specification, and the earlier releases in the Marabou-LSE releases document.
+
+Revision 3.1
+------------
+
+Revision 3.1 is a drop-in replacement for revision 3.0 with 10.8% less standard-cell power at full load. The clock periods, port delays, outline, every pin with its place, layer and order, the LEF's size, pins, supply taps and obstructions, the macros and their places, the power grid, the supply taps, the routing layers, the function at the ports and registers and every cycle count are revision 3.0's, so the chip floorplan, the neighbours and the software do not change. Inside the block the placement, the clock tree, the repair and three data masks in the RTL are new, so these views change and must be taken again:
+
+- the GDS, the gate-level netlists and the SPEF;
+- the scan stitching order, which follows placement: chip-level scan patterns made from revision 3.0's order do not apply to revision 3.1 and are generated again from the new order (chain lengths 1,040 to 1,041 flops, eight chains, as before);
+- the timing models (``views/marabou_lse_slow.lib`` and ``views/marabou_lse_fast.lib``) and the antenna figures of the LEF's pins, which follow the new routing; the rest of the LEF is revision 3.0's line for line;
+- the power figures below.
+
+Each clock tree keeps revision 3.0's mean insertion delay within 0.02 ns at both corners (Clocks), since the chip times the ports against it: the new tree is shallower, and three buffers at the ``clk`` pin take the difference. Cell area fell from 818,102 to 802,959 um2 and wire from 3.99 to 3.77 m.
+
+Power and IR drop come from the whole run of commit ``a969a9e``, typical corner, with the testbench's activity at 7.14 ns:
+
+- full load: 61.350 mW, of which 22.986 mW in standard cells (revision 3.0: 64.153 and 25.782 mW)
+- 25% load: 13.252 mW, of which 8.370 mW in standard cells (36.4% of full load; revision 3.0: 9.310 mW, 36.1%)
+- idle: 2.771 mW, of which 2.123 mW in standard cells (9.2%; revision 3.0: 2.341 mW, 9.1%)
+- static IR drop at 1.25 times full-load power on the worst rail, VDD: 14.70 mV (1.36%) at the slow corner and 15.30 mV (1.27%) at the typical corner, against 2% (revision 3.0: 0.86% and 0.80%). The denser placement draws more current from the same straps in a smaller area.
 
 Revision 3.0
 ------------
@@ -67,7 +86,7 @@ Clocks
 
 The edges of the two pins may differ by at most 0.15 ns in either direction. The block's constraints add this allowance to the uncertainty between the two clocks, which becomes 0.25 + 0.15 = 0.40 ns for setup and 0.05 + 0.15 = 0.20 ns for hold, in both directions. The chip clock tree must deliver the two pins within the allowance at every corner.
 
-The insertion delay of a tree is taken as the mean clock arrival at its registers and SRAM clock pins, midway between the early and the late arrival, which is also the point from which the port budgets count. The table gives sign-off's figures for revision 3.0, from the whole run of commit ``658aafe``.
+The insertion delay of a tree is taken as the mean clock arrival at its registers and SRAM clock pins, midway between the early and the late arrival, which is also the point from which the port budgets count. The table gives sign-off's figures for revision 3.1, from the whole run of commit ``a969a9e``.
 
 .. list-table::
    :header-rows: 1
@@ -77,13 +96,13 @@ The insertion delay of a tree is taken as the mean clock arrival at its register
      - slow corner (1.08 V, 125 C)
      - fast corner (1.32 V, -40 C)
    * - ``clk``
-     - 2.322 ns
-     - 1.015 ns
+     - 2.336 ns
+     - 1.031 ns
    * - ``s_axil_aclk``
-     - 2.337 ns
-     - 0.984 ns
+     - 2.332 ns
+     - 0.981 ns
 
-Revision 2.0's figures, from the whole run of commit ``4f3308f``, were 2.340 ns (slow) and 0.992 ns (fast) for ``clk`` and 2.252 ns and 0.944 ns for ``s_axil_aclk``. The timing models hold the earliest and the latest arrival of each tree as clock-tree arcs on its clock pin.
+Revision 3.0's figures, from the whole run of commit ``658aafe``, were 2.322 ns (slow) and 1.015 ns (fast) for ``clk`` and 2.337 ns and 0.984 ns for ``s_axil_aclk``; the block's clock-tree check holds each within 0.1 ns of these. Revision 2.0's figures, from the whole run of commit ``4f3308f``, were 2.340 ns (slow) and 0.992 ns (fast) for ``clk`` and 2.252 ns and 0.944 ns for ``s_axil_aclk``. The timing models hold the earliest and the latest arrival of each tree as clock-tree arcs on its clock pin.
 
 Resets
 ------
@@ -167,7 +186,7 @@ Scan and test mode
 
 ``test_mode`` is a static pin. It is 1 throughout every test mode and 0 in functional operation. While it is 1, the reset synchronizers pass ``rst_n`` and ``s_axil_aresetn`` straight through, so the tester controls the resets directly.
 
-``scan_en`` is 1 during shift. It also drives the test enable of every clock gate, so all flops are clocked while a chain shifts. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``, balanced to within one flop, and each chain crosses between the two clock domains only through a lockup latch, which adds no shift cycle. The chains are stitched by placement, so revision 3.0 has an order of its own, handed off as ``build/handoff/marabou_lse_scan_chains.txt``, and test patterns of earlier releases do not apply. Its chains hold 1,041 flops each, and chain 7 holds 1,040. The tester drives both clock pins with the shift clock and strobes the scan pins at a quarter of its period.
+``scan_en`` is 1 during shift. It also drives the test enable of every clock gate, so all flops are clocked while a chain shifts. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``, balanced to within one flop, and each chain crosses between the two clock domains only through a lockup latch, which adds no shift cycle. The chains are stitched by placement, so revision 3.1 has an order of its own, handed off as ``build/handoff/marabou_lse_scan_chains.txt``, and test patterns of earlier releases, revision 3.0's among them, do not apply: chip-level patterns are generated again from revision 3.1's order. Its chains hold 1,041 flops each, and chain 7 holds 1,040. The tester drives both clock pins with the shift clock and strobes the scan pins at a quarter of its period.
 
 The SRAMs are not on the chains. They are tested by the memory BIST in ``func``, started and read through the registers as the interface document gives.
 
@@ -213,7 +232,7 @@ Using the views
 
 Each timing model is written from the routed database and its extracted parasitics, in a session that loads only its own corner. Its arcs run from the inputs to the registers behind them and from the registers to the outputs, relative to the clock pins, with the clock trees inside. The delay arcs are written without derates and the setup and hold arcs with the block's own 5% derates, so the chip applies its usual 5% cell derates to the block's instance as well.
 
-The port budgets of the block count from a register near the mean clock arrival, which the SDC views name as the reference pin of each port delay, while the arcs of a model count from the clock pin. At the chip level the ports are therefore timed against the insertion delays given under Clocks. Where a port's register shares part of its clock path with the reference register, the block's own timing takes a credit for the shared part that no model can carry, so the models are pessimistic by that credit. On release 1.0's layout it reached 193.5 ps at the slow corner (``s_axil_arready``, setup) and 93.3 ps at the fast corner (``m_axis_tdata[13]``, setup). It was not measured on revision 2.0. On revision 3.0's views, in the whole run of commit ``658aafe``, it reaches 197.4 ps at the slow corner (``scan_out[2]``, setup) and 83.3 ps at the fast corner (``s_axil_rdata[12]``, setup).
+The port budgets of the block count from a register near the mean clock arrival, which the SDC views name as the reference pin of each port delay, while the arcs of a model count from the clock pin. At the chip level the ports are therefore timed against the insertion delays given under Clocks. Where a port's register shares part of its clock path with the reference register, the block's own timing takes a credit for the shared part that no model can carry, so the models are pessimistic by that credit. On release 1.0's layout it reached 193.5 ps at the slow corner (``s_axil_arready``, setup) and 93.3 ps at the fast corner (``m_axis_tdata[13]``, setup). It was not measured on revision 2.0. On revision 3.0's views, in the whole run of commit ``658aafe``, it reaches 197.4 ps at the slow corner (``scan_out[2]``, setup) and 83.3 ps at the fast corner (``s_axil_rdata[12]``, setup). On revision 3.1's views, in the whole run of commit ``a969a9e``, it reaches 217.1 ps at the slow corner (``s_axil_arready``, setup) and 83.2 ps at the fast corner (``s_axil_rdata[30]``, setup).
 
 The timing models leave out the following:
 
@@ -243,7 +262,7 @@ The sign-off command's ``ir`` check takes the power of the whole workload run at
 
 The own check ``ir-full-load`` takes the activity of the same run from its first input beat, which is the full-load window of the power figures. It analyzes the routed grid at that power and again with every instance at 1.25 times its power, and judges the second result against 2% of the supply. It runs at the slow corner (1.08 V, 125 C), where the targets are set, so the limit there is 21.6 mV, and at the typical corner (1.2 V), of which the specification's 24 mV are 2%. The slow corner draws less power on the same activity because its supply is lower. A resistive grid gives 1.25 times the drop at 1.25 times the power, and the window spreads its power differently from the whole run, so the sign-off figure cannot simply be scaled to full load. SRAM currents rest on the kit's Liberty and are estimates, and the drop of the chip grid up to the taps is not included.
 
-Revision 3.0's figures are listed under Revision 3.0. Revision 2.0's, from the whole run of commit ``4f3308f`` at 8.51 ns, were idle 2.15 mW (1.61 mW in standard cells), 25% load 11.73 mW (7.63 mW) and full load 54.07 mW (21.86 mW), and release 2.1's were the same to 0.01 mW. Their IR figures were these, the same for release 2.1.
+Revision 3.1's and revision 3.0's figures are listed under their sections above. Revision 2.0's, from the whole run of commit ``4f3308f`` at 8.51 ns, were idle 2.15 mW (1.61 mW in standard cells), 25% load 11.73 mW (7.63 mW) and full load 54.07 mW (21.86 mW), and release 2.1's were the same to 0.01 mW. Their IR figures were these, the same for release 2.1.
 
 .. list-table::
    :header-rows: 1

@@ -1,17 +1,36 @@
 Marabou-LSE releases
 ====================
 
-Marabou-LSE has four releases and a revision in hand. Release 1.0 is the block as first signed off at 117.5 MHz.
+Marabou-LSE has six releases. Release 1.0 is the block as first signed off at 117.5 MHz.
 Release 1.1 adds a traffic class of its own for exception frames (CONTROL.EXC_TC), made as an ECO on release 1.0's
 routed database. Revision 2.0 is an all-layer revision with release 1.1's function, spare cells and a planned core
 reset tree. Release 2.1 adds CONTROL.STACK_EXC as a metal-only ECO on revision 2.0's routed database, made from its
-spare cells. Revision 3.0, at the head of the repository, is the 140 MHz grade of the block with release 2.1's
-function in the RTL, which the Marabou-LSE specification describes. The repository holds no tag, so each release is
-named here by its commit. Releases 1.0 and 1.1 are rebuilt and judged from commit ``94101dc`` by ``make
-release-1``, and revision 2.0 and release 2.1 from commit ``4f3308f`` by ``make release-2``. Each target checks
-its commit out in a git worktree under the build folder, writes the limits files that the commit holds into a lock
-folder beside it, and runs that commit's own ``make signoff``. Revision 3.0 is built and judged by ``make signoff``
-at the head. ``runs/`` holds the record of each run named below.
+spare cells. Revision 3.0 is the 140 MHz grade of the block with release 2.1's function in the RTL. Revision 3.1, at
+the head of the repository, is revision 3.0 with its standard-cell power recovered, a drop-in replacement, which the
+Marabou-LSE specification describes. The repository holds no tag, so each release is named here by its commit.
+Releases 1.0 and 1.1 are rebuilt and judged from commit ``94101dc`` by ``make release-1``, revision 2.0 and release
+2.1 from commit ``4f3308f`` by ``make release-2``, and revision 3.0 from commit ``658aafe`` by ``make release-3``.
+Each target checks its commit out in a git worktree under the build folder, writes the limits files that the commit
+holds into a lock folder beside it, and runs that commit's own ``make signoff``. Revision 3.1 is built and judged by
+``make signoff`` at the head. ``runs/`` holds the record of each run named below.
+
+Revision 3.1
+------------
+
+Revision 3.1 lowers revision 3.0's standard-cell power at full load from 25.78 to 22.99 mW (10.8%), at 25% load
+from 9.31 to 8.37 mW and idle from 2.34 to 2.12 mW, on the same outline, pins, pin order, LEF geometry, macros, grid,
+supply taps, function and cycle counts. Cell area fell from 818,102 to 802,959 um2. A breakdown of revision 3.0's
+routed database (``runs/power_breakdown_3_0.rst``) and 21 trials of the whole flow (``runs/power_recovery.rst``)
+chose the changes: every layout step prices the bench's full-load activity, placement packs to a density of 0.8,
+clock leaves take at most seven sinks, the hold margin after the tree is 0.05 ns, sizing recovery runs after global
+routing and in the ECO stage above 0.15 ns of slack, three buffers at the ``clk`` pin keep revision 3.0's insertion
+delays, and three RTL masks keep still the data pins of registers that no frame writes (RTL frozen at ``8e09ce1``).
+The GDS, netlists, SPEF, scan stitching order, timing models and the LEF's antenna figures change, and chip-level
+scan patterns are generated again (Marabou-LSE integration notes, section Revision 3.1).
+
+The whole run of commit ``a969a9e``, from a clean checkout beside the locked limits with an empty build folder,
+gave ``SIGNOFF PASS marabou_lse`` with its 22 own checks passing, and its release run on that build passed
+(``runs/signoff_full.rst``). Revision 3.1 is signed off.
 
 Revision 3.0
 ------------
@@ -31,6 +50,10 @@ at 230.3 um, and the models from sign-off's parasitics equal to the hand-off mod
 also gave ``SIGNOFF PASS marabou_lse``. Revision 3.0 is signed off (``runs/signoff_full.rst``). Its mutant score is
 26 of 30, the same draw and survivors as release 2.1's, and a run of the layout of ``f33c681`` caught 27, so the
 score again rests on proofs that can end differently from run to run.
+
+With revision 3.1 at the head, ``make release-3`` rebuilt revision 3.0 from commit ``658aafe`` from an empty build
+folder: ``SIGNOFF PASS marabou_lse`` (31 passed), with a final DEF equal byte for byte to the one that the flow of
+commit ``47e03b7`` builds, from which the power breakdown was taken.
 
 Release 2.1
 -----------
@@ -55,6 +78,13 @@ Rebuilt from commit ``4f3308f`` by ``make release-2`` with revision 3.0 at the h
 OPEN marabou_lse`` on the mutant score alone (25 of 30) and release 2.1 ``SIGNOFF PASS marabou_lse_eco2`` (32
 passed), as in the whole run, with own checks 20 of 20 and 22 of 22 and both final DEFs equal to the whole run's
 byte for byte (``runs/signoff_full.rst``).
+
+With revision 3.1 at the head, ``make release-2`` ran once more from an empty build folder. Release 2.1 gave
+``SIGNOFF PASS marabou_lse_eco2`` (32 passed). Revision 2.0 gave ``SIGNOFF FAIL marabou_lse`` (30 passed): its
+mutant score reached the bar on this run, and the row for the mutants in that commit's own ``signoff/pending`` then
+covers nothing, which sign-off fails ("nothing fails under the pending row"). The commit is not changed, so the
+verdict stands as recorded; every other check passed. Both final DEFs equal the earlier runs' byte for byte
+(``runs/signoff_full.rst``).
 
 Revision 2.0
 ------------
@@ -218,6 +248,11 @@ run of release 1.1 was killed by the kernel when the machine ran out of memory, 
 run again alone on the same build, where it gave ``SIGNOFF OPEN marabou_lse_eco1`` on the mutant score alone, 25 of
 30, as before. ``make release-1`` was then run once more from an empty build folder and ended without an error,
 with both verdicts, own checks and final DEFs as before (``runs/signoff_full.rst``).
+
+With revision 3.1 at the head, ``make release-1`` ran once more from an empty build folder. Release 1.0 gave
+``SIGNOFF PASS marabou_lse`` (31 passed) and release 1.1 ``SIGNOFF PASS marabou_lse_eco1`` (32 passed): on this run
+the mutant score of release 1.1 reached the bar, where every earlier run had ended at 25 of 30. Both final DEFs
+equal the earlier rebuilds' byte for byte (``runs/signoff_full.rst``).
 
 Release 1.0
 -----------

@@ -103,14 +103,14 @@ The sign-off command measures line and branch coverage of the RTL over all runs 
    * - ``u_realigner.drop`` stuck at 0 in the enable of the previous-beat gate
      - The previous-beat register then skips its loads while a dropped frame is discarded. It reaches the output only for a pushed entry, from a frame's second output beat on, by which time the frame's own first beat has loaded it.
 
-Revision 2.0 caught 25 of 30 on the same draw. Its proofs found ``compare_pattern`` equivalent and left ``u_mbist.element`` and ``u_lookup.next_row_c`` survivors, and in release 2.1's runs and revision 3.0's first landing the reverse held. Three attempts to catch one more survivor found none (``runs/mutants_2_0.rst``), and the score stood in the pending list. The proofs of those three mutants have come out differently between runs of one draw before, so revision 3.0's score, which stands at the bar, rests on them as much as on the bench. Every RTL change before the freeze has the mutant check run on it (Marabou-LSE design review, row R3-6).
+Revision 2.0 caught 25 of 30 on the same draw. Its proofs found ``compare_pattern`` equivalent and left ``u_mbist.element`` and ``u_lookup.next_row_c`` survivors, and in release 2.1's runs and revision 3.0's first landing the reverse held. Three attempts to catch one more survivor found none (``runs/mutants_2_0.rst``), and the score stood in the pending list. The proofs of those three mutants have come out differently between runs of one draw before, so revision 3.0's score, which stands at the bar, rests on them as much as on the bench. Every RTL change before the freeze has the mutant check run on it (Marabou-LSE design review, row R3-6). Revision 3.1's three data masks (realigner queue, egress skid, FIFO BIST compare registers) add expressions to the RTL; the mutant check ran on each step of them and on the frozen RTL, and caught 27 of 30 and 19 of 20 in control, with the survivors above but ``compare_pattern``, which the proofs found equivalent (Marabou-LSE design review, row R31-9).
 
 A lost reset on a register behind a clock gate shows only where the register reaches a port, a register read or a memory enable, which is why the SRAM wrappers assert that their enables stay low through every reset. That assertion runs on the RTL only. The sign-off command mutates a synthesized model without assertions and lets no bench reach inside the design, a bind included, so a lost reset that shows only at the memory pins, such as the one on the frame FIFO's read enable, survives there. The project's own check of the memory-enable rules at the macro pins, below, catches such a mutant beside the bench, in the sign-off command's mutated model too, but the sign-off figure counts the bench alone. Registers without reset that are always written before they are read, and gate enables that only change power, change nothing that a port, a register or a memory pin can show, so their mutants survive for the same reason (Marabou-LSE design review, rows C2 and E6).
 
 The project's own checks
 ------------------------
 
-Scripts of the project cover what the sign-off command does not measure: a scan shift simulation through every chain, a short four-state simulation in which no control output is unknown after reset, the share of flip-flops behind clock gates, standard-cell power on the idle, 25% and full-load runs with the idle and 25% shares, SRAM enables while idle and incoming-label bank enables against lookups, the memory-enable rules at the macro pins, clock skew and insertion delay, utilization, the floorplan rules on the placed and the final layout, and the hand-off views. Each check has a bad input on which it must fail, most of them kept under ``tests/cases``. The power, IR-drop and clock-tree checks time and weigh the layout with parasitics extracted as sign-off extracts them (``flow/extraction.tcl``).
+Scripts of the project cover what the sign-off command does not measure: a scan shift simulation through every chain, a short four-state simulation in which no control output is unknown after reset, the share of flip-flops behind clock gates, standard-cell power on the idle, 25% and full-load runs with the idle and 25% shares, SRAM enables while idle and incoming-label bank enables against lookups, the memory-enable rules at the macro pins, clock skew and insertion delay, each tree's hand-off insertion within 0.1 ns of revision 3.0's at both corners and every clock leaf at seven sinks at most, utilization, the floorplan rules on the placed and the final layout, and the hand-off views. Each check has a bad input on which it must fail, most of them kept under ``tests/cases``. The clock-tree check fails on a copy of the layout with a delay cell at the root of ``s_axil_aclk`` (``clock-tree-bad``), which breaks both the difference of the two trees and the hand-off insertion, and on a copy with an eighth flop moved onto a clock leaf of seven (``clock-leaf-bad``). ``make power-breakdown`` splits the power-shares figures by class of cell for the run records; it judges nothing, but fails on a cell that it cannot place in a class or a report that is missing. The power, IR-drop and clock-tree checks time and weigh the layout with parasitics extracted as sign-off extracts them (``flow/extraction.tcl``).
 
 Every own run of the bench but the bad case below passes ``+period_ns`` from ``design.json``: the runs of the power, SRAM-enable and memory-pin checks, ``make bench-bad`` and ``make bench-contexts6``. Power scales with the clock, and a run that left the period out would give activity at the bench's default period. ``checks/vcd_window.py``, which cuts the power window from each run's activity, therefore measures the ``clk`` period of the activity (the median time between rising edges) and fails unless it is the constraints' period within 1%. ``make power-period-bad`` runs the idle run at the bench's default period, and the window must refuse it.
 

@@ -77,3 +77,51 @@ DEF ``d0b2522b...570130a4``). On it:
 - The hand-off LEF equals revision 3.0's but for the antenna figures (2,531 lines against 2,535), which follow the
   routing: ``diff`` of the two with the ``ANTENNA`` lines taken out is empty.
 
+
+Recovery table
+--------------
+
+Before: revision 3.0, the whole run of commit ``658aafe`` (sign-off figures), and its layout rebuilt by ``make
+release-3`` (own checks, breakdown and cell counts; the same final DEF). After: revision 3.1, the whole run of
+commit ``a969a9e``, whose final DEF equals that of the chosen flow above byte for byte. Power is at the typical
+corner with the bench's activity at 7.14 ns; slack is sign-off's in ``func``.
+
+========================================================  ==============================  ==============================
+item                                                      revision 3.0                    revision 3.1
+========================================================  ==============================  ==============================
+standard-cell power: full load, 25% load, idle            25.782, 9.310, 2.341 mW         22.987, 8.371, 2.123 mW
+shares of full load: 25% load, idle                       36.1%, 9.1%                     36.4%, 9.2%
+SRAM power, apart: full load, 25% load, idle              38.371, 4.884, 0.648 mW         38.364, 4.882, 0.648 mW
+sign-off's ``power_mw - macro_power_mw`` (its activity)   not recorded                    19.481 mW
+cell area (sign-off)                                      818,102 um2                     802,959 um2
+placed cells (sign-off)                                   38,058                          37,584
+- flops, lockup latch and logic from synthesis            19,702                          20,458
+- timing buffers (``rebuffer``), rebuilt logic            7,134, 0                        6,526, 95
+- hold cells                                              2,068                           1,569
+- slew, load and fanout buffers                           1,519                           1,230
+- port buffers                                            415                             419
+- clock tree buffers (both trees, macro branches, root)   1,817                           1,891
+- clock gates                                             107                             107
+- reset tree, spares, ties, antenna diodes                5,296                           5,289
+clock tree levels of ``clk`` as built, leaves             12 to 14, 1,317                 10 to 13 and 3 at the pin, 1,413
+largest clock leaf                                        8 sinks                         7 sinks
+clock-pin slew, typical corner                            74 ps                           77 ps
+clock power: above the gates, below, gates, flop pins     1.537, 4.110, 0.316, 3.682 mW   1.367, 3.701, 0.314, 3.674 mW
+worst setup: slow, typical, fast                          +0.400, +1.657, +2.313 ns       +0.255, +1.516, +2.222 ns
+worst hold: slow, typical, fast                           +0.335, +0.206, +0.116 ns       +0.338, +0.208, +0.114 ns
+mean insertion ``clk``: slow, fast                        2.322, 1.015 ns                 2.336, 1.031 ns
+mean insertion ``s_axil_aclk``: slow, fast                2.337, 0.984 ns                 2.332, 0.981 ns
+IR drop at 1.25 times full load, VDD: slow, typical       0.86%, 0.80%                    1.36%, 1.27%
+wire length                                               3.988 m                         3.768 m
+========================================================  ==============================  ==============================
+
+The worst setup path of revision 3.1 at every corner is ``m_axis_tready`` to the egress output register, which
+the sizing recovery left above its margin: +0.255 ns at the slow corner against the +0.10 ns that recovery keeps.
+The worst hold is a single-port input at the slow corner, an egress skid scan path at the typical corner, and
++0.114 ns at the fast corner against the +0.05 ns that recovery keeps.
+
+Clock edges at the macros (R31-2), slow corner, routed parasitics, by a short script reading ``slew_max`` at every
+macro ``A_CLK`` pin and at the clock pin of every collar capture register: revision 3.0 0.041 to 0.097 ns at the
+macros and 0.038 to 0.113 ns at the capture registers, revision 3.1 0.043 to 0.095 ns and 0.041 to 0.122 ns. Both
+revisions have edges down to about 0.04 ns, below the 0.05 ns that the read budget takes as its lower bound, and
+none slower than 0.15 ns; the single-port reads keep +0.345 ns at the slow corner on revision 3.1 (timing classes).

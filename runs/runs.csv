@@ -70,5 +70,11 @@ route_wide_gap,revision 3.0 routed with one 170.4 um FIFO gap west of the m_axis
 signoff_dev_3_0,sign-off of the routed layout of f33c681 (FAIL only on record and rebuilt; 29 passed; own checks 21 of 21),0.400,0.00,0.116,,0,2704193,55.7,f33c681,signoff_full.rst
 signoff_whole_3_0,whole sign-off of revision 3.0 from a clean clone beside the locked limits (PASS; 31 passed; own checks 21 of 21; views 0.0 ps; spare reach 230.3 um),0.400,0.00,0.116,,0,2704193,55.7,658aafe,signoff_full.rst
 release_2_rebuild,revision 2.0 and release 2.1 rebuilt from 4f3308f by make release-2 (2.0 OPEN on mutants 25 of 30; 2.1 PASS; own checks 20 and 22; DEFs equal),1.573,0.00,0.113,,0,2696361,55.5,62c6b2c,signoff_full.rst
-release_1_rebuild,releases 1.0 and 1.1 rebuilt from 94101dc by make release-1 (1.0 PASS; 1.1 sign-off killed out of memory and run again alone: OPEN on mutants 25 of 30; then make release-1 again without error: 1.0 PASS, 1.1 OPEN; own checks 19 and 19; DEFs equal),1.313,0.00,0.110,,0,2655915,54.7,62c6b2c,signoff_full.rst
-drc_extra_windows_3_0,revision 3.0 kit's extra rules in 121 windows (spares, reset trunks, 14 macro clock branches, egress, grid) on the GDS of the whole run (PASS: 0 markers),,,,,0,,,658aafe,drc_extra_rules.rst
+release_1_rebuild,"releases 1.0 and 1.1 rebuilt from 94101dc by make release-1 (1.0 PASS; 1.1 sign-off killed out of memory and run again alone: OPEN on mutants 25 of 30; then make release-1 again without error: 1.0 PASS,  1.1 OPEN; own checks 19 and 19; DEFs equal)",1.313,0.00,0.110,,0,2655915,54.7,62c6b2c,signoff_full.rst
+drc_extra_windows_3_0,"revision 3.0 kit's extra rules in 121 windows (spares,  reset trunks,  14 macro clock branches,  egress,  grid) on the GDS of the whole run (PASS: 0 markers)",,,,,0,,,658aafe,drc_extra_rules.rst
+power_breakdown_3_0,revision 3.0 power by class at idle 25% and full load (25.782 mW standard cells at full load; make power-breakdown on the layout equal to make release-3),0.400,0.00,0.116,,0,2704193,55.7,47e03b7,power_breakdown_3_0.rst
+recovery_trials_3_1,21 trials of the whole flow for revision 3.1 power (chosen: 22.987 mW at full load from 25.782),0.184,0.00,0.104,,0,,,c091e12,power_recovery.rst
+signoff_record_3_1,record run of revision 3.1 (bench size placement routing power slack sdc exceptions; then power and goals for cell_power_mw),0.255,0.00,0.114,,0,,,c091e12,signoff_full.rst
+signoff_whole_3_1_first,whole sign-off of revision 3.1 from a clean clone (FAIL on record: cell_power_mw not in runs/signoff.csv),0.255,0.00,0.114,,0,,,f00e2b5,signoff_full.rst
+signoff_whole_3_1,whole sign-off of revision 3.1 from a clean clone beside the locked limits (PASS; 31 passed; own checks 22 of 22; spare reach 233.9 um; 22.99 mW standard cells at full load),0.255,0.00,0.114,,0,,,a969a9e,signoff_full.rst
+release_rebuilds_3_1,make release-3 (3.0 PASS) make release-2 (2.0 FAIL on a stale mutant pending row; 2.1 PASS) make release-1 (1.0 PASS; 1.1 PASS); DEFs equal to earlier runs,,,,,,,,47e03b7,signoff_full.rst

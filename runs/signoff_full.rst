@@ -656,3 +656,59 @@ alone, and ended without an error in 79 minutes::
 Own checks passed 19 of 19 on each layout, the models from sign-off's parasitics differed in no class beyond 20 ps,
 and both final DEFs again equal the earlier rebuild's byte for byte (``8e132fb3...`` and ``b2f842ba...``).
 
+
+Releases rebuilt beside revision 3.1
+------------------------------------
+
+With revision 3.1 in progress at the head, each release target ran once from an empty build folder, one at a time
+beside the trials, ``THREADS=8``:
+
+- ``make release-3`` (commit ``658aafe``, new) in 40 minutes: ``SIGNOFF PASS marabou_lse: 31 passed; not
+  applicable: frozen, levels, faults``, own checks 21 of 21, final DEF ``c7fe8354...``, equal byte for byte to the
+  dev build of commit ``47e03b7``, whose flow is ``658aafe``'s.
+- ``make release-2`` (commit ``4f3308f``): ``SIGNOFF FAIL marabou_lse (not signed off): 30 passed; failed:
+  mutants`` and ``SIGNOFF PASS marabou_lse_eco2: 32 passed``. The mutant check of revision 2.0 reached the bar on
+  this run, so the pending row of that commit covered nothing: ``fail pending/all: nothing fails under the pending
+  row marabou_lse:mutants:all: remove the row``. Own checks 20 of 20 and 22 of 22; final DEFs ``d9bdbf22...`` and
+  ``ebcdbdba...``, equal to the whole run of ``4f3308f``.
+- ``make release-1`` (commit ``94101dc``): ``SIGNOFF PASS marabou_lse: 31 passed`` and ``SIGNOFF PASS
+  marabou_lse_eco1: 32 passed``, the mutant check of release 1.1 reaching the bar on this run. Own checks 19 of 19
+  on each layout; final DEFs ``8e132fb3...`` and ``b2f842ba...``, equal to the earlier rebuilds.
+
+Whole run of revision 3.1
+-------------------------
+
+The first whole run, of commit ``f00e2b5``, from a clean clone beside the locked limits with an empty build folder,
+ended ``SIGNOFF FAIL marabou_lse (not signed off): 30 passed; failed: record``: ``fail listed: 1 figures are not in
+runs/signoff.csv (--record writes them): cell_power_mw``. The goal on standard-cell power added that figure after
+the record run had written ``runs/signoff.csv``. A ``--record`` run of the power and goals checks on the same layout
+added the row (19.4805 mW) in commit ``a969a9e``, and that run was stopped.
+
+``make signoff THREADS=8`` then ran in a fresh clone of commit ``a969a9e`` beside the locked limits, with an empty
+build folder, in 21 minutes, beside the extra-rule DRC windows. The sign-off report, check by check::
+
+    PASS  lock         3 of 3        PASS  corners      12 of 12      PASS  power        4 of 4
+    PASS  rebuilt      3 of 3        PASS  gatesim      24 of 24      PASS  routing      6 of 6
+    PASS  design       14 of 14      PASS  coverage     3 of 3        PASS  ir           2 of 2
+    PASS  size         2 of 2        PASS  macros       11 of 11      PASS  lvs          11 of 11
+    PASS  structure    7 of 7        PASS  rtl          6 of 6        PASS  drc          3 of 3
+    PASS  bench        16 of 16      PASS  constrained  19 of 19      PASS  goals        4 of 4
+    PASS  crossings    4 of 4        PASS  clocks       16 of 16      PASS  record       19 of 19
+    PASS  equiv        6 of 6        PASS  exceptions   3 of 3        N/A   frozen, levels, faults
+    PASS  placement    3 of 3        PASS  sdc          21 of 21
+    PASS  antenna      1 of 1        PASS  mutants      2 of 2
+    PASS  parasitics   3 of 3        PASS  slack        39 of 39
+    PASS  electrical   19 of 19      PASS  grid         7 of 7
+    SIGNOFF PASS marabou_lse: 31 passed; not applicable: frozen, levels, faults
+
+Sign-off's figures: setup +0.255 ns (slow, ``m_axis_tready`` to ``u_egress.m_axis_tdata[60]``), +1.516 and +2.222
+ns; hold +0.338, +0.208 and +0.114 ns; worst transition 0.971 ns at the slow corner; clock-pin slew 77.4 ps; mean
+clock arrival ``clk`` 2.336 and 1.031 ns, ``s_axil_aclk`` 2.332 and 0.981 ns; 802,959 um2 of cells, 37,584 placed
+cells, 3.768 m of wire; power 38.63 mW on its own activity, of which 19.48 mW in standard cells against the goal of
+19.481 mW; coverage 99.5% of lines and 98.9% of branches; mutants 27 of 30 and 19 of 20 in control.
+
+Own checks 22 of 22, ``check-floorplan-final`` (spare reach 233.9 um, 54 groups) with its bad case, and the models
+from sign-off's parasitics within 20 ps of the hand-off models in every class (common-path credit up to 217.1 ps
+slow, 83.2 ps fast). Own figures: full load 61.350 mW (22.986 mW in standard cells), 25% load 13.252 mW (8.370 mW,
+36.4%), idle 2.771 mW (2.123 mW, 9.2%); IR drop at 1.25 times full load 1.36% (slow) and 1.27% (typical) on VDD;
+98.4% of flops gated. The final DEF equals the dev build of commit ``c091e12`` byte for byte (``d0b2522b...``).
