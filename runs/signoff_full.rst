@@ -712,3 +712,13 @@ from sign-off's parasitics within 20 ps of the hand-off models in every class (c
 slow, 83.2 ps fast). Own figures: full load 61.350 mW (22.986 mW in standard cells), 25% load 13.252 mW (8.370 mW,
 36.4%), idle 2.771 mW (2.123 mW, 9.2%); IR drop at 1.25 times full load 1.36% (slow) and 1.27% (typical) on VDD;
 98.4% of flops gated. The final DEF equals the dev build of commit ``c091e12`` byte for byte (``d0b2522b...``).
+
+Release run of revision 3.1 on that build
+-----------------------------------------
+
+``signoff run signoff/marabou_lse.toml --release --out build/signoff/release31`` on the build of the whole run, in
+15 minutes::
+
+    SIGNOFF PASS marabou_lse: 31 passed; not applicable: frozen, levels, faults
+
+Revision 3.1 is signed off.
