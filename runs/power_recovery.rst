@@ -71,6 +71,10 @@ DEF ``d0b2522b...570130a4``). On it:
 - ``make clock-tree``: hand-off insertion of ``clk`` 2.334 ns (slow) and 1.030 ns (fast), of ``s_axil_aclk`` 2.335
   and 0.981 ns, each within 0.016 ns of revision 3.0's; the two trees' means 0.011 and 0.060 ns apart; 1,395 clock
   leaves, the largest with seven sinks. The clock stage put three ``sg13g2_buf_8`` at the ``clk`` pin.
+- The clock-tree check's references are revision 3.0's hand-off insertion delays by the same script on the
+  layout that ``make release-3`` rebuilt (equal to the whole run of ``658aafe``): ``clk`` 2.320 ns (slow) and
+  1.014 ns (fast), ``s_axil_aclk`` 2.340 and 0.984 ns, within 0.003 ns of sign-off's figures in the integration
+  notes. On that layout the check's leaf rule fails, as it should: 527 of 1,292 clock leaves drive eight sinks.
 - ``make own-checks``: 22 of 22, with ``clock-leaf-bad`` new.
 - ``make timing-classes`` at the slow corner: ``m_axis_tready`` +0.104 ns, ``s_axis_tvalid`` +0.307 ns,
   single-port reads +0.345 ns, two-port reads +0.624 ns, each macro's lead 0.71 to 0.80 ns.
