@@ -240,3 +240,24 @@ rebuild of releases 1.0 and 1.1::
 
 No marker lies in the area of any window, so none was fixed. The markers in the halos come from the cut edges of
 each clipped window and are not counted, as before. Density was not run, since the block carries no metal fill.
+
+Revision 3.1
+------------
+
+Revision 3.1 places, clocks and repairs the whole die anew, so the windows cover all of it again rather than a
+difference against revision 3.0. ``make drc-extra-windows THREADS=3`` ran the kit's extra rules on the checked GDS
+of the sign-off run of commit ``c091e12``'s layout, whose final DEF equals the whole run of commit ``a969a9e`` byte
+for byte::
+
+    make drc-extra-windows THREADS=3 EXTRA_RULES_GDS=<that run>/drc/checked.gds WINDOWS_DEF=build/final/marabou_lse.def
+
+The windows are those of revision 3.0, taken from the new layout: one over each of the 54 spare groups, the reset
+trunks, the clock branch of each of the 14 macros, the egress and the 32 windows of the grid over the die. All ran,
+three side by side, beside the whole run and the release run::
+
+    122 windows with a 30 um halo, 272 rules
+    74979 markers in the halos alone, on 31 rules
+    72 minutes for 122 windows on 3 jobs
+    PASS 0 markers outside the SRAM macros
+
+Density was not run, because the block carries no metal fill.

@@ -78,3 +78,4 @@ signoff_record_3_1,record run of revision 3.1 (bench size placement routing powe
 signoff_whole_3_1_first,whole sign-off of revision 3.1 from a clean clone (FAIL on record: cell_power_mw not in runs/signoff.csv),0.255,0.00,0.114,,0,,,f00e2b5,signoff_full.rst
 signoff_whole_3_1,whole sign-off of revision 3.1 from a clean clone beside the locked limits (PASS; 31 passed; own checks 22 of 22; spare reach 233.9 um; 22.99 mW standard cells at full load),0.255,0.00,0.114,,0,,,a969a9e,signoff_full.rst
 release_rebuilds_3_1,make release-3 (3.0 PASS) make release-2 (2.0 FAIL on a stale mutant pending row; 2.1 PASS) make release-1 (1.0 PASS; 1.1 PASS); DEFs equal to earlier runs,,,,,,,,47e03b7,signoff_full.rst
+drc_extra_windows_3_1,revision 3.1 kit extra rules in 122 windows (54 spare groups; 21 reset trunk windows; 14 macro clock branches; egress; grid of 32) on the checked GDS of the layout of c091e12 (PASS: 0 markers),,,,,0,,,c091e12,drc_extra_rules.rst

@@ -37,7 +37,7 @@ Revision 3.1 is signed off: the whole run of commit `a969a9e`, from a clean chec
 Open or not run:
 
 - Mutants: 27 of 30 in every run on this RTL, one above the bar; earlier RTL read 26 or 27 between runs.
-- The kit's extra DRC rules ran apart in windows (`runs/drc_extra_rules.rst`). Density is not run: the block carries no fill.
+- The kit's extra DRC rules ran apart in 122 windows over the whole die, spares, reset trunks, macro clock branches and egress: no marker (`runs/drc_extra_rules.rst`). Density is not run: the block carries no fill.
 
 ## Releases
 
