@@ -30,7 +30,7 @@ Before design work began, the plan of Marabou-LSE was reviewed by engineers who 
    * - L1
      - BIST started during traffic moves every macro to its BIST pins in the middle of accesses. Beats and lookups are lost, and frames keep flowing through tables that the March patterns overwrite.
      - serious
-     - A start is taken only when the block has drained, the input stays stalled during the run, the tables are reloaded afterwards, and the memory enables are low for a cycle on each side of a change of the BIST enable.
+     - A start is taken only when the block has drained, the input takes no new frame during the run, the tables are reloaded afterwards, and the memory enables are low for a cycle on each side of a change of the BIST enable.
      - bist run (start in mid-workload, no corrupted frame leaves, an assertion on the guard cycles)
    * - L2
      - ``rst_n`` falls in the middle of an output frame and of an input frame. The queue manager sees valid drop without TLAST and joins the next frame to the cut one, and after release the parser's held beat is parsed as a frame head.
@@ -328,7 +328,7 @@ The plan of revision 3.0 (the 140 MHz speed grade, with release 2.1's function t
      - The plan takes its figures from revision 2.0's whole run, and the frame FIFO gets no planned skew.
      - sign-off's slack check alone
    * - R3-5
-     - The plan places the launch registers of each macro beside it. One address and enable register drives all eight banks, which stand about 2,330 um apart, the BIST bus reaches all fourteen macros, and the FIFO write data must stay at the ``s_axis`` pins. Duplicating these registers would change the BIST run of 5,125 cycles and the FIFO room bound of 253, which the locked bench checks as fixed figures.
+     - The plan places the launch registers of each macro beside it. One address and enable register drives all eight banks, which stand about 2,330 um apart, the BIST bus reaches all fourteen macros, and the FIFO write data must stay at the ``s_axis`` pins. Duplicating these registers would change the BIST run of 5,124 cycles and the FIFO room bound of 253, which the locked bench checks as fixed figures.
      - minor
      - The rule is withdrawn. The input paths give up the 0.7 ns of early clock and keep about 3 ns of setup slack, which is read on the routed database.
      - sign-off setup slack at the macro inputs, slow corner

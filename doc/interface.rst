@@ -136,7 +136,7 @@ A frame sent unchanged to the exception port leaves with ``m_axis_tdest`` equal 
 Lookup chain
 ~~~~~~~~~~~~
 
-The chain starts at *k* = 1 with the working TTL *w* equal to the TTL of *L1*. TTL_PIPE is the CONTROL bit of that name. For each *k*:
+The chain starts at *k* = 1 with the working TTL *w* equal to the TTL of *L1*. TTL_PIPE is the CONTROL bit of that name. It is read at each step that uses it, so a frame in the block while it changes can take either value at each step. For each *k*:
 
 1. If the frame is shorter than *H* + 4\ *k* bytes, so that *Lk* is not whole, the outcome is short.
 2. If the label of *Lk* is 4,096 or more, the outcome is label range. No table is read.
@@ -147,7 +147,7 @@ The chain starts at *k* = 1 with the working TTL *w* equal to the TTL of *L1*. T
    - pop: if S(*Lk*) is 1 or *k* is 4, the outcome is stack error. Otherwise *k* becomes *k*\+1, and with TTL_PIPE set *w* becomes the TTL of the new *Lk* (with TTL_PIPE clear *w* is kept). The chain goes on at step 1.
    - swap: *Lk* is replaced by (E.LABEL, TC(*Lk*), S(*Lk*), *w*-1). The entries above *Lk* are removed and those below it are unchanged.
    - swap and push: the tunnel-table entry *T* at index E.TUNNEL is read. If its valid bit is 0, the outcome is miss. Otherwise *Lk* is replaced as for swap, and the entry (T.LABEL, T.TC, 0, TTL) is pushed above it, where TTL is T.TTL with TTL_PIPE set and *w*-1 with it clear. The entries above the old *Lk* are removed.
-   - penultimate-hop pop: *Lk* and the entries above it are removed. If S(*Lk*) is 0, the next entry is exposed, and with TTL_PIPE clear its TTL becomes *w*-1. If S(*Lk*) is 1, the payload at byte *P* = *H* + 4\ *k* must be IPv4: if the frame is shorter than *P*\+12 bytes the outcome is short, and if the upper four bits of byte *P* are not 4 the outcome is not IPv4. Otherwise the Ethertype becomes 0x0800, and with TTL_PIPE clear the IPv4 TTL (byte *P*\+8) becomes *w*-1 and the header checksum (bytes *P*\+10 and *P*\+11) is updated as RFC 1624 gives in its equation 3, HC' = ~(~HC + ~m + m'), in 16-bit one's-complement arithmetic, where m and m' are the old and new 16-bit words formed by the TTL and protocol bytes. With TTL_PIPE set the IPv4 header is unchanged.
+   - penultimate-hop pop: *Lk* and the entries above it are removed. If S(*Lk*) is 0, the next entry is exposed, and with TTL_PIPE clear its TTL becomes *w*-1. If the frame ends inside that entry, it is forwarded with the entry's bytes unchanged. If S(*Lk*) is 1, the payload at byte *P* = *H* + 4\ *k* must be IPv4: if the frame is shorter than *P*\+12 bytes the outcome is short, and if the upper four bits of byte *P* are not 4 the outcome is not IPv4. Otherwise the Ethertype becomes 0x0800, and with TTL_PIPE clear the IPv4 TTL (byte *P*\+8) becomes *w*-1 and the header checksum (bytes *P*\+10 and *P*\+11) is updated as RFC 1624 gives in its equation 3, HC' = ~(~HC + ~m + m'), in 16-bit one's-complement arithmetic, where m and m' are the old and new 16-bit words formed by the TTL and protocol bytes. With TTL_PIPE set the IPv4 header is unchanged.
 
 A forwarded frame leaves with ``m_axis_tdest`` equal to E.PORT (T.PORT after a push) and a traffic class equal to TC(*Lk*) (T.TC after a push). Every byte that the rules above do not change keeps its value, and the bytes after the label stack move with it, so the frame grows by four bytes for each entry pushed and shrinks by four for each removed.
 
@@ -207,7 +207,7 @@ The incoming-label table has 4,096 entries of 64 bits, indexed by label. The tun
 Registers
 ---------
 
-The register interface is AXI4-Lite with a 16-bit byte address and 32-bit data. Address bits 1:0 are ignored. Write strobes are ignored, so every write writes a whole register. The block takes one access at a time: it raises AWREADY and WREADY together once both AWVALID and WVALID are high, and answers on B before it takes another access. If a write and a read are presented together, the write is taken first. Reads of unlisted addresses return 0, and writes to unlisted or read-only addresses are ignored. Both are answered with OKAY. The only other response is SLVERR, described under Resets.
+The register interface is AXI4-Lite with a 16-bit byte address and 32-bit data. Address bits 1:0 are ignored. Write strobes are ignored, so every write writes a whole register. The block takes one access at a time: it raises AWREADY and WREADY together once both AWVALID and WVALID are high, and answers on B before it takes another access. If a write and a read are presented together, the write is taken first. Unlisted addresses, reserved bits and BIST_CTRL read as 0, and writes to unlisted or read-only addresses are ignored. Both are answered with OKAY. The only other response is SLVERR, described under Resets.
 
 .. list-table::
    :header-rows: 1
@@ -240,15 +240,15 @@ The register interface is AXI4-Lite with a 16-bit byte address and 32-bit data. 
    * - 0x0020
      - TABLE_CMD
      - RW
-     - bits 11:0 INDEX, bit 16 TABLE (0 incoming-label, 1 tunnel), bit 17 WRITE, bit 31 BUSY (read only); a write starts a command
+     - bits 11:0 INDEX, bit 16 TABLE (0 incoming-label, 1 tunnel), bit 17 WRITE, bit 31 BUSY (read only); a write starts a command; reset value 0
    * - 0x0024
      - TABLE_DATA_LO
      - RW
-     - entry bits 31:0
+     - entry bits 31:0; reset value 0
    * - 0x0028
      - TABLE_DATA_HI
      - RW
-     - entry bits 63:32
+     - entry bits 63:32; reset value 0
    * - 0x0040
      - FRAMES_IN
      - RO
@@ -305,7 +305,7 @@ Counters are 32 bits wide, wrap at 2\ :sup:`32`, and are cleared only by ``rst_n
 Table commands
 ~~~~~~~~~~~~~~
 
-A write to TABLE_CMD starts a command on the entry that TABLE and INDEX select. For the tunnel table only INDEX bits 9:0 are used. A write command writes TABLE_DATA_HI and TABLE_DATA_LO into the entry. A read command loads the entry into TABLE_DATA_HI and TABLE_DATA_LO. BUSY (in TABLE_CMD, and TABLE_BUSY in STATUS) is 1 from the write that starts the command until the command is done, and a read's data is valid once BUSY is 0. While BUSY is 1, or while a BIST run is pending or running, writes to TABLE_CMD, TABLE_DATA_LO and TABLE_DATA_HI are ignored. A command waits for a lookup slot that no chain uses, so it takes a few cycles at full load and never delays a frame.
+A write to TABLE_CMD starts a command on the entry that TABLE and INDEX select. For the tunnel table only INDEX bits 9:0 are used. A write command writes TABLE_DATA_HI and TABLE_DATA_LO into the entry. A read command loads the entry into TABLE_DATA_HI and TABLE_DATA_LO. BUSY (in TABLE_CMD, and TABLE_BUSY in STATUS) is 1 from the write that starts the command until the command is done, and a read's data is valid once BUSY is 0. While BUSY is 1, or while a BIST run is pending or running, writes to TABLE_CMD, TABLE_DATA_LO and TABLE_DATA_HI are ignored. A returning chain keeps its lookup slot, and a command waits for a free one. A free slot goes to the first lookup of a new frame before a command, but a command that a frame has passed over once takes the next free slot, so a command can delay a frame, and the frames behind it, to the following free slot.
 
 Requests on one resource
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -319,13 +319,13 @@ Requests on one resource
    * - table write and a lookup of the same entry
      - Each reads or writes the entry at its own slot, so a lookup sees the entry as it was at that slot. A frame whose first beat is accepted after the write's B response uses the new entry. A frame whose last beat left before the write's AW transfer used the old one. A frame in between may see either, label by label, and never a mixture of the two within one entry.
    * - table command and lookup chains
-     - A chain is never delayed by a command. The command takes the first free slot.
+     - A returning chain is never delayed by a command, and a new frame is delayed as given under Table commands.
    * - tunnel-table command and tunnel reads by chains
      - They never meet: a command that takes free slot *s* uses its tunnel bank at *s*\+3, and no chain reads that bank then.
    * - two commands
      - They cannot meet: a command is ignored while another is busy.
    * - BIST and traffic
-     - A START write sets BIST_PENDING and clears FWD_EN, and leaves the other CONTROL fields as they are. The input stops taking frames after the TLAST of a frame in progress. BIST starts once every frame has left and no command is busy, and BIST_PENDING then becomes BIST_RUNNING. While a run is pending or running, writes that set FWD_EN are ignored, and a START write has no further effect. At the end BIST_RUNNING clears, BIST_DONE is set, and BIST_FAIL and BIST_RESULT give the result. BIST_DONE is cleared by the next START. The tables must be reloaded before FWD_EN is set again.
+     - A START write sets BIST_PENDING and clears FWD_EN, and leaves the other CONTROL fields as they are. The input stops taking frames after the TLAST of a frame in progress. BIST starts once every frame has left and no command is busy, and BIST_PENDING then becomes BIST_RUNNING. A run does not wait for the discard that follows a core reset, which goes on during the run. While a run is pending or running, writes that set FWD_EN are ignored, and a START write has no further effect. At the end BIST_RUNNING clears, BIST_DONE is set, and BIST_FAIL and BIST_RESULT give the result. BIST_DONE is cleared by the next START. The tables must be reloaded before FWD_EN is set again.
    * - a write and a read on AXI4-Lite
      - The write is taken first.
 
@@ -357,4 +357,4 @@ The request and acknowledge toggles that pass accesses between the two clocks ar
 Memory BIST
 -----------
 
-BIST runs March C- at speed on all fourteen SRAMs at once, with a data background of alternating pairs of bits. It destroys the contents of both tables. March C- takes ten operations at each of the 512 addresses, so BIST_RUNNING stays set for 5,125 ``clk`` cycles: 5,120 operations and five cycles of entry, flush and exit. Software requests it through BIST_CTRL and polls STATUS.
+BIST runs March C- at speed on all fourteen SRAMs at once, with a data background of alternating pairs of bits. It destroys the contents of both tables. March C- takes ten operations at each of the 512 addresses, so BIST_RUNNING stays set for 5,124 ``clk`` cycles: 5,120 operations and four cycles of entry, flush and exit. Software requests it through BIST_CTRL and polls STATUS.

@@ -10,7 +10,7 @@ This is revision 3.0, the 140 MHz speed grade of the block and an all-layer revi
 RTL freeze
 ----------
 
-The RTL of revision 3.0 is frozen at commit ``62c6b2c``, which took release 2.1's STACK_EXC logic into ``lse_regs``, ``lse_action`` and the top. Timing at 7.14 ns is closed by clock skew, floorplan, placement and repair alone, and no RTL change was made for timing. The counts that the testbench checks as fixed figures are therefore those of release 2.1: the BIST run of 5,125 cycles, the FIFO room bound of 253 beats and the latency of 18 cycles. A later RTL change must name the report, review row or failing test that calls for it, and the mutant score must be run on it.
+The RTL of revision 3.0 is frozen at commit ``62c6b2c``, which took release 2.1's STACK_EXC logic into ``lse_regs``, ``lse_action`` and the top. Timing at 7.14 ns is closed by clock skew, floorplan, placement and repair alone, and no RTL change was made for timing. The counts that the testbench checks as fixed figures are therefore those of release 2.1: the BIST run of 5,124 cycles, the FIFO room bound of 253 beats and the latency of 18 cycles. A later RTL change must name the report, review row or failing test that calls for it, and the mutant score must be run on it.
 
 Revision 3.1 changes the RTL for power alone, in three places where the power breakdown of revision 3.0 (``runs/power_breakdown_3_0.rst``) showed data pins switching that no frame needs: the FIFO read data reaches a realigner queue entry only on an arriving beat at that entry's place, a beat reaches an egress skid entry only when it may be written and only at the tail, and the FIFO read data reaches the BIST compare register only in a BIST run. Each is a mask on the data of registers whose clock gate already decides when they load, so no register takes a different value and the cycle counts stand. None touches the lookup loop. The mutant score was run on the changed RTL (27 of 30, 19 of 20 in control). The RTL of revision 3.1 is frozen at commit ``8e09ce1``.
 
@@ -124,14 +124,14 @@ These rules hold at the macro pins, at every rising edge of ``clk``, in the wind
 - No memory enable is high while the block is idle. The block is idle at an edge when no BIST run is in progress and every valid signal of the two streams and of the five AXI4-Lite channels has been low for more than 64 edges, that edge included. The check judges this rule in the bench's idle run, which starts no BIST run, over the idle stretches that the idle power figure is measured on.
 - At most one incoming-label bank has its functional enable high at an edge. A BIST run enables every macro at once through the BIST enables, which this rule does not count.
 
-The BIST collar in each wrapper expands the two-bit data background from ``lse_mbist`` and compares the read data beside the macro, so only a few wires run from the controller to each macro. BIST runs at speed in ``func``. A start request clears the forwarding enable and is taken only when the block has drained, that is when the input is stalled, every context is free and no table access is in flight. The input stays stalled until the run ends, and the tables must be loaded again afterwards. The functional and BIST memory enables are held low for one cycle on each side of every change of ``A_BIST_EN`` or ``B_BIST_EN``, as the datasheet asks.
+The BIST collar in each wrapper expands the two-bit data background from ``lse_mbist`` and compares the read data beside the macro, so only a few wires run from the controller to each macro. BIST runs at speed in ``func``. A start request clears the forwarding enable and is taken only when the block has drained, that is when the input takes no new frame, every context is free, the egress is empty and no table access is in flight. The input takes no new frame until the run ends, and the tables must be loaded again afterwards. The functional and BIST memory enables are held low for one cycle on each side of every change of ``A_BIST_EN`` or ``B_BIST_EN``, as the datasheet asks.
 
 A core reset during a BIST run ends the run at once. The controller and the BIST bus return to their reset values, so the macros leave BIST mode in the same instant as their enables fall, without the guard cycle. After the release STATUS reads BIST_PENDING, BIST_RUNNING, BIST_DONE and BIST_FAIL as 0, BIST_RESULT reads 0, and CONTROL is 0 as after every core reset. The tables hold whatever the march had written, so they must be loaded again before FWD_EN is set. A START after the release runs a whole march from its first element.
 
 Header contexts
 ---------------
 
-The contexts are held as a ring in arrival order. A context is allocated at the first beat of a frame and freed when the last beat of that frame has left, so at most ``HEADER_CONTEXTS`` frames are in the block and frames leave in the order in which they arrived. The ring pointers reset to 0 and step by one, wrapping to 0 after the last context. An assertion in ``lse_context_store`` checks at every edge that the indexes by which the context arrays are read (the lookup and output pointers and the realigner's fetch index) stay within the last context.
+The contexts are held as a ring in arrival order. A context is allocated at the first beat of a frame and freed when the realigner has passed the last beat of that frame to the egress, so at most ``HEADER_CONTEXTS`` frames hold a context, and up to five more (four beats in the skid buffer and one in the output register) can wait at the output. Frames leave in the order in which they arrived. The ring pointers reset to 0 and step by one, wrapping to 0 after the last context. An assertion in ``lse_context_store`` checks at every edge that the indexes by which the context arrays are read (the lookup and output pointers and the realigner's fetch index) stay within the last context.
 
 The first lookup of a frame waits until its context holds the first three beats, or the whole frame if it is shorter. These 3 x 16 = 48 bytes contain every field that a lookup chain can read. The deepest case is a VLAN-tagged frame with four labels that ends in a penultimate-hop pop, whose IPv4 header up to its checksum lies within the first 14 + 4 + 4 x 4 + 12 = 46 bytes.
 
@@ -140,14 +140,14 @@ Lookup loop
 
 The loop takes three cycles per label. In the first cycle the bank address register drives the SRAM pins. In the second the SRAM is read and its output is captured in a register beside the data pins of the macro. In the third the entry is decoded, the next exposed label is selected from the context and its bank is picked, into the address register again. The clock gate enables of the loop registers come from registered state, never from the logic of the third cycle.
 
-One access issues per cycle. A chain that returns from a pop holds its slot, so its next lookup issues three cycles after the previous one and the loop needs no arbiter. The first lookup of a new frame and the table accesses from ``lse_regs`` take slots that no returning chain uses. A chain reads the tunnel table in the slot after its last lookup, three cycles after it. A tunnel-table access that takes free slot s therefore uses its tunnel bank at s+3, when no chain can be reading it, because no chain had a lookup in slot s.
+One access issues per cycle, so lookups never meet on a bank, and the rate and latency hold whatever banks the labels fall in. A chain that returns from a pop holds its slot, so its next lookup issues three cycles after the previous one and the loop needs no arbiter. The first lookup of a new frame and the table accesses from ``lse_regs`` take slots that no returning chain uses. A chain reads the tunnel table in the slot after its last lookup, three cycles after it. A tunnel-table access that takes free slot s therefore uses its tunnel bank at s+3, when no chain can be reading it, because no chain had a lookup in slot s.
 
 At full load a frame arrives every four cycles and makes three lookups. In this paragraph s is the slot of its first lookup, so they are at s, s+3 and s+6. Modulo four these are s, s+3 and s+2, three different slots, and the next frame repeats them four cycles later. The remaining slot, s+1 modulo four, is free in every group of four cycles and carries the table accesses. The tunnel read of the chain falls at s+9, which is also s+1 modulo four. A tunnel-table access in the free slot would meet that read on the same single-port bank. Its bank access is therefore made three cycles later, at s+4, which is s modulo four and carries no tunnel read.
 
 Latency
 -------
 
-The table counts from the cycle in which the first beat transfers at the input, for a three-label stack with no bank conflict.
+The table counts from the cycle in which the first beat transfers at the input, for a three-label stack.
 
 .. list-table::
    :header-rows: 1
@@ -388,7 +388,7 @@ A bank column is two facing pairs. Each pair is 191.34 + 120 + 191.34 = 502.68 u
 Header contexts
 ~~~~~~~~~~~~~~~
 
-A 64-byte frame is four beats. Its first beat enters at cycle 0, its first output beat leaves at 18 and its last at 21, so its context is held in cycles 0 to 21, a residency of 22 cycles. At one frame every four cycles, ceil(22 / 4) = 6 frames are resident at once (those that arrived at 0, 4, 8, 12, 16 and 20 are all present in cycle 21), and a context freed at the end of cycle 21 is ready for the frame that arrives at 24. Six contexts therefore hold the rate, and five do not. Six still suffice at the latency limit, where the residency is 24 cycles, provided a freed context can be allocated in the next cycle.
+A 64-byte frame is four beats. Its first beat enters at cycle 0, its first output beat leaves at 18 and its last at 21. Counting its context to cycle 21 gives 22 cycles. That is a bound and not the residency, because the context is freed when the realigner passes the last beat to the egress, before that beat is on the port. At one frame every four cycles, at most ceil(22 / 4) = 6 frames hold a context at once, and a context freed by the end of cycle 21 is ready for the frame that arrives at 24. Six contexts therefore hold the rate. Six still suffice at the latency limit, where the bound is 24 cycles, provided a freed context can be allocated in the next cycle.
 
 ``HEADER_CONTEXTS`` is set at the first synthesis, within 6 to 12, to the value that comes nearest the estimate of cells before scan. A context costs about 570 cells, so even twelve leave the block at 21,185 cells, and twelve is the chosen value. The workload run gives 4.00 cycles a frame at twelve, and ``make bench-contexts6`` gives 4.00 at six.
 
