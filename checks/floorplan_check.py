@@ -23,7 +23,7 @@ SPARE_CELLS = {f"{function}_{k}": master for function, master, count in [
 ] for k in range(count)}
 SPARE_REACH = 250.0
 TIE_FANOUT = 8
-RESET_SYNCHRONIZER = re.compile(r"^u_reset_core\.stage2\$")
+RESET_SYNCHRONIZER = re.compile(r"^u_reset_core_delay\.stage2\$")
 RESET_DEPTH = 12
 RESET_FANOUT = 8
 
@@ -319,7 +319,7 @@ while queue:
 count, root, root_depth = max(candidates, default=(0, None, 0))
 summary = f"{root} {master_of(root)}, {count} loads" if count else "none found"
 check(len(synchronizers) == 1 and count > 0 and master_of(root).startswith("sg13g2_mux2"),
-      f"core reset root is the test-mode mux behind {' '.join(synchronizers) or 'u_reset_core.stage2'} ({summary})")
+      f"core reset root is the test-mode mux behind {' '.join(synchronizers) or 'u_reset_core_delay.stage2'} ({summary})")
 if count:
     tree_loads, fanouts = reset_tree(root, root_depth)
     depth, instance, pin = max(tree_loads)

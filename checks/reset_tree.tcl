@@ -15,15 +15,15 @@ puts "corner $corner, [file normalize $::env(ROUTED_DB)], parasitics [file norma
 
 set block [ord::get_db_block]
 
-# core reset net, behind the second stage of u_reset_core
+# core reset net, behind the second stage of u_reset_core_delay
 set stage2 NULL
 foreach inst [$block getInsts] {
-    if {[string match u_reset_core.stage2* [$inst getName]]} {
+    if {[string match u_reset_core_delay.stage2* [$inst getName]]} {
         set stage2 $inst
     }
 }
 if {$stage2 eq "NULL"} {
-    puts "FAIL no u_reset_core second stage"
+    puts "FAIL no u_reset_core_delay second stage"
     exit 1
 }
 # The root is the non-flop cell behind the second stage, through any buffers that repair put on its output, with

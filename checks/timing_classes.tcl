@@ -43,7 +43,7 @@ set classes [dict create \
     "register interface outputs" [list -to [get_ports {s_axil_awready s_axil_wready s_axil_b* s_axil_arready s_axil_r*}]] \
     "clk to s_axil_aclk" [list -from [get_clocks clk] -to [get_clocks s_axil_aclk]] \
     "s_axil_aclk to clk" [list -from [get_clocks s_axil_aclk] -to [get_clocks clk]] \
-    "core reset" [list -from [get_pins u_reset_core.stage2*/CLK] -to [get_pins */RESET_B]] \
+    "core reset" [list -from [get_pins u_reset_core_delay.stage2*/CLK] -to [get_pins */RESET_B]] \
     "all" {}]
 
 foreach delay {max min} {

@@ -26,12 +26,12 @@ set_max_transition 1.07 [current_design]
 set_max_transition -clock_path 0.35 [all_clocks]
 
 # asynchronous resets
-# Each reset is asserted asynchronously and released through the synchronizer of its own domain, so it is bounded
-# within one period of that domain instead of getting an input delay.
+# Each reset can change at any time and reaches only the first stages of its synchronizers, at their data or clear
+# pins, so it is bounded within one period of that domain instead of getting an input delay.
 set_max_delay $core_reset_bound -ignore_clock_latency -from [get_ports rst_n]
-# an asynchronous assertion has no hold requirement
+# an asynchronous input has no hold requirement
 set_false_path -hold -from [get_ports rst_n]
 # bounded like the core reset, within one register interface period
 set_max_delay $register_reset_bound -ignore_clock_latency -from [get_ports s_axil_aresetn]
-# an asynchronous assertion has no hold requirement
+# an asynchronous input has no hold requirement
 set_false_path -hold -from [get_ports s_axil_aresetn]

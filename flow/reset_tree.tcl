@@ -8,7 +8,9 @@ set leaf_loads 7
 set branch_loads 8
 set repeater_spacing 500.0
 set local_threshold 64
-set synchronizers {u_reset_core u_reset_port u_reset_handshake_core u_reset_axil u_reset_handshake_axil u_reset_core_axil}
+# u_reset_core_delay drives the core reset, two cycles behind the core stop of u_reset_core
+set core_synchronizer u_reset_core_delay
+set synchronizers {u_reset_core u_reset_core_delay u_reset_port u_reset_handshake_core u_reset_axil}
 
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
@@ -230,7 +232,7 @@ foreach synchronizer $synchronizers {
     tree_loads $root_net loads buffers
     puts [format "reset tree: %s drives %d loads through %d buffers from %s (%s)" \
         $synchronizer [llength $loads] [llength $buffers] [$root getName] [[$root getMaster] getName]]
-    if {$synchronizer ne "u_reset_core" && [llength $loads] <= $local_threshold} continue
+    if {$synchronizer ne $core_synchronizer && [llength $loads] <= $local_threshold} continue
 
     # take the loads off the old buffers
     set items {}
@@ -248,8 +250,11 @@ foreach synchronizer $synchronizers {
     }
     lappend root_nets $root_net
     set prefix "reset_tree_[string range $synchronizer 8 end]"
+    if {$synchronizer eq $core_synchronizer} {
+        set prefix reset_tree_core
+    }
 
-    if {$synchronizer ne "u_reset_core"} {
+    if {$synchronizer ne $core_synchronizer} {
         set top [local_tree $items $prefix]
         trunk_line $root_net [centre_of $root] [mean_of [lmap item $items {lrange $item 0 1}]] $top $prefix
         continue
@@ -322,6 +327,6 @@ set widest 0
 puts [format "reset tree: core depth %d cells, largest fanout %d" [lindex [depth_of $core_root_net 1] 0] $widest]
 
 estimate_parasitics -placement
-report_checks -path_delay max -from [get_cells {u_reset_core.stage2*}] -group_path_count 5 -format end > $build_dir/reset_recovery.rpt
-report_checks -path_delay max -from [get_cells {u_reset_core.stage2*}] -fields {slew cap fanout} -digits 3 > $build_dir/reset_worst.rpt
+report_checks -path_delay max -from [get_cells {u_reset_core_delay.stage2*}] -group_path_count 5 -format end > $build_dir/reset_recovery.rpt
+report_checks -path_delay max -from [get_cells {u_reset_core_delay.stage2*}] -fields {slew cap fanout} -digits 3 > $build_dir/reset_worst.rpt
 save_stage 4_reset

@@ -1,8 +1,7 @@
 module lse_axil_stage (
   input  logic        s_axil_aclk,
   input  logic        axil_rst_n,
-  input  logic        hs_rst_aclk_n,
-  input  logic        core_rst_aclk_n,
+  input  logic        core_stop_n,
   input  logic        scan_en,
 
   input  logic [15:0] s_axil_awaddr,
@@ -27,10 +26,12 @@ module lse_axil_stage (
   output logic        request_write,
   output logic [13:0] request_address,
   output logic [31:0] request_wdata,
+  input  logic        request_seen,
   input  logic        acknowledge_toggle,
   input  logic [31:0] response_rdata
 );
 
+  logic        core_stopped;
   logic        take_write;
   logic        take_read;
   logic        waiting;
@@ -45,10 +46,21 @@ module lse_axil_stage (
   logic        response_clk;
 
   assign idle = !take_write && !take_read && !waiting && !s_axil_bvalid && !s_axil_rvalid;
-  assign write_transfer = take_write && s_axil_awvalid && s_axil_wvalid;
-  assign read_transfer = take_read && s_axil_arvalid;
+  assign write_transfer = s_axil_awready && s_axil_awvalid && s_axil_wvalid;
+  assign read_transfer = s_axil_arready && s_axil_arvalid;
   assign acknowledged = acknowledge_toggle != acknowledge_seen;
-  assign answer = waiting && (!core_rst_aclk_n || acknowledged);
+  assign answer = waiting && (core_stopped || acknowledged);
+
+  // core stop, sampled at the register clock
+  // core_stop_n falls two core cycles before the core is cleared, so this edge comes no later than the last
+  // edge before the core reset, and the readies are low from the next register edge on
+  always_ff @(posedge s_axil_aclk or negedge axil_rst_n) begin
+    if (!axil_rst_n) begin
+      core_stopped <= 1'b0;
+    end else begin
+      core_stopped <= !core_stop_n;
+    end
+  end
 
   // access control
   // a write is taken first whenever either of its channels is valid
@@ -58,8 +70,8 @@ module lse_axil_stage (
       take_read <= 1'b0;
       waiting <= 1'b0;
     end else begin
-      take_write <= idle && core_rst_aclk_n && s_axil_awvalid && s_axil_wvalid;
-      take_read <= idle && core_rst_aclk_n && s_axil_arvalid && !s_axil_awvalid && !s_axil_wvalid;
+      take_write <= idle && !core_stopped && s_axil_awvalid && s_axil_wvalid;
+      take_read <= idle && !core_stopped && s_axil_arvalid && !s_axil_awvalid && !s_axil_wvalid;
       if (write_transfer || read_transfer) begin
         waiting <= 1'b1;
       end else if (answer) begin
@@ -88,11 +100,31 @@ module lse_axil_stage (
     end
   end
 
-  assign s_axil_awready = take_write;
-  assign s_axil_wready = take_write;
-  assign s_axil_arready = take_read;
+  assign s_axil_awready = take_write && !core_stopped;
+  assign s_axil_wready = take_write && !core_stopped;
+  assign s_axil_arready = take_read && !core_stopped;
   assign s_axil_bresp = {response_error, 1'b0};
   assign s_axil_rresp = {response_error, 1'b0};
+
+  // toggle handshake
+  // The core side keeps its toggles through a core reset alone, so while the core is stopped this side takes
+  // their values and the two sides are in step at the release.
+  always_ff @(posedge s_axil_aclk or negedge axil_rst_n) begin
+    if (!axil_rst_n) begin
+      request_toggle <= 1'b0;
+      acknowledge_seen <= 1'b0;
+    end else if (core_stopped) begin
+      request_toggle <= request_seen;
+      acknowledge_seen <= acknowledge_toggle;
+    end else begin
+      if (write_transfer || read_transfer) begin
+        request_toggle <= !request_toggle;
+      end
+      if (answer) begin
+        acknowledge_seen <= acknowledge_toggle;
+      end
+    end
+  end
 
   // request registers
   lse_clock_gate u_request_gate (
@@ -114,14 +146,6 @@ module lse_axil_stage (
     end
   end
 
-  always_ff @(posedge request_clk or negedge hs_rst_aclk_n) begin
-    if (!hs_rst_aclk_n) begin
-      request_toggle <= 1'b0;
-    end else begin
-      request_toggle <= !request_toggle;
-    end
-  end
-
   // response registers
   lse_clock_gate u_response_gate (
     .clk         (s_axil_aclk),
@@ -136,16 +160,8 @@ module lse_axil_stage (
       response_error <= 1'b0;
       s_axil_rdata <= 32'd0;
     end else begin
-      response_error <= !core_rst_aclk_n;
-      s_axil_rdata <= core_rst_aclk_n ? response_rdata : 32'd0;
-    end
-  end
-
-  always_ff @(posedge response_clk or negedge hs_rst_aclk_n) begin
-    if (!hs_rst_aclk_n) begin
-      acknowledge_seen <= 1'b0;
-    end else begin
-      acknowledge_seen <= acknowledge_toggle;
+      response_error <= core_stopped;
+      s_axil_rdata <= core_stopped ? 32'd0 : response_rdata;
     end
   end
 

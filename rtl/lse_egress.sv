@@ -1,5 +1,6 @@
 module lse_egress (
   input  logic         clk,
+  input  logic         core_stop_n,
   input  logic         core_rst_n,
   input  logic         port_rst_n,
   input  logic         scan_en,
@@ -35,6 +36,7 @@ module lse_egress (
   logic         output_clk;
   logic         busy;
   logic         busy_next;
+  logic         core_released;
   logic         core_running;
 
   // skid buffer
@@ -72,16 +74,17 @@ module lse_egress (
   assign cut = abort_needed | (!core_running & frame_open);
   assign abort_load = output_free & cut;
 
+  // the output register takes no beat from the core once it stops
   assign skid_ready = (skid_count != 3'd0);
-  assign skid_read = output_free & !cut & skid_ready;
-  assign direct = output_free & !cut & !skid_ready & beat_valid;
+  assign skid_read = output_free & !cut & core_running & skid_ready;
+  assign direct = output_free & !cut & core_running & !skid_ready & beat_valid;
   assign skid_write = beat_valid & !direct;
   assign output_load = abort_load | skid_read | direct;
   assign output_valid_next = output_free ? output_load : 1'b1;
 
   assign skid_count_next = skid_count + 3'(skid_write) - 3'(skid_read);
 
-  assign frame_busy = ingress_busy | !context_empty | m_axis_tvalid | skid_ready | cut;
+  assign frame_busy = (core_running & (ingress_busy | !context_empty | skid_ready)) | m_axis_tvalid | cut;
 
   // unit gate, kept open by the port stage through a core reset
   assign busy_next = frame_busy | frame_open | abort_sent;
@@ -94,11 +97,14 @@ module lse_egress (
     end
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  // core state as the port stage sees it, as in the ingress
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      core_released <= 1'b0;
       core_running <= 1'b0;
     end else begin
-      core_running <= 1'b1;
+      core_released <= core_stop_n;
+      core_running <= core_stop_n & core_released;
     end
   end
 
@@ -206,6 +212,8 @@ module lse_egress (
     .gated_clk   (output_clk)
   );
 
+  // Each load names its cause, although the gate already restricts the clock to them, so that once the core stops
+  // no data input of the register follows a core register that the reset is clearing.
   always_ff @(posedge output_clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
       m_axis_tdata <= '0;
@@ -223,7 +231,7 @@ module lse_egress (
       m_axis_tlast <= skid_last[skid_head];
       m_axis_tdest <= skid_port[skid_head];
       m_axis_tuser <= {1'b0, skid_tc[skid_head]};
-    end else begin
+    end else if (direct) begin
       m_axis_tdata <= beat_data;
       m_axis_tkeep <= beat_keep;
       m_axis_tlast <= beat_last;

@@ -3,6 +3,7 @@ module lse_ingress #(
   localparam int CW = $clog2(HEADER_CONTEXTS)
 ) (
   input  logic             clk,
+  input  logic             core_stop_n,
   input  logic             core_rst_n,
   input  logic             port_rst_n,
   input  logic             scan_en,
@@ -58,6 +59,7 @@ module lse_ingress #(
   logic             in_frame_next;
   logic             discard_next;
 
+  logic             core_released;
   logic             core_running;
   logic             ready_next;
   logic [1:0]       pending_allocations;
@@ -104,6 +106,19 @@ module lse_ingress #(
     end
   end
 
+  // core state as the port stage sees it
+  // core_running falls at the edge after which the core is cleared and rises with its release, so the port stage
+  // never reads a core register while the reset is changing it
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      core_released <= 1'b0;
+      core_running <= 1'b0;
+    end else begin
+      core_released <= core_stop_n;
+      core_running <= core_stop_n & core_released;
+    end
+  end
+
   // ready
   assign pending_allocations = {1'b0, beat_valid & beat_first} + {1'b0, transfer & !in_frame & !discard};
   assign free_contexts = (CW+1)'(CONTEXTS) - used_count;
@@ -111,14 +126,19 @@ module lse_ingress #(
 
   assign ready_next = discard_next | (core_running & fifo_room & (in_frame_next | (cfg_fwd_en & context_room)));
 
+  // ready is low from the edge at which the core stops
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      s_axis_tready <= 1'b0;
+    end else begin
+      s_axis_tready <= ready_next & core_stop_n;
+    end
+  end
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      core_running <= 1'b0;
-      s_axis_tready <= 1'b0;
       beat_valid <= 1'b0;
     end else begin
-      core_running <= 1'b1;
-      s_axis_tready <= ready_next;
       beat_valid <= transfer & !discard;
     end
   end

@@ -4,8 +4,7 @@ module lse_regs (
   input  logic        core_rst_n,
   input  logic        axil_rst_n,
   input  logic        hs_rst_clk_n,
-  input  logic        hs_rst_aclk_n,
-  input  logic        core_rst_aclk_n,
+  input  logic        core_stop_n,
   input  logic        scan_en,
 
   input  logic [15:0] s_axil_awaddr,
@@ -96,8 +95,7 @@ module lse_regs (
   lse_axil_stage u_axil_stage (
     .s_axil_aclk        (s_axil_aclk),
     .axil_rst_n         (axil_rst_n),
-    .hs_rst_aclk_n      (hs_rst_aclk_n),
-    .core_rst_aclk_n    (core_rst_aclk_n),
+    .core_stop_n        (core_stop_n),
     .scan_en            (scan_en),
     .s_axil_awaddr      (s_axil_awaddr),
     .s_axil_awvalid     (s_axil_awvalid),
@@ -120,6 +118,7 @@ module lse_regs (
     .request_write      (request_write),
     .request_address    (request_address),
     .request_wdata      (request_wdata),
+    .request_seen       (request_seen),
     .acknowledge_toggle (acknowledge_toggle),
     .response_rdata     (response_rdata)
   );

@@ -46,59 +46,61 @@ module marabou_lse #(
 );
 
   // resets
+  logic core_stop_n;
   logic core_rst_n;
   logic port_rst_n;
   logic hs_rst_clk_n;
-  logic hs_rst_aclk_n;
   logic axil_rst_n;
-  logic core_rst_aclk_n;
   logic either_reset_released;
-  logic both_resets_released;
 
-  // the stream port stages and the toggle handshake see the two resets together
+  // A core reset alone takes effect at clock edges: the port stages and the register stage stop at core_stop_n,
+  // and the core is cleared two cycles later, so that no port takes a transfer once the core is in reset and no
+  // register outside the core reads one that is being cleared. Both resets together clear everything at once.
   assign either_reset_released = rst_n | s_axil_aresetn;
-  assign both_resets_released = rst_n & s_axil_aresetn;
 
   lse_reset_sync u_reset_core (
-    .clk         (clk),
-    .rst_async_n (rst_n),
-    .test_mode   (test_mode),
-    .rst_sync_n  (core_rst_n)
+    .clk           (clk),
+    .rst_async_n   (either_reset_released),
+    .rst_request_n (rst_n),
+    .rst_test_n    (rst_n),
+    .test_mode     (test_mode),
+    .rst_sync_n    (core_stop_n)
+  );
+
+  lse_reset_sync u_reset_core_delay (
+    .clk           (clk),
+    .rst_async_n   (either_reset_released),
+    .rst_request_n (core_stop_n),
+    .rst_test_n    (rst_n),
+    .test_mode     (test_mode),
+    .rst_sync_n    (core_rst_n)
   );
 
   lse_reset_sync u_reset_port (
-    .clk         (clk),
-    .rst_async_n (either_reset_released),
-    .test_mode   (test_mode),
-    .rst_sync_n  (port_rst_n)
+    .clk           (clk),
+    .rst_async_n   (either_reset_released),
+    .rst_request_n (1'b1),
+    .rst_test_n    (either_reset_released),
+    .test_mode     (test_mode),
+    .rst_sync_n    (port_rst_n)
   );
 
   lse_reset_sync u_reset_handshake_core (
-    .clk         (clk),
-    .rst_async_n (both_resets_released),
-    .test_mode   (test_mode),
-    .rst_sync_n  (hs_rst_clk_n)
+    .clk           (clk),
+    .rst_async_n   (s_axil_aresetn),
+    .rst_request_n (1'b1),
+    .rst_test_n    (s_axil_aresetn),
+    .test_mode     (test_mode),
+    .rst_sync_n    (hs_rst_clk_n)
   );
 
   lse_reset_sync u_reset_axil (
-    .clk         (s_axil_aclk),
-    .rst_async_n (s_axil_aresetn),
-    .test_mode   (test_mode),
-    .rst_sync_n  (axil_rst_n)
-  );
-
-  lse_reset_sync u_reset_handshake_axil (
-    .clk         (s_axil_aclk),
-    .rst_async_n (both_resets_released),
-    .test_mode   (test_mode),
-    .rst_sync_n  (hs_rst_aclk_n)
-  );
-
-  lse_reset_sync u_reset_core_axil (
-    .clk         (s_axil_aclk),
-    .rst_async_n (rst_n),
-    .test_mode   (test_mode),
-    .rst_sync_n  (core_rst_aclk_n)
+    .clk           (s_axil_aclk),
+    .rst_async_n   (s_axil_aresetn),
+    .rst_request_n (1'b1),
+    .rst_test_n    (s_axil_aresetn),
+    .test_mode     (test_mode),
+    .rst_sync_n    (axil_rst_n)
   );
 
   // chains are stitched after placement
@@ -280,8 +282,7 @@ module marabou_lse #(
     .core_rst_n          (core_rst_n),
     .axil_rst_n          (axil_rst_n),
     .hs_rst_clk_n        (hs_rst_clk_n),
-    .hs_rst_aclk_n       (hs_rst_aclk_n),
-    .core_rst_aclk_n     (core_rst_aclk_n),
+    .core_stop_n         (core_stop_n),
     .scan_en             (scan_en),
     .s_axil_awaddr       (s_axil_awaddr),
     .s_axil_awvalid      (s_axil_awvalid),
@@ -358,6 +359,7 @@ module marabou_lse #(
     .HEADER_CONTEXTS (HEADER_CONTEXTS)
   ) u_ingress (
     .clk                (clk),
+    .core_stop_n        (core_stop_n),
     .core_rst_n         (core_rst_n),
     .port_rst_n         (port_rst_n),
     .scan_en            (scan_en),
@@ -659,6 +661,7 @@ module marabou_lse #(
 
   lse_egress u_egress (
     .clk             (clk),
+    .core_stop_n     (core_stop_n),
     .core_rst_n      (core_rst_n),
     .port_rst_n      (port_rst_n),
     .scan_en         (scan_en),

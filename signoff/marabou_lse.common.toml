@@ -56,7 +56,7 @@ reason = "the register interface answers only OKAY or SLVERR, whose low response
 scheme = "reset"
 from = ["rst_n", "s_axil_aresetn"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through a two-stage synchronizer in each domain that uses them"
+reason = "each reset is asynchronous and reaches only two-stage synchronizers: rst_n alone is sampled by u_reset_core on clk in both directions, s_axil_aresetn clears u_reset_axil and u_reset_handshake_core at once and is released through them, and both together clear u_reset_core, u_reset_core_delay and u_reset_port at once; the register stage reads the core stop from clk, which is related to s_axil_aclk"
 
 [[crossing]]
 scheme = "other"

@@ -13,9 +13,9 @@ parser.add_argument("placed")
 args = parser.parse_args()
 
 design = Def(args.placed)
-stage2 = next((name for name in design.components if re.match(r"u_reset_core\.stage2\$", name)), None)
+stage2 = next((name for name in design.components if re.match(r"u_reset_core_delay\.stage2\$", name)), None)
 if stage2 is None:
-    sys.exit(f"{args.placed}: no u_reset_core.stage2 flop")
+    sys.exit(f"{args.placed}: no u_reset_core_delay.stage2 flop")
 def is_buffer(instance):
     return re.match(r"sg13g2_(buf|inv)_", design.master(instance)) is not None
 
