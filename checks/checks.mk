@@ -331,6 +331,51 @@ OWN_CHECKS += sram-pin-rules sram-pin-rules-bad
 ci-pin-rules:
 	$(MAKE) --no-print-directory sram-pin-rules sram-pin-rules-bad PIN_RULES_FORMS=rtl CHECKS_DIR=$(BUILD)/ci-pin-rules
 
+# Registers that survive a core reset alone read registers that it clears one clock edge after the core reset flop
+# changes, so the paths through the clear pins are timed at both corners (checks/reset_assertion.tcl). The bad case
+# makes that flop 8 ns late.
+.PHONY: reset-assertion reset-assertion-bad
+reset-assertion: $(CHECKS_DIR)/parasitics_slow.spef $(CHECKS_DIR)/parasitics_fast.spef
+	@status=0; \
+	for corner in slow fast; do \
+		$(call analysis_run,checks/reset_assertion.tcl,reset_assertion_$$corner,CORNER=$$corner ROUTED_DB=$(ROUTED_DB) SPEF=$(CHECKS_DIR)/parasitics_$$corner.spef SDC_FILE=$(SDC_FILE)) \
+			|| status=1; \
+		grep -E '^(corner|core reset|PASS|FAIL|note)' $(CHECKS_DIR)/reset_assertion_$$corner.log || status=1; \
+	done; exit $$status
+
+reset-assertion-bad: $(CHECKS_DIR)/parasitics_slow.spef tests/cases/reset_assertion_late.tcl
+	@if $(call analysis_run,checks/reset_assertion.tcl,reset_assertion_bad,CORNER=slow ROUTED_DB=$(ROUTED_DB) SPEF=$(CHECKS_DIR)/parasitics_slow.spef SDC_FILE=$(SDC_FILE) EXTRA_TCL=tests/cases/reset_assertion_late.tcl); then \
+		echo "the check passed a late core reset flop"; exit 1; fi; \
+	grep -E '^FAIL max' $(CHECKS_DIR)/reset_assertion_bad.log && echo "the check rejected the late core reset flop"
+
+OWN_CHECKS += reset-assertion reset-assertion-bad
+
+# Registers that rst_n alone clears at no clock edge, and any other register that reads one of them or rst_n, on
+# the synthesized netlist in the functional mode with the register interface out of reset.
+.PHONY: check-reset-reach check-reset-reach-bad
+reset_reach_run = python3 checks/reset_reach.py $(1) --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	--sram-lib $(KIT)/sg13g2_sram/lib > $(2); status=$$?
+
+check-reset-reach: $(SYNTH_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	@$(call reset_reach_run,$<,$(CHECKS_DIR)/reset_reach.txt); cat $(CHECKS_DIR)/reset_reach.txt; exit $$status
+
+# a copy of the netlist whose core reset synchronizer is cleared by rst_n, so that the core is cleared at no clock
+# edge and the stream port stages and the register stage read it
+check-reset-reach-bad: $(SYNTH_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	python3 tests/cases/reset_reach_core_cleared.py $< $(CHECKS_DIR)/reset_reach_bad.v
+	@$(call reset_reach_run,$(CHECKS_DIR)/reset_reach_bad.v,$(CHECKS_DIR)/reset_reach_bad.txt); \
+		grep -E '^(cleared|failures by block|reset reach)' $(CHECKS_DIR)/reset_reach_bad.txt; \
+		rejected=0; \
+		for stage in 'u_ingress\.s_axis_tready' 'u_egress\.m_axis_tvalid' 'u_regs\.u_axil_stage\.s_axil_rdata'; do \
+			grep -E "^FAIL $$stage" $(CHECKS_DIR)/reset_reach_bad.txt | head -1; \
+			grep -qE "^FAIL $$stage" $(CHECKS_DIR)/reset_reach_bad.txt && rejected=$$((rejected + 1)); \
+		done; \
+		if [ $$status -ne 0 ] && [ $$rejected -eq 3 ]; then echo "the check rejected the netlist"; else exit 1; fi
+
+OWN_CHECKS += check-reset-reach check-reset-reach-bad
+
 # core reset figures for the run record: loads, depth, recovery at slow, removal at fast, arrival spread
 .PHONY: reset-tree-figures
 reset-tree-figures: $(CHECKS_DIR)/parasitics_slow.spef $(CHECKS_DIR)/parasitics_fast.spef
