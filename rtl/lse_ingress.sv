@@ -107,8 +107,8 @@ module lse_ingress #(
   end
 
   // core state as the port stage sees it
-  // core_running falls at the edge after which the core is cleared and rises with its release, so the port stage
-  // never reads a core register while the reset is changing it
+  // core_running falls one edge before the core is cleared and rises with its release, so the port stage never
+  // reads a core register while the reset is changing it
   always_ff @(posedge clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
       core_released <= 1'b0;
@@ -126,12 +126,13 @@ module lse_ingress #(
 
   assign ready_next = discard_next | (core_running & fifo_room & (in_frame_next | (cfg_fwd_en & context_room)));
 
-  // ready is low from the edge at which the core stops
+  // ready falls one edge after the core stop and rises one edge after the core's release, so a beat, even one
+  // that the port stage drops, transfers only at an edge at which the core runs
   always_ff @(posedge clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
       s_axis_tready <= 1'b0;
     end else begin
-      s_axis_tready <= ready_next & core_stop_n;
+      s_axis_tready <= ready_next & core_stop_n & core_released;
     end
   end
 
