@@ -82,17 +82,18 @@ module sram_pin_rules;
   timeprecision 1ps;
 
   localparam int QUIET_EDGES = 64;
-  localparam int RELEASE_EDGES = 2;
+  localparam int RESET_EDGES = 4;
 
   wire clk = marabou_lse_tb.clk;
   wire rst_n = marabou_lse_tb.rst_n;
+  wire both_low = !marabou_lse_tb.rst_n && !marabou_lse_tb.s_axil_aresetn;
   wire busy = marabou_lse_tb.s_axis_tvalid || marabou_lse_tb.m_axis_tvalid || marabou_lse_tb.s_axil_awvalid
     || marabou_lse_tb.s_axil_wvalid || marabou_lse_tb.s_axil_arvalid || marabou_lse_tb.s_axil_bvalid
     || marabou_lse_tb.s_axil_rvalid;
 
   string   test_name;
   bit      idle_run;
-  int      release_edges = RELEASE_EDGES;
+  bit [RESET_EDGES-1:0] rst_history = '1;
   int      quiet_edges = 0;
   realtime edge_ns = -1.0;
   bit      reset_seen = 1'b0;
@@ -110,13 +111,15 @@ module sram_pin_rules;
     idle_run = test_name == "idle";
   end
 
-  // the windows of this edge, from the values just before it
+  // The windows of this edge, from the values just before it. rst_n alone puts the core in reset from edge 5
+  // after its fall through edge 4 of its release, so the window follows rst_n four edges late. Both resets low
+  // take effect at once and empty the history.
   always @(posedge clk) begin
     edge_ns = $realtime;
     reset_seen |= !rst_n;
-    reset_window = !rst_n || release_edges < RELEASE_EDGES;
+    reset_window = !rst_history[RESET_EDGES-1] || both_low;
     idle_window = idle_run && !busy && quiet_edges >= QUIET_EDGES;
-    release_edges = !rst_n ? 0 : (release_edges < RELEASE_EDGES ? release_edges + 1 : release_edges);
+    rst_history = both_low ? '0 : {rst_history[RESET_EDGES-2:0], rst_n};
     quiet_edges = busy ? 0 : quiet_edges + 1;
     if (reset_seen) begin
       edges_judged++;

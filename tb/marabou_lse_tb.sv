@@ -107,6 +107,8 @@ module marabou_lse_tb;
   bit            checks_on = 1'b0;
   bit            parser_in_reset = 1'b0;
   bit            input_hold = 1'b1;
+  int            aclk_phase = 0;
+  bit            aclk_skip = 1'b0;
 
   // stream driver
   tx_frame       tx_queue[$];
@@ -133,10 +135,21 @@ module marabou_lse_tb;
   bit [3:0]      rx_dest = '0;
   bit [2:0]      rx_class = '0;
   bit            abort_expected = 1'b0;
-  bit            held_whole = 1'b0;
-  int            beats_at_reset = 0;
-  bit            held_at_reset = 1'b0;
   bit            output_quiet = 1'b0;
+  bit            output_free_before = 1'b1;
+  bit            stopped_before = 1'b0;
+  bit            output_open = 1'b0;
+  bit            close_due = 1'b0;
+  int            aborts_pending = 0;
+  longint        abort_count_cycle = 0;
+  longint        closing_edge = -1;
+  bit            reset_held_last = 1'b0;
+  bit            reset_closed = 1'b0;
+  bit            held_leaving = 1'b0;
+  int            early_input_beats = 0;
+  int            early_output_beats = 0;
+  longint        held_left_cycle = -1;
+  bit            held_counted = 1'b0;
   int            frames_received = 0;
   int            aborts_seen = 0;
   bit            measure_latency = 1'b0;
@@ -174,6 +187,11 @@ module marabou_lse_tb;
   int            writes_open = 0;
   int            reads_open = 0;
   int            accesses_done = 0;
+  bit            response_ready_held = 1'b0;
+  bit            response_seen = 1'b0;
+  longint        access_taken_cycle = -1;
+  longint        access_stop_cycle = -1;
+  longint        access_answer_cycle = -1;
 
   // traffic feeder
   bit            feed_workload = 1'b0;
@@ -193,12 +211,15 @@ module marabou_lse_tb;
     $finish;
   endfunction
 
-  // clocks: s_axil_aclk rises on every other rising edge of clk
+  // clocks: s_axil_aclk rises on every other rising edge of clk, from the first one or, with +aclk_phase=1, the second
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("aclk_phase=%d", aclk_phase));
+    aclk_skip = aclk_phase % 2 == 1;
     forever begin
       #(period_ns * 0.5ns);
-      s_axil_aclk = ~s_axil_aclk;
+      if (aclk_skip) aclk_skip = 1'b0;
+      else s_axil_aclk = ~s_axil_aclk;
       clk = 1'b1;
       #(period_ns * 0.5ns);
       clk = 1'b0;
@@ -209,6 +230,85 @@ module marabou_lse_tb;
     cycle <= cycle + 1;
     if (cycle > max_cycles) fail("watchdog: the run did not finish");
   end
+
+  // core reset edges
+  // The resets are sampled at every clk edge into a ring of sixteen, and other processes read only the entries of
+  // earlier edges, so that none of them races the sampling at the same edge.
+  bit            rst_sampled [16];
+  bit            alone_sampled [16];
+  bit            both_sampled [16];
+  longint        fall_cycle = -1;
+  longint        rise_cycle = -1;
+
+  initial begin
+    foreach (rst_sampled[i]) begin
+      rst_sampled[i] = 1'b1;
+      alone_sampled[i] = 1'b0;
+      both_sampled[i] = 1'b0;
+    end
+  end
+
+  always @(negedge rst_n) fall_cycle = cycle;
+  always @(posedge rst_n) rise_cycle = cycle;
+
+  // the ring entry of the clk edge 'ago' edges before this one, unsigned whatever the sign of the difference
+  function automatic int ring_index(int ago);
+    longint at = cycle - longint'(ago);
+    return int'(at[3:0]);
+  endfunction
+
+  always @(posedge clk) begin
+    rst_sampled[ring_index(0)] = rst_n;
+    alone_sampled[ring_index(0)] = !rst_n && s_axil_aresetn;
+    both_sampled[ring_index(0)] = !rst_n && !s_axil_aresetn;
+  end
+
+  // at a clk edge, the sample taken 'ago' edges before it
+  function automatic bit rst_before(int ago);
+    return rst_sampled[ring_index(ago)];
+  endfunction
+
+  function automatic bit alone_before(int ago);
+    return alone_sampled[ring_index(ago)];
+  endfunction
+
+  function automatic bit both_low_within(int edges);
+    if (!rst_n && !s_axil_aresetn) return 1'b1;
+    for (int ago = 1; ago <= edges; ago++) begin
+      if (both_sampled[ring_index(ago)]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // from edge 5 of a core reset through edge 4 of its release, and at once when both resets are low
+  function automatic bit core_in_reset();
+    return !rst_before(4) || both_low_within(3);
+  endfunction
+
+  // s_axis_tready low, and no core beat into the output register, from edge 4 of a core reset through edge 4 of
+  // its release
+  function automatic bit ports_stopped();
+    return !rst_before(3) || core_in_reset();
+  endfunction
+
+  // At a register edge of a core reset alone: the stop edge is the first at or after edge 3, and no access is
+  // taken after it up to the second register edge after the start edge, the first at or after edge 3 of the release.
+  function automatic bit register_stop_edge();
+    return alone_before(2) && rst_before(4);
+  endfunction
+
+  function automatic bit register_stage_stopped();
+    return alone_before(4) || alone_before(5) || alone_before(6);
+  endfunction
+
+  // numbers of this clk edge from the last fall and the last rise of rst_n
+  function automatic longint reset_edge();
+    return cycle - fall_cycle + 1;
+  endfunction
+
+  function automatic longint release_edge();
+    return cycle - rise_cycle + 1;
+  endfunction
 
   // stream driver
   function automatic int gap_before(tx_frame frame, int beat);
@@ -294,7 +394,8 @@ module marabou_lse_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (checks_on && !rst_n && s_axis_tvalid && s_axis_tready) fail("s_axis took a beat while the core is in reset");
+    if (checks_on && ports_stopped() && s_axis_tready)
+      fail($sformatf("s_axis_tready high at edge %0d of a core reset or edge %0d of its release", reset_edge(), release_edge()));
 
     if (parser_in_reset) begin
       tx_current = null;
@@ -303,6 +404,7 @@ module marabou_lse_tb;
       s_axis_tvalid <= 1'b0;
     end else begin
       if (tx_presenting && s_axis_tready) begin
+        if (!rst_n && s_axil_aresetn && reset_edge() <= 3) early_input_beats++;
         tx_presenting = 1'b0;
         if (tx_beat == 0) begin
           frame_accepted(tx_current);
@@ -361,16 +463,44 @@ module marabou_lse_tb;
       if (same_frame(record.result, rx_data, dest, traffic_class)) window_old++;
       else window_new++;
     end
-    if (rst_n) model.count[COUNT_FRAMES_OUT]++;
+    if (!core_in_reset()) model.count[COUNT_FRAMES_OUT]++;
+    if (held_leaving) begin
+      held_leaving = 1'b0;
+      held_left_cycle = cycle;
+      held_counted = !core_in_reset();
+    end
     frames_received++;
     frame_end_cycles.push_back(cycle);
   endfunction
 
+  // The output register is judged one edge late: the beat on the port now was loaded at the last edge if the
+  // register was free then. Up to edge 3 of a core reset it takes beats as usual. From edge 4 it takes only the
+  // closing beat of a frame still open, at the first edge at which it is free, until the core runs again.
   always @(posedge clk) begin
     int latency;
+    bit stopped;
+    stopped = ports_stopped();
     if (checks_on && (rst_n || s_axil_aresetn)) begin
-      if (!rst_n && m_axis_tvalid && !abort_expected && !held_whole) fail("m_axis valid during a core reset with no frame to close");
       if (output_quiet && m_axis_tvalid) fail("m_axis valid while no frame can be in the block");
+
+      if (output_free_before && m_axis_tvalid) begin
+        if (close_due) begin
+          if (!m_axis_tlast || !m_axis_tuser[3] || m_axis_tkeep != 16'h0001)
+            fail("frame cut by a core reset not closed at the first edge from edge 4 at which the output register was free");
+          close_due = 1'b0;
+          output_open = 1'b0;
+          closing_edge = reset_edge() - 1;
+        end else if (stopped_before) begin
+          fail("m_axis beat loaded while the core is stopped, with no frame to close");
+        end else begin
+          if (m_axis_tlast && m_axis_tuser[3])
+            fail($sformatf("closing beat loaded at edge %0d after the last fall of rst_n, with no frame to close then", reset_edge() - 1));
+          if (!rst_before(1) && reset_edge() <= 4) early_output_beats++;
+          output_open = !m_axis_tlast;
+        end
+      end else if (output_free_before && close_due) begin
+        fail("frame cut by a core reset not closed at the first edge from edge 4 at which the output register was free");
+      end
 
       if (m_axis_tvalid && m_axis_tready) begin
         if (!rx_active) begin
@@ -392,10 +522,10 @@ module marabou_lse_tb;
           if (!abort_expected) fail("abort on a frame that no core reset cut");
           if (m_axis_tkeep != 16'h0001) fail("closing beat of an aborted frame has TKEEP other than 0x0001");
           if (rx_beats == 1) fail("aborted frame has no beat before its closing beat");
-          if (rx_beats > beats_at_reset + held_at_reset + 1) fail("data beats left after a core reset before the closing beat");
           abort_expected = 1'b0;
           aborts_seen++;
-          model.count[COUNT_ABORTED]++;
+          aborts_pending++;
+          abort_count_cycle = cycle + 1;
           rx_active = 1'b0;
         end else begin
           if (m_axis_tlast && abort_expected) fail("frame cut by a core reset ends without abort");
@@ -404,12 +534,24 @@ module marabou_lse_tb;
           end
           if (m_axis_tlast) begin
             rx_active = 1'b0;
-            held_whole = 1'b0;
             frame_left(rx_dest, rx_class);
           end
         end
       end
+
+      // ABORTED counts a closing beat at edge 5 of the release, or at the edge after its transfer if that is later,
+      // and at edge 5 it waits for the next release if rst_n was sampled low again at edge 2
+      if (aborts_pending > 0 && cycle >= abort_count_cycle && !core_in_reset()
+          && !(rst_before(4) && !rst_before(5) && !rst_before(3))) begin
+        model.count[COUNT_ABORTED] += aborts_pending;
+        aborts_pending = 0;
+      end
+
+      // the core is cleared after edge 4
+      if (!rst_before(3) && rst_before(4)) core_cleared();
     end
+    output_free_before = !m_axis_tvalid || m_axis_tready;
+    stopped_before = stopped;
 
     case (ready_mode)
       READY_ALWAYS: m_axis_tready <= 1'b1;
@@ -469,8 +611,10 @@ module marabou_lse_tb;
       writes_open = 0;
       reads_open = 0;
     end else if (checks_on) begin
-      if (!rst_n && s_axil_awvalid && s_axil_awready) fail("write taken while the core is in reset");
-      if (!rst_n && s_axil_arvalid && s_axil_arready) fail("read taken while the core is in reset");
+      if (register_stage_stopped() && s_axil_awvalid && s_axil_awready)
+        fail($sformatf("write taken at edge %0d of a core reset or edge %0d of its release, after the stop edge", reset_edge(), release_edge()));
+      if (register_stage_stopped() && s_axil_arvalid && s_axil_arready)
+        fail($sformatf("read taken at edge %0d of a core reset or edge %0d of its release, after the stop edge", reset_edge(), release_edge()));
       if (s_axil_bvalid && writes_open == 0) fail("write response with no write open");
       if (s_axil_rvalid && reads_open == 0) fail("read response with no read open");
       if (s_axil_awvalid && s_axil_awready) writes_open++;
@@ -513,6 +657,21 @@ module marabou_lse_tb;
     axil_lock = 1'b0;
   endtask
 
+  // The response is judged when RVALID or BVALID is first seen, one register cycle after the edge that answered.
+  // An access taken by the stop edge is answered OKAY if that edge answered it, and else SLVERR (read data 0) at
+  // the next register edge.
+  function automatic void judge_response();
+    bit [1:0]  response = request_write ? s_axil_bresp : s_axil_rresp;
+    bit        cut = access_stop_cycle >= 0 && access_answer_cycle > access_stop_cycle;
+    if (cut && access_answer_cycle != access_stop_cycle + 2)
+      fail($sformatf("register access to 0x%04x cut by a core reset answered %0d cycles after the stop edge", request_address,
+                     access_answer_cycle - access_stop_cycle));
+    if (cut && response != 2'b10) fail($sformatf("register access to 0x%04x cut by a core reset answered %0d, not SLVERR", request_address, response));
+    if (cut && !request_write && s_axil_rdata != 32'd0) fail("read cut by a core reset returned data other than 0");
+    if (!cut && response != 2'b00) fail($sformatf("register access to 0x%04x answered %0d, not OKAY", request_address, response));
+    axil_cut = cut;
+  endfunction
+
   // the master samples like a flop on the clk edges that are also s_axil_aclk rising edges
   always @(posedge clk) begin
     bit register_edge;
@@ -545,6 +704,10 @@ module marabou_lse_tb;
             s_axil_wvalid <= 1'b0;
             s_axil_arvalid <= 1'b0;
             axil_phase = 2;
+            access_taken_cycle = cycle;
+            access_stop_cycle = -1;
+            access_answer_cycle = -1;
+            response_seen = 1'b0;
             if (request_window) open_window();
             master_waited = 0;
             master_state = 3;
@@ -556,6 +719,13 @@ module marabou_lse_tb;
 
       3: begin
         if (register_edge) begin
+          if (!response_seen && (request_write ? s_axil_bvalid : s_axil_rvalid)) begin
+            response_seen = 1'b1;
+            access_answer_cycle = cycle - 2;
+            judge_response();
+          end
+          if (!response_seen && access_stop_cycle >= 0 && cycle - access_stop_cycle >= 4)
+            fail($sformatf("register access to 0x%04x taken by the stop edge of a core reset and not answered at the next register edge", request_address));
           answered = 1'b0;
           if (request_write && s_axil_bvalid && s_axil_bready) begin
             reply_response = s_axil_bresp;
@@ -591,9 +761,12 @@ module marabou_lse_tb;
       master_state = 2;
     end
 
+    // an access taken by the stop edge and not answered at it is cut
+    if (master_state == 3 && register_edge && !response_seen && register_stop_edge()) access_stop_cycle = cycle;
+
     if (master_state == 3 && register_edge) begin
-      if (request_write) s_axil_bready <= ($urandom_range(0, 3) != 0);
-      else s_axil_rready <= ($urandom_range(0, 3) != 0);
+      if (request_write) s_axil_bready <= response_ready_held || ($urandom_range(0, 3) != 0);
+      else s_axil_rready <= response_ready_held || ($urandom_range(0, 3) != 0);
     end
 
     if (master_state == 4) begin
@@ -698,26 +871,32 @@ module marabou_lse_tb;
   endtask
 
   // resets
-  // every reset is asserted between clock edges
-  // A TLAST beat held under back-pressure must stay on the port, so its frame still leaves whole.
-  task automatic core_reset_begin(bit at_negedge = 1'b0);
-    expected_frame held_frame = null;
-    bit            held_last;
-    if (!at_negedge) @(negedge clk);
+  // Every reset changes between clock edges. The bench side of a core reset alone follows the edges of the
+  // core: the model is cleared after edge 4, by core_cleared below.
+  task automatic core_reset_begin(bit now = 1'b0);
+    if (!now) @(negedge clk);
     rst_n = 1'b0;
-    beats_at_reset = rx_beats;
-    held_at_reset = m_axis_tvalid;
-    held_last = m_axis_tvalid && m_axis_tlast && !m_axis_tuser[3];
+    closing_edge = -1;
+  endtask
+
+  // A frame open on the output from edge 3 is closed once, and a TLAST beat held under back-pressure stays, so
+  // its frame still leaves whole.
+  function automatic void core_cleared();
+    expected_frame held_frame = null;
     model.core_reset();
     frames_since_reset = 0;
     input_hold = 1'b1;
-    abort_expected = (rx_active || m_axis_tvalid) && !held_last;
-    held_whole = held_last;
-    if (held_last && expected.size() > 0) held_frame = expected[0];
+    reset_held_last = m_axis_tvalid && !m_axis_tready && m_axis_tlast && !m_axis_tuser[3];
+    reset_closed = output_open && !close_due;
+    if (reset_closed) begin
+      close_due = 1'b1;
+      abort_expected = 1'b1;
+    end
+    held_leaving = reset_held_last;
+    if (reset_held_last && expected.size() > 0) held_frame = expected[0];
     expected.delete();
     if (held_frame != null) expected.push_back(held_frame);
-    if (axil_phase == 2) axil_cut = !(axil_is_write ? s_axil_bvalid : s_axil_rvalid);
-  endtask
+  endfunction
 
   task automatic core_reset_end();
     @(negedge clk);
@@ -744,6 +923,9 @@ module marabou_lse_tb;
     frames_since_reset = 0;
     input_hold = 1'b1;
     abort_expected = 1'b0;
+    output_open = 1'b0;
+    close_due = 1'b0;
+    aborts_pending = 0;
     expected.delete();
     rx_active = 1'b0;
     tx_queue.delete();
@@ -1371,6 +1553,7 @@ module marabou_lse_tb;
     for (int i = 0; i < 200 && abort_expected; i++) @(posedge clk);
     if (abort_expected) fail("output frame cut by the core reset was not closed");
     reg_expect(REG_CONTROL, 32'd0);
+    reg_expect(REG_TABLE_CMD, 32'd0);
     reg_expect(REG_STATUS, 32'd0, 32'h0000_003E);
     check_counters();
     table_check(1'b0, workload_label(1, 0));
@@ -1415,6 +1598,284 @@ module marabou_lse_tb;
         default: send(workload_frame(i % 8));
       endcase
     end
+  endtask
+
+  // edges of a core reset alone
+  localparam int SWEEP_READY  = 0;
+  localparam int SWEEP_RANDOM = 1;
+  localparam int SWEEP_SKID   = 2;
+  localparam int SWEEP_HELD   = 3;
+
+  function automatic string sweep_name(int variant);
+    case (variant)
+      SWEEP_READY:  return "m_axis_tready high";
+      SWEEP_RANDOM: return "random back-pressure";
+      SWEEP_SKID:   return "output stalled, skid buffer full";
+      default:      return "TLAST beat held, skid buffer full";
+    endcase
+  endfunction
+
+  // a clk edge, given by the cycle count at it, from the last fall or rise of rst_n
+  function automatic string edge_text(longint edge_cycle);
+    if (rise_cycle > fall_cycle && edge_cycle >= rise_cycle) return $sformatf("release edge %0d", edge_cycle - rise_cycle + 1);
+    return $sformatf("reset edge %0d", edge_cycle - fall_cycle + 1);
+  endfunction
+
+  // m_axis_tready high from the next clk edge, called between edges
+  task automatic resume_output();
+    m_axis_tready = 1'b1;
+    ready_mode = READY_ALWAYS;
+  endtask
+
+  // the output holds a beat, a TLAST beat if 'last', with m_axis_tready low from the next edge
+  task automatic stall_output(bit last);
+    for (int i = 0; i < 5000; i++) begin
+      @(negedge clk);
+      if (m_axis_tvalid && !m_axis_tuser[3] && (last ? m_axis_tlast : rx_active && rx_beats == 2 && !m_axis_tlast)) break;
+    end
+    if (!m_axis_tvalid || m_axis_tuser[3] || m_axis_tlast != last) fail("bench: no output beat to stall on");
+    m_axis_tready = 1'b0;
+    ready_mode = READY_STALL;
+  endtask
+
+  // One core reset alone around a register access. The access is presented at register edge P, and rst_n falls a
+  // quarter of a clk period after edge P+offset, or three quarters with 'late', and rises after edge 8 of the reset.
+  // A stalled output is released 'resume' clk edges after P, or never with -1.
+  task automatic reset_around_access(input bit write, input bit [15:0] address, input bit [31:0] value, input int offset, input bit late,
+                                     input int resume, output longint present_cycle);
+    bit [31:0] data;
+    longint    start;
+    do @(negedge clk); while (!s_axil_aclk);
+    start = cycle;
+    present_cycle = start + 5;
+    fork
+      begin
+        checked_access(write, address, value, data, present_cycle);
+        if (!write && address == REG_ID && !axil_cut && data != ID_VALUE) fail($sformatf("read of ID across a core reset returned 0x%08x", data));
+      end
+      begin
+        repeat (6 + offset) @(posedge clk);
+        #(period_ns * (late ? 0.75ns : 0.25ns));
+        core_reset_begin(1'b1);
+        repeat (8) @(posedge clk);
+        core_reset_end();
+      end
+      if (resume >= 0) begin
+        while (cycle < present_cycle + resume) @(negedge clk);
+        resume_output();
+      end
+    join
+  endtask
+
+  // the access of reset_around_access, in words, before the next reset moves the marks
+  function automatic string access_text(bit write);
+    string text = $sformatf("%s taken at %s, answered %s at %s", write ? "write" : "read", edge_text(access_taken_cycle),
+                            axil_cut ? "SLVERR" : "OKAY", edge_text(access_answer_cycle));
+    if (axil_cut) text = {text, $sformatf(", stop edge reset edge %0d", access_stop_cycle - fall_cycle + 1)};
+    return text;
+  endfunction
+
+  function automatic string fall_text(int offset, bit late);
+    return $sformatf("%s cycle after edge P%s%0d", late ? "3/4" : "1/4", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+  endfunction
+
+  function automatic string output_text();
+    if (reset_closed) return $sformatf("closing beat loaded at %s", edge_text(closing_edge + fall_cycle - 1));
+    if (reset_held_last) return $sformatf("TLAST beat held whole, taken at %s, %s in FRAMES_OUT", edge_text(held_left_cycle),
+                                          held_counted ? "counted" : "not counted");
+    return "no frame open";
+  endfunction
+
+  // Accesses presented around the fall: offered after the stop edge, offered before it and taken at it, and taken at
+  // the register edge after the one that raised the ready while rst_n falls in the first or the second clk period.
+  task automatic accesses_across_core_reset(output int outcomes[4]);
+    longint present_cycle;
+    outcomes = '{0, 0, 0, 0};
+    feed_workload = 1'b0;
+    wait_drain();
+    response_ready_held = 1'b1;
+    for (int offset = -4; offset <= 3; offset++) begin
+      for (int point = 0; point < 4; point++) begin
+        bit write = point / 2;
+        bit late = point % 2;
+        reset_around_access(write, write ? REG_TABLE_DATA_LO : REG_ID, 32'h5A5A_0000, offset, late, -1, present_cycle);
+        $display("access reset, aclk phase %0d, fall %s: %s", aclk_phase, fall_text(offset, late), access_text(write));
+        if (access_taken_cycle >= rise_cycle) outcomes[0]++;
+        else if (axil_cut) outcomes[1]++;
+        else outcomes[2]++;
+
+        if (offset <= -3 && access_taken_cycle < rise_cycle) fail("access offered after the stop edge taken before the release");
+        if (offset >= 0 && access_taken_cycle != present_cycle + 4)
+          fail($sformatf("access presented at register edge P taken at %s, not at P+4 as without the reset", edge_text(access_taken_cycle)));
+        if (offset >= 0 && offset <= 1 && !axil_cut) fail("access taken at the stop edge of a core reset not answered SLVERR");
+        if (offset >= 2 && axil_cut) fail($sformatf("%s taken before the stop edge of a core reset not carried out and answered OKAY", write ? "write" : "read"));
+        if (offset >= 2) outcomes[3]++;
+        after_core_reset();
+      end
+    end
+    response_ready_held = 1'b0;
+  endtask
+
+  // Falls over six successive clk edges in both halves of the clk period, with an output frame open or its TLAST
+  // beat held, and an access around the fall.
+  task automatic reset_sweep(input int variant, inout int outcomes[4]);
+    longint present_cycle;
+    bit     write;
+    string  text;
+    ready_mode = READY_ALWAYS;
+    feed_length = variant == SWEEP_HELD ? 64 : 400;
+    feed_workload = 1'b1;
+    for (int point = 0; point < 12; point++) begin
+      int offset = point / 2 - 2;
+      bit late = point % 2;
+      write = (point / 2 + variant) % 2;
+      case (variant)
+        SWEEP_READY: begin
+          for (int i = 0; i < 5000 && !(rx_active && rx_beats == 2); i++) @(negedge clk);
+        end
+        SWEEP_RANDOM: begin
+          ready_mode = READY_RANDOM;
+          ready_percent = 50;
+          for (int i = 0; i < 5000 && !(rx_active && rx_beats == 2); i++) @(negedge clk);
+        end
+        default: begin
+          stall_output(variant == SWEEP_HELD);
+          wait_cycles(8);
+        end
+      endcase
+      reset_around_access(write, write ? REG_TABLE_DATA_LO : REG_ID, 32'hA5A5_0000, offset, late,
+                          variant == SWEEP_HELD ? 14 : variant == SWEEP_SKID ? 13 : -1, present_cycle);
+      text = access_text(write);
+      if (variant == SWEEP_HELD ? !reset_held_last : !reset_closed) fail("bench: no output frame in the state the sweep needs at the core reset");
+      if (access_taken_cycle >= rise_cycle) outcomes[0]++;
+      else if (axil_cut) outcomes[1]++;
+      else outcomes[2]++;
+      after_core_reset();
+      $display("reset sweep, aclk phase %0d, %s, fall %s: %s, %s", aclk_phase, sweep_name(variant), fall_text(offset, late),
+               output_text(), text);
+    end
+    ready_mode = READY_ALWAYS;
+    feed_workload = 1'b0;
+    wait_drain();
+  endtask
+
+  // a TLAST beat held through a core reset and taken at edge 'taken' of the release
+  task automatic held_frame_counted(int taken);
+    bit [31:0] data;
+    ready_mode = READY_ALWAYS;
+    feed_length = 64;
+    feed_workload = 1'b1;
+    stall_output(1'b1);
+    feed_workload = 1'b0;
+    wait_cycles(8);
+    core_reset_begin();
+    repeat (8) @(posedge clk);
+    core_reset_end();
+    repeat (taken - 1) @(negedge clk);
+    resume_output();
+    wait_cycles(2);
+    reg_read(REG_COUNTERS + 16'(4 * COUNT_FRAMES_OUT), data);
+    $display("TLAST beat held through a core reset, taken at release edge %0d: FRAMES_OUT %0d", taken, data);
+    if (data != model.count[COUNT_FRAMES_OUT])
+      fail($sformatf("FRAMES_OUT reads %0d after a held frame left at release edge %0d, model %0d", data, taken, model.count[COUNT_FRAMES_OUT]));
+    after_core_reset();
+    wait_drain();
+  endtask
+
+  // a frame closed by a core reset, with rst_n falling again between edges 'again' and 'again' + 1 of the release
+  task automatic abort_across_second_reset(int again);
+    bit [31:0] data;
+    ready_mode = READY_ALWAYS;
+    feed_length = 300;
+    feed_workload = 1'b1;
+    for (int i = 0; i < 5000 && !(rx_active && rx_beats == 2); i++) @(negedge clk);
+    core_reset_begin();
+    repeat (8) @(posedge clk);
+    core_reset_end();
+    repeat (again) @(posedge clk);
+    core_reset_begin();
+    repeat (8) @(posedge clk);
+    core_reset_end();
+    reg_read(REG_COUNTERS + 16'(4 * COUNT_ABORTED), data);
+    $display("frame closed by a core reset, rst_n low again after release edge %0d: ABORTED %0d", again, data);
+    if (data != model.count[COUNT_ABORTED]) fail($sformatf("ABORTED reads %0d, model %0d", data, model.count[COUNT_ABORTED]));
+    after_core_reset();
+    feed_workload = 1'b0;
+    wait_drain();
+  endtask
+
+  // A table write started around a core reset under full load, so that it can be busy when the core is cleared,
+  // writes its entry whole or is dropped.
+  task automatic table_command_across_core_reset();
+    longint    present_cycle;
+    bit [63:0] entry;
+    bit [63:0] wanted;
+    bit [63:0] kept;
+    int        index;
+    bit        tunnel;
+    bit        cut;
+    table_write(1'b0, 3001, ilm_entry(1'b1, OP_SWAP, 4'd3, 10'd0, 20'h30001));
+    table_write(1'b1, 1001, tunnel_entry(1'b1, 4'd5, 3'd2, 8'd9, 20'h10001));
+    ready_mode = READY_ALWAYS;
+    feed_length = 64;
+    feed_workload = 1'b1;
+    for (int point = 0; point < 8; point++) begin
+      tunnel = (point / 2) % 2;
+      index = tunnel ? 1001 : 3001;
+      kept = tunnel ? model.tunnel_table[index] : model.ilm_table[index];
+      wanted = tunnel ? tunnel_entry(1'b1, 4'(point), 3'(point), 8'(point + 40), 20'(32'hA0000 + point))
+                      : ilm_entry(1'b1, OP_SWAP, 4'(point), 10'd0, 20'(32'hB0000 + point));
+      reg_write(REG_TABLE_DATA_LO, wanted[31:0]);
+      reg_write(REG_TABLE_DATA_HI, wanted[63:32]);
+      reset_around_access(1'b1, REG_TABLE_CMD, table_command(tunnel, 1'b1, index), point, point % 2, -1, present_cycle);
+      cut = axil_cut;
+      after_core_reset();
+      table_read(tunnel, index, entry);
+      $display("table write across a core reset, aclk phase %0d, fall %s: TABLE_CMD write %s, %s entry %s", aclk_phase,
+               fall_text(point, point % 2), cut ? "SLVERR" : "OKAY", tunnel ? "tunnel" : "incoming-label",
+               entry == wanted ? "written" : entry == kept ? "kept" : "damaged");
+      if (entry != wanted && entry != kept)
+        fail($sformatf("%s entry %0d written across a core reset reads 0x%016x, neither 0x%016x nor 0x%016x", tunnel ? "tunnel" : "incoming-label",
+                       index, entry, kept, wanted));
+      if (tunnel) model.write_tunnel(index, entry);
+      else model.write_ilm(index, entry);
+    end
+    feed_workload = 1'b0;
+    wait_drain();
+  endtask
+
+  task automatic reset_edge_cases();
+    int outcomes[4];
+    accesses_across_core_reset(outcomes);
+    if (outcomes[0] == 0 || outcomes[1] == 0 || outcomes[3] == 0) fail("bench: the accesses around a core reset miss a case");
+    outcomes = '{0, 0, 0, 0};
+    early_input_beats = 0;
+    early_output_beats = 0;
+    for (int variant = SWEEP_READY; variant <= SWEEP_HELD; variant++) reset_sweep(variant, outcomes);
+    if (outcomes[0] == 0 || outcomes[1] == 0 || outcomes[2] == 0) fail("bench: the reset sweep misses an access outcome");
+
+    // both streams go on as usual up to edge 3
+    $display("reset sweep, aclk phase %0d: %0d input beats taken and %0d output beats loaded at edges 1 to 3 of the core resets",
+             aclk_phase, early_input_beats, early_output_beats);
+    if (early_input_beats == 0) fail("no input beat taken at edges 1 to 3 of any core reset of the sweep");
+    if (early_output_beats == 0) fail("no output beat loaded at edges 1 to 3 of any core reset of the sweep");
+    for (int taken = 3; taken <= 6; taken++) held_frame_counted(taken);
+    for (int again = 1; again <= 2; again++) abort_across_second_reset(again);
+    table_command_across_core_reset();
+  endtask
+
+  // Both resets are held while s_axil_aclk skips one toggle, so that it rises on the other clk edges afterwards.
+  task automatic shift_register_clock();
+    full_reset_begin();
+    wait_cycles(3);
+    aclk_skip = 1'b1;
+    wait_cycles(6);
+    full_reset_end();
+    aclk_phase = 1 - aclk_phase;
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_CONTROL, 32'd0);
+    check_counters();
+    set_control(32'h0000_0055);
   endtask
 
   task automatic test_resets();
@@ -1640,6 +2101,13 @@ module marabou_lse_tb;
     wait_drain();
     reg_expect(REG_CONTROL, model.control_word());
     check_counters();
+
+    // the edges of a core reset alone, with s_axil_aclk in each of its two phases
+    set_control(32'h0000_0055);
+    for (int phase = 0; phase < 2; phase++) begin
+      if (phase == 1) shift_register_clock();
+      reset_edge_cases();
+    end
   endtask
 
   // TABLE_CMD and the data registers keep their values while a BIST run is pending or running
@@ -2172,6 +2640,7 @@ module marabou_lse_tb;
     case (test_name)
       "functional", "errors", "gaps": max_cycles = 60000;
       "bist":                         max_cycles = 60000;
+      "resets":                       max_cycles = 200000;
       default:                        max_cycles = 40000;
     endcase
 
