@@ -7,7 +7,7 @@ module marabou_lse_tb;
   import lse_bench_pkg::*;
 
   localparam int AXIL_TIMEOUT = 400;
-  localparam int BIST_CYCLES = 5125;
+  localparam int BIST_CYCLES = 5124;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -666,7 +666,8 @@ module marabou_lse_tb;
     if (cut && access_answer_cycle != access_stop_cycle + 2)
       fail($sformatf("register access to 0x%04x cut by a core reset answered %0d cycles after the stop edge", request_address,
                      access_answer_cycle - access_stop_cycle));
-    if (cut && response != 2'b10) fail($sformatf("register access to 0x%04x cut by a core reset answered %0d, not SLVERR", request_address, response));
+    if (cut && response != 2'b10)
+      fail($sformatf("register access to 0x%04x cut by a core reset answered %0d, not SLVERR", request_address, response));
     if (cut && !request_write && s_axil_rdata != 32'd0) fail("read cut by a core reset returned data other than 0");
     if (!cut && response != 2'b00) fail($sformatf("register access to 0x%04x answered %0d, not OKAY", request_address, response));
     axil_cut = cut;
@@ -725,7 +726,8 @@ module marabou_lse_tb;
             judge_response();
           end
           if (!response_seen && access_stop_cycle >= 0 && cycle - access_stop_cycle >= 4)
-            fail($sformatf("register access to 0x%04x taken by the stop edge of a core reset and not answered at the next register edge", request_address));
+            fail($sformatf("register access to 0x%04x taken by the stop edge of a core reset and not answered at the next register edge",
+                           request_address));
           answered = 1'b0;
           if (request_write && s_axil_bvalid && s_axil_bready) begin
             reply_response = s_axil_bresp;
@@ -1708,7 +1710,8 @@ module marabou_lse_tb;
         if (offset >= 0 && access_taken_cycle != present_cycle + 4)
           fail($sformatf("access presented at register edge P taken at %s, not at P+4 as without the reset", edge_text(access_taken_cycle)));
         if (offset >= 0 && offset <= 1 && !axil_cut) fail("access taken at the stop edge of a core reset not answered SLVERR");
-        if (offset >= 2 && axil_cut) fail($sformatf("%s taken before the stop edge of a core reset not carried out and answered OKAY", write ? "write" : "read"));
+        if (offset >= 2 && axil_cut)
+          fail($sformatf("%s taken before the stop edge of a core reset not carried out and answered OKAY", write ? "write" : "read"));
         if (offset >= 2) outcomes[3]++;
         after_core_reset();
       end
