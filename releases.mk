@@ -4,6 +4,7 @@
 RELEASE_1_COMMIT := 94101dc228f0ae1257bddfb2eb063a242721e5c5
 RELEASE_2_COMMIT := 4f3308f00efbf02883e9f156a8f8967ffa834082
 RELEASE_3_COMMIT := 658aafe02e0661a00aac66d6fcf63c4ca6d133a1
+RELEASE_3_1_COMMIT := a969a9e45cc71bfae969234c8c1a055a2e51fad3
 RELEASE_DIR := $(BUILD)/releases
 
 # $(1) name, $(2) commit
@@ -24,7 +25,7 @@ define release_run
 	done; exit $$status
 endef
 
-.PHONY: release-1 release-2 release-3
+.PHONY: release-1 release-2 release-3 release-3-1
 
 # releases 1.0 and 1.1, the second an ECO on the first
 release-1:
@@ -38,3 +39,7 @@ release-2:
 # revision 3.0, the 140 MHz grade
 release-3:
 	$(call release_run,release-3,$(RELEASE_3_COMMIT))
+
+# revision 3.1, the power recovery of revision 3.0
+release-3-1:
+	$(call release_run,release-3-1,$(RELEASE_3_1_COMMIT))

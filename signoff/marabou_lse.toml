@@ -24,10 +24,12 @@ built = "build/handoff/marabou_lse_slow.lib"
 committed = "views/marabou_lse_fast.lib"
 built = "build/handoff/marabou_lse_fast.lib"
 
-# Standard-cell power, sign-off's power less that of the 14 SRAMs, held to revision 3.1's figure from the record run
-# on its layout (19.481 mW on sign-off's own activity), so that a later change that raises it fails and a cut in SRAM
-# power cannot hide a rise in the cells (specification, Power).
+# Standard-cell power, sign-off's power less that of the 14 SRAMs, held to the figure of the layout that was signed
+# off last, so that a later change that raises it fails and a cut in SRAM power cannot hide a rise in the cells
+# (specification, Power). Revision 3.1 gave 19.481 mW on sign-off's own activity. Revision 3.2's reset repair gives
+# 19.762 mW: the core stop's copies and the second core reset synchronizer are six more flops on the ungated clock,
+# and its clock tree drew 0.3 mW more (run record, Core reset repair of revision 3.2).
 [[goal]]
 figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 19.481
+max = 19.762
