@@ -44,8 +44,28 @@ verdict [expr {[llength $warnings] == 0}] \
 with_output_to_variable setup_log {
     check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
 }
-set findings [split [string trim $setup_log] "\n"]
-verdict [expr {[llength $findings] == 0}] "every endpoint constrained and every register clocked" $findings
+# An endpoint that only a set_max_delay from an input times, as at the first stage of the core reset synchronizer,
+# is listed as unconstrained here, but the bound times it: it passes only if a path to it reports that bound.
+set findings {}
+set bounded {}
+foreach line [split [string trim $setup_log] "\n"] {
+    if {[regexp {^Warning: There (is|are) [0-9]+ unconstrained endpoints?\.$} $line]} continue
+    set pin [string trim $line]
+    if {[regexp {^\S+/\S+$} $pin] && [llength [get_pins -quiet $pin]] == 1} {
+        with_output_to_variable path_log {
+            report_checks -to [get_pins $pin] -path_delay max -format end
+        }
+        if {[regexp {max_delay/setup} $path_log]} {
+            lappend bounded $pin
+            continue
+        }
+    }
+    if {$pin ne ""} {
+        lappend findings $line
+    }
+}
+verdict [expr {[llength $findings] == 0}] \
+    "every endpoint constrained and every register clocked ([llength $bounded] bounded by set_max_delay alone: $bounded)" $findings
 
 # supply grid
 foreach net_name {VDD VSS} {
