@@ -402,3 +402,78 @@ The plan of revision 3.1 (standard-cell power recovery at 140 MHz, a drop-in rep
      - minor (serious if the saving rests on RTL gating)
      - RTL masks only where the placement, clock and repair levers fell short (23.74 mW), only on registers whose data pins switch while no frame writes them, none on the lookup loop, and the mutant score run on each RTL change: 27 of 30 and 19 of 20 in control, as before. A first form that masked the context-store buses raised power by 0.72 mW and was dropped.
      - Sign-off ``mutants`` on the changed RTL (``runs/power_recovery.rst``).
+
+Revision 3.2
+------------
+
+Revision 3.2 repairs three faults of revision 3.1 in a core reset alone, rows R32-1 to R32-3. Its reset plan was then reviewed the same way, with the requirements and the plan as input, and rows R32-4 to R32-12 come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R32-1
+     - A read is offered after edge 158 and ARREADY rises at register edge 160. ``rst_n`` falls alone between edges 161 and 162, and the read transfers at 162 although revision 3.1's own core reset in the register stage has already fallen, and is answered SLVERR. The readies were registered from that reset as it was at the previous register edge.
+     - serious
+     - The core reset acts at clock edges. The register stage samples the core stop and gates its readies with it, so it takes no access after its stop edge, which comes no later than the last edge before the core is cleared. The read of the case now transfers before the stop edge and is carried out and answered OKAY with 0x4C534501.
+     - Bench ``resets``, offered accesses in both halves of the register period and both phases of ``s_axil_aclk``, which fail on revision 3.1.
+   * - R32-2
+     - ``rst_n`` falls alone so that the core reset tree clears the core just before a ``clk`` edge while a frame leaves with beats in the skid buffer. The stream port stages, which the core reset does not clear, load from ``cut``, ``skid_read`` and ``direct``, which follow core registers that are changing, so ``frame_open`` can take the abort while TLAST takes a mid-frame beat, and no closing beat follows. At the input, ``s_axis_tready`` is a core register that falls at no edge.
+     - serious
+     - The port stages register the core stop one edge before the core is cleared and mask every core input with it. ``s_axis_tready`` is a port-stage register that falls with that copy, and the output register names each cause of a load.
+     - Own ``check-reset-reach`` (317 inputs on revision 3.1, none now) and ``reset-assertion``; bench ``resets``, a fall swept over a register period during output traffic.
+   * - R32-3
+     - A write waits for the core and ``rst_n`` falls alone just before a register edge. ``waiting``, ``s_axil_bvalid`` and the response registers sample the register stage's core reset, which falls through a synchronizer's clear at no edge, so the write can go unanswered or be answered twice.
+     - serious
+     - The register stage reads only registers that change at clock edges. While the core is stopped it answers SLVERR to a waiting access and takes the core side's handshake toggles, and the handshake on ``clk`` is reset by ``s_axil_aresetn`` alone.
+     - Own ``check-reset-reach``; bench ``resets``, a waiting access in the sweep.
+   * - R32-4
+     - Power-up with ``rst_n`` alone low: the stream port stages, which only both resets clear, start at random, and the output can offer a beat or close a frame that never existed.
+     - serious
+     - The port stages are reset by both resets together, as in every revision. The interface document now requires both resets low together at power-up.
+     - Every bench run and the four-state reset check start with both resets low.
+   * - R32-5
+     - ``s_axil_aresetn`` is asserted during a core reset while a mid-frame beat is held under back-pressure. Both resets are then low, the port stages clear, and the frame is cut without a closing beat.
+     - minor
+     - None in the design: both resets reset everything, the stream port stages included. The interface document now states that the parser and the queue manager must be reset with the block.
+     - Documented only.
+   * - R32-6
+     - A table command is busy when the core is cleared. Whether its entry is written, and whether an access answered SLVERR took effect, is not stated, and TABLE_CMD reads 0 afterwards either way.
+     - serious
+     - The interface document now states that an access carried out before the core is cleared keeps its effect even when answered SLVERR, that a busy command writes or reads its entry whole or is dropped, and that software repeats a command that a core reset may have cut. The table enables meet timing at the first edge of the reset, so no partial write reaches a macro.
+     - Own ``reset-assertion`` (table macro enables). No bench case cuts a table command.
+   * - R32-7
+     - The ABORTED and FRAMES_OUT counting across a core reset was stated as "at the earliest", and a frame held through two resets could be read as closed or counted twice.
+     - minor
+     - The interface document gives the exact edge of each count, and that a frame is closed and counted once.
+     - Bench ``resets``.
+   * - R32-8
+     - A beat of a cut frame, which the port stage drops, could transfer at the fourth edge of the release, while the core is still in reset.
+     - minor
+     - ``s_axis_tready`` rises one edge after the core's release, so every beat transfers at an edge at which the core runs.
+     - Bench ``resets``.
+   * - R32-9
+     - The specification had ``s_axis_tready`` fall with the core stop and the interface document one edge later.
+     - minor
+     - The specification now gives the same edge.
+     - Document change.
+   * - R32-10
+     - The edges were counted from the fall of an asynchronous input, which a synchronizer can take one edge late.
+     - minor
+     - The edges count from the first edge at which ``rst_n`` is sampled, and a change within an edge's setup and hold window can be taken at that edge or the next.
+     - The bench changes ``rst_n`` between edges.
+   * - R32-11
+     - A core reset during a BIST run takes the macros out of BIST mode without the guard cycle.
+     - minor
+     - None: as in every revision, the macros leave BIST mode in the instant that their enables fall, and the tables must be loaded again after any BIST run.
+     - Bench ``bist``, a core reset in march element 4.
+   * - R32-12
+     - The plan did not say which gate clocks the output stage, and a closing beat due while the egress unit gate is shut would never load.
+     - minor
+     - The egress unit gate is enabled by a port-stage register that stays high while a beat is held or a closing beat is due, and the specification now says so.
+     - Bench ``resets``, a closing beat under back-pressure.

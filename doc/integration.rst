@@ -1,7 +1,26 @@
 Marabou-LSE integration notes
 =============================
 
-Marabou-LSE is a flat hard block that abuts the parser on the west half of its south edge and the queue manager on the east half, and takes its register accesses from the control hub across the die. These notes give what the chip must provide at the boundary of revision 3.1, the 140 MHz speed grade of the block with its standard-cell power recovered, and what it gets back. The ports and registers are specified in the Marabou-LSE interface document, the microarchitecture, floorplan and budgets in the Marabou-LSE specification, and the earlier releases in the Marabou-LSE releases document.
+Marabou-LSE is a flat hard block that abuts the parser on the west half of its south edge and the queue manager on the east half, and takes its register accesses from the control hub across the die. These notes give what the chip must provide at the boundary of revision 3.2, the 140 MHz speed grade of the block with its standard-cell power recovered and its core reset taken at clock edges, and what it gets back. The ports and registers are specified in the Marabou-LSE interface document, the microarchitecture, floorplan and budgets in the Marabou-LSE specification, and the earlier releases in the Marabou-LSE releases document.
+
+Revision 3.2
+------------
+
+Revision 3.2 is revision 3.1 with a repaired core reset. ``rst_n`` alone is now sampled by ``clk`` and acts at its edges (Resets), so a core reset in traffic is safe at any moment. ``clk`` must run while ``rst_n`` is low, and ``rst_n`` must stay low for at least two ``s_axil_aclk`` cycles. The ports stop taking transfers at the third rising edge of ``clk`` after ``rst_n`` falls instead of at once, and the core runs from the fifth rising edge after it rises instead of the third. The clock periods, port delays, outline, pins, macros, grid, supply taps and every other cycle count are revision 3.1's. The new RTL is laid out afresh, so these views change and must be taken again:
+
+- the GDS, the gate-level netlists and the SPEF;
+- the scan stitching order, with patterns generated again from it;
+- the timing models, in which ``rst_n`` is timed against ``clk`` alone (revision 3.1 also timed it against ``s_axil_aclk``, at a synchronizer that revision 3.2 no longer has), and the antenna figures of the LEF's pins;
+- the power figures.
+
+Each tree keeps revision 3.0's mean insertion delay within 0.04 ns at both corners: 2.351 ns (slow) and 1.034 ns (fast) for ``clk``, and 2.356 ns and 0.990 ns for ``s_axil_aclk``. Cell area is 805,169 um2 and wire 3.74 m.
+
+Power and IR drop come from the whole run of commit ``e287249``, typical corner, with the testbench's activity at 7.14 ns:
+
+- full load: 61.727 mW, of which 23.302 mW in standard cells (revision 3.1: 61.350 and 22.986 mW)
+- 25% load: 13.546 mW, of which 8.658 mW in standard cells (37.2% of full load)
+- idle: 3.001 mW, of which 2.353 mW in standard cells (10.1%)
+- static IR drop at 1.25 times full-load power on the worst rail, VSS: 8.47 mV (0.78%) at the slow corner and 8.86 mV (0.74%) at the typical corner, against 2%
 
 Revision 3.1
 ------------
@@ -107,7 +126,7 @@ Revision 3.0's figures, from the whole run of commit ``658aafe``, were 2.322 ns 
 Resets
 ------
 
-``rst_n`` and ``s_axil_aresetn`` are active low. Each can be asserted asynchronously, at any time and in either order, and is released inside the block through a two-flop synchronizer in its own domain. Neither needs to be asserted with the other, and the table gives what each neighbour sees.
+``rst_n`` and ``s_axil_aresetn`` are active low. Each can be asserted asynchronously, at any time and in either order, and is released inside the block through a two-flop synchronizer. ``s_axil_aresetn``, and both resets together, take effect at once. ``rst_n`` alone is sampled by ``clk``: the ports stop taking transfers at the third rising edge of ``clk`` after it falls (the AXI4-Lite stage at the first rising edge of ``s_axil_aclk`` from there), and the core is cleared after the fourth, so ``clk`` must run while ``rst_n`` is low and ``rst_n`` must stay low for at least two ``s_axil_aclk`` cycles. Its release is counted the same way, and the core runs from the fifth rising edge after ``rst_n`` rises. The edges are given in the Marabou-LSE interface document, section Resets. Neither reset needs to be asserted with the other, and the table gives what each neighbour sees.
 
 .. list-table::
    :header-rows: 1
@@ -118,9 +137,9 @@ Resets
      - queue manager (egress stream)
      - control hub (AXI4-Lite)
    * - ``rst_n`` alone
-     - ``s_axis_tready`` low. After release the rest of a frame that was cut is taken and dropped, up to and including its TLAST beat.
+     - ``s_axis_tready`` low from the third edge. After release the rest of a frame that was cut is taken and dropped, up to and including its TLAST beat.
      - A frame in progress is closed with a TLAST beat whose abort bit ``m_axis_tuser[3]`` is 1. Nothing else leaves during the reset.
-     - No new access is taken. An access already taken and not yet answered is answered with SLVERR.
+     - No access is taken after the stage stops. An access taken and not yet answered by then is answered with SLVERR.
    * - ``s_axil_aresetn`` alone
      - Traffic goes on.
      - Traffic goes on with the last configuration.
@@ -136,7 +155,7 @@ The queue manager must sample the abort bit on the TLAST beat, because it is val
 
 After a core reset the forwarding enable in CONTROL is 0, so ``s_axis_tready`` stays low, apart from the discard of a cut frame, until software has loaded both tables and set the bit. The same holds after every BIST run.
 
-A neighbour may offer a transfer in the first cycle after it releases a reset. The transfer is held by the AXI handshake until the block raises its ready, which it does once its own synchronizer has released the logic behind the port, and the transfer then completes normally. The handshake between the clocks is back in step after any order of resets, so the first register access after a release of either reset is carried out exactly once.
+A neighbour may offer a transfer in the first cycle after it releases a reset. The transfer is held by the AXI handshake until the block raises its ready, which it does once its own synchronizer has released the logic behind the port, and the transfer then completes normally. The handshake between the clocks is back in step after any order of resets, so the first register access after a release of either reset is carried out exactly once. An access that the control hub offers while ``rst_n`` is falling is either taken before the AXI4-Lite stage stops, and then carried out by the core and answered normally or answered with SLVERR, or waits for the release.
 
 Pins
 ----
@@ -232,7 +251,7 @@ Using the views
 
 Each timing model is written from the routed database and its extracted parasitics, in a session that loads only its own corner. Its arcs run from the inputs to the registers behind them and from the registers to the outputs, relative to the clock pins, with the clock trees inside. The delay arcs are written without derates and the setup and hold arcs with the block's own 5% derates, so the chip applies its usual 5% cell derates to the block's instance as well.
 
-The port budgets of the block count from a register near the mean clock arrival, which the SDC views name as the reference pin of each port delay, while the arcs of a model count from the clock pin. At the chip level the ports are therefore timed against the insertion delays given under Clocks. Where a port's register shares part of its clock path with the reference register, the block's own timing takes a credit for the shared part that no model can carry, so the models are pessimistic by that credit. On release 1.0's layout it reached 193.5 ps at the slow corner (``s_axil_arready``, setup) and 93.3 ps at the fast corner (``m_axis_tdata[13]``, setup). It was not measured on revision 2.0. On revision 3.0's views, in the whole run of commit ``658aafe``, it reaches 197.4 ps at the slow corner (``scan_out[2]``, setup) and 83.3 ps at the fast corner (``s_axil_rdata[12]``, setup). On revision 3.1's views, in the whole run of commit ``a969a9e``, it reaches 217.1 ps at the slow corner (``s_axil_arready``, setup) and 83.2 ps at the fast corner (``s_axil_rdata[30]``, setup).
+The port budgets of the block count from a register near the mean clock arrival, which the SDC views name as the reference pin of each port delay, while the arcs of a model count from the clock pin. At the chip level the ports are therefore timed against the insertion delays given under Clocks. Where a port's register shares part of its clock path with the reference register, the block's own timing takes a credit for the shared part that no model can carry, so the models are pessimistic by that credit. On release 1.0's layout it reached 193.5 ps at the slow corner (``s_axil_arready``, setup) and 93.3 ps at the fast corner (``m_axis_tdata[13]``, setup). It was not measured on revision 2.0. On revision 3.0's views, in the whole run of commit ``658aafe``, it reaches 197.4 ps at the slow corner (``scan_out[2]``, setup) and 83.3 ps at the fast corner (``s_axil_rdata[12]``, setup). On revision 3.1's views, in the whole run of commit ``a969a9e``, it reaches 217.1 ps at the slow corner (``s_axil_arready``, setup) and 83.2 ps at the fast corner (``s_axil_rdata[30]``, setup). On revision 3.2's views, in the whole run of commit ``e287249``, it reaches 270.0 ps at the slow corner (``s_axil_rdata[1]``, setup) and 83.9 ps at the fast corner (``s_axil_rdata[22]``, setup).
 
 The timing models leave out the following:
 
@@ -262,7 +281,7 @@ The sign-off command's ``ir`` check takes the power of the whole workload run at
 
 The own check ``ir-full-load`` takes the activity of the same run from its first input beat, which is the full-load window of the power figures. It analyzes the routed grid at that power and again with every instance at 1.25 times its power, and judges the second result against 2% of the supply. It runs at the slow corner (1.08 V, 125 C), where the targets are set, so the limit there is 21.6 mV, and at the typical corner (1.2 V), of which the specification's 24 mV are 2%. The slow corner draws less power on the same activity because its supply is lower. A resistive grid gives 1.25 times the drop at 1.25 times the power, and the window spreads its power differently from the whole run, so the sign-off figure cannot simply be scaled to full load. SRAM currents rest on the kit's Liberty and are estimates, and the drop of the chip grid up to the taps is not included.
 
-Revision 3.1's and revision 3.0's figures are listed under their sections above. Revision 2.0's, from the whole run of commit ``4f3308f`` at 8.51 ns, were idle 2.15 mW (1.61 mW in standard cells), 25% load 11.73 mW (7.63 mW) and full load 54.07 mW (21.86 mW), and release 2.1's were the same to 0.01 mW. Their IR figures were these, the same for release 2.1.
+Revision 3.2's, 3.1's and 3.0's figures are listed under their sections above. Revision 2.0's, from the whole run of commit ``4f3308f`` at 8.51 ns, were idle 2.15 mW (1.61 mW in standard cells), 25% load 11.73 mW (7.63 mW) and full load 54.07 mW (21.86 mW), and release 2.1's were the same to 0.01 mW. Their IR figures were these, the same for release 2.1.
 
 .. list-table::
    :header-rows: 1

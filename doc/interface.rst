@@ -337,7 +337,7 @@ Forwarding enable
 Resets
 ------
 
-Each reset is asserted asynchronously, in either order, and released synchronously inside the block.
+Each reset can be asserted asynchronously, in either order, and is released synchronously inside the block. ``s_axil_aresetn``, and both resets together, take effect at once. ``rst_n`` alone is sampled by ``clk`` and takes effect at its edges. Below, the edges of a core reset are the rising edges of ``clk`` counted from the first edge at which ``rst_n`` is sampled low, and the edges of its release from the first edge at which it is sampled high. A change of ``rst_n`` within the setup and hold window of an edge can be sampled at that edge or at the next one. The core is cleared after the fourth edge and is in reset from the fifth, and no port takes a transfer while it is in reset. It leaves reset after the fourth edge of the release and runs from the fifth. ``clk`` must run while ``rst_n`` is low, and ``rst_n`` must stay low for at least two ``s_axil_aclk`` cycles. At power-up both resets must be low together while ``clk`` and ``s_axil_aclk`` run, because only both together reset the stream port stages.
 
 .. list-table::
    :header-rows: 1
@@ -346,13 +346,19 @@ Each reset is asserted asynchronously, in either order, and released synchronous
    * - reset
      - effect
    * - ``rst_n`` alone
-     - Resets the core: frames inside the block, lookup chains, configuration (CONTROL), counters, table command state and BIST state. Table contents are kept, but FWD_EN is 0 afterwards. ``s_axis_tready`` is low while the core is in reset. An output frame in progress is closed with one more beat that has TLAST and ``m_axis_tuser[3]`` set, TKEEP 0x0001 and undefined data, and the frame is counted in ABORTED after the reset. A TLAST beat already held on the port under back-pressure stays there, and its frame leaves whole without an abort. An input frame that was cut is discarded after the release: the input takes and drops its remaining beats, up to and including its TLAST beat, whatever FWD_EN is. The AXI4-Lite stage takes no new access while the core is in reset, and answers SLVERR to an access that it had taken and not yet answered when the reset began (read data 0).
+     - Resets the core: frames inside the block, lookup chains, configuration (CONTROL), counters, table command state and BIST state. Table contents are kept, but FWD_EN is 0 afterwards.
+
+       ``s_axis_tready`` falls at the third edge, so no input beat transfers at the fourth edge or later, and rises again no earlier than the fourth edge of the release, so that the first beat can transfer at the fifth. An input frame that was cut is discarded after the release: the input takes and drops its remaining beats, up to and including its TLAST beat, whatever FWD_EN is.
+
+       The output register takes the beats of the frame in progress as usual up to the third edge. A frame still in progress is then closed with one more beat that has TLAST and ``m_axis_tuser[3]`` set, TKEEP 0x0001 and undefined data, loaded at the fourth edge or, under back-pressure, at the first later edge at which the output register is free. The frame is closed once. It is counted in ABORTED once, at the fifth edge of the release or, if the closing beat transfers later, at the edge after that transfer. If ``rst_n`` is sampled low again at the second edge of the release, the count waits for the next release, and a count made before a later core reset clears the counters is lost with them. A TLAST beat already held on the port under back-pressure stays there, and its frame leaves whole without an abort. It is counted in FRAMES_OUT only if it transfers while the core runs, at the fifth edge of the release or later.
+
+       The AXI4-Lite stage stops at the first rising edge of ``s_axil_aclk`` at or after the third edge. It takes no access at a later register edge, and answers SLVERR (read data 0) at the next register edge to an access that it has taken and not answered by then. It starts again at the first rising edge of ``s_axil_aclk`` at or after the third edge of the release, and an access then transfers at the second register edge after that at the earliest. An access that the core carries out before it is cleared keeps its effect even when it is answered SLVERR, and a table command that is busy when the core is cleared either writes or reads its entry whole or is dropped. TABLE_CMD reads 0 after the release in either case, so software repeats a command that a core reset may have cut.
    * - ``s_axil_aresetn`` alone
      - Resets the AXI4-Lite protocol stage only. Traffic goes on with the configuration it had. An access that the stage had taken is dropped, and the core discards its result. An access that the core had already carried out keeps its effect.
    * - both
-     - Resets everything, the stream port stages included.
+     - Resets everything but the table contents, which are kept, the stream port stages included. A frame in progress on either stream is cut without a closing beat, so the parser and the queue manager must be reset with the block.
 
-The request and acknowledge toggles that pass accesses between the two clocks are held at zero on both sides while either reset is asserted, so the sides are in step after every release, whatever the number of earlier accesses.
+The request and acknowledge toggles that pass accesses between the two clocks are held at zero on both sides while ``s_axil_aresetn`` is asserted. In a core reset alone the core side keeps its toggles, and the AXI4-Lite stage takes their values from the register edge after it stops to the one at which it starts again, so the two sides are in step after every release, whatever the number of earlier accesses.
 
 Memory BIST
 -----------

@@ -5,7 +5,7 @@ Marabou-LSE is the MPLS label-switching engine of the carrier Ethernet access sw
 
 The block is flat on IHP SG13G2, with fourteen SRAM macros. Its first synthesis gave 21,185 standard cells before scan at twelve header contexts, against a planned 29,000. What is seen at the ports and registers, the frame outcomes and the table entry formats are given in the Marabou-LSE interface document. This document gives the microarchitecture, the floorplan, the clocking and the budgets behind them.
 
-This is revision 3.0, the 140 MHz speed grade of the block and an all-layer revision. Its function at the ports and registers is that of release 2.1, with CONTROL.STACK_EXC now held in the RTL instead of added by a metal-only ECO. Its outline, pins and pin order, macro set, grid, supply taps and routing layers are those of revision 2.0, because the parser and the queue manager abut the block and the chip floorplan does not change. The top module and sign-off name are unchanged, and every target other than the clock periods stands as before. The releases are listed in the Marabou-LSE releases document. Revision 3.1 lowers its standard-cell power at the same clock as a drop-in replacement: the outline, pins, pin order, LEF abstract, macros and their places, grid and supply taps, function and cycle counts are revision 3.0's (Power, below).
+This is revision 3.0, the 140 MHz speed grade of the block and an all-layer revision. Its function at the ports and registers is that of release 2.1, with CONTROL.STACK_EXC now held in the RTL instead of added by a metal-only ECO. Its outline, pins and pin order, macro set, grid, supply taps and routing layers are those of revision 2.0, because the parser and the queue manager abut the block and the chip floorplan does not change. The top module and sign-off name are unchanged, and every target other than the clock periods stands as before. The releases are listed in the Marabou-LSE releases document. Revision 3.1 lowers its standard-cell power at the same clock as a drop-in replacement: the outline, pins, pin order, LEF abstract, macros and their places, grid and supply taps, function and cycle counts are revision 3.0's (Power, below). Revision 3.2 is revision 3.1 with its core reset taken at clock edges (Resets, below), on the same outline, pins, LEF abstract, macros, grid and supply taps.
 
 RTL freeze
 ----------
@@ -13,6 +13,8 @@ RTL freeze
 The RTL of revision 3.0 is frozen at commit ``62c6b2c``, which took release 2.1's STACK_EXC logic into ``lse_regs``, ``lse_action`` and the top. Timing at 7.14 ns is closed by clock skew, floorplan, placement and repair alone, and no RTL change was made for timing. The counts that the testbench checks as fixed figures are therefore those of release 2.1: the BIST run of 5,124 cycles, the FIFO room bound of 253 beats and the latency of 18 cycles. A later RTL change must name the report, review row or failing test that calls for it, and the mutant score must be run on it.
 
 Revision 3.1 changes the RTL for power alone, in three places where the power breakdown of revision 3.0 (``runs/power_breakdown_3_0.rst``) showed data pins switching that no frame needs: the FIFO read data reaches a realigner queue entry only on an arriving beat at that entry's place, a beat reaches an egress skid entry only when it may be written and only at the tail, and the FIFO read data reaches the BIST compare register only in a BIST run. Each is a mask on the data of registers whose clock gate already decides when they load, so no register takes a different value and the cycle counts stand. None touches the lookup loop. The mutant score was run on the changed RTL (27 of 30, 19 of 20 in control). The RTL of revision 3.1 is frozen at commit ``8e09ce1``.
+
+Revision 3.2 changes the RTL of the resets, the stream port stages and the AXI4-Lite protocol stage, because a core reset alone reached registers that it does not clear at no clock edge (Marabou-LSE design review, rows R32-1 to R32-3). The cycle counts of traffic stand. Around a core reset the ports stop two edges later and the core runs two edges later after the release, as the interface document gives. The RTL of revision 3.2 is frozen at commit ``31bde6e``.
 
 Names
 -----
@@ -120,13 +122,13 @@ Every shift that the realigner makes is a whole number of four-byte labels, so e
 
 These rules hold at the macro pins, at every rising edge of ``clk``, in the windows below. The project's own check of the memory-enable rules judges them there (Marabou-LSE verification, section The project's own checks).
 
-- No memory enable, functional or BIST (``A_MEN``, ``B_MEN``, ``A_BIST_MEN``, ``B_BIST_MEN``), is high while the SRAM wrappers are held in the core reset, since a core in reset is idle. The window runs from the first rising edge of ``clk`` after ``rst_n`` falls through the second rising edge after ``rst_n`` rises. The reset synchronizer asserts the wrappers' reset at once and releases it only after that second edge, so the two release cycles belong to the reset. From a power-up state the rule holds from the first edge at which ``rst_n`` is low, when the reset has acted.
+- No memory enable, functional or BIST (``A_MEN``, ``B_MEN``, ``A_BIST_MEN``, ``B_BIST_MEN``), is high while the SRAM wrappers are held in the core reset, since a core in reset is idle. For ``rst_n`` alone the window runs from the fifth rising edge of ``clk`` after ``rst_n`` falls through the fourth rising edge after it rises, because the core reset clears the wrappers after the fourth edge and releases them only after the fourth edge of the release. When both resets are low the rule holds from the first edge at which they are, since they clear the core at once.
 - No memory enable is high while the block is idle. The block is idle at an edge when no BIST run is in progress and every valid signal of the two streams and of the five AXI4-Lite channels has been low for more than 64 edges, that edge included. The check judges this rule in the bench's idle run, which starts no BIST run, over the idle stretches that the idle power figure is measured on.
 - At most one incoming-label bank has its functional enable high at an edge. A BIST run enables every macro at once through the BIST enables, which this rule does not count.
 
 The BIST collar in each wrapper expands the two-bit data background from ``lse_mbist`` and compares the read data beside the macro, so only a few wires run from the controller to each macro. BIST runs at speed in ``func``. A start request clears the forwarding enable and is taken only when the block has drained, that is when the input takes no new frame, every context is free, the egress is empty and no table access is in flight. The input takes no new frame until the run ends, and the tables must be loaded again afterwards. The functional and BIST memory enables are held low for one cycle on each side of every change of ``A_BIST_EN`` or ``B_BIST_EN``, as the datasheet asks.
 
-A core reset during a BIST run ends the run at once. The controller and the BIST bus return to their reset values, so the macros leave BIST mode in the same instant as their enables fall, without the guard cycle. After the release STATUS reads BIST_PENDING, BIST_RUNNING, BIST_DONE and BIST_FAIL as 0, BIST_RESULT reads 0, and CONTROL is 0 as after every core reset. The tables hold whatever the march had written, so they must be loaded again before FWD_EN is set. A START after the release runs a whole march from its first element.
+A core reset during a BIST run ends the run when it clears the core, after the fourth edge. The controller and the BIST bus return to their reset values, so the macros leave BIST mode in the same instant as their enables fall, without the guard cycle. After the release STATUS reads BIST_PENDING, BIST_RUNNING, BIST_DONE and BIST_FAIL as 0, BIST_RESULT reads 0, and CONTROL is 0 as after every core reset. The tables hold whatever the march had written, so they must be loaded again before FWD_EN is set. A START after the release runs a whole march from its first element.
 
 Header contexts
 ---------------
@@ -189,7 +191,7 @@ A ``clk`` edge can fall on either phase of ``s_axil_aclk``. Every transfer betwe
 Resets
 ~~~~~~
 
-Each reset is asserted asynchronously and released through a ``lse_reset_sync`` in its own domain. No port accepts a transfer while the logic behind it is in reset.
+Each reset can be asserted asynchronously and is released through a ``lse_reset_sync`` in its own domain. ``s_axil_aresetn``, and both resets together, clear their synchronizers at once. ``rst_n`` alone is taken into ``u_reset_core`` on ``clk`` like data, so it acts at clock edges in both directions. Its output, the core stop, falls at the second rising edge of ``clk`` after ``rst_n`` falls. The port stages and the AXI4-Lite protocol stage register it, stop taking transfers and hold off whatever they read from the core. ``u_reset_core_delay`` passes the core stop on two edges later as the core reset, which clears the core after the fourth edge. The release runs through the same two steps. No port accepts a transfer while the logic behind it is in reset, and no register outside the core reads a core register in the cycle in which the reset clears it. The edges at the ports are given in the Marabou-LSE interface document, section Resets.
 
 .. list-table::
    :header-rows: 1
@@ -198,13 +200,13 @@ Each reset is asserted asynchronously and released through a ``lse_reset_sync`` 
    * - reset asserted
      - effect
    * - ``rst_n`` alone
-     - The core is reset: ingress, contexts, lookup, action, realigner state, configuration, counters and the forwarding enable. Table contents are kept. ``s_axis_tready`` is low. An output frame in progress is closed with a TLAST beat whose ``m_axis_tuser[3]`` (abort) is 1. After release the input stage discards the rest of an input frame that was cut, up to and including its TLAST beat. The register protocol stage takes no new transfer while the core is in reset, and answers with SLVERR an access that it had already taken and not yet answered when the core reset began.
+     - The core is reset: ingress, contexts, lookup, action, realigner state, configuration, counters and the forwarding enable. Table contents are kept. ``s_axis_tready`` falls one edge after the core stop and rises one edge after the core's release. An output frame in progress is closed with a TLAST beat whose ``m_axis_tuser[3]`` (abort) is 1. After release the input stage discards the rest of an input frame that was cut, up to and including its TLAST beat. The register protocol stage samples the core stop at ``s_axil_aclk``, takes no transfer from there, and answers with SLVERR an access that it had taken and not answered by then.
    * - ``s_axil_aresetn`` alone
      - Only the AXI4-Lite protocol stage is reset. Traffic goes on with the last configuration. The core discards the result of an access that the reset cut. Configuration, counters and table staging are on ``clk`` and are reset by ``rst_n`` only.
    * - both
-     - Everything is reset, the stream port stages included.
+     - Everything is reset but the table contents, which are kept, the stream port stages included.
 
-The stream port stages are reset only when both resets are asserted, which is how they can close and discard frames across a core reset alone. While either reset is asserted, the request and acknowledge toggles of the handshake and their last-seen copies on both sides are held at zero. The two sides are then in step when both resets have been released, whatever the parity of the earlier accesses.
+The stream port stages are reset only when both resets are asserted, which is how they can close and discard frames across a core reset alone. Each holds its own registered copy of the core stop (``core_released`` and ``core_running``), which falls one edge after the core stop and rises with the core's release, and masks with it every input that it takes from the core, so the closing beat is started from registered state. The egress unit gate is enabled by a port-stage register that stays high while the output register holds a beat or a closing beat is due, so the output stage keeps its clock through a core reset. While ``s_axil_aresetn`` is asserted, the request and acknowledge toggles of the handshake and their last-seen copies on both sides are held at zero. The core side keeps its toggles through a core reset alone, and while it is stopped the protocol stage takes their values, so the two sides are in step after every release, whatever the parity of the earlier accesses.
 
 After power-up and after every BIST run the forwarding enable bit of CONTROL is 0 and the input is stalled. Software sets it after loading both tables.
 
@@ -213,7 +215,7 @@ After power-up and after every BIST run the forwarding enable bit of CONTROL is 
 Core reset tree
 ~~~~~~~~~~~~~~~
 
-The core reset is one net in the RTL, the output of ``u_reset_core``, which holds two flops on ``clk`` and the test-mode mux behind them. The flow lays that net out as a planned tree, in a stage of its own after global placement and before placement repair, and changes nothing in the RTL's reset behaviour. The loads are split into six regions, which follow the floorplan.
+The core reset is one net in the RTL, the output of ``u_reset_core_delay``, which holds two flops on ``clk`` behind the core stop and the test-mode mux behind them. The flow lays that net out as a planned tree, in a stage of its own after global placement and before placement repair, and changes nothing in the RTL's reset behaviour. The loads are split into six regions, which follow the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -234,11 +236,11 @@ The core reset is one net in the RTL, the output of ``u_reset_core``, which hold
    * - register and BIST logic
      - ``u_regs``, ``u_mbist`` and every other core reset load
 
-The flow moves the two flops and the mux of ``u_reset_core`` to the point where the trunk is shortest, which is the median of the region centres, taken in x and in y separately. A root buffer beside the synchronizer drives a line of ``sg13g2_buf_8`` repeaters to each region, no more than 500 um apart, and each line ends in the region buffer at the mean position of the region's loads.
+The flow moves the two flops and the mux of ``u_reset_core_delay`` to the point where the trunk is shortest, which is the median of the region centres, taken in x and in y separately. A root buffer beside the synchronizer drives a line of ``sg13g2_buf_8`` repeaters to each region, no more than 500 um apart, and each line ends in the region buffer at the mean position of the region's loads.
 
 Below each region buffer a local tree is built bottom-up by recursive bisection of the loads by position, and each buffer is placed at the mean position of what it drives, or at the nearest point of a row where that point lies over a macro. A cut falls at the widest gap in the middle half of the loads, so that no leaf spans two bank channels. A leaf buffer drives at most seven loads and an upper buffer at most eight. The kit's Liberty sets a fanout limit of eight, which sign-off's electrical check applies to every net, so seven loads leave room for one spare flop on every leaf. No core reset load is more than twelve cells from the synchronizer, counting its output mux as the first.
 
-The buffers and nets of the tree are dont_touch, so placement repair and the clock tree builder leave them as built. They stay firm through the incremental placement of the repair stage and are legalized with the rest of the design. In revision 2.0 the core reset reached its 8,065 loads through seven or eight cells. The other synchronizers (``u_reset_port``, ``u_reset_handshake_core``, ``u_reset_axil``, ``u_reset_handshake_axil`` and ``u_reset_core_axil``) keep their places, and any of their nets with more than 64 loads gets a local tree built the same way.
+The buffers and nets of the tree are dont_touch, so placement repair and the clock tree builder leave them as built. They stay firm through the incremental placement of the repair stage and are legalized with the rest of the design. In revision 2.0 the core reset reached its 8,065 loads through seven or eight cells. The other synchronizers (``u_reset_core``, ``u_reset_port``, ``u_reset_handshake_core`` and ``u_reset_axil``) keep their places, and any of their nets with more than 64 loads gets a local tree built the same way.
 
 In release 1.0 the core reset reached the ingress through about 25 buffers in series, which placement repair had built, with a recovery slack of +2.45 ns at the slow corner. The figures of revision 2.0 are given in the run record of the reset tree (``runs/reset_tree.rst``).
 
@@ -252,7 +254,7 @@ Clock gates are ``lse_clock_gate`` instances of ``sg13g2_slgcp_1``. A unit-level
 Scan
 ~~~~
 
-Full scan uses ``sg13g2_sdfrbpq_1``, swapped in after the floorplan. Eight chains (``scan_in[7:0]``, ``scan_out[7:0]``) are stitched by placement and balanced to within one flop. The spare flops are in no chain. A chain crosses between the two clocks only through a lockup latch. In ``test_mode`` the reset synchronizers pass ``rst_n`` and ``s_axil_aresetn`` straight through, and ``scan_en`` drives the test enable of every clock gate. ``scan_en`` is the only test enable: a gate does not open for a reset. While a reset is asserted, every gate enable below it comes from registers held in that reset, so the gated clock stops, and each register behind the gate takes its reset from the level of its asynchronous clear, as a silicon flop does, with no clock edge. No register without a reset of its own has to be known when a reset is released, because each is written before a valid bit or a state register that is reset lets it be read. The four-state reset check of the routed netlist and the testbench runs from random starts agree with that. An earlier revision also held every gate open while its registers were in reset. That term served only the simulator's edge-triggered flop model, in which a register whose reset is already low at time zero never sees a falling edge, and in silicon it would have kept the gated clocks running through a reset for no function. It was removed after the RTL freeze for that reason. The benches start each reset from its released level, long enough for every synchronizer output to rise from its random start, and then assert it, so that its fall is an edge in simulation too. The scan ports are present in the RTL with ``scan_out`` tied low until the chains are stitched.
+Full scan uses ``sg13g2_sdfrbpq_1``, swapped in after the floorplan. Eight chains (``scan_in[7:0]``, ``scan_out[7:0]``) are stitched by placement and balanced to within one flop. The spare flops are in no chain. A chain crosses between the two clocks only through a lockup latch. In ``test_mode`` the reset synchronizers pass ``rst_n`` and ``s_axil_aresetn`` straight through (``u_reset_core`` and ``u_reset_core_delay`` both pass ``rst_n``), and ``scan_en`` drives the test enable of every clock gate. ``scan_en`` is the only test enable: a gate does not open for a reset. While a reset is asserted, every gate enable below it comes from registers held in that reset, so the gated clock stops, and each register behind the gate takes its reset from the level of its asynchronous clear, as a silicon flop does, with no clock edge. No register without a reset of its own has to be known when a reset is released, because each is written before a valid bit or a state register that is reset lets it be read. The four-state reset check of the routed netlist and the testbench runs from random starts agree with that. An earlier revision also held every gate open while its registers were in reset. That term served only the simulator's edge-triggered flop model, in which a register whose reset is already low at time zero never sees a falling edge, and in silicon it would have kept the gated clocks running through a reset for no function. It was removed after the RTL freeze for that reason. The benches start each reset from its released level, long enough for every synchronizer output to rise from its random start, and then assert it, so that its fall is an edge in simulation too. The scan ports are present in the RTL with ``scan_out`` tied low until the chains are stitched.
 
 Floorplan
 ---------
@@ -343,7 +345,7 @@ Timing
    * - AXI4-Lite port paths
      - 14.28 - 9.4 - 0.25 = 4.63 ns. The delay stays at 9.4 ns, because the wire from the control hub across the die does not become faster with the clock. Paths between ``clk`` and ``s_axil_aclk`` carry a clock-pin allowance of 0.15 ns on top of the uncertainty, in both directions.
    * - core and register reset bounds
-     - ``rst_n`` is asserted asynchronously and released through its synchronizer, so it is bounded by ``set_max_delay`` to one ``clk`` period (7.14 ns) instead of getting an input delay. ``s_axil_aresetn`` is bounded the same way to one ``s_axil_aclk`` period (14.28 ns).
+     - ``rst_n`` can change at any time and reaches only the first stages of the synchronizers, at their data or clear pins, so it is bounded by ``set_max_delay`` to one ``clk`` period (7.14 ns) instead of getting an input delay. ``s_axil_aresetn`` is bounded the same way to one ``s_axil_aclk`` period (14.28 ns).
    * - single-port SRAM read capture
      - In the kit's slow-corner Liberty, at a clock slew of 0.05 to 0.15 ns and a load of 5 to 15 fF on the read data pins, the clock-to-output of the 512x64 macro is 6.44 to 6.50 ns for rising data and 6.33 to 6.38 ns for falling data. The 5% late derate makes it 6.76 to 6.82 ns. The output slew is then 0.05 to 0.10 ns, at which the D setup of ``sg13g2_sdfrbpq_1`` is 0.31 to 0.35 ns at the same clock slews. With 0.25 ns of uncertainty and 0.06 to 0.13 ns of OCV on the split clock branches of the macro and its capture registers, a read needs 7.40 to 7.52 ns against the 7.14 ns period. The clock pins of each single-port macro are therefore planned to receive the clock about 0.7 ns before its capture registers, which leaves +0.3 to +0.4 ns. The clock script finds these macros by query and sets the lead, and the lead is read again on the routed database. The capture registers stand at the macro's data pins with no logic in front.
    * - single-port SRAM inputs
@@ -376,7 +378,7 @@ Revision 3.1 lowers full-load standard-cell power by at least 10%, to at most 23
 - RTL data masks in the realigner queue and the egress skid: -0.51, -0.09 and -0.06 mW; in the FIFO BIST compare registers: -0.28, -0.02 and +0.12 mW.
 - Buffers at the ``clk`` pin that keep each tree's mean insertion within 0.1 ns of revision 3.0's at both corners, as the integration notes give it to the chip: +0.04 mW at each load.
 
-Together -2.80, -0.94 and -0.22 mW: 22.99 mW at full load, 8.37 mW (36.4%) at 25% load and 2.12 mW (9.2%) idle. Between placements of one flow the gated clock tree moves by up to 0.5 mW, which is why the plan aims below 23.2 mW by more than any one step. The sign-off configuration of the project holds standard-cell power, sign-off's ``power_mw - macro_power_mw``, to the revision's measured figure as a goal, so that a cut in SRAM power cannot hide a rise in the cells.
+Together -2.80, -0.94 and -0.22 mW: 22.99 mW at full load, 8.37 mW (36.4%) at 25% load and 2.12 mW (9.2%) idle. Between placements of one flow the gated clock tree moves by up to 0.5 mW, which is why the plan aims below 23.2 mW by more than any one step. The sign-off configuration of the project holds standard-cell power, sign-off's ``power_mw - macro_power_mw``, to the revision's measured figure as a goal, so that a cut in SRAM power cannot hide a rise in the cells. Revision 3.2 adds six flops on the ungated clock (the two stages of ``u_reset_core_delay`` and the ports' copies of the core stop), and its layout's clock tree drew about 0.3 mW more than revision 3.1's, so its full-load figure stands at 23.30 mW, 0.10 mW above 23.2 mW, with both shares within their limits.
 
 Outline
 ~~~~~~~

@@ -19,7 +19,7 @@ The bench loads the tables over AXI4-Lite before it sets CONTROL.FWD_EN, sends f
    * - ``workload``
      - Full load: back-to-back 64-byte frames with three-label stacks (pop, pop, swap and push), labels spread over all eight banks. Prints ``FIGURE frame_cycles`` over a steady window of 520 frames and fails above 4.00.
    * - ``latency``
-     - Isolated three-label frames without bank conflict. Prints ``FIGURE latency_cycles``, the worst from the edge at which beat 0 enters to the edge at which beat 0 leaves, and fails above 20.
+     - Isolated three-label frames. Prints ``FIGURE latency_cycles``, the worst from the edge at which beat 0 enters to the edge at which beat 0 leaves, and fails above 20.
    * - ``idle``
      - Long idle stretches in which the clock gates close, then single frames, and a frame offered in the first cycle ``s_axis_tready`` rises (review finding O1).
    * - ``load25``
@@ -114,14 +114,21 @@ Scripts of the project cover what the sign-off command does not measure: a scan 
 
 Every own run of the bench but the bad case below passes ``+period_ns`` from ``design.json``: the runs of the power, SRAM-enable and memory-pin checks, ``make bench-bad`` and ``make bench-contexts6``. Power scales with the clock, and a run that left the period out would give activity at the bench's default period. ``checks/vcd_window.py``, which cuts the power window from each run's activity, therefore measures the ``clk`` period of the activity (the median time between rising edges) and fails unless it is the constraints' period within 1%. ``make power-period-bad`` runs the idle run at the bench's default period, and the window must refuse it.
 
-The memory-enable rules of the Marabou-LSE specification (section Memories) are judged at the pins of every SRAM macro by ``checks/sram_pin_rules.sv``, beside each of the bench's runs: no memory enable, functional or BIST, from the first rising edge of ``clk`` after ``rst_n`` falls through the second after it rises; none in the idle run's idle stretches, as the SRAM-enable check counts them; and at most one incoming-label bank enabled at an edge. A checker is bound to each of the two macro cells, which are the same instances in the RTL and in every netlist, so it sees the same pins in all of them. At every rising edge of a macro's clock pins it reports each enable that is high or unknown, and a judge, a second top beside the bench, applies the windows from the first edge at which ``rst_n`` is low. The bench itself cannot hold the checker, since the sign-off command fails a bench that binds into the design.
+The memory-enable rules of the Marabou-LSE specification (section Memories) are judged at the pins of every SRAM macro by ``checks/sram_pin_rules.sv``, beside each of the bench's runs: no memory enable, functional or BIST, from the fifth rising edge of ``clk`` after ``rst_n`` falls through the fourth after it rises, or from the first edge at which both resets are low; none in the idle run's idle stretches, as the SRAM-enable check counts them; and at most one incoming-label bank enabled at an edge. A checker is bound to each of the two macro cells, which are the same instances in the RTL and in every netlist, so it sees the same pins in all of them. At every rising edge of a macro's clock pins it reports each enable that is high or unknown, and a judge, a second top beside the bench, applies the windows from the first core reset that it sees. The bench itself cannot hold the checker, since the sign-off command fails a bench that binds into the design.
 
 ``make sram-pin-rules`` runs every run of the bench on the RTL, the synthesized netlist and the final netlist of the layout judged. A run passes only when the simulator exits with 0, the bench's last word is ``BENCH PASS``, and the judge prints ``PIN RULES PASS`` and no ``PIN RULES FAIL``. The judge passes only with the checker bound to all fourteen macros, eight of them incoming-label banks, and with edges judged under every rule. A missing log, or one without these lines, fails. ``make sram-pin-rules-bad`` runs ``resets`` from a random two-state start on a copy of the RTL whose frame FIFO read enable is taken out of its reset branch, the lost reset of row C2 of the Marabou-LSE design review, and must fail in the core reset. CI runs both on the RTL. The record is in ``runs/sram_pin_rules.rst``.
+
+A core reset alone
+------------------
+
+Two checks hold the rule that a core reset alone acts at clock edges (Marabou-LSE specification, section Resets). ``make check-reset-reach`` reads the synthesized netlist with the kit's Liberty, holds ``test_mode`` and ``scan_en`` at 0 and ``s_axil_aresetn`` at 1, and finds every register whose asynchronous clear or set ``rst_n`` reaches through logic or through another register's clear. It fails on any other register, clock-gate enable or macro input whose data inputs follow ``rst_n`` or one of those registers. The first stage of a reset synchronizer that takes ``rst_n`` at its data input is exempt and listed by name. On revision 3.1's netlist it lists 317 such inputs, among them the stream port stages and the register stage, and on the present one none, with ``u_reset_core.stage1`` as the only exempt stage. ``make check-reset-reach-bad`` must fail on a copy of the netlist whose core reset flop is cleared from ``rst_n``. Both run in CI.
+
+``make reset-assertion`` times the other half on the final layout at the slow and fast corners. The core reset flop changes at a clock edge, and the registers that it clears change through their clear pins, whose arcs the timing graph normally leaves out. With those arcs enabled and the copies of the core stop in the port stages and the register stage held at their stopped values, every path from the flop through a clear pin must meet setup and hold at the data pins of the registers on the port, register-interface and handshake resets, at the enables of the clock gates that clock them, and at the enables of the table macros. Other registers outside the core reset, which have no reset and are written before they are read, and the frame FIFO, which holds nothing after a core reset, are reported with their worst slack and not judged. ``make reset-assertion-bad`` must fail with the core reset flop made 8 ns late (``tests/cases/reset_assertion_late.tcl``).
 
 Floorplan, spares and reset tree
 --------------------------------
 
-In CI the floorplan check (``make check-floorplan``) holds the floorplan and the placed design with its spares to the floorplan and scan targets: the starting utilization on the frozen 2:1 outline within 52% plus or minus 2 points, macros inside the die, never turned by 90 degrees, apart from each other and with no cell in their halos, the stream pins on the south edge (ingress west, egress east) and the other pins on the west edge, every pin at release 1.1's place and layer (``flow/pin_places.txt``), signals on Metal1 to Metal5 only, and eight scan chains balanced to within one flop. It also judges the spare cells and the core reset tree. Every spare group must be whole and correctly named, with its inputs tied and no tie cell on more than eight pins, and every standard cell must lie within 250 um of the centre of a group. The root of the core reset tree must be the test-mode mux behind ``u_reset_core.stage2``, found by tracing the synchronizer's output through buffers and inverters. Every core reset load must lie within twelve cells of the synchronizer, and no net of the core reset tree may drive more than eight pins. ``make check-floorplan-bad`` must fail on a floorplan with a turned bank, a stream pin moved to the west edge and a utilization far from the target, and on eight damaged copies of the placed design, one for each rule of the spares and the reset tree.
+In CI the floorplan check (``make check-floorplan``) holds the floorplan and the placed design with its spares to the floorplan and scan targets: the starting utilization on the frozen 2:1 outline within 52% plus or minus 2 points, macros inside the die, never turned by 90 degrees, apart from each other and with no cell in their halos, the stream pins on the south edge (ingress west, egress east) and the other pins on the west edge, every pin at release 1.1's place and layer (``flow/pin_places.txt``), signals on Metal1 to Metal5 only, and eight scan chains balanced to within one flop. It also judges the spare cells and the core reset tree. Every spare group must be whole and correctly named, with its inputs tied and no tie cell on more than eight pins, and every standard cell must lie within 250 um of the centre of a group. The root of the core reset tree must be the test-mode mux behind ``u_reset_core_delay.stage2``, found by tracing the synchronizer's output through buffers and inverters. Every core reset load must lie within twelve cells of the synchronizer, and no net of the core reset tree may drive more than eight pins. ``make check-floorplan-bad`` must fail on a floorplan with a turned bank, a stream pin moved to the west edge and a utilization far from the target, and on eight damaged copies of the placed design, one for each rule of the spares and the reset tree.
 
 The check judges the reach of the spare groups on any layout. The clock tree and the repairs after it place cells after the spare groups, so ``make check-floorplan-final`` runs the check on the final DEF as well, and ``make check-floorplan-final-bad`` must fail on a copy of the final DEF without the spare group whose cells then lie farthest from another group. ``make signoff`` runs both. The spare stage covers every 20 um bin of the rows, weighted by one plus the cells in it, at 225 um, so that cells placed later stay within 250 um (Marabou-LSE specification, section Spare cells). The first routed layouts at 7.14 ns, of commits ``c45cb42`` and ``f33c681``, took 53 groups.
 

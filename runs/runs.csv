@@ -79,3 +79,6 @@ signoff_whole_3_1_first,whole sign-off of revision 3.1 from a clean clone (FAIL 
 signoff_whole_3_1,whole sign-off of revision 3.1 from a clean clone beside the locked limits (PASS; 31 passed; own checks 22 of 22; spare reach 233.9 um; 22.99 mW standard cells at full load),0.255,0.00,0.114,,0,,,a969a9e,signoff_full.rst
 release_rebuilds_3_1,make release-3 (3.0 PASS) make release-2 (2.0 FAIL on a stale mutant pending row; 2.1 PASS) make release-1 (1.0 PASS; 1.1 PASS); DEFs equal to earlier runs,,,,,,,,47e03b7,signoff_full.rst
 drc_extra_windows_3_1,revision 3.1 kit extra rules in 122 windows (54 spare groups; 21 reset trunk windows; 14 macro clock branches; egress; grid of 32) on the checked GDS of the layout of c091e12 (PASS: 0 markers),,,,,0,,,c091e12,drc_extra_rules.rst
+reset_repair_layouts_3_2,six whole flows for the core reset repair (first repair; output register causes; ready after the release; new bench cases; two clock-tree trials dropped),0.311,0.00,0.114,,0,805169,,f932d1c,reset_repair.rst
+signoff_whole_3_2_first,whole sign-off of revision 3.2 from a clean clone (FAIL on record: excepted_endpoints 17060 against 17126; own checks 26 of 26),0.311,0.00,0.114,,0,805169,,b7e2c2b,signoff_full.rst
+signoff_whole_3_2,whole sign-off of revision 3.2 from a clean clone beside the locked limits (PASS; 31 passed; own checks 26 of 26; 23.30 mW standard cells at full load open),0.311,0.00,0.114,,0,805169,,e287249,signoff_full.rst
