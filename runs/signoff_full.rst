@@ -752,3 +752,8 @@ idle 3.001 mW (2.353 mW, 10.1%); IR drop at 1.25 times full load 0.78% (slow) an
 flops gated. Both runs' final DEFs are equal byte for byte (``7d41ab00...``), and equal to the development layout of
 commit ``f932d1c`` from which the views were taken.
 
+``signoff run signoff/marabou_lse.toml --release`` on the build of that whole run, in 14 minutes::
+
+    SIGNOFF PASS marabou_lse: 31 passed; not applicable: frozen, levels, faults
+
+Revision 3.2 is signed off.

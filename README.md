@@ -34,7 +34,7 @@ The SRAM power, 38.43 mW at full load, rests on the kit's typical Liberty and is
 
 ## Status
 
-Revision 3.2 is signed off at the locked limits: the whole run of commit `e287249`, from a clean checkout beside the locked limits with an empty build folder, ended `SIGNOFF PASS marabou_lse` with all 26 own checks. The RTL is frozen at `31bde6e`. The repair needed a new layout run and no ECO, so no ECO script or patch belongs to this revision.
+Revision 3.2 is signed off at the locked limits: the whole run of commit `e287249`, from a clean checkout beside the locked limits with an empty build folder, ended `SIGNOFF PASS marabou_lse` with all 26 own checks, and its `--release` run passed. The RTL is frozen at `31bde6e`. The repair needed a new layout run and no ECO, so no ECO script or patch belongs to this revision.
 
 Open or not run:
 
@@ -52,7 +52,7 @@ Open or not run:
 | 2.1 | `4f3308f`, ECO on 2.0 | `SIGNOFF PASS marabou_lse_eco2` | `make release-2` |
 | 3.0 | `658aafe` | `SIGNOFF PASS marabou_lse` | `make release-3` |
 | 3.1 | `a969a9e` | `SIGNOFF PASS marabou_lse`, release run passed; `make release-3-1` not run yet | `make release-3-1` |
-| 3.2 | `e287249` | `SIGNOFF PASS marabou_lse` | `make signoff` |
+| 3.2 | `e287249` | `SIGNOFF PASS marabou_lse`, release run passed | `make signoff` |
 
 Each `make release-N` checks its commit out in a git worktree under the build folder, writes the limits that the commit holds into a lock folder beside it and runs that commit's `make signoff`; every final DEF equalled the earlier runs'. The history is in `doc/releases.rst`.
 
