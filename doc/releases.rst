@@ -49,7 +49,8 @@ scan patterns are generated again (Marabou-LSE integration notes, section Revisi
 
 The whole run of commit ``a969a9e``, from a clean checkout beside the locked limits with an empty build folder,
 gave ``SIGNOFF PASS marabou_lse`` with its 22 own checks passing, and its release run on that build passed
-(``runs/signoff_full.rst``). Revision 3.1 is signed off.
+(``runs/signoff_full.rst``). Revision 3.1 is signed off. Rebuilt by ``make release-3-1`` with revision 3.2 at the head, it passed again with
+the same final DEF.
 
 Revision 3.0
 ------------

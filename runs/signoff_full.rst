@@ -757,3 +757,14 @@ commit ``f932d1c`` from which the views were taken.
     SIGNOFF PASS marabou_lse: 31 passed; not applicable: frozen, levels, faults
 
 Revision 3.2 is signed off.
+
+Revision 3.1 rebuilt beside revision 3.2
+----------------------------------------
+
+``make release-3-1 THREADS=8`` with revision 3.2 at the head checked commit ``a969a9e`` out in a worktree with the
+limits that it holds, and ran its own ``make signoff`` from an empty build folder in 25 minutes::
+
+    SIGNOFF PASS marabou_lse: 31 passed; not applicable: frozen, levels, faults
+
+Its own checks passed 22 of 22, and its final DEF (``d0b2522b...``) equals that of revision 3.1's whole run.
+

@@ -40,7 +40,7 @@ Open or not run:
 
 - Full-load standard-cell power is 23.30 mW against revision 3.1's 23.2 mW, listed in `signoff/pending`. Six flops on the ungated clock came with the repair, and this layout's clock tree draws 0.3 mW more than revision 3.1's; the shares hold. Sign-off's own goal on standard-cell power was raised to this layout's 19.762 mW with that reason.
 - The read offered as `rst_n` falls is carried out and answered OKAY before the core is cleared, rather than held to the release: holding it would need the register stage to read `rst_n` itself at no clock edge.
-- Not rerun on this revision: the kit's extra DRC rules in windows (`runs/drc_extra_rules.rst`, revision 3.1), and the releases' rebuilds.
+- Not rerun on this revision: the kit's extra DRC rules in windows (`runs/drc_extra_rules.rst`, revision 3.1), and the rebuilds of releases 1.0 to 3.0.
 
 ## Releases
 
@@ -51,7 +51,7 @@ Open or not run:
 | 2.0 | `4f3308f` | `SIGNOFF FAIL marabou_lse`: mutants passed, and its pending row then fails | `make release-2` |
 | 2.1 | `4f3308f`, ECO on 2.0 | `SIGNOFF PASS marabou_lse_eco2` | `make release-2` |
 | 3.0 | `658aafe` | `SIGNOFF PASS marabou_lse` | `make release-3` |
-| 3.1 | `a969a9e` | `SIGNOFF PASS marabou_lse`, release run passed; `make release-3-1` not run yet | `make release-3-1` |
+| 3.1 | `a969a9e` | `SIGNOFF PASS marabou_lse` (rebuilt by `make release-3-1` with 3.2 at the head) | `make release-3-1` |
 | 3.2 | `e287249` | `SIGNOFF PASS marabou_lse`, release run passed | `make signoff` |
 
 Each `make release-N` checks its commit out in a git worktree under the build folder, writes the limits that the commit holds into a lock folder beside it and runs that commit's `make signoff`; every final DEF equalled the earlier runs'. The history is in `doc/releases.rst`.
