@@ -83,4 +83,4 @@ reset_repair_layouts_3_2,six whole flows for the core reset repair (first repair
 signoff_whole_3_2_first,whole sign-off of revision 3.2 from a clean clone (FAIL on record: excepted_endpoints 17060 against 17126; own checks 26 of 26),0.311,0.00,0.114,,0,805169,,b7e2c2b,signoff_full.rst
 signoff_whole_3_2,whole sign-off of revision 3.2 from a clean clone beside the locked limits (PASS; 31 passed; own checks 26 of 26; 23.30 mW standard cells at full load open),0.311,0.00,0.114,,0,805169,,e287249,signoff_full.rst
 signoff_release_3_2,release run of revision 3.2 on the build of the whole run (PASS; 31 passed),0.311,0.00,0.114,,0,805169,,e287249,signoff_full.rst
-release_rebuild_3_1,make release-3-1 with revision 3.2 at the head (3.1 PASS; 31 passed; own checks 22 of 22; DEF equal to its whole run),0.255,0.00,0.114,,0,802959,,8c111b0,signoff_full.rst
+release_rebuild_3_1,make release-3-1 with revision 3.2 at the head (3.1 PASS; 31 passed; own checks 22 of 22; DEF equal to its whole run),0.255,0.00,0.114,,0,802959,,1724817,signoff_full.rst
