@@ -1,6 +1,7 @@
 module lse_axil_stage (
   input  logic        s_axil_aclk,
   input  logic        axil_rst_n,
+  input  logic        axil_stop_n,
   input  logic        core_stop_n,
   input  logic        scan_en,
 
@@ -70,8 +71,8 @@ module lse_axil_stage (
       take_read <= 1'b0;
       waiting <= 1'b0;
     end else begin
-      take_write <= idle && !core_stopped && s_axil_awvalid && s_axil_wvalid;
-      take_read <= idle && !core_stopped && s_axil_arvalid && !s_axil_awvalid && !s_axil_wvalid;
+      take_write <= idle && !core_stopped && axil_stop_n && s_axil_awvalid && s_axil_wvalid;
+      take_read <= idle && !core_stopped && axil_stop_n && s_axil_arvalid && !s_axil_awvalid && !s_axil_wvalid;
       if (write_transfer || read_transfer) begin
         waiting <= 1'b1;
       end else if (answer) begin
@@ -81,8 +82,12 @@ module lse_axil_stage (
   end
 
   // responses
+  // a response not taken by the edge after the register interface reset's stop is dropped
   always_ff @(posedge s_axil_aclk or negedge axil_rst_n) begin
     if (!axil_rst_n) begin
+      s_axil_bvalid <= 1'b0;
+      s_axil_rvalid <= 1'b0;
+    end else if (!axil_stop_n) begin
       s_axil_bvalid <= 1'b0;
       s_axil_rvalid <= 1'b0;
     end else begin
@@ -100,9 +105,10 @@ module lse_axil_stage (
     end
   end
 
-  assign s_axil_awready = take_write && !core_stopped;
-  assign s_axil_wready = take_write && !core_stopped;
-  assign s_axil_arready = take_read && !core_stopped;
+  // from the register interface reset's stop no access transfers, and the stage is cleared two edges later
+  assign s_axil_awready = take_write && !core_stopped && axil_stop_n;
+  assign s_axil_wready = take_write && !core_stopped && axil_stop_n;
+  assign s_axil_arready = take_read && !core_stopped && axil_stop_n;
   assign s_axil_bresp = {response_error, 1'b0};
   assign s_axil_rresp = {response_error, 1'b0};
 

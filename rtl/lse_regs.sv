@@ -2,8 +2,10 @@ module lse_regs (
   input  logic        clk,
   input  logic        s_axil_aclk,
   input  logic        core_rst_n,
+  input  logic        port_rst_n,
   input  logic        axil_rst_n,
-  input  logic        hs_rst_clk_n,
+  input  logic        axil_stop_n,
+  input  logic        axil_stop_clk_n,
   input  logic        core_stop_n,
   input  logic        scan_en,
 
@@ -77,6 +79,7 @@ module lse_regs (
   logic [31:0]               response_rdata;
   logic                      request_seen;
   logic                      access;
+  logic                      handshake_clear;
   logic                      write_access;
   logic                      bist_active;
   logic                      control_write;
@@ -95,6 +98,7 @@ module lse_regs (
   lse_axil_stage u_axil_stage (
     .s_axil_aclk        (s_axil_aclk),
     .axil_rst_n         (axil_rst_n),
+    .axil_stop_n        (axil_stop_n),
     .core_stop_n        (core_stop_n),
     .scan_en            (scan_en),
     .s_axil_awaddr      (s_axil_awaddr),
@@ -124,7 +128,11 @@ module lse_regs (
   );
 
   // access decode
-  assign access = request_toggle != request_seen;
+  // From the register stage's stop, seen on clk, the core ignores the handshake and holds its own toggles at zero,
+  // so that it reads no handshake or request register while the register interface reset clears them, and both
+  // sides are at zero when it ends.
+  assign access = request_toggle != request_seen && axil_stop_clk_n;
+  assign handshake_clear = !axil_stop_clk_n && (request_seen || acknowledge_toggle);
   assign write_access = access && request_write;
   assign bist_active = bist_pending || bist_running;
   assign control_write = write_access && request_address == ADDRESS_CONTROL;
@@ -143,7 +151,7 @@ module lse_regs (
   assign counter_event[11] = event_lookup;
 
   // clock gates
-  assign busy = access || table_request || bist_request || (|counter_event);
+  assign busy = access || handshake_clear || table_request || bist_request || (|counter_event);
 
   lse_clock_gate u_register_gate (
     .clk         (clk),
@@ -154,14 +162,18 @@ module lse_regs (
 
   lse_clock_gate u_access_gate (
     .clk         (register_clk),
-    .enable      (access || table_ack || bist_request),
+    .enable      (access || handshake_clear || table_ack || bist_request),
     .test_enable (scan_en),
     .gated_clk   (access_clk)
   );
 
   // handshake on the core clock
-  always_ff @(posedge access_clk or negedge hs_rst_clk_n) begin
-    if (!hs_rst_clk_n) begin
+  // only both resets together clear it at once; the core side keeps it through a core reset alone
+  always_ff @(posedge access_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      request_seen <= 1'b0;
+      acknowledge_toggle <= 1'b0;
+    end else if (!axil_stop_clk_n) begin
       request_seen <= 1'b0;
       acknowledge_toggle <= 1'b0;
     end else if (access) begin

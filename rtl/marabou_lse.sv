@@ -49,13 +49,17 @@ module marabou_lse #(
   logic core_stop_n;
   logic core_rst_n;
   logic port_rst_n;
-  logic hs_rst_clk_n;
+  logic axil_stop_n;
+  logic axil_stop_clk_n;
   logic axil_rst_n;
   logic either_reset_released;
 
-  // A core reset alone takes effect at clock edges: the port stages and the register stage stop at core_stop_n,
-  // and the core is cleared two cycles later, so that no port takes a transfer once the core is in reset and no
-  // register outside the core reads one that is being cleared. Both resets together clear everything at once.
+  // Each reset alone takes effect at clock edges of its own domain. A core reset alone stops the port stages and
+  // the register stage at core_stop_n and clears the core two cycles later, so that no port takes a transfer once
+  // the core is in reset and no register outside the core reads one that is being cleared. A register interface
+  // reset alone stops the AXI4-Lite stage at axil_stop_n, the core sees that stop on clk (axil_stop_clk_n) and
+  // ignores the handshake from then on, and the stage is cleared two register cycles after its stop. Both resets
+  // together clear everything at once.
   assign either_reset_released = rst_n | s_axil_aresetn;
 
   lse_reset_sync u_reset_core (
@@ -85,22 +89,32 @@ module marabou_lse #(
     .rst_sync_n    (port_rst_n)
   );
 
-  lse_reset_sync u_reset_handshake_core (
-    .clk           (clk),
-    .rst_async_n   (s_axil_aresetn),
-    .rst_request_n (1'b1),
-    .rst_test_n    (s_axil_aresetn),
-    .test_mode     (test_mode),
-    .rst_sync_n    (hs_rst_clk_n)
-  );
-
   lse_reset_sync u_reset_axil (
     .clk           (s_axil_aclk),
-    .rst_async_n   (s_axil_aresetn),
-    .rst_request_n (1'b1),
+    .rst_async_n   (either_reset_released),
+    .rst_request_n (s_axil_aresetn),
+    .rst_test_n    (s_axil_aresetn),
+    .test_mode     (test_mode),
+    .rst_sync_n    (axil_stop_n)
+  );
+
+  lse_reset_sync u_reset_axil_delay (
+    .clk           (s_axil_aclk),
+    .rst_async_n   (either_reset_released),
+    .rst_request_n (axil_stop_n),
     .rst_test_n    (s_axil_aresetn),
     .test_mode     (test_mode),
     .rst_sync_n    (axil_rst_n)
+  );
+
+  // the register stage's stop on clk; s_axil_aclk is related to clk, so this samples a timed signal
+  lse_reset_sync u_reset_handshake_core (
+    .clk           (clk),
+    .rst_async_n   (either_reset_released),
+    .rst_request_n (axil_stop_n),
+    .rst_test_n    (s_axil_aresetn),
+    .test_mode     (test_mode),
+    .rst_sync_n    (axil_stop_clk_n)
   );
 
   // chains are stitched after placement
@@ -280,8 +294,10 @@ module marabou_lse #(
     .clk                 (clk),
     .s_axil_aclk         (s_axil_aclk),
     .core_rst_n          (core_rst_n),
+    .port_rst_n          (port_rst_n),
     .axil_rst_n          (axil_rst_n),
-    .hs_rst_clk_n        (hs_rst_clk_n),
+    .axil_stop_n         (axil_stop_n),
+    .axil_stop_clk_n     (axil_stop_clk_n),
     .core_stop_n         (core_stop_n),
     .scan_en             (scan_en),
     .s_axil_awaddr       (s_axil_awaddr),
