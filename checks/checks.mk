@@ -350,31 +350,68 @@ reset-assertion-bad: $(CHECKS_DIR)/parasitics_slow.spef tests/cases/reset_assert
 
 OWN_CHECKS += reset-assertion reset-assertion-bad
 
-# Registers that rst_n alone clears at no clock edge, and any other register that reads one of them or rst_n, on
-# the synthesized netlist in the functional mode with the register interface out of reset.
-.PHONY: check-reset-reach check-reset-reach-bad
+# the same for the register interface reset, judged at every register outside it
+.PHONY: register-reset-assertion register-reset-assertion-bad
+register-reset-assertion: $(CHECKS_DIR)/parasitics_slow.spef $(CHECKS_DIR)/parasitics_fast.spef
+	@status=0; \
+	for corner in slow fast; do \
+		$(call analysis_run,checks/reset_assertion.tcl,register_reset_assertion_$$corner,RESET_SOURCE=register CORNER=$$corner ROUTED_DB=$(ROUTED_DB) SPEF=$(CHECKS_DIR)/parasitics_$$corner.spef SDC_FILE=$(SDC_FILE)) \
+			|| status=1; \
+		grep -E '^(corner|register reset|PASS|FAIL)' $(CHECKS_DIR)/register_reset_assertion_$$corner.log || status=1; \
+	done; exit $$status
+
+register-reset-assertion-bad: $(CHECKS_DIR)/parasitics_slow.spef tests/cases/reset_assertion_register_late.tcl
+	@if $(call analysis_run,checks/reset_assertion.tcl,register_reset_assertion_bad,RESET_SOURCE=register CORNER=slow ROUTED_DB=$(ROUTED_DB) SPEF=$(CHECKS_DIR)/parasitics_slow.spef SDC_FILE=$(SDC_FILE) EXTRA_TCL=tests/cases/reset_assertion_register_late.tcl); then \
+		echo "the check passed a late register stage reset flop"; exit 1; fi; \
+	grep -E '^FAIL max' $(CHECKS_DIR)/register_reset_assertion_bad.log && echo "the check rejected the late register stage reset flop"
+
+OWN_CHECKS += register-reset-assertion register-reset-assertion-bad
+
+# Registers that one reset alone clears at no clock edge, and any other register that reads one of them or that
+# reset, on the synthesized netlist in the functional mode with the other reset released.
+.PHONY: check-reset-reach check-reset-reach-bad check-register-reset-reach check-register-reset-reach-bad
 reset_reach_run = python3 checks/reset_reach.py $(1) --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-	--sram-lib $(KIT)/sg13g2_sram/lib > $(2); status=$$?
+	--sram-lib $(KIT)/sg13g2_sram/lib --reset $(3) > $(2); status=$$?
+
+# a bad netlist must fail, and each named register must be among its failures
+define reset_reach_rejects
+	@$(call reset_reach_run,$(1),$(2),$(3)); \
+		grep -E '^(cleared|failures by block|reset reach)' $(2); \
+		rejected=0; \
+		for stage in $(4); do \
+			grep -E "^FAIL $$stage" $(2) | head -1; \
+			grep -qE "^FAIL $$stage" $(2) && rejected=$$((rejected + 1)); \
+		done; \
+		if [ $$status -ne 0 ] && [ $$rejected -eq $(words $(4)) ]; then echo "the check rejected the netlist"; else exit 1; fi
+endef
 
 check-reset-reach: $(SYNTH_NETLIST)
 	@mkdir -p $(CHECKS_DIR)
-	@$(call reset_reach_run,$<,$(CHECKS_DIR)/reset_reach.txt); cat $(CHECKS_DIR)/reset_reach.txt; exit $$status
+	@$(call reset_reach_run,$<,$(CHECKS_DIR)/reset_reach.txt,rst_n); cat $(CHECKS_DIR)/reset_reach.txt; exit $$status
 
 # a copy of the netlist whose core reset synchronizer is cleared by rst_n, so that the core is cleared at no clock
 # edge and the stream port stages and the register stage read it
 check-reset-reach-bad: $(SYNTH_NETLIST)
 	@mkdir -p $(CHECKS_DIR)
-	python3 tests/cases/reset_reach_core_cleared.py $< $(CHECKS_DIR)/reset_reach_bad.v
-	@$(call reset_reach_run,$(CHECKS_DIR)/reset_reach_bad.v,$(CHECKS_DIR)/reset_reach_bad.txt); \
-		grep -E '^(cleared|failures by block|reset reach)' $(CHECKS_DIR)/reset_reach_bad.txt; \
-		rejected=0; \
-		for stage in 'u_ingress\.s_axis_tready' 'u_egress\.m_axis_tvalid' 'u_regs\.u_axil_stage\.s_axil_rdata'; do \
-			grep -E "^FAIL $$stage" $(CHECKS_DIR)/reset_reach_bad.txt | head -1; \
-			grep -qE "^FAIL $$stage" $(CHECKS_DIR)/reset_reach_bad.txt && rejected=$$((rejected + 1)); \
-		done; \
-		if [ $$status -ne 0 ] && [ $$rejected -eq 3 ]; then echo "the check rejected the netlist"; else exit 1; fi
+	python3 tests/cases/reset_reach_cleared.py $< $(CHECKS_DIR)/reset_reach_bad.v
+	$(call reset_reach_rejects,$(CHECKS_DIR)/reset_reach_bad.v,$(CHECKS_DIR)/reset_reach_bad.txt,rst_n,\
+		'u_ingress\.s_axis_tready' 'u_egress\.m_axis_tvalid' 'u_regs\.u_axil_stage\.s_axil_rdata')
 
-OWN_CHECKS += check-reset-reach check-reset-reach-bad
+check-register-reset-reach: $(SYNTH_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	@$(call reset_reach_run,$<,$(CHECKS_DIR)/register_reset_reach.txt,s_axil_aresetn); \
+		cat $(CHECKS_DIR)/register_reset_reach.txt; exit $$status
+
+# a copy whose register stage reset is cleared by s_axil_aresetn, so that the stage is cleared at no clock edge
+# and the core's configuration, table command and handshake registers read it
+check-register-reset-reach-bad: $(SYNTH_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	python3 tests/cases/reset_reach_cleared.py $< $(CHECKS_DIR)/register_reset_reach_bad.v \
+		--flop 'u_reset_axil_delay\.stage2\$$' --port s_axil_aresetn
+	$(call reset_reach_rejects,$(CHECKS_DIR)/register_reset_reach_bad.v,$(CHECKS_DIR)/register_reset_reach_bad.txt,\
+		s_axil_aresetn,'u_regs\.cfg_fwd_en' 'u_regs\.request_seen' 'u_regs\.table_index')
+
+OWN_CHECKS += check-reset-reach check-reset-reach-bad check-register-reset-reach check-register-reset-reach-bad
 
 # core reset figures for the run record: loads, depth, recovery at slow, removal at fast, arrival spread
 .PHONY: reset-tree-figures

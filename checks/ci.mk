@@ -2,7 +2,7 @@ include tools/equivalence.mk
 
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS := function bench-bad ci-pin-rules ci-flow flow-gate flow-gate-bad equivalence signoff-early check-floorplan check-floorplan-bad check-gating check-gating-bad \
-	check-reset-reach check-reset-reach-bad
+	check-reset-reach check-reset-reach-bad check-register-reset-reach check-register-reset-reach-bad
 GLOBAL_DB := $(LAYOUT_DIR)/4_global.odb
 GLOBAL_DEF := $(LAYOUT_DIR)/4_global.def
 # after the reset tree, repair and the spares

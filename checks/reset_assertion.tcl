@@ -22,7 +22,7 @@ if {[info exists ::env(EXTRA_TCL)] && $::env(EXTRA_TCL) ne ""} {
 # The core reset is asserted by a flop on clk, so a register that survives a core reset alone and reads a register
 # that the reset clears sees the change one clock edge later. Timing normally stops at a clear pin: the
 # clear-to-output arcs are enabled above, and every path from that flop through a clear pin must then meet setup
-# and hold like a data path at the data pins of the registers on the port, register-interface and handshake resets,
+# and hold like a data path at the data pins of the registers on the port and register-interface resets,
 # at the enables of the clock gates that clock them, and at the enables of the table macros, whose contents a core
 # reset keeps. Other registers outside the core reset have no reset, and each is written before it is read, and the
 # frame FIFO holds nothing after a core reset, so their endpoints are reported and not judged.
@@ -90,19 +90,31 @@ proc gate_of {inst} {
     return ""
 }
 
-set flop [flop_named $block u_reset_core_delay.stage2*]
+# The register interface reset is asserted the same way, by a flop on s_axil_aclk, and every register and clock-gate
+# enable outside it is judged. With s_axil_aresetn low for at least two register cycles, the core's view of the stage
+# stop masks the handshake at the clk edge that launches the stage clear and at the two after it, so it is
+# held as a constant, as the core stop is for the core reset.
+set reset_source [expr {[info exists ::env(RESET_SOURCE)] ? $::env(RESET_SOURCE) : "core"}]
+set reset_flops {core u_reset_core_delay register u_reset_axil_delay}
+if {![dict exists $reset_flops $reset_source]} {
+    puts "FAIL unknown reset $reset_source"
+    exit 1
+}
+set synchronizer [dict get $reset_flops $reset_source]
+set flop [flop_named $block $synchronizer.stage2*]
 if {$flop eq "NULL"} {
-    puts "FAIL no core reset flop u_reset_core_delay.stage2"
+    puts "FAIL no $reset_source reset flop $synchronizer.stage2"
     exit 1
 }
 set in_reset [cleared_by $flop]
 if {[dict size $in_reset] == 0} {
-    puts "FAIL no clear pin on the core reset net"
+    puts "FAIL no clear pin on the $reset_source reset net"
     exit 1
 }
 
 set judged_pins [dict create]
-foreach synchronizer {u_reset_port u_reset_axil u_reset_handshake_core} {
+set survivor_resets [expr {$reset_source eq "core" ? {u_reset_port u_reset_axil_delay} : {}}]
+foreach synchronizer $survivor_resets {
     set source [flop_named $block $synchronizer.stage2*]
     if {$source eq "NULL"} {
         puts "FAIL no second stage of $synchronizer"
@@ -129,13 +141,16 @@ foreach macro [get_cells -quiet {u_lookup.g_bank*.u_bank.u_sram.u_macro u_action
         }
     }
 }
-puts [format "core reset: %d cells cleared, %d pins judged" [dict size $in_reset] [dict size $judged_pins]]
+puts [format "%s reset: %d cells cleared, %s pins judged" $reset_source [dict size $in_reset] \
+    [expr {$reset_source eq "core" ? [dict size $judged_pins] : "all other"}]]
 
 # From the fourth edge after rst_n falls the core stop and the port stages' and register stage's view of it hold
 # these values until the release begins, and they mask what those stages read from the core. Held as constants,
 # they take the masked paths out of the graph, so what remains is read whatever the core's registers do.
-foreach {pattern value} {u_reset_core.stage2* 0 u_ingress.core_running* 0 u_ingress.core_released* 0
-        u_egress.core_running* 0 u_egress.core_released* 0 u_regs.u_axil_stage.core_stopped* 1} {
+set masks [expr {$reset_source eq "core" ? {u_reset_core.stage2* 0 u_ingress.core_running* 0 u_ingress.core_released* 0
+        u_egress.core_running* 0 u_egress.core_released* 0 u_regs.u_axil_stage.core_stopped* 1} :
+    {u_reset_handshake_core.stage2* 0}}]
+foreach {pattern value} $masks {
     set pins [get_pins -quiet $pattern/Q]
     if {[llength $pins] != 1} {
         puts "FAIL [llength $pins] flops match $pattern"
@@ -160,14 +175,14 @@ foreach delay {max min} {
         set instance [join [lrange [split $pin /] 0 end-1] /]
         if {[string match */RESET_B $pin] || [dict exists $in_reset $instance] || [string match scan_out* $pin]} continue
         set slack [get_property $path slack]
-        if {![dict exists $judged_pins $pin]} {
+        if {$reset_source eq "core" && ![dict exists $judged_pins $pin]} {
             incr others
             set others_worst [expr {min($others_worst, $slack)}]
             continue
         }
         incr judged
         if {$slack < 0.0} {
-            lappend failing [format "%.3f %s (%s)" $slack $pin [dict get $judged_pins $pin]]
+            lappend failing [format "%.3f %s (%s)" $slack $pin [expr {[dict exists $judged_pins $pin] ? [dict get $judged_pins $pin] : "register"}]]
         }
         if {$slack < $worst} {
             set worst $slack
@@ -175,7 +190,7 @@ foreach delay {max min} {
         }
     }
     if {$judged == 0} {
-        puts "FAIL $delay: no path from the core reset flop through a clear pin to a judged pin"
+        puts "FAIL $delay: no path from the $reset_source reset flop through a clear pin to a judged pin"
         set status 1
         continue
     }
@@ -184,7 +199,9 @@ foreach delay {max min} {
         set status 1
     }
     puts [format "%s %s: %d judged endpoints, worst slack %.3f ns at %s, %d failing" $verdict $delay $judged $worst $worst_end [llength $failing]]
-    puts [format "note %s: %d other endpoints outside the core reset, not judged, worst slack %.3f ns" $delay $others $others_worst]
+    if {$reset_source eq "core"} {
+        puts [format "note %s: %d other endpoints outside the core reset, not judged, worst slack %.3f ns" $delay $others $others_worst]
+    }
     foreach line [lsort -real -index 0 $failing] {
         puts "  $delay $line"
     }

@@ -6,8 +6,7 @@ from collections import Counter, deque
 
 from netlist import read_cells
 
-RESET = "rst_n"
-HELD = {"test_mode": 0, "scan_en": 0, "s_axil_aresetn": 1}
+RESETS = ("rst_n", "s_axil_aresetn")
 FIRST_STAGE = re.compile(r"^u_reset_\w*\.stage1")
 CELL_PREFIXES = ("sg13g2_", "RM_IHPSG13_")
 ROOTS_SHOWN = 20
@@ -411,12 +410,15 @@ def read_netlist(path):
 
 # the check
 
-def check(netlist_path, liberty_paths, sram_directory):
+def check(netlist_path, liberty_paths, sram_directory, reset):
+    # the other reset held released, in the functional mode
+    held = {"test_mode": 0, "scan_en": 0}
+    held.update({other: 1 for other in RESETS if other != reset})
     connected, ports, aliases = read_netlist(netlist_path)
     macro_paths = sorted({os.path.join(sram_directory, f"{master}_typ_1p20V_25C.lib")
                           for master, name, pins in connected if master.startswith("RM_IHPSG13_")})
     library = read_cells_of(list(liberty_paths) + macro_paths, {master for master, name, pins in connected})
-    for port in [RESET] + list(HELD):
+    for port in [reset] + list(held):
         if ports.get(port) != "input":
             raise Unreadable(f"{netlist_path}: no input port {port}")
 
@@ -464,7 +466,7 @@ def check(netlist_path, liberty_paths, sram_directory):
 
     # functional mode constants
     constant = {"1'b0": 0, "1'b1": 1}
-    constant.update(HELD)
+    constant.update(held)
 
     def inputs_of(cell, pins, names):
         return {name: constant[pins[name][0]] for name in names if pins.get(name) and pins[name][0] in constant}
@@ -491,9 +493,9 @@ def check(netlist_path, liberty_paths, sram_directory):
                     queue.append(load)
 
     # registers that the reset alone clears or sets at no clock edge
-    origin = {RESET: RESET}
+    origin = {reset: reset}
     cleared = {}
-    queue = deque([RESET])
+    queue = deque([reset])
 
     def taint(net, source):
         if net not in origin and net not in constant:
@@ -548,7 +550,7 @@ def check(netlist_path, liberty_paths, sram_directory):
         reached = {pin: origin[net] for pin in sorted(data) for net in pins[pin] if net in origin}
         if not reached:
             continue
-        if FIRST_STAGE.match(name) and set(reached) == {"D"} and through_buffers(pins["D"][0]) == RESET:
+        if FIRST_STAGE.match(name) and set(reached) == {"D"} and through_buffers(pins["D"][0]) == reset:
             exempt.append(name)
             continue
         failures.append((name, cell, reached))
@@ -562,17 +564,17 @@ def check(netlist_path, liberty_paths, sram_directory):
     plural = {"flop": "flops", "latch": "latches", "clock gate": "clock gates", "macro": "SRAM macros"}
     shares = ", ".join(f"{count} {plural[kind]}" for kind, count in sorted(kinds.items()))
     print(f"{netlist_path}: {len(registers)} registers ({shares})")
-    held = " ".join(f"{port}={value}" for port, value in HELD.items())
-    print(f"{RESET} alone with {held}: registers that it clears or sets at no clock edge, and others that read them")
-    roots = sorted(name for name, (pin, source) in cleared.items() if source == RESET)
+    held_text = " ".join(f"{port}={value}" for port, value in held.items())
+    print(f"{reset} alone with {held_text}: registers that it clears or sets at no clock edge, and others that read them")
+    roots = sorted(name for name, (pin, source) in cleared.items() if source == reset)
     for name in roots[:ROOTS_SHOWN]:
-        print(f"cleared from {RESET} itself at {cleared[name][0]}: {name}")
+        print(f"cleared from {reset} itself at {cleared[name][0]}: {name}")
     if len(roots) > ROOTS_SHOWN:
-        print(f"cleared from {RESET} itself: {len(roots) - ROOTS_SHOWN} more")
+        print(f"cleared from {reset} itself: {len(roots) - ROOTS_SHOWN} more")
     if cleared:
-        print(f"cleared at no clock edge by {RESET} alone: {by_block(cleared)}")
+        print(f"cleared at no clock edge by {reset} alone: {by_block(cleared)}")
     for name in sorted(exempt):
-        print(f"exempt first stage of a reset synchronizer, D from {RESET}: {name}")
+        print(f"exempt first stage of a reset synchronizer, D from {reset}: {name}")
     for name, cell, reached in sorted(failures, key=lambda failure: failure[0]):
         readers = {}
         for pin, source in reached.items():
@@ -582,7 +584,7 @@ def check(netlist_path, liberty_paths, sram_directory):
         print(f"FAIL {name} ({cell.kind}): {sources}")
     if failures:
         print(f"failures by block: {by_block(name for name, cell, reached in failures)}")
-    print(f"reset reach: {len(registers)} registers, {len(cleared)} cleared by {RESET} alone, "
+    print(f"reset reach: {len(registers)} registers, {len(cleared)} cleared by {reset} alone, "
           f"{len(exempt)} exempt first stages, {len(failures)} failures")
     return not failures
 
@@ -591,10 +593,11 @@ parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
 parser.add_argument("--liberty", nargs="+", required=True, help="standard cell Liberty files")
 parser.add_argument("--sram-lib", required=True, help="folder of the SRAM macros' Liberty files")
+parser.add_argument("--reset", choices=RESETS, default="rst_n", help="the reset asserted alone")
 args = parser.parse_args()
 
 try:
-    passed = check(args.netlist, args.liberty, args.sram_lib)
+    passed = check(args.netlist, args.liberty, args.sram_lib, args.reset)
 except Unreadable as error:
     print(f"FAIL cannot read: {error}")
     sys.exit(1)
