@@ -174,7 +174,7 @@ for tree in sorted({name.split("_")[2] for name in trunk}):
         if name.split("_")[2] == tree:
             points[centre(name)].add(re.sub(r"_\d+$", "", name[len(f"reset_tree_{tree}_"):]))
     for name in components:
-        if name.startswith(f"u_reset_{tree}_delay.stage" if tree == "core" else f"u_reset_{tree}.stage"):
+        if name.startswith(f"u_reset_{tree}_delay.stage" if tree in ("core", "axil") else f"u_reset_{tree}.stage"):
             points[centre(name)].add("synchronizer")
     for index, group in enumerate(groups_of(list(points), BUFFER_REACH)):
         parts = sorted(set().union(*(points[point] for point in group)))

@@ -10,7 +10,7 @@ set repeater_spacing 500.0
 set local_threshold 64
 # u_reset_core_delay drives the core reset, two cycles behind the core stop of u_reset_core
 set core_synchronizer u_reset_core_delay
-set synchronizers {u_reset_core u_reset_core_delay u_reset_port u_reset_handshake_core u_reset_axil}
+set synchronizers {u_reset_core u_reset_core_delay u_reset_port u_reset_handshake_core u_reset_axil u_reset_axil_delay}
 
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
@@ -252,6 +252,8 @@ foreach synchronizer $synchronizers {
     set prefix "reset_tree_[string range $synchronizer 8 end]"
     if {$synchronizer eq $core_synchronizer} {
         set prefix reset_tree_core
+    } elseif {$synchronizer eq "u_reset_axil_delay"} {
+        set prefix reset_tree_axil
     }
 
     if {$synchronizer ne $core_synchronizer} {

@@ -56,7 +56,7 @@ reason = "the register interface answers only OKAY or SLVERR, whose low response
 scheme = "reset"
 from = ["rst_n", "s_axil_aresetn"]
 modes = ["func"]
-reason = "each reset is asynchronous and reaches only two-stage synchronizers: rst_n alone is sampled by u_reset_core on clk in both directions, s_axil_aresetn clears u_reset_axil and u_reset_handshake_core at once and is released through them, and both together clear u_reset_core, u_reset_core_delay and u_reset_port at once; the register stage reads the core stop from clk, which is related to s_axil_aclk"
+reason = "each reset is asynchronous and reaches only two-stage synchronizers: rst_n alone is sampled by u_reset_core on clk and s_axil_aresetn alone by u_reset_axil on s_axil_aclk, in both directions, and only both together clear the synchronizers, all at once, through their shared clear; the register stage reads the core stop and the core reads the register stage's stop, on clk and s_axil_aclk, which are related"
 
 [[crossing]]
 scheme = "other"
