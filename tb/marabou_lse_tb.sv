@@ -606,8 +606,94 @@ module marabou_lse_tb;
   assert property (read_response_held) else fail("RVALID, RRESP or RDATA changed before RREADY");
   assert property (address_and_data_together) else fail("AWREADY and WREADY not raised together");
 
+  // register interface reset edges
+  // Every rising edge of s_axil_aclk is counted here, and the pins seen at it are kept for the processes that drive
+  // the register pins directly, which read them between clk edges. A register interface reset counts as alone
+  // while rst_n is high at every register edge from its fall on.
+  longint        register_edges = 0;
+  longint        register_fall_edge = -1;
+  longint        register_rise_edge = -1;
+  bit            register_sampled = 1'b1;
+  bit            register_alone = 1'b0;
+  bit            edge_reset_low = 1'b0;
+  bit            edge_write_transfer = 1'b0;
+  bit            edge_read_transfer = 1'b0;
+  bit            edge_bvalid = 1'b0;
+  bit            edge_bready = 1'b0;
+  bit [1:0]      edge_bresp = '0;
+  bit            edge_rvalid = 1'b0;
+  bit            edge_rready = 1'b0;
+  bit [1:0]      edge_rresp = '0;
+  bit [31:0]     edge_rdata = '0;
+
+  // between clk edges: the number of the last register edge from the fall of the last register interface reset,
+  // and from its release (0 before it)
+  function automatic longint register_reset_number();
+    return register_edges - register_fall_edge + 1;
+  endfunction
+
+  function automatic longint register_release_number();
+    return register_rise_edge > register_fall_edge ? register_edges - register_rise_edge + 1 : 0;
+  endfunction
+
+  function automatic string register_edge_text(longint reset_number, longint release_number);
+    if (release_number > 0) return $sformatf("edge %0d of the release of a register interface reset", release_number);
+    return $sformatf("edge %0d of a register interface reset", reset_number);
+  endfunction
+
   always @(posedge s_axil_aclk) begin
-    if (!s_axil_aresetn) begin
+    longint reset_number;
+    longint release_number;
+    bit     window;
+    bit     write_transfer;
+    bit     read_transfer;
+    register_edges++;
+    if (!s_axil_aresetn && register_sampled) begin
+      register_fall_edge = register_edges;
+      register_alone = rst_n;
+    end
+    if (s_axil_aresetn && !register_sampled) register_rise_edge = register_edges;
+    register_sampled = s_axil_aresetn;
+    if (!rst_n) register_alone = 1'b0;
+
+    // From edge 3 of a register interface reset alone to edge 5 of its release no access transfers, responses not
+    // taken are held to edge 3, and none is seen after it until an access transfers again.
+    reset_number = register_reset_number();
+    release_number = register_release_number();
+    window = checks_on && register_alone && register_fall_edge > 0 && release_number <= 7;
+    write_transfer = s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready;
+    read_transfer = s_axil_arvalid && s_axil_arready;
+    if (window) begin
+      if (reset_number >= 3 && release_number <= 5 && (write_transfer || read_transfer))
+        fail($sformatf("%s transferred at %s, after the stop at edge 2", write_transfer ? "write" : "read",
+                       register_edge_text(reset_number, release_number)));
+      if (reset_number <= 3 && edge_bvalid && !edge_bready && !(s_axil_bvalid && s_axil_bresp == edge_bresp))
+        fail($sformatf("BVALID or BRESP changed with BREADY low at %s, before the fall at edge 3", register_edge_text(reset_number, 0)));
+      if (reset_number <= 3 && edge_rvalid && !edge_rready
+          && !(s_axil_rvalid && s_axil_rresp == edge_rresp && s_axil_rdata == edge_rdata))
+        fail($sformatf("RVALID, RRESP or RDATA changed with RREADY low at %s, before the fall at edge 3", register_edge_text(reset_number, 0)));
+      if (reset_number >= 4 && release_number <= 5 && (s_axil_bvalid || s_axil_rvalid))
+        fail($sformatf("%s high at %s, after its fall at edge 3", s_axil_bvalid ? "BVALID" : "RVALID",
+                       register_edge_text(reset_number, release_number)));
+    end
+
+    edge_reset_low = !s_axil_aresetn;
+    edge_write_transfer = write_transfer;
+    edge_read_transfer = read_transfer;
+    edge_bvalid = s_axil_bvalid;
+    edge_bready = s_axil_bready;
+    edge_bresp = s_axil_bresp;
+    edge_rvalid = s_axil_rvalid;
+    edge_rready = s_axil_rready;
+    edge_rresp = s_axil_rresp;
+    edge_rdata = s_axil_rdata;
+
+    // both resets together drop every access at once, and a register interface reset alone drops at edge 3 the
+    // responses not taken by then
+    if (!s_axil_aresetn && !register_alone) begin
+      writes_open = 0;
+      reads_open = 0;
+    end else if (window && reset_number >= 4 && release_number <= 5) begin
       writes_open = 0;
       reads_open = 0;
     end else if (checks_on) begin
@@ -1881,6 +1967,360 @@ module marabou_lse_tb;
     set_control(32'h0000_0055);
   endtask
 
+  // register interface resets alone
+  bit            input_closed = 1'b0;
+  bit [31:0]     stream_value = '0;
+  int            stream_writes = 0;
+
+  always @(posedge clk) begin
+    if (checks_on && input_closed && s_axis_tready) fail("s_axis_tready high after a core reset that cut no frame, with FWD_EN 0");
+  end
+
+  // The register pins are driven here between clk edges, while the master's lock is held.
+  task automatic pins_take();
+    while (axil_lock) @(negedge clk);
+    axil_lock = 1'b1;
+  endtask
+
+  task automatic pins_withdraw();
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+  endtask
+
+  task automatic pins_give();
+    pins_withdraw();
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    axil_lock = 1'b0;
+  endtask
+
+  task automatic pins_offer(bit write, bit [15:0] address, bit [31:0] value);
+    if (write) begin
+      s_axil_awaddr = address;
+      s_axil_wdata = value;
+      s_axil_wstrb = 4'hF;
+      s_axil_awvalid = 1'b1;
+      s_axil_wvalid = 1'b1;
+    end else begin
+      s_axil_araddr = address;
+      s_axil_arvalid = 1'b1;
+    end
+  endtask
+
+  // returns between the next rising edge of s_axil_aclk and the clk edge after it
+  task automatic next_register_edge();
+    longint seen = register_edges;
+    do @(negedge clk); while (register_edges == seen);
+  endtask
+
+  task automatic pins_transfer(input bit write, input string what, output longint transfer_edge);
+    int waited = 0;
+    do begin
+      next_register_edge();
+      if (++waited > AXIL_TIMEOUT) fail($sformatf("%s never transferred", what));
+    end while (!(write ? edge_write_transfer : edge_read_transfer));
+    transfer_edge = register_edges;
+    pins_withdraw();
+  endtask
+
+  task automatic pins_response(input bit write, input string what, output bit [31:0] data);
+    int waited = 0;
+    if (write) s_axil_bready = 1'b1;
+    else s_axil_rready = 1'b1;
+    do begin
+      next_register_edge();
+      if (++waited > AXIL_TIMEOUT) fail($sformatf("%s never answered", what));
+    end while (!(write ? edge_bvalid && edge_bready : edge_rvalid && edge_rready));
+    if ((write ? edge_bresp : edge_rresp) != 2'b00) fail($sformatf("%s answered %0d, not OKAY", what, write ? edge_bresp : edge_rresp));
+    data = edge_rdata;
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+  endtask
+
+  task automatic pins_access(input bit write, input bit [15:0] address, input bit [31:0] value, input string what, output bit [31:0] data);
+    longint transfer_edge;
+    pins_offer(write, address, value);
+    pins_transfer(write, what, transfer_edge);
+    pins_response(write, what, data);
+  endtask
+
+  // An access offered with the release, or held from before it, transfers at edge 6 of the release or later, which
+  // the register edge checks hold, and is answered once. The accesses after it must be answered in step.
+  task automatic access_at_register_release(input bit write, input bit [15:0] address, input bit [31:0] value, input bit held,
+                                            input bit [31:0] wanted, input string what);
+    longint    transfer_edge;
+    bit [31:0] data;
+    bit [31:0] marker = 32'h7E57_0000 + 32'(stream_writes++);
+    register_reset_end();
+    if (!held) pins_offer(write, address, value);
+    pins_transfer(write, what, transfer_edge);
+    pins_response(write, what, data);
+    $display("register reset, aclk phase %0d: %s transferred at release edge %0d", aclk_phase, what, transfer_edge - register_rise_edge + 1);
+    if (!write && data != wanted) fail($sformatf("%s returned 0x%08x, not 0x%08x", what, data, wanted));
+
+    pins_access(1'b1, REG_TABLE_DATA_LO, marker, "write of TABLE_DATA_LO after a register interface reset", data);
+    pins_access(1'b0, REG_TABLE_DATA_LO, 32'd0, "read of TABLE_DATA_LO after a register interface reset", data);
+    if (data != marker) fail($sformatf("TABLE_DATA_LO reads 0x%08x after a register interface reset and its write of 0x%08x", data, marker));
+    pins_access(1'b0, REG_CONTROL, 32'd0, "read of CONTROL after a register interface reset", data);
+    if (data != model.control_word())
+      fail($sformatf("CONTROL reads 0x%08x after a register interface reset, expected 0x%08x", data, model.control_word()));
+    repeat (8) next_register_edge();
+  endtask
+
+  // CONTROL is written as the first access after a register interface reset, a core reset alone follows with no
+  // access after it, and then a register interface reset alone that falls just before a clk edge. The core must
+  // not carry the CONTROL write out again, so CONTROL stays 0 and the input stays closed.
+  task automatic control_across_register_reset(bit before_register_edge);
+    register_reset_begin();
+    wait_cycles(6);
+    register_reset_end();
+    wait_cycles(200);
+    set_control(32'h0000_07F7);
+
+    core_reset_begin();
+    wait_cycles(6);
+    input_closed = 1'b1;
+    core_reset_end();
+    wait_cycles(30);
+
+    do @(posedge clk); while (s_axil_aclk == before_register_edge);
+    #(period_ns * 0.9ns);
+    s_axil_aresetn = 1'b0;
+    wait_cycles(6);
+    fork
+      register_reset_end();
+      reg_expect(REG_CONTROL, 32'd0);
+    join
+    wait_cycles(50);
+    input_closed = 1'b0;
+    set_control(32'h0000_0055);
+  endtask
+
+  // Edge 0 is the last register edge before the fall. Returns after edge 'last' of the reset, with the number of
+  // the edge at which an offer made after edge 'offer_edge' transferred, or 0. An offer that has not transferred
+  // by edge 'held' is withdrawn after it, and one that has not by edge 'last' stays up.
+  task automatic offer_around_register_fall(input bit write, input bit [15:0] address, input bit [31:0] value, input int offer_edge,
+                                            input int held, input int last, output int transfer_number);
+    transfer_number = 0;
+    for (int number = offer_edge; number < 0; number++) begin
+      if (number == offer_edge) pins_offer(write, address, value);
+      next_register_edge();
+      if (write ? edge_write_transfer : edge_read_transfer) fail("bench: offer transferred before the register interface reset");
+    end
+    if (offer_edge == 0) pins_offer(write, address, value);
+    s_axil_aresetn = 1'b0;
+    for (int number = 1; number <= last; number++) begin
+      next_register_edge();
+      if (transfer_number == 0 && (write ? edge_write_transfer : edge_read_transfer)) begin
+        transfer_number = number;
+        pins_withdraw();
+      end
+      if (number == held) pins_withdraw();
+      if (number == offer_edge) pins_offer(write, address, value);
+    end
+  endtask
+
+  // Edges of a register interface reset alone, driven on the pins: a write response held to edge 3 and dropped, a
+  // read response taken at edge 3, a write that transfers at edge 2, and one that would transfer at edge 3 and is
+  // held to the release. Configuration, counters and tables are kept.
+  task automatic register_reset_edges();
+    longint    offered_edge;
+    longint    transfer_edge;
+    bit [31:0] data;
+    bit [31:0] value;
+    int        latency;
+    int        transfer_number;
+    pins_take();
+    next_register_edge();
+
+    // write response held with BREADY low
+    value = 32'h5EED_0100 + 32'(aclk_phase);
+    pins_offer(1'b1, REG_TABLE_DATA_HI, value);
+    pins_transfer(1'b1, "write of TABLE_DATA_HI", transfer_edge);
+    for (int i = 0; i < AXIL_TIMEOUT && !edge_bvalid; i++) next_register_edge();
+    if (!edge_bvalid) fail("write of TABLE_DATA_HI never answered");
+    s_axil_aresetn = 1'b0;
+    repeat (4) next_register_edge();
+    s_axil_bready = 1'b1;
+    next_register_edge();
+    s_axil_bready = 1'b0;
+    access_at_register_release(1'b0, REG_TABLE_DATA_HI, 32'd0, 1'b0, value, "read of TABLE_DATA_HI offered with the release");
+
+    // read response taken at edge 3
+    pins_offer(1'b0, REG_ID, 32'd0);
+    pins_transfer(1'b0, "read of ID", transfer_edge);
+    for (int i = 0; i < AXIL_TIMEOUT && !edge_rvalid; i++) next_register_edge();
+    if (!edge_rvalid) fail("read of ID never answered");
+    s_axil_aresetn = 1'b0;
+    repeat (2) next_register_edge();
+    s_axil_rready = 1'b1;
+    next_register_edge();
+    s_axil_rready = 1'b0;
+    if (!(edge_rvalid && edge_rready && edge_rresp == 2'b00 && edge_rdata == ID_VALUE))
+      fail($sformatf("read of ID held to edge 3 of a register interface reset not taken there with OKAY and 0x%08x", ID_VALUE));
+    repeat (2) next_register_edge();
+    access_at_register_release(1'b0, REG_ID, 32'd0, 1'b0, ID_VALUE, "read of ID offered with the release");
+
+    // the edges from an offer to its transfer without a reset
+    pins_offer(1'b1, REG_TABLE_DATA_LO, 32'h5EED_0000);
+    offered_edge = register_edges;
+    pins_transfer(1'b1, "write of TABLE_DATA_LO", transfer_edge);
+    pins_response(1'b1, "write of TABLE_DATA_LO", data);
+    latency = int'(transfer_edge - offered_edge);
+
+    // write that transfers at edge 2, carried out with its response dropped
+    value = 32'h5EED_0200 + 32'(aclk_phase);
+    s_axil_bready = 1'b1;
+    offer_around_register_fall(1'b1, REG_TABLE_DATA_LO, value, 2 - latency, 2, 5, transfer_number);
+    $display("register reset, aclk phase %0d: write offered %0d edges before edge 2 transferred at edge %0d", aclk_phase, latency, transfer_number);
+    if (transfer_number != 2)
+      fail($sformatf("write that transfers %0d register edges after its offer, offered for edge 2 of a register interface reset, %s", latency,
+                     transfer_number == 0 ? "did not transfer" : $sformatf("transferred at edge %0d", transfer_number)));
+    s_axil_bready = 1'b0;
+    access_at_register_release(1'b0, REG_TABLE_DATA_LO, 32'd0, 1'b0, value, "read of TABLE_DATA_LO offered with the release");
+
+    // write that would transfer at edge 3, refused and held to the release
+    value = control_value(3'd2, 4'd9, 1'b0, 1'b1, 1'b1);
+    offer_around_register_fall(1'b1, REG_CONTROL, value, 3 - latency, 0, 5, transfer_number);
+    if (transfer_number != 0)
+      fail($sformatf("CONTROL write offered for edge 3 of a register interface reset transferred at edge %0d", transfer_number));
+    model.set_control(value);
+    access_at_register_release(1'b1, REG_CONTROL, value, 1'b1, 32'd0, "CONTROL write held from edge 3 across the release");
+    pins_give();
+
+    check_counters();
+    table_check(1'b0, workload_label(5, 1));
+    table_check(1'b1, workload_tunnel(2));
+    set_control(32'h0000_0055);
+  endtask
+
+  // A stream of writes of distinct values to TABLE_DATA_LO and reads of it, driven on the pins, with a register
+  // interface reset alone that falls a quarter clk period plus 'offset' half periods after stream edge 'position' + 1.
+  // Responses are taken from 2 * 'offset' register edges after the transfer. The stream does not stop for the reset,
+  // but offers only reads from the fall to the first response after the release, and an offer stays up until it
+  // transfers. Every read must return the value of the last write that transferred, and no response may come
+  // while no access is open.
+  task automatic register_reset_in_stream(input int position, input int offset, inout int outcomes[4]);
+    bit        offered = 1'b0;
+    bit        open = 1'b0;
+    bit        write = 1'b0;
+    bit        write_next = 1'b1;
+    bit        fallen = 1'b0;
+    bit        released = 1'b0;
+    bit [31:0] value = '0;
+    bit [31:0] expected = '0;
+    bit [31:0] written = stream_value;
+    bit [31:0] kept = '0;
+    longint    transfer_edge = -1;
+    longint    number;
+    int        after_release = 0;
+    int        edges = 0;
+    string     text = "";
+    pins_take();
+    next_register_edge();
+    fork
+      begin
+        repeat (position + 1) begin
+          do @(posedge clk); while (!s_axil_aclk);
+        end
+        #(period_ns * (0.25 + 0.5 * offset) * 1ns);
+        s_axil_aresetn = 1'b0;
+        wait_cycles(6);
+        register_reset_end();
+      end
+      begin
+        while (after_release < 3) begin
+          if (!offered && !open) begin
+            write = fallen && after_release == 0 ? 1'b0 : write_next;
+            write_next = !write;
+            value = 32'hC0DE_0000 + 32'(stream_writes);
+            if (write) stream_writes++;
+            pins_offer(write, REG_TABLE_DATA_LO, value);
+            offered = 1'b1;
+          end
+
+          next_register_edge();
+          if (++edges > AXIL_TIMEOUT) fail("bench: register stream around a register interface reset did not finish");
+          if (edge_reset_low) fallen = 1'b1;
+          if (fallen && !edge_reset_low) released = 1'b1;
+          number = register_reset_number();
+          if (!open && (edge_bvalid || edge_rvalid))
+            fail($sformatf("%s with no access open, at %s", edge_bvalid ? "BVALID" : "RVALID",
+                           register_edge_text(number, register_release_number())));
+
+          if (offered && (write ? edge_write_transfer : edge_read_transfer)) begin
+            pins_withdraw();
+            offered = 1'b0;
+            open = 1'b1;
+            transfer_edge = register_edges;
+            if (write) written = value;
+            else expected = written;
+            if (fallen && !released) begin
+              text = {text, $sformatf(", %s transferred at edge %0d", write ? "write" : "read", number)};
+              if (write) outcomes[0]++;
+            end
+          end else if (offered && fallen && !released && number == 3) begin
+            text = {text, $sformatf(", %s refused at edge 3", write ? "write" : "read")};
+            outcomes[2]++;
+          end else if (open && (write ? edge_bvalid && edge_bready : edge_rvalid && edge_rready)) begin
+            if ((write ? edge_bresp : edge_rresp) != 2'b00)
+              fail($sformatf("register stream %s answered %0d, not OKAY", write ? "write" : "read", write ? edge_bresp : edge_rresp));
+            if (!write && edge_rdata != expected)
+              fail($sformatf("TABLE_DATA_LO reads 0x%08x, the last write that transferred wrote 0x%08x", edge_rdata, expected));
+            open = 1'b0;
+            s_axil_bready = 1'b0;
+            s_axil_rready = 1'b0;
+            if (fallen && !released) begin
+              text = {text, $sformatf(", response taken at edge %0d", number)};
+              outcomes[3]++;
+            end
+            if (released && after_release == 0) kept = edge_rdata;
+            if (released) after_release++;
+          end else if (open && fallen && transfer_edge - register_fall_edge + 1 <= 2 && number >= 3) begin
+            open = 1'b0;
+            s_axil_bready = 1'b0;
+            s_axil_rready = 1'b0;
+            text = {text, $sformatf(", %s response dropped", write ? "write" : "read")};
+            outcomes[1]++;
+          end
+
+          if (open && register_edges >= transfer_edge + 2 * offset) begin
+            if (write) s_axil_bready = 1'b1;
+            else s_axil_rready = 1'b1;
+          end
+        end
+      end
+    join
+    pins_give();
+    stream_value = written;
+    $display("register reset in a register stream, aclk phase %0d, fall after stream edge %0d plus %0d/4 clk period%s,",
+             aclk_phase, position + 1, 1 + 2 * offset, text, " TABLE_DATA_LO 0x%08x after the release", kept);
+    wait_cycles(4);
+  endtask
+
+  task automatic register_reset_cases();
+    int outcomes[4];
+    for (int before_register = 0; before_register < 2; before_register++) control_across_register_reset(before_register);
+    register_reset_edges();
+
+    stream_value = 32'hC0DE_FFFF;
+    reg_write(REG_TABLE_DATA_LO, stream_value);
+    outcomes = '{0, 0, 0, 0};
+    feed_length = 64;
+    feed_workload = 1'b1;
+    for (int position = 0; position < 8; position++) begin
+      for (int offset = 0; offset < 4; offset++) register_reset_in_stream(position, offset, outcomes);
+    end
+    feed_workload = 1'b0;
+    wait_drain();
+    check_counters();
+    $display("register resets in a register stream, aclk phase %0d: %0d writes transferred at edge 1 or 2, %0d responses dropped,",
+             aclk_phase, outcomes[0], outcomes[1], " %0d offers refused at edge 3, %0d responses taken at edges 1 to 3", outcomes[2], outcomes[3]);
+    if (outcomes[0] == 0 || outcomes[1] == 0 || outcomes[2] == 0 || outcomes[3] == 0)
+      fail("bench: the register interface resets in a register stream miss a case");
+  endtask
+
   task automatic test_resets();
     tx_frame   frame;
     bit [31:0] data;
@@ -2110,6 +2550,7 @@ module marabou_lse_tb;
     for (int phase = 0; phase < 2; phase++) begin
       if (phase == 1) shift_register_clock();
       reset_edge_cases();
+      register_reset_cases();
     end
   endtask
 
