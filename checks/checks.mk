@@ -79,9 +79,10 @@ xreset_run = $(call netlist_simulation,xreset_tb,$(1) checks/xreset_tb.sv,$(2));
 xreset: $(SIM_NETLIST)
 	@$(call xreset_run,$(SIM_NETLIST),$(CHECKS_DIR)/xreset.log); exit $$status
 
-# a copy of the netlist in which the flop behind s_axil_bvalid has its reset tied off
+# a copy of the netlist in which the forwarding enable has its reset tied off, which s_axis_tready reads after the
+# release; the valids of the register stage are also cleared at the stage stop, so their flops no longer serve
 xreset-bad: $(SIM_NETLIST)
-	@python3 tests/cases/xreset_reset_tied.py $(SIM_NETLIST) $(CHECKS_DIR)/xreset_bad.v
+	@python3 tests/cases/xreset_reset_tied.py $(SIM_NETLIST) $(CHECKS_DIR)/xreset_bad.v 'u_regs\.cfg_fwd_en'
 	@$(call xreset_run,$(CHECKS_DIR)/xreset_bad.v,$(CHECKS_DIR)/xreset_bad.log); \
 		if [ $$status -ne 0 ] && grep -q UNKNOWN $(CHECKS_DIR)/xreset_bad.log; then echo "the check rejected the netlist"; else exit 1; fi
 

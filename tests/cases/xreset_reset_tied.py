@@ -7,6 +7,7 @@ from netlist import read_cells
 OUTPUT = "s_axil_bvalid"
 
 source, damaged = sys.argv[1:3]
+named = sys.argv[3] if len(sys.argv) > 3 else None
 text = open(source).read()
 cells = read_cells(source)
 drivers = {}
@@ -15,8 +16,16 @@ for master, name, pins in cells:
         if pin in pins:
             drivers[pins[pin]] = (master, name, pins)
 
-# the flop behind the output, through its buffers
-net = OUTPUT
+# a flop named by pattern, or the flop behind the output through its buffers
+if named:
+    flops = [(master, name, pins) for master, name, pins in cells
+             if re.match(named, name) and master.startswith("sg13g2_sdfrbpq")]
+    if len(flops) != 1:
+        sys.exit(f"{len(flops)} flops with a reset match {named}, one is needed")
+    OUTPUT = "the outputs that it reaches"
+    net = flops[0][2]["Q"]
+else:
+    net = OUTPUT
 while net in drivers and not drivers[net][0].startswith("sg13g2_sdfrbpq"):
     master, name, pins = drivers[net]
     if not re.match(r"sg13g2_(buf|dlygate)", master):
