@@ -161,65 +161,72 @@ if {$best_change != 0} {
     violations
 }
 
-# Cells that the repair leaves as they are stay locked, so only new and resized cells move.
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-remove_fillers
-global_route -start_incremental
-# Sign-off's slow corner takes 1.12 times the nominal capacitance of the rules, so the repair runs with that margin
-# even where every pin passes at nominal.
-# Sizing recovery on the routed wires first, with the same margin as after global routing; the repairs after it
-# mend what it or the extraction leaves.
-repair_timing -recover_power 100 -setup_margin 0.15
-repair_design -cap_margin 12 -slew_margin 12
-repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin 0.05
-
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    } elseif {![[$inst getMaster] isBlock]} {
-        lappend changed $inst
+# Each round repairs on the wires of the last one. The nets that a round routes anew are judged only after it, and
+# on the first layout of revision 3.3 two of them, with their new buffers, broke the slew limit at the slow corner,
+# so a second round repairs what the first one's routing left.
+foreach round {1 2} {
+    # Cells that the repair leaves as they are stay locked, so only new and resized cells move.
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
 
-# wires of every net whose pins changed or moved are routed anew
-set touched {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            dict set touched [$net getName] $net
+    remove_fillers
+    global_route -start_incremental
+    # Sign-off's slow corner takes 1.12 times the nominal capacitance of the rules, so the repair runs with that margin
+    # even where every pin passes at nominal.
+    # Sizing recovery on the routed wires first, with the same margin as after global routing; the repairs after it
+    # mend what it or the extraction leaves.
+    if {$round == 1} {
+        repair_timing -recover_power 100 -setup_margin 0.15
+    }
+    repair_design -cap_margin 12 -slew_margin 12
+    repair_timing -setup -setup_margin 0.0
+    repair_timing -hold -hold_margin 0.05
+
+    set changed {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        } elseif {![[$inst getMaster] isBlock]} {
+            lappend changed $inst
         }
     }
-}
-dict for {name net} $touched {
-    odb::dbWire_destroy [$net getWire]
-}
-puts "eco: [llength $changed] cells changed, [dict size $touched] nets rerouted"
-global_route -end_incremental
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
 
-repair_antennas sg13g2_antennanp -ratio_margin 30
-detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-    -droute_time_limit 3600
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement
-extract_routed
-violations
+    # wires of every net whose pins changed or moved are routed anew
+    set touched {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: round $round, [llength $changed] cells changed, [dict size $touched] nets rerouted"
+    global_route -end_incremental
+
+    repair_antennas sg13g2_antennanp -ratio_margin 30
+    detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+        -droute_time_limit 3600
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement
+    extract_routed
+    violations
+}
 
 save_stage 8_eco
 write_def $final_dir/$design.def
