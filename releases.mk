@@ -5,6 +5,7 @@ RELEASE_1_COMMIT := 94101dc228f0ae1257bddfb2eb063a242721e5c5
 RELEASE_2_COMMIT := 4f3308f00efbf02883e9f156a8f8967ffa834082
 RELEASE_3_COMMIT := 658aafe02e0661a00aac66d6fcf63c4ca6d133a1
 RELEASE_3_1_COMMIT := a969a9e45cc71bfae969234c8c1a055a2e51fad3
+RELEASE_3_2_COMMIT := e28724982b4ea8adf3578a0a1ebdf0fb4d6a8ac8
 RELEASE_DIR := $(BUILD)/releases
 
 # $(1) name, $(2) commit
@@ -25,7 +26,7 @@ define release_run
 	done; exit $$status
 endef
 
-.PHONY: release-1 release-2 release-3 release-3-1
+.PHONY: release-1 release-2 release-3 release-3-1 release-3-2
 
 # releases 1.0 and 1.1, the second an ECO on the first
 release-1:
@@ -43,3 +44,7 @@ release-3:
 # revision 3.1, the power recovery of revision 3.0
 release-3-1:
 	$(call release_run,release-3-1,$(RELEASE_3_1_COMMIT))
+
+# revision 3.2, the core reset taken at clock edges
+release-3-2:
+	$(call release_run,release-3-2,$(RELEASE_3_2_COMMIT))

@@ -26,10 +26,8 @@ built = "build/handoff/marabou_lse_fast.lib"
 
 # Standard-cell power, sign-off's power less that of the 14 SRAMs, held to the figure of the layout that was signed
 # off last, so that a later change that raises it fails and a cut in SRAM power cannot hide a rise in the cells
-# (specification, Power). Revision 3.1 gave 19.481 mW on sign-off's own activity. Revision 3.2's reset repair gives
-# 19.762 mW: the core stop's copies and the second core reset synchronizer are six more flops on the ungated clock,
-# and its clock tree drew 0.3 mW more (run record, Core reset repair of revision 3.2).
+# (specification, Power). Revision 3.3's layout gives 19.534 mW on sign-off's own activity.
 [[goal]]
 figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 19.762
+max = 19.534
