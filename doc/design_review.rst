@@ -477,3 +477,38 @@ Revision 3.2 repairs three faults of revision 3.1 in a core reset alone, rows R3
      - minor
      - The egress unit gate is enabled by a port-stage register that stays high while a beat is held or a closing beat is due, and the specification now says so.
      - Bench ``resets``, a closing beat under back-pressure.
+
+Revision 3.3
+------------
+
+Revision 3.3 repairs the mirror of row R32-3 in a register interface reset alone, rows R33-1 and R33-2. Rows R33-3 and R33-4 follow from the repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R33-1
+     - CONTROL is written as 0x000007F7, a core reset alone clears it and keeps the toggles, and ``s_axil_aresetn`` alone is then asserted just before a ``clk`` edge. Its clears of ``request_seen`` (``hs_rst_clk_n``) and of ``request_toggle`` and the request registers (``axil_rst_n``) start at one pin and arrive over two nets. Where ``request_seen`` is cleared first, ``access`` is 1 at that edge with the old write in place, the core writes CONTROL again and ``s_axis_tready`` rises with no access from software.
+     - serious
+     - ``s_axil_aresetn`` alone is sampled on ``s_axil_aclk``. The stage stops at the second edge and is cleared after the fourth, and the core samples the stop on ``clk``, ignores the handshake from the first ``clk`` edge after the third and holds its toggles at zero. Only both resets together clear the ``clk`` side of the handshake at once.
+     - Own ``check-register-reset-reach`` (126 inputs on revision 3.2, none now) and ``register-reset-assertion``. Bench ``resets``, the CONTROL case, which zero-delay simulation passes on revision 3.2 too.
+   * - R33-2
+     - In the other order ``request_toggle`` is cleared first while the request registers are being cleared on the same net, so the core can carry out a write with its address and data partly cleared (TABLE_DATA_HI becoming a TABLE_CMD on an entry chosen by the cleared bits).
+     - serious
+     - As R33-1: the core reads no handshake or request register at the edges at which the stage reset clears them.
+     - Own ``check-register-reset-reach`` and ``register-reset-assertion``.
+   * - R33-3
+     - A pulse of ``s_axil_aresetn`` sampled low at one register edge only would let the core read the handshake again at the first ``clk`` edge after the stage is cleared.
+     - minor
+     - The interface document requires ``s_axil_aresetn`` alone to stay low for at least two ``s_axil_aclk`` cycles, as ``rst_n`` already must. Without the mask, the paths from the stage clear to the core's table data registers miss that edge by up to 0.498 ns at the slow corner on the first layout, so the rule is needed, and the check holds the mask.
+     - Own ``register-reset-assertion`` with the mask held, as the rule allows.
+   * - R33-4
+     - The stage no longer drops BVALID, RVALID and the readies the instant ``s_axil_aresetn`` falls.
+     - minor
+     - None: the readies fall after the second edge and the valids at the third, while the control hub is in reset. The interface document gives the edges.
+     - Bench ``resets``, the edge monitor.

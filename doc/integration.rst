@@ -126,7 +126,7 @@ Revision 3.0's figures, from the whole run of commit ``658aafe``, were 2.322 ns 
 Resets
 ------
 
-``rst_n`` and ``s_axil_aresetn`` are active low. Each can be asserted asynchronously, at any time and in either order, and is released inside the block through a two-flop synchronizer. ``s_axil_aresetn``, and both resets together, take effect at once. ``rst_n`` alone is sampled by ``clk``: the ports stop taking transfers at the third rising edge of ``clk`` after it falls (the AXI4-Lite stage at the first rising edge of ``s_axil_aclk`` from there), and the core is cleared after the fourth, so ``clk`` must run while ``rst_n`` is low and ``rst_n`` must stay low for at least two ``s_axil_aclk`` cycles. Its release is counted the same way, and the core runs from the fifth rising edge after ``rst_n`` rises. The edges are given in the Marabou-LSE interface document, section Resets. Neither reset needs to be asserted with the other, and the table gives what each neighbour sees.
+``rst_n`` and ``s_axil_aresetn`` are active low. Each can be asserted asynchronously, at any time and in either order, and is released inside the block through a two-flop synchronizer. Both resets together take effect at once. ``rst_n`` alone is sampled by ``clk``: the ports stop taking transfers at the third rising edge of ``clk`` after it falls (the AXI4-Lite stage at the first rising edge of ``s_axil_aclk`` from there), and the core is cleared after the fourth, so ``clk`` must run while ``rst_n`` is low and ``rst_n`` must stay low for at least two ``s_axil_aclk`` cycles. Its release is counted the same way, and the core runs from the fifth rising edge after ``rst_n`` rises. ``s_axil_aresetn`` alone is sampled by ``s_axil_aclk``: the AXI4-Lite stage takes no access from the third rising edge of ``s_axil_aclk`` after it falls and is cleared after the fourth, so it must stay low for at least two ``s_axil_aclk`` cycles, with both clocks running. The first access after its release transfers at the sixth rising edge of ``s_axil_aclk`` after it rises at the earliest. The edges are given in the Marabou-LSE interface document, section Resets. Neither reset needs to be asserted with the other, and the table gives what each neighbour sees.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +143,7 @@ Resets
    * - ``s_axil_aresetn`` alone
      - Traffic goes on.
      - Traffic goes on with the last configuration.
-     - The access in progress is dropped, and the core discards its result.
+     - No access transfers from the third edge, and BVALID and RVALID fall at the third edge. An access that transferred earlier is carried out whole, and a response to it not taken by then is dropped.
    * - both
      - Stream port stages reset, ``s_axis_tready`` low.
      - Stream port stages reset, ``m_axis_tvalid`` low.
@@ -205,7 +205,7 @@ Scan and test mode
 
 ``test_mode`` is a static pin. It is 1 throughout every test mode and 0 in functional operation. While it is 1, the reset synchronizers pass ``rst_n`` and ``s_axil_aresetn`` straight through, so the tester controls the resets directly.
 
-``scan_en`` is 1 during shift. It also drives the test enable of every clock gate, so all flops are clocked while a chain shifts. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``, balanced to within one flop, and each chain crosses between the two clock domains only through a lockup latch, which adds no shift cycle. The chains are stitched by placement, so revision 3.1 has an order of its own, handed off as ``build/handoff/marabou_lse_scan_chains.txt``, and test patterns of earlier releases, revision 3.0's among them, do not apply: chip-level patterns are generated again from revision 3.1's order. Its chains hold 1,041 flops each, and chain 7 holds 1,040. The tester drives both clock pins with the shift clock and strobes the scan pins at a quarter of its period.
+``scan_en`` is 1 during shift. It also drives the test enable of every clock gate, so all flops are clocked while a chain shifts. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``, balanced to within one flop, and each chain crosses between the two clock domains only through a lockup latch, which adds no shift cycle. The chains are stitched by placement, so revision 3.3 has an order of its own, handed off as ``build/handoff/marabou_lse_scan_chains.txt``, and test patterns of earlier releases and revisions, revision 3.2's among them, do not apply: chip-level patterns are generated again from revision 3.3's order. Chains 0 and 1 hold 1,042 flops each, and chains 2 to 7 hold 1,041. The tester drives both clock pins with the shift clock and strobes the scan pins at a quarter of its period.
 
 The SRAMs are not on the chains. They are tested by the memory BIST in ``func``, started and read through the registers as the interface document gives.
 

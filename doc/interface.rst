@@ -337,7 +337,7 @@ Forwarding enable
 Resets
 ------
 
-Each reset can be asserted asynchronously, in either order, and is released synchronously inside the block. ``s_axil_aresetn``, and both resets together, take effect at once. ``rst_n`` alone is sampled by ``clk`` and takes effect at its edges. Below, the edges of a core reset are the rising edges of ``clk`` counted from the first edge at which ``rst_n`` is sampled low, and the edges of its release from the first edge at which it is sampled high. A change of ``rst_n`` within the setup and hold window of an edge can be sampled at that edge or at the next one. The core is cleared after the fourth edge and is in reset from the fifth, and no port takes a transfer while it is in reset. It leaves reset after the fourth edge of the release and runs from the fifth. ``clk`` must run while ``rst_n`` is low, and ``rst_n`` must stay low for at least two ``s_axil_aclk`` cycles. At power-up both resets must be low together while ``clk`` and ``s_axil_aclk`` run, because only both together reset the stream port stages.
+Each reset can be asserted asynchronously, in either order, and is released synchronously inside the block. Both resets together take effect at once. ``rst_n`` alone is sampled by ``clk`` and takes effect at its edges, and ``s_axil_aresetn`` alone is sampled by ``s_axil_aclk`` and takes effect at its edges. Below, the edges of a core reset are the rising edges of ``clk`` counted from the first edge at which ``rst_n`` is sampled low, and the edges of its release from the first edge at which it is sampled high. A change of ``rst_n`` within the setup and hold window of an edge can be sampled at that edge or at the next one. The core is cleared after the fourth edge and is in reset from the fifth, and no port takes a transfer while it is in reset. It leaves reset after the fourth edge of the release and runs from the fifth. ``clk`` must run while ``rst_n`` is low, and ``rst_n`` must stay low for at least two ``s_axil_aclk`` cycles. The edges of a register interface reset are the rising edges of ``s_axil_aclk``, counted in the same way from the first edge at which ``s_axil_aresetn`` is sampled low or high, with the same latitude. ``s_axil_aresetn`` alone must stay low for at least two ``s_axil_aclk`` cycles. At power-up both resets must be low together while ``clk`` and ``s_axil_aclk`` run, because only both together reset the stream port stages and the access handshake.
 
 .. list-table::
    :header-rows: 1
@@ -354,11 +354,15 @@ Each reset can be asserted asynchronously, in either order, and is released sync
 
        The AXI4-Lite stage stops at the first rising edge of ``s_axil_aclk`` at or after the third edge. It takes no access at a later register edge, and answers SLVERR (read data 0) at the next register edge to an access that it has taken and not answered by then. It starts again at the first rising edge of ``s_axil_aclk`` at or after the third edge of the release, and an access then transfers at the second register edge after that at the earliest. An access that the core carries out before it is cleared keeps its effect even when it is answered SLVERR, and a table command that is busy when the core is cleared either writes or reads its entry whole or is dropped. TABLE_CMD reads 0 after the release in either case, so software repeats a command that a core reset may have cut.
    * - ``s_axil_aresetn`` alone
-     - Resets the AXI4-Lite protocol stage only. Traffic goes on with the configuration it had. An access that the stage had taken is dropped, and the core discards its result. An access that the core had already carried out keeps its effect.
+     - Resets the AXI4-Lite protocol stage only. Traffic goes on with the configuration, counters and tables that it had.
+
+       The stage stops at the second edge, so no access transfers at the third edge or later, and BVALID and RVALID fall at the third edge. An access that transferred at the second edge or earlier is carried out by the core whole and keeps its effect, and a response to it that has not been taken by the third edge is dropped. The stage is cleared after the fourth edge. An access that the stage had not yet transferred is dropped.
+
+       From the first ``clk`` edge after the third edge to the first ``clk`` edge after the third edge of the release, the core ignores the access handshake. The stage leaves reset after the fourth edge of the release, and an access then transfers at the sixth edge of the release at the earliest and is carried out exactly once.
    * - both
      - Resets everything but the table contents, which are kept, the stream port stages included. A frame in progress on either stream is cut without a closing beat, so the parser and the queue manager must be reset with the block.
 
-The request and acknowledge toggles that pass accesses between the two clocks are held at zero on both sides while ``s_axil_aresetn`` is asserted. In a core reset alone the core side keeps its toggles, and the AXI4-Lite stage takes their values from the register edge after it stops to the one at which it starts again, so the two sides are in step after every release, whatever the number of earlier accesses.
+The request and acknowledge toggles that pass accesses between the two clocks are cleared on the ``s_axil_aclk`` side after the fourth edge of a register interface reset, and held at zero on the ``clk`` side while the core ignores the handshake, so both sides are at zero when it ends. In a core reset alone the core side keeps its toggles, and the AXI4-Lite stage takes their values from the register edge after it stops to the one at which it starts again, so the two sides are in step after every release, whatever the number of earlier accesses.
 
 Memory BIST
 -----------

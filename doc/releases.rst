@@ -1,19 +1,36 @@
 Marabou-LSE releases
 ====================
 
-Marabou-LSE has seven releases. Release 1.0 is the block as first signed off at 117.5 MHz.
+Marabou-LSE has eight releases. Release 1.0 is the block as first signed off at 117.5 MHz.
 Release 1.1 adds a traffic class of its own for exception frames (CONTROL.EXC_TC), made as an ECO on release 1.0's
 routed database. Revision 2.0 is an all-layer revision with release 1.1's function, spare cells and a planned core
 reset tree. Release 2.1 adds CONTROL.STACK_EXC as a metal-only ECO on revision 2.0's routed database, made from its
 spare cells. Revision 3.0 is the 140 MHz grade of the block with release 2.1's function in the RTL. Revision 3.1 is
-revision 3.0 with its standard-cell power recovered, a drop-in replacement. Revision 3.2, at the head of the
-repository, is revision 3.1 with its core reset taken at clock edges, which the Marabou-LSE specification describes. The repository holds no tag, so each release is named here by its commit.
+revision 3.0 with its standard-cell power recovered, a drop-in replacement. Revision 3.2 is revision 3.1 with its
+core reset taken at clock edges. Revision 3.3, at the head of the repository, is revision 3.2 with its register
+interface reset taken at clock edges as well, which the Marabou-LSE specification describes. The repository holds no tag, so each release is named here by its commit.
 Releases 1.0 and 1.1 are rebuilt and judged from commit ``94101dc`` by ``make release-1``, revision 2.0 and release
 2.1 from commit ``4f3308f`` by ``make release-2``, revision 3.0 from commit ``658aafe`` by ``make release-3``, and
-revision 3.1 from commit ``a969a9e`` by ``make release-3-1``.
+revision 3.1 from commit ``a969a9e`` by ``make release-3-1`` and revision 3.2 from commit ``e287249`` by
+``make release-3-2``.
 Each target checks its commit out in a git worktree under the build folder, writes the limits files that the commit
-holds into a lock folder beside it, and runs that commit's own ``make signoff``. Revision 3.2 is built and judged by
+holds into a lock folder beside it, and runs that commit's own ``make signoff``. Revision 3.3 is built and judged by
 ``make signoff`` at the head. ``runs/`` holds the record of each run named below.
+
+Revision 3.3
+------------
+
+Revision 3.3 repairs the mirror of revision 3.2's third fault in a register interface reset alone, which reached the
+core's configuration, table and handshake registers at no clock edge (Marabou-LSE design review, rows R33-1 and
+R33-2). ``s_axil_aresetn`` is now sampled by ``s_axil_aclk``: the AXI4-Lite stage takes no access from the third
+register edge after it falls, the core ignores the handshake from the first ``clk`` edge after that, the stage is
+cleared after the fourth edge, and an access transfers again at the sixth edge of the release at the earliest
+(Marabou-LSE interface document, section Resets). ``s_axil_aresetn`` alone must stay low for at least two register
+cycles. The outline, pins, LEF geometry, macros, grid, supply taps and the cycle counts of traffic and of a core reset
+are revision 3.2's, and the GDS, netlists, SPEF, scan stitching order, timing models and the LEF's antenna figures
+change (Marabou-LSE integration notes, section Revision 3.3). The RTL is frozen at ``f1644ec``.
+
+WHOLE33
 
 Revision 3.2
 ------------
@@ -30,8 +47,8 @@ integration notes, section Revision 3.2). The RTL is frozen at ``31bde6e``.
 The whole run of commit ``e287249``, from a clean checkout beside the locked limits with an empty build folder,
 gave ``SIGNOFF PASS marabou_lse`` (31 passed) with its 26 own checks passing, and its final DEF equals that of the
 run before it, whose only failure was the record of figures (``runs/signoff_full.rst``, ``runs/reset_repair.rst``).
-Revision 3.2 is signed off at the locked limits. Its full-load standard-cell power, 23.30 mW, is 0.10 mW above the
-23.2 mW of revision 3.1 and stands open in ``signoff/pending``.
+Revision 3.2 is signed off at the locked limits. Its full-load standard-cell power, 23.30 mW, was 0.10 mW above the
+23.2 mW of revision 3.1 and stood open in its pending list.
 
 Revision 3.1
 ------------

@@ -5,7 +5,7 @@ Marabou-LSE is the MPLS label-switching engine of the carrier Ethernet access sw
 
 The block is flat on IHP SG13G2, with fourteen SRAM macros. Its first synthesis gave 21,185 standard cells before scan at twelve header contexts, against a planned 29,000. What is seen at the ports and registers, the frame outcomes and the table entry formats are given in the Marabou-LSE interface document. This document gives the microarchitecture, the floorplan, the clocking and the budgets behind them.
 
-This is revision 3.0, the 140 MHz speed grade of the block and an all-layer revision. Its function at the ports and registers is that of release 2.1, with CONTROL.STACK_EXC now held in the RTL instead of added by a metal-only ECO. Its outline, pins and pin order, macro set, grid, supply taps and routing layers are those of revision 2.0, because the parser and the queue manager abut the block and the chip floorplan does not change. The top module and sign-off name are unchanged, and every target other than the clock periods stands as before. The releases are listed in the Marabou-LSE releases document. Revision 3.1 lowers its standard-cell power at the same clock as a drop-in replacement: the outline, pins, pin order, LEF abstract, macros and their places, grid and supply taps, function and cycle counts are revision 3.0's (Power, below). Revision 3.2 is revision 3.1 with its core reset taken at clock edges (Resets, below), on the same outline, pins, LEF abstract, macros, grid and supply taps.
+This is revision 3.0, the 140 MHz speed grade of the block and an all-layer revision. Its function at the ports and registers is that of release 2.1, with CONTROL.STACK_EXC now held in the RTL instead of added by a metal-only ECO. Its outline, pins and pin order, macro set, grid, supply taps and routing layers are those of revision 2.0, because the parser and the queue manager abut the block and the chip floorplan does not change. The top module and sign-off name are unchanged, and every target other than the clock periods stands as before. The releases are listed in the Marabou-LSE releases document. Revision 3.1 lowers its standard-cell power at the same clock as a drop-in replacement: the outline, pins, pin order, LEF abstract, macros and their places, grid and supply taps, function and cycle counts are revision 3.0's (Power, below). Revision 3.2 is revision 3.1 with its core reset taken at clock edges, and revision 3.3 is revision 3.2 with its register interface reset taken at clock edges as well (Resets, below), both on the same outline, pins, LEF abstract, macros, grid and supply taps.
 
 RTL freeze
 ----------
@@ -15,6 +15,8 @@ The RTL of revision 3.0 is frozen at commit ``62c6b2c``, which took release 2.1'
 Revision 3.1 changes the RTL for power alone, in three places where the power breakdown of revision 3.0 (``runs/power_breakdown_3_0.rst``) showed data pins switching that no frame needs: the FIFO read data reaches a realigner queue entry only on an arriving beat at that entry's place, a beat reaches an egress skid entry only when it may be written and only at the tail, and the FIFO read data reaches the BIST compare register only in a BIST run. Each is a mask on the data of registers whose clock gate already decides when they load, so no register takes a different value and the cycle counts stand. None touches the lookup loop. The mutant score was run on the changed RTL (27 of 30, 19 of 20 in control). The RTL of revision 3.1 is frozen at commit ``8e09ce1``.
 
 Revision 3.2 changes the RTL of the resets, the stream port stages and the AXI4-Lite protocol stage, because a core reset alone reached registers that it does not clear at no clock edge (Marabou-LSE design review, rows R32-1 to R32-3). The cycle counts of traffic stand. Around a core reset the ports stop two edges later and the core runs two edges later after the release, as the interface document gives. The RTL of revision 3.2 is frozen at commit ``31bde6e``.
+
+Revision 3.3 changes the RTL of the register interface reset, the AXI4-Lite protocol stage and the ``clk`` side of the access handshake, because a register interface reset alone reached core registers that it does not clear at no clock edge (Marabou-LSE design review, rows R33-1 to R33-3). The cycle counts of traffic and of a core reset stand. Around a register interface reset the stage stops at the second register edge and takes an access at the sixth edge of the release at the earliest, as the interface document gives. The RTL of revision 3.3 is frozen at commit ``f1644ec``.
 
 Names
 -----
@@ -191,7 +193,9 @@ A ``clk`` edge can fall on either phase of ``s_axil_aclk``. Every transfer betwe
 Resets
 ~~~~~~
 
-Each reset can be asserted asynchronously and is released through a ``lse_reset_sync`` in its own domain. ``s_axil_aresetn``, and both resets together, clear their synchronizers at once. ``rst_n`` alone is taken into ``u_reset_core`` on ``clk`` like data, so it acts at clock edges in both directions. Its output, the core stop, falls at the second rising edge of ``clk`` after ``rst_n`` falls. The port stages and the AXI4-Lite protocol stage register it, stop taking transfers and hold off whatever they read from the core. ``u_reset_core_delay`` passes the core stop on two edges later as the core reset, which clears the core after the fourth edge. The release runs through the same two steps. No port accepts a transfer while the logic behind it is in reset, and no register outside the core reads a core register in the cycle in which the reset clears it. The edges at the ports are given in the Marabou-LSE interface document, section Resets.
+Each reset can be asserted asynchronously and is released through a ``lse_reset_sync`` in its own domain. Only both resets together clear the synchronizers, all at once. Each reset alone is taken into its first synchronizer like data, so it acts at clock edges in both directions. ``rst_n`` alone is taken into ``u_reset_core`` on ``clk``. Its output, the core stop, falls at the second rising edge of ``clk`` after ``rst_n`` falls. The port stages and the AXI4-Lite protocol stage register it, stop taking transfers and hold off whatever they read from the core. ``u_reset_core_delay`` passes the core stop on two edges later as the core reset, which clears the core after the fourth edge. The release runs through the same two steps. No port accepts a transfer while the logic behind it is in reset, and no register outside the core reads a core register in the cycle in which the reset clears it. 
+
+``s_axil_aresetn`` alone is taken into ``u_reset_axil`` on ``s_axil_aclk``. Its output, the register stage stop, falls at the second register edge. The protocol stage gates its readies with it and drops its responses at the next edge. ``u_reset_handshake_core`` samples the stop on ``clk``, and from its output the core ignores the handshake and holds its own toggles at zero. ``u_reset_axil_delay`` passes the stop on two register edges later as the stage reset, which clears the stage after the fourth edge, when the core has ignored the handshake for at least one ``clk`` edge. The release runs through the same steps, and the core reads the handshake again before the stage leaves reset. No register that survives either reset alone reads a register in the cycle in which that reset clears it. The edges at the ports are given in the Marabou-LSE interface document, section Resets.
 
 .. list-table::
    :header-rows: 1
@@ -202,11 +206,11 @@ Each reset can be asserted asynchronously and is released through a ``lse_reset_
    * - ``rst_n`` alone
      - The core is reset: ingress, contexts, lookup, action, realigner state, configuration, counters and the forwarding enable. Table contents are kept. ``s_axis_tready`` falls one edge after the core stop and rises one edge after the core's release. An output frame in progress is closed with a TLAST beat whose ``m_axis_tuser[3]`` (abort) is 1. After release the input stage discards the rest of an input frame that was cut, up to and including its TLAST beat. The register protocol stage samples the core stop at ``s_axil_aclk``, takes no transfer from there, and answers with SLVERR an access that it had taken and not answered by then.
    * - ``s_axil_aresetn`` alone
-     - Only the AXI4-Lite protocol stage is reset. Traffic goes on with the last configuration. The core discards the result of an access that the reset cut. Configuration, counters and table staging are on ``clk`` and are reset by ``rst_n`` only.
+     - Only the AXI4-Lite protocol stage is reset. Traffic goes on with the last configuration. An access that transferred before the stop is carried out whole, and a response to it that was not taken by the next register edge is dropped. Configuration, counters and table staging are on ``clk`` and are reset by ``rst_n`` only.
    * - both
      - Everything is reset but the table contents, which are kept, the stream port stages included.
 
-The stream port stages are reset only when both resets are asserted, which is how they can close and discard frames across a core reset alone. Each holds its own registered copy of the core stop (``core_released`` and ``core_running``), which falls one edge after the core stop and rises with the core's release, and masks with it every input that it takes from the core, so the closing beat is started from registered state. The egress unit gate is enabled by a port-stage register that stays high while the output register holds a beat or a closing beat is due, so the output stage keeps its clock through a core reset. While ``s_axil_aresetn`` is asserted, the request and acknowledge toggles of the handshake and their last-seen copies on both sides are held at zero. The core side keeps its toggles through a core reset alone, and while it is stopped the protocol stage takes their values, so the two sides are in step after every release, whatever the parity of the earlier accesses.
+The stream port stages are reset only when both resets are asserted, which is how they can close and discard frames across a core reset alone. Each holds its own registered copy of the core stop (``core_released`` and ``core_running``), which falls one edge after the core stop and rises with the core's release, and masks with it every input that it takes from the core, so the closing beat is started from registered state. The egress unit gate is enabled by a port-stage register that stays high while the output register holds a beat or a closing beat is due, so the output stage keeps its clock through a core reset. The stage reset clears the request toggle and the last-seen acknowledge toggle, and the core side holds its request copy and acknowledge toggle at zero while it ignores the handshake, from before the stage is cleared until it has been cleared, so both sides are at zero after every register interface reset. Only both resets together clear the core side's toggles at once. The core side keeps its toggles through a core reset alone, and while it is stopped the protocol stage takes their values, so the two sides are in step after every release, whatever the parity of the earlier accesses.
 
 After power-up and after every BIST run the forwarding enable bit of CONTROL is 0 and the input is stalled. Software sets it after loading both tables.
 
@@ -240,7 +244,7 @@ The flow moves the two flops and the mux of ``u_reset_core_delay`` to the point 
 
 Below each region buffer a local tree is built bottom-up by recursive bisection of the loads by position, and each buffer is placed at the mean position of what it drives, or at the nearest point of a row where that point lies over a macro. A cut falls at the widest gap in the middle half of the loads, so that no leaf spans two bank channels. A leaf buffer drives at most seven loads and an upper buffer at most eight. The kit's Liberty sets a fanout limit of eight, which sign-off's electrical check applies to every net, so seven loads leave room for one spare flop on every leaf. No core reset load is more than twelve cells from the synchronizer, counting its output mux as the first.
 
-The buffers and nets of the tree are dont_touch, so placement repair and the clock tree builder leave them as built. They stay firm through the incremental placement of the repair stage and are legalized with the rest of the design. In revision 2.0 the core reset reached its 8,065 loads through seven or eight cells. The other synchronizers (``u_reset_core``, ``u_reset_port``, ``u_reset_handshake_core`` and ``u_reset_axil``) keep their places, and any of their nets with more than 64 loads gets a local tree built the same way.
+The buffers and nets of the tree are dont_touch, so placement repair and the clock tree builder leave them as built. They stay firm through the incremental placement of the repair stage and are legalized with the rest of the design. In revision 2.0 the core reset reached its 8,065 loads through seven or eight cells. The other synchronizers (``u_reset_core``, ``u_reset_port``, ``u_reset_handshake_core``, ``u_reset_axil`` and ``u_reset_axil_delay``) keep their places, and any of their nets with more than 64 loads gets a local tree built the same way.
 
 In release 1.0 the core reset reached the ingress through about 25 buffers in series, which placement repair had built, with a recovery slack of +2.45 ns at the slow corner. The figures of revision 2.0 are given in the run record of the reset tree (``runs/reset_tree.rst``).
 
@@ -378,7 +382,7 @@ Revision 3.1 lowers full-load standard-cell power by at least 10%, to at most 23
 - RTL data masks in the realigner queue and the egress skid: -0.51, -0.09 and -0.06 mW; in the FIFO BIST compare registers: -0.28, -0.02 and +0.12 mW.
 - Buffers at the ``clk`` pin that keep each tree's mean insertion within 0.1 ns of revision 3.0's at both corners, as the integration notes give it to the chip: +0.04 mW at each load.
 
-Together -2.80, -0.94 and -0.22 mW: 22.99 mW at full load, 8.37 mW (36.4%) at 25% load and 2.12 mW (9.2%) idle. Between placements of one flow the gated clock tree moves by up to 0.5 mW, which is why the plan aims below 23.2 mW by more than any one step. The sign-off configuration of the project holds standard-cell power, sign-off's ``power_mw - macro_power_mw``, to the revision's measured figure as a goal, so that a cut in SRAM power cannot hide a rise in the cells. Revision 3.2 adds six flops on the ungated clock (the two stages of ``u_reset_core_delay`` and the ports' copies of the core stop), and its layout's clock tree drew about 0.3 mW more than revision 3.1's, so its full-load figure stands at 23.30 mW, 0.10 mW above 23.2 mW, with both shares within their limits.
+Together -2.80, -0.94 and -0.22 mW: 22.99 mW at full load, 8.37 mW (36.4%) at 25% load and 2.12 mW (9.2%) idle. Between placements of one flow the gated clock tree moves by up to 0.5 mW, which is why the plan aims below 23.2 mW by more than any one step. The sign-off configuration of the project holds standard-cell power, sign-off's ``power_mw - macro_power_mw``, to the revision's measured figure as a goal, so that a cut in SRAM power cannot hide a rise in the cells. The reset repairs of revisions 3.2 and 3.3 add eight flops on the ungated clock (the two stages of ``u_reset_core_delay`` and of ``u_reset_axil_delay``, and the ports' copies of the core stop). Revision 3.3's layout gives 22.80 mW at full load, 8.34 mW (36.6%) at 25% load and 2.00 mW (8.8%) idle.
 
 Outline
 ~~~~~~~

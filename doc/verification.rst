@@ -33,7 +33,7 @@ The bench loads the tables over AXI4-Lite before it sets CONTROL.FWD_EN, sends f
    * - ``tables``
      - Table reads and writes during full and 25% load, issued at successive ``clk`` cycles so that both phases of ``s_axil_aclk`` occur (O3); tunnel entries in use rewritten while traffic reads them (L5); entries changed in use, with frames after the write's response checked against the new entry.
    * - ``resets``
-     - Each reset alone in mid-frame on both streams and at a frame boundary (L2, L4), after odd and even numbers of register accesses and during an access (R1), with the abort beat checked (R4), an access in the first cycle after each release, and a beat in the first cycle ``s_axis_tready`` rises. A core reset between the decode of a pop and the lookup of the next label, with a pop chain offered from the first cycle after the release. A core reset while the frame FIFO is read, and one while context 9 holds the end record of its frame, each followed by frames that shift their data. STACK_EXC set, then cleared by a core reset and kept by a register-interface reset alone, with a read in the first cycle after each.
+     - Each reset alone in mid-frame on both streams and at a frame boundary (L2, L4), after odd and even numbers of register accesses and during an access (R1), with the abort beat checked (R4), an access in the first cycle after each release, and a beat in the first cycle ``s_axis_tready`` rises. A core reset between the decode of a pop and the lookup of the next label, with a pop chain offered from the first cycle after the release. A core reset while the frame FIFO is read, and one while context 9 holds the end record of its frame, each followed by frames that shift their data. STACK_EXC set, then cleared by a core reset and kept by a register-interface reset alone, with a read in the first cycle after each. Around a register-interface reset alone, in both phases of ``s_axil_aclk``: the edges of the stop, the dropped responses and the release checked at every register edge, accesses offered at edges 1 to 3 and after the release with read-back, CONTROL written as 0x7F7 before a core reset and kept at 0 through a later register-interface reset with ``s_axis_tready`` low, and the fall swept over stream positions and half periods during writes and reads of TABLE_DATA_LO.
    * - ``bist``
      - BIST requested during traffic (L1): the start waits for the drain, FWD_EN is cleared and held (R3), nothing leaves while it runs, the result is clean, and traffic resumes after the tables are reloaded. START leaves STACK_EXC set. A core reset in march element 4 with CONTROL fields set and a frame waiting, the registers read from the first cycle after the release, and a whole BIST run after it.
    * - ``gaps``
@@ -118,12 +118,12 @@ The memory-enable rules of the Marabou-LSE specification (section Memories) are 
 
 ``make sram-pin-rules`` runs every run of the bench on the RTL, the synthesized netlist and the final netlist of the layout judged. A run passes only when the simulator exits with 0, the bench's last word is ``BENCH PASS``, and the judge prints ``PIN RULES PASS`` and no ``PIN RULES FAIL``. The judge passes only with the checker bound to all fourteen macros, eight of them incoming-label banks, and with edges judged under every rule. A missing log, or one without these lines, fails. ``make sram-pin-rules-bad`` runs ``resets`` from a random two-state start on a copy of the RTL whose frame FIFO read enable is taken out of its reset branch, the lost reset of row C2 of the Marabou-LSE design review, and must fail in the core reset. CI runs both on the RTL. The record is in ``runs/sram_pin_rules.rst``.
 
-A core reset alone
-------------------
+A reset alone
+-------------
 
-Two checks hold the rule that a core reset alone acts at clock edges (Marabou-LSE specification, section Resets). ``make check-reset-reach`` reads the synthesized netlist with the kit's Liberty, holds ``test_mode`` and ``scan_en`` at 0 and ``s_axil_aresetn`` at 1, and finds every register whose asynchronous clear or set ``rst_n`` reaches through logic or through another register's clear. It fails on any other register, clock-gate enable or macro input whose data inputs follow ``rst_n`` or one of those registers. The first stage of a reset synchronizer that takes ``rst_n`` at its data input is exempt and listed by name. On revision 3.1's netlist it lists 317 such inputs, among them the stream port stages and the register stage, and on the present one none, with ``u_reset_core.stage1`` as the only exempt stage. ``make check-reset-reach-bad`` must fail on a copy of the netlist whose core reset flop is cleared from ``rst_n``. Both run in CI.
+Two checks hold the rule that each reset alone acts at clock edges (Marabou-LSE specification, section Resets), and each runs for both resets. ``make check-reset-reach`` reads the synthesized netlist with the kit's Liberty, holds ``test_mode`` and ``scan_en`` at 0 and ``s_axil_aresetn`` at 1, and finds every register whose asynchronous clear or set ``rst_n`` reaches through logic or through another register's clear. It fails on any other register, clock-gate enable or macro input whose data inputs follow ``rst_n`` or one of those registers. The first stage of a reset synchronizer that takes ``rst_n`` at its data input is exempt and listed by name. On revision 3.1's netlist it lists 317 such inputs, among them the stream port stages and the register stage, and on the present one none, with ``u_reset_core.stage1`` as the only exempt stage. ``make check-reset-reach-bad`` must fail on a copy of the netlist whose core reset flop is cleared from ``rst_n``. ``make check-register-reset-reach`` does the same for ``s_axil_aresetn`` with ``rst_n`` held at 1. On revision 3.2's netlist it lists 126 inputs, the core's configuration, table command and handshake registers among them, and on the present one none, with ``u_reset_axil.stage1`` as the only exempt stage. ``make check-register-reset-reach-bad`` must fail on a copy whose register stage reset flop is cleared from ``s_axil_aresetn``. All four run in CI.
 
-``make reset-assertion`` times the other half on the final layout at the slow and fast corners. The core reset flop changes at a clock edge, and the registers that it clears change through their clear pins, whose arcs the timing graph normally leaves out. With those arcs enabled and the copies of the core stop in the port stages and the register stage held at their stopped values, every path from the flop through a clear pin must meet setup and hold at the data pins of the registers on the port, register-interface and handshake resets, at the enables of the clock gates that clock them, and at the enables of the table macros. Other registers outside the core reset, which have no reset and are written before they are read, and the frame FIFO, which holds nothing after a core reset, are reported with their worst slack and not judged. ``make reset-assertion-bad`` must fail with the core reset flop made 8 ns late (``tests/cases/reset_assertion_late.tcl``).
+``make reset-assertion`` times the other half on the final layout at the slow and fast corners. The core reset flop changes at a clock edge, and the registers that it clears change through their clear pins, whose arcs the timing graph normally leaves out. With those arcs enabled and the copies of the core stop in the port stages and the register stage held at their stopped values, every path from the flop through a clear pin must meet setup and hold at the data pins of the registers on the port and register-interface resets, at the enables of the clock gates that clock them, and at the enables of the table macros. Other registers outside the core reset, which have no reset and are written before they are read, and the frame FIFO, which holds nothing after a core reset, are reported with their worst slack and not judged. ``make reset-assertion-bad`` must fail with the core reset flop made 8 ns late (``tests/cases/reset_assertion_late.tcl``). ``make register-reset-assertion`` times every path from the register stage reset flop through a clear pin to every register and clock-gate enable outside that reset. The core's mask of the handshake is not held, so the paths meet timing even at the first ``clk`` edge after the stage is cleared. ``make register-reset-assertion-bad`` must fail with that flop made 8 ns late (``tests/cases/reset_assertion_register_late.tcl``).
 
 Floorplan, spares and reset tree
 --------------------------------
