@@ -30,7 +30,10 @@ cycles. The outline, pins, LEF geometry, macros, grid, supply taps and the cycle
 are revision 3.2's, and the GDS, netlists, SPEF, scan stitching order, timing models and the LEF's antenna figures
 change (Marabou-LSE integration notes, section Revision 3.3). The RTL is frozen at ``f1644ec``.
 
-WHOLE33
+The whole run of commit ``f5feade``, from a clean checkout beside the locked limits with an empty build folder,
+gave ``SIGNOFF PASS marabou_lse`` (31 passed) with its 30 own checks passing, and its release run on that build
+passed (``runs/signoff_full.rst``, ``runs/register_reset_repair.rst``). Its full-load standard-cell power, 23.12 mW,
+is back under the 23.2 mW of revision 3.1. Revision 3.3 is signed off.
 
 Revision 3.2
 ------------

@@ -84,3 +84,9 @@ signoff_whole_3_2_first,whole sign-off of revision 3.2 from a clean clone (FAIL 
 signoff_whole_3_2,whole sign-off of revision 3.2 from a clean clone beside the locked limits (PASS; 31 passed; own checks 26 of 26; 23.30 mW standard cells at full load open),0.311,0.00,0.114,,0,805169,,e287249,signoff_full.rst
 signoff_release_3_2,release run of revision 3.2 on the build of the whole run (PASS; 31 passed),0.311,0.00,0.114,,0,805169,,e287249,signoff_full.rst
 release_rebuild_3_1,make release-3-1 with revision 3.2 at the head (3.1 PASS; 31 passed; own checks 22 of 22; DEF equal to its whole run),0.255,0.00,0.114,,0,802959,,1724817,signoff_full.rst
+layout_3_3_first,final layout of revision 3.3 on revision 3.2's bench activity (electrical pass; 22.80 mW standard cells at full load),0.263,0.00,0.099,,,,,f1644ec,register_reset_repair.rst
+layout_3_3_new_activity,final layout with the new bench activity (electrical FAIL: 4 pins over 1.07 ns at the slow corner),0.169,0.00,0.096,,,,,8823173,register_reset_repair.rst
+layout_3_3_second_round,final layout with a second ECO repair round (slack electrical clocks power pass),0.169,0.00,0.096,,,802908,,6220607,register_reset_repair.rst
+signoff_record_3_3,--record run of the development build (PASS; 30 passed; own checks 30 of 30),0.169,0.00,0.096,,0,802908,,baaf9e7,register_reset_repair.rst
+signoff_whole_3_3,whole sign-off of revision 3.3 from a clean clone beside the locked limits (PASS; 31 passed; own checks 30 of 30; DEF equal to the development build),0.169,0.00,0.096,,0,802908,,f5feade,signoff_full.rst
+signoff_release_3_3,release run of revision 3.3 on the build of the whole run (PASS; 31 passed),0.169,0.00,0.096,,0,802908,,f5feade,signoff_full.rst

@@ -758,6 +758,38 @@ commit ``f932d1c`` from which the views were taken.
 
 Revision 3.2 is signed off.
 
+Whole run of revision 3.3
+-------------------------
+
+``make signoff THREADS=8`` in a fresh clone of commit ``f5feade`` beside the locked limits, with an empty build
+folder, with the own checks::
+
+    PASS  goals        4 of 4 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS marabou_lse: 31 passed; not applicable: frozen, levels, faults
+
+Sign-off's figures: setup +0.169 ns (slow, ``s_axis_tvalid`` to the ``u_ingress.s_axis_tready`` register), +1.455
+and +2.184 ns; hold +0.356, +0.197 and +0.096 ns; worst transition 0.968 ns at the slow corner; clock-pin slew
+80.6 ps; 802,908 um2 of cells, 37,476 placed cells, 3.809 m of wire; power 38.66 mW on its own activity, of which
+19.53 mW in standard cells against the goal of 19.534 mW; coverage 99.5% of lines and 98.7% of branches; mutants 27
+of 30 and 20 of 20 in control.
+
+Own checks 30 of 30, among them ``reset-assertion`` (+0.035 ns slow, 61 endpoints), ``register-reset-assertion``
+(+0.953 ns slow, 45 endpoints), both reset reach checks (no failure), ``check-floorplan-final`` (spare reach 232.2 um,
+54 groups) with its bad case, and the models from sign-off's parasitics within 20 ps of the hand-off models in every
+class (common-path credit up to 272.7 ps slow, 83.5 ps fast). Own figures: full load 61.538 mW (23.120 mW in
+standard cells), 25% load 13.360 mW (8.473 mW, 36.6%), idle 2.693 mW (2.044 mW, 8.8%); IR drop at 1.25 times full
+load 0.69% (slow) and 0.65% (typical) on VDD; 98.4% of flops gated; hand-off insertion ``clk`` 2.374 and 1.051 ns,
+``s_axil_aclk`` 2.345 and 0.985 ns. The final DEF (``2a81ea82...``) equals that of the development build from which
+the views, the pictures and the record of ``runs/signoff.csv`` were taken.
+
+``signoff run signoff/marabou_lse.toml --release --out build/signoff/release33`` on the build of that whole run, in
+12 minutes::
+
+    SIGNOFF PASS marabou_lse: 31 passed; not applicable: frozen, levels, faults
+
+Revision 3.3 is signed off.
+
 Revision 3.1 rebuilt beside revision 3.2
 ----------------------------------------
 
