@@ -1,7 +1,26 @@
 Marabou-LSE integration notes
 =============================
 
-Marabou-LSE is a flat hard block that abuts the parser on the west half of its south edge and the queue manager on the east half, and takes its register accesses from the control hub across the die. These notes give what the chip must provide at the boundary of revision 3.2, the 140 MHz speed grade of the block with its standard-cell power recovered and its core reset taken at clock edges, and what it gets back. The ports and registers are specified in the Marabou-LSE interface document, the microarchitecture, floorplan and budgets in the Marabou-LSE specification, and the earlier releases in the Marabou-LSE releases document.
+Marabou-LSE is a flat hard block that abuts the parser on the west half of its south edge and the queue manager on the east half, and takes its register accesses from the control hub across the die. These notes give what the chip must provide at the boundary of revision 3.3, the 140 MHz speed grade of the block with its standard-cell power recovered and both resets taken at clock edges, and what it gets back. The ports and registers are specified in the Marabou-LSE interface document, the microarchitecture, floorplan and budgets in the Marabou-LSE specification, and the earlier releases in the Marabou-LSE releases document.
+
+Revision 3.3
+------------
+
+Revision 3.3 is revision 3.2 with a repaired register interface reset. ``s_axil_aresetn`` alone is now sampled by ``s_axil_aclk`` and acts at its edges (Resets), so a reset of the register interface alone is safe at any moment and keeps the configuration, counters and tables. It must stay low for at least two ``s_axil_aclk`` cycles while both clocks run. The AXI4-Lite stage takes no access from the third rising edge of ``s_axil_aclk`` after ``s_axil_aresetn`` falls instead of at once, drops BVALID and RVALID at that edge, and takes an access again at the sixth edge after it rises instead of the fourth. The clock periods, port delays, outline, pins, macros, grid, supply taps and every other cycle count are revision 3.2's. The new RTL is laid out afresh, so these views change and must be taken again:
+
+- the GDS, the gate-level netlists and the SPEF;
+- the scan stitching order, with patterns generated again from it (Scan and test mode);
+- the timing models and the antenna figures of the LEF's pins;
+- the power figures.
+
+Each tree keeps revision 3.0's mean insertion delay within 0.06 ns at both corners: 2.374 ns (slow) and 1.051 ns (fast) for ``clk``, and 2.345 ns and 0.985 ns for ``s_axil_aclk``. Cell area is 802,908 um2 and wire 3.81 m.
+
+Power and IR drop come from the whole run of commit ``f5feade``, typical corner, with the testbench's activity at 7.14 ns:
+
+- full load: 61.538 mW, of which 23.120 mW in standard cells (revision 3.2: 61.727 and 23.302 mW)
+- 25% load: 13.360 mW, of which 8.473 mW in standard cells (36.6% of full load)
+- idle: 2.693 mW, of which 2.044 mW in standard cells (8.8%)
+- static IR drop at 1.25 times full-load power on the worst rail, VDD: 7.42 mV (0.69%) at the slow corner and 7.77 mV (0.65%) at the typical corner, against 2%
 
 Revision 3.2
 ------------
