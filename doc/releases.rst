@@ -51,7 +51,8 @@ The whole run of commit ``e287249``, from a clean checkout beside the locked lim
 gave ``SIGNOFF PASS marabou_lse`` (31 passed) with its 26 own checks passing, and its final DEF equals that of the
 run before it, whose only failure was the record of figures (``runs/signoff_full.rst``, ``runs/reset_repair.rst``).
 Revision 3.2 is signed off at the locked limits. Its full-load standard-cell power, 23.30 mW, was 0.10 mW above the
-23.2 mW of revision 3.1 and stood open in its pending list.
+23.2 mW of revision 3.1 and stood open in its pending list. Rebuilt by ``make release-3-2`` with revision 3.3 at the
+head, it passed again (31 passed, own checks 26 of 26) with the same final DEF.
 
 Revision 3.1
 ------------

@@ -261,3 +261,24 @@ three side by side, beside the whole run and the release run::
     PASS 0 markers outside the SRAM macros
 
 Density was not run, because the block carries no metal fill.
+
+Revision 3.3
+------------
+
+Revision 3.3 is laid out anew, so the windows again cover the whole die. ``make drc-extra-windows THREADS=8`` ran
+the kit's extra rules on the checked GDS of the ``--record`` sign-off run of the development build, whose final DEF
+equals the whole run of commit ``f5feade`` byte for byte::
+
+    make drc-extra-windows THREADS=8 EXTRA_RULES_GDS=build/signoff/marabou_lse/drc/checked.gds WINDOWS_DEF=build/final/marabou_lse.def
+
+The windows follow the new layout: the 54 spare groups, the reset trunks (the stage reset's local tree now among
+them), the clock branch of each of the 14 macros, the egress and the 32 grid windows::
+
+    122 windows with a 30 um halo, 272 rules
+    81355 markers in the halos alone, on 31 rules
+    60 minutes for 122 windows on 8 jobs
+    PASS 0 markers outside the SRAM macros
+
+One window took most of the hour: the clock branch of FIFO slice 3, from ``clkbuf_leaf_0_clk`` to the macro's
+clock buffer, spans 1,190 x 815 um, since the leaf that drives it stands among the capture registers far along
+the macro row. Density was not run, because the block carries no metal fill.

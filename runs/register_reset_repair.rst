@@ -124,4 +124,18 @@ register reset reach failures                          126             0
 core reset through clear pins, slow                    +0.449 ns       +0.035 ns
 =====================================================  ==============  ==============
 
-Not run on this revision: the kit's extra DRC rules in windows and the rebuilds of releases 1.0 to 3.2.
+The kit's extra DRC rules ran in windows on this layout and found no marker outside the SRAM macros
+(``runs/drc_extra_rules.rst``). ``make release-3-2`` rebuilt revision 3.2 with this head and passed with the same
+final DEF (``7d41ab00...``). The rebuilds of releases 1.0 to 3.1 were not rerun.
+
+Sign-off judges clock transitions at the register and macro clock pins, and passes (80.6 ps at the typical corner).
+The constraints also limit clock-path transitions to 0.35 ns, and the flow's timing report on the final database
+with sign-off's slow parasitics finds six clock buffer inputs inside the tree over it::
+
+    clock_macro_buffer_u_frame_fifo.g_slice__3__.u_sram.u_macro/A    0.350    0.525   -0.175 (VIOLATED)
+    clock_macro_buffer_u_frame_fifo.g_slice__2__.u_sram.u_macro/A    0.350    0.499   -0.149 (VIOLATED)
+    clock_root_buffer_u_ingress.u_input_gate.u_cell18547/A    0.350    0.472   -0.122 (VIOLATED)
+
+The same report on revision 3.2's rebuilt layout finds none. The FIFO macros' clock buffers hang on the leaf that
+clocks their capture registers, and the leaf for slice 3 stands 1,190 um from it. The layout was not changed for
+this, and it stands open.

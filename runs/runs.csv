@@ -90,3 +90,5 @@ layout_3_3_second_round,final layout with a second ECO repair round (slack elect
 signoff_record_3_3,--record run of the development build (PASS; 30 passed; own checks 30 of 30),0.169,0.00,0.096,,0,802908,,baaf9e7,register_reset_repair.rst
 signoff_whole_3_3,whole sign-off of revision 3.3 from a clean clone beside the locked limits (PASS; 31 passed; own checks 30 of 30; DEF equal to the development build),0.169,0.00,0.096,,0,802908,,f5feade,signoff_full.rst
 signoff_release_3_3,release run of revision 3.3 on the build of the whole run (PASS; 31 passed),0.169,0.00,0.096,,0,802908,,f5feade,signoff_full.rst
+drc_extra_windows_3_3,kit's extra DRC rules in 122 windows on revision 3.3's layout (PASS; 0 markers outside the SRAM macros; 60 minutes on 8 jobs),,,,,0,,,53e45bc,drc_extra_rules.rst
+release_rebuild_3_2,make release-3-2 with revision 3.3 at the head (3.2 PASS; 31 passed; own checks 26 of 26; DEF equal to its whole run),0.311,0.00,0.114,,0,805169,,53e45bc,signoff_full.rst

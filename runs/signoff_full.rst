@@ -800,3 +800,13 @@ limits that it holds, and ran its own ``make signoff`` from an empty build folde
 
 Its own checks passed 22 of 22, and its final DEF (``d0b2522b...``) equals that of revision 3.1's whole run.
 
+
+Revision 3.2 rebuilt beside revision 3.3
+----------------------------------------
+
+``make release-3-2 THREADS=8`` with revision 3.3 at the head checked commit ``e287249`` out in a worktree with the
+limits that it holds, and ran its own ``make signoff`` from an empty build folder in 36 minutes::
+
+    SIGNOFF PASS marabou_lse: 31 passed; not applicable: frozen, levels, faults
+
+Its own checks passed 26 of 26, and its final DEF (``7d41ab00...``) equals that of revision 3.2's whole run.

@@ -40,7 +40,8 @@ Open or not run:
 
 - The testbench does not see a core side that keeps its toggles through a register interface reset: the only effect is an internal read of ID that never reaches the pins.
 - The core reset's paths through clear pins pass by 0.035 ns at the slow corner. The 2,056 endpoints that the check leaves unjudged (registers without reset, FIFO macros) reach -1.149 ns there.
-- Not rerun on this revision: the kit's extra DRC rules in windows (`runs/drc_extra_rules.rst`, revision 3.1), and the rebuilds of releases 1.0 to 3.2.
+- The constraints' 0.35 ns limit on clock-path transitions is passed at every register and macro clock pin, which sign-off judges (81 ps at the typical corner), but not at six clock buffer inputs inside the tree at the slow corner, which it does not: 0.525 ns worst, at the FIFO slice 3 macro's clock buffer, whose branch comes from a leaf 1,190 um away. Revision 3.2's layout had none. The flow's own timing report with sign-off's parasitics shows it; the layout was not changed for it.
+- The kit's extra DRC rules ran in 122 windows on this layout with no marker outside the SRAM macros (`runs/drc_extra_rules.rst`). `make release-3-2` rebuilt revision 3.2 with this head: `SIGNOFF PASS`, 31 passed, own checks 26 of 26, final DEF equal to its whole run. The rebuilds of releases 1.0 to 3.1 were not rerun.
 
 ## Releases
 
@@ -52,7 +53,7 @@ Open or not run:
 | 2.1 | `4f3308f`, ECO on 2.0 | `SIGNOFF PASS marabou_lse_eco2` | `make release-2` |
 | 3.0 | `658aafe` | `SIGNOFF PASS marabou_lse` | `make release-3` |
 | 3.1 | `a969a9e` | `SIGNOFF PASS marabou_lse` (rebuilt by `make release-3-1` with 3.2 at the head) | `make release-3-1` |
-| 3.2 | `e287249` | `SIGNOFF PASS marabou_lse`, release run passed | `make release-3-2` |
+| 3.2 | `e287249` | `SIGNOFF PASS marabou_lse` (rebuilt by `make release-3-2` with 3.3 at the head) | `make release-3-2` |
 | 3.3 | `f5feade` | `SIGNOFF PASS marabou_lse`, release run passed | `make signoff` |
 
 Each `make release-N` checks its commit out in a git worktree under the build folder, writes the limits that the commit holds into a lock folder beside it and runs that commit's `make signoff`; every final DEF equalled the earlier runs'. The history is in `doc/releases.rst`.
