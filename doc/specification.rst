@@ -382,7 +382,7 @@ Revision 3.1 lowers full-load standard-cell power by at least 10%, to at most 23
 - RTL data masks in the realigner queue and the egress skid: -0.51, -0.09 and -0.06 mW; in the FIFO BIST compare registers: -0.28, -0.02 and +0.12 mW.
 - Buffers at the ``clk`` pin that keep each tree's mean insertion within 0.1 ns of revision 3.0's at both corners, as the integration notes give it to the chip: +0.04 mW at each load.
 
-Together -2.80, -0.94 and -0.22 mW: 22.99 mW at full load, 8.37 mW (36.4%) at 25% load and 2.12 mW (9.2%) idle. Between placements of one flow the gated clock tree moves by up to 0.5 mW, which is why the plan aims below 23.2 mW by more than any one step. The sign-off configuration of the project holds standard-cell power, sign-off's ``power_mw - macro_power_mw``, to the revision's measured figure as a goal, so that a cut in SRAM power cannot hide a rise in the cells. The reset repairs of revisions 3.2 and 3.3 add eight flops on the ungated clock (the two stages of ``u_reset_core_delay`` and of ``u_reset_axil_delay``, and the ports' copies of the core stop). Revision 3.3's layout gives 22.80 mW at full load, 8.34 mW (36.6%) at 25% load and 2.00 mW (8.8%) idle.
+Together -2.80, -0.94 and -0.22 mW: 22.99 mW at full load, 8.37 mW (36.4%) at 25% load and 2.12 mW (9.2%) idle. Between placements of one flow the gated clock tree moves by up to 0.5 mW, which is why the plan aims below 23.2 mW by more than any one step. The sign-off configuration of the project holds standard-cell power, sign-off's ``power_mw - macro_power_mw``, to the revision's measured figure as a goal, so that a cut in SRAM power cannot hide a rise in the cells. The reset repairs of revisions 3.2 and 3.3 add eight flops on the ungated clock (the two stages of ``u_reset_core_delay`` and of ``u_reset_axil_delay``, and the ports' copies of the core stop). Revision 3.3's signed-off layout gives 23.12 mW at full load, 8.47 mW (36.6%) at 25% load and 2.04 mW (8.8%) idle.
 
 Outline
 ~~~~~~~
