@@ -110,6 +110,17 @@ dict for {name branch} $macro_branches {
 detailed_placement
 estimate_parasitics -placement
 
+# clock transition
+# The macro buffers and the root buffers below take their clock from nets high in the tree, whose drivers may stand
+# 1,900 um away. The repeaters of flow/clock_repeaters.tcl take such inputs off their nets once the macro buffers
+# have joined the tree, so that the insertion delay, the balance and the root buffers are set on the repeated
+# tree, again after each root buffer and early macro clock, whose size is then chosen again, and at the end. The
+# ECO stage repeats the pass on the routed wires.
+source [file join [file dirname [info script]] clock_repeaters.tcl]
+repeat_clock_nets
+detailed_placement
+estimate_parasitics -placement
+
 # insertion delay kept for the chip
 # The chip times the ports against revision 3.0's insertion delays (integration notes, Clocks), and the tree that
 # the power recovery builds is shallower: 2.230 ns of mean arrival at the slow corner on these estimates, against
@@ -279,6 +290,20 @@ dict for {gate pins} $gate_pins {
     $buffer_input disconnect
     $buffer_input connect $tap
     replace_cell [sta::db_inst_to_sta $buffer] sg13g2_buf_$size
+    estimate_parasitics -placement
+    if {[repeat_clock_nets] > 0} {
+        set best {}
+        foreach size {2 4 8 16} {
+            replace_cell [sta::db_inst_to_sta $buffer] sg13g2_buf_$size
+            estimate_parasitics -placement
+            lassign [late_by $pins] trial_late trial_spread
+            if {$best eq "" || $trial_spread < [lindex $best 0]} {
+                set best [list $trial_spread $size]
+            }
+        }
+        set size [lindex $best 1]
+        replace_cell [sta::db_inst_to_sta $buffer] sg13g2_buf_$size
+    }
 
     # tree buffers left without loads
     set net $old_net
@@ -392,9 +417,35 @@ foreach macro [$block getInsts] {
         puts [format "clock: %s drives %s by sg13g2_buf_%d for an edge of %.3f ns" \
             [[$driver getInst] getName] [$buffer getName] $larger [get_property $input_pin slew_max]]
     }
+    if {[repeat_clock_nets] > 0} {
+        set best {}
+        foreach size {2 4 8 16} {
+            replace_cell [sta::db_inst_to_sta $buffer] sg13g2_buf_$size
+            estimate_parasitics -placement
+            set lead [lead_of $macro_pin $captures]
+            if {$best eq "" || abs($lead - $macro_lead) < abs([lindex $best 0] - $macro_lead)} {
+                set best [list $lead $size]
+            }
+        }
+        set size [lindex $best 1]
+        replace_cell [sta::db_inst_to_sta $buffer] sg13g2_buf_$size
+        estimate_parasitics -placement
+    }
     puts [format "clock: %s early by %.3f ns, was %.3f, from %s by sg13g2_buf_%d, %d capture registers" \
         [$macro getName] [lead_of $macro_pin $captures] $before [$tap getName] $size [llength $captures]]
 }
+
+# the last pass, for every input that the steps above left over the aim
+repeat_clock_nets
+set worst [worst_clock_transition]
+puts [format "clock: %d repeaters or larger drivers, worst clock transition %.3f ns on placement estimates, aim %.2f ns" \
+    $repeaters $worst $transition_aim]
+if {$worst > 0.35} {
+    error "clock transition of $worst ns on placement estimates, over the limit of 0.35 ns"
+}
+detailed_placement
+estimate_parasitics -placement
+arrival_summary "at the end of the tree" $port_pins
 
 # port budgets from the built tree
 read_sdc $::env(SDC_FILE)
