@@ -18,7 +18,7 @@ SIM_NETLIST := $(CHECKS_DIR)/$(DESIGN)_sim.v
 BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
 LOADS := idle load25 workload
 OWN_CHECKS := scan-shift scan-shift-bad scan-chains-bad xreset xreset-bad sram-enables sram-enables-bad power-shares power-shares-bad power-period-bad \
-	clock-tree clock-tree-bad clock-leaf-bad utilization utilization-bad gating-final ir-full-load ir-full-load-bad
+	clock-tree clock-tree-bad clock-leaf-bad clock-transition-bad utilization utilization-bad gating-final ir-full-load ir-full-load-bad
 
 .PHONY: own-checks $(OWN_CHECKS) power-breakdown
 .SECONDARY: $(foreach load,$(LOADS) idle_gates_open,$(POWER_DIR)/$(load)_window.vcd $(POWER_DIR)/$(load).rpt) \
@@ -219,6 +219,16 @@ clock-leaf-bad: $(CHECKS_DIR)/parasitics_slow.spef
 	@$(call analysis_run,checks/clock_tree.tcl,clock_leaf_bad,CORNER=slow ROUTED_DB=$(CHECKS_DIR)/clock_leaf_full.odb SPEF=$(CHECKS_DIR)/parasitics_slow.spef SDC_FILE=$(SDC_FILE)); \
 		grep -E '^(FAIL|PASS|[0-9]+ clock leaves)' $(CHECKS_DIR)/clock_leaf_bad.log; \
 		if grep -q "^FAIL slow: 1 clock leaves drive more than 7 sinks" $(CHECKS_DIR)/clock_leaf_bad.log; then echo "the check rejected the database"; else exit 1; fi
+
+# the widest clock net's buffer made the smallest, and the check must find clock pins over the transition limit
+clock-transition-bad: $(CHECKS_DIR)/parasitics_slow.spef
+	$(call analysis_run,tests/cases/clock_buffer_weak.tcl,clock_buffer_weak,ROUTED_DB=$(ROUTED_DB) DAMAGED_DB=$(CHECKS_DIR)/clock_buffer_weak.odb) \
+		|| { tail -5 $(CHECKS_DIR)/clock_buffer_weak.log; exit 1; }
+	@grep '^clock_buffer_weak:' $(CHECKS_DIR)/clock_buffer_weak.log
+	@$(call analysis_run,checks/clock_tree.tcl,clock_transition_bad,CORNER=slow ROUTED_DB=$(CHECKS_DIR)/clock_buffer_weak.odb SPEF=$(CHECKS_DIR)/parasitics_slow.spef SDC_FILE=$(SDC_FILE)); \
+		grep -E '^(FAIL|PASS|over|worst clock)' $(CHECKS_DIR)/clock_transition_bad.log; \
+		if grep -q "^FAIL slow: [0-9]* clock network pins over the clock transition limit" $(CHECKS_DIR)/clock_transition_bad.log; then \
+			echo "the check rejected the database"; else exit 1; fi
 
 # utilization at the floorplan, by the floorplan check, and of the placed design
 UTILIZATION_DEF ?= $(PLACED_DEF)

@@ -142,8 +142,86 @@ if {[llength $full] > 0} {
     incr failures
 }
 
+# Every net of both trees and of the gated branches meets the constraints' clock transition limit (specification,
+# Budgets, clock transition), at every pin: buffer and gate inputs inside the tree as well as the register and
+# SRAM clock pins. The network is walked from the two clock ports through every cell that is neither a register,
+# a latch nor an SRAM, and it must reach every register clock pin that timing finds.
+set transition_limit 0.35
+set block [ord::get_db_block]
+set nets [dict create]
+set todo [lmap port {clk s_axil_aclk} {[$block findBTerm $port] getNet}]
+set masters [dict create]
+set reached [dict create]
+while {[llength $todo] > 0} {
+    set todo [lassign $todo net]
+    if {[dict exists $nets [$net getName]]} continue
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [regexp {^sg13g2_(s?df|dl[lh])} [$master getName]]} {
+            dict set reached "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
+            continue
+        }
+        dict incr masters [$master getName]
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend todo [$output getNet]
+            }
+        }
+    }
+}
+set missing 0
+foreach pin [all_registers -clock {clk s_axil_aclk} -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![dict exists $reached "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]} {
+        if {$missing < 5} {
+            puts "FAIL $corner: clock pin [get_full_name $pin] not reached from the clock ports"
+        }
+        incr missing
+    }
+}
+if {$missing > 0} {
+    puts "FAIL $corner: $missing register clock pins not reached from the clock ports"
+    incr failures
+}
+set over {}
+set worst 0.0
+set worst_pin ""
+set pins 0
+dict for {name net} $nets {
+    foreach iterm [$net getITerms] {
+        set pin [sta::db_to_sta_pin $iterm]
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            puts "FAIL $corner: no transition at [get_full_name $pin]"
+            exit 1
+        }
+        incr pins
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+        if {$slew > $transition_limit} {
+            lappend over [list $slew [get_full_name $pin] $name]
+        }
+    }
+}
+puts [format "clock network: %d nets, %d pins, %d register clock pins, cells passed through: %s" [dict size $nets] \
+    $pins [dict size $reached] [join [lmap {master count} [dict get $masters] {format "%s %d" $master $count}] ", "]]
+puts [format "worst clock transition %.3f ns at %s" $worst $worst_pin]
+foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 9] {
+    lassign $entry slew pin net
+    puts [format "over   %s: %.3f ns at %s on %s" $corner $slew $pin $net]
+}
+if {[llength $over] > 0} {
+    puts [format "FAIL %s: %d clock network pins over the clock transition limit of %.2f ns, worst %.3f ns" $corner \
+        [llength $over] $transition_limit $worst]
+    incr failures
+}
+
 if {$failures > 0} {
     exit 1
 }
-puts [format "PASS %s: mean insertion delays differ by %.3f ns, within %.2f ns; hand-off insertion within %.1f ns of revision 3.0's; leaves of at most %d sinks" \
-    $corner $difference $limit $handoff_limit $leaf_limit]
+puts [format "PASS %s: mean insertion delays differ by %.3f ns, within %.2f ns; hand-off insertion within %.1f ns of revision 3.0's; leaves of at most %d sinks; clock transition at most %.3f ns, within %.2f ns" \
+    $corner $difference $limit $handoff_limit $leaf_limit $worst $transition_limit]
