@@ -126,7 +126,7 @@ $(LAYOUT_DIR)/5_spares.def: $(STAMPS)/spares.sha
 
 # from the clock tree on, repair sees the slow and the fast corner
 $(STAMPS)/cts.sha: $(LAYOUT_DIR)/5_spares.def $(ACTIVITY_VCD) FORCE
-	$(call stamp,$< $(ACTIVITY_VCD) $(LAYOUT_HOOKS) $(<:.def=.odb) flow/setup.tcl flow/clock.tcl flow/clock_repeaters.tcl constraints/common.sdc $(FUNC_SDC) $(FLOW_SDC))
+	$(call stamp,$< $(ACTIVITY_VCD) $(LAYOUT_HOOKS) $(<:.def=.odb) flow/setup.tcl flow/clock.tcl constraints/common.sdc $(FUNC_SDC) $(FLOW_SDC))
 
 $(LAYOUT_DIR)/6_cts.def: $(STAMPS)/cts.sha
 	$(call layout_run,flow/clock.tcl,6_cts,FROM=5_spares CORNERS="slow fast" SDC_FILE=$(abspath $(FLOW_SDC)))
@@ -138,7 +138,7 @@ $(LAYOUT_DIR)/7_route.def: $(STAMPS)/route.sha
 	$(call layout_run,flow/route.tcl,7_route,FROM=6_cts CORNERS="slow fast" SDC_FILE=$(abspath $(FLOW_SDC)))
 
 $(STAMPS)/eco.sha: $(LAYOUT_DIR)/7_route.def $(ACTIVITY_VCD) FORCE
-	$(call stamp,$< $(ACTIVITY_VCD) $(LAYOUT_HOOKS) $(<:.def=.odb) flow/setup.tcl flow/eco.tcl flow/clock_repeaters.tcl constraints/common.sdc $(FUNC_SDC) $(FLOW_SDC))
+	$(call stamp,$< $(ACTIVITY_VCD) $(LAYOUT_HOOKS) $(<:.def=.odb) flow/setup.tcl flow/eco.tcl constraints/common.sdc $(FUNC_SDC) $(FLOW_SDC))
 
 $(FINAL_DIR)/$(DESIGN).def: $(STAMPS)/eco.sha
 	@mkdir -p $(@D)

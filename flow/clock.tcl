@@ -110,17 +110,6 @@ dict for {name branch} $macro_branches {
 detailed_placement
 estimate_parasitics -placement
 
-# clock transition
-# The macro buffers and the root buffers below take their clock from nets high in the tree, whose drivers may stand
-# 1,900 um away. The repeaters of flow/clock_repeaters.tcl take such inputs off their nets once the macro buffers
-# have joined the tree, so that the insertion delay, the balance and the root buffers are set on the repeated
-# tree, again after each root buffer and early macro clock, whose size is then chosen again, and at the end. The
-# ECO stage repeats the pass on the routed wires.
-source [file join [file dirname [info script]] clock_repeaters.tcl]
-repeat_clock_nets
-detailed_placement
-estimate_parasitics -placement
-
 # insertion delay kept for the chip
 # The chip times the ports against revision 3.0's insertion delays (integration notes, Clocks), and the tree that
 # the power recovery builds is shallower: 2.230 ns of mean arrival at the slow corner on these estimates, against
@@ -128,13 +117,9 @@ estimate_parasitics -placement
 # where revision 3.0's routed tree gave the chip 2.322 ns; s_axil_aclk follows through its balance chain below.
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
-# A buffer is added while the mean misses the figure by more than half the last buffer's step, so that the count
-# nearest the figure is kept.
 set insertion_target 2.374
 set root_buffers 0
-set step 0.1
-set arrival [mean_clock_arrival clk slow]
-while {$insertion_target - $arrival > $step / 2 && $root_buffers < 8} {
+while {[mean_clock_arrival clk slow] < $insertion_target - 0.03 && $root_buffers < 8} {
     set port [$block findBTerm clk]
     set box [$port getBBox]
     insert_buffer -net [[$port getNet] getName] -buffer_cell sg13g2_buf_8 \
@@ -142,9 +127,6 @@ while {$insertion_target - $arrival > $step / 2 && $root_buffers < 8} {
         -buffer_name clock_insertion -net_name clock_insertion_net
     estimate_parasitics -placement
     incr root_buffers
-    set last $arrival
-    set arrival [mean_clock_arrival clk slow]
-    set step [expr {max(0.02, $arrival - $last)}]
 }
 puts [format "clock: %d insertion buffers at the clk pin, mean arrival %.3f ns at the slow corner" $root_buffers \
     [mean_clock_arrival clk slow]]
@@ -187,13 +169,6 @@ estimate_parasitics -placement
 # The tree builder hangs a unit's root clock gate as deep as a plain buffer, and its port registers then arrive
 # late against the mean of the whole tree, which sign-off bounds. A gate whose port registers are over 0.15 ns
 # late gets a buffer of its own from higher up its branch, with the tap and size that bring them nearest the mean.
-# Late input registers also need hold cells on every data input that they capture, and these switch at the full
-# data rate: with the ingress input gate's registers left about 0.08 ns late, hold cells into the ingress took
-# 0.361 mW at full load, against 0.148 mW with the gate's root buffer. A gate whose registers capture 32 data
-# input ports or more, a bus, therefore gets its buffer from 0.05 ns late, with the tap and size that bring their
-# mean nearest the tree's, and the buffer is taken out again where none does. The others keep the 0.15 ns rule: at the
-# egress, whose registers capture m_axis_tready alone, a root buffer and the repeaters that its far tap needed cost
-# more than the 0.02 ns that they gained.
 proc clock_arrivals {pins} {
     set found {}
     foreach pin $pins {
@@ -219,12 +194,6 @@ set data_inputs [lmap port [all_inputs -no_clocks] {
     set port
 }]
 set port_cells {}
-set input_cells {}
-foreach port $data_inputs {
-    foreach cell [get_fanout -from $port -endpoints_only -only_cells] {
-        dict lappend input_cells [get_full_name $cell] [get_full_name $port]
-    }
-}
 foreach cell [concat [get_fanout -from $data_inputs -endpoints_only -only_cells] \
         [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
     dict set port_cells [get_full_name $cell] 1
@@ -269,22 +238,7 @@ proc late_by {pins} {
 
 dict for {gate pins} $gate_pins {
     lassign [late_by $pins] late spread
-    set captured {}
-    foreach pin $pins {
-        set cell [get_full_name [$pin instance]]
-        if {[dict exists $input_cells $cell]} {
-            foreach port [dict get $input_cells $cell] {
-                dict set captured $port 1
-            }
-        }
-    }
-    set allowed [expr {[dict size $captured] >= 32 ? 0.05 : 0.15}]
-    puts [format "clock: %s, %d port registers capturing %d data inputs, %.3f ns late, allowed %.2f ns" \
-        [$gate getName] [llength $pins] [dict size $captured] $late $allowed]
-    if {$late <= $allowed} continue
-    # For a bus the mean lateness counts, since it sets the hold cells; otherwise the spread about the tree's mean.
-    set bus [expr {[dict size $captured] >= 32}]
-    set before [expr {$bus ? abs($late) : $spread}]
+    if {$late <= 0.15} continue
     set clock_pin [$gate findITerm CLK]
     set name [$gate getName]
 
@@ -316,43 +270,15 @@ dict for {gate pins} $gate_pins {
             replace_cell [sta::db_inst_to_sta $buffer] sg13g2_buf_$size
             estimate_parasitics -placement
             lassign [late_by $pins] trial_late trial_spread
-            set measure [expr {$bus ? abs($trial_late) : $trial_spread}]
-            if {$best eq "" || $measure < [lindex $best 0]} {
-                set best [list $measure $trial_late $tap $size]
+            if {$best eq "" || $trial_spread < [lindex $best 0]} {
+                set best [list $trial_spread $trial_late $tap $size]
             }
         }
-    }
-    # a buffer that brings the registers no nearer the mean is taken out again
-    if {[lindex $best 0] >= $before} {
-        set buffer_net [[$buffer findITerm X] getNet]
-        $buffer_input disconnect
-        $clock_pin disconnect
-        $clock_pin connect $old_net
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $buffer_net
-        estimate_parasitics -placement
-        puts [format "clock: %s keeps its branch, since no tap brought its port registers nearer the mean" $name]
-        continue
     }
     lassign [lrange $best 2 3] tap size
     $buffer_input disconnect
     $buffer_input connect $tap
     replace_cell [sta::db_inst_to_sta $buffer] sg13g2_buf_$size
-    estimate_parasitics -placement
-    if {[repeat_clock_nets] > 0} {
-        set best {}
-        foreach size {2 4 8 16} {
-            replace_cell [sta::db_inst_to_sta $buffer] sg13g2_buf_$size
-            estimate_parasitics -placement
-            lassign [late_by $pins] trial_late trial_spread
-            set measure [expr {$bus ? abs($trial_late) : $trial_spread}]
-            if {$best eq "" || $measure < [lindex $best 0]} {
-                set best [list $measure $size]
-            }
-        }
-        set size [lindex $best 1]
-        replace_cell [sta::db_inst_to_sta $buffer] sg13g2_buf_$size
-    }
 
     # tree buffers left without loads
     set net $old_net
@@ -466,35 +392,9 @@ foreach macro [$block getInsts] {
         puts [format "clock: %s drives %s by sg13g2_buf_%d for an edge of %.3f ns" \
             [[$driver getInst] getName] [$buffer getName] $larger [get_property $input_pin slew_max]]
     }
-    if {[repeat_clock_nets] > 0} {
-        set best {}
-        foreach size {2 4 8 16} {
-            replace_cell [sta::db_inst_to_sta $buffer] sg13g2_buf_$size
-            estimate_parasitics -placement
-            set lead [lead_of $macro_pin $captures]
-            if {$best eq "" || abs($lead - $macro_lead) < abs([lindex $best 0] - $macro_lead)} {
-                set best [list $lead $size]
-            }
-        }
-        set size [lindex $best 1]
-        replace_cell [sta::db_inst_to_sta $buffer] sg13g2_buf_$size
-        estimate_parasitics -placement
-    }
     puts [format "clock: %s early by %.3f ns, was %.3f, from %s by sg13g2_buf_%d, %d capture registers" \
         [$macro getName] [lead_of $macro_pin $captures] $before [$tap getName] $size [llength $captures]]
 }
-
-# the last pass, for every input that the steps above left over the aim
-repeat_clock_nets
-set worst [worst_clock_transition]
-puts [format "clock: %d repeaters or larger drivers, worst clock transition %.3f ns on placement estimates, aim %.2f ns" \
-    $repeaters $worst $transition_aim]
-if {$worst > 0.35} {
-    error "clock transition of $worst ns on placement estimates, over the limit of 0.35 ns"
-}
-detailed_placement
-estimate_parasitics -placement
-arrival_summary "at the end of the tree" $port_pins
 
 # port budgets from the built tree
 read_sdc $::env(SDC_FILE)

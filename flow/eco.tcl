@@ -35,16 +35,13 @@ proc extract_routed {} {
 }
 
 extract_routed
-source [file join [file dirname [info script]] clock_repeaters.tcl]
-set transition_aim 0.30
 
 proc violations {} {
     set setup [sta::worst_slack_cmd max]
     set hold [sta::worst_slack_cmd min]
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
         + [sta::max_fanout_violation_count]}]
-    puts [format "eco: setup %.3f ns, hold %.3f ns, %d electrical violations, worst clock transition %.3f ns" \
-        [expr {$setup * 1e9}] [expr {$hold * 1e9}] $electrical [worst_clock_transition]]
+    puts [format "eco: setup %.3f ns, hold %.3f ns, %d electrical violations" [expr {$setup * 1e9}] [expr {$hold * 1e9}] $electrical]
 }
 
 violations
@@ -183,10 +180,6 @@ foreach round {1 2} {
     if {$round == 1} {
         repair_timing -recover_power 100 -setup_margin 0.15
     }
-    # Clock inputs over the aim on the extracted wires get repeaters or larger drivers (flow/clock_repeaters.tcl),
-    # ahead of the timing repair, which then sees the clock that will be routed.
-    set clock_changes [clock_repeater_round all]
-    puts [format "eco: round %d, %d clock repeaters or larger clock drivers" $round $clock_changes]
     repair_design -cap_margin 12 -slew_margin 12
     repair_timing -setup -setup_margin 0.0
     repair_timing -hold -hold_margin 0.05
