@@ -481,7 +481,7 @@ Revision 3.2 repairs three faults of revision 3.1 in a core reset alone, rows R3
 Revision 3.3
 ------------
 
-Revision 3.3 repairs the mirror of row R32-3 in a register interface reset alone, rows R33-1 and R33-2. Rows R33-3 and R33-4 follow from the repair.
+Revision 3.3 repairs the mirror of row R32-3 in a register interface reset alone, rows R33-1 and R33-2. Rows R33-3 and R33-4 follow from the repair, and row R33-5 from its new layout, which stays open.
 
 .. list-table::
    :header-rows: 1
@@ -512,3 +512,8 @@ Revision 3.3 repairs the mirror of row R32-3 in a register interface reset alone
      - minor
      - None: the readies fall after the second edge and the valids at the third, while the control hub is in reset. The interface document gives the edges.
      - Bench ``resets``, the edge monitor.
+   * - R33-5
+     - The repair's new layout hangs FIFO macro clock buffers and a root buffer of the ingress input gate on tree nets whose drivers stand up to 1,900 um away. Six clock buffer inputs exceed the 0.35 ns clock transition limit at the slow corner (0.525 ns worst), where sign-off judges only the register and macro clock pins.
+     - minor
+     - None in this layout. Repeaters half way along the long clock wires met the limit in two layouts (0.244 and 0.320 ns), and raised full-load standard-cell power to 23.506 and 23.273 mW, over revision 3.1's 23.2 mW target; the specification's clock transition row and the README list the miss (``runs/clock_transition.rst``).
+     - Own ``clock-tree`` at both corners, every pin of the clock network, which fails on this layout, and ``clock-transition-bad``.

@@ -92,3 +92,8 @@ signoff_whole_3_3,whole sign-off of revision 3.3 from a clean clone beside the l
 signoff_release_3_3,release run of revision 3.3 on the build of the whole run (PASS; 31 passed),0.169,0.00,0.096,,0,802908,,f5feade,signoff_full.rst
 drc_extra_windows_3_3,kit's extra DRC rules in 122 windows on revision 3.3's layout (PASS; 0 markers outside the SRAM macros; 60 minutes on 8 jobs),,,,,0,,,53e45bc,drc_extra_rules.rst
 release_rebuild_3_2,make release-3-2 with revision 3.3 at the head (3.2 PASS; 31 passed; own checks 26 of 26; DEF equal to its whole run),0.311,0.00,0.114,,0,805169,,53e45bc,signoff_full.rst
+clock_transition_f5feade,clock-tree check with the clock transition part on the rebuilt layout of f5feade (FAIL; 6 pins over 0.35 ns slow; 0.525 worst; 1 fast; DEF 2a81ea82... equal),0.169,0.00,0.096,,0,802908,,1a287be,clock_transition.rst
+clock_repeaters_tree,repeaters in the clock stage only (trial; 5 pins over; 0.482 ns worst slow),,,,,,,,74d89ad,clock_transition.rst
+clock_repeaters_groute,repeaters in the clock stage and on global routes (trial; 0.317 ns worst slow; four repeaters in a row; registers 0.8 ns late),,,,,,,,74d89ad,clock_transition.rst
+clock_repeaters_eco,repeaters in the clock stage and the ECO stage (trial; 0.244 ns worst slow; full load 23.506 mW over 23.2; sign-off FAIL on goals and views),0.317,0.00,0.106,,0,804690,,74d89ad,clock_transition.rst
+clock_repeaters_root_buffers,the same with root buffers from 0.05 ns late (trial; 0.320 ns worst slow; full load 23.273 mW over 23.2),,,,,,,,74d89ad,clock_transition.rst

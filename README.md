@@ -19,6 +19,7 @@ Figures come from the whole run of commit `f5feade` (`runs/signoff_full.rst`, `r
 | hold in `func`: slow, typical, fast | +0.05 ns | +0.356, +0.197, +0.096 ns (+0.114 fast) |
 | worst setup path, slow | | `s_axis_tvalid` to the `s_axis_tready` register |
 | worst transition, slow; clock-pin slew, typical | 1.07 ns; 150 ps | 0.968 ns; 81 ps |
+| clock transition inside the trees, slow | 0.35 ns | **0.525 ns: missed at six clock buffer inputs** |
 | mean insertion, `clk` and `s_axil_aclk`, slow and fast | 3.0's ±0.1 ns | 2.374, 2.345; 1.051, 0.985 ns |
 | largest clock leaf | 7 sinks | 7 |
 | frames of 64 bytes, three labels; latency | 4; 20 cycles | 4.00; 18 cycles |
@@ -34,13 +35,13 @@ The SRAM power, 38.42 mW at full load, rests on the kit's typical Liberty and is
 
 ## Status
 
-Revision 3.3 is signed off at the locked limits: the whole run of commit `f5feade`, from a clean checkout beside the locked limits with an empty build folder, ended `SIGNOFF PASS marabou_lse` with all 30 own checks, and its `--release` run passed. The RTL is frozen at `f1644ec`. The repair needed a new layout run and no ECO on a routed database, so no ECO script or patch belongs to this revision.
+Revision 3.3 is signed off at the locked limits: the whole run of commit `f5feade`, from a clean checkout beside the locked limits with an empty build folder, ended `SIGNOFF PASS marabou_lse` with all 30 own checks of that commit, and its `--release` run passed. The head adds a clock transition part to the own `clock-tree` check, which fails on this layout (below), and `clock-transition-bad`; the flow and the layout are unchanged. The RTL is frozen at `f1644ec`. The repair needed a new layout run and no ECO on a routed database, so no ECO script or patch belongs to this revision.
 
 Open or not run:
 
 - The testbench does not see a core side that keeps its toggles through a register interface reset: the only effect is an internal read of ID that never reaches the pins.
 - The core reset's paths through clear pins pass by 0.035 ns at the slow corner. The 2,056 endpoints that the check leaves unjudged (registers without reset, FIFO macros) reach -1.149 ns there.
-- The constraints' 0.35 ns limit on clock-path transitions is passed at every register and macro clock pin, which sign-off judges (81 ps at the typical corner), but not at six clock buffer inputs inside the tree at the slow corner, which it does not: 0.525 ns worst, at the FIFO slice 3 macro's clock buffer, whose branch comes from a leaf 1,190 um away. Revision 3.2's layout had none. The flow's own timing report with sign-off's parasitics shows it; the layout was not changed for it.
+- The clock transition limit of 0.35 ns (specification, Budgets), which holds for every clock net, is missed at six clock buffer inputs inside the tree at the slow corner: 0.525 ns worst, at the FIFO slice 3 macro's clock buffer, whose tree net has its driver 1,900 um away along the axes; 0.364 ns there at the fast corner. Sign-off judges only the register and macro clock pins, which meet it (81 ps at the typical corner). The own `clock-tree` check now judges every pin of the clock network, and fails on this layout; it is the one own check that fails at the head. Repeaters on the long clock wires met the limit (0.244 and 0.320 ns) but raised full-load standard-cell power to 23.506 and 23.273 mW, over the 23.2 mW target, so the layout was kept (`runs/clock_transition.rst`; the repeater scripts stand in commits `74d89ad` and `5c1fdc5`).
 - The kit's extra DRC rules ran in 122 windows on this layout with no marker outside the SRAM macros (`runs/drc_extra_rules.rst`). `make release-3-2` rebuilt revision 3.2 with this head: `SIGNOFF PASS`, 31 passed, own checks 26 of 26, final DEF equal to its whole run. The rebuilds of releases 1.0 to 3.1 were not rerun.
 
 ## Releases
