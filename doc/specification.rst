@@ -363,7 +363,7 @@ Timing
    * - data transition
      - The kit's Liberty tables are characterized for input transitions from 0.0186 to 2.5074 ns, and their pin limits sit at the last point, so a slew near the limit is read from the widest and least accurate step of each table and gives the next cell a slow, noise-prone edge. The data limit is the smaller of half the characterized range (1.254 ns) and 15% of the 7.14 ns period (1.071 ns), rounded down to 1.07 ns. Every net, resets and scan paths included, must meet it at the slow corner.
    * - clock transition
-     - 5% of the period is 0.357 ns, rounded down to 0.35 ns. That is about a third of the data limit and below the table point of 0.6408 ns, so that an edge's slope adds little to the insertion delay and to the spread between the corners. It holds for every net of both clock trees and of the gated branches. Both transition limits are set in the constraints, and the clock tree is still aimed at 150 ps at the sinks. Revision 3.3's layout exceeds it at six clock buffer inputs inside the tree at the slow corner, with sign-off's parasitics: 0.525 ns worst, at the clock buffer of FIFO slice 3's macro, then 0.499, 0.472, 0.381, 0.380 and 0.357 ns (FIFO slices 2, 0 and 1, the ingress input gate's root buffer and a leaf buffer, all on two tree nets that these buffers join from up to 1,900 um away); at the fast corner slice 3's macro clock buffer reaches 0.364 ns. Every register and SRAM clock pin meets it. Repeaters on those nets met the limit but cost 0.15 to 0.18 mW of full-load standard-cell power, over the 23.2 mW target of revision 3.1 (``runs/clock_transition.rst``).
+     - 5% of the period is 0.357 ns, rounded down to 0.35 ns. That is about a third of the data limit and below the table point of 0.6408 ns, so that an edge's slope adds little to the insertion delay and to the spread between the corners. It holds for every net of both clock trees and of the gated branches. Both transition limits are set in the constraints, and the clock tree is still aimed at 150 ps at the sinks. Revision 3.3's layout exceeds it at six clock buffer inputs inside the tree at the slow corner, with sign-off's parasitics: 0.525 ns worst, at the clock buffer of FIFO slice 3's macro, then 0.499, 0.472, 0.381, 0.380 and 0.357 ns (FIFO slices 2, 0 and 1, the ingress input gate's root buffer and a leaf buffer, all on two tree nets that these buffers join from up to 1,900 um away); at the fast corner slice 3's macro clock buffer reaches 0.364 ns. Every register and SRAM clock pin meets it. Repeaters that met it on those nets took full-load standard-cell power over revision 3.1's 23.2 mW target (``runs/clock_transition.rst``).
 
 Power
 ~~~~~
