@@ -110,7 +110,7 @@ the widest clock net the kit's smallest buffer and must fail: on the first layou
 corners: the same six pins at the slow corner, and slice 3's macro clock buffer at 0.364 ns at the fast corner. It
 stays in the own checks as a listed miss.
 
-``make own-checks THREADS=8`` at commit ``47c6e3f``, on the layout of the flow of ``f5feade`` built again here
+``make own-checks THREADS=8`` at commit ``febab83``, whose flow and checks are the head's, on the layout of the flow of ``f5feade`` built again here
 (final DEF ``2a81ea82...``), after ``make handoff``: 30 passed, 1 failed, the failure being ``clock-tree`` with the
 figures above, while its insertion parts pass (2.374 ns and 2.345 ns at the slow corner). ``clock-transition-bad`` on
 this layout made ``clkbuf_leaf_0_clk`` (a net of 2,971 um half perimeter) an ``sg13g2_buf_1``, and the check found
