@@ -192,13 +192,17 @@ ir-full-load-bad: $(POWER_DIR)/workload_window.vcd $(CHECKS_DIR)/parasitics_slow
 	echo "the IR check rejected $$rejected of 2 bad inputs"; test $$rejected -eq 2
 
 # clock trees, one corner a session
-clock-tree: $(CHECKS_DIR)/parasitics_slow.spef $(CHECKS_DIR)/parasitics_fast.spef
+# The whole check in the functional mode at the slow and fast corners, and its clock transition part at the typical
+# corner and in the scan shift mode at all three.
+clock-tree: $(CHECKS_DIR)/parasitics_slow.spef $(CHECKS_DIR)/parasitics_typ.spef $(CHECKS_DIR)/parasitics_fast.spef
 	@status=0; \
-	for corner in slow fast; do \
-		$(call analysis_run,checks/clock_tree.tcl,clock_tree_$$corner,CORNER=$$corner ROUTED_DB=$(ROUTED_DB) SPEF=$(CHECKS_DIR)/parasitics_$$corner.spef SDC_FILE=$(SDC_FILE)) \
+	for run in func:slow func:typ func:fast shift:slow shift:typ shift:fast; do \
+		mode=$${run%%:*}; corner=$${run##*:}; \
+		label=$$(test $$mode = func && echo $$corner || echo "$$mode $$corner"); \
+		$(call analysis_run,checks/clock_tree.tcl,clock_tree_$${mode}_$$corner,MODE=$$mode CORNER=$$corner ROUTED_DB=$(ROUTED_DB) SPEF=$(CHECKS_DIR)/parasitics_$$corner.spef SDC_FILE=$(CURDIR)/constraints/$$mode.sdc) \
 			|| status=1; \
-		grep -vE '^\[INFO|^read |^$$|generated-by' $(CHECKS_DIR)/clock_tree_$$corner.log; \
-		grep -q "^PASS $$corner" $(CHECKS_DIR)/clock_tree_$$corner.log || status=1; \
+		grep -vE '^\[INFO|^read |^$$|generated-by' $(CHECKS_DIR)/clock_tree_$${mode}_$$corner.log; \
+		grep -q "^PASS $$label:" $(CHECKS_DIR)/clock_tree_$${mode}_$$corner.log || status=1; \
 	done; exit $$status
 
 # a copy of the database with a delay cell at the root of s_axil_aclk
