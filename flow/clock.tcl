@@ -78,8 +78,13 @@ proc capture_branch {macro} {
     return $net
 }
 
+proc two_port {macro} {
+    expr {[[$macro getMaster] findMTerm B_DOUT\[0\]] ne "NULL"}
+}
+
 set macro_branches {}
 dict for {macro pins} $macro_pins {
+    if {[two_port $macro]} continue
     set branch [capture_branch $macro]
     set name [regsub -all {[\\\[\]]} [$macro getName] _]
     set buffer [odb::dbInst_create $block $clock_buffer clock_macro_buffer_$name]
@@ -97,14 +102,77 @@ dict for {macro pins} $macro_pins {
     dict set macro_branches [$branch getName] $branch
 }
 
-# The tree builder sized each branch driver for its own sinks, before the macro buffers joined the branch from
-# far along the macro row: one leaf buffer then drove four FIFO macros' buffers over 440 fF at 1.4 ns of slew.
-# Each such driver takes the largest buffer.
+# frame FIFO row
+# The four two-port macros of the frame FIFO share one capture gate and lie in one row of 3 mm along the south edge,
+# with their clock pins at the middle of each macro's south edge. One buffer per macro hung on the tree would bring
+# four stubs of up to 1.9 mm onto tree nets, whose edges then pass the clock transition limit of 0.35 ns. The row
+# gets a small tree of its own instead: a row buffer between the middle two macros, and a pair buffer between each
+# pair of neighbours that drives the clock pins of both, so that no wire of the row is longer than about 0.8 mm.
+# The row buffer's input joins the capture branch itself, whose driver stands near the middle of the row. The nets
+# above it are the trunk of most of the tree, and a stub there would delay every register behind it. The two-port
+# read needs 6.28 ns of the 7.14 ns period (specification, Budgets), so the row needs no planned lead. Behind the
+# row buffer and a pair buffer the macros still take the clock before their capture registers, which lie behind
+# the capture gate and the tree below it.
+set row_macros {}
+dict for {macro pins} $macro_pins {
+    if {[two_port $macro]} {
+        lappend row_macros [list [[[lindex $pins 0] getBBox] xMin] $macro]
+    }
+}
+set row_macros [lmap entry [lsort -integer -index 0 $row_macros] {lindex $entry 1}]
+set row_buffer NULL
+if {[llength $row_macros] > 0} {
+    set row_branch [capture_branch [lindex $row_macros 0]]
+    foreach macro $row_macros {
+        if {[capture_branch $macro] ne $row_branch} {
+            error "the two-port macros do not share one capture branch: [$macro getName]"
+        }
+    }
+    set row_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] clock_macro_buffer_row]
+    set row_net [odb::dbNet_create $block clock_macro_row]
+    $row_net setSigType CLOCK
+    [$row_buffer findITerm A] connect $row_branch
+    [$row_buffer findITerm X] connect $row_net
+    set pair_xs {}
+    for {set i 0} {$i < [llength $row_macros]} {incr i 2} {
+        set pair [lrange $row_macros $i [expr {$i + 1}]]
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] clock_macro_buffer_row_pair_[expr {$i / 2}]]
+        set net [odb::dbNet_create $block clock_macro_row_pair_[expr {$i / 2}]]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $row_net
+        [$buffer findITerm X] connect $net
+        set xs {}
+        foreach macro $pair {
+            foreach iterm [dict get $macro_pins $macro] {
+                $iterm connect $net
+                set box [$iterm getBBox]
+                lappend xs [$box xMin]
+                set y [expr {[$box yMin] - 2 * 3780}]
+            }
+        }
+        set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend pair_xs $x
+        puts "clock: [join [lmap macro $pair {$macro getName}] {, }] by [$buffer getName]"
+    }
+    $row_buffer setLocation [expr {round(([tcl::mathfunc::min {*}$pair_xs] + [tcl::mathfunc::max {*}$pair_xs]) / 2.0)}] $y
+    $row_buffer setPlacementStatus PLACED
+    puts "clock: row buffer [$row_buffer getName] on [$row_branch getName]"
+    dict set macro_branches [$row_branch getName] $row_branch
+}
+
+# The tree builder sizes each branch driver for its own sinks, and a macro buffer that joins the branch from along
+# the macro columns or the row adds its wire to that load. Each such driver takes the largest buffer. A driver whose net no longer feeds a macro clock buffer once the early
+# clock has moved the single-port macros' buffers up the tree gets its own size back (below).
+set upsized_drivers {}
 dict for {name branch} $macro_branches {
     set driver [driver_of $branch]
     if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        set master [[[$driver getInst] getMaster] getName]
         [$driver getInst] swapMaster [$db findMaster sg13g2_buf_16]
-        puts "clock: [[$driver getInst] getName] driving $name takes sg13g2_buf_16"
+        dict set upsized_drivers [[$driver getInst] getName] $master
+        puts "clock: [[$driver getInst] getName] driving $name takes sg13g2_buf_16, was $master"
     }
 }
 detailed_placement
@@ -304,8 +372,12 @@ arrival_summary "with root buffers" $port_pins
 # A single-port read needs 7.4 to 7.5 ns at the slow corner against the 7.14 ns period (specification, Budgets), so
 # each such macro takes its clock about 0.7 ns before its capture registers. The input of its clock buffer may join
 # the branch it hangs on or any net above it with room under the fanout limit, and the tap and size whose lead at
-# the slow corner comes nearest the figure are kept. The paths into the macro give up the same time.
+# the slow corner comes nearest the figure are kept. The paths into the macro give up the same time. The buffer
+# drives one clock pin of 3.8 fF, where a larger size buys a few picoseconds at up to four times the internal
+# power of a smaller one at the full clock rate, so the smallest size whose lead lies within 0.03 ns of the nearest
+# is taken.
 set macro_lead 0.7
+set size_tolerance 0.03
 proc mean_of {values} {
     expr {[tcl::mathop::+ {*}$values] / [llength $values]}
 }
@@ -360,17 +432,22 @@ foreach macro [$block getInsts] {
         }
     }
 
-    set best {}
+    set trials {}
     foreach tap $taps {
         $buffer_input disconnect
         $buffer_input connect $tap
         foreach size {2 4 8 16} {
             replace_cell [sta::db_inst_to_sta $buffer] sg13g2_buf_$size
             estimate_parasitics -placement
-            set lead [lead_of $macro_pin $captures]
-            if {$best eq "" || abs($lead - $macro_lead) < abs([lindex $best 0] - $macro_lead)} {
-                set best [list $lead $tap $size]
-            }
+            lappend trials [list [expr {abs([lead_of $macro_pin $captures] - $macro_lead)}] $tap $size]
+        }
+    }
+    set nearest [lindex [lsort -real -index 0 $trials] 0 0]
+    set best {}
+    foreach trial [lsort -real -index 0 $trials] {
+        if {[lindex $trial 0] <= $nearest + $size_tolerance
+                && ($best eq "" || [lindex $trial 2] < [lindex $best 2])} {
+            set best $trial
         }
     }
     lassign $best lead tap size
@@ -394,6 +471,37 @@ foreach macro [$block getInsts] {
     }
     puts [format "clock: %s early by %.3f ns, was %.3f, from %s by sg13g2_buf_%d, %d capture registers" \
         [$macro getName] [lead_of $macro_pin $captures] $before [$tap getName] $size [llength $captures]]
+}
+
+# lead of the frame FIFO row
+if {$row_buffer ne "NULL"} {
+    set row_leads [lmap macro $row_macros {lead_of [sta::db_to_sta_pin [$macro findITerm A_CLK]] [capture_pins $macro]}]
+    puts [format "clock: frame FIFO row early by %s ns, from %s, edge %.3f ns at the row buffer" \
+        [join [lmap lead $row_leads {format %.3f $lead}] ", "] [[[$row_buffer findITerm A] getNet] getName] \
+        [get_property [sta::db_to_sta_pin [$row_buffer findITerm A]] slew_max]]
+}
+
+# Branch drivers that the macro buffers left take back the size that the tree builder gave them for their own
+# sinks: a largest buffer there drives a few gate clock pins at the full clock rate for nothing.
+dict for {name master} $upsized_drivers {
+    set inst [$block findInst $name]
+    set output [$inst findITerm X]
+    set feeds_macro 0
+    foreach iterm [[$output getNet] getITerms] {
+        if {[string match clock_macro_buffer* [[$iterm getInst] getName]]} {
+            set feeds_macro 1
+        }
+    }
+    if {!$feeds_macro && [[$inst getMaster] getName] ne $master} {
+        replace_cell [sta::db_inst_to_sta $inst] $master
+        puts "clock: $name feeds no macro clock buffer and takes $master again"
+    }
+}
+estimate_parasitics -placement
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock] || [two_port $macro]} continue
+    puts [format "clock: %s early by %.3f ns" [$macro getName] \
+        [lead_of [sta::db_to_sta_pin [$macro findITerm A_CLK]] [capture_pins $macro]]]
 }
 
 # port budgets from the built tree
