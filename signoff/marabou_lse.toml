@@ -26,8 +26,8 @@ built = "build/handoff/marabou_lse_fast.lib"
 
 # Standard-cell power, sign-off's power less that of the 14 SRAMs, held to the figure of the layout that was signed
 # off last, so that a later change that raises it fails and a cut in SRAM power cannot hide a rise in the cells
-# (specification, Power). Revision 3.3's layout gives 19.534 mW on sign-off's own activity.
+# (specification, Power). Revision 3.3's layout gives 19.349 mW on sign-off's own activity.
 [[goal]]
 figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 19.534
+max = 19.349
