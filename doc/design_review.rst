@@ -481,7 +481,7 @@ Revision 3.2 repairs three faults of revision 3.1 in a core reset alone, rows R3
 Revision 3.3
 ------------
 
-Revision 3.3 repairs the mirror of row R32-3 in a register interface reset alone, rows R33-1 and R33-2. Rows R33-3 and R33-4 follow from the repair, and row R33-5 from its new layout, which stays open.
+Revision 3.3 repairs the mirror of row R32-3 in a register interface reset alone, rows R33-1 and R33-2. Rows R33-3 and R33-4 follow from the repair, and row R33-5 from its new layout.
 
 .. list-table::
    :header-rows: 1
@@ -515,5 +515,5 @@ Revision 3.3 repairs the mirror of row R32-3 in a register interface reset alone
    * - R33-5
      - The repair's new layout hangs FIFO macro clock buffers and a root buffer of the ingress input gate on tree nets whose drivers stand up to 1,900 um away. Six clock buffer inputs exceed the 0.35 ns clock transition limit at the slow corner (0.525 ns worst), where sign-off judges only the register and macro clock pins.
      - minor
-     - None in this layout. Repeaters half way along the long clock wires met the limit in two layouts (0.244 and 0.320 ns), and raised full-load standard-cell power to 23.506 and 23.273 mW, over revision 3.1's 23.2 mW target; the specification's clock transition row and the README list the miss (``runs/clock_transition.rst``).
-     - Own ``clock-tree`` at both corners, every pin of the clock network, which fails on this layout, and ``clock-transition-bad``.
+     - The four FIFO macros take the clock from a row buffer on their capture branch, near the middle of the row, and two pair buffers, each driving the clock pins of two neighbouring macros, so that no tree net carries a stub along the row. Repeaters on the long wires had met the limit at 0.15 to 0.18 mW more full-load power, over revision 3.1's 23.2 mW target. Branch drivers take back their own size once no macro buffer hangs on them, and the single-port macros' clock buffers are the smallest size within 0.03 ns of the nearest lead, which pays for the row: worst clock transition 0.214 ns at the slow corner, full-load standard-cell power 22.94 mW (``runs/clock_transition.rst``).
+     - Own ``clock-tree``, every pin of the clock network at the three corners in the functional and the scan shift mode, and ``clock-transition-bad``.

@@ -13,14 +13,16 @@ Revision 3.3 is revision 3.2 with a repaired register interface reset. ``s_axil_
 - the timing models and the antenna figures of the LEF's pins;
 - the power figures.
 
-Each tree keeps revision 3.0's mean insertion delay within 0.06 ns at both corners: 2.374 ns (slow) and 1.051 ns (fast) for ``clk``, and 2.345 ns and 0.985 ns for ``s_axil_aclk``. Cell area is 802,908 um2 and wire 3.81 m.
+Revision 3.3's layout was made a second time, on the same placement, with a new clock tree for the frame FIFO row (Marabou-LSE design review, row R33-5). The scan stitching order is that of the first layout; the GDS, netlists, SPEF, timing models and the antenna figures of the LEF's pins are the second layout's, and the views of the first must not be used.
 
-Power and IR drop come from the whole run of commit ``f5feade``, typical corner, with the testbench's activity at 7.14 ns:
+Each tree keeps revision 3.0's mean insertion delay within 0.02 ns at both corners: 2.319 ns (slow) and 1.006 ns (fast) for ``clk``, and 2.354 ns and 0.988 ns for ``s_axil_aclk``. Cell area is 799,621 um2 and wire 3.80 m.
 
-- full load: 61.538 mW, of which 23.120 mW in standard cells (revision 3.2: 61.727 and 23.302 mW)
-- 25% load: 13.360 mW, of which 8.473 mW in standard cells (36.6% of full load)
-- idle: 2.693 mW, of which 2.044 mW in standard cells (8.8%)
-- static IR drop at 1.25 times full-load power on the worst rail, VDD: 7.42 mV (0.69%) at the slow corner and 7.77 mV (0.65%) at the typical corner, against 2%
+Power and IR drop come from the whole run of commit ``c9f5a70``, typical corner, with the testbench's activity at 7.14 ns:
+
+- full load: 61.351 mW, of which 22.937 mW in standard cells (revision 3.2: 61.727 and 23.302 mW)
+- 25% load: 13.173 mW, of which 8.287 mW in standard cells (36.1% of full load)
+- idle: 2.505 mW, of which 1.857 mW in standard cells (8.1%)
+- static IR drop at 1.25 times full-load power on the worst rail, VDD: 7.81 mV (0.72%) at the slow corner and 8.11 mV (0.68%) at the typical corner, against 2%
 
 Revision 3.2
 ------------

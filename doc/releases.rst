@@ -30,10 +30,16 @@ cycles. The outline, pins, LEF geometry, macros, grid, supply taps and the cycle
 are revision 3.2's, and the GDS, netlists, SPEF, scan stitching order, timing models and the LEF's antenna figures
 change (Marabou-LSE integration notes, section Revision 3.3). The RTL is frozen at ``f1644ec``.
 
-The whole run of commit ``f5feade``, from a clean checkout beside the locked limits with an empty build folder,
-gave ``SIGNOFF PASS marabou_lse`` (31 passed) with its 30 own checks passing, and its release run on that build
-passed (``runs/signoff_full.rst``, ``runs/register_reset_repair.rst``). Its full-load standard-cell power, 23.12 mW,
-is back under the 23.2 mW of revision 3.1. Revision 3.3 is signed off.
+The first layout of revision 3.3 passed the clock transition limit of 0.35 ns at six clock buffer inputs inside the
+tree (0.525 ns at the slow corner), which sign-off does not judge. The layout was made again on the same placement
+with a clock tree of its own for the frame FIFO row (Marabou-LSE design review, row R33-5), and its views replace the
+first layout's (Marabou-LSE integration notes, section Revision 3.3).
+
+The whole run of commit ``c9f5a70``, from a clean checkout beside the locked limits with an empty build folder, gave
+``SIGNOFF PASS marabou_lse`` (31 passed) with its 31 own checks passing, and its release run on that build passed
+(``runs/signoff_full.rst``, ``runs/clock_transition.rst``). Every clock network pin is within 0.35 ns (0.214 ns at the
+slow corner), and full-load standard-cell power is 22.94 mW against the 23.2 mW of revision 3.1. Revision 3.3 is
+signed off.
 
 Revision 3.2
 ------------

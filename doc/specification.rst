@@ -363,7 +363,7 @@ Timing
    * - data transition
      - The kit's Liberty tables are characterized for input transitions from 0.0186 to 2.5074 ns, and their pin limits sit at the last point, so a slew near the limit is read from the widest and least accurate step of each table and gives the next cell a slow, noise-prone edge. The data limit is the smaller of half the characterized range (1.254 ns) and 15% of the 7.14 ns period (1.071 ns), rounded down to 1.07 ns. Every net, resets and scan paths included, must meet it at the slow corner.
    * - clock transition
-     - 5% of the period is 0.357 ns, rounded down to 0.35 ns. That is about a third of the data limit and below the table point of 0.6408 ns, so that an edge's slope adds little to the insertion delay and to the spread between the corners. It holds for every net of both clock trees and of the gated branches. Both transition limits are set in the constraints, and the clock tree is still aimed at 150 ps at the sinks. Revision 3.3's layout exceeds it at six clock buffer inputs inside the tree at the slow corner, with sign-off's parasitics: 0.525 ns worst, at the clock buffer of FIFO slice 3's macro, then 0.499, 0.472, 0.381, 0.380 and 0.357 ns (FIFO slices 2, 0 and 1, the ingress input gate's root buffer and a leaf buffer, all on two tree nets that these buffers join from up to 1,900 um away); at the fast corner slice 3's macro clock buffer reaches 0.364 ns. Every register and SRAM clock pin meets it. Repeaters that met it on those nets took full-load standard-cell power over revision 3.1's 23.2 mW target (``runs/clock_transition.rst``).
+     - 5% of the period is 0.357 ns, rounded down to 0.35 ns. That is about a third of the data limit and below the table point of 0.6408 ns, so that an edge's slope adds little to the insertion delay and to the spread between the corners. It holds for every net of both clock trees and of the gated branches. Both transition limits are set in the constraints, and the clock tree is still aimed at 150 ps at the sinks. The single-port macros take the clock through a buffer each, moved up the tree for their early clock. The frame FIFO's four macros, whose clock pins span 2.35 mm of the row, take it from a row buffer on their capture branch near the middle of the row and two pair buffers, each driving the clock pins of two neighbouring macros, so that no tree net carries a stub along the row. On revision 3.3's signed-off layout every pin of both clock networks meets the limit, buffer and gate inputs inside the trees included: 0.214 ns worst at the slow corner, 0.143 ns at the typical and 0.112 ns at the fast corner, in the functional and the scan shift mode, with sign-off's parasitics (``runs/clock_transition.rst``).
 
 Power
 ~~~~~
@@ -382,7 +382,7 @@ Revision 3.1 lowers full-load standard-cell power by at least 10%, to at most 23
 - RTL data masks in the realigner queue and the egress skid: -0.51, -0.09 and -0.06 mW; in the FIFO BIST compare registers: -0.28, -0.02 and +0.12 mW.
 - Buffers at the ``clk`` pin that keep each tree's mean insertion within 0.1 ns of revision 3.0's at both corners, as the integration notes give it to the chip: +0.04 mW at each load.
 
-Together -2.80, -0.94 and -0.22 mW: 22.99 mW at full load, 8.37 mW (36.4%) at 25% load and 2.12 mW (9.2%) idle. Between placements of one flow the gated clock tree moves by up to 0.5 mW, which is why the plan aims below 23.2 mW by more than any one step. The sign-off configuration of the project holds standard-cell power, sign-off's ``power_mw - macro_power_mw``, to the revision's measured figure as a goal, so that a cut in SRAM power cannot hide a rise in the cells. The reset repairs of revisions 3.2 and 3.3 add eight flops on the ungated clock (the two stages of ``u_reset_core_delay`` and of ``u_reset_axil_delay``, and the ports' copies of the core stop). Revision 3.3's signed-off layout gives 23.12 mW at full load, 8.47 mW (36.6%) at 25% load and 2.04 mW (8.8%) idle.
+Together -2.80, -0.94 and -0.22 mW: 22.99 mW at full load, 8.37 mW (36.4%) at 25% load and 2.12 mW (9.2%) idle. Between placements of one flow the gated clock tree moves by up to 0.5 mW, which is why the plan aims below 23.2 mW by more than any one step. The sign-off configuration of the project holds standard-cell power, sign-off's ``power_mw - macro_power_mw``, to the revision's measured figure as a goal, so that a cut in SRAM power cannot hide a rise in the cells. The reset repairs of revisions 3.2 and 3.3 add eight flops on the ungated clock (the two stages of ``u_reset_core_delay`` and of ``u_reset_axil_delay``, and the ports' copies of the core stop). Revision 3.3's signed-off layout gives 22.94 mW at full load, 8.29 mW (36.1%) at 25% load and 1.86 mW (8.1%) idle.
 
 Outline
 ~~~~~~~

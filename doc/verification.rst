@@ -110,7 +110,7 @@ A lost reset on a register behind a clock gate shows only where the register rea
 The project's own checks
 ------------------------
 
-Scripts of the project cover what the sign-off command does not measure: a scan shift simulation through every chain, a short four-state simulation in which no control output is unknown after reset, the share of flip-flops behind clock gates, standard-cell power on the idle, 25% and full-load runs with the idle and 25% shares, SRAM enables while idle and incoming-label bank enables against lookups, the memory-enable rules at the macro pins, clock skew and insertion delay, each tree's hand-off insertion within 0.1 ns of revision 3.0's at both corners, every clock leaf at seven sinks at most and every pin of the clock network, tree buffers and gate inputs included, within the 0.35 ns clock transition limit at both corners, utilization, the floorplan rules on the placed and the final layout, and the hand-off views. Each check has a bad input on which it must fail, most of them kept under ``tests/cases``. The clock-tree check fails on a copy of the layout with a delay cell at the root of ``s_axil_aclk`` (``clock-tree-bad``), which breaks both the difference of the two trees and the hand-off insertion, on a copy with an eighth flop moved onto a clock leaf of seven (``clock-leaf-bad``), and on a copy whose widest clock net is driven by the kit's smallest buffer (``clock-transition-bad``). The transition part walks the clock network from both clock ports through buffers and clock gates, and fails unless the walk reaches every register and SRAM clock pin that timing finds, since the sign-off command judges transitions at those pins only. On revision 3.3's layout this part fails at six clock buffer inputs, a listed miss (Marabou-LSE design review, row R33-5). ``make power-breakdown`` splits the power-shares figures by class of cell for the run records; it judges nothing, but fails on a cell that it cannot place in a class or a report that is missing. The power, IR-drop and clock-tree checks time and weigh the layout with parasitics extracted as sign-off extracts them (``flow/extraction.tcl``).
+Scripts of the project cover what the sign-off command does not measure: a scan shift simulation through every chain, a short four-state simulation in which no control output is unknown after reset, the share of flip-flops behind clock gates, standard-cell power on the idle, 25% and full-load runs with the idle and 25% shares, SRAM enables while idle and incoming-label bank enables against lookups, the memory-enable rules at the macro pins, clock skew and insertion delay, each tree's hand-off insertion within 0.1 ns of revision 3.0's at both corners, every clock leaf at seven sinks at most and every pin of the clock network, tree buffers and gate inputs included, within the 0.35 ns clock transition limit at the three corners in the functional and the scan shift mode, utilization, the floorplan rules on the placed and the final layout, and the hand-off views. Each check has a bad input on which it must fail, most of them kept under ``tests/cases``. The clock-tree check fails on a copy of the layout with a delay cell at the root of ``s_axil_aclk`` (``clock-tree-bad``), which breaks both the difference of the two trees and the hand-off insertion, on a copy with an eighth flop moved onto a clock leaf of seven (``clock-leaf-bad``), and on a copy whose widest clock net is driven by the kit's smallest buffer (``clock-transition-bad``). The transition part walks the clock network from both clock ports through buffers and clock gates, and fails unless the walk reaches every register and SRAM clock pin that timing finds, since the sign-off command judges transitions at those pins only. The insertion, hand-off and leaf parts run in the functional mode at the slow and fast corners, where the integration notes give the chip its insertion delays, and the transition part alone at the typical corner and in the scan shift mode. Revision 3.3's layout meets it at every pin, 0.214 ns worst at the slow corner (Marabou-LSE design review, row R33-5). ``make power-breakdown`` splits the power-shares figures by class of cell for the run records; it judges nothing, but fails on a cell that it cannot place in a class or a report that is missing. The power, IR-drop and clock-tree checks time and weigh the layout with parasitics extracted as sign-off extracts them (``flow/extraction.tcl``).
 
 Every own run of the bench but the bad case below passes ``+period_ns`` from ``design.json``: the runs of the power, SRAM-enable and memory-pin checks, ``make bench-bad`` and ``make bench-contexts6``. Power scales with the clock, and a run that left the period out would give activity at the bench's default period. ``checks/vcd_window.py``, which cuts the power window from each run's activity, therefore measures the ``clk`` period of the activity (the median time between rising edges) and fails unless it is the constraints' period within 1%. ``make power-period-bad`` runs the idle run at the bench's default period, and the window must refuse it.
 

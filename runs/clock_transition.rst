@@ -35,8 +35,8 @@ The same pins read 0.417 ns on the clock stage's placement estimates and 0.594 n
 of the tree's own nets stayed at 0.201 ns or less: only the nets that the clock script loads after the tree builder
 were over.
 
-Trials
-------
+Repeater trials
+---------------
 
 Each trial ran the flow from the clock stage with ``THREADS=8`` and was judged with the clock-tree check (below) on
 sign-off's parasitics of its final DEF, and the two that met the limit with the power-shares check. The repeater
@@ -88,30 +88,93 @@ two layouts that met the limit:
 
 Every idle and 25% load share stayed within its limit (9.5% and 37.1%, 9.3% and 37.0%).
 
-Decision
---------
-
 The repeaters cost 0.15 to 0.18 mW of full-load standard-cell power, which switch at the full clock rate in every
-load, and revision 3.3's layout stands only 0.08 mW under the 23.2 mW target of the Marabou-LSE specification (Power).
-Both layouts that met the clock transition limit missed that target, and the first also missed the sign-off
-configuration's goal on standard-cell power (19.848 against 19.534 mW); the second was not run through sign-off. The flow is therefore that of commit ``f5feade`` again, and its signed-off layout stays. The
-clock transition limit is listed as missed at six clock buffer inputs, in the specification's clock transition row and
-in the README. Meeting both would need a power recovery of about 0.2 mW elsewhere, or macro clock buffers that hang on
-nets near the FIFO row without taking the macros' early clock away, and neither was tried.
+load, while the layout of commit ``f5feade`` stood only 0.08 mW under the 23.2 mW target of the Marabou-LSE
+specification (Power). Both layouts that met the clock transition limit missed that target, and the first also missed
+the sign-off configuration's goal on standard-cell power (19.848 against 19.534 mW). The repeater scripts were taken
+out of the flow again.
+
+The frame FIFO row clock
+------------------------
+
+The four FIFO macros are two-port memories, which need no planned lead: their read needs 6.28 ns of the 7.14 ns period
+(specification, Budgets). Their clock pins lie at the middle of each macro's south edge, 366 um from its west end, so
+the four pins span 2,350 um of the row. Hung one by one on the tree, slices 0 and 1 took the last two places on the
+capture branch ``clknet_leaf_2_clk`` and slices 2 and 3 went one level up, and the stubs to them made up most of the
+0.49 pF on the two nets. The clock stage now gives the row a small tree of its own: a row buffer (``sg13g2_buf_16``)
+between slices 1 and 2 on the capture branch, and two pair buffers (``sg13g2_buf_8``) between slices 0 and 1 and
+between slices 2 and 3, each driving the clock pins of both its macros. The four per-macro buffers of the FIFO are
+gone.
+
+Each trial ran the flow from the clock stage with ``THREADS=8`` on the placement of commit ``f5feade``, which did not
+change, and was judged with the clock-tree check, ``make power-breakdown`` and ``signoff run --only
+slack,electrical,clocks,power,goals`` on its final DEF.
+
+======================================================  =========  =============  ===========  ===========  ===============
+trial                                                   worst      hand-off       full load    sign-off     setup, hold
+                                                        slow       ``clk`` slow                cell power
+======================================================  =========  =============  ===========  ===========  ===============
+the row buffer on the net whose tap gives a lead        0.214 ns   +0.052 ns      23.156 mW    19.577 mW    +0.318,
+nearest 1.2 ns: ``clknet_1_0__f_clk``, two levels                                                           +0.105 ns
+above the capture branch
+the same, and branch drivers made ``sg13g2_buf_16``     0.296 ns   **+0.125 ns**  not kept     19.457 mW    +0.303,
+for a macro buffer take back their size once the                                                            +0.111 ns
+early clock has moved that buffer away
+the row buffer on the capture branch, with the          0.213 ns   +0.051 ns      23.170 mW    **19.563**   +0.372,
+drivers' sizes given back                                                                      mW           +0.099 ns
+the same, and each single-port macro's clock buffer     0.214 ns   -0.001 ns      22.937 mW    19.349 mW    +0.279,
+the smallest size whose lead lies within 0.03 ns of                                                         +0.101 ns
+the nearest (commit ``0312153``)
+======================================================  =========  =============  ===========  ===========  ===============
+
+Bold figures miss their limit: the hand-off insertion is held within 0.1 ns of revision 3.0's, and the sign-off
+configuration held standard-cell power to the first layout's 19.534 mW in these trials (to the present layout's
+19.349 mW since).
+
+In the first trial the row cost 0.094 mW more in the macro buffers (the row and pair nets, 0.37 pF, and two buffers
+more) than the four FIFO buffers had, and the tree above the gates took 0.035 mW less: the row needs about as much
+wire as the stubs did, since it must span the same 2.35 mm. The tap two levels up loaded ``clknet_1_0__f_clk``, the
+trunk above nearly every register. In the second trial its routed edge at ``clkbuf_leaf_0_clk`` reached 0.296 ns
+and the whole tree below came 0.2 ns later than on placement estimates, so the hand-off insertion passed revision
+3.0's by more than 0.1 ns at the slow corner. On the capture branch the row buffer's input stub is about 400 um, the
+trunk carries no stub, and the FIFO macros still take the clock 0.72 to 0.82 ns before their capture registers at
+the slow corner.
+
+Six leaf drivers (``clkbuf_leaf_8``, ``9``, ``11``, ``12``, ``13`` and ``14``) were made ``sg13g2_buf_16`` when a
+single-port macro buffer joined their nets, and drove only clock gates once the early clock had moved those buffers
+up the tree: they are ``sg13g2_buf_8`` again. Seven of the ten single-port macro buffers were ``sg13g2_buf_16``,
+each driving one clock pin of 3.8 fF at 0.020 mW of internal power; the smallest size within 0.03 ns of the nearest
+lead is ``sg13g2_buf_2`` for all ten, whose leads at the slow corner then lie 0.013 to 0.031 ns lower on placement
+estimates (0.61 to 0.72 ns). Single-port reads keep +0.331 ns of setup at the slow corner by the own timing
+classes (+0.354 ns with the larger buffers).
 
 Check
 -----
 
-The own ``clock-tree`` check now walks the clock network on the final database from both clock ports through
-buffers and clock gates, fails unless the walk reaches every register and SRAM clock pin that timing finds, and fails
-any pin over 0.35 ns at either corner, with sign-off's parasitics. ``make clock-transition-bad`` gives the buffer of
-the widest clock net the kit's smallest buffer and must fail: on the first layout with repeaters it found 7 pins over,
-2.535 ns worst. On the layout of commit ``f5feade``, rebuilt here with the same final DEF, the check fails at both
-corners: the same six pins at the slow corner, and slice 3's macro clock buffer at 0.364 ns at the fast corner. It
-stays in the own checks as a listed miss.
+The own ``clock-tree`` check walks the clock network on the final database from both clock ports through buffers
+and clock gates, fails unless the walk reaches every register and SRAM clock pin that timing finds, and fails any pin
+over 0.35 ns, with sign-off's parasitics. The transition part runs in the functional mode at the slow, typical and
+fast corners and in the scan shift mode at all three (commit ``0406a47``); the insertion, hand-off and leaf parts run
+in the functional mode at the slow and fast corners. ``make clock-transition-bad`` gives the buffer of the widest
+clock net the kit's smallest buffer and must fail.
 
-``make own-checks THREADS=8`` at commit ``febab83``, whose flow and checks are the head's, on the layout of the flow of ``f5feade`` built again here
-(final DEF ``2a81ea82...``), after ``make handoff``: 30 passed, 1 failed, the failure being ``clock-tree`` with the
-figures above, while its insertion parts pass (2.374 ns and 2.345 ns at the slow corner). ``clock-transition-bad`` on
-this layout made ``clkbuf_leaf_0_clk`` (a net of 2,971 um half perimeter) an ``sg13g2_buf_1``, and the check found
-12 pins over, 3.866 ns worst.
+On the first layout of revision 3.3 (commit ``f5feade``, final DEF ``2a81ea82...``, rebuilt on this machine) the check
+of commit ``0406a47`` fails in both modes:
+
+=========  ===================  ====================  ===========================================================
+corner     pins over, ``func``  pins over, ``shift``  worst
+=========  ===================  ====================  ===========================================================
+slow       6                    6                     0.525 ns, ``clock_macro_buffer_u_frame_fifo.g_slice__3__...``
+typical    3                    3                     0.432 ns, the same pin
+fast       1                    1                     0.364 ns, the same pin
+=========  ===================  ====================  ===========================================================
+
+These are the pin counts of the electrical items ``slew/func/slow_1p08V_125C``, ``slew/func/typ_1p20V_25C``,
+``slew/func/fast_1p32V_m40C`` and ``slew/shift/slow_1p08V_125C`` that a check of clock-path pins against the
+constraints' limit reported on commit ``caa9b60`` (0.5228, 0.4295, 0.3611 and 0.5228 ns worst).
+
+On the present layout, the flow of commit ``0312153`` (final DEF ``93fbd1b4...``), the check passes at all six: 0.214 ns
+worst at the slow corner (``clkbuf_leaf_0_clk/A``), 0.143 ns typical and 0.112 ns fast, the same in both modes. Its
+hand-off insertion is 2.319 and 1.006 ns for ``clk`` and 2.354 and 0.988 ns for ``s_axil_aclk``, within 0.014 ns of
+revision 3.0's. ``clock-transition-bad`` made ``clkbuf_leaf_0_clk`` an ``sg13g2_buf_1`` and the check found 5 pins
+over, 2.093 ns worst. The whole run of commit ``c9f5a70`` passed all 31 own checks (``runs/signoff_full.rst``).

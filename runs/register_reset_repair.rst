@@ -137,5 +137,5 @@ with sign-off's slow parasitics finds six clock buffer inputs inside the tree ov
     clock_root_buffer_u_ingress.u_input_gate.u_cell18547/A    0.350    0.472   -0.122 (VIOLATED)
 
 The same report on revision 3.2's rebuilt layout finds none. The FIFO macros' clock buffers hang on the leaf that
-clocks their capture registers, and the leaf for slice 3 stands 1,190 um from it. The layout was not changed for
-this, and it stands open.
+clocks their capture registers, and the leaf for slice 3 stands 1,190 um from it. This layout was replaced for
+it by one with a clock tree of its own for the FIFO row (``runs/clock_transition.rst``).

@@ -97,3 +97,8 @@ clock_repeaters_tree,repeaters in the clock stage only (trial; 5 pins over; 0.48
 clock_repeaters_groute,repeaters in the clock stage and on global routes (trial; 0.317 ns worst slow; four repeaters in a row; registers 0.8 ns late),,,,,,,,74d89ad,clock_transition.rst
 clock_repeaters_eco,repeaters in the clock stage and the ECO stage (trial; 0.244 ns worst slow; full load 23.506 mW over 23.2; sign-off FAIL on goals and views),0.317,0.00,0.106,,0,804690,,74d89ad,clock_transition.rst
 clock_repeaters_root_buffers,the same with root buffers from 0.05 ns late (trial; 0.320 ns worst slow; full load 23.273 mW over 23.2),,,,,,,,74d89ad,clock_transition.rst
+fifo_row_trunk_tap,FIFO row clock with the row buffer tapped two levels above its capture branch (trial; 0.214 ns worst slow; full load 23.156 mW; sign-off cell power 19.577 over 19.534),0.318,0.00,0.105,,0,,,,clock_transition.rst
+fifo_row_trunk_tap_drivers,the same with branch drivers given back their size (trial; hand-off insertion +0.125 ns slow over 0.1; 0.296 ns worst),0.303,0.00,0.111,,0,,,,clock_transition.rst
+fifo_row_capture_branch,FIFO row clock on its capture branch with the drivers given back their size (trial; 0.213 ns worst slow; full load 23.170 mW; sign-off cell power 19.563 over 19.534),0.372,0.00,0.099,,0,,,,clock_transition.rst
+fifo_row_small_macro_buffers,the same with the smallest single-port macro clock buffer within 0.03 ns of the nearest lead (0.214 ns worst slow; full load 22.937 mW; sign-off cell power 19.349),0.279,0.00,0.101,,0,799621,,0312153,clock_transition.rst
+signoff_whole_3_3_second_layout,whole sign-off of revision 3.3's second layout from a clean clone beside the locked limits (PASS; 31 passed; own checks 31 of 31; DEF 93fbd1b4... equal to the development build),0.279,0.00,0.101,,0,799621,,c9f5a70,signoff_full.rst

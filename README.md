@@ -1,6 +1,6 @@
 # Marabou-LSE
 
-Marabou-LSE is the MPLS label-switching engine of a carrier Ethernet access switch. It takes frames from the parser on a 128-bit AXI4-Stream, rewrites each label stack from its incoming-label and tunnel tables, and passes the frame to the queue manager with its egress port and traffic class. Software loads the tables over AXI4-Lite. The block is flat, on IHP SG13G2, with fourteen SRAM macros and 37,476 placed cells.
+Marabou-LSE is the MPLS label-switching engine of a carrier Ethernet access switch. It takes frames from the parser on a 128-bit AXI4-Stream, rewrites each label stack from its incoming-label and tunnel tables, and passes the frame to the queue manager with its egress port and traffic class. Software loads the tables over AXI4-Lite. The block is flat, on IHP SG13G2, with fourteen SRAM macros and 37,209 placed cells.
 
 The head holds revision 3.3: the 140 MHz grade (`clk` 7.14 ns, `s_axil_aclk` 14.28 ns) with revision 3.1's power recovery and both resets taken at clock edges. `rst_n` alone is sampled by `clk` (revision 3.2), and `s_axil_aresetn` alone by `s_axil_aclk`, so no register that survives either reset reads one that it is clearing. The outline, pins, LEF geometry, macros, grid and supply taps are revision 3.1's.
 
@@ -8,41 +8,52 @@ The head holds revision 3.3: the 140 MHz grade (`clk` 7.14 ns, `s_axil_aclk` 14.
 
 ## Targets and results
 
-Figures come from the whole run of commit `f5feade` (`runs/signoff_full.rst`, `runs/register_reset_repair.rst`), by sign-off or, where it measures nothing, by the own checks. Earlier revisions' are in `doc/releases.rst`.
+Figures come from the whole run of commit `c9f5a70` (`runs/signoff_full.rst`, `runs/clock_transition.rst`), by sign-off or, where it measures nothing, by the own checks; in parentheses, revision 3.3's first layout (commit `f5feade`). Earlier revisions' are in `doc/releases.rst`.
 
-| target | limit | revision 3.3 (3.2) |
+| target | limit | revision 3.3 (first layout) |
 |---|---|---|
-| standard-cell power at full load, typical corner | 23.2 mW | 23.12 mW (23.30) |
-| idle and 25% load, share of full load | 15%, 40% | 8.8%, 36.6% (10.1%, 37.2%) |
-| cell area | 818,102 um2 | 802,908 um2 (805,169) |
-| setup in `func`: slow, typical, fast | +0.10 ns | +0.169, +1.455, +2.184 ns (+0.311 slow) |
-| hold in `func`: slow, typical, fast | +0.05 ns | +0.356, +0.197, +0.096 ns (+0.114 fast) |
-| worst setup path, slow | | `s_axis_tvalid` to the `s_axis_tready` register |
-| worst transition, slow; clock-pin slew, typical | 1.07 ns; 150 ps | 0.968 ns; 81 ps |
-| clock transition inside the trees, slow | 0.35 ns | **0.525 ns: missed at six clock buffer inputs** |
-| mean insertion, `clk` and `s_axil_aclk`, slow and fast | 3.0's ±0.1 ns | 2.374, 2.345; 1.051, 0.985 ns |
+| standard-cell power at full load, typical corner | 23.2 mW | 22.94 mW (23.12) |
+| idle and 25% load, share of full load | 15%, 40% | 8.1%, 36.1% (8.8%, 36.6%) |
+| cell area | 818,102 um2 | 799,621 um2 (802,908) |
+| setup in `func`: slow, typical, fast | +0.10 ns | +0.279, +1.573, +2.277 ns (+0.169 slow) |
+| hold in `func`: slow, typical, fast | +0.05 ns | +0.352, +0.204, +0.101 ns (+0.096 fast) |
+| worst setup path, slow | | `u_lookup.index_b[2]` to `u_lookup.may_reissue_c` |
+| worst transition, slow; clock-pin slew, typical | 1.07 ns; 150 ps | 0.971 ns; 82 ps |
+| clock transition at every pin of the clock network: slow, typical, fast, in `func` and `shift` | 0.35 ns | 0.214, 0.143, 0.112 ns (0.525 ns slow, missed) |
+| mean insertion, `clk` and `s_axil_aclk`, slow and fast | 3.0's ±0.1 ns | 2.319, 2.354; 1.006, 0.988 ns |
 | largest clock leaf | 7 sinks | 7 |
 | frames of 64 bytes, three labels; latency | 4; 20 cycles | 4.00; 18 cycles |
-| IR drop at 1.25 times full load, worst rail: slow, typical | 2% | 0.69%, 0.65% |
+| IR drop at 1.25 times full load, worst rail: slow, typical | 2% | 0.72%, 0.68% |
 | flops behind clock gates | 90% | 98.4% |
 | spare groups, farthest standard cell | 250 um | 54 groups, 232.2 um |
-| registers outside a reset reading one that it alone clears at no edge: `rst_n`, `s_axil_aresetn` | none | none, none (126 for `s_axil_aresetn` on 3.2) |
-| paths through the core reset's and the stage reset's clear pins | met | +0.035, +0.953 ns slow |
+| registers outside a reset reading one that it alone clears at no edge: `rst_n`, `s_axil_aresetn` | none | none, none |
+| paths through the core reset's and the stage reset's clear pins | met | +1.077, +0.950 ns slow (+0.035, +0.953) |
 | DRC, LVS, routing, antennas | no marker | none |
 | coverage; mutants, all and control | 90%; 85%, 70% | 99.5%, 98.7%; 90% (27 of 30), 100% |
 
-The SRAM power, 38.42 mW at full load, rests on the kit's typical Liberty and is reported apart.
+The SRAM power, 38.41 mW at full load, rests on the kit's typical Liberty and is reported apart.
 
 ## Status
 
-Revision 3.3 is signed off at the locked limits: the whole run of commit `f5feade`, from a clean checkout beside the locked limits with an empty build folder, ended `SIGNOFF PASS marabou_lse` with all 30 own checks of that commit, and its `--release` run passed. The head adds a clock transition part to the own `clock-tree` check, which fails on this layout (below), and `clock-transition-bad`; the flow and the layout are unchanged. The RTL is frozen at `f1644ec`. The repair needed a new layout run and no ECO on a routed database, so no ECO script or patch belongs to this revision.
+Revision 3.3 is signed off at the locked limits: the whole run of commit `c9f5a70`, from a clean checkout beside the locked limits with an empty build folder, ended `SIGNOFF PASS marabou_lse` with all 31 own checks passing, and its `--release` run passed. Its final DEF equals the development build's. The RTL is frozen at `f1644ec`. Revision 3.3's layout was made again for the clock transition limit: the frame FIFO's four macros take the clock from a row buffer and two pair buffers of their own, and no tree net carries a stub along the FIFO row (`runs/clock_transition.rst`). The placement did not change, so the scan stitching order is that of the first layout. No ECO on a routed database was needed, so no ECO script or patch belongs to this revision.
+
+## Known issues
+
+None is open. A check of every clock-path pin against the constraints' clock transition limit, which the sign-off command here does not make, found on revision 3.3's first layout (commit `caa9b60`):
+
+- `marabou_lse:electrical:slew/func/slow_1p08V_125C`: 6 pins over 0.35 ns, 0.5228 ns worst;
+- `marabou_lse:electrical:slew/func/typ_1p20V_25C`: 3 pins, 0.4295 ns;
+- `marabou_lse:electrical:slew/func/fast_1p32V_m40C`: 1 pin, 0.3611 ns;
+- `marabou_lse:electrical:slew/shift/slow_1p08V_125C`: 6 pins, 0.5228 ns;
+- two more items of the same check, not named in its summary.
+
+The own `clock-tree` check judges every pin of both clock networks in both modes at all three corners, so it covers these six. On the present layout it passes everywhere: 0.214 ns at the slow corner, 0.143 ns typical and 0.112 ns fast, in `func` and in `shift`, with sign-off's parasitics. On the first layout it fails in both modes, at 6, 3 and 1 pins at the slow, typical and fast corners (0.525, 0.432 and 0.364 ns worst, the FIFO slice 3 macro's clock buffer each time), which matches the counts above.
 
 Open or not run:
 
 - The testbench does not see a core side that keeps its toggles through a register interface reset: the only effect is an internal read of ID that never reaches the pins.
-- The core reset's paths through clear pins pass by 0.035 ns at the slow corner. The 2,056 endpoints that the check leaves unjudged (registers without reset, FIFO macros) reach -1.149 ns there.
-- The clock transition limit of 0.35 ns (specification, Budgets), which holds for every clock net, is missed at six clock buffer inputs inside the tree at the slow corner: 0.525 ns worst, at the FIFO slice 3 macro's clock buffer, whose tree net has its driver 1,900 um away along the axes; 0.364 ns there at the fast corner. Sign-off judges only the register and macro clock pins, which meet it (81 ps at the typical corner). The own `clock-tree` check now judges every pin of the clock network, and fails on this layout; it is the one own check that fails at the head. Repeaters on the long clock wires met the limit (0.244 and 0.320 ns) but raised full-load standard-cell power to 23.506 and 23.273 mW, over the 23.2 mW target, so the layout was kept (`runs/clock_transition.rst`; the repeater scripts stand in commits `74d89ad` and `5c1fdc5`).
-- The kit's extra DRC rules ran in 122 windows on this layout with no marker outside the SRAM macros (`runs/drc_extra_rules.rst`). `make release-3-2` rebuilt revision 3.2 with this head: `SIGNOFF PASS`, 31 passed, own checks 26 of 26, final DEF equal to its whole run. The rebuilds of releases 1.0 to 3.1 were not rerun.
+- The 2,056 endpoints that the core reset check leaves unjudged (registers without reset, FIFO macros) reach -1.371 ns at the slow corner.
+- The kit's extra DRC rules were not run on the present layout; on the first layout of revision 3.3 they ran in 122 windows with no marker outside the SRAM macros (`runs/drc_extra_rules.rst`). `make release-3-2` rebuilt revision 3.2 with the first layout's head: `SIGNOFF PASS`, 31 passed, own checks 26 of 26, final DEF equal to its whole run. The rebuilds of releases 1.0 to 3.2 were not rerun with the present head.
 
 ## Releases
 
@@ -55,7 +66,7 @@ Open or not run:
 | 3.0 | `658aafe` | `SIGNOFF PASS marabou_lse` | `make release-3` |
 | 3.1 | `a969a9e` | `SIGNOFF PASS marabou_lse` (rebuilt by `make release-3-1` with 3.2 at the head) | `make release-3-1` |
 | 3.2 | `e287249` | `SIGNOFF PASS marabou_lse` (rebuilt by `make release-3-2` with 3.3 at the head) | `make release-3-2` |
-| 3.3 | `f5feade` | `SIGNOFF PASS marabou_lse`, release run passed | `make signoff` |
+| 3.3 | `c9f5a70` | `SIGNOFF PASS marabou_lse`, release run passed | `make signoff` |
 
 Each `make release-N` checks its commit out in a git worktree under the build folder, writes the limits that the commit holds into a lock folder beside it and runs that commit's `make signoff`; every final DEF equalled the earlier runs'. The history is in `doc/releases.rst`.
 
