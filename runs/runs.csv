@@ -102,3 +102,4 @@ fifo_row_trunk_tap_drivers,the same with branch drivers given back their size (t
 fifo_row_capture_branch,FIFO row clock on its capture branch with the drivers given back their size (trial; 0.213 ns worst slow; full load 23.170 mW; sign-off cell power 19.563 over 19.534),0.372,0.00,0.099,,0,,,,clock_transition.rst
 fifo_row_small_macro_buffers,the same with the smallest single-port macro clock buffer within 0.03 ns of the nearest lead (0.214 ns worst slow; full load 22.937 mW; sign-off cell power 19.349),0.279,0.00,0.101,,0,799621,,0312153,clock_transition.rst
 signoff_whole_3_3_second_layout,whole sign-off of revision 3.3's second layout from a clean clone beside the locked limits (PASS; 31 passed; own checks 31 of 31; DEF 93fbd1b4... equal to the development build),0.279,0.00,0.101,,0,799621,,c9f5a70,signoff_full.rst
+signoff_whole_3_3_head,whole sign-off of the head with the renewed record and goal from a clean clone beside the locked limits (PASS; 31 passed; own checks 31 of 31; release run PASS; DEF 93fbd1b4... equal),0.279,0.00,0.101,,0,799621,,00dbbdb,signoff_full.rst

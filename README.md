@@ -35,11 +35,11 @@ The SRAM power, 38.41 mW at full load, rests on the kit's typical Liberty and is
 
 ## Status
 
-Revision 3.3 is signed off at the locked limits: the whole run of commit `c9f5a70`, from a clean checkout beside the locked limits with an empty build folder, ended `SIGNOFF PASS marabou_lse` with all 31 own checks passing, and its `--release` run passed. Its final DEF equals the development build's. The RTL is frozen at `f1644ec`. Revision 3.3's layout was made again for the clock transition limit: the frame FIFO's four macros take the clock from a row buffer and two pair buffers of their own, and no tree net carries a stub along the FIFO row (`runs/clock_transition.rst`). The placement did not change, so the scan stitching order is that of the first layout. No ECO on a routed database was needed, so no ECO script or patch belongs to this revision.
+Revision 3.3 is signed off at the locked limits: the whole runs of commits `c9f5a70` and `00dbbdb` (the renewed record, the tightened power goal and the documents), each from a clean checkout beside the locked limits with an empty build folder, ended `SIGNOFF PASS marabou_lse` with all 31 own checks passing, and both `--release` runs passed. Both final DEFs equal the development build's, and later commits change only documents. The RTL is frozen at `f1644ec`. Revision 3.3's layout was made again for the clock transition limit: the frame FIFO's four macros take the clock from a row buffer and two pair buffers of their own, and no tree net carries a stub along the FIFO row (`runs/clock_transition.rst`). The placement did not change, so the scan stitching order is that of the first layout. No ECO on a routed database was needed, so no ECO script or patch belongs to this revision.
 
 ## Known issues
 
-None is open. A check of every clock-path pin against the constraints' clock transition limit, which the sign-off command here does not make, found on revision 3.3's first layout (commit `caa9b60`):
+None is open. A check of every clock-path pin against the constraints' clock transition limit, which the sign-off command here does not make, found on commit `caa9b60`, which held revision 3.3's first layout:
 
 - `marabou_lse:electrical:slew/func/slow_1p08V_125C`: 6 pins over 0.35 ns, 0.5228 ns worst;
 - `marabou_lse:electrical:slew/func/typ_1p20V_25C`: 3 pins, 0.4295 ns;
